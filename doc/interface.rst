@@ -1,0 +1,345 @@
+YAMBIO-EVM interface
+====================
+
+This is what the block shows at its ports and registers. The arithmetic behind
+the results is in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+Every data and handshake port is registered inside the block within 100 um of
+its pin. A valid/ready transfer takes place in a cycle where both are high.
+A source must hold its data and valid until the transfer, and the block holds
+its own outputs the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - \-
+     - north
+     - processing clock, 115 MHz
+   * - ``pclk``
+     - in
+     - 1
+     - \-
+     - north
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ``clk`` domain reset, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - ``pclk`` domain reset, active low
+   * - ``smp_data``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - sample, I in [31:16] and Q in [15:0], two's complement
+   * - ``smp_tag``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - [0] first sample of a symbol, [1] long cyclic prefix (read on a sample
+       with [0] set)
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - west
+     - sample handshake
+   * - ``dsc_data``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - descriptor word
+   * - ``dsc_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last word of a descriptor
+   * - ``dsc_valid``, ``dsc_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - west
+     - descriptor handshake
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - result record word
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last word of a record
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - east
+     - result handshake
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - north
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - north
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - ``pclk``
+     - north
+     - APB3 data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - north
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - north
+     - scan shift enable, opens every clock gate; 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     - \-
+     - north
+     - bypasses the reset synchronizers; 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - \-
+     - north
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+
+Port budgets in mode ``func`` apply to each signal of an interface in both
+directions: samples 3.5 ns, descriptors 4.3 ns, results 3.9 ns and APB 9 ns,
+each counted from the mean clock arrival at the block's registers. Scan ports
+have 40% of the 40 ns shift period.
+
+Samples
+~~~~~~~
+
+``smp_ready`` is high while the engine is enabled, the ``clk`` domain is out of
+reset and the two-entry input slice has room. It is low while the engine is
+disabled. A source may offer a sample every cycle. When the ring holds 1,024
+samples that a window still needs, the slice fills and ``smp_ready`` falls
+until a reader frees space, so no accepted sample is lost or overwritten. A
+symbol start is the transfer of a sample with ``smp_tag[0]`` set.
+
+Descriptors
+~~~~~~~~~~~
+
+``dsc_ready`` is high while the engine is enabled and the store can take a
+word. The store holds one descriptor. It takes the next descriptor once both
+back-ends have finished the symbol that the one before belongs to, and while
+the engine is out of step (see the specification, Symbol pairing) it takes and
+drops descriptors that are not marked first in slot. Words after ``dsc_last``
+belong to the next descriptor.
+
+Results
+~~~~~~~
+
+A record is a header, one trace word per subcarrier and two summary words,
+with ``res_last`` on the second summary word. ``res_valid`` stays high with
+the same word until it is taken, and the consumer may hold ``res_ready`` low
+for any time. While a record waits, the reduction waits, and the next slot's
+pass 2 waits for the reduction, so no slot is corrupted.
+
+APB
+~~~
+
+APB3 with ``apb_pready`` and ``apb_pslverr``. Every access completes in its
+first access cycle except a twiddle data write that starts a macro write,
+which inserts wait states until the ``clk`` domain has taken it (about 6
+``pclk`` cycles). An access to an address that is not in the map reads 0,
+writes nothing and ends with ``apb_pslverr``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x00000000
+     - [0] enable
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x00000000
+     - [5:0] early offset, normal prefix; [11:6] late offset, normal prefix;
+       [17:12] early offset, long prefix; [23:18] late offset, long prefix;
+       [28:24] resource blocks (values above 25 act as 25)
+   * - 0x008
+     - ``FIRST_SC``
+     - RW
+     - 0x00000000
+     - [8:0] bin of subcarrier 0
+   * - 0x00C
+     - ``CP_LENGTH``
+     - RW
+     - 0x00002C24
+     - [5:0] normal prefix length (36); [13:8] long prefix length (44)
+   * - 0x010
+     - ``GAIN_INIT``
+     - RW
+     - 0x000E4000
+     - [14:0] gain mantissa; [20:16] shift. The reset value is a gain of 1.0
+   * - 0x014
+     - ``TWIDDLE_ADDR``
+     - RW
+     - 0x00000000
+     - [5:0] twiddle word; [8] half pointer (read only). A write sets the word
+       and clears the half pointer
+   * - 0x018
+     - ``TWIDDLE_DATA``
+     - WO
+     - \-
+     - [31:0] half a twiddle word; reads 0
+   * - 0x01C
+     - ``STATUS``
+     - RO
+     - \-
+     - [0] busy; [1] ``clk`` domain in reset; [2] in step with the frame
+       controller; [3] twiddle write pending; [9:8] reserved, read 0
+   * - 0x020
+     - ``SLOT_COUNT``
+     - RO
+     - 0
+     - [15:0] records completed
+   * - 0x024
+     - ``LATE_COUNT``
+     - RO
+     - 0
+     - [15:0] descriptor-late events
+   * - 0x028
+     - ``FULL_COUNT``
+     - RO
+     - 0
+     - [15:0] capture-full episodes
+   * - 0x02C
+     - ``PATH_CYCLES``
+     - RO
+     - 0
+     - [12:0] largest number of cycles that a window path took for one symbol,
+       from its first load sample to the release of its bins
+
+Writes to read-only registers are ignored without an error. Writable fields
+read back as written, and unused bits read 0.
+
+``CTRL.enable`` reaches the ``clk`` domain through a two-flop synchronizer.
+When the synchronized enable rises, the ``clk`` domain clears its processing
+state and captures ``CONFIG``, ``FIRST_SC``, ``CP_LENGTH`` and ``GAIN_INIT``,
+which it never reads across the crossing again while enabled. Writes to them
+while enabled take effect at the next enable. Configuration must satisfy
+0 <= early <= late <= prefix length for each prefix type.
+
+``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable.
+``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
+domain has left reset, as seen through a synchronizer.
+
+The counters are kept in the ``clk`` domain and copied to the ``pclk`` domain
+by a handshake with held data whenever they change, so a read can lag an event
+by about 10 ``pclk`` cycles. They saturate at their width and clear when the
+synchronized enable rises, on ``rst_n`` (``clk`` side) and on ``presetn``
+(``pclk`` copy).
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Word m of each FFT path's twiddle macro holds W_m in bits [31:0] and W_(m+64)
+in bits [63:32] (see the specification, FFT path). To load it, software writes
+``TWIDDLE_ADDR`` and then pairs of ``TWIDDLE_DATA`` writes, bits [31:0] first.
+The second write of a pair writes the 64-bit word into both paths' macros and
+advances the word address by one, wrapping after 63, so 128 data writes after
+one address write load the whole table.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - writer and a reader on one capture bank in one cycle
+     - the writer wins (base revision); the reader retries next cycle.
+       Readers on different banks from the writer proceed in the same cycle
+   * - reader A and reader B on one capture bank in one cycle
+     - reader A wins (base revision); reader B retries next cycle
+   * - writer with the ring full
+     - the writer waits; the sample stays in the slice, and ``smp_ready``
+       falls once the slice is full
+   * - ``TWIDDLE_DATA`` second write while ``CTRL.enable`` is 1 or
+       ``STATUS.busy`` is 1
+     - ``apb_pslverr``, nothing is written, the half pointer returns to the
+       first half and the word address is unchanged
+   * - ``TWIDDLE_DATA`` second write while the ``clk`` domain is in reset
+     - ``apb_pslverr``, nothing is written now or later
+   * - ``rst_n`` asserted while a twiddle write waits
+     - the write is withdrawn and the access ends with ``apb_pslverr``; it
+       never takes place after the release
+   * - ``presetn`` asserted while a twiddle write is in flight
+     - the request is withdrawn at both ends; no macro write follows
+   * - a descriptor offered while both back-ends have not finished the symbol
+       before
+     - ``dsc_ready`` stays low until they have
+   * - a back-end reaching pass 1 before its descriptor is complete
+     - the back-end stalls; the event counts in ``LATE_COUNT`` and sets the
+       descriptor-late flag of the next record
+   * - pass 2 of a slot's first symbol while the reduction of the slot before
+       still reads the sums
+     - pass 2 waits for the release; the other back-end's work and the FFT
+       paths go on
+   * - ``res_ready`` low while a record is produced
+     - the reduction waits; the order of words is unchanged
+   * - ``CTRL.enable`` cleared while a record is produced
+     - the record is completed with the aborted flag in summary 1; no further
+       record starts, and both ready outputs stay low
+   * - ``CTRL.enable`` cleared in mid-slot
+     - the slot is dropped without a record; after the next enable the engine
+       waits for a first-in-slot descriptor
+   * - any APB access in the first cycle after ``presetn`` ends
+     - completes normally; registers read their reset values
+   * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
+     - not accepted until the synchronized enable is seen high (two to three
+       ``clk`` cycles after release when ``CTRL.enable`` is 1)

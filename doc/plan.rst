@@ -1,0 +1,602 @@
+YAMBIO-EVM specification
+========================
+
+YAMBIO-EVM measures the error vector magnitude (EVM) of LTE (up to 5 MHz) and
+NR (up to 10 MHz at 30 kHz subcarrier spacing) OFDM signals for a handheld
+production-test set. Every OFDM symbol, already corrected for timing and
+frequency upstream, is demodulated at two FFT windows placed inside the cyclic
+prefix. Window A sits at the early offset and window B at the late offset.
+Each window has its own FFT path and back-end, with its own common-phase
+tracking and zero-forcing equalizer, and the slot-end reduction reports both
+windows' EVM, per subcarrier and per slot, and which window is worse.
+
+The block is the level ``yambio_evm``, closed flat in IHP SG13G2 at 115 MHz
+with 14 SRAM macros. It is then changed by two functional ECOs, ECO A
+(capture arbitration) and ECO B (sticky FFT overflow flags), each applied as a
+script on the routed database.
+
+The ports and registers, with the outcome wherever requests meet on one
+resource, are specified in the interface specification (``doc/interface.rst``).
+This document gives the function, the arithmetic, the budgets and the physical
+plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk``
+     - 115 MHz (8.70 ns), all processing
+   * - ``pclk``
+     - 50 MHz (20 ns), APB registers, asynchronous to ``clk``
+   * - ``rst_n``
+     - clears the ``clk`` domain, asserted asynchronously, released through a
+       reset synchronizer
+   * - ``presetn``
+     - clears the ``pclk`` domain, asserted asynchronously, released through a
+       reset synchronizer
+   * - mode ``func``
+     - functional operation at the clock rates above
+   * - mode ``shift``
+     - scan shift with both clocks at 25 MHz (40 ns), ``scan_en`` = 1,
+       ``test_mode`` = 1
+
+Each reset must be asserted for at least 120 ns, which is 6 ``pclk`` and 13
+``clk`` cycles. That covers the two-flop synchronizers of both domains, the
+release synchronizer, and one full handshake in either direction.
+
+What each reset alone does:
+
+* ``rst_n`` clears the ``clk`` domain: capture ring pointers, FFT paths,
+  back-ends, descriptor store, reduction, counters and the output register.
+  A result record in progress is cut short and ``res_valid`` falls at once,
+  so the consumer must be cleared with it. ``smp_ready`` and ``dsc_ready``
+  stay low while ``rst_n`` is asserted and until the synchronized enable is
+  seen high again after release. The register bank keeps its contents.
+  ``STATUS`` shows the ``clk`` domain in reset, and an APB access that needs
+  the ``clk`` domain (a twiddle write) ends with ``apb_pslverr``. A twiddle
+  write that was pending when ``rst_n`` arrived is withdrawn and never takes
+  place later.
+* ``presetn`` clears the register bank, so ``CTRL.enable`` falls. The ``clk``
+  domain sees the enable fall through its synchronizer, stops, finishes a
+  result record in progress with the aborted flag set in its summary, and
+  keeps its ready outputs low. A twiddle write that was in flight between the
+  domains is withdrawn at the ``clk`` end as well, so no write of stale data
+  follows.
+
+Both ends of every handshake are cleared by either reset. The other domain's
+reset arrives through a synchronizer (``clk_alive`` into ``pclk``,
+``preset_alive`` into ``clk``).
+
+Number formats
+--------------
+
+``WORD_WIDTH`` (W) is the FFT data width, 14 to 16, planned at 16. All
+arithmetic is on two's complement integers. ``a >> n`` is an arithmetic shift
+right (floor division by 2^n), ``sat(x, n)`` clamps x to the n-bit signed
+range, and ``bitlen(x)`` is the number of bits of a positive integer (bitlen(1)
+= 1). A complex value is a pair (re, im). A 32-bit complex word holds re in
+bits [15:0] and im in bits [31:16], sign-extended from W bits.
+
+Input samples carry I in ``smp_data[31:16]`` and Q in ``smp_data[15:0]``. The
+FFT takes ``x = (I >> (16 - W), Q >> (16 - W))``.
+
+Constellations use the unit 4096, so that every modulation has a mean power of
+2 x 4096^2 = 2^25 per point. The level step A per axis is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - modulation
+     - levels per axis (L)
+     - A
+   * - 0
+     - unused
+     - \-
+     - \-
+   * - 1
+     - QPSK
+     - 2
+     - 2896
+   * - 2
+     - 16QAM
+     - 4
+     - 1295
+   * - 3
+     - 64QAM
+     - 8
+     - 632
+   * - 4
+     - 256QAM
+     - 16
+     - 314
+   * - 5
+     - reference
+     - 2 (given)
+     - 2896
+   * - 6 to 15
+     - unused
+     - \-
+     - \-
+
+A point has axis values (2i + 1 - L) x A for i = 0 to L - 1. A reference point
+is (+-2896, +-2896) with the signs given by the descriptor.
+
+Data flow
+---------
+
+Capture
+~~~~~~~
+
+Samples enter through a two-entry input slice whose occupancy drives
+``smp_ready``. The writer stores the slice's head sample into the capture ring
+of 1,024 samples, one a cycle at most, when ``capture_arbiter`` grants it. The
+ring lies in four single-port 256x32 banks interleaved on address bits [1:0]
+(bank = address[1:0], word = address[9:2]). Ring pointers are 11 bits, so that
+a full ring and an empty one differ.
+
+A sample with ``smp_tag[0]`` set is the first sample of a symbol, and
+``smp_tag[1]`` on that sample marks a long cyclic prefix. When such a sample
+is written, its ring address and prefix type enter the symbol-start FIFO
+(four entries) with a process bit. While that FIFO is full, a tagged sample is
+not written, and the slice fills.
+
+Each window has a reader. For a symbol starting at ring address s with prefix
+length cp (``CP_LENGTH``, normal or long) the reader of a window with offset o
+(``CONFIG``, early offset for window A, late offset for window B, per prefix
+type) reads sample n = 0 to 511 of the useful symbol from
+
+    s + o + ((n + d) mod 512), where d = cp - o.
+
+A window that starts d samples before the end of the prefix is the symbol
+turned round by d samples. Reading in this rotated order gives the FFT the
+unrotated symbol, so the bins carry no phase ramp and the window's samples,
+and so its EVM, are unchanged. The reader starts when its FFT path is idle and
+the ring holds the last sample of the window (address s + o + 511). It issues
+one read a cycle when granted, and the samples reach the FFT path in order
+through two register stages, marked valid and last.
+
+Each reader keeps a tail, the address s + o of the window that it is reading
+or will read next. The ring's fill is write pointer minus the older tail, or 0
+when neither reader has a symbol pending. The writer may store a sample only
+while the fill is below 1,024, so a sample that a reader still needs is never
+overwritten. Free space is 1,024 minus the fill, and the arbiter also receives
+the slice occupancy, so that ECO A counts free space with the samples already
+accepted. A cycle in which the slice holds a sample and the ring is full is a
+capture-full event.
+
+Symbol pairing
+~~~~~~~~~~~~~~
+
+After the engine is enabled, or after ``rst_n``, the engine is out of step
+with the frame controller. Descriptors are accepted and dropped until one
+marked first in slot is complete, which arms the engine. The next symbol start
+tagged long cyclic prefix that is written while armed is paired with that
+descriptor, and every later symbol start is paired with the next descriptor in
+order. Symbol starts before that are dropped: they enter the FIFO with the
+process bit clear, and the readers pass over them. A long prefix marks a slot
+start in both formats, and the descriptor must be complete before the first
+sample of that symbol is written.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is one symbol, a sequence of 32-bit words ending with
+``dsc_last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - header: [3:0] symbol number in the slot, [4] first in slot, [5] last in
+       slot, [6] DC skip
+   * - 1 to 4
+     - modulation codes, 4 bits per resource block: resource block r in word
+       1 + r / 8, bits [4 (r mod 8) + 3 : 4 (r mod 8)]
+   * - 5 on
+     - one word for each reference resource block (code 5) in increasing
+       order: bits [2i + 1] and [2i] are the signs of I and Q of subcarrier i
+       (0 to 11), 1 meaning negative
+
+Resource blocks at or above ``CONFIG.rb_count`` are ignored. Reference words
+beyond the number of reference resource blocks are ignored, and a reference
+resource block without a word uses all signs positive. Words after the 30th
+are accepted and ignored. The descriptor store holds one descriptor in flops.
+It accepts a descriptor once both back-ends have finished the symbol before,
+which leaves about 2,800 cycles for it to arrive. A back-end that reaches
+pass 1 without a complete descriptor for its symbol stalls, and that is a
+descriptor-late event.
+
+A symbol opens a new slot if its descriptor is marked first in slot or if the
+symbol before it was marked last in slot. A slot closes with a symbol marked
+last in slot. At most 15 symbols are counted in a slot.
+
+FFT path
+~~~~~~~~
+
+Each path is a 512-point radix-2 decimation-in-time transform, in place, in
+two two-port 256x32 banks. The working address a (9 bits) lies in bank
+parity(a) at word a[8:1], so both operands of a butterfly, whose addresses
+differ in one bit, are always in different banks. Input sample n goes to
+address bitrev9(n), so the output bin k lies at address k.
+
+Every butterfly, with a and b the operands and w the twiddle (Q2.14, so that
+16384 is 1.0), computes with t = b w:
+
+    t.re = b.re w.re - b.im w.im
+    t.im = b.re w.im + b.im w.re
+    a' = sat((a 2^14 + t + 2^14) >> 15, W), for each component
+    b' = sat((a 2^14 - t + 2^14) >> 15, W), for each component
+
+so each stage halves the result with rounding. A clamped component is a saturation
+event for the path. The nine stages together give DFT(x) / 512.
+
+The first stage has the twiddle 16384 and is merged with the load: samples 0
+to 255 are written to their bit-reversed addresses, and for sample n = 256 to
+511 the partner n - 256 is read back and both outputs are written to
+addresses bitrev9(n - 256) and bitrev9(n). Stage s = 1 to 8 pairs addresses j
+and j + 2^s within each group of 2^(s+1) and uses the twiddle index
+k = (j mod 2^s) 2^(8-s). The recursion from read address to write-back takes
+at most eight cycles, and each stage waits for the pipeline to drain before
+the next starts.
+
+The twiddle of index k (0 to 255) is W_k = (round(16384 cos(2 pi k / 512)),
+round(-16384 sin(2 pi k / 512))) with round(x) = floor(x + 0.5). Each path's
+64x64 macro holds W_m in bits [31:0] and W_(m+64) in bits [63:32] of word m
+(m = 0 to 63). An index k of 128 or more uses W_(k-128) times -j, that is
+(im, -re). Software writes the table through ``TWIDDLE_ADDR`` and
+``TWIDDLE_DATA`` while the engine is disabled. Twiddle reads are issued ahead
+of the data reads, so the macro's read time is off the recursion.
+
+The bins stay in the banks until the back-end has finished pass 2, and the
+back-end reads bin k at address k.
+
+Back-end
+~~~~~~~~
+
+The subcarrier range is ``FIRST_SC`` (a bin index) and ``CONFIG.rb_count``
+resource blocks of 12 subcarriers, at most 25, so N = 12 ``rb_count`` is at
+most 300. Subcarrier j (0 to N - 1) lies in resource block j / 12 and in bin
+
+    b(j) = (FIRST_SC + j + e) mod 512, with e = 1 if DC skip and j >= N / 2,
+    else 0.
+
+A subcarrier is used if its resource block's code is 1 to 5. The range holds
+while the engine is enabled.
+
+Each back-end keeps a factor (u, g, s): a unit phasor u in Q2.14, a gain
+mantissa g of 15 bits and a shift s (0 to 31). From it follow the slicing
+factor F = ((u.re g) >> 14, (u.im g) >> 14) with shift s, and, with the slot
+gain (gs, ss), the accumulation factor Fa = ((u.re gs) >> 14, (u.im gs) >> 14)
+with shift ss. After enable or ``rst_n`` the factor is u = (16384, 0),
+g = ``GAIN_INIT.mantissa``, s = ``GAIN_INIT.shift``, and the slot gain equals
+(g, s). Applying a factor (f, s) to a bin Y gives
+
+    apply(Y, f, s).re = sat(rnd(Y.re f.re - Y.im f.im, s), 16)
+    apply(Y, f, s).im = sat(rnd(Y.re f.im + Y.im f.re, s), 16)
+    rnd(v, 0) = v, rnd(v, s) = (v + 2^(s-1)) >> s for s >= 1
+
+The slicer decides each axis value z of a point for a code with L levels and
+step A:
+
+    c = min(L / 2 - 1, floor(|z| / (2 A)))
+    x = (2 c + 1) A, negated if z < 0
+
+For a reference subcarrier X is the reference point.
+
+**Pass 1** reads every subcarrier of the range once. For each used subcarrier
+it forms Yd = apply(Y, F, s) with the factor of the symbol before, takes X as
+the slicer's decision on Yd (or the reference), and accumulates
+
+    P.re += Y.re X.re + Y.im X.im
+    P.im += Y.im X.re - Y.re X.im
+    Q    += X.re^2 + X.im^2
+
+P is 38 bits signed and Q 34 bits unsigned, which holds 300 subcarriers at
+full scale.
+
+**Solve.** The factor is loaded only if Q is not zero and P is not zero, so a
+symbol with no used subcarrier keeps the factor of the symbol before:
+
+    k  = bitlen(max(|P.re|, |P.im|)) - 15
+    p  = P >> k (or P << -k if k < 0), each component
+    m  = floor(sqrt(p.re^2 + p.im^2))
+    u.re = sign(p.re) floor(|p.re| 2^14 / m)
+    u.im = -sign(p.im) floor(|p.im| 2^14 / m)
+    j  = bitlen(Q) - 15
+    q  = Q >> j (or Q << -j if j < 0)
+    g  = floor(q 2^14 / m)
+    s  = clamp(14 + k - j, 0, 31)
+
+u is then conj(P) / |P| in Q2.14, and F = u g 2^-s is Q conj(P) / |P|^2, which
+maps a bin to constellation units. The slot gain (gs, ss) is set to the
+factor's (g, s) after the solve of the first symbol of a slot, and again after
+each solve that loads a factor until one has loaded in the slot. It is
+therefore the gain of the slot's first symbol that carried data.
+
+**Pass 2** reads each subcarrier again, forms Zs = apply(Y, F, s) with the new
+factor, takes X as the slicer's decision on Zs (or the reference), forms the
+accumulated value Za = apply(Y, Fa, ss), and updates the subcarrier's sums:
+
+    Szx.re += (Za.re X.re + Za.im X.im) >> 2
+    Szx.im += (Za.im X.re - Za.re X.im) >> 2
+    Szz    += (Za.re^2 + Za.im^2) >> 4
+    Sxx    += X.re^2 + X.im^2
+
+Za is rotated by the symbol's common phase alone and scaled by one gain for
+the whole slot, so a change of amplitude from symbol to symbol stays in the
+measurement. The full factor is used only for the decision.
+
+The first symbol of a slot writes the sums of every subcarrier of the range
+without reading them: the terms above for a used subcarrier and zero for an
+unused one. A later symbol reads, adds and writes the sums of its used
+subcarriers only, at two cycles a subcarrier, because the 512x64 macros are
+single-port. Szx.re and Szx.im saturate at the 32-bit signed range, Szz at
+2^31 - 1 and Sxx at 2^32 - 1, and a saturation sets the subcarrier's overrange
+bit. Fourteen symbols at full scale (|Za| components up to 2^15, X up to
+4,710) fit without saturation at ``WORD_WIDTH`` 16.
+
+Each window's subcarrier j uses word j of its two 512x64 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits [63:32]
+     - bits [31:0]
+   * - sums 0
+     - Szx.im
+     - Szx.re
+   * - sums 1
+     - overrange (bit 63), Szz (bits 62:32)
+     - Sxx
+
+Pass 2 waits while the reduction of the slot before still holds the sums.
+
+Slot-end reduction
+~~~~~~~~~~~~~~~~~~
+
+The reduction starts when both back-ends have finished the last symbol of a
+slot, and releases the sums when it has read the last word. It takes the
+subcarriers j = 0 to N - 1 in order, window A then window B for each, and for
+each computes
+
+    if Sxx = 0:        code = 0xFFFF (unused), no contribution
+    elif overrange:    code = 0xFFFE, no contribution, overrange flag
+    else:
+        D = Sxx Szz - Szx.re^2 - Szx.im^2  (signed, 65 bits)
+        D = max(D, 0)
+        code = ratio16(D, Szx.re^2 + Szx.im^2)
+        E += Sxx value(code) 2^24, floored, saturating at 2^64 - 1
+        S += Sxx
+
+where the code is the subcarrier's EVM squared after the slot's zero-forcing
+equalizer C = Szx / Sxx. D is computed signed and clamped, because the floored
+terms of Szz and Szx can make it slightly negative for a perfect subcarrier.
+Each window's slot EVM squared is ratio16(E, S 2^24), or 0xFFFF if S is zero.
+The worse window is B if its slot code is greater than A's, else A.
+
+A 16-bit EVM code has an exponent e in bits [15:10] and a mantissa m in bits
+[9:0], with value(code) = (1024 + m) 2^(e - 58) for e from 1 to 62, and 0 for
+the code 0x0000. Codes from 0xFC00 are marks. The code is monotonic in the
+value, so codes compare as unsigned numbers.
+
+    ratio16(N, D):
+        if N = 0: return 0x0000
+        if D = 0: return 0xFBFF
+        nN = bitlen(N), nD = bitlen(D)
+        Nm = top 16 bits of N (N >> (nN - 16), or N << (16 - nN))
+        Dm = top 16 bits of D
+        q = floor(Nm 2^16 / Dm)
+        if q >= 2^16: m11 = q >> 6, x = nN - nD
+        else:         m11 = q >> 5, x = nN - nD - 1
+        e = x + 48
+        if e <= 0: return 0x0000
+        if e >= 63: return 0xFBFF
+        return e 2^10 + m11 - 1024
+
+The term Sxx value(code) 2^24 is (Sxx (1024 + m)) << (e - 34), or >> (34 - e)
+when e is below 34.
+
+The reduction has one shared pipelined 32x32 multiplier and one shared divider
+on the normalized 16-bit mantissas, which accepts a division every four
+cycles.
+
+Result records
+~~~~~~~~~~~~~~
+
+A record is N + 3 words on ``res_data``, with ``res_last`` on the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - header
+     - [31:24] 0xE5, [23:16] record number since enable (modulo 256),
+       [8:0] N
+   * - trace j (0 to N - 1)
+     - [15:0] window A code, [31:16] window B code of subcarrier j
+   * - summary 0
+     - [15:0] window A slot code, [31:16] window B slot code
+   * - summary 1
+     - [0] worse window (1 = B), [1] FFT saturation in path A, [2] FFT
+       saturation in path B, [3] descriptor late, [4] capture full,
+       [5] aborted, [6] overrange, [11:8] symbols in the slot
+
+The saturation flags cover the FFTs of the slot's symbols. Descriptor late and
+capture full report events since the summary of the record before (or since
+enable), and aborted says that the enable fell while the record was being
+produced. A record that has started is always completed, except when ``rst_n``
+clears the ``clk`` domain.
+
+Throughput
+----------
+
+Each window path must finish a symbol within 4,000 cycles, against the 4,103
+cycles of a 548-sample symbol at 15.36 Msps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window path, one symbol
+     - cycles
+   * - load with the first stage, including stalls from the writer and the
+       other reader
+     - 576
+   * - eight stages of 256 butterflies, with 8 cycles of drain each
+     - 2,112
+   * - pass 1 over 300 subcarriers and pipeline
+     - 320
+   * - factor solve
+     - 80
+   * - pass 2 at two cycles a subcarrier and pipeline
+     - 620
+   * - total, against 4,000 required and 4,103 available
+     - 3,708
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot-end reduction
+     - cycles
+   * - 600 subcarrier words at four products each
+     - 2,400
+   * - multiplier, normalizer and divider latency
+     - 60
+   * - the two slot divisions and the summary
+     - 40
+   * - total, against about 3,000 before the sums are needed again
+     - 2,500
+
+The next slot's first symbol needs the sums at its pass 2, 3,088 cycles after
+its load began (load, FFT, pass 1 and solve), so the reduction does not stall
+it while the result consumer keeps up. A stalled consumer slows the engine but
+never corrupts a slot.
+
+The bench's workload run offers a sample every cycle for three slots of 14
+symbols and prints ``FIGURE path_cycles N``, where N is the largest interval in
+``clk`` cycles between the acceptance of successive symbol starts after the
+first slot. The goal ``bench_path_cycles`` is at most 4,000.
+
+Test and clock gating
+---------------------
+
+Full scan has eight chains: ``scan_in[0]`` to ``scan_in[6]`` for the ``clk``
+domain and ``scan_in[7]`` for the ``pclk`` domain, so no chain mixes clocks
+and no lockup latch is needed. Flops are swapped to scan flops after the
+floorplan and stitched by location after the first global placement. No chain
+ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens every clock gate.
+
+Each FFT path, back-end, the reduction and the descriptor store sit behind a
+clock gate (``clock_gate``, a wrapper of sg13g2_slgcp_1). Its enable is the
+synchronized engine enable, held one cycle longer so that each unit sees the
+enable fall and returns to idle; the FFT paths' gates also open for a twiddle
+write, and the back-ends' and the reduction's while a reduction runs. The
+register bank's write clocks are gated by synthesis.
+
+Both clocks enter at the north edge. The ``clk`` tree runs down the central gap
+between the FFT and back-end columns into the lane channels. The fanout limit
+of 8 in the Liberty limits leaves to 8 sinks, and leaves that drive
+``capture_arbiter``, the FFT saturation logic and ``STATUS`` hold at most 6, so
+that the ECO flops can join them.
+
+Floorplan
+---------
+
+The die is about 2,560 x 1,700 um (1.5:1), from 46% utilization over 1,284,408
+um2 of macros and an estimated 0.72 mm2 of placed cells with scan.
+Utilization is macro and standard-cell area (scan flops, delay and repair cells
+included, fill excluded) over the core area, measured after placement. The
+outline is fixed at RTL freeze from the measured area.
+
+.. code-block:: text
+
+    north: APB, clk, pclk, resets, scan                                        y~1700
+    +--------------------------------------------------------------------------------+
+    |              twiddle A (R0)                                                    |
+    | cap 0 (R0) |  FFT A bank 0 (R0)          |       sums A0 (R0)                  |
+    | [--------- lane A channel: butterfly A | clk trunk | back-end A ------------]  |
+    | cap 1 (MX) |  FFT A bank 1 (MX)          |       sums A1 (MX)                  |
+    W [ middle channel: writer, arbiter, readers, descriptor store | reduction ]    E
+    | cap 2 (R0) |  FFT B bank 1 (R0)          |       sums B1 (R0)                  |
+    | [--------- lane B channel: butterfly B | KEEP-OUT | back-end B ------------]  |
+    | cap 3 (MX) |  FFT B bank 0 (MX)          |       sums B0 (MX)                  |
+    |            |  twiddle B (MX)                                                   |
+    +--------------------------------------------------------------------------------+
+    x=0   x~440 x~540            x~1325   gap  x~1660                   x~2445   y=0
+
+Lane A (north) and lane B (south) mirror each other about the middle channel.
+In each lane both FFT banks face one channel, which holds the butterfly and
+the FFT controller, and the two sums macros face the back-end's part of the
+same channel. The four capture banks stand in the west column facing the west
+ends of the lane channels. A north-south channel of at least 100 um between
+the capture column and the FFT column carries the bank controls, the write
+data and both readers' data past the inner banks. Every macro signal pin is on
+its bottom edge on Metal2, so R0 macros face down and MX macros face up.
+Macros keep R0 or MX, never a rotation, so that their Metal4 supply pins stay
+vertical. Signals cross macros only east-west on Metal5.
+
+The process monitor keep-out is 160 x 160 um with its lower-left corner at 57%
+of the die width and 20% of its height, in lane B between FFT B and back-end B.
+It holds a placement blockage and routing obstructions on Metal1 to Metal4,
+with a 10 um halo. Samples and descriptors enter on the west edge, results
+leave on the east edge, and APB, clocks, resets and scan are on the north
+edge. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, which carry the block's supply pins. Over the macro field Metal5 is
+shared with signals, so its straps there are only those that the SRAM supply
+pins (VDD!, VDDARRAY!, VSS! on Metal4) need, and they take at most 15% of the
+Metal5 tracks. TopMetal2 belongs to the chip and is not drawn. The static drop
+limit is 3% of each rail at this level. Sign-off feeds the grid at the
+crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps,
+taken as east-west at a 150 um pitch.
+
+Timing plan
+-----------
+
+At the slow corner (1.08 V, 125 C) with 5% derates and 260 ps of setup
+uncertainty, the 512x64 read (6.45 ns clock to output) leaves about 1 ns of
+wire into its output flop, and the 256-word and 64-word reads (5.1 to 5.3 ns)
+about 2.5 ns. Every macro output therefore goes straight into a flop within
+50 um of its pins, with at most one mux level on the 256-word and 64-word
+macros and none on the 512x64. Every macro input comes from a flop or from
+the bank-select logic alone. The grant path from a request flop through the
+arbiter to a capture bank's enable has about 7 ns for about 750 um of wire.
+Multiplier stages are sized so that no stage exceeds 7.5 ns at placement. The
+descriptor input is registered at the west edge and taken to the centre in two
+stages. Every data and handshake port is registered within 100 um of its pin.
+
+The macros' input hold at the slow corner is 0.8 to 1.07 ns against a flop's
+0.3 to 0.4 ns clock to output, so hold repair at both corners adds about one
+delay cell to every address and data input of a macro (about 800 cells at the
+pin edges). The bit-mask inputs are tied high, and the BIST inputs inactive.
+
+Placed slow-corner timing with scan flops, clock gates, derates and
+uncertainty must be within 5% of the period (no worse than -0.435 ns) before
+routing.
+
+ECOs designed in
+----------------
+
+ECO A changes only ``capture_arbiter``, which is kept as a hierarchy boundary
+through synthesis. Its base inputs already include the free space, the slice
+occupancy and every requester's bank, and the writer already obeys a grant.
+With ECO A the readers take turns on a bank, and the writer wins only when the
+free space less the slice occupancy falls below 16 samples. Its region keeps a
+local density of at most 60%.
+
+ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
+write. The saturation events exist in the base, where they are reported per
+slot, and the two ``STATUS`` bits are reserved and read 0.
