@@ -85,7 +85,7 @@ Input samples carry I in ``smp_data[31:16]`` and Q in ``smp_data[15:0]``. The
 FFT takes ``x = (I >> (16 - W), Q >> (16 - W))``.
 
 Constellations use the unit 4096, so that every modulation has a mean power of
-2 x 4096^2 = 2^25 per point. The level step A per axis is:
+4096^2 = 2^24 per point. The level step A per axis is:
 
 .. list-table::
    :header-rows: 1

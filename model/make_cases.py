@@ -1,0 +1,474 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import ofdm_signal as ofdm
+import yambio_model as model
+
+HERE = Path(__file__).resolve().parent
+
+
+SymbolPlan = ofdm.SymbolPlan
+
+NR_FIRST_SC = 512 - 144
+LTE_FIRST_SC = 512 - 150
+
+
+def phasor(gain, degrees):
+    return gain * cmath.exp(1j * math.radians(degrees))
+
+
+def slot_plans(rows, long_symbols=(0,), dc_skip=False):
+    plans = []
+    for number, codes in enumerate(rows):
+        plans.append(SymbolPlan(codes=list(codes), long=number in long_symbols, number=number,
+                                first=number == 0, last=number == len(rows) - 1,
+                                dc_skip=dc_skip))
+    return plans
+
+
+def random_codes(rng, count, choices=(1, 2, 3, 4)):
+    return [int(code) for code in rng.choice(choices, size=count)]
+
+
+def nominal_config(carrier, offsets, rb_field=None, gain=None):
+    if gain is None:
+        gain = ofdm.gain_register(1 / (carrier.level * abs(carrier.channel)))
+    return model.Config(
+        early_normal=offsets[0], late_normal=offsets[1],
+        early_long=offsets[2], late_long=offsets[3],
+        rb_field=carrier.rb_count if rb_field is None else rb_field,
+        first_sc=carrier.first_sc, cp_normal=carrier.cp_normal, cp_long=carrier.cp_long,
+        gain_mantissa=gain[0], gain_shift=gain[1],
+    )
+
+
+def nr_carrier(**settings):
+    settings.setdefault("first_sc", NR_FIRST_SC)
+    settings.setdefault("rb_count", 24)
+    return ofdm.Carrier(cp_normal=36, cp_long=44, **settings)
+
+
+# cases
+
+def nr_workload(rng):
+    carrier = nr_carrier(channel=phasor(0.85, 30))
+    plans = []
+    for slot in range(3):
+        rows = []
+        for number in range(14):
+            if number == 0:
+                codes = [1] * 24
+            elif number == 1:
+                codes = [0 if rb in (5, 17) else 1 for rb in range(24)]
+            elif number == 2:
+                codes = [5] * 24
+            elif number == 11:
+                codes = [5 if rb % 2 == 0 else 4 for rb in range(24)]
+            else:
+                codes = random_codes(rng, 24)
+            rows.append(codes)
+        plans += slot_plans(rows)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    noise = ofdm.noise_for_evm(0.01, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 152
+
+
+def lte_slot(rng):
+    carrier = ofdm.Carrier(first_sc=LTE_FIRST_SC, rb_count=25, cp_normal=36, cp_long=40,
+                           channel=phasor(0.95, -40))
+    rows = [
+        [5] * 25,
+        [1] * 25,
+        [2] * 25,
+        [3] * 25,
+        [5 if rb % 2 == 0 else 1 for rb in range(25)],
+        [4] * 25,
+        random_codes(rng, 25),
+        [5] * 25,
+    ]
+    for _ in range(5):
+        rows.append(random_codes(rng, 25, (0, 1, 2, 3, 4)))
+    rows.append(random_codes(rng, 25))
+    plans = slot_plans(rows, long_symbols=(0, 7), dc_skip=True)
+    config = nominal_config(carrier, (0, 36, 0, 40))
+    noise = ofdm.noise_for_evm(0.015, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 64
+
+
+def windows_r1(rng):
+    carrier = nr_carrier(first_sc=LTE_FIRST_SC, rb_count=25, channel=phasor(1.0, 12))
+
+    # codes above the clamped block count must be ignored
+    beyond = [3, 5, 9, 15, 1, 2, 4]
+    rows = [[5] * 25 + beyond] + [[4] * 25 + beyond] * 13
+    plans = slot_plans(rows)
+    plans[0].extra_words = [0xDEADBEEF]
+    config = nominal_config(carrier, (11, 25, 11, 33), rb_field=31)
+    return config, carrier, plans, 0.0, 64
+
+
+def alloc_r2(rng):
+    carrier = nr_carrier(first_sc=400, rb_count=20, channel=phasor(0.8, 20))
+
+    def block(code, first, count):
+        return [code if first <= rb < first + count else 0 for rb in range(20)]
+
+    beyond = [3, 3, 3, 3, 3]
+    first_slot = [
+        [6 if rb == 3 else 15 if rb == 9 else 12 if rb == 14 else 0 for rb in range(20)],
+        [0] * 20,
+        block(5, 0, 8),
+        block(2, 6, 8),
+        block(1, 12, 8),
+        block(3, 0, 8),
+        [code if 6 <= rb < 14 else 0 for rb, code in enumerate(random_codes(rng, 20))],
+        [0] * 20,
+        block(5, 12, 8),
+        block(2, 0, 8),
+        block(4, 6, 8),
+        block(1, 12, 8),
+        block(3, 0, 10),
+        block(2, 10, 10),
+    ]
+    plans = slot_plans([row + beyond for row in first_slot])
+    plans[0].filler = list(range(20))
+    plans[1].filler = list(range(10, 20))
+    plans[1].codes[22] = 5
+    plans[7].filler = list(range(20))
+    plans[8].reference_words = 6
+
+    second_slot = [[5] * 10 + [1] * 10]
+    for number in range(1, 14):
+        start = (0, 5, 10)[number % 3]
+        second_slot.append([code if start <= rb < start + 10 else 0
+                            for rb, code in enumerate(random_codes(rng, 20))])
+    second = slot_plans([row + beyond for row in second_slot])
+    second[5].extra_words = [0x0BADF00D + index for index in range(28)]
+    plans += second
+
+    config = nominal_config(carrier, (4, 36, 4, 44))
+    noise = ofdm.noise_for_evm(0.007, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 64
+
+
+FULLSCALE_RB = 13
+FULLSCALE_TONE = 12 * FULLSCALE_RB + 5
+
+
+def fullscale_r7(rng):
+    # the other subcarriers of the block are 42 dB down, so the tone sets the gain
+    gains = {j: 1 / 128 for j in range(12 * FULLSCALE_RB, 12 * FULLSCALE_RB + 12)}
+    gains[FULLSCALE_TONE] = 1.0
+    carrier = nr_carrier(channel=phasor(1.0, 0), subcarrier_gains=gains)
+    rows = [[5 if rb == FULLSCALE_RB else 0 for rb in range(24)]] * 14
+    plans = slot_plans(rows)
+    signs = int(rng.integers(0, 1 << 24))
+    for number, plan in enumerate(plans):
+        plan.reference_signs = {FULLSCALE_RB: signs}
+        plan.peak = 32000 * (1.3 if number in (5, 9) else 1.0)
+    config = nominal_config(carrier, (8, 32, 8, 40), gain=(0x4000, 14))
+    return config, carrier, plans, 0.0, 64
+
+
+def amplitude_c2(rng):
+    carrier = nr_carrier(channel=phasor(0.9, -15))
+    rows = [[5] * 24] + [random_codes(rng, 24, (1, 2, 3)) for _ in range(13)]
+    plans = slot_plans(rows)
+    for number, plan in enumerate(plans):
+        plan.amplitude = 1.05 if number % 2 == 0 else 0.95
+    config = nominal_config(carrier, (8, 32, 8, 40),
+                            gain=ofdm.gain_register(1 / (carrier.level * 0.9 * 1.05)))
+    return config, carrier, plans, 0.0, 64
+
+
+SINGLE_RB = 7
+
+
+def single_c5(rng):
+    carrier = nr_carrier(channel=phasor(0.9, 35))
+    rows = [[0 if rb == SINGLE_RB else 5 for rb in range(24)]]
+    for number in range(1, 14):
+        codes = random_codes(rng, 24, (2, 3))
+        codes[SINGLE_RB] = 3 if number == 9 else 0
+        rows.append(codes)
+    plans = slot_plans(rows)
+
+    # a small phase offset on the lone block makes the floored sums go negative
+    plans[9].rb_gains = {SINGLE_RB: phasor(1.0, -2)}
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, plans, 0.0, 64
+
+
+RIPPLE_SUBCARRIER = 100
+
+
+def ripple_c1(rng):
+    carrier = nr_carrier(channel=phasor(1.0, 5), subcarrier_gains={RIPPLE_SUBCARRIER: 1.1})
+    rows = [[5] * 24] + [[4] * 24] * 13
+    plans = slot_plans(rows)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, plans, 0.0, 64
+
+
+CASES = [
+    ("nr_workload", nr_workload, 101),
+    ("lte_slot", lte_slot, 102),
+    ("windows_r1", windows_r1, 103),
+    ("alloc_r2", alloc_r2, 104),
+    ("fullscale_r7", fullscale_r7, 105),
+    ("amplitude_c2", amplitude_c2, 106),
+    ("single_c5", single_c5, 107),
+    ("ripple_c1", ripple_c1, 108),
+]
+
+
+def build_case(name, width=model.WORD_WIDTH):
+    builder, seed = {case: (function, seed) for case, function, seed in CASES}[name]
+    rng = np.random.default_rng(seed)
+    config, carrier, plans, noise, preroll = builder(rng)
+    preroll_plan = SymbolPlan(codes=random_codes(rng, 25, (1, 2)))
+    case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=preroll,
+                          preroll_plan=preroll_plan)
+    engine = model.Engine(config, width=width)
+    records = engine.run(case.samples, case.descriptors)
+    return {"name": name, "config": config, "carrier": carrier, "plans": plans,
+            "noise": noise, "case": case, "engine": engine, "records": records}
+
+
+# files
+
+def hex_lines(entries, digits):
+    lines = [f"{len(entries):0{digits}x}"]
+    lines += [f"{entry:0{digits}x}" for entry in entries]
+    return "\n".join(lines) + "\n"
+
+
+def write_case(folder, built):
+    folder.mkdir(parents=True, exist_ok=True)
+    registers = built["config"].registers()
+    config_entries = [model.REGISTER_ADDRESS[name] << 32 | registers[name]
+                      for name in ("CONFIG", "FIRST_SC", "CP_LENGTH", "GAIN_INIT")]
+    sample_entries = [tag << 32 | data for tag, data in built["case"].samples]
+    descriptor_entries = [int(last) << 32 | word for last, word in built["case"].descriptors]
+    expected_entries = [int(last) << 32 | word
+                        for last, word in model.expected_stream(built["records"])]
+    (folder / "config.hex").write_text(hex_lines(config_entries, 11))
+    (folder / "samples.hex").write_text(hex_lines(sample_entries, 9))
+    (folder / "descriptors.hex").write_text(hex_lines(descriptor_entries, 9))
+    (folder / "expected.hex").write_text(hex_lines(expected_entries, 9))
+    return len(sample_entries), len(descriptor_entries), len(expected_entries)
+
+
+def percent(code):
+    if code == model.UNUSED_CODE:
+        return "unused"
+    if code == model.OVERRANGE_CODE:
+        return "overrange"
+    return f"{model.code_percent(code):.2f}"
+
+
+def used_codes(codes):
+    return [code for code in codes if code < 0xFC00]
+
+
+README_HEAD = """\
+Test cases
+==========
+
+This folder is generated by ``model/make_cases.py`` from the reference model
+(``model/yambio_model.py``) and the signal generator (``model/ofdm_signal.py``), and
+must not be edited by hand. After a change to either, regenerate it from the
+repository root with::
+
+    python3 model/make_cases.py
+
+The run is deterministic, because every case draws from its own fixed seed.
+The expected results hold for ``WORD_WIDTH`` 16.
+
+Every case folder holds four files for the testbench, each of them plain hex
+readable by ``$readmemh``, one value a line. The first line is the number of
+entries that follow, in the same digit width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - entry
+   * - ``config.hex``
+     - ``{addr[11:0], data[31:0]}``, the writes to ``CONFIG``, ``FIRST_SC``,
+       ``CP_LENGTH`` and ``GAIN_INIT`` made before the enable
+   * - ``samples.hex``
+     - ``{2'b00, tag[1:0], data[31:0]}``, the sample stream in order
+   * - ``descriptors.hex``
+     - ``{3'b000, last, data[31:0]}``, the descriptor words in order
+   * - ``expected.hex``
+     - ``{3'b000, last, data[31:0]}``, every result word of the case in order
+
+``twiddle.hex`` holds the 128 ``TWIDDLE_DATA`` writes that follow
+``TWIDDLE_ADDR`` = 0 and is shared by all cases. Summary 1 bits [5:3] are
+written as 0 and must be masked, because they depend on timing.
+
+Cases
+-----
+
+Every case starts with at least 600 samples (untagged samples and one
+normal-prefix symbol) that the engine drops while it waits for the first
+long-prefix start. The EVM columns give the slot codes of each record,
+decoded to percent, for window A and window B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - samples
+     - symbols
+     - result words
+     - slot EVM A (%)
+     - slot EVM B (%)
+     - summary 1
+     - content
+"""
+
+README_TAIL = """
+Notes on single cases
+---------------------
+
+In the noise-free NR cases the subcarrier on bin 0 (subcarrier 144, or 150 in
+``windows_r1``) reports about 1% while its neighbours stay near 0.2%. Every butterfly rounds halves upwards, and the small offset
+that this leaves collects in bin 0, where the equalizer cannot remove it.
+
+In ``fullscale_r7`` the reference tone on subcarrier {tone} reaches
+{tone_level} per axis at the output of the accumulation
+factor, so its sums run close to their limits without overrange. Symbols 5 and 9 are driven 30%
+beyond full scale, are clipped at the input and saturate both FFT paths, so
+summary 1 bits 1 and 2 are set. The other eleven subcarriers of the block are
+42 dB below the tone, and the clipping products in those two symbols raise
+them to at most {weak}%, which dominates the slot figure.
+
+In ``single_c5`` resource block {single_rb} carries data in symbol 9 alone. Its
+exact D is 0, but the floored sums make it negative on {negative} of its
+subcarriers in at least one window, and these must report code 0x0000.
+
+``ripple_c1`` shows a limit of the measurement. Subcarrier {ripple} has a gain
+of 1.1 while every other subcarrier has 1.0. The zero-forcing equalizer of the
+reduction would remove that gain completely, but the decisions are taken
+before it with the common factor of the symbol, so the 256QAM levels 11 and 13
+are decided one level too high. The subcarrier therefore reports
+{ripple_a}% (window A) and {ripple_b}% (window B) instead of 0, while no other
+subcarrier reports more than {neighbour}%. Over uniformly drawn levels the
+expected figure is 7.7%, and the 13 data symbols of the case give the value
+above.
+"""
+
+
+def readme(summaries, details):
+    lines = [README_HEAD.rstrip("\n")]
+    for item in summaries:
+        lines.append(f"   * - ``{item['name']}``")
+        lines.append(f"     - {item['samples']}")
+        lines.append(f"     - {item['symbols']}")
+        lines.append(f"     - {item['words']}")
+        lines.append(f"     - {item['slot_a']}")
+        lines.append(f"     - {item['slot_b']}")
+        lines.append(f"     - {item['summary1']}")
+        lines.append(f"     - {item['content']}")
+    lines.append(README_TAIL.format(**details))
+    return "\n".join(lines)
+
+
+CONTENT = {
+    "nr_workload": "NR 30 kHz, 24 RBs about DC, three slots of mixed QPSK to 256QAM "
+                   "with reference blocks, 1% EVM of noise, flat channel",
+    "lte_slot": "LTE 5 MHz, 25 RBs with DC skip, windows at 0 and the full prefix, "
+                "all five codes, 1.5% EVM of noise",
+    "windows_r1": "NR, windows at 11 and 25 (long 11 and 33), 256QAM, noise-free, "
+                  "block count field 31 acting as 25",
+    "alloc_r2": "NR, allocation from symbol 2, hopping blocks, an empty symbol 7, "
+                "then a second slot",
+    "fullscale_r7": "NR, full-scale reference tone for a slot, two clipped symbols",
+    "amplitude_c2": "NR, noise-free, even symbols 5% high and odd symbols 5% low",
+    "single_c5": "NR, noise-free, one block used in a single symbol",
+    "ripple_c1": "NR, 256QAM, noise-free, one subcarrier with a gain of 1.1",
+}
+
+
+def generate(out_dir):
+    out_dir = Path(out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    twiddles = model.twiddle_writes(model.twiddle_table())
+    (out_dir / "twiddle.hex").write_text(hex_lines(twiddles, 8))
+
+    summaries = []
+    details = {}
+    built_cases = {}
+    for name, _, _ in CASES:
+        built = build_case(name)
+        built_cases[name] = built
+        samples, descriptors, words = write_case(out_dir / name, built)
+        records = built["records"]
+        summaries.append({
+            "name": name,
+            "samples": samples,
+            "symbols": len(built["plans"]),
+            "words": words,
+            "slot_a": ", ".join(percent(r.window_a.slot_code) for r in records),
+            "slot_b": ", ".join(percent(r.window_b.slot_code) for r in records),
+            "summary1": ", ".join(f"0x{r.summary1:03X}" for r in records),
+            "content": CONTENT[name],
+            "descriptors": descriptors,
+            "records": records,
+        })
+
+    record = built_cases["fullscale_r7"]["records"][0]
+    backend = built_cases["fullscale_r7"]["engine"].backends[0]
+    levels = [max(abs(z[0]), abs(z[1])) for step in backend.trace
+              for j, z, x in step["pass2"] if j == FULLSCALE_TONE]
+    details["tone"] = FULLSCALE_TONE
+    details["tone_level"] = f"{min(levels)} to {max(levels)} in magnitude"
+    block = range(12 * FULLSCALE_RB, 12 * FULLSCALE_RB + 12)
+    details["weak"] = percent(max(record.window_a.codes[j] for j in block))
+
+    record = built_cases["single_c5"]["records"][0]
+    lone = range(12 * SINGLE_RB, 12 * SINGLE_RB + 12)
+    negative = sum(1 for j in lone
+                   if (record.window_a.raw_d[j] or 0) < 0 or (record.window_b.raw_d[j] or 0) < 0)
+    details["single_rb"] = SINGLE_RB
+    details["negative"] = negative
+
+    record = built_cases["ripple_c1"]["records"][0]
+    details["ripple"] = RIPPLE_SUBCARRIER
+    details["ripple_a"] = percent(record.window_a.codes[RIPPLE_SUBCARRIER])
+    details["ripple_b"] = percent(record.window_b.codes[RIPPLE_SUBCARRIER])
+    others = [code for window in (record.window_a, record.window_b)
+              for j, code in enumerate(window.codes) if j != RIPPLE_SUBCARRIER]
+    details["neighbour"] = percent(max(used_codes(others)))
+
+    (out_dir / "README.rst").write_text(readme(summaries, details))
+    return summaries, built_cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=str(HERE.parent / "tests" / "cases"))
+    arguments = parser.parse_args()
+    summaries, _ = generate(arguments.out)
+    for item in summaries:
+        print(f"{item['name']:14s} samples {item['samples']:6d} descriptor words "
+              f"{item['descriptors']:5d} result words {item['words']:5d}")
+        for record in item["records"]:
+            traces = [code for window in (record.window_a, record.window_b)
+                      for code in used_codes(window.codes)]
+            print(f"    record {record.number}: slot A {percent(record.window_a.slot_code)}%"
+                  f" B {percent(record.window_b.slot_code)}%, subcarriers"
+                  f" {percent(min(traces))}% to {percent(max(traces))}%,"
+                  f" summary 1 0x{record.summary1:03X}")
+
+
+if __name__ == "__main__":
+    main()

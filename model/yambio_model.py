@@ -1,0 +1,611 @@
+import math
+from dataclasses import dataclass, field
+from fractions import Fraction
+
+WORD_WIDTH = 16
+FFT_SIZE = 512
+MAX_RESOURCE_BLOCKS = 25
+MAX_DESCRIPTOR_WORDS = 30
+
+UNUSED_CODE = 0xFFFF
+OVERRANGE_CODE = 0xFFFE
+TOP_CODE = 0xFBFF
+
+REFERENCE = 5
+REFERENCE_STEP = 2896
+
+# code: (levels per axis, step)
+MODULATIONS = {
+    1: (2, 2896),
+    2: (4, 1295),
+    3: (8, 632),
+    4: (16, 314),
+    REFERENCE: (2, REFERENCE_STEP),
+}
+
+REGISTER_ADDRESS = {
+    "CTRL": 0x000,
+    "CONFIG": 0x004,
+    "FIRST_SC": 0x008,
+    "CP_LENGTH": 0x00C,
+    "GAIN_INIT": 0x010,
+    "TWIDDLE_ADDR": 0x014,
+    "TWIDDLE_DATA": 0x018,
+}
+
+RECORD_MARK = 0xE5
+
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    bottom = -(1 << (bits - 1))
+    return min(max(value, bottom), top)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def bitrev9(n):
+    result = 0
+    for bit in range(9):
+        result = (result << 1) | ((n >> bit) & 1)
+    return result
+
+
+def pack_complex(re, im):
+    return ((im & 0xFFFF) << 16) | (re & 0xFFFF)
+
+
+def unpack_sample(word):
+    return signed(word >> 16, 16), signed(word, 16)
+
+
+# twiddles
+
+def twiddle_table():
+    table = []
+    for k in range(128):
+        angle = 2 * math.pi * k / FFT_SIZE
+        re = math.floor(16384 * math.cos(angle) + 0.5)
+        im = math.floor(-16384 * math.sin(angle) + 0.5)
+        table.append((re, im))
+    return table
+
+
+def twiddle_writes(table):
+    writes = []
+    for m in range(64):
+        writes.append(pack_complex(*table[m]))
+        writes.append(pack_complex(*table[m + 64]))
+    return writes
+
+
+def twiddle(table, k):
+    if k < 128:
+        return table[k]
+    re, im = table[k - 128]
+    return im, -re
+
+
+# fft path
+
+def fft(samples, table, width=WORD_WIDTH):
+    """Return the 512 bins of one window and whether any butterfly clamped."""
+    data = [None] * FFT_SIZE
+    for n, (re, im) in enumerate(samples):
+        data[bitrev9(n)] = (re >> (16 - width), im >> (16 - width))
+
+    top = (1 << (width - 1)) - 1
+    bottom = -(1 << (width - 1))
+    saturated = False
+    for stage in range(9):
+        span = 1 << stage
+        for base in range(0, FFT_SIZE, 2 * span):
+            for j in range(span):
+                if stage == 0:
+                    w_re, w_im = 16384, 0
+                else:
+                    w_re, w_im = twiddle(table, j << (8 - stage))
+                a_re, a_im = data[base + j]
+                b_re, b_im = data[base + j + span]
+                t_re = b_re * w_re - b_im * w_im
+                t_im = b_re * w_im + b_im * w_re
+                outputs = (
+                    ((a_re << 14) + t_re + (1 << 14)) >> 15,
+                    ((a_im << 14) + t_im + (1 << 14)) >> 15,
+                    ((a_re << 14) - t_re + (1 << 14)) >> 15,
+                    ((a_im << 14) - t_im + (1 << 14)) >> 15,
+                )
+                clamped = [min(max(v, bottom), top) for v in outputs]
+                if clamped != list(outputs):
+                    saturated = True
+                data[base + j] = (clamped[0], clamped[1])
+                data[base + j + span] = (clamped[2], clamped[3])
+    return data, saturated
+
+
+# configuration
+
+@dataclass
+class Config:
+    early_normal: int = 0
+    late_normal: int = 0
+    early_long: int = 0
+    late_long: int = 0
+    rb_field: int = 0
+    first_sc: int = 0
+    cp_normal: int = 36
+    cp_long: int = 44
+    gain_mantissa: int = 0x4000
+    gain_shift: int = 14
+
+    @property
+    def rb_count(self):
+        return min(self.rb_field, MAX_RESOURCE_BLOCKS)
+
+    @property
+    def subcarriers(self):
+        return 12 * self.rb_count
+
+    def window(self, long, late):
+        cp = self.cp_long if long else self.cp_normal
+        if long:
+            offset = self.late_long if late else self.early_long
+        else:
+            offset = self.late_normal if late else self.early_normal
+        return cp, offset
+
+    def registers(self):
+        config = (self.early_normal | self.late_normal << 6 | self.early_long << 12
+                  | self.late_long << 18 | self.rb_field << 24)
+        return {
+            "CONFIG": config,
+            "FIRST_SC": self.first_sc,
+            "CP_LENGTH": self.cp_normal | self.cp_long << 8,
+            "GAIN_INIT": self.gain_mantissa | self.gain_shift << 16,
+        }
+
+    @classmethod
+    def from_registers(cls, registers):
+        config = registers.get("CONFIG", 0)
+        cp_length = registers.get("CP_LENGTH", 0x2C24)
+        gain_init = registers.get("GAIN_INIT", 0x000E4000)
+        return cls(
+            early_normal=config & 0x3F,
+            late_normal=(config >> 6) & 0x3F,
+            early_long=(config >> 12) & 0x3F,
+            late_long=(config >> 18) & 0x3F,
+            rb_field=(config >> 24) & 0x1F,
+            first_sc=registers.get("FIRST_SC", 0) & 0x1FF,
+            cp_normal=cp_length & 0x3F,
+            cp_long=(cp_length >> 8) & 0x3F,
+            gain_mantissa=gain_init & 0x7FFF,
+            gain_shift=(gain_init >> 16) & 0x1F,
+        )
+
+
+# descriptors
+
+@dataclass
+class Descriptor:
+    number: int
+    first: bool
+    last: bool
+    dc_skip: bool
+    codes: list
+    references: list
+
+    @classmethod
+    def parse(cls, words, rb_count):
+        words = list(words[:MAX_DESCRIPTOR_WORDS])
+        header = words[0] if words else 0
+        codes = []
+        for rb in range(rb_count):
+            index = 1 + rb // 8
+            word = words[index] if index < len(words) else 0
+            codes.append((word >> (4 * (rb % 8))) & 0xF)
+
+        reference_words = iter(words[5:])
+        references = []
+        for code in codes:
+            references.append(next(reference_words, 0) if code == REFERENCE else 0)
+
+        return cls(
+            number=header & 0xF,
+            first=bool(header >> 4 & 1),
+            last=bool(header >> 5 & 1),
+            dc_skip=bool(header >> 6 & 1),
+            codes=codes,
+            references=references,
+        )
+
+
+@dataclass
+class Subcarrier:
+    bin: int
+    code: int
+    reference: tuple = None
+
+    @property
+    def used(self):
+        return 1 <= self.code <= REFERENCE
+
+
+def subcarrier_map(config, descriptor):
+    count = config.subcarriers
+    result = []
+    for j in range(count):
+        skip = 1 if descriptor.dc_skip and j >= count // 2 else 0
+        rb = j // 12
+        code = descriptor.codes[rb]
+        reference = None
+        if code == REFERENCE:
+            i = j % 12
+            signs = descriptor.references[rb]
+            re = -REFERENCE_STEP if signs >> (2 * i + 1) & 1 else REFERENCE_STEP
+            im = -REFERENCE_STEP if signs >> (2 * i) & 1 else REFERENCE_STEP
+            reference = (re, im)
+        result.append(Subcarrier((config.first_sc + j + skip) % FFT_SIZE, code, reference))
+    return result
+
+
+# back-end arithmetic
+
+def apply(y, f, shift):
+    re = sat(rnd(y[0] * f[0] - y[1] * f[1], shift), 16)
+    im = sat(rnd(y[0] * f[1] + y[1] * f[0], shift), 16)
+    return re, im
+
+
+def decide_axis(z, levels, step):
+    c = min(levels // 2 - 1, abs(z) // (2 * step))
+    x = (2 * c + 1) * step
+    return -x if z < 0 else x
+
+
+def decide(z, subcarrier):
+    if subcarrier.code == REFERENCE:
+        return subcarrier.reference
+    levels, step = MODULATIONS[subcarrier.code]
+    return decide_axis(z[0], levels, step), decide_axis(z[1], levels, step)
+
+
+def solve(p_re, p_im, q):
+    """Return (u, gain, shift) from the pass 1 sums, or None when nothing loads."""
+    if q == 0 or (p_re == 0 and p_im == 0):
+        return None
+    k = max(abs(p_re), abs(p_im)).bit_length() - 15
+    if k >= 0:
+        p_re, p_im = p_re >> k, p_im >> k
+    else:
+        p_re, p_im = p_re << -k, p_im << -k
+    m = math.isqrt(p_re * p_re + p_im * p_im)
+    u_re = sign(p_re) * ((abs(p_re) << 14) // m)
+    u_im = -sign(p_im) * ((abs(p_im) << 14) // m)
+    j = q.bit_length() - 15
+    q_norm = q >> j if j >= 0 else q << -j
+    gain = (q_norm << 14) // m
+    shift = min(max(14 + k - j, 0), 31)
+    return (u_re, u_im), gain, shift
+
+
+@dataclass
+class Sums:
+    zx_re: int = 0
+    zx_im: int = 0
+    zz: int = 0
+    xx: int = 0
+    overrange: bool = False
+
+
+def saturating_add(value, term, low, high):
+    total = value + term
+    if total > high:
+        return high, True
+    if total < low:
+        return low, True
+    return total, False
+
+
+class WindowBackend:
+    def __init__(self, config):
+        self.config = config
+        self.u = (16384, 0)
+        self.gain = config.gain_mantissa
+        self.shift = config.gain_shift
+        self.slot_gain = (self.gain, self.shift)
+        self.loaded_in_slot = False
+        self.sums = [Sums() for _ in range(config.subcarriers)]
+        self.slot_saturated = False
+        self.trace = []
+
+    def factor(self, gain):
+        return (self.u[0] * gain) >> 14, (self.u[1] * gain) >> 14
+
+    def symbol(self, bins, subcarriers, opens, saturated):
+        # pass 1 with the factor of the symbol before
+        slicing = self.factor(self.gain)
+        p_re = p_im = q = 0
+        for sc in subcarriers:
+            if not sc.used:
+                continue
+            y = bins[sc.bin]
+            x = decide(apply(y, slicing, self.shift), sc)
+            p_re += y[0] * x[0] + y[1] * x[1]
+            p_im += y[1] * x[0] - y[0] * x[1]
+            q += x[0] * x[0] + x[1] * x[1]
+        assert -(1 << 37) <= p_re < (1 << 37) and -(1 << 37) <= p_im < (1 << 37)
+        assert q < (1 << 34)
+
+        # solve and slot gain
+        solution = solve(p_re, p_im, q)
+        if opens:
+            self.loaded_in_slot = False
+            self.slot_saturated = False
+        if solution is not None:
+            self.u, self.gain, self.shift = solution
+        if opens or (solution is not None and not self.loaded_in_slot):
+            self.slot_gain = (self.gain, self.shift)
+        if solution is not None:
+            self.loaded_in_slot = True
+        self.slot_saturated |= saturated
+
+        # pass 2
+        slicing = self.factor(self.gain)
+        accumulating = self.factor(self.slot_gain[0])
+        steps = []
+        for j, sc in enumerate(subcarriers):
+            if not sc.used:
+                if opens:
+                    self.sums[j] = Sums()
+                continue
+            y = bins[sc.bin]
+            z_slice = apply(y, slicing, self.shift)
+            x = decide(z_slice, sc)
+            z = apply(y, accumulating, self.slot_gain[1])
+            old = Sums() if opens else self.sums[j]
+            zx_re, over_re = saturating_add(old.zx_re, (z[0] * x[0] + z[1] * x[1]) >> 2,
+                                            -(1 << 31), (1 << 31) - 1)
+            zx_im, over_im = saturating_add(old.zx_im, (z[1] * x[0] - z[0] * x[1]) >> 2,
+                                            -(1 << 31), (1 << 31) - 1)
+            zz, over_zz = saturating_add(old.zz, (z[0] * z[0] + z[1] * z[1]) >> 4,
+                                         0, (1 << 31) - 1)
+            xx, over_xx = saturating_add(old.xx, x[0] * x[0] + x[1] * x[1],
+                                         0, (1 << 32) - 1)
+            overrange = old.overrange or over_re or over_im or over_zz or over_xx
+            self.sums[j] = Sums(zx_re, zx_im, zz, xx, overrange)
+            steps.append((j, z, x))
+        self.trace.append({"loaded": solution is not None, "u": self.u, "gain": self.gain,
+                           "shift": self.shift, "slot_gain": self.slot_gain,
+                           "pass2": steps})
+
+
+# reduction
+
+def ratio16(numerator, denominator):
+    if numerator == 0:
+        return 0x0000
+    if denominator == 0:
+        return TOP_CODE
+    n_bits = numerator.bit_length()
+    d_bits = denominator.bit_length()
+    n_top = numerator >> (n_bits - 16) if n_bits >= 16 else numerator << (16 - n_bits)
+    d_top = denominator >> (d_bits - 16) if d_bits >= 16 else denominator << (16 - d_bits)
+    q = (n_top << 16) // d_top
+    if q >= 1 << 16:
+        m11 = q >> 6
+        x = n_bits - d_bits
+    else:
+        m11 = q >> 5
+        x = n_bits - d_bits - 1
+    e = x + 48
+    if e <= 0:
+        return 0x0000
+    if e >= 63:
+        return TOP_CODE
+    return (e << 10) + m11 - 1024
+
+
+def code_value(code):
+    """Exact value of an EVM code as a Fraction (None for the marks)."""
+    if code == 0:
+        return Fraction(0)
+    if code >= 0xFC00:
+        return None
+    e = code >> 10
+    m = code & 0x3FF
+    return Fraction(1024 + m) * Fraction(2) ** (e - 58)
+
+
+def code_percent(code):
+    value = code_value(code)
+    if value is None:
+        return None
+    return 100 * math.sqrt(value)
+
+
+def weighted_term(xx, code):
+    if code == 0:
+        return 0
+    e = code >> 10
+    product = xx * (1024 + (code & 0x3FF))
+    return product << (e - 34) if e >= 34 else product >> (34 - e)
+
+
+@dataclass
+class WindowResult:
+    codes: list
+    slot_code: int
+    overrange: bool
+    raw_d: list
+
+
+def reduce_window(sums):
+    codes = []
+    raw_d = []
+    total_e = 0
+    total_s = 0
+    overrange = False
+    for entry in sums:
+        if entry.xx == 0:
+            codes.append(UNUSED_CODE)
+            raw_d.append(None)
+            continue
+        if entry.overrange:
+            codes.append(OVERRANGE_CODE)
+            raw_d.append(None)
+            overrange = True
+            continue
+        power = entry.zx_re ** 2 + entry.zx_im ** 2
+        d = entry.xx * entry.zz - power
+        raw_d.append(d)
+        code = ratio16(max(d, 0), power)
+        codes.append(code)
+        total_e = min(total_e + weighted_term(entry.xx, code), (1 << 64) - 1)
+        total_s += entry.xx
+    slot_code = UNUSED_CODE if total_s == 0 else ratio16(total_e, total_s << 24)
+    return WindowResult(codes, slot_code, overrange, raw_d)
+
+
+@dataclass
+class Record:
+    number: int
+    symbols: int
+    window_a: WindowResult
+    window_b: WindowResult
+    saturated_a: bool
+    saturated_b: bool
+    words: list = field(default_factory=list)
+
+    @property
+    def worse_b(self):
+        return self.window_b.slot_code > self.window_a.slot_code
+
+    @property
+    def summary1(self):
+        return (int(self.worse_b) | int(self.saturated_a) << 1 | int(self.saturated_b) << 2
+                | int(self.window_a.overrange or self.window_b.overrange) << 6
+                | self.symbols << 8)
+
+
+def build_record(number, symbols, window_a, window_b, saturated_a, saturated_b):
+    record = Record(number, symbols, window_a, window_b, saturated_a, saturated_b)
+    count = len(window_a.codes)
+    words = [RECORD_MARK << 24 | (number & 0xFF) << 16 | count]
+    for code_a, code_b in zip(window_a.codes, window_b.codes):
+        words.append(code_b << 16 | code_a)
+    words.append(window_b.slot_code << 16 | window_a.slot_code)
+    words.append(record.summary1)
+    record.words = words
+    return record
+
+
+# engine
+
+def split_descriptors(stream):
+    """Cut a stream of (last, word) pairs into descriptors."""
+    descriptors = []
+    current = []
+    for last, word in stream:
+        current.append(word)
+        if last:
+            descriptors.append(current)
+            current = []
+    return descriptors
+
+
+class Engine:
+    def __init__(self, config, width=WORD_WIDTH, table=None):
+        self.config = config
+        self.width = width
+        self.table = table if table is not None else twiddle_table()
+
+    def pair(self, samples, descriptors):
+        """Return (start, long, descriptor words) for every symbol the engine processes."""
+        pending = list(descriptors)
+        while pending:
+            header = pending[0][0] if pending[0] else 0
+            if header >> 4 & 1:
+                break
+            pending.pop(0)
+
+        paired = []
+        synced = False
+        for index, (tag, _) in enumerate(samples):
+            if not tag & 1:
+                continue
+            long = bool(tag & 2)
+            if not synced:
+                if not (long and pending):
+                    continue
+                synced = True
+            if not pending:
+                break
+            paired.append((index, long, pending.pop(0)))
+        return paired
+
+    def window_samples(self, samples, start, long, late):
+        cp, offset = self.config.window(long, late)
+        d = cp - offset
+        base = start + offset
+        if base + FFT_SIZE > len(samples):
+            return None
+        return [unpack_sample(samples[base + (n + d) % FFT_SIZE][1]) for n in range(FFT_SIZE)]
+
+    def run(self, samples, descriptor_stream):
+        """samples: list of (tag, data); descriptor_stream: list of (last, word)."""
+        config = self.config
+        backends = (WindowBackend(config), WindowBackend(config))
+        self.backends = backends
+        self.symbols = []
+        records = []
+        previous_last = True
+        count = 0
+
+        for start, long, words in self.pair(samples, split_descriptors(descriptor_stream)):
+            windows = [self.window_samples(samples, start, long, late) for late in (False, True)]
+            if None in windows:
+                break
+            descriptor = Descriptor.parse(words, config.rb_count)
+            subcarriers = subcarrier_map(config, descriptor)
+            opens = descriptor.first or previous_last
+            count = 1 if opens else min(count + 1, 15)
+
+            outputs = []
+            for backend, window in zip(backends, windows):
+                bins, saturated = fft(window, self.table, self.width)
+                backend.symbol(bins, subcarriers, opens, saturated)
+                outputs.append((bins, saturated))
+            self.symbols.append({"start": start, "long": long, "descriptor": descriptor,
+                                 "subcarriers": subcarriers, "outputs": outputs,
+                                 "opens": opens})
+
+            if descriptor.last:
+                results = [reduce_window(backend.sums) for backend in backends]
+                records.append(build_record(len(records), count, results[0], results[1],
+                                            backends[0].slot_saturated,
+                                            backends[1].slot_saturated))
+            previous_last = descriptor.last
+        return records
+
+
+def expected_stream(records):
+    stream = []
+    for record in records:
+        for index, word in enumerate(record.words):
+            stream.append((index == len(record.words) - 1, word))
+    return stream
