@@ -1,0 +1,365 @@
+module factor_solver (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               init,
+  input  logic [14:0]        init_gain,
+  input  logic [4:0]         init_shift,
+  input  logic               start,
+  input  logic               slot_first,
+  input  logic signed [37:0] p_re,
+  input  logic signed [37:0] p_im,
+  input  logic [33:0]        q,
+  output logic               done,
+  output logic signed [15:0] f_re,
+  output logic signed [15:0] f_im,
+  output logic [4:0]         f_shift,
+  output logic signed [15:0] fa_re,
+  output logic signed [15:0] fa_im,
+  output logic [4:0]         fa_shift
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    MAGNITUDE,
+    LENGTH,
+    SCALE,
+    SIGN,
+    SQUARE,
+    ROOT,
+    DIVIDE,
+    LOAD,
+    SLOT_GAIN,
+    PRODUCT,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic [2:0] step;
+
+  // factor and slot gain
+  logic signed [16:0] u_re;
+  logic signed [16:0] u_im;
+  logic [14:0]        gain;
+  logic [4:0]         shift;
+  logic [14:0]        slot_gain;
+  logic [4:0]         slot_shift;
+  logic               slot_loaded;
+  logic               loaded;
+
+  // normalization
+  logic [37:0]        magnitude_re;
+  logic [37:0]        magnitude_im;
+  logic               empty;
+  logic [5:0]         p_length;
+  logic [5:0]         q_length;
+  logic signed [6:0]  p_exponent;
+  logic signed [6:0]  q_exponent;
+  logic signed [15:0] scaled_re;
+  logic signed [15:0] scaled_im;
+  logic [14:0]        scaled_q;
+  logic signed [7:0]  shift_raw;
+  logic [15:0]        abs_re;
+  logic [15:0]        abs_im;
+  logic               negative_re;
+  logic               negative_im;
+  logic [31:0]        radicand;
+
+  // shared multiplier, two cycles from operands to product
+  logic signed [17:0] product_a;
+  logic signed [17:0] product_b;
+  logic signed [35:0] product;
+
+  // iterative units
+  logic               root_start;
+  logic [15:0]        root;
+  logic               root_done;
+  logic               divide_start;
+  logic [15:0]        quotient_re;
+  logic [15:0]        quotient_im;
+  logic [15:0]        quotient_gain;
+  logic               divide_done;
+  logic               divide_im_done;
+  logic               divide_gain_done;
+
+  function automatic logic [5:0] bit_length(input logic [37:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int i = 0; i < 38; i++) begin
+      if (value[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // P >> k, or P << -k, kept to 16 bits
+  function automatic logic signed [15:0] normalize(input logic signed [37:0] value,
+                                                   input logic signed [6:0] exponent);
+    logic signed [37:0] shifted;
+    if (exponent < 0) begin
+      shifted = value <<< (-exponent);
+    end else begin
+      shifted = value >>> exponent;
+    end
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    product <= product_a * product_b;
+  end
+
+  assign p_exponent = 7'(p_length) - 7'sd15;
+  assign q_exponent = 7'(q_length) - 7'sd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      step         <= '0;
+      done         <= 1'b0;
+      root_start   <= 1'b0;
+      divide_start <= 1'b0;
+      u_re         <= 17'sd16384;
+      u_im         <= '0;
+      gain         <= 15'h4000;
+      shift        <= 5'd14;
+      slot_gain    <= 15'h4000;
+      slot_shift   <= 5'd14;
+      slot_loaded  <= 1'b0;
+      loaded       <= 1'b0;
+      f_re         <= 16'sh4000;
+      f_im         <= '0;
+      f_shift      <= 5'd14;
+      fa_re        <= 16'sh4000;
+      fa_im        <= '0;
+      fa_shift     <= 5'd14;
+    end else if (init) begin
+      state        <= IDLE;
+      step         <= '0;
+      done         <= 1'b0;
+      root_start   <= 1'b0;
+      divide_start <= 1'b0;
+      u_re         <= 17'sd16384;
+      u_im         <= '0;
+      gain         <= init_gain;
+      shift        <= init_shift;
+      slot_gain    <= init_gain;
+      slot_shift   <= init_shift;
+      slot_loaded  <= 1'b0;
+      loaded       <= 1'b0;
+      f_re         <= 16'(init_gain);
+      f_im         <= '0;
+      f_shift      <= init_shift;
+      fa_re        <= 16'(init_gain);
+      fa_im        <= '0;
+      fa_shift     <= init_shift;
+    end else begin
+      done         <= 1'b0;
+      root_start   <= 1'b0;
+      divide_start <= 1'b0;
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state <= MAGNITUDE;
+          end
+        end
+
+        MAGNITUDE: begin
+          loaded <= 1'b0;
+          state  <= LENGTH;
+        end
+
+        LENGTH: begin
+          state <= empty ? SLOT_GAIN : SCALE;
+        end
+
+        SCALE: begin
+          state <= SIGN;
+        end
+
+        SIGN: begin
+          step  <= '0;
+          state <= SQUARE;
+        end
+
+        // |p|^2 summed into the radicand
+        SQUARE: begin
+          step <= step + 1'b1;
+          if (step == 3'd3) begin
+            root_start <= 1'b1;
+            state      <= ROOT;
+          end
+        end
+
+        ROOT: begin
+          if (root_done) begin
+            divide_start <= 1'b1;
+            state        <= DIVIDE;
+          end
+        end
+
+        DIVIDE: begin
+          if (divide_done) begin
+            state <= LOAD;
+          end
+        end
+
+        LOAD: begin
+          u_re   <= negative_re ? -17'(quotient_re) : 17'(quotient_re);
+          u_im   <= negative_im ? 17'(quotient_im) : -17'(quotient_im);
+          gain   <= quotient_gain[14:0];
+          loaded <= 1'b1;
+          if (shift_raw < 0) begin
+            shift <= 5'd0;
+          end else if (shift_raw > 8'sd31) begin
+            shift <= 5'd31;
+          end else begin
+            shift <= 5'(shift_raw);
+          end
+          state <= SLOT_GAIN;
+        end
+
+        // the slot keeps the gain of its first symbol that loaded a factor
+        SLOT_GAIN: begin
+          if (slot_first || !slot_loaded) begin
+            slot_gain  <= gain;
+            slot_shift <= shift;
+          end
+          slot_loaded <= slot_first ? loaded : (slot_loaded | loaded);
+          step        <= '0;
+          state       <= PRODUCT;
+        end
+
+        // F = u g >> 14 and Fa = u gs >> 14
+        PRODUCT: begin
+          step <= step + 1'b1;
+          unique case (step)
+            3'd2: f_re  <= 16'(product >>> 14);
+            3'd3: f_im  <= 16'(product >>> 14);
+            3'd4: fa_re <= 16'(product >>> 14);
+            3'd5: begin
+              fa_im    <= 16'(product >>> 14);
+              f_shift  <= shift;
+              fa_shift <= slot_shift;
+              state    <= FINISH;
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        FINISH: begin
+          done  <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // multiplier operands
+  always_ff @(posedge clk) begin
+    product_a <= 18'(abs_re);
+    product_b <= 18'(abs_re);
+    if (state == SQUARE && step == 3'd1) begin
+      product_a <= 18'(abs_im);
+      product_b <= 18'(abs_im);
+    end
+    if (state == PRODUCT) begin
+      product_a <= 18'(step[0] ? u_im : u_re);
+      product_b <= 18'(step[1] ? slot_gain : gain);
+    end
+  end
+
+  // normalization datapath
+  always_ff @(posedge clk) begin
+    unique case (state)
+      MAGNITUDE: begin
+        magnitude_re <= p_re[37] ? 38'(-p_re) : 38'(p_re);
+        magnitude_im <= p_im[37] ? 38'(-p_im) : 38'(p_im);
+        empty        <= (p_re == '0 && p_im == '0) || q == '0;
+      end
+      LENGTH: begin
+        p_length <= bit_length(magnitude_re | magnitude_im);
+        q_length <= bit_length(38'(q));
+      end
+      SCALE: begin
+        scaled_re <= normalize(p_re, p_exponent);
+        scaled_im <= normalize(p_im, p_exponent);
+        scaled_q  <= 15'(normalize(38'(q), q_exponent));
+        shift_raw <= 8'sd14 + 8'(p_exponent) - 8'(q_exponent);
+      end
+      SIGN: begin
+        abs_re      <= scaled_re[15] ? 16'(-scaled_re) : 16'(scaled_re);
+        abs_im      <= scaled_im[15] ? 16'(-scaled_im) : 16'(scaled_im);
+        negative_re <= scaled_re[15];
+        negative_im <= scaled_im[15];
+      end
+      SQUARE: begin
+        if (step == 3'd2) begin
+          radicand <= 32'(product);
+        end else if (step == 3'd3) begin
+          radicand <= radicand + 32'(product);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  integer_sqrt #(
+    .ROOT_WIDTH (16)
+  ) u_root (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (root_start),
+    .radicand (radicand),
+    .root     (root),
+    .done     (root_done)
+  );
+
+  serial_divider #(
+    .NUMERATOR_WIDTH   (30),
+    .DENOMINATOR_WIDTH (16),
+    .QUOTIENT_WIDTH    (16)
+  ) u_divide_re (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   ({abs_re, 14'd0}),
+    .denominator (root),
+    .quotient    (quotient_re),
+    .done        (divide_done)
+  );
+
+  serial_divider #(
+    .NUMERATOR_WIDTH   (30),
+    .DENOMINATOR_WIDTH (16),
+    .QUOTIENT_WIDTH    (16)
+  ) u_divide_im (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   ({abs_im, 14'd0}),
+    .denominator (root),
+    .quotient    (quotient_im),
+    .done        (divide_im_done)
+  );
+
+  serial_divider #(
+    .NUMERATOR_WIDTH   (30),
+    .DENOMINATOR_WIDTH (16),
+    .QUOTIENT_WIDTH    (16)
+  ) u_divide_gain (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   ({1'b0, scaled_q, 14'd0}),
+    .denominator (root),
+    .quotient    (quotient_gain),
+    .done        (divide_gain_done)
+  );
+
+endmodule
