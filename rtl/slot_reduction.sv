@@ -1,0 +1,647 @@
+module slot_reduction (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        engine_on,
+  input  logic [4:0]  cfg_rb_count,
+  input  logic        slot_pending_a,
+  input  logic        slot_pending_b,
+  input  logic        slot_sat_a,
+  input  logic        slot_sat_b,
+  input  logic [3:0]  slot_symbols,
+  input  logic        late_event_a,
+  input  logic        late_event_b,
+  input  logic        full_event,
+  output logic        sums_release,
+  output logic        red_rd_a,
+  output logic        red_rd_b,
+  output logic [8:0]  red_addr,
+  input  logic [63:0] red_data0_a,
+  input  logic [63:0] red_data1_a,
+  input  logic [63:0] red_data0_b,
+  input  logic [63:0] red_data1_b,
+  output logic [31:0] res_data,
+  output logic        res_last,
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic        busy,
+  output logic        record_done
+);
+
+  // every sums word takes one four-cycle group and each datapath register
+  // loads in a fixed phase of it. tag stage k holds the word read k groups ago.
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int CAPACITY    = QUEUE_DEPTH + 1;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    HEADER,
+    READ,
+    DRAIN,
+    SLOT_B,
+    CODES,
+    SUMMARY,
+    FLUSH,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  phase;
+  logic        engine_on_q;
+  logic        enable_rise;
+  logic        start;
+  logic [4:0]  rb_count;
+  logic [8:0]  count;
+  logic [8:0]  subcarrier;
+  logic        read_b;
+  logic        all_read;
+  logic [7:0]  record_number;
+  logic        sat_a;
+  logic        sat_b;
+  logic [3:0]  symbols;
+  logic        late_seen;
+  logic        full_seen;
+  logic        aborted;
+  logic        overrange_seen;
+  logic [2:0]  outstanding;
+  logic        credit_one;
+  logic        credit_two;
+  logic        issue_a;
+  logic        issue_b;
+  logic        inject;
+  logic        pipeline_clear;
+  logic        build_summary;
+
+  // tags per stage
+  logic        read_valid;
+  logic        read_window;
+  logic [3:0]  tag_valid;
+  logic [3:0]  tag_window;
+  logic [3:0]  tag_slot;
+  logic [3:0]  tag_unused;
+  logic [3:0]  tag_overrange;
+  logic [3:0]  tag_counts;
+
+  // sums word
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic [31:0] zx_re;
+  logic [31:0] zx_im;
+  logic [31:0] xx;
+  logic [30:0] zz;
+  logic [31:0] re_magnitude;
+  logic [31:0] im_magnitude;
+  logic [31:0] xx_delay [1:3];
+
+  // products and ratio operands
+  logic [31:0] mul_a;
+  logic [31:0] mul_b;
+  logic [63:0] product;
+  logic [62:0] product_xz;
+  logic [62:0] square_re;
+  logic [64:0] difference;
+  logic [63:0] numerator;
+  logic [63:0] denominator;
+  logic [5:0]  lead_numerator;
+  logic [5:0]  lead_denominator;
+  logic        numerator_zero;
+  logic        denominator_zero;
+  logic [5:0]  lead_numerator_q;
+  logic [5:0]  lead_denominator_q;
+  logic        numerator_zero_q;
+  logic        denominator_zero_q;
+  logic [63:0] numerator_shifted;
+  logic [63:0] denominator_shifted;
+  logic [15:0] mantissa_numerator;
+  logic [15:0] mantissa_denominator;
+  logic signed [8:0] exponent_base;
+  logic        ratio_numerator_zero;
+  logic        ratio_denominator_zero;
+  logic [11:0] quotient;
+  logic [15:0] ratio_code;
+  logic [15:0] code;
+  logic [15:0] code_a;
+  logic [15:0] slot_code_a;
+
+  // weighting and accumulation
+  logic        weight_valid;
+  logic        weight_window;
+  logic [5:0]  weight_shift;
+  logic [70:0] weight_wide;
+  logic        term_valid;
+  logic        term_window;
+  logic [63:0] term;
+  logic [64:0] energy_sum;
+  logic [63:0] energy [2];
+  logic [40:0] sum_xx [2];
+
+  // output queue
+  logic        push;
+  logic [31:0] push_data;
+  logic        push_last;
+  logic        take;
+  logic        out_free;
+  logic [32:0] queue [QUEUE_DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_fill;
+  logic        queue_pop;
+  logic        queue_push;
+  logic [11:0] summary_1;
+
+  // record control
+  assign rb_count    = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
+  assign enable_rise = engine_on && !engine_on_q;
+  assign start       = state == IDLE && engine_on && slot_pending_a && slot_pending_b;
+  assign credit_one  = outstanding < 3'(CAPACITY);
+  assign credit_two  = outstanding < 3'(CAPACITY - 1);
+  assign all_read    = subcarrier == count && !read_b;
+
+  assign issue_a = state == READ && phase == 2'd0 && !all_read && !read_b && credit_one;
+  assign issue_b = state == READ && phase == 2'd0 && read_b;
+
+  assign pipeline_clear = !read_valid && tag_valid[2:0] == 3'd0;
+  assign inject = phase == 2'd3
+               && ((state == DRAIN && pipeline_clear && credit_two) || state == SLOT_B);
+
+  assign build_summary = state == CODES && phase == 2'd3
+                      && tag_valid[3] && tag_slot[3] && tag_window[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      phase         <= 2'd0;
+      engine_on_q   <= 1'b0;
+      busy          <= 1'b0;
+      record_done   <= 1'b0;
+      sums_release  <= 1'b0;
+      count         <= 9'd0;
+      subcarrier    <= 9'd0;
+      read_b        <= 1'b0;
+      record_number <= 8'd0;
+      sat_a         <= 1'b0;
+      sat_b         <= 1'b0;
+      symbols       <= 4'd0;
+      aborted       <= 1'b0;
+    end else begin
+      phase        <= phase + 2'd1;
+      engine_on_q  <= engine_on;
+      sums_release <= 1'b0;
+      record_done  <= 1'b0;
+
+      if (state != IDLE && !engine_on) begin
+        aborted <= 1'b1;
+      end
+
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state      <= HEADER;
+            busy       <= 1'b1;
+            count      <= 9'(rb_count) * 9'd12;
+            subcarrier <= 9'd0;
+            read_b     <= 1'b0;
+            sat_a      <= slot_sat_a;
+            sat_b      <= slot_sat_b;
+            symbols    <= slot_symbols;
+            aborted    <= 1'b0;
+          end
+        end
+
+        HEADER: begin
+          if (credit_one) begin
+            state         <= READ;
+            record_number <= record_number + 8'd1;
+          end
+        end
+
+        READ: begin
+          if (issue_a) begin
+            read_b <= 1'b1;
+          end
+
+          if (issue_b) begin
+            read_b     <= 1'b0;
+            subcarrier <= subcarrier + 9'd1;
+          end
+
+          // the last word is already in the operand flops
+          if (phase == 2'd3 && all_read) begin
+            state        <= DRAIN;
+            sums_release <= 1'b1;
+          end
+        end
+
+        DRAIN: begin
+          if (inject) begin
+            state <= SLOT_B;
+          end
+        end
+
+        SLOT_B: begin
+          if (inject) begin
+            state <= CODES;
+          end
+        end
+
+        CODES: begin
+          if (build_summary) begin
+            state <= SUMMARY;
+          end
+        end
+
+        SUMMARY: begin
+          state <= FLUSH;
+        end
+
+        FLUSH: begin
+          if (take && res_last) begin
+            state       <= DONE;
+            record_done <= 1'b1;
+          end
+        end
+
+        // busy outlasts the done pulse so that the gated clock can end it
+        DONE: begin
+          state <= IDLE;
+          busy  <= 1'b0;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      if (enable_rise) begin
+        record_number <= 8'd0;
+      end
+    end
+  end
+
+  // sums reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      red_rd_a    <= 1'b0;
+      red_rd_b    <= 1'b0;
+      red_addr    <= 9'd0;
+      read_valid  <= 1'b0;
+      read_window <= 1'b0;
+    end else begin
+      red_rd_a <= issue_a;
+      red_rd_b <= issue_b;
+
+      if (issue_a || issue_b) begin
+        red_addr <= subcarrier;
+      end
+
+      if (phase == 2'd0) begin
+        read_valid  <= issue_a || issue_b;
+        read_window <= issue_b;
+      end
+    end
+  end
+
+  assign word0 = read_window ? red_data0_b : red_data0_a;
+  assign word1 = read_window ? red_data1_b : red_data1_a;
+
+  // tag pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid     <= 4'd0;
+      tag_window    <= 4'd0;
+      tag_slot      <= 4'd0;
+      tag_unused    <= 4'd0;
+      tag_overrange <= 4'd0;
+    end else if (phase == 2'd3) begin
+      tag_valid     <= {tag_valid[2:0], read_valid || inject};
+      tag_window    <= {tag_window[2:0], inject ? state == SLOT_B : read_window};
+      tag_slot      <= {tag_slot[2:0], inject};
+      tag_unused    <= {tag_unused[2:0], word1[31:0] == 32'd0};
+      tag_overrange <= {tag_overrange[2:0], word1[63]};
+    end
+  end
+
+  assign tag_counts = tag_valid & ~tag_slot & ~tag_unused & ~tag_overrange;
+
+  // stage 0 operands
+  always_ff @(posedge clk) begin
+    if (phase == 2'd3) begin
+      zx_re <= word0[31:0];
+      zx_im <= word0[63:32];
+      xx    <= word1[31:0];
+      zz    <= word1[62:32];
+    end
+  end
+
+  assign re_magnitude = zx_re[31] ? -zx_re : zx_re;
+  assign im_magnitude = zx_im[31] ? -zx_im : zx_im;
+
+  always_comb begin
+    unique case (phase)
+      2'd0: begin
+        mul_a = xx;
+        mul_b = {1'b0, zz};
+      end
+      2'd1: begin
+        mul_a = re_magnitude;
+        mul_b = re_magnitude;
+      end
+      2'd2: begin
+        mul_a = im_magnitude;
+        mul_b = im_magnitude;
+      end
+      default: begin
+        mul_a = xx_delay[3];
+        mul_b = {21'd0, 1'b1, code[9:0]};
+      end
+    endcase
+  end
+
+  multiplier_32x32 u_multiplier (
+    .clk     (clk),
+    .a       (mul_a),
+    .b       (mul_b),
+    .product (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd3) begin
+      xx_delay[1] <= xx;
+      xx_delay[2] <= xx_delay[1];
+      xx_delay[3] <= xx_delay[2];
+    end
+  end
+
+  // stage 1 residual and correlation power
+  assign difference = {2'b00, product_xz} - {1'b0, denominator};
+
+  always_ff @(posedge clk) begin
+    unique case (phase)
+      2'd0: begin
+        product_xz <= product[62:0];
+      end
+      2'd1: begin
+        square_re <= product[62:0];
+      end
+      2'd2: begin
+        if (tag_slot[1]) begin
+          denominator <= {23'd0, sum_xx[tag_window[1]]};
+        end else begin
+          denominator <= {1'b0, square_re} + product;
+        end
+      end
+      default: begin
+        if (tag_slot[1]) begin
+          numerator <= energy[tag_window[1]];
+        end else if (difference[64]) begin
+          numerator <= 64'd0;
+        end else begin
+          numerator <= difference[63:0];
+        end
+      end
+    endcase
+  end
+
+  // stage 2 normalize and divide
+  leading_zero_count #(
+    .WIDTH (64)
+  ) u_lead_numerator (
+    .value (numerator),
+    .count (lead_numerator),
+    .zero  (numerator_zero)
+  );
+
+  leading_zero_count #(
+    .WIDTH (64)
+  ) u_lead_denominator (
+    .value (denominator),
+    .count (lead_denominator),
+    .zero  (denominator_zero)
+  );
+
+  assign numerator_shifted   = numerator << lead_numerator_q;
+  assign denominator_shifted = denominator << lead_denominator_q;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      lead_numerator_q   <= lead_numerator;
+      lead_denominator_q <= lead_denominator;
+      numerator_zero_q   <= numerator_zero;
+      denominator_zero_q <= denominator_zero;
+    end
+
+    if (phase == 2'd1) begin
+      mantissa_numerator   <= numerator_shifted[63:48];
+      mantissa_denominator <= denominator_shifted[63:48];
+    end
+
+    // the slot's denominator is S 2^24
+    if (phase == 2'd2) begin
+      exponent_base <= $signed({3'd0, lead_denominator_q})
+                     - $signed({3'd0, lead_numerator_q})
+                     + (tag_slot[2] ? 9'sd23 : 9'sd47);
+      ratio_numerator_zero   <= numerator_zero_q;
+      ratio_denominator_zero <= denominator_zero_q;
+    end
+  end
+
+  mantissa_divider u_divider (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (phase == 2'd2),
+    .numerator   (mantissa_numerator),
+    .denominator (mantissa_denominator),
+    .quotient    (quotient)
+  );
+
+  // stage 3 codes
+  evm_encoder u_encoder (
+    .quotient         (quotient),
+    .exponent_base    (exponent_base),
+    .numerator_zero   (ratio_numerator_zero),
+    .denominator_zero (ratio_denominator_zero),
+    .code             (ratio_code)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      if (tag_slot[3]) begin
+        code <= ratio_denominator_zero ? 16'hFFFF : ratio_code;
+      end else if (tag_unused[3]) begin
+        code <= 16'hFFFF;
+      end else if (tag_overrange[3]) begin
+        code <= 16'hFFFE;
+      end else begin
+        code <= ratio_code;
+      end
+    end
+
+    if (phase == 2'd3 && !tag_window[3]) begin
+      if (tag_slot[3]) begin
+        slot_code_a <= code;
+      end else begin
+        code_a <= code;
+      end
+    end
+  end
+
+  // stage 4 weighting term Sxx value(code) 2^24
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_valid  <= 1'b0;
+      weight_window <= 1'b0;
+      term_valid    <= 1'b0;
+      term_window   <= 1'b0;
+    end else if (phase == 2'd3) begin
+      weight_valid  <= tag_counts[3] && code[15:10] != 6'd0;
+      weight_window <= tag_window[3];
+      term_valid    <= weight_valid;
+      term_window   <= weight_window;
+    end
+  end
+
+  assign weight_wide = {product[42:0], 28'd0} >> weight_shift;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd3) begin
+      weight_shift <= 6'd62 - code[15:10];
+
+      if (weight_wide[70:64] != 7'd0) begin
+        term <= '1;
+      end else begin
+        term <= weight_wide[63:0];
+      end
+    end
+  end
+
+  // stage 5 window sums
+  assign energy_sum = {1'b0, energy[term_window]} + {1'b0, term};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      energy[0] <= 64'd0;
+      energy[1] <= 64'd0;
+      sum_xx[0] <= 41'd0;
+      sum_xx[1] <= 41'd0;
+    end else if (phase == 2'd0) begin
+      if (term_valid) begin
+        energy[term_window] <= energy_sum[64] ? '1 : energy_sum[63:0];
+      end
+
+      if (tag_counts[1]) begin
+        sum_xx[tag_window[1]] <= sum_xx[tag_window[1]] + 41'(xx_delay[1]);
+      end
+    end
+  end
+
+  // flags for the summary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_seen      <= 1'b0;
+      full_seen      <= 1'b0;
+      overrange_seen <= 1'b0;
+      summary_1      <= 12'd0;
+    end else begin
+      if (enable_rise) begin
+        late_seen <= late_event_a || late_event_b;
+        full_seen <= full_event;
+      end else begin
+        late_seen <= (late_seen && !build_summary) || late_event_a || late_event_b;
+        full_seen <= (full_seen && !build_summary) || full_event;
+      end
+
+      if (start) begin
+        overrange_seen <= 1'b0;
+      end else if (phase == 2'd0 && tag_valid[0] && !tag_slot[0] && !tag_unused[0]
+                   && tag_overrange[0]) begin
+        overrange_seen <= 1'b1;
+      end
+
+      if (build_summary) begin
+        summary_1 <= {symbols,
+                      1'b0,
+                      overrange_seen,
+                      aborted || !engine_on,
+                      full_seen,
+                      late_seen,
+                      sat_b,
+                      sat_a,
+                      code > slot_code_a};
+      end
+    end
+  end
+
+  // record words
+  always_comb begin
+    push      = 1'b0;
+    push_last = 1'b0;
+    push_data = {code, code_a};
+
+    if (state == HEADER && credit_one) begin
+      push      = 1'b1;
+      push_data = {8'hE5, record_number, 7'd0, count};
+    end else if (phase == 2'd3 && tag_valid[3] && tag_window[3] && !tag_slot[3]) begin
+      push = 1'b1;
+    end else if (build_summary) begin
+      push      = 1'b1;
+      push_data = {code, slot_code_a};
+    end else if (state == SUMMARY) begin
+      push      = 1'b1;
+      push_last = 1'b1;
+      push_data = {20'd0, summary_1};
+    end
+  end
+
+  // output queue, never full because a word's place is reserved before it is started
+  assign take       = res_valid && res_ready;
+  assign out_free   = !res_valid || res_ready;
+  assign queue_pop  = out_free && queue_fill != 3'd0;
+  assign queue_push = push && !(out_free && queue_fill == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid   <= 1'b0;
+      res_data    <= 32'd0;
+      res_last    <= 1'b0;
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_fill  <= 3'd0;
+      outstanding <= 3'd0;
+    end else begin
+      if (out_free) begin
+        if (queue_fill != 3'd0) begin
+          res_valid <= 1'b1;
+          {res_last, res_data} <= queue[queue_head];
+        end else if (push) begin
+          res_valid <= 1'b1;
+          {res_last, res_data} <= {push_last, push_data};
+        end else begin
+          res_valid <= 1'b0;
+        end
+      end
+
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+
+      if (queue_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+
+      queue_fill <= queue_fill + 3'(queue_push) - 3'(queue_pop);
+
+      outstanding <= outstanding
+                   + 3'(state == HEADER && credit_one)
+                   + 3'(issue_a)
+                   + (inject && state == DRAIN ? 3'd2 : 3'd0)
+                   - 3'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= {push_last, push_data};
+    end
+  end
+
+endmodule
