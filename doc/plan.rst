@@ -161,8 +161,10 @@ one read a cycle when granted, and the samples reach the FFT path in order
 through two register stages, marked valid and last.
 
 Each reader keeps a tail, the address s + o of the window that it is reading
-or will read next. The ring's fill is write pointer minus the older tail, or 0
-when neither reader has a symbol pending. The writer may store a sample only
+or will read next. The ring's fill is the write pointer minus the oldest of the
+two tails and the start address s of the oldest queued symbol start, or 0 when
+nothing is pending. Counting the queued start from s rather than s + o covers
+two starts closer together than the difference of the offsets. The writer may store a sample only
 while the fill is below 1,024, so a sample that a reader still needs is never
 overwritten. Free space is 1,024 minus the fill, and the arbiter also receives
 the slice occupancy, so that ECO A counts free space with the samples already

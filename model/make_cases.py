@@ -2,7 +2,6 @@
 import argparse
 import cmath
 import math
-import sys
 from pathlib import Path
 
 import numpy as np
