@@ -316,10 +316,13 @@ Where requests meet
    * - ``TWIDDLE_DATA`` second write while the ``clk`` domain is in reset
      - ``apb_pslverr``, nothing is written now or later
    * - ``rst_n`` asserted while a twiddle write waits
-     - the write is withdrawn and the access ends with ``apb_pslverr``; it
-       never takes place after the release
+     - the access ends with ``apb_pslverr``. The write either took place
+       before the reset or never takes place, and it never takes place after
+       the release. Software repeats the pair after an error
    * - ``presetn`` asserted while a twiddle write is in flight
-     - the request is withdrawn at both ends; no macro write follows
+     - the request is withdrawn at both ends. A request that had already
+       entered the ``clk`` synchronizer still writes its own address and data
+       within 3 ``clk`` edges of the assertion; nothing is written later
    * - a descriptor offered while both back-ends have not finished the symbol
        before
      - ``dsc_ready`` stays low until they have
@@ -339,7 +342,9 @@ Where requests meet
      - the slot is dropped without a record; after the next enable the engine
        waits for a first-in-slot descriptor
    * - any APB access in the first cycle after ``presetn`` ends
-     - completes normally; registers read their reset values
+     - a read completes and returns the reset values. A write in that cycle
+       is lost, because the register bank leaves reset through its
+       synchronizer two ``pclk`` edges after the release
    * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
      - not accepted until the synchronized enable is seen high (two to three
        ``clk`` cycles after release when ``CTRL.enable`` is 1)

@@ -1,0 +1,251 @@
+module descriptor_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        engine_on,
+  input  logic [4:0]  cfg_rb_count,
+  input  logic        synced,
+  output logic        armed,
+
+  input  logic [31:0] dsc_data,
+  input  logic        dsc_last,
+  input  logic        dsc_valid,
+  output logic        dsc_ready,
+
+  output logic        first,
+  output logic        final_symbol,
+  output logic        dc_skip,
+
+  output logic        avail_a,
+  input  logic        done_a,
+  input  logic [4:0]  rb_a,
+  output logic [3:0]  code_a,
+  output logic [23:0] ref_a,
+
+  output logic        avail_b,
+  input  logic        done_b,
+  input  logic [4:0]  rb_b,
+  output logic [3:0]  code_b,
+  output logic [23:0] ref_b
+);
+
+  localparam int RB_MAX = 25;
+  localparam logic [3:0] CODE_REFERENCE = 4'd5;
+  localparam logic [2:0] WORD_REFERENCE = 3'd5;
+
+  // input slice
+  logic [32:0] slice_entry [2];
+  logic [1:0]  slice_count;
+  logic [1:0]  slice_count_next;
+  logic        push;
+  logic        take;
+  logic [31:0] head_data;
+  logic        head_last;
+
+  assign push      = dsc_valid && dsc_ready;
+  assign head_data = slice_entry[0][31:0];
+  assign head_last = slice_entry[0][32];
+
+  always_comb begin
+    slice_count_next = slice_count;
+    if (push && !take) begin
+      slice_count_next = slice_count + 2'd1;
+    end else if (take && !push) begin
+      slice_count_next = slice_count - 2'd1;
+    end
+    if (!engine_on) begin
+      slice_count_next = 2'd0;
+    end
+  end
+
+  // ready falls one cycle after engine_on, and a word taken in that cycle is
+  // flushed with the rest of the store
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_count <= 2'd0;
+      dsc_ready   <= 1'b0;
+    end else begin
+      slice_count <= slice_count_next;
+      dsc_ready   <= engine_on && (slice_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      if (slice_count == 2'd2) begin
+        slice_entry[0] <= slice_entry[1];
+      end else if (push) begin
+        slice_entry[0] <= {dsc_last, dsc_data};
+      end
+      if (push) begin
+        slice_entry[1] <= {dsc_last, dsc_data};
+      end
+    end else if (push) begin
+      if (slice_count == 2'd0) begin
+        slice_entry[0] <= {dsc_last, dsc_data};
+      end else begin
+        slice_entry[1] <= {dsc_last, dsc_data};
+      end
+    end
+  end
+
+  // collection state
+  logic       full;
+  logic [2:0] word_index;
+  logic       done_seen_a;
+  logic       done_seen_b;
+  logic       done_seen_a_next;
+  logic       done_seen_b_next;
+  logic       first_now;
+  logic       release_store;
+
+  assign take = engine_on && !full && (slice_count != 2'd0);
+
+  // a one-word descriptor carries its header in the slice, not yet in the store
+  assign first_now = (word_index == 3'd0) ? head_data[4] : first;
+
+  assign done_seen_a_next = done_seen_a || (done_a && avail_a);
+  assign done_seen_b_next = done_seen_b || (done_b && avail_b);
+  assign release_store    = full && synced && done_seen_a_next && done_seen_b_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full        <= 1'b0;
+      word_index  <= 3'd0;
+      done_seen_a <= 1'b0;
+      done_seen_b <= 1'b0;
+    end else if (!engine_on) begin
+      full        <= 1'b0;
+      word_index  <= 3'd0;
+      done_seen_a <= 1'b0;
+      done_seen_b <= 1'b0;
+    end else if (full) begin
+      if (release_store) begin
+        full        <= 1'b0;
+        done_seen_a <= 1'b0;
+        done_seen_b <= 1'b0;
+      end else begin
+        done_seen_a <= done_seen_a_next;
+        done_seen_b <= done_seen_b_next;
+      end
+    end else if (take) begin
+      if (head_last) begin
+        word_index <= 3'd0;
+        full       <= synced || first_now;
+      end else if (word_index != WORD_REFERENCE) begin
+        word_index <= word_index + 3'd1;
+      end
+    end
+  end
+
+  assign armed   = full && !synced;
+  assign avail_a = full && synced && !done_seen_a;
+  assign avail_b = full && synced && !done_seen_b;
+
+  // header and codes
+  logic [3:0] codes [RB_MAX];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first        <= 1'b0;
+      final_symbol <= 1'b0;
+      dc_skip      <= 1'b0;
+      for (int r = 0; r < RB_MAX; r++) begin
+        codes[r] <= 4'd0;
+      end
+    end else if (take && (word_index == 3'd0)) begin
+      first        <= head_data[4];
+      final_symbol <= head_data[5];
+      dc_skip      <= head_data[6];
+      for (int r = 0; r < RB_MAX; r++) begin
+        codes[r] <= 4'd0;
+      end
+    end else if (take) begin
+      for (int r = 0; r < RB_MAX; r++) begin
+        if (word_index == 3'(1 + r / 8)) begin
+          codes[r] <= head_data[4 * (r % 8) +: 4];
+        end
+      end
+    end
+  end
+
+  // reference words fill the reference blocks in order; a word that finds no open
+  // block, which includes every word after the 30th, is dropped
+  logic [RB_MAX-1:0] ref_valid;
+  logic [RB_MAX-1:0] ref_open;
+  logic [RB_MAX-1:0] ref_target;
+  logic [23:0]       ref_store [RB_MAX];
+  logic              ref_take;
+
+  always_comb begin
+    for (int r = 0; r < RB_MAX; r++) begin
+      ref_open[r] = (codes[r] == CODE_REFERENCE) && (5'(r) < cfg_rb_count) && !ref_valid[r];
+    end
+  end
+
+  assign ref_target = ref_open & ~(ref_open - RB_MAX'(1));
+  assign ref_take   = take && (word_index == WORD_REFERENCE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_valid <= '0;
+    end else if (take && (word_index == 3'd0)) begin
+      ref_valid <= '0;
+    end else if (ref_take) begin
+      ref_valid <= ref_valid | ref_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RB_MAX; r++) begin
+      if (ref_take && ref_target[r]) begin
+        ref_store[r] <= head_data[23:0];
+      end
+    end
+  end
+
+  // read ports
+  logic [3:0]  code_a_next;
+  logic [23:0] ref_a_next;
+  logic [3:0]  code_b_next;
+  logic [23:0] ref_b_next;
+
+  always_comb begin
+    code_a_next = 4'd0;
+    ref_a_next  = 24'd0;
+    code_b_next = 4'd0;
+    ref_b_next  = 24'd0;
+    for (int r = 0; r < RB_MAX; r++) begin
+      if (rb_a == 5'(r)) begin
+        if (5'(r) < cfg_rb_count) begin
+          code_a_next = codes[r];
+        end
+        if (ref_valid[r]) begin
+          ref_a_next = ref_store[r];
+        end
+      end
+      if (rb_b == 5'(r)) begin
+        if (5'(r) < cfg_rb_count) begin
+          code_b_next = codes[r];
+        end
+        if (ref_valid[r]) begin
+          ref_b_next = ref_store[r];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_a <= 4'd0;
+      ref_a  <= 24'd0;
+      code_b <= 4'd0;
+      ref_b  <= 24'd0;
+    end else begin
+      code_a <= code_a_next;
+      ref_a  <= ref_a_next;
+      code_b <= code_b_next;
+      ref_b  <= ref_b_next;
+    end
+  end
+
+endmodule
