@@ -183,7 +183,8 @@ APB
 APB3 with ``apb_pready`` and ``apb_pslverr``. Every access completes in its
 first access cycle except a twiddle data write that starts a macro write,
 which inserts wait states until the ``clk`` domain has taken it (about 6
-``pclk`` cycles). An access to an address that is not in the map reads 0,
+``pclk`` cycles), and an access that meets the register bank in reset, which
+waits until the bank has left reset. An access to an address that is not in the map reads 0,
 writes nothing and ends with ``apb_pslverr``.
 
 Registers
@@ -341,10 +342,12 @@ Where requests meet
    * - ``CTRL.enable`` cleared in mid-slot
      - the slot is dropped without a record; after the next enable the engine
        waits for a first-in-slot descriptor
-   * - any APB access in the first cycle after ``presetn`` ends
-     - a read completes and returns the reset values. A write in that cycle
-       is lost, because the register bank leaves reset through its
-       synchronizer two ``pclk`` edges after the release
+   * - any APB access while ``presetn`` is asserted or in the first cycle
+       after it ends
+     - ``apb_pready`` stays low until the register bank has left reset
+       through its synchronizer (two ``pclk`` edges after the release), and
+       the access then completes normally: a read returns the reset values
+       and a write takes effect
    * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
      - not accepted until the synchronized enable is seen high (two to three
        ``clk`` cycles after release when ``CTRL.enable`` is 1)

@@ -110,7 +110,6 @@ module apb_regs (
   logic       mapped;
 
   assign reg_index  = apb_paddr[11:2];
-  assign setup      = apb_psel && !apb_penable;
   assign access_end = apb_psel && apb_penable && apb_pready;
   assign mapped     = reg_index <= REG_PATH_CYCLES;
 
@@ -128,6 +127,10 @@ module apb_regs (
   logic        tw_wait;
   logic        tw_req;
   logic        tw_pending;
+
+  // an access that met the bank in reset is decoded once the reset has gone,
+  // so pready stays low until then and no write is lost
+  assign setup = apb_psel && (!apb_penable || (!apb_pready && !tw_wait));
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -281,8 +284,7 @@ module apb_regs (
     endcase
   end
 
-  // read data is taken in the setup cycle without reset, so a read right after
-  // presetn still returns the reset values while the bank is held in reset
+  // read data
   always_ff @(posedge pclk) begin
     if (setup) begin
       apb_prdata <= apb_pwrite ? 32'd0 : read_word;
@@ -293,7 +295,7 @@ module apb_regs (
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
-      apb_pready  <= 1'b1;
+      apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       tw_wait     <= 1'b0;
     end else if (setup) begin
