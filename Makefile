@@ -1,0 +1,146 @@
+include tools/tools.mk
+
+TOP = yambio_evm
+WORD_WIDTH ?= 16
+THREADS = 8
+
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = flow/constraints/yambio_evm.sdc
+CONFIG = flow/config.mk
+SCRIPTS = flow/scripts
+
+# kit views, with the standard cells as the stock flow's platform holds them
+STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+STDCELL_SLOW = $(STOCK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW = $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SLOW_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
+TECH_LEF = $(STOCK_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF = $(STOCK_PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(name).lef)
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# build folders, below the link to the machine's cache
+$(if $(wildcard build),,$(shell mkdir -p /var/cache/yambio_build && ln -s /var/cache/yambio_build build))
+BUILD = build/$(TOP)
+STAMPS = $(BUILD)/stamps
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+STOCK_WORK = $(BUILD)/stock
+RESULTS = $(STOCK_WORK)/results/ihp-sg13g2/$(TOP)/base
+PLACE_DIR = $(BUILD)/place
+PLACED_DEF = $(PLACE_DIR)/$(TOP).def
+EQUIV_DIR = $(realpath build)/$(TOP)/equiv
+EARLY_DIR = $(BUILD)/early
+
+STOCK = $(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(STOCK_WORK))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-widths floorplan place check-floorplan early equiv ci clean FORCE
+all: place
+
+# A stage's stamp holds a hash of the content of its inputs and changes only
+# with that content, so a stage is redone on an edit and never on a date.
+define content_stamp
+@mkdir -p $(@D)
+@{ echo '$(1)'; cat $(2); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(WORD_WIDTH) $(RTL) $(SLOW_LIBS) $(TECH_LEF),$(RTL) $(SDC) tools/synth.tcl)
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(WORD_WIDTH))
+	grep -E '^(cells|registers|area)' $(SYNTH_DIR)/results.txt
+
+# trial widths for the area report
+synth-widths: $(BUILD)/synth_14/$(TOP).v $(BUILD)/synth_15/$(TOP).v $(NETLIST)
+	@for width in 14 15; do echo "WORD_WIDTH $$width:"; grep -E '^(cells|area)' $(BUILD)/synth_$$width/results.txt; done
+	@echo "WORD_WIDTH $(WORD_WIDTH):"; grep -E '^(cells|area)' $(SYNTH_DIR)/results.txt
+
+$(STAMPS)/synth_%: FORCE
+	$(call content_stamp,$* $(RTL) $(SLOW_LIBS) $(TECH_LEF),$(RTL) $(SDC) tools/synth.tcl)
+
+$(BUILD)/synth_%/$(TOP).v: $(STAMPS)/synth_%
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$*)
+
+# floorplan, scan swap, macros, power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call content_stamp,,$(NETLIST) $(SDC) $(CONFIG) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/pdn.tcl)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(STOCK) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# global placement, scan stitch, pins, placement again, repair, legalization
+place: $(PLACED_DEF)
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,,$(RESULTS)/2_floorplan.odb $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	rm -f $(RESULTS)/3_*
+	$(STOCK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(STAMPS)/export: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,,$(RESULTS)/3_place.odb $(SCRIPTS)/export.tcl $(SCRIPTS)/picture.tcl)
+
+$(PLACED_DEF): $(STAMPS)/export
+	mkdir -p $(PLACE_DIR)
+	EXPORT_ODB=$(RESULTS)/3_place.odb EXPORT_DEF=$@ $(PNR) $(SCRIPTS)/export.tcl > $(PLACE_DIR)/export.log 2>&1
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$@ \
+	  PICTURE_PNG=$(PLACE_DIR)/$(TOP).png $(PICTURE) $(SCRIPTS)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	status=0; \
+	$(PYTHON) $(SCRIPTS)/check_floorplan.py --def $(PLACED_DEF) --config $(CONFIG) --lef $(LAYOUT_LEFS) || status=1; \
+	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR) $(SCRIPTS)/check_layout.tcl > $(PLACE_DIR)/check_layout.log 2>&1 \
+	  || { grep -E 'ERROR|Cut off' $(PLACE_DIR)/check_layout.log | cut -c1-300; status=1; }; \
+	exit $$status
+
+# constraints and taps before routing, in every mode and corner
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# the placed netlist against the RTL, in function (scan_en held at 0)
+equiv: $(EQUIV_DIR)/check.log
+
+$(STAMPS)/equiv: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(RTL),$(RESULTS)/3_place.odb $(RTL) tools/equivalence.yaml $(SCRIPTS)/export.tcl)
+
+$(EQUIV_DIR)/check.log: $(STAMPS)/equiv
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equivalence_reference,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1
+	EXPORT_ODB=$(RESULTS)/3_place.odb EXPORT_VERILOG=$(EQUIV_DIR)/in/netlist.v EXPORT_DROP_PORTS='scan_out*' \
+	  $(PNR) $(SCRIPTS)/export.tcl > $(EQUIV_DIR)/export.log 2>&1
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	$(call equivalence_check,$(EQUIV_DIR)) || { tail -20 $(EQUIV_DIR)/check.log; mv $@ $@.failed; exit 1; }
+	tail -3 $@
+
+# every check runs, so that one failure hides no other
+ci:
+	$(MAKE) --keep-going check-floorplan early equiv
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
