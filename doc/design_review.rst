@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second set of cases (C1 to C5) was
+raised later against the same plan. Each row gives the failing case, the
+change in the specification, and the bench run or layout run that covers it.
+Bench runs are named as in the testbench's run table, and cases as in
+``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Windows at 11 and 25 samples into a 36-sample prefix turn the symbol
+       by 25 and 11 samples, a phase ramp of 17.6 and 7.7 degrees a bin. No
+       scalar factor removes it, and the slicer fails from the first bins.
+     - serious
+     - Each reader takes its window in rotated order, sample n at
+       s + o + ((n + d) mod 512), so the FFT sees the unrotated symbol.
+     - bench ``windows`` (case ``windows_r1``), ``lte`` (windows at 0 and at
+       the full prefix), against the model
+   * - R2
+     - Allocation from symbol 2, frequency hopping, or an enable in mid-slot
+       make symbols add into sums that the slot never wrote (another slot's,
+       or random after power-up), and unused subcarriers divide 0 by 0.
+     - serious
+     - The range is fixed for the whole enable, the first symbol of a slot
+       writes every subcarrier (zero where unused), symbols are dropped until
+       a first-in-slot descriptor, and the reduction marks Sxx = 0.
+     - bench ``alloc`` (case ``alloc_r2``), ``sync``; gate simulation from
+       random memories
+   * - R3
+     - A radix-2 divider needs about 9,600 cycles for 600 divisions, so the
+       next slot's pass 2 waits 6,500 cycles and the ring overflows at the
+       real rate.
+     - serious
+     - A divider on normalized 16-bit mantissas that accepts a division every
+       four cycles; reduction budget 2,500 cycles against about 3,000.
+     - bench ``workload`` (``bench_path_cycles`` over two slot boundaries),
+       ``lte`` at the real rate with no capture-full
+   * - R4
+     - A symbol with no used resource block gives P = Q = 0, so the factor
+       becomes 0 and the next symbol's decisions collapse.
+     - serious
+     - The factor is loaded only when Q and P are not zero.
+     - bench ``alloc`` (empty symbol between data symbols)
+   * - R5
+     - ``rst_n`` alone during a twiddle write lets the stale request complete
+       after release at a new address; ``presetn`` alone after an odd number
+       of writes makes a phantom write of 0 to word 0.
+     - serious
+     - Both ends of every handshake are cleared by either reset, the other
+       domain's reset arriving through a synchronizer; a pending request is
+       withdrawn before the error is returned.
+     - bench ``reset_both`` (each reset in each cycle of a twiddle transfer),
+       ``reset_clk``
+   * - R6
+     - A four-sample burst under ECO A meets a reader on its bank, a sample is
+       lost, and a constant writer grant lets synthesis remove the stall
+       path, so ECO A cannot stay inside the arbiter.
+     - serious
+     - A two-entry slice drives ``smp_ready`` and obeys a writer grant that
+       depends on free space; ``capture_arbiter`` is a hierarchy boundary.
+     - ECO A bench run with bursts of four; ECO A cells added and moved
+   * - R7
+     - At ``WORD_WIDTH`` 16 one full-scale |Z|^2 reaches 2^31, so two symbols
+       wrap a 32-bit Szz and a failing module reads as good.
+     - serious
+     - Szx is scaled by 1/4 and Szz by 1/16, so 14 full-scale symbols fit;
+       accumulators saturate and set an overrange bit that the reduction
+       reports.
+     - bench ``fullscale`` (case ``fullscale_r7``)
+   * - R8
+     - The capture column left a 23 um corridor for at least 118 signals past
+       the inner banks, and the grant route was over 700 um.
+     - serious
+     - A north-south channel of at least 100 um between the capture column
+       and the FFT column, with about 750 um of grant route in 7 ns.
+     - placement and global-route runs with the congestion map of that
+       channel; the grant path in the placed timing report
+   * - R9
+     - Under ECO A window A can finish a slot after window B, and a reduction
+       started by B alone reads A's sums while A still writes them.
+     - serious
+     - The reduction starts when both back-ends have finished the slot's last
+       symbol.
+     - ECO A bench run with late minus early offset a multiple of 4
+   * - R10
+     - Clock leaves built to the fanout limit of 8 leave no room for the ECO
+       flops on a frozen tree.
+     - serious
+     - Leaves that drive ``capture_arbiter``, the saturation logic and
+       ``STATUS`` hold at most 6 sinks.
+     - placed-design check of spare leaf slots; ECO sign-off runs
+   * - R11
+     - A registered ``smp_ready`` that falls only at zero free space accepts a
+       second sample after a word is freed and overwrites a needed sample.
+     - serious
+     - The writer stores from the slice only while the ring has room, and
+       free space is counted with the slice for ECO A.
+     - bench ``workload`` (ring full at every symbol, checked against the
+       model)
+   * - R12
+     - ``rst_n`` alone drops ``res_valid`` in mid-record, against the rule
+       that a started record is completed.
+     - minor
+     - The specification states that ``rst_n`` cuts the record short and
+       clears the consumer too.
+     - bench ``reset_clk`` (reset in mid-record)
+   * - R13
+     - 100 ns is 11.5 ``clk`` periods, not 12.
+     - minor
+     - Minimum reset length 120 ns (6 ``pclk``, 13 ``clk`` cycles).
+     - bench ``reset_clk``, ``reset_apb``, ``reset_both`` at that length
+   * - R14
+     - The die was sized at 46% before scan, which adds about 0.09 mm2.
+     - minor
+     - Utilization is measured after placement with scan, and the outline is
+       fixed at RTL freeze.
+     - floorplan check in CI
+   * - R15
+     - The SRAMs' input hold at the slow corner (0.8 to 1.07 ns) exceeds a
+       flop's clock to output, so every macro input misses hold.
+     - minor
+     - One delay cell per macro input is budgeted at the pin edges; hold is
+       repaired at both corners.
+     - placed and routed timing at both corners
+   * - C1
+     - The slicer decides before per-subcarrier equalization, so a subcarrier
+       with a gain of 1.1 in a noise-free 256QAM slot slices levels 11 and 13
+       wrongly and reports about 7.7% EVM where zero-forcing gives 0%.
+     - serious
+     - Not fixed. Slicing after each subcarrier's equalizer from the slot
+       before needs an equalizer store and a third access per subcarrier in
+       pass 2, which reopens both cycle budgets. Listed as open.
+     - case ``ripple_c1`` shows the error against the model; listed in
+       ``signoff/pending``
+   * - C2
+     - A factor that removes amplitude per symbol hides a slot in which seven
+       symbols are 5% high and seven 5% low, which reads 0% EVM.
+     - serious
+     - The sums take Za, rotated by the symbol's phase alone and scaled by
+       one gain for the slot; the full factor is used only for the decision.
+     - bench ``cases`` (case ``amplitude_c2``, about 5% EVM)
+   * - C3
+     - Enabled in mid-slot with the next slot's first descriptor sent early,
+       the engine paired that descriptor with the current slot's last
+       symbol, and every later symbol took its neighbour's descriptor.
+     - serious
+     - The first descriptor pairs with the next symbol start tagged long
+       prefix written after the descriptor is complete; earlier starts are
+       dropped.
+     - bench ``sync``
+   * - C4
+     - The rotation d = prefix length - offset needs the prefix length, which
+       differs between LTE (40) and NR (44) for the long prefix.
+     - serious
+     - ``CP_LENGTH`` holds the normal and long prefix lengths, captured with
+       the offsets.
+     - bench ``lte`` and ``workload`` (LTE and NR prefixes)
+   * - C5
+     - Floored sums make D = Sxx Szz - |Szx|^2 slightly negative for a
+       perfect subcarrier used once, which an unsigned normalizer turns into
+       a huge EVM.
+     - serious
+     - D is computed signed with one more bit and clamped at zero before the
+       division.
+     - bench ``cases`` (case ``single_c5``)
