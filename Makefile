@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP = yambio_evm
-WORD_WIDTH ?= 16
+WORD_WIDTH ?= 14
 THREADS = 8
 
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -38,7 +38,7 @@ EARLY_DIR = $(BUILD)/early
 STOCK = $(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(STOCK_WORK))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-widths floorplan place check-floorplan early equiv ci clean FORCE
+.PHONY: all synth synth-widths floorplan place check-floorplan early equiv model-test function ci-flow ci clean FORCE
 all: place
 
 # A stage's stamp holds a hash of the content of its inputs and changes only
@@ -136,11 +136,92 @@ $(EQUIV_DIR)/check.log: $(STAMPS)/equiv
 	$(call equivalence_check,$(EQUIV_DIR)) || { tail -20 $(EQUIV_DIR)/check.log; mv $@ $@.failed; exit 1; }
 	tail -3 $@
 
+# the reference model's own tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# bench, coverage and mutants on the RTL, with the lock
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/function
+
+# the flow's part of CI
+ci-flow:
+	$(MAKE) --keep-going check-floorplan early equiv
+
 # every check runs, so that one failure hides no other
 ci:
-	$(MAKE) --keep-going check-floorplan early equiv
+	$(MAKE) --keep-going model-test function ci-flow
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# own checks on the latest layout database, beside the sign-off
+OWN_DIR = $(BUILD)/owncheck
+SHIFT_SDC = flow/constraints/yambio_evm_shift.sdc
+LATEST_ODB = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).odb)))
+TREE_ODB = $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,$(RESULTS)/$(stage).odb)))
+FINAL_ODB = $(RESULTS)/6_final.odb
+CHECK_FAST_LIBS = $(STOCK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach name,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(name).v)
+OWN_CHECKS = check-scan check-reset check-clock-slew check-leaves
+
+.PHONY: owncheck $(OWN_CHECKS)
+$(OWN_CHECKS) $(OWN_DIR)/netlist.v: THREADS = 4
+
+# every check runs, so that one failure hides no other
+owncheck:
+	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS)
+
+$(OWN_DIR)/netlist.v: FORCE
+	@test -n "$(LATEST_ODB)" || { echo "FAIL netlist: no placed database in $(RESULTS)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "netlist from $(LATEST_ODB)"
+	@EXPORT_ODB=$(LATEST_ODB) EXPORT_VERILOG=$@ $(PNR) $(SCRIPTS)/export.tcl > $(OWN_DIR)/export.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/export.log; echo "FAIL netlist: export stopped"; exit 1; }
+
+# shift through all eight chains of the netlist
+check-scan: $(OWN_DIR)/netlist.v
+	@$(PYTHON) tests/scan_chains.py $< > $(OWN_DIR)/chains.txt || { echo "FAIL scan: chains not traced"; exit 1; }
+	@printf '%s\n' $(CELL_MODELS) $< tests/scan_shift_tb.sv > $(OWN_DIR)/scan_files.txt
+	@$(call simulate,$(OWN_DIR)/scan_files.txt,scan_shift_tb,$(OWN_DIR)/scan_shift.log,$$(cat $(OWN_DIR)/chains.txt)); \
+	status=$$?; grep -E '^(PASS|FAIL|note)|^  [^ ]' $(OWN_DIR)/scan_shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(OWN_DIR)/scan_shift.log; then \
+	  echo "FAIL scan: see $(OWN_DIR)/scan_shift.log"; exit 1; fi
+
+# known outputs after both resets, on the RTL and on the netlist
+check-reset: $(OWN_DIR)/netlist.v
+	@printf '%s\n' $(CELL_MODELS) $(RTL) tests/reset_x_tb.sv > $(OWN_DIR)/reset_rtl_files.txt
+	@printf '%s\n' $(CELL_MODELS) $< tests/reset_x_tb.sv > $(OWN_DIR)/reset_netlist_files.txt
+	@failed=0; \
+	for design in rtl netlist; do \
+	  $(call simulate,$(OWN_DIR)/reset_$${design}_files.txt,reset_x_tb,$(OWN_DIR)/reset_$$design.log,); \
+	  status=$$?; echo "$$design:"; grep -E '^(PASS|FAIL|note)|^  [^ ]' $(OWN_DIR)/reset_$$design.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET PASS' $(OWN_DIR)/reset_$$design.log; then \
+	    echo "FAIL reset $$design: see $(OWN_DIR)/reset_$$design.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# clock tree slew on the final layout, where the constraints limit it
+check-clock-slew:
+	@mkdir -p $(OWN_DIR)/slew
+	@SLEW_MODES="func $(SDC) shift $(SHIFT_SDC)" SLEW_CORNERS="slow fast" SLEW_LIBS_SLOW="$(SLOW_LIBS)" \
+	  SLEW_LIBS_FAST="$(CHECK_FAST_LIBS)" SLEW_ODB=$(FINAL_ODB) SLEW_OUT=$(OWN_DIR)/slew \
+	  SLEW_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules \
+	  $(PNR) $(SCRIPTS)/clock_slew.tcl > $(OWN_DIR)/slew/clock_slew.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|note)' $(OWN_DIR)/slew/clock_slew.log; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/slew/clock_slew.log || tail -3 $(OWN_DIR)/slew/clock_slew.log; \
+	  echo "FAIL clock slew: see $(OWN_DIR)/slew/clock_slew.log"; exit 1; fi
+
+# spare sinks on the clock leaves for the ECO flops
+check-leaves:
+	@test -n "$(TREE_ODB)" || { echo "FAIL leaf slots: no database after the clock tree in $(RESULTS)"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@echo "leaves of $(TREE_ODB)"
+	@LEAF_ODB=$(TREE_ODB) $(PNR) $(SCRIPTS)/leaf_slots.tcl > $(OWN_DIR)/leaf_slots.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|NOTE|clock network)' $(OWN_DIR)/leaf_slots.log; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/leaf_slots.log || tail -3 $(OWN_DIR)/leaf_slots.log; \
+	  echo "FAIL leaf slots: see $(OWN_DIR)/leaf_slots.log"; exit 1; fi

@@ -21,15 +21,17 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/yambio_evm.sdc
 export NUM_CORES = 8
 
 # floorplan
-# Macros take 1,284,408 um2 and the placed cells with scan were estimated at
-# 720,000 um2. At 46% utilization the core needs 4.36 mm2, which at 1.5:1 is
-# 2,557 x 1,705 um. The die is rounded to 2,560 x 1,700 um with a 10 um margin.
-export DIE_AREA = 0 0 2560 1700
-export CORE_AREA = 10 10 2550 1690
+# Macros take 1,284,408 um2 and the cells placed at WORD_WIDTH 14, with scan
+# flops and repair cells, about 1,359,000 um2. At 46% utilization the core
+# needs 5.75 mm2, which at 1.5:1 is 2,937 x 1,958 um. The core is rounded to
+# 2,940 x 1,960 um inside a 10 um margin.
+export DIE_AREA = 0 0 2960 1980
+export CORE_AREA = 10 10 2950 1970
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_ROOT)/scripts/tracks.tcl
 
 # The floorplan script sets each macro's halo, with more room on its pin edge.
 export MACRO_PLACE_HALO = 0 0
@@ -39,3 +41,23 @@ export PDN_TCL = $(FLOW_ROOT)/scripts/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/place_repair.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree, so no leaf takes more sinks.
+# Timing is repaired in the post-tree script, once the constraints have been
+# read again over the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
+# detailed route and fill
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

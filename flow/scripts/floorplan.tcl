@@ -7,6 +7,7 @@ set die_height [expr {[$die dy] / double($micron)}]
 set core_left [expr {[$core xMin] / double($micron)}]
 set core_bottom [expr {[$core yMin] / double($micron)}]
 set core_top [expr {[$core yMax] / double($micron)}]
+set core_right [expr {[$core xMax] / double($micron)}]
 
 proc macros_of {master hierarchy count} {
   set found {}
@@ -54,13 +55,14 @@ lassign [macro_size $twiddle_a] twiddle_width twiddle_height
 # for the bank controls and read data, the FFT column, the central gap for
 # the clock trunk and the keep-out, and the sums column
 set capture_x $core_left
-set fft_x 540.0
-set sums_x 1660.0
+set fft_x 560.0
+set sums_width [lindex [macro_size [lindex $sums_a 0]] 0]
+set sums_x [expr {floor(($core_right - $sums_width - 10.0) / 0.48) * 0.48}]
 
 # rows, mirrored about the middle channel: each lane channel is faced by both
 # FFT banks and both sums macros of its window, and each twiddle macro faces
 # the back of its path's outer bank across a channel of its own
-set lane_height 300.0
+set lane_height 380.0
 set twiddle_channel 50.0
 set lane_b_bottom [expr {$core_bottom + $twiddle_height + $twiddle_channel + $fft_height}]
 set lane_b_top [expr {$lane_b_bottom + $lane_height}]
