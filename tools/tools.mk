@@ -34,3 +34,9 @@ endef
 SIGNOFF = signoff
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PYTHON = python3
+
+# simulation: $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS) runs in four states
+# from an unknown start, with the cells' timing paths off
+define simulate
+poppy sim -f $(1) --top $(2) --seed 1 --threads 2 +define+FUNCTIONAL -nospecify $(4) > $(3) 2>&1
+endef
