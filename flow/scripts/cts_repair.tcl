@@ -1,0 +1,16 @@
+# Port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# setup and hold at both corners
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "tree setup slow: worst [format %.3f [worst_slack -max -corner slow]] total [format %.3f [total_negative_slack -max -corner slow]]"
+puts "tree hold fast: worst [format %.3f [worst_slack -min -corner fast]] total [format %.3f [total_negative_slack -min -corner fast]]"
+puts "tree hold slow: worst [format %.3f [worst_slack -min -corner slow]] total [format %.3f [total_negative_slack -min -corner slow]]"
