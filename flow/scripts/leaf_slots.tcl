@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set held_limit 6
 set other_limit 8
 set groups {
-  arbiter {u_capture.u_arbiter* *capture_arbiter*}
   saturation {u_fft_a.*sat* u_fft_b.*sat*}
   status {u_regs.u_sync_engine_on.q* u_regs.u_sync_clk_alive.q* u_regs.u_sync_synced.q*
           u_regs.tw_req* u_regs.u_sync_tw_ack.q*}
@@ -83,6 +82,44 @@ if {[llength $leaves] == 0} {
 }
 puts "clock network: [dict size $visited] nets, [llength $leaves] leaves"
 
+# The base arbiter is combinational, so the ECO A flops join the leaves of
+# the registers that feed it: its fan-in, up to three gates back.
+set arbiter_registers {}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match {u_capture.u_arbiter*} [plain_name $inst]]} {
+    lappend frontier $inst
+  }
+}
+set seen [dict create]
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+  set next_frontier {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        if {[dict exists $seen [$source getId]]} {
+          continue
+        }
+        dict set seen [$source getId] 1
+        if {[is_register $source]} {
+          lappend arbiter_registers [plain_name $source]
+        } elseif {![is_tree_cell $source] || [regexp {^sg13g2_(buf|inv)} [[$source getMaster] getName]]} {
+          lappend next_frontier $source
+        }
+      }
+    }
+  }
+  set frontier $next_frontier
+}
+set groups [linsert $groups 0 arbiter $arbiter_registers]
+
 # held leaves
 set failed 0
 set held [dict create]
@@ -114,7 +151,8 @@ foreach {group patterns} $groups {
     }
   }
   if {$found == 0} {
-    puts "NOTE leaf slots $group: no register matches [join $patterns {, }], so no leaf is held for it"
+    puts "FAIL leaf slots $group: no register of the group found on a clock leaf"
+    incr failed
   } elseif {[llength $over] > 0} {
     puts "FAIL leaf slots $group: [llength $over] of [llength $nets] leaves over $held_limit sinks: [join [lrange $over 0 9] {; }]"
     incr failed
