@@ -39,3 +39,36 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through reset_sync in their own domains"
 
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.synced", "u_regs.clk_alive", "u_regs.copy_ack", "u_regs.copy_req", "u_regs.ctrl_enable", "u_regs.engine_on", "u_regs.reset_seen", "u_regs.tw_ack", "u_regs.tw_req"]
+reason = "levels and handshake requests and acknowledges, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.preset_alive"]
+reason = "the pclk domain's out-of-reset level clears the clk end of each handshake through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tw_hold_data", "u_regs.tw_hold_addr"]
+to = ["u_regs.tw_data", "u_regs.tw_addr"]
+reason = "twiddle word and address held in pclk flops while the synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.copy_hold"]
+to = ["u_regs.full_count_copy", "u_regs.late_count_copy", "u_regs.path_cycles_copy", "u_regs.slot_count_copy"]
+reason = "counters held in clk flops while the synchronized copy request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_word", "u_regs.first_sc", "u_regs.cp_normal", "u_regs.cp_long", "u_regs.gain_mantissa", "u_regs.gain_shift"]
+to = ["u_regs.cfg_early_long", "u_regs.cfg_early_normal", "u_regs.cfg_late_long", "u_regs.cfg_late_normal", "u_regs.cfg_rb_count", "u_regs.cfg_first_sc", "u_regs.cfg_cp_normal", "u_regs.cfg_cp_long", "u_regs.cfg_gain_mantissa", "u_regs.cfg_gain_shift"]
+reason = "quasi-static configuration, captured when the synchronized enable rises"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the word; every register is word aligned"
