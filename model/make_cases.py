@@ -160,19 +160,32 @@ FULLSCALE_RB = 13
 FULLSCALE_TONE = 12 * FULLSCALE_RB + 5
 
 
-def fullscale_r7(rng):
+def tone_slot(rng, symbols, clipped):
     # the other subcarriers of the block are 42 dB down, so the tone sets the gain
     gains = {j: 1 / 128 for j in range(12 * FULLSCALE_RB, 12 * FULLSCALE_RB + 12)}
     gains[FULLSCALE_TONE] = 1.0
     carrier = nr_carrier(channel=phasor(1.0, 0), subcarrier_gains=gains)
-    rows = [[5 if rb == FULLSCALE_RB else 0 for rb in range(24)]] * 14
+    rows = [[5 if rb == FULLSCALE_RB else 0 for rb in range(24)]] * symbols
     plans = slot_plans(rows)
     signs = int(rng.integers(0, 1 << 24))
     for number, plan in enumerate(plans):
+        plan.number = number % 16
         plan.reference_signs = {FULLSCALE_RB: signs}
-        plan.peak = 32000 * (1.3 if number in (5, 9) else 1.0)
+        plan.peak = 32000 * (1.3 if number in clipped else 1.0)
     config = nominal_config(carrier, (8, 32, 8, 40), gain=(0x4000, 14))
     return config, carrier, plans, 0.0, 64
+
+
+def fullscale_r7(rng):
+    return tone_slot(rng, 14, (5, 9))
+
+
+OVERRANGE_SYMBOLS = 20
+
+
+def overrange_r20(rng):
+    # Szz of the tone passes 2^31 - 1 at symbol 17, and the symbol count stops at 15
+    return tone_slot(rng, OVERRANGE_SYMBOLS, ())
 
 
 def amplitude_c2(rng):
@@ -215,6 +228,109 @@ def ripple_c1(rng):
     return config, carrier, plans, 0.0, 64
 
 
+# explicit streams
+
+def silence(count):
+    return [(0, 0)] * count
+
+
+def packed(value):
+    return (int(value.real) & 0xFFFF) << 16 | (int(value.imag) & 0xFFFF)
+
+
+def exact_symbol(bins, cp):
+    spectrum = np.zeros(ofdm.FFT_SIZE, dtype=complex)
+    for k, value in bins.items():
+        spectrum[k] = complex(*value)
+    i_values, q_values, clipped = ofdm.quantize(ofdm.symbol_waveform(spectrum, cp))
+    assert clipped == 0
+    return [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in zip(i_values, q_values)]
+
+
+def descriptor_stream(plans, rb_count):
+    stream = []
+    for plan in plans:
+        words = ofdm.descriptor_words(plan, dict(plan.reference_signs), rb_count)
+        stream += [(index == len(words) - 1, word & 0xFFFFFFFF) for index, word in enumerate(words)]
+    return stream
+
+
+def dropped_preroll(cp):
+    return silence(64) + [(1, 0)] + silence(511 + cp)
+
+
+FLOORED_RB = 0
+FLOORED_HELPER_RB = 10
+FLOORED_REFERENCE_RB = 21
+
+# bins 0, 128 and 256 of a period-4 waveform come out of the FFT exactly, and no factor loads
+# because the reference bin cancels P. Subcarrier 0 then sums (2524, 0) against a 16QAM point
+# and (612, 0) against a 256QAM point, which leaves D = 2 after the floors.
+FLOORED_SYMBOLS = [
+    ({0: (2524, 0), 128: (372, 0), 256: (-1295, 0)}, {FLOORED_RB: 2, FLOORED_HELPER_RB: 2}),
+    ({0: (612, 0), 128: (145, 0), 256: (-98, 0)}, {FLOORED_RB: 4, FLOORED_HELPER_RB: 3}),
+]
+
+
+def floored_d2(rng):
+    config = model.Config(early_normal=4, late_normal=20, early_long=4, late_long=28,
+                          rb_field=25, first_sc=0, cp_normal=36, cp_long=44,
+                          gain_mantissa=0x4000, gain_shift=14)
+    samples = dropped_preroll(config.cp_normal)
+    plans = []
+    for number, (bins, codes) in enumerate(FLOORED_SYMBOLS):
+        row = [codes.get(rb, 0) for rb in range(25)]
+        row[FLOORED_REFERENCE_RB] = 5
+        long = number == 0
+        plans.append(SymbolPlan(codes=row, long=long, number=number, first=number == 0,
+                                last=number == len(FLOORED_SYMBOLS) - 1,
+                                reference_signs={FLOORED_REFERENCE_RB: 0}))
+        words = exact_symbol(bins, config.cp_long if long else config.cp_normal)
+        samples += [(3 if long else 1, words[0])] + [(0, word) for word in words[1:]]
+    samples += silence(64)
+    case = ofdm.Case(samples, descriptor_stream(plans, 25), [], 0)
+    return config, plans, case
+
+
+CROWDED_SPACING = 160
+CROWDED_SYMBOLS = 14
+CROWDED_QUIET = 5
+CROWDED_RB = 8
+
+
+def crowded_s5(rng):
+    # symbol starts 160 samples apart keep the symbol FIFO full. Window B of symbol 5 sees
+    # only zeros, so its solve finds P = 0 and ends early, and reader B takes the next start
+    # before reader A does.
+    config = model.Config(early_normal=8, late_normal=12, early_long=8, late_long=12,
+                          rb_field=CROWDED_RB, first_sc=512 - 48, cp_normal=36, cp_long=44,
+                          gain_mantissa=0x4000, gain_shift=14)
+    samples = dropped_preroll(config.cp_normal)
+    first = len(samples)
+    length = (CROWDED_SYMBOLS - 1) * CROWDED_SPACING + config.late_normal + 512 + 64
+    values = rng.integers(-2000, 2001, size=(length, 2))
+    stream = [complex(int(re), int(im)) for re, im in values]
+    quiet = CROWDED_QUIET * CROWDED_SPACING
+    for n in range(quiet + config.early_normal, quiet + config.late_normal):
+        stream[n] = complex(1500, -1500)
+    for n in range(quiet + config.late_normal, quiet + config.late_normal + 512):
+        stream[n] = 0
+    tags = [0] * length
+    for number in range(CROWDED_SYMBOLS):
+        tags[number * CROWDED_SPACING] = 3 if number == 0 else 1
+    samples += [(tag, packed(value)) for tag, value in zip(tags, stream)]
+
+    plans = []
+    for number in range(CROWDED_SYMBOLS):
+        codes = random_codes(rng, CROWDED_RB)
+        plans.append(SymbolPlan(codes=codes + [0] * (25 - CROWDED_RB), long=number == 0,
+                                number=number, first=number == 0,
+                                last=number == CROWDED_SYMBOLS - 1))
+    assert first >= 600
+    case = ofdm.Case(samples, descriptor_stream(plans, CROWDED_RB), [], 0)
+    return config, plans, case
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -224,16 +340,25 @@ CASES = [
     ("amplitude_c2", amplitude_c2, 106),
     ("single_c5", single_c5, 107),
     ("ripple_c1", ripple_c1, 108),
+    ("overrange_r20", overrange_r20, 109),
+    ("floored_d2", floored_d2, 110),
+    ("crowded_s5", crowded_s5, 111),
 ]
 
 
 def build_case(name, width=model.WORD_WIDTH):
     builder, seed = {case: (function, seed) for case, function, seed in CASES}[name]
     rng = np.random.default_rng(seed)
-    config, carrier, plans, noise, preroll = builder(rng)
-    preroll_plan = SymbolPlan(codes=random_codes(rng, 25, (1, 2)))
-    case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=preroll,
-                          preroll_plan=preroll_plan)
+    built = builder(rng)
+    if len(built) == 3:
+        config, plans, case = built
+        carrier = None
+        noise = 0.0
+    else:
+        config, carrier, plans, noise, preroll = built
+        preroll_plan = SymbolPlan(codes=random_codes(rng, 25, (1, 2)))
+        case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=preroll,
+                              preroll_plan=preroll_plan)
     engine = model.Engine(config, width=width)
     records = engine.run(case.samples, case.descriptors)
     return {"name": name, "config": config, "carrier": carrier, "plans": plans,
@@ -288,7 +413,7 @@ repository root with::
     python3 model/make_cases.py
 
 The run is deterministic, because every case draws from its own fixed seed.
-The expected results hold for ``WORD_WIDTH`` 16.
+The expected results hold for ``WORD_WIDTH`` @WIDTH@.
 
 Every case folder holds four files for the testbench, each of them plain hex
 readable by ``$readmemh``, one value a line. The first line is the number of
@@ -367,7 +492,7 @@ above.
 
 
 def readme(summaries, details):
-    lines = [README_HEAD.rstrip("\n")]
+    lines = [README_HEAD.replace("@WIDTH@", str(model.WORD_WIDTH)).rstrip("\n")]
     for item in summaries:
         lines.append(f"   * - ``{item['name']}``")
         lines.append(f"     - {item['samples']}")
@@ -394,6 +519,12 @@ CONTENT = {
     "amplitude_c2": "NR, noise-free, even symbols 5% high and odd symbols 5% low",
     "single_c5": "NR, noise-free, one block used in a single symbol",
     "ripple_c1": "NR, 256QAM, noise-free, one subcarrier with a gain of 1.1",
+    "overrange_r20": "NR, the full-scale reference tone of fullscale_r7 for a slot of 20 "
+                     "symbols, whose sums saturate",
+    "floored_d2": "bins 0, 128 and 256 set exactly, no factor loaded, a slot of two symbols "
+                  "that leaves D = 2 on subcarrier 0",
+    "crowded_s5": "random samples, 14 symbol starts 160 samples apart, window B of symbol 5 "
+                  "silent",
 }
 
 

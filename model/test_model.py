@@ -22,7 +22,7 @@ def generated(tmp_path_factory):
 
 
 def small_case(noise_evm=0.0, rb_count=10, first_sc=20, symbols=6, seed=1,
-               channel=make_cases.phasor(0.9, 25), offsets=(8, 32, 8, 40)):
+               channel=make_cases.phasor(0.9, 25), offsets=(8, 32, 8, 40), width=16):
     rng = np.random.default_rng(seed)
     carrier = ofdm.Carrier(first_sc=first_sc, rb_count=rb_count, cp_normal=36, cp_long=44,
                            channel=channel)
@@ -33,9 +33,16 @@ def small_case(noise_evm=0.0, rb_count=10, first_sc=20, symbols=6, seed=1,
     noise = ofdm.noise_for_evm(noise_evm, carrier.level, carrier.channel)
     case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
                           preroll_plan=ofdm.SymbolPlan(codes=[1] * rb_count))
-    engine = model.Engine(config)
+    # the measurement's accuracy is checked at the full width of 16 bits
+    engine = model.Engine(config, width=width)
     records = engine.run(case.samples, case.descriptors)
     return engine, case, records
+
+
+# The FFT's rounding floor grows 6 dB a bit below 16, and adds to the
+# signal's own 1% in the NR workload.
+FLOOR_SUBCARRIER = {16: 0.015, 15: 0.025, 14: 0.04}
+NR_WORKLOAD_EVM = {16: (0.009, 0.011), 15: (0.010, 0.012), 14: (0.012, 0.016)}
 
 
 def value(code):
@@ -334,7 +341,7 @@ def test_ripple_subcarrier_follows_decisions(generated):
     measured = math.sqrt(value(record.window_a.codes[j]))
     assert abs(measured / expected - 1) < 0.05
     others = [code for k, code in enumerate(record.window_a.codes) if k != j]
-    assert max(value(code) for code in others) < 0.015 ** 2
+    assert max(value(code) for code in others) < FLOOR_SUBCARRIER[model.WORD_WIDTH] ** 2
 
 
 def test_nr_workload_sizes(generated):
@@ -345,7 +352,8 @@ def test_nr_workload_sizes(generated):
     first_long = next(index for index, (tag, _) in enumerate(item["case"].samples) if tag == 3)
     assert 600 <= first_long
     for record in item["records"]:
-        assert 0.009 < math.sqrt(value(record.window_a.slot_code)) < 0.011
+        low, high = NR_WORKLOAD_EVM[model.WORD_WIDTH]
+        assert low < math.sqrt(value(record.window_a.slot_code)) < high
 
 
 def test_committed_cases_are_current(generated):

@@ -2,7 +2,7 @@ import math
 from dataclasses import dataclass, field
 from fractions import Fraction
 
-WORD_WIDTH = 16
+WORD_WIDTH = 14
 FFT_SIZE = 512
 MAX_RESOURCE_BLOCKS = 25
 MAX_DESCRIPTOR_WORDS = 30

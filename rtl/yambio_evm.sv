@@ -1,5 +1,5 @@
 module yambio_evm #(
-  parameter int WORD_WIDTH = 16
+  parameter int WORD_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        pclk,

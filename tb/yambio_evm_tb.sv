@@ -12,6 +12,8 @@ module yambio_evm_tb;
   localparam int PATH_LIMIT = 4000;
   localparam int RESET_CLK_CYCLES = 14;
   localparam real RESET_PCLK_NS = 120.0;
+  localparam int COPY_IDLE_CYCLES = 2000;
+  localparam real COPY_WAIT_NS = 100.0;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -162,6 +164,7 @@ module yambio_evm_tb;
   logic [2:0]  record_flags [0:RECORD_DEPTH-1];
   logic [31:0] result_random = 32'h5eed_f00d;
   int          result_stall = 0;
+  bit          result_hold_last = 1'b0;
   bit          result_holding = 1'b0;
   logic [32:0] result_held = '0;
 
@@ -169,6 +172,7 @@ module yambio_evm_tb;
   bit          random_inputs = 1'b0;
   bit          checks_armed = 1'b0;
   bit          engine_stopped = 1'b0;
+  bit          ready_pair_watch = 1'b0;
   int          edges_after_release = 1000;
   int          ready_delay = -1;
 
@@ -474,6 +478,8 @@ module yambio_evm_tb;
         next_ready = result_random[17:16] != 2'b00;
       end
     end
+    if (result_hold_last && result_taken + 1 == result_limit)
+      next_ready = 1'b0;
 
     @(posedge clk);
     #(clk_period * 0.2);
@@ -511,6 +517,10 @@ module yambio_evm_tb;
           ready_delay = next_edge;
         if (engine_stopped && (smp_ready !== 1'b0 || dsc_ready !== 1'b0))
           fail("smp_ready or dsc_ready high while the engine is disabled");
+        if (ready_pair_watch && smp_ready !== dsc_ready) begin
+          fail("smp_ready and dsc_ready fell at different clk edges when the engine stopped");
+          ready_pair_watch = 1'b0;
+        end
       end
     end
   end
@@ -810,10 +820,14 @@ module yambio_evm_tb;
     apb_write(ADDR_CTRL, 32'h1, 1'b0);
   endtask
 
+  // with both streams idle, both ready outputs follow the enable at one clk edge
   task automatic disable_engine();
+    ready_pair_watch = rst_n === 1'b1 && smp_ready === 1'b1 && dsc_ready === 1'b1
+                       && smp_valid !== 1'b1 && dsc_valid !== 1'b1;
     apb_write(ADDR_CTRL, 32'h0, 1'b0);
     wait_busy(1'b0);
     repeat (8) @(posedge clk);
+    ready_pair_watch = 1'b0;
     engine_stopped <= 1'b1;
   endtask
 
@@ -843,6 +857,18 @@ module yambio_evm_tb;
         if (settings[f] >= 0 && record_flags[r][f] !== settings[f][0])
           fail($sformatf("case %s record %0d: summary 1 bit %0d is %b, expected %0d", case_name, r,
                          f + 3, record_flags[r][f], settings[f]));
+  endtask
+
+  // the copy of SLOT_COUNT after the final word of a case, which is held until the counter copies
+  // have long been idle
+  task automatic time_slot_count();
+    wait (result_taken + 1 == result_limit && res_valid === 1'b1);
+    repeat (COPY_IDLE_CYCLES) @(posedge clk);
+    result_hold_last <= 1'b0;
+    while (result_taken < result_limit)
+      @(negedge clk);
+    #(COPY_WAIT_NS);
+    apb_check(ADDR_SLOT_COUNT, record_count, 1'b0);
   endtask
 
   // a whole case from enable to its last record
@@ -996,12 +1022,81 @@ module yambio_evm_tb;
       fail($sformatf("STATUS %h after the run, expected busy and the clk domain out of reset", status));
   endtask
 
+  // the second half of a twiddle pair, and straight behind it a STATUS read whose setup edge is the
+  // first pclk edge of a presetn, while the acknowledge is still high in the pclk domain
+  task automatic status_in_presetn(input int word);
+    logic [31:0] rdata;
+    logic        ready;
+    logic        error;
+    int          waits;
+    realtime     asserted;
+
+    apb_write(ADDR_TWIDDLE_ADDR, word, 1'b0);
+    apb_write(ADDR_TWIDDLE_DATA, twiddle_mem[1 + 2 * word], 1'b0);
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_TWIDDLE_DATA;
+    apb_pwdata = twiddle_mem[2 + 2 * word];
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(negedge pclk);
+      ready = apb_pready;
+      error = apb_pslverr;
+      @(posedge pclk);
+      #(pclk_period * 0.2);
+      waits = waits + 1;
+    end while (ready !== 1'b1 && waits < 400);
+    if (ready !== 1'b1 || error !== 1'b0)
+      fail($sformatf("twiddle write of word %0d: pready %b, pslverr %b", word, ready, error));
+
+    // setup of the read, then presetn before its edge: the access must wait
+    // with pready low until the bank has left reset, then read the reset state
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_STATUS;
+    #(pclk_period * 0.3);
+    presetn = 1'b0;
+    asserted = $realtime;
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    apb_penable = 1'b1;
+    waits = 0;
+    while ($realtime - asserted < RESET_PCLK_NS) begin
+      @(negedge pclk);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("STATUS read during presetn: pready %b while the bank is in reset", apb_pready));
+    end
+    presetn = 1'b1;
+    do begin
+      @(negedge pclk);
+      rdata = apb_prdata;
+      ready = apb_pready;
+      waits = waits + 1;
+    end while (ready !== 1'b1 && waits < 20);
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    progress = progress + 1;
+    if (ready !== 1'b1 || rdata[3] !== 1'b0)
+      fail($sformatf("STATUS read across presetn: pready %b after %0d cycles, data %h, twiddle write still pending",
+                     ready, waits, rdata));
+    repeat (6) @(posedge pclk);
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] status;
     int          mid_record;
     int          first_record_words;
 
     start_fresh();
+    status_in_presetn(12);
     load_case("alloc_r2");
     configure();
     restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
@@ -1309,8 +1404,10 @@ module yambio_evm_tb;
     disable_engine();
 
     // a short case, then the counters
+    result_hold_last <= 1'b1;
     restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
     enable_engine();
+    time_slot_count();
     wait_results();
     check_consumed();
     check_flags(0, -1, 0);
@@ -1332,6 +1429,9 @@ module yambio_evm_tb;
     // counters clear when the enable rises again
     disable_engine();
     enable_engine();
+    wait (smp_ready === 1'b1);
+    #(COPY_WAIT_NS);
+    apb_check(ADDR_SLOT_COUNT, 32'h0, 1'b0);
     repeat (30) @(posedge pclk);
     apb_check(ADDR_SLOT_COUNT, 32'h0, 1'b0);
     apb_check(ADDR_LATE_COUNT, 32'h0, 1'b0);
@@ -1341,12 +1441,19 @@ module yambio_evm_tb;
   endtask
 
   task automatic test_cases();
-    string names [3];
+    string names [6];
 
-    names = '{"amplitude_c2", "single_c5", "ripple_c1"};
+    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5"};
     start_fresh();
     foreach (names[n]) begin
-      run_case(names[n], MODE_FULL, MODE_FULL, MODE_FULL);
+      load_case(names[n]);
+      configure();
+      result_hold_last <= 1'b1;
+      restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+      enable_engine();
+      time_slot_count();
+      wait_results();
+      check_consumed();
       check_flags(0, -1, 0);
       disable_engine();
     end
