@@ -238,11 +238,13 @@ def packed(value):
     return (int(value.real) & 0xFFFF) << 16 | (int(value.imag) & 0xFFFF)
 
 
+# the samples carry the waveform in their top WORD_WIDTH bits, so the FFT input is exact
 def exact_symbol(bins, cp):
     spectrum = np.zeros(ofdm.FFT_SIZE, dtype=complex)
     for k, value in bins.items():
         spectrum[k] = complex(*value)
-    i_values, q_values, clipped = ofdm.quantize(ofdm.symbol_waveform(spectrum, cp))
+    waveform = ofdm.symbol_waveform(spectrum, cp) * 2 ** (16 - model.WORD_WIDTH)
+    i_values, q_values, clipped = ofdm.quantize(waveform)
     assert clipped == 0
     return [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in zip(i_values, q_values)]
 
@@ -488,6 +490,26 @@ are decided one level too high. The subcarrier therefore reports
 subcarrier reports more than {neighbour}%. Over uniformly drawn levels the
 expected figure is 7.7%, and the 13 data symbols of the case give the value
 above.
+
+In ``overrange_r20`` the tone of ``fullscale_r7`` is sent for a slot of 20
+symbols, and only the last is marked last in slot. Szz of the tone saturates
+at symbol 17, so the tone reports 0xFFFE in both windows, summary 1 bit 6 is
+set and the symbol count in bits [11:8] stops at 15.
+
+``floored_d2`` is built from exact bins. The waveform repeats every four
+samples, so only bins 0, 128 and 256 are nonzero and the FFT computes them
+without rounding. The reference bin cancels P in both symbols, no factor is
+loaded and Za equals the bin. Subcarrier 0 sums (2524, 0) against the 16QAM
+point (1295, 1295) and (612, 0) against the 256QAM point (314, 314). The exact
+D is 0, and the floored sums leave D = {floored_d}, so the normalizer of the
+reduction meets a numerator whose leading one is in its lowest bits.
+
+In ``crowded_s5`` the symbol starts are {crowded_spacing} samples apart, so
+the symbol FIFO stays full and the writer waits at every tagged sample. The
+512 samples of window B of symbol {crowded_quiet} are zero, while window A
+begins with four nonzero samples. Window B then finds P = 0 and skips the
+factor solve, finishes the symbol first and takes the next symbol start
+before window A does.
 """
 
 
@@ -578,6 +600,10 @@ def generate(out_dir):
     others = [code for window in (record.window_a, record.window_b)
               for j, code in enumerate(window.codes) if j != RIPPLE_SUBCARRIER]
     details["neighbour"] = percent(max(used_codes(others)))
+
+    details["floored_d"] = built_cases["floored_d2"]["records"][0].window_a.raw_d[0]
+    details["crowded_spacing"] = CROWDED_SPACING
+    details["crowded_quiet"] = CROWDED_QUIET
 
     (out_dir / "README.rst").write_text(readme(summaries, details))
     return summaries, built_cases

@@ -320,6 +320,44 @@ def test_fullscale_tone_saturates_fft_without_overrange(generated):
     assert sums.zz > 3 * 2 ** 29 and not sums.overrange
 
 
+def test_overrange_slot_marks_the_tone(generated):
+    _, built = generated
+    record = built["overrange_r20"]["records"][0]
+    assert record.summary1 & 0x40
+    assert (record.summary1 >> 8) & 0xF == 15
+    for window in (record.window_a, record.window_b):
+        assert window.codes[make_cases.FULLSCALE_TONE] == model.OVERRANGE_CODE
+        assert window.overrange
+    sums = built["overrange_r20"]["engine"].backends[0].sums[make_cases.FULLSCALE_TONE]
+    assert sums.zz == 2 ** 31 - 1
+
+
+def test_floored_sums_leave_two(generated):
+    _, built = generated
+    item = built["floored_d2"]
+    for window in (item["records"][0].window_a, item["records"][0].window_b):
+        assert window.raw_d[0] == 2
+    for backend in item["engine"].backends:
+        assert not any(step["loaded"] for step in backend.trace)
+    for symbol, (bins, _) in zip(item["engine"].symbols, make_cases.FLOORED_SYMBOLS):
+        for spectrum, _ in symbol["outputs"]:
+            assert all(spectrum[k] == value for k, value in bins.items())
+            assert sum(1 for value in spectrum if value != (0, 0)) == len(bins)
+
+
+def test_crowded_window_b_solves_empty(generated):
+    _, built = generated
+    engine = built["crowded_s5"]["engine"]
+    starts = [symbol["start"] for symbol in engine.symbols]
+    assert len(starts) == make_cases.CROWDED_SYMBOLS
+    assert all(later - earlier == make_cases.CROWDED_SPACING
+               for earlier, later in zip(starts, starts[1:]))
+    quiet = make_cases.CROWDED_QUIET
+    assert all(step["loaded"] for step in engine.backends[0].trace)
+    assert [step["loaded"] for step in engine.backends[1].trace] == \
+        [number != quiet for number in range(len(starts))]
+
+
 def test_ripple_subcarrier_follows_decisions(generated):
     _, built = generated
     case = built["ripple_c1"]["case"]

@@ -859,8 +859,8 @@ module yambio_evm_tb;
                          f + 3, record_flags[r][f], settings[f]));
   endtask
 
-  // the copy of SLOT_COUNT after the final word of a case, which is held until the counter copies
-  // have long been idle
+  // hold the final word of a case until no counter copy can be in flight, so that the copy of the
+  // new SLOT_COUNT starts at once and lands within about 90 ns of the word being taken
   task automatic time_slot_count();
     wait (result_taken + 1 == result_limit && res_valid === 1'b1);
     repeat (COPY_IDLE_CYCLES) @(posedge clk);
