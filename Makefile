@@ -38,7 +38,8 @@ EARLY_DIR = $(BUILD)/early
 STOCK = $(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(STOCK_WORK))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-widths floorplan place check-floorplan early equiv model-test function ci-flow ci clean FORCE
+.PHONY: all power-sources synth synth-widths floorplan place check-floorplan early equiv model-test function ci-flow ci \
+  cts grt route final signoff clean FORCE
 all: place
 
 # A stage's stamp holds a hash of the content of its inputs and changes only
@@ -48,6 +49,12 @@ define content_stamp
 @{ echo '$(1)'; cat $(2); } | sha256sum > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
+
+# The layout stages read the config by section, from one label to the next,
+# so that a setting restarts the flow at its own stage. Floorplan and
+# placement take everything above the clock tree's section.
+config_head = $(shell sed '/^\# clock tree$$/,$$d' $(CONFIG) | sha256sum)
+config_part = $(shell sed -n '/^\# $(1)$$/,$(if $(2),/^\# $(2)$$/,$$)p' $(CONFIG) | sha256sum)
 
 # synthesis
 synth: $(NETLIST)
@@ -78,7 +85,8 @@ $(BUILD)/synth_%/$(TOP).v: $(STAMPS)/synth_%
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call content_stamp,,$(NETLIST) $(SDC) $(CONFIG) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/pdn.tcl)
+	$(call content_stamp,$(config_head),$(NETLIST) $(SDC) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl \
+	  $(SCRIPTS)/pdn.tcl $(SCRIPTS)/tracks.tcl)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
@@ -92,7 +100,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(PLACED_DEF)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,,$(RESULTS)/2_floorplan.odb $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl)
+	$(call content_stamp,$(config_head),$(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	rm -f $(RESULTS)/3_*
@@ -151,6 +159,72 @@ ci-flow:
 # every check runs, so that one failure hides no other
 ci:
 	$(MAKE) --keep-going model-test function ci-flow
+
+# clock tree, with timing repair over the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(call config_part,clock tree,global route),$(RESULTS)/3_place.odb $(SDC) \
+	  $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/clock_leaves.tcl)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	rm -f $(RESULTS)/4_*
+	$(STOCK) do-4_1_cts do-4_cts
+
+# global route, with repair on its parasitics; judged before detailed routing
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(call config_part,global route,detailed route and fill),$(RESULTS)/4_cts.odb \
+	  $(SCRIPTS)/global_route_setup.tcl)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	rm -f $(RESULTS)/5_*
+	$(STOCK) do-5_1_grt
+	grep -E 'GRT-9010|GRT-9011' $(STOCK_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -2 || true
+
+# detailed route with antenna repair, then fill cells
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(call config_part,detailed route and fill,final),$(RESULTS)/5_1_grt.odb)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(STOCK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# timing ECO on the routed database, final report, GDS and picture
+FINAL_DIR = $(BUILD)/final
+FINAL = $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds
+final: $(FINAL) $(FINAL_DIR)/$(TOP).png
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(call config_part,final),$(RESULTS)/5_route.odb $(SCRIPTS)/eco_timing.tcl)
+
+# The GDS is streamed beside the DEF, since the layer file finds the LEFs
+# from the DEF's folder, and only then copied.
+$(FINAL) &: $(STAMPS)/final
+	rm -f $(RESULTS)/6_* $(FINAL)
+	$(STOCK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(FINAL_DIR)/
+
+$(FINAL_DIR)/$(TOP).png: $(FINAL)
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(FINAL_DIR)/6_final.def \
+	  PICTURE_PNG=$@ $(PICTURE) $(SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# supply feed points for the drop analysis, where the chip's straps cross
+# the block's, written beside the configuration that includes them
+power-sources: $(FINAL)
+	$(PYTHON) $(SCRIPTS)/power_sources.py --def $(FINAL_DIR)/6_final.def --out signoff/$(TOP)_power.toml
+
+# From a clean checkout: every stage to GDS, the sign-off and the own checks.
+# Both checks run, so that one failure hides no other.
+signoff: final power-sources
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory owncheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

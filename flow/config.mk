@@ -44,20 +44,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/place_repair.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree, so no leaf takes more sinks.
+# Skew is bounded, or the tree builder spends it on data paths. No buffer
+# distance is given, because one of 160 to 400 um made the tree 16 to 36
+# levels deep against 11 without.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+
 # Timing is repaired in the post-tree script, once the constraints have been
 # read again over the built tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
 export LAYOUT_SDC := $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.1
+
+# Margins of the repairs after the tree and after global route. They have
+# names of their own, because the floorplan's repair would read the stock
+# ones. Hold is repaired with 0.1 ns in hand, because the SRAMs' inputs lose
+# some of it once routed.
+export LAYOUT_SETUP_MARGIN = 0.1
+export LAYOUT_HOLD_MARGIN = 0.1
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # detailed route and fill
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final
+# The timing ECO on the routed database runs after the density-fill step,
+# which copies the routed database unchanged.
+export POST_DENSITY_FILL_TCL = $(FLOW_ROOT)/scripts/eco_timing.tcl
+export LAYOUT_ECO_HOLD_MARGIN = 0.05

@@ -1,4 +1,4 @@
-include = "signoff/yambio_evm.limits.toml"
+include = ["signoff/yambio_evm.limits.toml", "signoff/yambio_evm_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -72,3 +72,8 @@ reason = "quasi-static configuration, captured when the synchronized enable rise
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address bits below the word; every register is word aligned"
+
+# the extra rules run on one core for over half an hour on this die; a
+# release leaves them out above 10,000 cells, and the main rules still run
+[decks]
+extra_rules = false

@@ -1,0 +1,140 @@
+# The final report reads 6_1_fill.odb, so the timing ECO on the routed
+# database writes it in place of the density fill's copy.
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/6_1_eco.spef
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's wire settings give each via 2 ohm, where the technology
+# LEF gives 20 to 22, and vias then hide a quarter of a nanosecond on long
+# routed paths. The cuts get the LEF's values back before extraction.
+proc lef_cut_resistance {lef} {
+  set values [dict create]
+  set layer ""
+  set file [open $lef]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && $layer ne ""} {
+      dict set values $layer $ohms
+    }
+  }
+  close $file
+  return $values
+}
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# nominal extraction and the fast corner with 12% less, so the ECO reads its
+# extraction the same way, by the unit line of a copy for each corner.
+proc scaled_copy {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  while {[gets $input line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $output "*C_UNIT $factor PF"
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
+
+proc extract_routed {spef} {
+  dict for {layer ohms} [lef_cut_resistance $::env(TECH_LEF)] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    scaled_copy $spef $copy $factor
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+  file delete $spef
+}
+
+proc report_routed {label} {
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts [format "%s %s: setup %.3f (total %.3f), hold %.3f (total %.3f)" $label $corner \
+      $setup [total_negative_slack -max -corner $corner] $hold [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# pins and places of every net, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+extract_routed $spef
+report_routed "routed"
+
+# Ends that meet hold by less than the margin are taken up too, because
+# sign-off also times the typical corner, which is not loaded here.
+set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin} {
+  puts "eco: timing met on the routed database with [format %.3f $hold_margin] ns of hold in hand"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+# fillers come out for the new cells and go back in at the end
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+set before [net_pins]
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, so that the router
+# takes them up again.
+set rerouted 0
+dict for {name entries} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 940 "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+extract_routed $spef
+report_routed "eco"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,68 @@
+Layout runs
+===========
+
+Each run took the WORD_WIDTH 14 netlist from placement to a routed GDS on the
+2,960 x 1,980 um floorplan, and was judged by ``signoff run
+signoff/yambio_evm.toml --only slack,electrical,clocks``. ``layout_1`` ran in
+a scratch folder, the others in the main build. WNS and TNS are sign-off's
+worst setup slack and its total negative setup slack, and hold its worst hold
+slack, over both modes and all three corners. Overflow is what global route
+left over the adjusted capacity, as tracks on gcell edges; every such edge
+still had free tracks. DRC is the detailed router's count at the end. Area is
+the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``layout_1``
+     - GDS
+     - +0.804
+     - 0
+     - -0.018 (2 ends)
+     - 30 on 23
+     - 0
+     - 1,401,158
+     - `First routed layout <layout_1.rst>`_
+   * - ``layout_2``
+     - GDS
+     - +0.834
+     - 0
+     - +0.024
+     - 32 on 28
+     - 0
+     - 1,391,427
+     - `Global route capacity <global_route.rst>`_
+   * - ``layout_3``
+     - GDS
+     - +0.321
+     - 0
+     - +0.074
+     - 5 on 5
+     - 0
+     - 1,393,117
+     - `Global route capacity <global_route.rst>`_
+   * - ``layout_4``
+     - GDS
+     - +0.312
+     - 0
+     - +0.082
+     - 5 on 5
+     - 0
+     - 1,393,789
+     - `Routed timing read as sign-off reads it <layout_4.rst>`_
+
+The clock tree's settings were chosen from trials on one placement, before
+any routing (`Clock tree settings <clock_tree.rst>`_).
+
+Beyond timing, sign-off's placement, macros, grid, routing, antenna,
+parasitics and corners checks passed on ``layout_3``, with no router marker,
+open or short. ``layout_4`` differs from it only by the ECO after routing.
