@@ -74,7 +74,8 @@ reset arrives through a synchronizer (``clk_alive`` into ``pclk``,
 Number formats
 --------------
 
-``WORD_WIDTH`` (W) is the FFT data width, 14 to 16, planned at 16. All
+``WORD_WIDTH`` (W) is the FFT data width, 14 to 16, set at 14 (see RTL
+freeze). All
 arithmetic is on two's complement integers. ``a >> n`` is an arithmetic shift
 right (floor division by 2^n), ``sat(x, n)`` clamps x to the n-bit signed
 range, and ``bitlen(x)`` is the number of bits of a positive integer (bitlen(1)
@@ -513,15 +514,17 @@ that the ECO flops can join them.
 Floorplan
 ---------
 
-The die is about 2,560 x 1,700 um (1.5:1), from 46% utilization over 1,284,408
-um2 of macros and an estimated 0.72 mm2 of placed cells with scan.
-Utilization is macro and standard-cell area (scan flops, delay and repair cells
-included, fill excluded) over the core area, measured after placement. The
-outline is fixed at RTL freeze from the measured area.
+The outline was fixed at RTL freeze from the measured area. At
+``WORD_WIDTH`` 14 the placed standard cells (scan flops, clock gates and repair
+cells included) take about 1,351,000 um2 and the macros 1,284,408 um2. At 46%
+the core needs 5.73 mm2, which at 1.5:1 is about 2,930 x 1,955 um, so the core
+is 2,940 x 1,960 um and the die 2,960 x 1,980 um with a 10 um margin.
+Utilization is macro and standard-cell area (fill excluded) over the core
+area, measured after placement (45.8% placed, 46.5% routed).
 
 .. code-block:: text
 
-    north: APB, clk, pclk, resets, scan                                        y~1700
+    north: APB, clk, pclk, resets, scan                                        y=1980
     +--------------------------------------------------------------------------------+
     |              twiddle A (R0)                                                    |
     | cap 0 (R0) |  FFT A bank 0 (R0)          |       sums A0 (R0)                  |
@@ -533,7 +536,7 @@ outline is fixed at RTL freeze from the measured area.
     | cap 3 (MX) |  FFT B bank 0 (MX)          |       sums B0 (MX)                  |
     |            |  twiddle B (MX)                                                   |
     +--------------------------------------------------------------------------------+
-    x=0   x~440 x~540            x~1325   gap  x~1660                   x~2445   y=0
+    x=0   x~427 x~560            x~1345   gap  x~2155                   x~2940   y=0
 
 Lane A (north) and lane B (south) mirror each other about the middle channel.
 In each lane both FFT banks face one channel, which holds the butterfly and
@@ -602,3 +605,15 @@ local density of at most 60%.
 ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
 write. The saturation events exist in the base, where they are reported per
 slot, and the two ``STATUS`` bits are reserved and read 0.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``WORD_WIDTH`` 14. Synthesis at the slow corner gives
+77,572 cells (9,473 registers) and 2,386,134 um2 with the macros, of which
+1,284,408 um2 are the 14 macros. The width trial (16, 15 and 14 bits) is
+recorded in the runs. Width 14 raises the measurement floor, from 0.22% EVM
+at 16 bits to about 0.9% for a noise-free signal, which is a known cost of
+the choice. The outline is 2,960 x 1,980 um with the keep-out's lower-left
+corner at (1,687.2, 396.0) um. After freeze an RTL change needs a reason from
+a report, a review or a failing test.
