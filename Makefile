@@ -22,8 +22,8 @@ CELL_LEF = $(STOCK_PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEFS = $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(name).lef)
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# build folders, below the link to the machine's cache
-$(if $(wildcard build),,$(shell mkdir -p /var/cache/yambio_build && ln -s /var/cache/yambio_build build))
+# build output, in a folder of its own or a link that a user makes to a cache
+$(if $(wildcard build),,$(shell mkdir -p build))
 BUILD = build/$(TOP)
 STAMPS = $(BUILD)/stamps
 SYNTH_DIR = $(BUILD)/synth
