@@ -68,7 +68,8 @@ Bench runs are named as in the testbench's run table, and cases as in
      - serious
      - A two-entry slice drives ``smp_ready`` and obeys a writer grant that
        depends on free space; ``capture_arbiter`` is a hierarchy boundary.
-     - ECO A bench run with bursts of four; ECO A cells added and moved
+     - not built yet: the ECO A bench run with bursts of four and the ECO A
+       count of cells added and moved
    * - R7
      - At ``WORD_WIDTH`` 16 one full-scale |Z|^2 reaches 2^31, so two symbols
        wrap a 32-bit Szz and a failing module reads as good.
@@ -83,22 +84,26 @@ Bench runs are named as in the testbench's run table, and cases as in
      - serious
      - A north-south channel of at least 100 um between the capture column
        and the FFT column, with about 750 um of grant route in 7 ns.
-     - placement and global-route runs with the congestion map of that
-       channel; the grant path in the placed timing report
+     - global-route runs with the congestion of that channel
+       (``runs/global_route.rst``); the grant path meets setup in the sign-off
+       (``runs/signoff_base.rst``)
    * - R9
      - Under ECO A window A can finish a slot after window B, and a reduction
        started by B alone reads A's sums while A still writes them.
      - serious
      - The reduction starts when both back-ends have finished the slot's last
        symbol.
-     - ECO A bench run with late minus early offset a multiple of 4
+     - the base reduction waits for both back-ends (every bench run); the
+       ECO A bench run with late minus early offset a multiple of 4 is not
+       built yet
    * - R10
      - Clock leaves built to the fanout limit of 8 leave no room for the ECO
        flops on a frozen tree.
      - serious
      - Leaves that drive ``capture_arbiter``, the saturation logic and
        ``STATUS`` hold at most 6 sinks.
-     - placed-design check of spare leaf slots; ECO sign-off runs
+     - leaf-slot check of ``make owncheck`` on the routed layout (at most 4
+       sinks on those leaves); the ECO sign-off runs are not built yet
    * - R11
      - A registered ``smp_ready`` that falls only at zero free space accepts a
        second sample after a word is freed and overwrites a needed sample.
@@ -124,14 +129,15 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - Utilization is measured after placement with scan, and the outline is
        fixed at RTL freeze.
-     - floorplan check in CI
+     - floorplan check in CI (45.8% placed)
    * - R15
      - The SRAMs' input hold at the slow corner (0.8 to 1.07 ns) exceeds a
        flop's clock to output, so every macro input misses hold.
      - minor
      - One delay cell per macro input is budgeted at the pin edges; hold is
        repaired at both corners.
-     - placed and routed timing at both corners
+     - hold at every corner in the sign-off, after the routed hold ECO
+       (``runs/layout_4.rst``, ``runs/signoff_base.rst``)
    * - C1
      - The slicer decides before per-subcarrier equalization, so a subcarrier
        with a gain of 1.1 in a noise-free 256QAM slot slices levels 11 and 13

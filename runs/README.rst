@@ -59,10 +59,22 @@ the standard-cell area without fill.
      - 0
      - 1,393,789
      - `Routed timing read as sign-off reads it <layout_4.rst>`_
+   * - ``signoff_base``
+     - sign-off of ``layout_4``
+     - +0.312
+     - 0
+     - +0.082
+     - 5 on 5
+     - 0
+     - 1,393,789
+     - `Sign-off of the base revision <signoff_base.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
 
 Beyond timing, sign-off's placement, macros, grid, routing, antenna,
-parasitics and corners checks passed on ``layout_3``, with no router marker,
-open or short. ``layout_4`` differs from it only by the ECO after routing.
+parasitics and corners checks passed on ``layout_3``. On ``layout_4`` the
+placement, macros, grid, routing, antenna, equiv, structure, drc (with the
+extra rules, 51 minutes) and lvs checks passed, with no router marker, open,
+short or DRC marker. The SRAMs are black boxes in drc and lvs, and metal
+density was not checked.

@@ -87,7 +87,9 @@ expected about 800 hold cells at the macro pin edges.
 Still open: the worst setup path is the twiddle read above, at 3.6% of the
 period, and its two weak drivers were not resized because the repair stops at
 its margin. The typical corner is not loaded in the flow and is held only by
-the 0.05 ns hold margin. The physical checks of this layout are in the
-results table.
+the 0.05 ns hold margin. Sign-off's drc, lvs, routing, antenna, equiv and
+structure checks pass on this layout. Power, IR drop, gate-level simulation
+and metal density were not run, and the flow's own drop report, with its own
+feed points, read 38 mV (3.2%) on VDD against the 3% limit.
 
 .. image:: layout_4.png

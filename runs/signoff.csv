@@ -1,0 +1,15 @@
+name,figure,value
+yambio_evm,bench_path_cycles,3567
+yambio_evm,cell_area_um2,1.39379e+06
+yambio_evm,core_area_um2,5.7557e+06
+yambio_evm,die_area_um2,5.8608e+06
+yambio_evm,excepted_endpoints,5970
+yambio_evm,exceptions,16
+yambio_evm,hold_slack_ns,0.082474
+yambio_evm,max_delays_ns,8.7
+yambio_evm,period_ns,8.7
+yambio_evm,power_mw,104.124
+yambio_evm,setup_slack_ns,0.311947
+yambio_evm,synth_cells,77558
+yambio_evm,timed_endpoints,44726
+yambio_evm,wire_length_um,4.74555e+06
