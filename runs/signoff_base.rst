@@ -63,3 +63,9 @@ database: the eight scan chains shift through (1,311 or 1,312 flops on clk,
 the netlist, no constraint limits the clock-path slew, and the leaves held
 for the ECO flops have at most 4 sinks (limit 6) with every other leaf at
 most 8. The design is flat, so flat timing across a hierarchy does not apply.
+
+A clean checkout of commit 21a4267 rebuilt every stage with ``make signoff``
+(synthesis to GDS, the sign-off and the own checks): SIGNOFF PASS with 30
+checks passed, ``record`` among them within 2% of ``runs/signoff.csv``, and
+every own check passed. The same clean checkout passed ``.ci/run`` in about
+14 minutes.
