@@ -76,3 +76,9 @@ max = 4000
 [[goal]]
 figure = "macro_area_um2"
 min = 1284408
+
+# outline fixed at RTL freeze: 2,960 x 1,980 um, 46% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 5860000
+max = 5861600
