@@ -175,7 +175,7 @@ A record is a header, one trace word per subcarrier and two summary words,
 with ``res_last`` on the second summary word. ``res_valid`` stays high with
 the same word until it is taken, and the consumer may hold ``res_ready`` low
 for any time. While a record waits, the reduction waits, and the next slot's
-pass 2 waits for the reduction, so no slot is corrupted.
+passes wait for the reduction, so no slot is corrupted.
 
 APB
 ~~~
@@ -330,10 +330,14 @@ Where requests meet
    * - a back-end reaching pass 1 before its descriptor is complete
      - the back-end stalls; the event counts in ``LATE_COUNT`` and sets the
        descriptor-late flag of the next record
-   * - pass 2 of a slot's first symbol while the reduction of the slot before
-       still reads the sums
-     - pass 2 waits for the release; the other back-end's work and the FFT
-       paths go on
+   * - pass 1 or pass 2 of a slot's first symbol while the reduction of the
+       slot before still holds the sums
+     - the pass waits for the release, after the last equalizer word is
+       written; the other back-end's work and the FFT paths go on
+   * - the first slot after an enable or after ``rst_n``
+     - sliced with the unit equalizer, and the record's summary 1 has the
+       unit-equalizer bit set; later slots use the equalizers of the slot
+       before
    * - ``res_ready`` low while a record is produced
      - the reduction waits; the order of words is unchanged
    * - ``CTRL.enable`` cleared while a record is produced

@@ -294,8 +294,9 @@ step A:
 For a reference subcarrier X is the reference point.
 
 **Pass 1** reads every subcarrier of the range once. For each used subcarrier
-it forms Yd = apply(Y, F, s) with the factor of the symbol before, takes X as
-the slicer's decision on Yd (or the reference), and accumulates
+it forms Yd = apply(Y, F, s) with the factor of the symbol before, equalizes it
+to Ye = apply(Yd, E(j), 13) with the subcarrier's equalizer (see Equalizer),
+takes X as the slicer's decision on Ye (or the reference), and accumulates
 
     P.re += Y.re X.re + Y.im X.im
     P.im += Y.im X.re - Y.re X.im
@@ -324,7 +325,8 @@ each solve that loads a factor until one has loaded in the slot. It is
 therefore the gain of the slot's first symbol that carried data.
 
 **Pass 2** reads each subcarrier again, forms Zs = apply(Y, F, s) with the new
-factor, takes X as the slicer's decision on Zs (or the reference), forms the
+factor, takes X as the slicer's decision on apply(Zs, E(j), 13) (or the
+reference), forms the
 accumulated value Za = apply(Y, Fa, ss), and updates the subcarrier's sums:
 
     Szx.re += (Za.re X.re + Za.im X.im) >> 2
@@ -359,14 +361,82 @@ Each window's subcarrier j uses word j of its two 512x64 macros:
    * - sums 1
      - overrange (bit 63), Szz (bits 62:32)
      - Sxx
+   * - sums 0, words 300 to 449
+     - E(2i + 1) (im [63:48], re [47:32])
+     - E(2i) (im [31:16], re [15:0])
 
-Pass 2 waits while the reduction of the slot before still holds the sums.
+Words 300 to 449 of sums 0 hold the equalizers (see Equalizer). Passes 1 and
+2 wait while the reduction of the slot before still holds the sums.
+
+Equalizer
+~~~~~~~~~
+
+The common factor removes the mean gain and phase of a symbol, but not the
+ripple and delay of the channel across the band. With it alone, a subcarrier
+0.83 dB off the mean already moves the outer 256QAM points past their decision
+boundaries. The slicer therefore decides on each subcarrier after its own
+zero-forcing equalizer E(j), taken from the slot before. The sums keep
+accumulating the unequalized Za, so the reported EVM is unchanged wherever the
+decisions were already right.
+
+E(j) is complex in Q3.13 (8192 is 1.0), 16 bits a component. The reduction
+computes it for each subcarrier of each window from the slot's sums:
+
+    if Sxx = 0, or overrange, or Szx = (0, 0):
+        E = (8192, 0)
+    else:
+        M  = Szx.re^2 + Szx.im^2          (the code's denominator)
+        k  = bitlen(max(|Szx.re|, |Szx.im|)) - 15
+        zr = Szx.re >> k, zi = Szx.im >> k (or << -k if k < 0)
+        r  = floor(Sm 2^16 / Mm) >> 5     (Sm, Mm: top 16 bits of Sxx, M)
+        t  = k + bitlen(Sxx) - bitlen(M)
+        E.re = sat(scale(zr r, t), 16)
+        E.im = sat(scale(-zi r, t), 16)
+    scale(v, t) = v << t for t >= 0, rnd(v, -t) for t < 0
+
+which is 2^11 Sxx conj(Szx) / M = 2^13 / C, the inverse of the slot's
+zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx),
+with r carrying the 12 quotient bits that the divider gives. The top 16 bits
+are taken as in ratio16.
+
+The equalizers of subcarriers 2i and 2i + 1 share word 300 + i of the
+window's sums 0, bits [31:0] and [63:32], each with re in its low half. Pass 1
+reads one such word every two subcarriers. Pass 2 reads it once for each pair
+that has a used subcarrier, ahead of that pair's sums.
+
+Each back-end has an equalizer-valid flag, cleared by ``rst_n`` and while the
+engine is disabled, and set when the reduction releases the sums of a slot
+that it completed without the aborted flag. While the flag is clear the
+back-end uses E = (8192, 0) for every subcarrier, and summary 1 of the slot's
+record has its unit-equalizer bit set. The first slot after an enable or an
+``rst_n`` is therefore sliced with the common factor alone, as in the earlier
+revision, and from the second slot on each slot is sliced with the equalizers
+of the slot before. A subcarrier that the slot before did not use has Sxx = 0
+and gets the unit equalizer. Because the flag only changes at a release, and
+passes 1 and 2 wait for the release, a slot never mixes two sets of
+equalizers.
+
+A channel whose ripple is within the decision margin at unit equalizer
+(about +-0.6 dB or +-3.5 degrees at the outer 256QAM points, +-1.2 dB
+or +-7 degrees in 64QAM) is at the measurement floor from the second slot. A
+larger ripple gives some wrong decisions in the first slot, so its equalizers
+are drawn towards unity, and the error shrinks slot by slot. A change of the
+channel between slots is carried into the next slot's decisions and corrected
+one slot later in the same way. A change of the mean level alone is removed
+at once by the common factor.
+
+The equalizer also carries the ratio between the slot gain (gs, ss) of the
+slot before and that slot's mean gain, because Za is scaled by one gain for
+the whole slot. A slot whose first data symbol is 5% above the slot's mean
+gives the next slot's decisions a 5% scale, which the 256QAM grid tolerates
+for a noise-free signal but which takes about a third of the decision margin.
 
 Slot-end reduction
 ~~~~~~~~~~~~~~~~~~
 
 The reduction starts when both back-ends have finished the last symbol of a
-slot, and releases the sums when it has read the last word. It takes the
+slot, and releases the sums when it has written the last equalizer word. It
+takes the
 subcarriers j = 0 to N - 1 in order, window A then window B for each, and for
 each computes
 
@@ -407,9 +477,16 @@ value, so codes compare as unsigned numbers.
 The term Sxx value(code) 2^24 is (Sxx (1024 + m)) << (e - 34), or >> (34 - e)
 when e is below 34.
 
-The reduction has one shared pipelined 32x32 multiplier and one shared divider
-on the normalized 16-bit mantissas, which accepts a division every four
-cycles.
+For each subcarrier it also computes the equalizer E(j) (see Equalizer) and
+writes each pair of equalizers into word 300 + j / 2 of the window's sums 0,
+in a cycle between its reads of that window.
+
+The reduction has one shared pipelined 32x32 multiplier, which forms Sxx Szz,
+Szx.re^2, Szx.im^2 and Sxx (1024 + m) for each subcarrier, a pipelined 16x12
+multiplier for the two equalizer products, and one shared divider on the
+normalized 16-bit mantissas. The divider gives the 12 top quotient bits in
+two halves, each on its own pipeline stage, so it accepts a division every
+two cycles, and it takes two divisions for each subcarrier (the code and r).
 
 Result records
 ~~~~~~~~~~~~~~
@@ -431,7 +508,8 @@ A record is N + 3 words on ``res_data``, with ``res_last`` on the last:
    * - summary 1
      - [0] worse window (1 = B), [1] FFT saturation in path A, [2] FFT
        saturation in path B, [3] descriptor late, [4] capture full,
-       [5] aborted, [6] overrange, [11:8] symbols in the slot
+       [5] aborted, [6] overrange, [7] unit equalizer, [11:8] symbols in
+       the slot
 
 The saturation flags cover the FFTs of the slot's symbols. Descriptor late and
 capture full report events since the summary of the record before (or since
@@ -455,33 +533,47 @@ cycles of a 548-sample symbol at 15.36 Msps.
      - 576
    * - eight stages of 256 butterflies, with 8 cycles of drain each
      - 2,112
-   * - pass 1 over 300 subcarriers and pipeline
-     - 320
+   * - pass 1 over 300 subcarriers with the equalizer, and pipeline
+     - 325
    * - factor solve
      - 80
-   * - pass 2 at two cycles a subcarrier and pipeline
-     - 620
+   * - pass 2 at two cycles a subcarrier, one equalizer read a pair, and
+       pipeline
+     - 770
    * - total, against 4,000 required and 4,103 available
-     - 3,708
+     - 3,863
 
 .. list-table::
    :header-rows: 1
 
    * - slot-end reduction
      - cycles
-   * - 600 subcarrier words at four products each
+   * - 600 subcarrier words at four cycles each (four products on the
+       shared multiplier, two divisions, two equalizer products)
      - 2,400
-   * - multiplier, normalizer and divider latency
-     - 60
+   * - multiplier, normalizer, divider and equalizer latency, up to the
+       last equalizer write and the release of the sums
+     - 80
    * - the two slot divisions and the summary
      - 40
-   * - total, against about 3,000 before the sums are needed again
-     - 2,500
+   * - total, within a symbol time of 4,103
+     - 2,520
 
-The next slot's first symbol needs the sums at its pass 2, 3,088 cycles after
-its load began (load, FFT, pass 1 and solve), so the reduction does not stall
-it while the result consumer keeps up. A stalled consumer slows the engine but
-never corrupts a slot.
+The next slot's first symbol needs the equalizers at its pass 1, 2,688 cycles
+after its load began (load and FFT). Its load begins when its path's back-end
+has finished the slot's last pass 2, and the reduction starts when the later
+of the two back-ends has done so, so the sums are released 2,480 cycles after
+the later path finished. A path that finishes up to 208 cycles before the
+other therefore never waits. In the workload run both paths finish within a
+few cycles of each other. At the real rate window B's last sample arrives up
+to the difference of the offsets later (at most the long prefix of 44
+samples, 330 cycles), so path A can wait up to about 120 cycles at a slot's
+first symbol, which its slack against the 4,103-cycle symbol absorbs.
+
+A stalled result consumer stalls the reduction, which keeps the sums, so the
+next slot's passes wait, the FFT paths keep their bins, the readers wait, the
+capture ring fills and ``smp_ready`` falls. The engine slows, but no slot is
+corrupted and no sample is overwritten.
 
 The bench's workload run offers a sample every cycle for three slots of 14
 symbols and prints ``FIGURE path_cycles N``, where N is the largest interval in
