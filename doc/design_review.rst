@@ -143,11 +143,11 @@ Bench runs are named as in the testbench's run table, and cases as in
        with a gain of 1.1 in a noise-free 256QAM slot slices levels 11 and 13
        wrongly and reports about 7.7% EVM where zero-forcing gives 0%.
      - serious
-     - Not fixed. Slicing after each subcarrier's equalizer from the slot
-       before needs an equalizer store and a third access per subcarrier in
-       pass 2, which reopens both cycle budgets. Listed as open.
-     - case ``ripple_c1`` shows the error against the model; listed in
-       ``signoff/pending``
+     - Each subcarrier is decided after its own zero-forcing equalizer from
+       the slot before, kept in spare words of the sums macros and written
+       by the reduction (specification, Equalizer). Rows E1 to E5 review
+       that change.
+     - case ``ripple_c1`` against the model
    * - C2
      - A factor that removes amplitude per symbol hides a slot in which seven
        symbols are 5% high and seven 5% low, which reads 0% EVM.
@@ -179,3 +179,49 @@ Bench runs are named as in the testbench's run table, and cases as in
      - D is computed signed with one more bit and clamped at zero before the
        division.
      - bench ``cases`` (case ``single_c5``)
+   * - E1
+     - An equalizer estimated from the slicer's own decisions settles on a
+       wrong value: a subcarrier 2 dB low in 256QAM decides the levels 1 to
+       15 as 1, 3, 3, 5, 7, 9, 11, 11, estimates a gain of 1.01 from them and
+       keeps 6 of 8 levels wrong, about 6.6% EVM for a clean signal. A
+       +-2 dB band keeps 45% of its decisions wrong after 20 slots.
+     - serious
+     - The first slot after an enable or ``rst_n`` trains the equalizers from
+       the reference subcarriers alone, whose points are known; later slots
+       follow from decisions within the decision margin.
+     - cases ``ripple_band_256``, ``ripple_band_64`` and ``enable_first``
+       against the model
+   * - E2
+     - The mean of E(j) carries the ratio of the slot gain (first data
+       symbol) to the slot's mean gain. With the first symbol 5% high every
+       other slot reads 2.6% for 1.3%, and 5% low makes the loop collapse
+       (1.3%, 15%, 59%).
+     - serious
+     - The reduction also computes each window's mean coefficient Cm, and
+       decisions use the factor scaled by Cm, so E(j) corrects only the
+       channel's shape.
+     - case ``amplitude_c2`` over several slots against the model
+   * - E3
+     - A subcarrier with little energy in the slot before (one inner 256QAM
+       point) gets an equalizer about 8% rms off, and an unused resource
+       block resets its equalizers to unity.
+     - moderate
+     - A subcarrier with Sxx below one point of mean power (2^24) keeps its
+       earlier equalizer, which the reduction reads back before each write.
+     - case ``channel_step`` (allocation and channel change between slots)
+       against the model
+   * - E4
+     - An enable set again while an aborted record still waits for the
+       consumer has no stated outcome: the record's N, the new slot's sums
+       and the record number are open.
+     - moderate
+     - The ``clk`` domain takes a rising enable only once the reduction is
+       idle, and ``STATUS.busy`` stays 1 until then.
+     - bench ``reenable``
+   * - E5
+     - Q3.13 ends at -12 dB, and per-component saturation of C = 0.2 at 30
+       degrees gives (4.0, -2.5) for (4.33, -2.5).
+     - minor
+     - E(j) and Cm are Q4.12, which reaches -18 dB; a deeper notch is
+       stated as a limit.
+     - specification, Equalizer

@@ -274,7 +274,8 @@ which it never reads across the crossing again while enabled. Writes to them
 while enabled take effect at the next enable. Configuration must satisfy
 0 <= early <= late <= prefix length for each prefix type.
 
-``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable.
+``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable, or
+of the reduction still completing a record after the enable fell.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
 domain has left reset, as seen through a synchronizer.
 
@@ -335,9 +336,15 @@ Where requests meet
      - the pass waits for the release, after the last equalizer word is
        written; the other back-end's work and the FFT paths go on
    * - the first slot after an enable or after ``rst_n``
-     - sliced with the unit equalizer, and the record's summary 1 has the
+     - the training slot: sliced with the unit equalizer, its sums take the
+       reference subcarriers only, and the record's summary 1 has the
        unit-equalizer bit set; later slots use the equalizers of the slot
        before
+   * - ``CTRL.enable`` set again while the reduction still completes an
+       aborted record
+     - the ``clk`` domain takes the rising enable only once the record is
+       complete and the reduction idle; until then ``smp_ready`` and
+       ``dsc_ready`` stay low and ``STATUS.busy`` reads 1
    * - ``res_ready`` low while a record is produced
      - the reduction waits; the order of words is unchanged
    * - ``CTRL.enable`` cleared while a record is produced

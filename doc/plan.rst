@@ -294,9 +294,10 @@ step A:
 For a reference subcarrier X is the reference point.
 
 **Pass 1** reads every subcarrier of the range once. For each used subcarrier
-it forms Yd = apply(Y, F, s) with the factor of the symbol before, equalizes it
-to Ye = apply(Yd, E(j), 13) with the subcarrier's equalizer (see Equalizer),
-takes X as the slicer's decision on Ye (or the reference), and accumulates
+it forms Yd = apply(Y, Fd, s) with the decision factor of the symbol before
+(see Equalizer), equalizes it to Ye = apply(Yd, E(j), 12) with the
+subcarrier's equalizer, takes X as the slicer's decision on Ye (or the
+reference), and accumulates
 
     P.re += Y.re X.re + Y.im X.im
     P.im += Y.im X.re - Y.re X.im
@@ -324,10 +325,10 @@ factor's (g, s) after the solve of the first symbol of a slot, and again after
 each solve that loads a factor until one has loaded in the slot. It is
 therefore the gain of the slot's first symbol that carried data.
 
-**Pass 2** reads each subcarrier again, forms Zs = apply(Y, F, s) with the new
-factor, takes X as the slicer's decision on apply(Zs, E(j), 13) (or the
-reference), forms the
-accumulated value Za = apply(Y, Fa, ss), and updates the subcarrier's sums:
+**Pass 2** reads each subcarrier again, takes X as the slicer's decision on
+apply(apply(Y, Fd, s), E(j), 12) with the new decision factor (or the
+reference), forms the accumulated value Za = apply(Y, Fa, ss), and updates
+the subcarrier's sums:
 
     Szx.re += (Za.re X.re + Za.im X.im) >> 2
     Szx.im += (Za.im X.re - Za.re X.im) >> 2
@@ -336,7 +337,9 @@ accumulated value Za = apply(Y, Fa, ss), and updates the subcarrier's sums:
 
 Za is rotated by the symbol's common phase alone and scaled by one gain for
 the whole slot, so a change of amplitude from symbol to symbol stays in the
-measurement. The full factor is used only for the decision.
+measurement. The full factor is used only for the decision. While the
+equalizer-valid flag is clear only reference subcarriers count as used here
+(see Equalizer).
 
 The first symbol of a slot writes the sums of every subcarrier of the range
 without reading them: the terms above for a used subcarrier and zero for an
@@ -376,60 +379,105 @@ ripple and delay of the channel across the band. With it alone, a subcarrier
 0.83 dB off the mean already moves the outer 256QAM points past their decision
 boundaries. The slicer therefore decides on each subcarrier after its own
 zero-forcing equalizer E(j), taken from the slot before. The sums keep
-accumulating the unequalized Za, so the reported EVM is unchanged wherever the
-decisions were already right.
+accumulating the unequalized Za, so the reported EVM is the zero-forcing
+residual of the slot itself, as before, and only the decisions change.
 
-E(j) is complex in Q3.13 (8192 is 1.0), 16 bits a component. The reduction
-computes it for each subcarrier of each window from the slot's sums:
+An equalizer estimated from decisions that are already wrong settles on a
+wrong value: a subcarrier 2 dB low in 256QAM decides the levels 1, 3, 5, ...,
+15 as 1, 3, 3, 5, 7, 9, 11, 11 and estimates a gain of 1.01 from them.
+The first slot after an enable or an ``rst_n`` therefore trains the
+equalizers from the reference subcarriers alone, whose points are known.
 
-    if Sxx = 0, or overrange, or Szx = (0, 0):
-        E = (8192, 0)
-    else:
+E(j) and the window's mean coefficient Cm are complex in Q4.12 (4096 is 1.0),
+16 bits a component. The reduction computes them from the slot's sums. For
+each subcarrier:
+
+    if Sxx >= 2^24 and not overrange and Szx != (0, 0):
         M  = Szx.re^2 + Szx.im^2          (the code's denominator)
         k  = bitlen(max(|Szx.re|, |Szx.im|)) - 15
         zr = Szx.re >> k, zi = Szx.im >> k (or << -k if k < 0)
         r  = floor(Sm 2^16 / Mm) >> 5     (Sm, Mm: top 16 bits of Sxx, M)
-        t  = k + bitlen(Sxx) - bitlen(M)
+        t  = k + bitlen(Sxx) - bitlen(M) - 1
         E.re = sat(scale(zr r, t), 16)
         E.im = sat(scale(-zi r, t), 16)
+    elif the equalizer-valid flag is set:
+        E = the subcarrier's equalizer of the slot before
+    else:
+        E = (4096, 0)
     scale(v, t) = v << t for t >= 0, rnd(v, -t) for t < 0
 
-which is 2^11 Sxx conj(Szx) / M = 2^13 / C, the inverse of the slot's
-zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx),
-with r carrying the 12 quotient bits that the divider gives. The top 16 bits
-are taken as in ratio16.
+The first case is 2^10 Sxx conj(Szx) / M = 2^12 / C, the inverse of the
+zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx), with
+r carrying the 12 quotient bits that the divider gives. The top 16 bits are
+taken as in ratio16. The bound 2^24 is one point of mean power: a subcarrier
+with less in the slot keeps its earlier equalizer, so an unused resource
+block, a slot without data on it or a few inner 256QAM points do not reset or
+disturb it.
+
+The subcarriers whose equalizer is computed (the first case) also add up,
+for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot
+
+    if Txx = 0:
+        Cm = (4096, 0)
+    else:
+        k  = bitlen(max(|Tzx.re|, |Tzx.im|)) - 15
+        zr = Tzx.re >> k, zi = Tzx.im >> k (or << -k if k < 0)
+        r  = floor(2^31 / Tm) >> 5        (Tm: top 16 bits of Txx)
+        t  = k + 4 - bitlen(Txx)
+        Cm.re = sat(scale(zr r, t), 16)
+        Cm.im = sat(scale(zi r, t), 16)
+
+which is 2^12 times the mean coefficient 4 Tzx / Txx. Tzx and Txx are 41 bits.
+
+Decisions use the factor Fd = apply(F, Cm, 12), formed once after each solve,
+in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
+of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). P, Q,
+the solve, the slot gain, Za and the sums use F and Y as before. Cm cancels
+the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
+below the slot's mean (Za is scaled by one gain for the whole slot) does not
+scale the next slot's decisions, and E(j) corrects only the shape of the
+channel.
 
 The equalizers of subcarriers 2i and 2i + 1 share word 300 + i of the
 window's sums 0, bits [31:0] and [63:32], each with re in its low half. Pass 1
 reads one such word every two subcarriers. Pass 2 reads it once for each pair
-that has a used subcarrier, ahead of that pair's sums.
+that has a used subcarrier, ahead of that pair's sums. The reduction reads
+each pair's word before it writes it, in a cycle between its sums reads, so
+that it can keep an earlier equalizer.
 
 Each back-end has an equalizer-valid flag, cleared by ``rst_n`` and while the
 engine is disabled, and set when the reduction releases the sums of a slot
-that it completed without the aborted flag. While the flag is clear the
-back-end uses E = (8192, 0) for every subcarrier, and summary 1 of the slot's
-record has its unit-equalizer bit set. The first slot after an enable or an
-``rst_n`` is therefore sliced with the common factor alone, as in the earlier
-revision, and from the second slot on each slot is sliced with the equalizers
-of the slot before. A subcarrier that the slot before did not use has Sxx = 0
-and gets the unit equalizer. Because the flag only changes at a release, and
-passes 1 and 2 wait for the release, a slot never mixes two sets of
-equalizers.
+that it completed without the aborted flag. Cm is loaded at the same release,
+and is (4096, 0) while the flag is clear. While the flag is clear:
 
-A channel whose ripple is within the decision margin at unit equalizer
-(about +-0.6 dB or +-3.5 degrees at the outer 256QAM points, +-1.2 dB
-or +-7 degrees in 64QAM) is at the measurement floor from the second slot. A
-larger ripple gives some wrong decisions in the first slot, so its equalizers
-are drawn towards unity, and the error shrinks slot by slot. A change of the
-channel between slots is carried into the next slot's decisions and corrected
-one slot later in the same way. A change of the mean level alone is removed
-at once by the common factor.
+* the back-end decides with E = (4096, 0) for every subcarrier, as the
+  earlier revision did;
+* pass 2 adds only the terms of reference subcarriers (code 5) to the sums, so
+  data subcarriers count as unused in them (the first symbol writes zero
+  sums for them), and the trace of a subcarrier without a reference in the
+  slot reads 0xFFFF;
+* the slot's record has the unit-equalizer bit of summary 1 set, and its slot
+  EVM is that of the reference subcarriers.
 
-The equalizer also carries the ratio between the slot gain (gs, ss) of the
-slot before and that slot's mean gain, because Za is scaled by one gain for
-the whole slot. A slot whose first data symbol is 5% above the slot's mean
-gives the next slot's decisions a 5% scale, which the 256QAM grid tolerates
-for a noise-free signal but which takes about a third of the decision margin.
+Because the flag only changes at a release, and passes 1 and 2 wait for the
+release, a slot never mixes two sets of equalizers. The first slot after an
+enable or an ``rst_n`` is the training slot, and from the second slot on
+every subcarrier that carried a reference in the training slot is decided
+with its own equalizer. A subcarrier without a reference in the training slot
+starts from the unit equalizer and is equalized from its own decisions, which
+converge only while its ripple is within the decision margin (about
++-0.6 dB or +-3.5 degrees at the outer 256QAM points, +-1.2 dB or
++-7 degrees in 64QAM).
+
+From the second slot on the equalizers follow the slot before, estimated from
+decisions. A change of the mean level or phase is removed at once by the
+common factor and by Cm. A change of the channel's shape between slots is
+followed one slot later while it stays within the decision margin above. A
+larger change of shape, such as a different module under test, needs a new
+training slot, which the engine starts at every enable.
+
+The equalizer range of Q4.12 reaches -18 dB below the mean. A deeper notch
+saturates its equalizer, and the decisions on that subcarrier can be wrong.
 
 Slot-end reduction
 ~~~~~~~~~~~~~~~~~~
@@ -477,13 +525,15 @@ value, so codes compare as unsigned numbers.
 The term Sxx value(code) 2^24 is (Sxx (1024 + m)) << (e - 34), or >> (34 - e)
 when e is below 34.
 
-For each subcarrier it also computes the equalizer E(j) (see Equalizer) and
-writes each pair of equalizers into word 300 + j / 2 of the window's sums 0,
-in a cycle between its reads of that window.
+For each subcarrier it also computes the equalizer E(j) (see Equalizer), reads
+the pair's word 300 + j / 2 of the window's sums 0 and writes the pair back,
+in cycles between its sums reads of that window. At the end of the slot it
+computes each window's Cm with one more division and two more equalizer
+products.
 
 The reduction has one shared pipelined 32x32 multiplier, which forms Sxx Szz,
 Szx.re^2, Szx.im^2 and Sxx (1024 + m) for each subcarrier, a pipelined 16x12
-multiplier for the two equalizer products, and one shared divider on the
+multiplier for the equalizer products, and one shared divider on the
 normalized 16-bit mantissas. The divider gives the 12 top quotient bits in
 two halves, each on its own pipeline stage, so it accepts a division every
 two cycles, and it takes two divisions for each subcarrier (the code and r).
@@ -549,26 +599,29 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - slot-end reduction
      - cycles
    * - 600 subcarrier words at four cycles each (four products on the
-       shared multiplier, two divisions, two equalizer products)
+       shared multiplier, two divisions, two equalizer products, and on each
+       window's sums 0 a sums read every eight cycles and an equalizer word
+       read and write every sixteen)
      - 2,400
    * - multiplier, normalizer, divider and equalizer latency, up to the
-       last equalizer write and the release of the sums
-     - 80
+       last equalizer write, Cm of both windows and the release of the sums
+     - 90
    * - the two slot divisions and the summary
      - 40
    * - total, within a symbol time of 4,103
-     - 2,520
+     - 2,530
 
 The next slot's first symbol needs the equalizers at its pass 1, 2,688 cycles
 after its load began (load and FFT). Its load begins when its path's back-end
 has finished the slot's last pass 2, and the reduction starts when the later
-of the two back-ends has done so, so the sums are released 2,480 cycles after
-the later path finished. A path that finishes up to 208 cycles before the
+of the two back-ends has done so, so the sums are released 2,490 cycles after
+the later path finished. A path that finishes up to 198 cycles before the
 other therefore never waits. In the workload run both paths finish within a
 few cycles of each other. At the real rate window B's last sample arrives up
 to the difference of the offsets later (at most the long prefix of 44
-samples, 330 cycles), so path A can wait up to about 120 cycles at a slot's
-first symbol, which its slack against the 4,103-cycle symbol absorbs.
+samples, 330 cycles). Path A's next window then also completes up to 330
+cycles later than B's, so at the real rate path A reaches its pass 1 after
+the release and does not wait either.
 
 A stalled result consumer stalls the reduction, which keeps the sums, so the
 next slot's passes wait, the FFT paths keep their bins, the readers wait, the
