@@ -206,8 +206,9 @@ Bench runs are named as in the testbench's run table, and cases as in
        point) gets an equalizer about 8% rms off, and an unused resource
        block resets its equalizers to unity.
      - moderate
-     - A subcarrier with Sxx below one point of mean power (2^24) keeps its
-       earlier equalizer, which the reduction reads back before each write.
+     - A subcarrier with Sxx below half a point of mean power (2^23) keeps
+       its earlier equalizer, which the reduction reads back before each
+       write. One reference point passes the bound.
      - case ``channel_step`` (allocation and channel change between slots)
        against the model
    * - E4

@@ -392,7 +392,7 @@ E(j) and the window's mean coefficient Cm are complex in Q4.12 (4096 is 1.0),
 16 bits a component. The reduction computes them from the slot's sums. For
 each subcarrier:
 
-    if Sxx >= 2^24 and not overrange and Szx != (0, 0):
+    if Sxx >= 2^23 and not overrange and Szx != (0, 0):
         M  = Szx.re^2 + Szx.im^2          (the code's denominator)
         k  = bitlen(max(|Szx.re|, |Szx.im|)) - 15
         zr = Szx.re >> k, zi = Szx.im >> k (or << -k if k < 0)
@@ -409,9 +409,11 @@ each subcarrier:
 The first case is 2^10 Sxx conj(Szx) / M = 2^12 / C, the inverse of the
 zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx), with
 r carrying the 12 quotient bits that the divider gives. The top 16 bits are
-taken as in ratio16. The bound 2^24 is one point of mean power: a subcarrier
+taken as in ratio16. The bound 2^23 is half a point of mean power: one
+reference point (16,773,632) passes it, while up to 42 inner 256QAM points
+(197,192 each) or two inner 16QAM points (3,354,050 each) do not. A subcarrier
 with less in the slot keeps its earlier equalizer, so an unused resource
-block, a slot without data on it or a few inner 256QAM points do not reset or
+block, a slot without data on it or a few inner points do not reset or
 disturb it.
 
 The subcarriers whose equalizer is computed (the first case) also add up,
@@ -429,8 +431,8 @@ for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot
 
 which is 2^12 times the mean coefficient 4 Tzx / Txx. Tzx and Txx are 41 bits.
 
-Decisions use the factor Fd = apply(F, Cm, 12), formed once after each solve,
-in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
+Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
+again when Cm is loaded at the release, in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
 of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). P, Q,
 the solve, the slot gain, Za and the sums use F and Y as before. Cm cancels
 the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
@@ -472,12 +474,18 @@ converge only while its ripple is within the decision margin (about
 From the second slot on the equalizers follow the slot before, estimated from
 decisions. A change of the mean level or phase is removed at once by the
 common factor and by Cm. A change of the channel's shape between slots is
-followed one slot later while it stays within the decision margin above. A
-larger change of shape, such as a different module under test, needs a new
-training slot, which the engine starts at every enable.
+decided with the old equalizers in the slot in which it happens, and
+followed in the next slot while it stays within about +-0.5 dB of the mean
+in 256QAM and +-1.0 dB in 64QAM. A larger change of shape, such as a
+different module under test, needs a new training slot, which the engine
+starts at every enable.
 
 The equalizer range of Q4.12 reaches -18 dB below the mean. A deeper notch
 saturates its equalizer, and the decisions on that subcarrier can be wrong.
+Fd is saturated at 16 bits like every applied factor, so a factor component
+above 32,767 / |Cm| is clipped. The largest component in the test cases is
+24,089, and a signal at the level that the gain register assumes stays well
+below it.
 
 Slot-end reduction
 ~~~~~~~~~~~~~~~~~~
@@ -641,20 +649,94 @@ domain and ``scan_in[7]`` for the ``pclk`` domain, so no chain mixes clocks
 and no lockup latch is needed. Flops are swapped to scan flops after the
 floorplan and stitched by location after the first global placement. No chain
 ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
-synchronizers and ``scan_en`` opens every clock gate.
+synchronizers. Every clock gate is an sg13g2_slgcp_1 with ``scan_en`` on its
+test enable, so shift clocks every flop. Synthesis ties the test enable of the
+gates that it infers low, and the scan swap moves it to ``scan_en``.
 
-Each FFT path, back-end, the reduction and the descriptor store sit behind a
-clock gate (``clock_gate``, a wrapper of sg13g2_slgcp_1). Its enable is the
-synchronized engine enable, held one cycle longer so that each unit sees the
-enable fall and returns to idle; the FFT paths' gates also open for a twiddle
-write, and the back-ends' and the reduction's while a reduction runs. The
-register bank's write clocks are gated by synthesis.
+Clocks are gated at two levels. Each FFT path, back-end, the reduction and
+the descriptor store sit behind a unit gate (``clock_gate``, a wrapper of
+sg13g2_slgcp_1) in ``yambio_evm``, which is open while its unit works and
+closed while the unit is idle, also with the engine enabled. Inside the units,
+synthesis gates the register groups that share a load enable.
+
+A unit gate's enable is built only from signals that change without the gated
+clock: requests from ports, other units and the register bank, flops on the
+free-running ``clk``, and the unit's own busy state, which only a request
+from outside can start. ``engine_on`` below is the synchronized engine enable
+and a change of it is its difference from the same flag one cycle earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate open in a cycle with
+     - why no event is missed
+   * - FFT path
+     - ``ld_valid`` of its window, the path not idle in this or the previous
+       cycle, or ``tw_we``
+     - The path leaves idle only by loading a sample, which the capture reader
+       offers with ``ld_valid``. A working path sees the enable fall, and an
+       idle path already holds the state that the fall sets. The cycle after
+       the path goes idle ends ``path_done`` and the bin read selects. The
+       twiddle write comes straight from the register bank's flops, and
+       ``tw_we`` opens both paths for exactly that cycle.
+   * - back-end
+     - ``bins_ready`` of its path in this or the previous cycle, the
+       reduction busy, or a change of ``engine_on``
+     - A back-end leaves idle only when its path offers bins, to start a
+       symbol or to report a late descriptor, and returns to idle at the first
+       edge after ``bins_ready`` falls. The reduction reads and writes the sums
+       macros and clears ``slot_pending`` only while it is busy. An idle
+       back-end keeps the slot bookkeeping and the factor, which the fall of
+       the enable resets.
+   * - descriptor store
+     - a word accepted (``dsc_valid`` and ``dsc_ready``), a word in the slice
+       while the store is not full, ``dsc_done`` or ``bin_rd`` of either
+       back-end, or a change of ``engine_on``
+     - Words enter only by an accepted transfer. A full store changes only at
+       a back-end's ``dsc_done``. The code and reference read port follows
+       the back-end's resource block index, which changes only with a bin
+       read, so the port is up to date when the back-end samples it and is
+       not read otherwise. ``dsc_ready`` follows the enable at the same edge
+       as ``smp_ready``.
+   * - reduction
+     - ``slot_pending`` of both back-ends with ``engine_on``, the reduction
+       busy, ``late_event`` of either back-end, ``full_event``, or a change
+       of ``engine_on``
+     - The reduction starts only with both slots pending, and ``busy`` lasts
+       from the start to one cycle past ``record_done``. The summary's late and
+       capture-full flags collect events while the reduction is idle. The
+       record number is cleared and the flags are taken when the enable rises.
+
+Every state of the reduction but idle must hold ``busy``, or its gate closes
+under it. The reduction's four-cycle phase counter runs only while its gate is
+open, so the groups of a record can fall up to three cycles earlier or later
+than with a free clock. This changes no result word.
+
+Synthesis replaces the load enable of every group of at least 8 register bits
+that share it by a clock gate, sg13g2_slgcp_1 as well, with at most 8 bits
+behind each gate. A smaller group keeps its multiplexer, because a gate on
+fewer bits saves less clock power than its own latch and clock pin cost. Eight
+bits fill one leaf within the fanout limit, so no tree is built behind an
+inferred gate. Synthesis gates only an enable that it can time against the
+clock. Nearly every enable of the ``clk`` domain depends on registers that
+are cleared through the reset bypass, and the constraints give ``rst_n`` a maximum
+delay and ``test_mode`` a case analysis instead of an input delay. Under the
+present constraints synthesis therefore gates the ``pclk`` register bank alone,
+with 24 gates for 172 bits.
 
 Both clocks enter at the north edge. The ``clk`` tree runs down the central gap
 between the FFT and back-end columns into the lane channels. The fanout limit
 of 8 in the Liberty limits leaves to 8 sinks, and leaves that drive
 ``capture_arbiter``, the FFT saturation logic and ``STATUS`` hold at most 6, so
-that the ECO flops can join them.
+that the ECO flops can join them. Their registers are kept off the inferred
+gates, so each such leaf is driven by a tree buffer that can be split. The
+arbiter's and the ``STATUS`` leaves run on the free clocks. The saturation
+leaves are behind the FFT path's unit gate and are clocked only while the path
+works or takes a twiddle write. ECO B's sticky flags, which an APB write clears
+at any time, therefore join the ``STATUS`` leaves and take the saturation
+events as data. A flop on a saturation leaf may only follow ``sat_event``
+without a clear of its own.
 
 Floorplan
 ---------
@@ -750,6 +832,113 @@ local density of at most 60%.
 ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
 write. The saturation events exist in the base, where they are reported per
 slot, and the two ``STATUS`` bits are reserved and read 0.
+
+ECO A
+~~~~~
+
+ECO A replaces the contents of ``capture_arbiter`` and keeps its ports. The
+arbiter grants each capture bank to one requester a cycle. In the base
+revision the order on a bank is fixed: the writer, then reader A, then reader
+B. With ECO A the readers go first and take turns, and the writer goes first
+only while the writer-first flag is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - writer-first flag
+     - order on one bank
+   * - clear
+     - the reader whose turn it is, the other reader, the writer
+   * - set
+     - the writer, the reader whose turn it is, the other reader
+
+A requester that is not granted keeps its request and its bank and is
+arbitrated again in the next cycle. Requesters on different banks are granted
+in the same cycle. The arbiter gains two flops, both cleared by ``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - after ``rst_n``
+     - next value
+   * - ``writer_first``
+     - 0
+     - 1 if ``space`` < 16 + ``slice_count``, else 0
+   * - ``b_turn``
+     - 0 (reader A's turn)
+     - 1 if both readers request one bank and reader A is granted, 0 if
+       both request one bank and reader B is granted, else unchanged
+
+The reader that lost the last meeting of the two therefore wins the next one.
+The turn holds while one reader requests alone, while the readers are on
+different banks, and when the writer takes the bank from both. An enable does
+not clear it, so only the winner of the first meeting after an enable depends
+on the traffic before it.
+
+``space`` is the free space of the ring as the base counts it (see Capture),
+from a register stage that trails the ring pointers by two cycles, and
+``slice_count`` is the slice occupancy. The flag is set when the free space
+less the samples already accepted falls below 16. The comparison is
+registered to keep it off the grant path (see Timing plan), so the flag
+follows the ring three cycles late, in which at most three samples are
+written. The order never decides whether a sample is written. The writer
+still requests only while the ring has room with its own unseen writes
+counted, so a late flag cannot overwrite a sample that a reader needs.
+
+A granted reader moves to the next bank and comes back to a bank only after
+four reads, and a granted writer moves on in the same way. The longest waits
+for any sequence of requests are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - base revision
+     - ECO A, flag clear
+     - ECO A, flag set
+   * - writer
+     - 0
+     - 2 cycles
+     - 0
+   * - reader A
+     - 1 cycle
+     - 1 cycle
+     - 2 cycles
+   * - reader B
+     - 2 cycles
+     - 1 cycle
+     - 2 cycles
+
+With the flag clear a write waits for at most one read from each reader on
+its bank, after which both readers stay ahead of the writer. A run of
+back-to-back writes, such as a burst of four samples, therefore ends at most
+two cycles later than it would alone. Readers request only while they read a
+window, so the writer never waits outside a window read, and no requester
+waits without bound.
+
+The slice cannot overflow. ``smp_ready`` is still registered from the slice's
+next occupancy, and a sample is accepted only while it is high. When a burst
+meets a reader on the writer's bank the slice fills, and ``smp_ready`` falls
+in the cycle after a transfer and stays low for at most two cycles. The
+source holds its sample as the interface requires, so the burst is stretched
+and no sample is lost. While the ring has room and the symbol-start FIFO is
+not full, ``smp_ready`` falls for no other reason.
+
+The arbitration changes the order of accesses, never the samples that a
+window reads, so every result equals the base revision's and the reference
+model's. Only the timing differs, and with it summary 1 bits 3 to 5,
+``FULL_COUNT``, ``LATE_COUNT`` and ``PATH_CYCLES``. Reader B no longer always yields to reader A, so window A can
+finish a slot after window B. The reduction starts only when both back-ends
+have finished the slot's last symbol (see Slot-end reduction), so either
+order gives the same record. The readers now wait for the writer only while
+the flag is set, which keeps the load within its budget (see Throughput).
+
+The patch and its two testbench runs (``bursts`` for bursts of four samples,
+``late_b`` for window B finishing a slot long after window A) are in
+``eco/eco_a/``. ``make eco-a-src`` applies the patch to a copy of ``rtl/`` and
+``tb/``, and ``make eco-a-function`` runs the function checks of
+``signoff/yambio_evm_eco_a.toml`` on that copy.
 
 RTL freeze
 ----------
