@@ -31,6 +31,20 @@ def slot_plans(rows, long_symbols=(0,), dc_skip=False):
     return plans
 
 
+# One reference symbol trains the equalizers. Most cases carry a second one, so that their
+# training record has a residual to report.
+TRAINING_SYMBOLS = (0, 7)
+SINGLE_REFERENCE = (0,)
+
+
+def training_rows(rows, rb_count=24, symbols=None):
+    rows = list(rows)
+    for number in TRAINING_SYMBOLS if symbols is None else symbols:
+        if number < len(rows):
+            rows[number] = [5] * rb_count + list(rows[number][rb_count:])
+    return rows
+
+
 def random_codes(rng, count, choices=(1, 2, 3, 4)):
     return [int(code) for code in rng.choice(choices, size=count)]
 
@@ -106,8 +120,8 @@ def windows_r1(rng):
     # codes above the clamped block count must be ignored
     beyond = [3, 5, 9, 15, 1, 2, 4]
     rows = [[5] * 25 + beyond] + [[4] * 25 + beyond] * 13
-    plans = slot_plans(rows)
-    plans[0].extra_words = [0xDEADBEEF]
+    plans = slot_plans(training_rows(rows, 25)) + slot_plans(rows)
+    plans[14].extra_words = [0xDEADBEEF]
     config = nominal_config(carrier, (11, 25, 11, 33), rb_field=31)
     return config, carrier, plans, 0.0, 64
 
@@ -188,12 +202,20 @@ def overrange_r20(rng):
     return tone_slot(rng, OVERRANGE_SYMBOLS, ())
 
 
+AMPLITUDE_FIRST_HIGH = (True, False, True, False)
+
+
 def amplitude_c2(rng):
     carrier = nr_carrier(channel=phasor(0.9, -15))
-    rows = [[5] * 24] + [random_codes(rng, 24, (1, 2, 3)) for _ in range(13)]
-    plans = slot_plans(rows)
-    for number, plan in enumerate(plans):
-        plan.amplitude = 1.05 if number % 2 == 0 else 0.95
+    plans = []
+    for slot, first_high in enumerate(AMPLITUDE_FIRST_HIGH):
+        # a later slot opens with 256QAM, which pass 1 decides with the Cm just loaded
+        first = [5] * 24 if slot == 0 else [4] * 24
+        rows = [first] + [random_codes(rng, 24, (1, 2, 3)) for _ in range(13)]
+        slot_plan = slot_plans(training_rows(rows) if slot == 0 else rows)
+        for number, plan in enumerate(slot_plan):
+            plan.amplitude = 1.05 if (number % 2 == 0) == first_high else 0.95
+        plans += slot_plan
     config = nominal_config(carrier, (8, 32, 8, 40),
                             gain=ofdm.gain_register(1 / (carrier.level * 0.9 * 1.05)))
     return config, carrier, plans, 0.0, 64
@@ -209,21 +231,107 @@ def single_c5(rng):
         codes = random_codes(rng, 24, (2, 3))
         codes[SINGLE_RB] = 3 if number == 9 else 0
         rows.append(codes)
-    plans = slot_plans(rows)
+    training = training_rows(rows)
+    for number in TRAINING_SYMBOLS:
+        training[number][SINGLE_RB] = 0
+    plans = slot_plans(training) + slot_plans(rows)
 
     # a small phase offset on the lone block makes the floored sums go negative
-    plans[9].rb_gains = {SINGLE_RB: phasor(1.0, -2)}
+    plans[14 + 9].rb_gains = {SINGLE_RB: phasor(1.0, -2)}
     config = nominal_config(carrier, (8, 32, 8, 40))
     return config, carrier, plans, 0.0, 64
 
 
 RIPPLE_SUBCARRIER = 100
+RIPPLE_SLOTS = 3
+
+
+def data_slots(code, slots, references=TRAINING_SYMBOLS):
+    rows = [[5] * 24] + [[code] * 24] * 13
+    plans = slot_plans(training_rows(rows, symbols=references))
+    for _ in range(1, slots):
+        plans += slot_plans(rows)
+    return plans
 
 
 def ripple_c1(rng):
     carrier = nr_carrier(channel=phasor(1.0, 5), subcarrier_gains={RIPPLE_SUBCARRIER: 1.1})
-    rows = [[5] * 24] + [[4] * 24] * 13
-    plans = slot_plans(rows)
+    plans = data_slots(4, RIPPLE_SLOTS)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, plans, 0.0, 64
+
+
+def signed_bin(k):
+    return k - ofdm.FFT_SIZE if k >= ofdm.FFT_SIZE // 2 else k
+
+
+def band_channel(carrier, ripple_db, cycles, delay):
+    """A sine ripple in dB over the used subcarriers and a phase of 2 pi delay k / 512 on bin k."""
+    gains = {}
+    count = carrier.subcarriers
+    for j, k in enumerate(carrier.bins(False)):
+        level = ripple_db / 2 * math.sin(2 * math.pi * cycles * j / count)
+        gains[j] = 10 ** (level / 20) * cmath.exp(2j * math.pi * delay * signed_bin(k) / 512)
+    return gains
+
+
+BAND_RIPPLE_DB = 2.0
+BAND_CYCLES = 1.5
+BAND_DELAY = 0.05
+
+
+def band_carrier():
+    carrier = nr_carrier(channel=phasor(0.9, 20))
+    carrier.subcarrier_gains = band_channel(carrier, BAND_RIPPLE_DB, BAND_CYCLES, BAND_DELAY)
+    return carrier
+
+
+def ripple_band_256(rng):
+    carrier = band_carrier()
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, data_slots(4, 4, SINGLE_REFERENCE), 0.0, 64
+
+
+def ripple_band_64(rng):
+    carrier = band_carrier()
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, data_slots(3, 3), 0.0, 64
+
+
+def enable_first(rng):
+    carrier = nr_carrier(channel=phasor(0.8, -50))
+    carrier.subcarrier_gains = band_channel(carrier, 1.5, 1, 0.03)
+    plans = []
+    for slot in range(2):
+        rows = [[5] * 24] + [random_codes(rng, 24) for _ in range(13)]
+        plans += slot_plans(training_rows(rows) if slot == 0 else rows)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    return config, carrier, plans, 0.0, 64
+
+
+STEP_SLOTS = 5
+FLAT_STEP_SLOT = 2
+RIPPLE_STEP_SLOT = 3
+STEP_DB = 1.0
+
+# at the ripple's upper peak, 1.5 dB above the mean once the upper half has stepped
+IDLE_RB = 20
+IDLE_SLOT = 3
+
+
+def channel_step(rng):
+    # the whole band steps by 1 dB, and one slot later the upper half of the band alone
+    carrier = band_carrier()
+    upper = {j: 10 ** (STEP_DB / 20) for j in range(carrier.subcarriers // 2, carrier.subcarriers)}
+    plans = data_slots(3, STEP_SLOTS)
+    for number, plan in enumerate(plans):
+        slot = number // 14
+        if slot >= FLAT_STEP_SLOT:
+            plan.amplitude = 10 ** (STEP_DB / 20)
+        if slot >= RIPPLE_STEP_SLOT:
+            plan.subcarrier_gains = upper
+        if slot == IDLE_SLOT:
+            plan.codes = [0 if rb == IDLE_RB else code for rb, code in enumerate(plan.codes)]
     config = nominal_config(carrier, (8, 32, 8, 40))
     return config, carrier, plans, 0.0, 64
 
@@ -279,7 +387,11 @@ def floored_d2(rng):
                           rb_field=25, first_sc=0, cp_normal=36, cp_long=44,
                           gain_mantissa=0x4000, gain_shift=14)
     samples = dropped_preroll(config.cp_normal)
-    plans = []
+
+    # an empty training slot, so that subcarrier 0 reaches the sums of the next slot
+    plans = [SymbolPlan(codes=[0] * 25, long=True, number=0, first=True, last=True)]
+    words = exact_symbol(FLOORED_SYMBOLS[0][0], config.cp_long)
+    samples += [(3, words[0])] + [(0, word) for word in words[1:]]
     for number, (bins, codes) in enumerate(FLOORED_SYMBOLS):
         row = [codes.get(rb, 0) for rb in range(25)]
         row[FLOORED_REFERENCE_RB] = 5
@@ -322,12 +434,13 @@ def crowded_s5(rng):
         tags[number * CROWDED_SPACING] = 3 if number == 0 else 1
     samples += [(tag, packed(value)) for tag, value in zip(tags, stream)]
 
+    # every symbol is a reference symbol, because the training slot sums references only
     plans = []
     for number in range(CROWDED_SYMBOLS):
-        codes = random_codes(rng, CROWDED_RB)
-        plans.append(SymbolPlan(codes=codes + [0] * (25 - CROWDED_RB), long=number == 0,
-                                number=number, first=number == 0,
-                                last=number == CROWDED_SYMBOLS - 1))
+        signs = {rb: int(rng.integers(0, 1 << 24)) for rb in range(CROWDED_RB)}
+        plans.append(SymbolPlan(codes=[5] * CROWDED_RB + [0] * (25 - CROWDED_RB),
+                                long=number == 0, number=number, first=number == 0,
+                                last=number == CROWDED_SYMBOLS - 1, reference_signs=signs))
     assert first >= 600
     case = ofdm.Case(samples, descriptor_stream(plans, CROWDED_RB), [], 0)
     return config, plans, case
@@ -345,6 +458,10 @@ CASES = [
     ("overrange_r20", overrange_r20, 109),
     ("floored_d2", floored_d2, 110),
     ("crowded_s5", crowded_s5, 111),
+    ("ripple_band_256", ripple_band_256, 112),
+    ("ripple_band_64", ripple_band_64, 113),
+    ("enable_first", enable_first, 114),
+    ("channel_step", channel_step, 115),
 ]
 
 
@@ -365,6 +482,38 @@ def build_case(name, width=model.WORD_WIDTH):
     records = engine.run(case.samples, case.descriptors)
     return {"name": name, "config": config, "carrier": carrier, "plans": plans,
             "noise": noise, "case": case, "engine": engine, "records": records}
+
+
+def wrong_decisions(built):
+    """Decisions that differ from the sent point, per slot, over both passes and both windows."""
+    counts = []
+    engine = built["engine"]
+    for number, (symbol, truth) in enumerate(zip(engine.symbols, built["case"].truth)):
+        if symbol["opens"]:
+            counts.append(0)
+        for backend in engine.backends:
+            step = backend.trace[number]
+            decisions = step["pass1"] + [(j, x) for j, _, x in step["pass2"]]
+            counts[-1] += sum(1 for j, x in decisions if x != truth.points[j])
+    return counts
+
+
+def floor_slot(counts):
+    """First slot from which no decision is wrong, or None."""
+    for slot in range(len(counts)):
+        if not any(counts[slot:]):
+            return slot
+    return None
+
+
+def dc_subcarrier(built):
+    return (ofdm.FFT_SIZE - built["config"].first_sc) % ofdm.FFT_SIZE
+
+
+def mean_equalizer(record):
+    values = [abs(complex(*value)) / 4096 for value, code
+              in zip(record.window_a.equalizers, record.window_a.codes) if code < 0xFC00]
+    return sum(values) / len(values)
 
 
 # files
@@ -438,7 +587,31 @@ entries that follow, in the same digit width.
 
 ``twiddle.hex`` holds the 128 ``TWIDDLE_DATA`` writes that follow
 ``TWIDDLE_ADDR`` = 0 and is shared by all cases. Summary 1 bits [5:3] are
-written as 0 and must be masked, because they depend on timing.
+written as 0 and must be masked, because they depend on timing. Bit 7 (unit
+equalizer) is set in the first record after every enable and is compared.
+The model sets it when either back-end's equalizer-valid flag is clear, and
+the two flags are equal by construction.
+
+Training slot
+-------------
+
+The first slot after every enable is the training slot. It is sliced with the
+unit equalizer and Cm = 1, and its sums take the reference subcarriers only.
+Its record therefore gives the EVM of the references, and every subcarrier
+without a reference in the slot reads 0xFFFF. A subcarrier with one reference
+point reads 0x0000, because one point leaves no residual.
+
+A reference point has a power of 2 x 2896^2 = @REFERENCE_POWER@, which passes
+the bound of 2^23 that the reduction needs for a new equalizer, so one
+reference symbol trains every subcarrier that it covers. ``ripple_band_256``
+trains from its symbol 0 alone, as a slot with a single DMRS symbol does, and
+every subcarrier of its training record reads 0x0000. The training slots of
+``windows_r1``, ``amplitude_c2``, ``single_c5``, ``ripple_c1``,
+``ripple_band_64``, ``enable_first`` and ``channel_step`` carry reference
+symbols in symbols @TRAINING_SYMBOLS@, with every resource block coded 5 (in
+``single_c5`` all but block @SINGLE_RB@), so that their training records
+report a residual. In ``nr_workload`` the even blocks have two reference
+points in the training slot and the odd blocks one.
 
 Cases
 -----
@@ -466,8 +639,13 @@ Notes on single cases
 ---------------------
 
 In the noise-free NR cases the subcarrier on bin 0 (subcarrier 144, or 150 in
-``windows_r1``) reports about 1% while its neighbours stay near 0.2%. Every butterfly rounds halves upwards, and the small offset
-that this leaves collects in bin 0, where the equalizer cannot remove it.
+``windows_r1``) reports {dc_low}% to {dc_high}% after the training slot, while
+the median of the other subcarriers is about {dc_median}%. Every butterfly
+rounds halves upwards, and the small offset that this leaves collects in bin
+0, where the equalizer cannot remove it.
+
+``windows_r1`` sends its slot twice. The first, with a second reference
+symbol, trains the equalizers, and the second is measured with them.
 
 In ``fullscale_r7`` the reference tone on subcarrier {tone} reaches
 {tone_level} per axis at the output of the accumulation
@@ -477,44 +655,108 @@ summary 1 bits 1 and 2 are set. The other eleven subcarriers of the block are
 42 dB below the tone, and the clipping products in those two symbols raise
 them to at most {weak}%, which dominates the slot figure.
 
-In ``single_c5`` resource block {single_rb} carries data in symbol 9 alone. Its
-exact D is 0, but the floored sums make it negative on {negative} of its
-subcarriers in at least one window, and these must report code 0x0000.
-
-``ripple_c1`` shows a limit of the measurement. Subcarrier {ripple} has a gain
-of 1.1 while every other subcarrier has 1.0. The zero-forcing equalizer of the
-reduction would remove that gain completely, but the decisions are taken
-before it with the common factor of the symbol, so the 256QAM levels 11 and 13
-are decided one level too high. The subcarrier therefore reports
-{ripple_a}% (window A) and {ripple_b}% (window B) instead of 0, while no other
-subcarrier reports more than {neighbour}%. Over uniformly drawn levels the
-expected figure is 7.7%, and the 13 data symbols of the case give the value
-above.
+In ``single_c5`` a training slot without block {single_rb} comes first, so that
+block reads 0xFFFF in record 0. In the second slot it carries data in symbol 9
+alone. Its exact D is 0, but the floored sums make it negative on {negative} of
+its subcarriers in at least one window, and these must report code 0x0000.
 
 In ``overrange_r20`` the tone of ``fullscale_r7`` is sent for a slot of 20
 symbols, and only the last is marked last in slot. Szz of the tone saturates
 at symbol 17, so the tone reports 0xFFFE in both windows, summary 1 bit 6 is
 set and the symbol count in bits [11:8] stops at 15.
 
-``floored_d2`` is built from exact bins. The waveform repeats every four
-samples, so only bins 0, 128 and 256 are nonzero and the FFT computes them
-without rounding. The reference bin cancels P in both symbols, no factor is
-loaded and Za equals the bin. Subcarrier 0 sums (2524, 0) against the 16QAM
-point (1295, 1295) and (612, 0) against the 256QAM point (314, 314). The exact
-D is 0, and the floored sums leave D = {floored_d}, so the normalizer of the
-reduction meets a numerator whose leading one is in its lowest bits.
+``floored_d2`` is built from exact bins. A slot of one symbol without a used
+subcarrier comes first, so that the second slot is decided with the unit
+equalizer and Cm = 1 and its data reaches the sums. The waveform repeats every
+four samples, so only bins 0, 128 and 256 are nonzero and the FFT computes them
+without rounding. The reference bin cancels P in both symbols of the second
+slot, no factor is loaded and Za equals the bin. Subcarrier 0 sums (2524, 0)
+against the 16QAM point (1295, 1295) and (612, 0) against the 256QAM point
+(314, 314). The exact D is 0, and the floored sums leave D = {floored_d}, so
+the normalizer of the reduction meets a numerator whose leading one is in its
+lowest bits.
 
 In ``crowded_s5`` the symbol starts are {crowded_spacing} samples apart, so
-the symbol FIFO stays full and the writer waits at every tagged sample. The
-512 samples of window B of symbol {crowded_quiet} are zero, while window A
-begins with four nonzero samples. Window B then finds P = 0 and skips the
-factor solve, finishes the symbol first and takes the next symbol start
-before window A does.
+the symbol FIFO stays full and the writer waits at every tagged sample. Every
+symbol is a reference symbol, so the single training slot sums every
+subcarrier. The 512 samples of window B of symbol {crowded_quiet} are zero,
+while window A begins with four nonzero samples. Window B then finds P = 0
+and skips the factor solve, finishes the symbol first and takes the next
+symbol start before window A does.
+
+Equalizer cases
+---------------
+
+Wrong decisions are counted against the sent points over both passes and both
+windows. A slot after the training slot has {decisions} decisions on data. The
+training slot decides its data in pass 1 only ({training_decisions}
+decisions), and those decisions reach P and Q but not the sums. The floor
+column gives the first slot from which no decision is wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - wrong decisions per slot
+     - at the floor from slot
+     - slot EVM A (%)
+{floor_rows}
+
+In ``ripple_c1`` subcarrier {ripple} has a gain of 1.1 (0.83 dB) while every
+other subcarrier has 1.0. The training slot decides the 256QAM levels 11 and
+13 of that subcarrier one level too high in pass 1, but its sums hold the two
+references, from which its equalizer comes out as {ripple_equalizer}. From
+record 1 on the subcarrier reports {ripple_later}% (window A), while no
+subcarrier other than the one on bin 0 reports more than {neighbour}%.
+
+``ripple_band_64`` and ``ripple_band_256`` share one channel. Its level has a
+sine ripple of {band_ripple} dB peak to peak over the 288 subcarriers
+({band_cycles} periods), and bin k has a phase of 2 pi 0.05 k / 512, with k
+counted from -256 to 255, which reaches {band_phase} degrees at the band edges.
+The training slot leaves equalizers with a mean magnitude of {band256_mean_e}.
+In 256QAM the {band256_dc} wrong decisions of record 1 are all on the
+subcarrier of bin 0, whose equalizer from a single reference carries that
+bin's offset. From record {band256_floor} on no decision is wrong.
+
+In ``amplitude_c2`` the symbols of a slot alternate 5% above and 5% below the
+mean, and the first symbol of records {amplitude_high} is high, of records
+{amplitude_low} low. The slot gain then lies 5% off the slot's mean, and Cm
+takes that offset up ({amplitude_cm}), so the equalizers correct only the
+channel's shape. The first symbol of records 1 to 3 carries 256QAM. Its pass 1
+decides with the factor of the symbol before and the Cm loaded at the
+release, and would be 10% off with the Cm of the slot before. Every record
+reports about 5%, and no decision is wrong.
+
+``enable_first`` is sliced with the unit equalizer in record 0
+({enable_wrong} wrong decisions in pass 1, summary 1 bit 7 set) and with the
+equalizers of record 0 in record 1, which has no wrong decision. The
+testbench must run it twice, with the engine disabled and enabled again
+between the passes, and compare both passes with the same expected file. A
+valid flag that survived the disable would slice record 0 of the second pass
+with the equalizers of record 1 and sum its data, which changes its trace
+words and clears bit 7.
+
+``channel_step`` has the channel of ``ripple_band_64``, in 64QAM. The whole
+band steps up by 1 dB at record {flat_step}, and the upper half of the band by
+another 1 dB at record {ripple_step}. The common factor removes the flat step
+at once. The half-band step leaves about 0.5 dB either side of the new mean,
+which is within the 64QAM decision margin, so record {ripple_step} is decided
+right with the equalizers of record {flat_step}. Resource block {idle_rb} is
+unused in record {idle_slot} and reads 0xFFFF there. It keeps the equalizers of
+record {idle_before}, which still decide it right in record {idle_after}, where
+it lies 1.5 dB above the mean. The unit equalizer would decide it wrongly.
 """
 
 
+EQUALIZER_CASES = ("ripple_c1", "ripple_band_256", "ripple_band_64", "enable_first",
+                   "channel_step", "amplitude_c2")
+
+
 def readme(summaries, details):
-    lines = [README_HEAD.replace("@WIDTH@", str(model.WORD_WIDTH)).rstrip("\n")]
+    head = README_HEAD.replace("@WIDTH@", str(model.WORD_WIDTH))
+    for key in ("reference_power", "training_symbols", "single_rb"):
+        head = head.replace(f"@{key.upper()}@", str(details[key]))
+    lines = [head.rstrip("\n")]
     for item in summaries:
         lines.append(f"   * - ``{item['name']}``")
         lines.append(f"     - {item['samples']}")
@@ -534,19 +776,29 @@ CONTENT = {
     "lte_slot": "LTE 5 MHz, 25 RBs with DC skip, windows at 0 and the full prefix, "
                 "all five codes, 1.5% EVM of noise",
     "windows_r1": "NR, windows at 11 and 25 (long 11 and 33), 256QAM, noise-free, "
-                  "block count field 31 acting as 25",
+                  "block count field 31 acting as 25, a training slot and a measured slot",
     "alloc_r2": "NR, allocation from symbol 2, hopping blocks, an empty symbol 7, "
                 "then a second slot",
     "fullscale_r7": "NR, full-scale reference tone for a slot, two clipped symbols",
-    "amplitude_c2": "NR, noise-free, even symbols 5% high and odd symbols 5% low",
-    "single_c5": "NR, noise-free, one block used in a single symbol",
+    "amplitude_c2": "NR, noise-free, four slots whose symbols alternate 5% high and 5% "
+                    "low, the first symbol high in slots 0 and 2 and low in slots 1 and 3, "
+                    "256QAM in the first symbol of slots 1 to 3",
+    "single_c5": "NR, noise-free, a training slot, then one block used in a single symbol",
     "ripple_c1": "NR, 256QAM, noise-free, one subcarrier with a gain of 1.1",
     "overrange_r20": "NR, the full-scale reference tone of fullscale_r7 for a slot of 20 "
                      "symbols, whose sums saturate",
-    "floored_d2": "bins 0, 128 and 256 set exactly, no factor loaded, a slot of two symbols "
-                  "that leaves D = 2 on subcarrier 0",
-    "crowded_s5": "random samples, 14 symbol starts 160 samples apart, window B of symbol 5 "
-                  "silent",
+    "floored_d2": "bins 0, 128 and 256 set exactly, an empty slot, then a slot of two symbols "
+                  "with no factor loaded that leaves D = 2 on subcarrier 0",
+    "crowded_s5": "random samples against reference symbols, 14 symbol starts 160 samples "
+                  "apart, window B of symbol 5 silent",
+    "ripple_band_256": "NR, 256QAM, noise-free, 2 dB peak-to-peak ripple and a phase slope of "
+                       "0.05 sample across the band, one reference symbol in every slot",
+    "ripple_band_64": "NR, 64QAM, noise-free, the channel of ripple_band_256",
+    "enable_first": "NR, mixed QPSK to 256QAM, noise-free, 1.5 dB peak-to-peak ripple and a "
+                    "phase slope of 0.03 sample, to be run twice with a new enable between",
+    "channel_step": "NR, 64QAM, noise-free, the channel of ripple_band_256 stepping 1 dB at "
+                    "slot 2 and 1 dB on the upper half of the band at slot 3, block 20 "
+                    "unused in slot 3",
 }
 
 
@@ -586,22 +838,82 @@ def generate(out_dir):
     block = range(12 * FULLSCALE_RB, 12 * FULLSCALE_RB + 12)
     details["weak"] = percent(max(record.window_a.codes[j] for j in block))
 
-    record = built_cases["single_c5"]["records"][0]
+    record = built_cases["single_c5"]["records"][1]
     lone = range(12 * SINGLE_RB, 12 * SINGLE_RB + 12)
     negative = sum(1 for j in lone
                    if (record.window_a.raw_d[j] or 0) < 0 or (record.window_b.raw_d[j] or 0) < 0)
     details["single_rb"] = SINGLE_RB
     details["negative"] = negative
+    details["reference_power"] = f"{2 * 2896 ** 2:,}"
+    details["training_symbols"] = " and ".join(str(number) for number in TRAINING_SYMBOLS)
 
-    record = built_cases["ripple_c1"]["records"][0]
+    dc_codes = []
+    other_codes = []
+    for name in ("windows_r1", "ripple_c1"):
+        dc = dc_subcarrier(built_cases[name])
+        for record in built_cases[name]["records"][1:]:
+            for window in (record.window_a, record.window_b):
+                dc_codes.append(window.codes[dc])
+                other_codes += [code for j, code in enumerate(window.codes)
+                                if j not in (dc, RIPPLE_SUBCARRIER)]
+    details["dc_low"] = percent(min(dc_codes))
+    details["dc_high"] = percent(max(dc_codes))
+    other_codes = sorted(used_codes(other_codes))
+    details["dc_median"] = percent(other_codes[len(other_codes) // 2])
+
+    rows = []
+    for name in EQUALIZER_CASES:
+        counts = wrong_decisions(built_cases[name])
+        rows.append(f"   * - ``{name}``")
+        rows.append(f"     - {', '.join(f'{count:,}' for count in counts)}")
+        rows.append(f"     - {floor_slot(counts)}")
+        rows.append("     - " + ", ".join(percent(record.window_a.slot_code)
+                                         for record in built_cases[name]["records"]))
+    details["floor_rows"] = "\n".join(rows)
+    details["decisions"] = f"{2 * 2 * 13 * 288:,}"
+    details["training_decisions"] = f"{2 * 12 * 288:,}"
+
+    item = built_cases["ripple_c1"]
+    records = item["records"]
     details["ripple"] = RIPPLE_SUBCARRIER
-    details["ripple_a"] = percent(record.window_a.codes[RIPPLE_SUBCARRIER])
-    details["ripple_b"] = percent(record.window_b.codes[RIPPLE_SUBCARRIER])
-    others = [code for window in (record.window_a, record.window_b)
-              for j, code in enumerate(window.codes) if j != RIPPLE_SUBCARRIER]
+    equalizer = complex(*records[0].window_a.equalizers[RIPPLE_SUBCARRIER]) / 4096
+    details["ripple_equalizer"] = f"{abs(equalizer):.4f} (1 / 1.1 = 0.9091)"
+    details["ripple_later"] = " and ".join(percent(record.window_a.codes[RIPPLE_SUBCARRIER])
+                                           for record in records[1:])
+    dc = dc_subcarrier(item)
+    others = [code for record in records[1:]
+              for window in (record.window_a, record.window_b)
+              for j, code in enumerate(window.codes) if j not in (dc, RIPPLE_SUBCARRIER)]
     details["neighbour"] = percent(max(used_codes(others)))
 
-    details["floored_d"] = built_cases["floored_d2"]["records"][0].window_a.raw_d[0]
+    band256 = built_cases["ripple_band_256"]
+    gains = band256["carrier"].subcarrier_gains
+    levels = [abs(gain) for gain in gains.values()]
+    details["band_ripple"] = f"{20 * math.log10(max(levels) / min(levels)):.1f}"
+    details["band_cycles"] = BAND_CYCLES
+    details["band_phase"] = f"{360 * BAND_DELAY * 144 / 512:.1f}"
+    details["band256_mean_e"] = f"{mean_equalizer(band256['records'][0]):.3f}"
+    counts = wrong_decisions(band256)
+    details["band256_dc"] = counts[1]
+    details["band256_floor"] = floor_slot(counts)
+
+    records = built_cases["amplitude_c2"]["records"]
+    details["amplitude_high"] = " and ".join(
+        str(slot) for slot, high in enumerate(AMPLITUDE_FIRST_HIGH) if high)
+    details["amplitude_low"] = " and ".join(
+        str(slot) for slot, high in enumerate(AMPLITUDE_FIRST_HIGH) if not high)
+    details["amplitude_cm"] = ", ".join(
+        f"{record.window_a.mean_coefficient[0] / 4096:.3f}" for record in records)
+
+    details["enable_wrong"] = f"{wrong_decisions(built_cases['enable_first'])[0]:,}"
+    details["flat_step"] = FLAT_STEP_SLOT
+    details["ripple_step"] = RIPPLE_STEP_SLOT
+    details["idle_rb"] = IDLE_RB
+    details["idle_slot"] = IDLE_SLOT
+    details["idle_before"] = IDLE_SLOT - 1
+    details["idle_after"] = IDLE_SLOT + 1
+
+    details["floored_d"] = built_cases["floored_d2"]["records"][1].window_a.raw_d[0]
     details["crowded_spacing"] = CROWDED_SPACING
     details["crowded_quiet"] = CROWDED_QUIET
 
@@ -620,9 +932,11 @@ def main():
         for record in item["records"]:
             traces = [code for window in (record.window_a, record.window_b)
                       for code in used_codes(window.codes)]
+            spread = "none used"
+            if traces:
+                spread = f"{percent(min(traces))}% to {percent(max(traces))}%"
             print(f"    record {record.number}: slot A {percent(record.window_a.slot_code)}%"
-                  f" B {percent(record.window_b.slot_code)}%, subcarriers"
-                  f" {percent(min(traces))}% to {percent(max(traces))}%,"
+                  f" B {percent(record.window_b.slot_code)}%, subcarriers {spread},"
                   f" summary 1 0x{record.summary1:03X}")
 
 

@@ -48,6 +48,7 @@ class SymbolPlan:
     extra_words: list = field(default_factory=list)
     reference_signs: dict = field(default_factory=dict)
     rb_gains: dict = field(default_factory=dict)
+    subcarrier_gains: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -117,7 +118,8 @@ def make_symbol(carrier, plan, rng):
         elif rb in plan.filler:
             spectrum[b] = carrier.level * complex(*random_point(1, rng))
         if point is not None:
-            gain = carrier.subcarrier_gains.get(j, 1.0) * plan.rb_gains.get(rb, 1.0)
+            gain = (carrier.subcarrier_gains.get(j, 1.0) * plan.rb_gains.get(rb, 1.0)
+                    * plan.subcarrier_gains.get(j, 1.0))
             spectrum[b] = carrier.level * gain * complex(*point)
         points.append(point)
 

@@ -23,12 +23,14 @@ def generated(tmp_path_factory):
 
 def small_case(noise_evm=0.0, rb_count=10, first_sc=20, symbols=6, seed=1,
                channel=make_cases.phasor(0.9, 25), offsets=(8, 32, 8, 40), width=16):
+    """A training slot and a measured slot of the same layout."""
     rng = np.random.default_rng(seed)
     carrier = ofdm.Carrier(first_sc=first_sc, rb_count=rb_count, cp_normal=36, cp_long=44,
                            channel=channel)
     rows = [[5] * rb_count]
     rows += [make_cases.random_codes(rng, rb_count, (1, 2, 3)) for _ in range(symbols - 1)]
-    plans = make_cases.slot_plans(rows)
+    plans = (make_cases.slot_plans(make_cases.training_rows(rows, rb_count))
+             + make_cases.slot_plans(rows))
     config = make_cases.nominal_config(carrier, offsets)
     noise = ofdm.noise_for_evm(noise_evm, carrier.level, carrier.channel)
     case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
@@ -49,12 +51,65 @@ def value(code):
     return float(model.code_value(code))
 
 
+def unit_equalizer_run(built, monkeypatch):
+    """The case again with every subcarrier sliced at the unit equalizer and Cm."""
+    with monkeypatch.context() as patch:
+        patch.setattr(model.WindowBackend, "equalizer", lambda self, j: model.UNIT_EQUALIZER)
+        patch.setattr(model, "mean_coefficient", lambda re, im, xx: model.UNIT_EQUALIZER)
+        engine = model.Engine(built["config"])
+        records = engine.run(built["case"].samples, built["case"].descriptors)
+    return engine, records
+
+
+def unit_cm_run(built, monkeypatch):
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "mean_coefficient", lambda re, im, xx: model.UNIT_EQUALIZER)
+        engine = model.Engine(built["config"])
+        records = engine.run(built["case"].samples, built["case"].descriptors)
+    return engine, records
+
+
+SLOT_EQUALIZERS = model.slot_equalizers
+
+
+# a reduction that never keeps an earlier equalizer
+def reset_idle_equalizers(sums, previous, valid):
+    return SLOT_EQUALIZERS(sums, previous, False)
+
+
+def unit_bit(record):
+    return bool(record.summary1 >> 7 & 1)
+
+
+def trace_words(record):
+    return record.words[1:-2]
+
+
+def slot_range(built, slot):
+    starts = [number for number, symbol in enumerate(built["engine"].symbols) if symbol["opens"]]
+    starts.append(len(built["engine"].symbols))
+    return range(starts[slot], starts[slot + 1])
+
+
+def wrong_in_slot(built, slot):
+    """(symbol, window, pass, subcarrier) of every wrong decision of a slot."""
+    wrong = []
+    for number in slot_range(built, slot):
+        points = built["case"].truth[number].points
+        for window, backend in enumerate(built["engine"].backends):
+            step = backend.trace[number]
+            for passes, decisions in ((1, step["pass1"]),
+                                      (2, [(j, x) for j, _, x in step["pass2"]])):
+                wrong += [(number, window, passes, j) for j, x in decisions if x != points[j]]
+    return wrong
+
+
 # float reference of the measurement, with the sent points instead of decisions
 
-def float_slot_evm(engine, case, late):
+def float_slot_evm(engine, case, late, first=0):
     sxx = szz = szx = None
     slot_gain = None
-    for symbol, truth in zip(engine.symbols, case.truth):
+    for symbol, truth in list(zip(engine.symbols, case.truth))[first:]:
         window = engine.window_samples(case.samples, symbol["start"], symbol["long"], late)
         spectrum = np.fft.fft(np.array([complex(re, im) for re, im in window])) / 512
         bins = np.array([sc.bin for sc in symbol["subcarriers"]])
@@ -181,6 +236,95 @@ def test_solve_against_float():
     assert model.solve(100, 5, 0) is None
 
 
+def test_equalizer_against_float():
+    generator = random.Random(11)
+    for _ in range(3000):
+        xx = generator.randint(2 ** 24, 2 ** 32 - 1)
+        c = complex(generator.uniform(-1, 1), generator.uniform(-1, 1)) * xx / 4
+        zx_re = max(min(int(c.real), 2 ** 31 - 1), -2 ** 31)
+        zx_im = max(min(int(c.imag), 2 ** 31 - 1), -2 ** 31)
+        if zx_re == 0 and zx_im == 0:
+            continue
+        expected = 2 ** 10 * xx * complex(zx_re, -zx_im) / (zx_re ** 2 + zx_im ** 2)
+        if max(abs(expected.real), abs(expected.imag)) > 32000:
+            continue
+        e = model.equalizer(model.Sums(zx_re, zx_im, 0, xx, False))
+        assert abs(complex(*e) - expected) <= 2e-3 * abs(expected) + 1
+
+
+def test_equalizer_special_values():
+    # one reference point, 2 x 2896^2, passes the bound, and 42 inner 256QAM points do not
+    sums = [model.Sums(2 ** 22, 0, 0, 2 ** 24, False),
+            model.Sums(2 ** 21, 0, 0, 2 * 2896 ** 2, False),
+            model.Sums(2 ** 21, 0, 0, 2 ** 23, False),
+            model.Sums(2 ** 21, 0, 0, 2 ** 23 - 1, False),
+            model.Sums(2 ** 21, 0, 0, 42 * 2 * 314 ** 2, False),
+            model.Sums(0, 0, 90, 2 ** 30, False),
+            model.Sums(2 ** 22, 0, 0, 2 ** 30, True),
+            model.Sums()]
+    assert [model.computes_equalizer(entry) for entry in sums] == [True] * 3 + [False] * 5
+
+    # k = 8, zr = 2^14, r = 2048 and t = -13, so a gain of 1 gives 4096
+    assert model.equalizer(model.Sums(2 ** 22, 0, 0, 2 ** 24, False)) == (4096, 0)
+    assert model.equalizer(model.Sums(0, -2 ** 22, 0, 2 ** 24, False)) == (0, 4096)
+
+    # k = 10, zr = -17090 (floored), zi = 1220, Sm = 36621, Mm = 35834, r = 2092 and
+    # t = -13, so E = rnd((-35752280, -2552240), 13), where floor would give -4365
+    assert model.equalizer(model.Sums(-17500123, 1250077, 0, 75000011, False)) == (-4364, -312)
+    assert model.equalizer(model.Sums(1, 0, 0, 2 ** 32 - 1, False)) == (32767, 0)
+    assert model.equalizer(model.Sums(-1, 0, 0, 2 ** 32 - 1, False)) == (-32768, 0)
+
+    unit = model.UNIT_EQUALIZER
+    assert unit == (4096, 0) and model.EQUALIZER_SHIFT == 12
+    generator = random.Random(12)
+    for _ in range(1000):
+        y = (generator.randint(-32768, 32767), generator.randint(-32768, 32767))
+        assert model.apply(y, unit, model.EQUALIZER_SHIFT) == y
+
+
+def test_mean_coefficient_against_float():
+    generator = random.Random(13)
+    for _ in range(3000):
+        total_xx = generator.randint(1, 2 ** 41 - 1)
+        c = complex(generator.uniform(-1, 1), generator.uniform(-1, 1)) * total_xx / 4
+        total_re, total_im = int(c.real), int(c.imag)
+        if total_re == 0 and total_im == 0:
+            continue
+        expected = 2 ** 14 * complex(total_re, total_im) / total_xx
+        cm = model.mean_coefficient(total_re, total_im, total_xx)
+        assert abs(complex(*cm) - expected) <= 2e-3 * abs(expected) + 1
+
+
+def test_mean_coefficient_special_values():
+    assert model.mean_coefficient(0, 0, 0) == model.UNIT_EQUALIZER
+    assert model.mean_coefficient(2 ** 30, 0, 2 ** 32) == (4096, 0)
+
+    # k = 22, zr = -17501, zi = 1250, Tm = 37500, r = 1789 and t = -11, so
+    # Cm = rnd((-31309289, 2236250), 11), where floor would give 1091
+    cm = model.mean_coefficient(-70001 * 2 ** 20, 5003 * 2 ** 20, 300001 * 2 ** 18)
+    assert cm == (-15288, 1092)
+
+
+def test_slot_equalizers_keep_and_mean():
+    computed = model.Sums(2 ** 22, 0, 0, 2 ** 24, False)
+    tilted = model.Sums(-17500123, 1250077, 0, 75000011, False)
+    sums = [computed, model.Sums(2 ** 21, 0, 0, 2 ** 23 - 1, False), model.Sums(),
+            model.Sums(2 ** 22, 0, 0, 2 ** 30, True), tilted]
+    previous = [(1, 2), (3, 4), (5, 6), (7, 8), (9, 10)]
+
+    # the weak, unused and overrange subcarriers keep the word of the slot before
+    equalizers, cm = model.slot_equalizers(sums, previous, True)
+    assert equalizers == [(4096, 0), (3, 4), (5, 6), (7, 8), (-4364, -312)]
+    assert cm == model.mean_coefficient(2 ** 22 - 17500123, 1250077, 2 ** 24 + 75000011)
+
+    # while the flag is clear they take the unit equalizer
+    equalizers, _ = model.slot_equalizers(sums, previous, False)
+    assert equalizers[1:4] == [model.UNIT_EQUALIZER] * 3
+
+    _, cm = model.slot_equalizers(sums[1:4], previous[1:4], True)
+    assert cm == model.UNIT_EQUALIZER
+
+
 def test_reduction_marks_and_weights():
     sums = [model.Sums(),
             model.Sums(1000, 0, 10, 160, True),
@@ -238,14 +382,15 @@ def test_window_rotation_gives_same_bins():
         bins_a = symbol["outputs"][0][0]
         bins_b = symbol["outputs"][1][0]
         assert bins_a == bins_b
-    assert records[0].window_a.codes == records[0].window_b.codes
+    assert records[-1].window_a.codes == records[-1].window_b.codes
 
 
 # whole-slot behaviour
 
 def test_noise_free_flat_channel_is_near_zero():
     engine, case, records = small_case(noise_evm=0.0)
-    record = records[0]
+    record = records[-1]
+    assert not unit_bit(record)
     for window in (record.window_a, record.window_b):
         assert all(value(code) < 0.005 ** 2 for code in window.codes)
         assert value(window.slot_code) < 0.003 ** 2
@@ -254,10 +399,11 @@ def test_noise_free_flat_channel_is_near_zero():
 def test_known_noise_against_float_evm():
     noise_evm = 0.02
     engine, case, records = small_case(noise_evm=noise_evm, rb_count=12, symbols=14, seed=3)
-    record = records[0]
+    record = records[-1]
+    assert len(records) == 2 and not unit_bit(record)
     for late, window in ((False, record.window_a), (True, record.window_b)):
         measured = math.sqrt(value(window.slot_code))
-        reference = float_slot_evm(engine, case, late)
+        reference = float_slot_evm(engine, case, late, first=14)
         assert abs(measured / reference - 1) < 0.03
         assert abs(measured / (noise_evm * math.sqrt(13 / 14)) - 1) < 0.15
 
@@ -270,10 +416,12 @@ def test_record_layout():
     assert words[0] == 0xE5000000 | 120
     assert words[-2] == record.window_b.slot_code << 16 | record.window_a.slot_code
     assert words[-1] & 0x38 == 0
+    assert words[-1] & 0x80
     assert (words[-1] >> 8) & 0xF == 4
+    assert [unit_bit(record) for record in records] == [True, False]
     stream = model.expected_stream(records)
-    assert [last for last, _ in stream].count(True) == 1
-    assert stream[-1][0]
+    assert [index for index, (last, _) in enumerate(stream) if last] == \
+        [len(words) - 1, len(stream) - 1]
 
 
 def test_slot_gain_waits_for_first_loading_symbol(generated):
@@ -293,15 +441,82 @@ def test_slot_gain_waits_for_first_loading_symbol(generated):
 
 def test_amplitude_steps_measure_five_percent(generated):
     _, built = generated
-    record = built["amplitude_c2"]["records"][0]
-    for window in (record.window_a, record.window_b):
-        assert 0.048 < math.sqrt(value(window.slot_code)) < 0.052
+    records = built["amplitude_c2"]["records"]
+    for record in records:
+        for window in (record.window_a, record.window_b):
+            assert 0.048 < math.sqrt(value(window.slot_code)) < 0.052
+
+
+def test_amplitude_cm_takes_first_symbol_offset(generated):
+    _, built = generated
+    item = built["amplitude_c2"]
+    for record, first_high in zip(item["records"], make_cases.AMPLITUDE_FIRST_HIGH):
+        expected = (0.95 / 1.05 + 1) / 2 if first_high else (1.05 / 0.95 + 1) / 2
+        for window in (record.window_a, record.window_b):
+            assert abs(complex(*window.mean_coefficient) / 4096 - expected) < 0.01
+
+
+def test_amplitude_decisions_stay_right(generated):
+    _, built = generated
+    item = built["amplitude_c2"]
+    first = [symbol["descriptor"].codes for symbol in item["engine"].symbols if symbol["opens"]]
+    assert first == [[5] * 24] + [[4] * 24] * 3
+    assert make_cases.wrong_decisions(item) == [0, 0, 0, 0]
+
+
+def test_amplitude_case_needs_cm(generated, monkeypatch):
+    # without Cm the equalizers take up the first symbol's offset and decide wrongly
+    _, built = generated
+    item = built["amplitude_c2"]
+    engine, _ = unit_cm_run(item, monkeypatch)
+    counts = make_cases.wrong_decisions({"engine": engine, "case": item["case"]})
+    assert any(counts[1:])
+
+
+def test_decision_factor_takes_cm(generated):
+    _, built = generated
+    item = built["amplitude_c2"]
+    records = item["records"]
+    for window, backend in enumerate(item["engine"].backends):
+        trace = backend.trace
+        for number, step in enumerate(trace):
+            slot = number // 14
+            cm = model.UNIT_EQUALIZER
+            if slot > 0:
+                cm = (records[slot - 1].window_a, records[slot - 1].window_b)[window] \
+                    .mean_coefficient
+            factor = ((step["u"][0] * step["gain"]) >> 14, (step["u"][1] * step["gain"]) >> 14)
+            assert step["decision_factor"] == model.apply(factor, cm, 12)
+
+        # pass 1 decides with the factor of the symbol before and the slot's own Cm, which
+        # the release loads ahead of a slot's first symbol, and pass 2 with its own
+        # decision factor
+        for number in (14, 17, 28, 30, 42, 47):
+            slot = number // 14
+            result = (records[slot - 1].window_a, records[slot - 1].window_b)[window]
+            bins = item["engine"].symbols[number]["outputs"][window][0]
+            subcarriers = item["engine"].symbols[number]["subcarriers"]
+            pass1, pass2 = trace[number]["equalized"]
+            before = trace[number - 1]
+            factor = ((before["u"][0] * before["gain"]) >> 14,
+                      (before["u"][1] * before["gain"]) >> 14)
+            slicing = model.apply(factor, result.mean_coefficient, 12)
+            assert (slicing == before["decision_factor"]) == (number % 14 != 0)
+            for j, y_equalized in pass1:
+                y = model.apply(bins[subcarriers[j].bin], slicing, before["shift"])
+                assert y_equalized == model.apply(y, result.equalizers[j], 12)
+            for j, z_equalized in pass2:
+                y = model.apply(bins[subcarriers[j].bin], trace[number]["decision_factor"],
+                                trace[number]["shift"])
+                assert z_equalized == model.apply(y, result.equalizers[j], 12)
 
 
 def test_single_symbol_subcarrier_clamps_d(generated):
     _, built = generated
-    record = built["single_c5"]["records"][0]
+    records = built["single_c5"]["records"]
     lone = range(12 * make_cases.SINGLE_RB, 12 * make_cases.SINGLE_RB + 12)
+    assert all(records[0].window_a.codes[j] == model.UNUSED_CODE for j in lone)
+    record = records[1]
     negative = [j for j in lone if record.window_a.raw_d[j] < 0]
     assert negative
     assert all(record.window_a.codes[j] == 0x0000 for j in negative)
@@ -335,11 +550,14 @@ def test_overrange_slot_marks_the_tone(generated):
 def test_floored_sums_leave_two(generated):
     _, built = generated
     item = built["floored_d2"]
-    for window in (item["records"][0].window_a, item["records"][0].window_b):
+    training, record = item["records"]
+    assert (set(training.window_a.codes), unit_bit(training), unit_bit(record)) == \
+        ({model.UNUSED_CODE}, True, False)
+    for window in (record.window_a, record.window_b):
         assert window.raw_d[0] == 2
     for backend in item["engine"].backends:
         assert not any(step["loaded"] for step in backend.trace)
-    for symbol, (bins, _) in zip(item["engine"].symbols, make_cases.FLOORED_SYMBOLS):
+    for symbol, (bins, _) in zip(item["engine"].symbols[1:], make_cases.FLOORED_SYMBOLS):
         for spectrum, _ in symbol["outputs"]:
             assert all(spectrum[k] == value for k, value in bins.items())
             assert sum(1 for value in spectrum if value != (0, 0)) == len(bins)
@@ -358,28 +576,324 @@ def test_crowded_window_b_solves_empty(generated):
         [number != quiet for number in range(len(starts))]
 
 
-def test_ripple_subcarrier_follows_decisions(generated):
+def test_training_slot_sums_references_only(generated):
     _, built = generated
-    case = built["ripple_c1"]["case"]
-    record = built["ripple_c1"]["records"][0]
+    for name in ("enable_first", "ripple_band_256", "alloc_r2"):
+        item = built[name]
+        for number in slot_range(item, 0):
+            codes = item["engine"].symbols[number]["descriptor"].codes
+            for backend in item["engine"].backends:
+                counted = [j for j, _, _ in backend.trace[number]["pass2"]]
+                used = [j for j, sc in enumerate(item["engine"].symbols[number]["subcarriers"])
+                        if sc.used]
+                assert counted == [j for j in used if codes[j // 12] == model.REFERENCE]
+                assert len(backend.trace[number]["pass1"]) == len(used)
+        for number in slot_range(item, 1):
+            for backend in item["engine"].backends:
+                assert len(backend.trace[number]["pass2"]) == len(backend.trace[number]["pass1"])
+
+    # symbol 0 of nr_workload carries data alone, and still clears the sums that the
+    # last slot of an earlier enable left
+    item = built["nr_workload"]
+    again = item["engine"].run(item["case"].samples, item["case"].descriptors)
+    assert [record.words for record in again] == [record.words for record in item["records"]]
+
+
+def test_training_record_marks_unreferenced_blocks(generated):
+    # blocks 8 to 11 of alloc_r2 carry data but no reference in the training slot
+    _, built = generated
+    record = built["alloc_r2"]["records"][0]
+    for window in (record.window_a, record.window_b):
+        assert [window.codes[j] == model.UNUSED_CODE for j in range(240)] == \
+            [8 <= j // 12 < 12 for j in range(240)]
+
+
+def test_one_reference_point_trains(generated):
+    # nr_workload references every block in symbol 2 and the even blocks again in symbol 11,
+    # so the odd blocks train from a single point, which leaves no residual
+    _, built = generated
+    record = built["nr_workload"]["records"][0]
+    for window in (record.window_a, record.window_b):
+        for j, equalizer in enumerate(window.equalizers):
+            if (j // 12) % 2 == 1:
+                assert window.codes[j] == 0x0000
+            assert equalizer != model.UNIT_EQUALIZER
+            assert abs(complex(*equalizer) / 4096 - 1) < 0.05
+
+
+def test_ripple_subcarrier_trained_from_references(generated):
+    _, built = generated
+    item = built["ripple_c1"]
     j = make_cases.RIPPLE_SUBCARRIER
+    record = item["records"][0]
+    assert unit_bit(record)
 
-    # float evaluation with the decisions of a common-gain slicer
-    z = []
-    x = []
-    for number, truth in enumerate(case.truth):
-        for axis in truth.points[j]:
-            z.append(1.1 * axis)
-            x.append(axis if number == 0 else model.decide_axis(round(1.1 * axis), 16, 314))
-    z = np.array(z)
-    x = np.array(x)
-    gain = np.sum(z * x) / np.sum(x * x)
-    expected = math.sqrt(np.sum((z - gain * x) ** 2) / np.sum((gain * x) ** 2))
+    # the training slot decides the data with the unit equalizer, so levels 11 and 13 of
+    # the subcarrier come out one level high, but only the references reach its sums
+    assert value(record.window_a.codes[j]) < FLOOR_SUBCARRIER[model.WORD_WIDTH] ** 2
+    for window in (record.window_a, record.window_b):
+        assert abs(complex(*window.equalizers[j]) / 4096 * 1.1 - 1) < 0.01
+    assert {(passes, k) for _, _, passes, k in wrong_in_slot(item, 0)} == {(1, j)}
 
-    measured = math.sqrt(value(record.window_a.codes[j]))
-    assert abs(measured / expected - 1) < 0.05
-    others = [code for k, code in enumerate(record.window_a.codes) if k != j]
-    assert max(value(code) for code in others) < FLOOR_SUBCARRIER[model.WORD_WIDTH] ** 2
+
+def test_ripple_subcarrier_at_floor_from_second_slot(generated):
+    _, built = generated
+    item = built["ripple_c1"]
+    j = make_cases.RIPPLE_SUBCARRIER
+    records = item["records"]
+    assert len(records) == make_cases.RIPPLE_SLOTS
+
+    # the equalizer stays at the inverse gain through the decision-directed slots
+    for record in records[1:]:
+        for window in (record.window_a, record.window_b):
+            assert abs(complex(*window.equalizers[j]) / 4096 * 1.1 - 1) < 0.01
+
+    counts = make_cases.wrong_decisions(item)
+    assert counts == [6, 0, 0]
+    assert make_cases.floor_slot(counts) == 1
+    dc = make_cases.dc_subcarrier(item)
+    for record in records[1:]:
+        assert not unit_bit(record)
+        for window in (record.window_a, record.window_b):
+            others = [code for k, code in enumerate(window.codes) if k not in (j, dc)]
+            assert window.codes[j] <= max(others)
+            assert value(window.codes[j]) < FLOOR_SUBCARRIER[model.WORD_WIDTH] ** 2
+
+
+def test_band_64_at_floor_from_second_slot(generated, monkeypatch):
+    _, built = generated
+    item = built["ripple_band_64"]
+    counts = make_cases.wrong_decisions(item)
+    assert counts == [16, 0, 0]
+    assert make_cases.floor_slot(counts) == 1
+    records = item["records"]
+    assert [unit_bit(record) for record in records] == [True, False, False]
+    for record in records[1:]:
+        assert math.sqrt(value(record.window_a.slot_code)) < 0.01
+
+
+def test_band_64_needs_equalizer(generated, monkeypatch):
+    # without the equalizer every later slot has wrong decisions
+    _, built = generated
+    item = built["ripple_band_64"]
+    engine, unit_records = unit_equalizer_run(item, monkeypatch)
+    assert trace_words(unit_records[0]) == trace_words(item["records"][0])
+    unit_counts = make_cases.wrong_decisions({"engine": engine, "case": item["case"]})
+    assert all(unit_counts[1:])
+
+
+def test_band_256_at_floor_from_third_slot(generated):
+    _, built = generated
+    item = built["ripple_band_256"]
+    assert abs(make_cases.mean_equalizer(item["records"][0]) - 1) < 0.01
+
+    # one reference symbol trains every subcarrier, and leaves the offset of bin 0 on its own
+    record = item["records"][0]
+    assert unit_bit(record)
+    assert {code for window in (record.window_a, record.window_b) for code in window.codes} == {0}
+    dc = make_cases.dc_subcarrier(item)
+    assert {k for _, _, _, k in wrong_in_slot(item, 1)} == {dc}
+    counts = make_cases.wrong_decisions(item)
+    assert counts == [2978, 8, 0, 0]
+    assert make_cases.floor_slot(counts) == 2
+    for record in item["records"][1:]:
+        assert math.sqrt(value(record.window_a.slot_code)) < 0.011
+
+
+def test_band_256_needs_equalizer(generated, monkeypatch):
+    _, built = generated
+    item = built["ripple_band_256"]
+    engine, _ = unit_equalizer_run(item, monkeypatch)
+    unit_counts = make_cases.wrong_decisions({"engine": engine, "case": item["case"]})
+    assert all(count > 1000 for count in unit_counts)
+
+
+def test_enable_first_slot_uses_unit_equalizer(generated, monkeypatch):
+    _, built = generated
+    item = built["enable_first"]
+    records = item["records"]
+    assert [unit_bit(record) for record in records] == [True, False]
+    counts = make_cases.wrong_decisions(item)
+    assert counts == [354, 0]
+
+    _, unit_records = unit_equalizer_run(item, monkeypatch)
+    assert unit_records[0].words == records[0].words
+    assert trace_words(unit_records[1]) != trace_words(records[1])
+
+    # a second enable clears the valid flag, so both passes give the same words
+    engine = item["engine"]
+    again = engine.run(item["case"].samples, item["case"].descriptors)
+    assert [record.words for record in again] == [record.words for record in records]
+
+    # the case tells a valid flag that survives the enable
+    with monkeypatch.context() as patch:
+        enable = model.WindowBackend.enable
+
+        def keep_valid(self):
+            valid = getattr(self, "equalizer_valid", False)
+            enable(self)
+            self.equalizer_valid = valid
+
+        patch.setattr(model.WindowBackend, "enable", keep_valid)
+        stale = model.Engine(item["config"])
+        stale.run(item["case"].samples, item["case"].descriptors)
+        stale_records = stale.run(item["case"].samples, item["case"].descriptors)
+    assert not unit_bit(stale_records[0])
+    assert trace_words(stale_records[0]) != trace_words(records[0])
+
+
+def test_channel_step_followed(generated, monkeypatch):
+    _, built = generated
+    item = built["channel_step"]
+    assert item["case"].clipped == 0
+    records = item["records"]
+
+    # the idle block reads unused and keeps the equalizers of the slot before
+    idle = range(12 * make_cases.IDLE_RB, 12 * make_cases.IDLE_RB + 12)
+    before, during = records[make_cases.IDLE_SLOT - 1], records[make_cases.IDLE_SLOT]
+    for window in ("window_a", "window_b"):
+        assert all(getattr(during, window).codes[j] == model.UNUSED_CODE for j in idle)
+        kept = [getattr(during, window).equalizers[j] for j in idle]
+        assert kept == [getattr(before, window).equalizers[j] for j in idle] and \
+            model.UNIT_EQUALIZER not in kept
+
+    counts = make_cases.wrong_decisions(item)
+    assert len(counts) == make_cases.STEP_SLOTS
+    assert counts == [30, 0, 0, 0, 0]
+    assert [unit_bit(record) for record in records] == [True] + [False] * 4
+
+    # the flat step moves the slot gain by 1 dB
+    trace = item["engine"].backends[0].trace
+    first = 14 * make_cases.FLAT_STEP_SLOT
+    gains = [step["slot_gain"][0] / 2 ** step["slot_gain"][1] for step in trace]
+    assert abs(20 * math.log10(gains[first - 1] / gains[first]) - make_cases.STEP_DB) < 0.05
+
+    # an equalizer reset by the idle slot would decide the block wrongly when it returns
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "slot_equalizers", reset_idle_equalizers)
+        engine = model.Engine(item["config"])
+        engine.run(item["case"].samples, item["case"].descriptors)
+    reset = {"engine": engine, "case": item["case"]}
+    assert {k // 12 for _, _, _, k in wrong_in_slot(reset, make_cases.IDLE_SLOT + 1)} == \
+        {make_cases.IDLE_RB}
+
+    # without the equalizer the slots after both steps have wrong decisions
+    engine, unit_records = unit_equalizer_run(item, monkeypatch)
+    unit_counts = make_cases.wrong_decisions({"engine": engine, "case": item["case"]})
+    assert unit_counts[make_cases.FLAT_STEP_SLOT] > 0
+    assert unit_counts[make_cases.RIPPLE_STEP_SLOT] > 0
+
+
+# channels that the cases do not carry
+
+def band_run(ripple_db=make_cases.BAND_RIPPLE_DB, step_db=0.0, slots=4, references=2,
+             seed=200):
+    """256QAM on a rippled band whose upper half steps by step_db from slot 2."""
+    carrier = make_cases.nr_carrier(channel=make_cases.phasor(0.9, 20))
+    carrier.subcarrier_gains = make_cases.band_channel(carrier, ripple_db,
+                                                       make_cases.BAND_CYCLES,
+                                                       make_cases.BAND_DELAY)
+    upper = {j: 10 ** (step_db / 20) for j in range(144, 288)}
+    rows = [[5] * 24] + [[4] * 24] * 13
+    training = list(rows)
+    for number in make_cases.TRAINING_SYMBOLS[:references]:
+        training[number] = [5] * 24
+    plans = make_cases.slot_plans(training)
+    for slot in range(1, slots):
+        plans += make_cases.slot_plans(rows)
+        if slot >= 2:
+            for plan in plans[-14:]:
+                plan.subcarrier_gains = upper
+    rng = np.random.default_rng(seed)
+    config = make_cases.nominal_config(carrier, (8, 32, 8, 40))
+    case = ofdm.make_case(carrier, plans, rng, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 25))
+    engine = model.Engine(config)
+    records = engine.run(case.samples, case.descriptors)
+    return {"engine": engine, "case": case, "records": records, "config": config,
+            "carrier": carrier}
+
+
+def slot_evm(records):
+    return [math.sqrt(value(record.window_a.slot_code)) for record in records]
+
+
+def wrong_off_dc(item):
+    """Wrong decisions per slot on every subcarrier but the one on bin 0."""
+    dc = make_cases.dc_subcarrier(item)
+    return [sum(1 for _, _, _, k in wrong_in_slot(item, slot) if k != dc)
+            for slot in range(len(item["records"]))]
+
+
+def test_half_db_ripple_256_at_floor_from_second_slot():
+    item = band_run(ripple_db=1.0)
+    assert make_cases.wrong_decisions(item)[0] > 1000
+    assert wrong_off_dc(item)[1:] == [0, 0, 0]
+    assert all(evm < 0.011 for evm in slot_evm(item["records"][1:]))
+
+
+def test_one_reference_symbol_trains():
+    # symbol 0 is the slot's only reference symbol, and every subcarrier's equalizer comes
+    # out within 3% of the inverse of its ripple, against up to 6% for the unit equalizer
+    item = band_run(ripple_db=1.0, references=1)
+    gains = make_cases.band_channel(item["carrier"], 1.0, make_cases.BAND_CYCLES,
+                                    make_cases.BAND_DELAY)
+    dc = make_cases.dc_subcarrier(item)
+    record = item["records"][0]
+    for window in (record.window_a, record.window_b):
+        products = [complex(*equalizer) / 4096 * gains[j]
+                    for j, equalizer in enumerate(window.equalizers) if j != dc]
+        mean = sum(products) / len(products)
+        assert max(abs(product / mean - 1) for product in products) < 0.03
+    assert wrong_off_dc(item)[1:] == [0, 0, 0]
+    assert all(evm < 0.011 for evm in slot_evm(item["records"][1:]))
+
+
+def flat_step_run(step_db=1.0, slots=5, seed=401):
+    """256QAM in every symbol on the rippled band, one level step at slot 2."""
+    carrier = make_cases.band_carrier()
+    plans = []
+    for slot in range(slots):
+        rows = [[4] * 24] * 14
+        plans += make_cases.slot_plans(make_cases.training_rows(rows) if slot == 0 else rows)
+    for plan in plans[28:]:
+        plan.amplitude = 10 ** (step_db / 20)
+    rng = np.random.default_rng(seed)
+    config = make_cases.nominal_config(carrier, (8, 32, 8, 40))
+    case = ofdm.make_case(carrier, plans, rng, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 25))
+    engine = model.Engine(config)
+    records = engine.run(case.samples, case.descriptors)
+    return {"engine": engine, "case": case, "records": records, "config": config}
+
+
+def test_flat_step_256_with_data_in_first_symbol():
+    # the step is decided wrongly until the common factor has followed it in the first
+    # three symbols of its slot, and the Cm of that slot decides the next slot right from
+    # its first symbol on
+    item = flat_step_run()
+    counts = make_cases.wrong_decisions(item)
+    assert counts[2] > 100 and counts[3:] == [0, 0]
+    first = slot_range(item, 2)[0]
+    dc = make_cases.dc_subcarrier(item)
+    assert {number - first for number, _, _, k in wrong_in_slot(item, 2) if k != dc} == {0, 1, 2}
+    assert all(evm < 0.01 for evm in slot_evm(item["records"][3:]))
+
+
+def test_half_band_step_256_followed_within_two_slots():
+    item = band_run(step_db=1.0, slots=6)
+    counts = wrong_off_dc(item)
+    assert counts[1] == 0 and counts[2] > 1000 and counts[3] < 100 and counts[4:] == [0, 0]
+    assert all(evm < 0.01 for evm in slot_evm(item["records"][3:]))
+
+
+def test_half_band_step_256_beyond_margin_not_followed():
+    # 1.2 dB on half the band is +-0.6 dB about the new mean, which a new training slot
+    # must take up. The errors stay without running away.
+    item = band_run(step_db=1.2, slots=6)
+    counts = make_cases.wrong_decisions(item)
+    assert min(counts[2:]) > 1000 and counts[2:] == sorted(counts[2:], reverse=True)
+    assert all(evm < 0.06 for evm in slot_evm(item["records"]))
 
 
 def test_nr_workload_sizes(generated):
@@ -389,9 +903,13 @@ def test_nr_workload_sizes(generated):
     assert all(len(record.words) == 288 + 3 for record in item["records"])
     first_long = next(index for index, (tag, _) in enumerate(item["case"].samples) if tag == 3)
     assert 600 <= first_long
-    for record in item["records"]:
-        low, high = NR_WORKLOAD_EVM[model.WORD_WIDTH]
+    low, high = NR_WORKLOAD_EVM[model.WORD_WIDTH]
+    for record in item["records"][1:]:
         assert low < math.sqrt(value(record.window_a.slot_code)) < high
+
+    # the training slot's figure comes from two references on the even blocks and one
+    # on the odd blocks, which leaves no residual
+    assert 0.5 * low < math.sqrt(value(item["records"][0].window_a.slot_code)) < low
 
 
 def test_committed_cases_are_current(generated):

@@ -35,6 +35,13 @@ REGISTER_ADDRESS = {
 
 RECORD_MARK = 0xE5
 
+# Q4.12
+UNIT_EQUALIZER = (4096, 0)
+EQUALIZER_SHIFT = 12
+
+# half a point of mean power, so one reference point passes
+EQUALIZER_MIN_XX = 1 << 23
+
 
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
@@ -57,6 +64,15 @@ def rnd(value, shift):
 
 def sign(value):
     return (value > 0) - (value < 0)
+
+
+def top16(value):
+    bits = value.bit_length()
+    return value >> (bits - 16) if bits >= 16 else value << (16 - bits)
+
+
+def scale(value, shift):
+    return value << shift if shift >= 0 else rnd(value, -shift)
 
 
 def bitrev9(n):
@@ -324,27 +340,68 @@ def saturating_add(value, term, low, high):
 class WindowBackend:
     def __init__(self, config):
         self.config = config
+        self.sums = [Sums() for _ in range(config.subcarriers)]
+
+        # sums 0 words 300 to 449 keep their contents through a disable
+        self.equalizers = [UNIT_EQUALIZER] * config.subcarriers
+        self.enable()
+
+    def enable(self):
+        """State after an enable or rst_n."""
+        config = self.config
         self.u = (16384, 0)
         self.gain = config.gain_mantissa
         self.shift = config.gain_shift
         self.slot_gain = (self.gain, self.shift)
         self.loaded_in_slot = False
-        self.sums = [Sums() for _ in range(config.subcarriers)]
         self.slot_saturated = False
+        self.equalizer_valid = False
+        self.mean_coefficient = UNIT_EQUALIZER
+        self.slot_unit_equalizer = True
+        self.decision_factor = self.formed_decision_factor()
         self.trace = []
 
     def factor(self, gain):
         return (self.u[0] * gain) >> 14, (self.u[1] * gain) >> 14
 
+    def formed_decision_factor(self):
+        return apply(self.factor(self.gain), self.mean_coefficient, EQUALIZER_SHIFT)
+
+    def equalizer(self, j):
+        return self.equalizers[j] if self.equalizer_valid else UNIT_EQUALIZER
+
+    def counted(self, subcarrier):
+        """Whether pass 2 adds the subcarrier to the sums."""
+        if not subcarrier.used:
+            return False
+        return self.equalizer_valid or subcarrier.code == REFERENCE
+
+    def release(self, equalizers, mean_coefficient):
+        self.equalizers = list(equalizers)
+        self.mean_coefficient = mean_coefficient
+        self.equalizer_valid = True
+
+        # pass 1 of the next slot's first symbol decides with the new Cm
+        self.decision_factor = self.formed_decision_factor()
+
     def symbol(self, bins, subcarriers, opens, saturated):
-        # pass 1 with the factor of the symbol before
-        slicing = self.factor(self.gain)
+        if opens:
+            self.slot_unit_equalizer = not self.equalizer_valid
+
+        # pass 1 with the decision factor of the symbol before
+        slicing = self.decision_factor
         p_re = p_im = q = 0
-        for sc in subcarriers:
+        decisions = []
+        equalized = []
+        for j, sc in enumerate(subcarriers):
             if not sc.used:
                 continue
             y = bins[sc.bin]
-            x = decide(apply(y, slicing, self.shift), sc)
+            y_slice = apply(y, slicing, self.shift)
+            y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
+            x = decide(y_equalized, sc)
+            decisions.append((j, x))
+            equalized.append((j, y_equalized))
             p_re += y[0] * x[0] + y[1] * x[1]
             p_im += y[1] * x[0] - y[0] * x[1]
             q += x[0] * x[0] + x[1] * x[1]
@@ -363,19 +420,22 @@ class WindowBackend:
         if solution is not None:
             self.loaded_in_slot = True
         self.slot_saturated |= saturated
+        self.decision_factor = self.formed_decision_factor()
 
         # pass 2
-        slicing = self.factor(self.gain)
+        slicing = self.decision_factor
         accumulating = self.factor(self.slot_gain[0])
         steps = []
+        equalized_2 = []
         for j, sc in enumerate(subcarriers):
-            if not sc.used:
+            if not self.counted(sc):
                 if opens:
                     self.sums[j] = Sums()
                 continue
             y = bins[sc.bin]
             z_slice = apply(y, slicing, self.shift)
-            x = decide(z_slice, sc)
+            z_equalized = apply(z_slice, self.equalizer(j), EQUALIZER_SHIFT)
+            x = decide(z_equalized, sc)
             z = apply(y, accumulating, self.slot_gain[1])
             old = Sums() if opens else self.sums[j]
             zx_re, over_re = saturating_add(old.zx_re, (z[0] * x[0] + z[1] * x[1]) >> 2,
@@ -389,9 +449,12 @@ class WindowBackend:
             overrange = old.overrange or over_re or over_im or over_zz or over_xx
             self.sums[j] = Sums(zx_re, zx_im, zz, xx, overrange)
             steps.append((j, z, x))
+            equalized_2.append((j, z_equalized))
         self.trace.append({"loaded": solution is not None, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
-                           "pass2": steps})
+                           "decision_factor": self.decision_factor,
+                           "pass1": decisions, "pass2": steps,
+                           "equalized": (equalized, equalized_2)})
 
 
 # reduction
@@ -403,9 +466,7 @@ def ratio16(numerator, denominator):
         return TOP_CODE
     n_bits = numerator.bit_length()
     d_bits = denominator.bit_length()
-    n_top = numerator >> (n_bits - 16) if n_bits >= 16 else numerator << (16 - n_bits)
-    d_top = denominator >> (d_bits - 16) if d_bits >= 16 else denominator << (16 - d_bits)
-    q = (n_top << 16) // d_top
+    q = (top16(numerator) << 16) // top16(denominator)
     if q >= 1 << 16:
         m11 = q >> 6
         x = n_bits - d_bits
@@ -446,17 +507,70 @@ def weighted_term(xx, code):
     return product << (e - 34) if e >= 34 else product >> (34 - e)
 
 
+def normalized(re, im):
+    k = max(abs(re), abs(im)).bit_length() - 15
+    if k >= 0:
+        return re >> k, im >> k, k
+    return re << -k, im << -k, k
+
+
+def computes_equalizer(entry):
+    return (entry.xx >= EQUALIZER_MIN_XX and not entry.overrange
+            and (entry.zx_re != 0 or entry.zx_im != 0))
+
+
+def equalizer(entry):
+    """Q4.12 inverse of the coefficient 4 Szx / Sxx, for sums that pass computes_equalizer."""
+    power = entry.zx_re ** 2 + entry.zx_im ** 2
+    z_re, z_im, k = normalized(entry.zx_re, entry.zx_im)
+    r = ((top16(entry.xx) << 16) // top16(power)) >> 5
+    t = k + entry.xx.bit_length() - power.bit_length() - 1
+    return sat(scale(z_re * r, t), 16), sat(scale(-z_im * r, t), 16)
+
+
+def mean_coefficient(total_zx_re, total_zx_im, total_xx):
+    """Q4.12 mean coefficient 4 Tzx / Txx."""
+    if total_xx == 0:
+        return UNIT_EQUALIZER
+    z_re, z_im, k = normalized(total_zx_re, total_zx_im)
+    r = ((1 << 31) // top16(total_xx)) >> 5
+    t = k + 4 - total_xx.bit_length()
+    return sat(scale(z_re * r, t), 16), sat(scale(z_im * r, t), 16)
+
+
+def slot_equalizers(sums, previous, valid):
+    """E(j) of every subcarrier and the window's Cm at the end of a slot."""
+    equalizers = []
+    total_zx_re = total_zx_im = total_xx = 0
+    for entry, old in zip(sums, previous):
+        if computes_equalizer(entry):
+            equalizers.append(equalizer(entry))
+            total_zx_re += entry.zx_re
+            total_zx_im += entry.zx_im
+            total_xx += entry.xx
+        else:
+            equalizers.append(old if valid else UNIT_EQUALIZER)
+    assert total_xx < 1 << 41
+    assert -(1 << 40) <= total_zx_re < 1 << 40 and -(1 << 40) <= total_zx_im < 1 << 40
+    return equalizers, mean_coefficient(total_zx_re, total_zx_im, total_xx)
+
+
 @dataclass
 class WindowResult:
     codes: list
     slot_code: int
     overrange: bool
     raw_d: list
+    equalizers: list
+    mean_coefficient: tuple
 
 
-def reduce_window(sums):
+def reduce_window(sums, previous=None, valid=False):
     codes = []
     raw_d = []
+    if previous is None:
+        previous = [UNIT_EQUALIZER] * len(sums)
+    equalizers, mean = slot_equalizers(sums, previous, valid)
     total_e = 0
     total_s = 0
     overrange = False
@@ -478,7 +592,7 @@ def reduce_window(sums):
         total_e = min(total_e + weighted_term(entry.xx, code), (1 << 64) - 1)
         total_s += entry.xx
     slot_code = UNUSED_CODE if total_s == 0 else ratio16(total_e, total_s << 24)
-    return WindowResult(codes, slot_code, overrange, raw_d)
+    return WindowResult(codes, slot_code, overrange, raw_d, equalizers, mean)
 
 
 @dataclass
@@ -489,6 +603,7 @@ class Record:
     window_b: WindowResult
     saturated_a: bool
     saturated_b: bool
+    unit_equalizer: bool
     words: list = field(default_factory=list)
 
     @property
@@ -499,11 +614,13 @@ class Record:
     def summary1(self):
         return (int(self.worse_b) | int(self.saturated_a) << 1 | int(self.saturated_b) << 2
                 | int(self.window_a.overrange or self.window_b.overrange) << 6
-                | self.symbols << 8)
+                | int(self.unit_equalizer) << 7 | self.symbols << 8)
 
 
-def build_record(number, symbols, window_a, window_b, saturated_a, saturated_b):
-    record = Record(number, symbols, window_a, window_b, saturated_a, saturated_b)
+def build_record(number, symbols, window_a, window_b, saturated_a, saturated_b,
+                 unit_equalizer):
+    record = Record(number, symbols, window_a, window_b, saturated_a, saturated_b,
+                    unit_equalizer)
     count = len(window_a.codes)
     words = [RECORD_MARK << 24 | (number & 0xFF) << 16 | count]
     for code_a, code_b in zip(window_a.codes, window_b.codes):
@@ -533,6 +650,7 @@ class Engine:
         self.config = config
         self.width = width
         self.table = table if table is not None else twiddle_table()
+        self.backends = (WindowBackend(config), WindowBackend(config))
 
     def pair(self, samples, descriptors):
         """Return (start, long, descriptor words) for every symbol the engine processes."""
@@ -567,10 +685,11 @@ class Engine:
         return [unpack_sample(samples[base + (n + d) % FFT_SIZE][1]) for n in range(FFT_SIZE)]
 
     def run(self, samples, descriptor_stream):
-        """samples: list of (tag, data); descriptor_stream: list of (last, word)."""
+        """One enable: samples is a list of (tag, data), descriptor_stream of (last, word)."""
         config = self.config
-        backends = (WindowBackend(config), WindowBackend(config))
-        self.backends = backends
+        backends = self.backends
+        for backend in backends:
+            backend.enable()
         self.symbols = []
         records = []
         previous_last = True
@@ -595,10 +714,17 @@ class Engine:
                                  "opens": opens})
 
             if descriptor.last:
-                results = [reduce_window(backend.sums) for backend in backends]
+                results = [reduce_window(backend.sums, backend.equalizers,
+                                         backend.equalizer_valid) for backend in backends]
+
+                # the back-ends' flags are equal by construction, and bit 7 takes their OR
                 records.append(build_record(len(records), count, results[0], results[1],
                                             backends[0].slot_saturated,
-                                            backends[1].slot_saturated))
+                                            backends[1].slot_saturated,
+                                            any(backend.slot_unit_equalizer
+                                                for backend in backends)))
+                for backend, result in zip(backends, results):
+                    backend.release(result.equalizers, result.mean_coefficient)
             previous_last = descriptor.last
         return records
 
