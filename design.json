@@ -7,7 +7,10 @@
     "rtl/capture_reader.sv",
     "rtl/clock_gate.sv",
     "rtl/complex_multiplier.sv",
+    "rtl/conjugate_multiplier.sv",
     "rtl/descriptor_store.sv",
+    "rtl/equalizer_apply.sv",
+    "rtl/equalizer_multiplier.sv",
     "rtl/evm_encoder.sv",
     "rtl/factor_apply.sv",
     "rtl/factor_solver.sv",

@@ -25,7 +25,9 @@ module descriptor_store (
   input  logic        done_b,
   input  logic [4:0]  rb_b,
   output logic [3:0]  code_b,
-  output logic [23:0] ref_b
+  output logic [23:0] ref_b,
+
+  output logic        busy
 );
 
   localparam int RB_MAX = 25;
@@ -136,6 +138,9 @@ module descriptor_store (
       end
     end
   end
+
+  // a word waits in the slice and the store can take it
+  assign busy = !full && (slice_count != 2'd0);
 
   assign armed   = full && !synced;
   assign avail_a = full && synced && !done_seen_a;

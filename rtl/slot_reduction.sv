@@ -8,13 +8,21 @@ module slot_reduction (
   input  logic        slot_sat_a,
   input  logic        slot_sat_b,
   input  logic [3:0]  slot_symbols,
+  input  logic        equalized,
   input  logic        late_event_a,
   input  logic        late_event_b,
   input  logic        full_event,
   output logic        sums_release,
+  output logic        equalizer_set,
   output logic        red_rd_a,
   output logic        red_rd_b,
+  output logic        red_wr_a,
+  output logic        red_wr_b,
   output logic [8:0]  red_addr,
+  output logic [63:0] red_wdata_a,
+  output logic [63:0] red_wdata_b,
+  output logic [31:0] mean_a,
+  output logic [31:0] mean_b,
   input  logic [63:0] red_data0_a,
   input  logic [63:0] red_data1_a,
   input  logic [63:0] red_data0_b,
@@ -29,6 +37,8 @@ module slot_reduction (
 
   // every sums word takes one four-cycle group and each datapath register
   // loads in a fixed phase of it. tag stage k holds the word read k groups ago.
+  // a pair's equalizer word is read back in phase 0 and written in phase 3,
+  // between the sums reads of phase 1.
 
   localparam int QUEUE_DEPTH = 4;
   localparam int CAPACITY    = QUEUE_DEPTH + 1;
@@ -71,15 +81,22 @@ module slot_reduction (
   logic        inject;
   logic        pipeline_clear;
   logic        build_summary;
+  logic        unit_equalizer;
+  logic        holding;
+  logic        release_due;
+  logic        means_done;
+  logic        normalizing;
+  logic        normalized;
 
   // tags per stage
   logic        read_valid;
   logic        read_window;
-  logic [3:0]  tag_valid;
-  logic [3:0]  tag_window;
-  logic [3:0]  tag_slot;
+  logic [5:0]  tag_valid;
+  logic [5:0]  tag_window;
+  logic [5:0]  tag_slot;
   logic [3:0]  tag_unused;
   logic [3:0]  tag_overrange;
+  logic [5:0]  tag_computes;
   logic [3:0]  tag_counts;
 
   // sums word
@@ -117,6 +134,8 @@ module slot_reduction (
   logic signed [8:0] exponent_base;
   logic        ratio_numerator_zero;
   logic        ratio_denominator_zero;
+  logic        divide_start;
+  logic [15:0] divide_numerator;
   logic [11:0] quotient;
   logic [15:0] ratio_code;
   logic [15:0] code;
@@ -134,6 +153,55 @@ module slot_reduction (
   logic [64:0] energy_sum;
   logic [63:0] energy [2];
   logic [40:0] sum_xx [2];
+
+  // equalizer
+  logic [4:0]         lead_zx_count;
+  logic [4:0]         lead_zx;
+  logic [4:0]         lead_zx_delay [1:2];
+  logic [32:0]        re_normalized;
+  logic [32:0]        im_normalized;
+  logic signed [15:0] zr [1:4];
+  logic signed [15:0] zi [1:4];
+  logic [4:0]         lead_xx_count;
+  logic [4:0]         lead_xx;
+  logic [31:0]        xx_normalized;
+  logic [15:0]        xx_mantissa;
+  logic signed [7:0]  shift_sum;
+  logic [5:0]         equalizer_shift [3:4];
+  logic signed [15:0] equalizer_operand;
+  logic signed [27:0] equalizer_product;
+  logic signed [27:0] equalizer_term;
+  logic [5:0]         scale_shift;
+  logic signed [44:0] equalizer_wide;
+  logic signed [17:0] equalizer_scaled;
+  logic signed [18:0] equalizer_rounded;
+  logic signed [15:0] equalizer_re;
+  logic signed [15:0] equalizer_im;
+  logic               equalizer_negate;
+  logic               equalizer_read;
+  logic               equalizer_due;
+  logic               equalizer_keep;
+  logic [63:0]        equalizer_old;
+  logic [31:0]        equalizer_word;
+  logic [9:0]         equalizer_count;
+  logic [31:0]        pair_high;
+  logic [31:0]        pair_low [2];
+  logic [1:0]         pair_keep;
+
+  // window means of the computed subcarriers, Tzx and Txx
+  logic               total_window;
+  logic [41:0]        total_zx_sum_re;
+  logic [41:0]        total_zx_sum_im;
+  logic [40:0]        total_xx_sum;
+  logic signed [41:0] total_zx_re [2];
+  logic signed [41:0] total_zx_im [2];
+  logic [40:0]        total_xx [2];
+  logic [1:0]         total_found;
+  logic [5:0]         shift_zx [2];
+  logic [5:0]         shift_xx [2];
+  logic [1:0]         zx_can_shift;
+  logic [1:0]         xx_can_shift;
+  logic signed [7:0]  mean_shift;
 
   // output queue
   logic        push;
@@ -161,33 +229,46 @@ module slot_reduction (
   assign issue_b = state == READ && phase == 2'd0 && read_b;
 
   assign pipeline_clear = !read_valid && tag_valid[2:0] == 3'd0;
+  assign normalizing    = state == DRAIN && !(phase == 2'd0 && tag_valid[0]);
+  assign normalized     = zx_can_shift == 2'b00 && xx_can_shift == 2'b00;
   assign inject = phase == 2'd3
-               && ((state == DRAIN && pipeline_clear && credit_two) || state == SLOT_B);
+               && ((state == DRAIN && pipeline_clear && credit_two && normalized) || state == SLOT_B);
 
   assign build_summary = state == CODES && phase == 2'd3
                       && tag_valid[3] && tag_slot[3] && tag_window[3];
 
+  // the release follows the cycle of the last pair's write and both means
+  assign release_due = holding && means_done && equalizer_count == {count, 1'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      phase         <= 2'd0;
-      engine_on_q   <= 1'b0;
-      busy          <= 1'b0;
-      record_done   <= 1'b0;
-      sums_release  <= 1'b0;
-      count         <= 9'd0;
-      subcarrier    <= 9'd0;
-      read_b        <= 1'b0;
-      record_number <= 8'd0;
-      sat_a         <= 1'b0;
-      sat_b         <= 1'b0;
-      symbols       <= 4'd0;
-      aborted       <= 1'b0;
+      state          <= IDLE;
+      phase          <= 2'd0;
+      engine_on_q    <= 1'b0;
+      busy           <= 1'b0;
+      record_done    <= 1'b0;
+      sums_release   <= 1'b0;
+      equalizer_set  <= 1'b0;
+      holding        <= 1'b0;
+      unit_equalizer <= 1'b0;
+      count          <= 9'd0;
+      subcarrier     <= 9'd0;
+      read_b         <= 1'b0;
+      record_number  <= 8'd0;
+      sat_a          <= 1'b0;
+      sat_b          <= 1'b0;
+      symbols        <= 4'd0;
+      aborted        <= 1'b0;
     end else begin
-      phase        <= phase + 2'd1;
-      engine_on_q  <= engine_on;
-      sums_release <= 1'b0;
-      record_done  <= 1'b0;
+      phase         <= phase + 2'd1;
+      engine_on_q   <= engine_on;
+      sums_release  <= release_due;
+      equalizer_set <= release_due && !aborted && engine_on;
+      record_done   <= 1'b0;
+
+      if (release_due) begin
+        holding <= 1'b0;
+      end
 
       if (state != IDLE && !engine_on) begin
         aborted <= 1'b1;
@@ -196,15 +277,17 @@ module slot_reduction (
       unique case (state)
         IDLE: begin
           if (start) begin
-            state      <= HEADER;
-            busy       <= 1'b1;
-            count      <= 9'(rb_count) * 9'd12;
-            subcarrier <= 9'd0;
-            read_b     <= 1'b0;
-            sat_a      <= slot_sat_a;
-            sat_b      <= slot_sat_b;
-            symbols    <= slot_symbols;
-            aborted    <= 1'b0;
+            state          <= HEADER;
+            busy           <= 1'b1;
+            holding        <= 1'b1;
+            unit_equalizer <= !equalized;
+            count          <= 9'(rb_count) * 9'd12;
+            subcarrier     <= 9'd0;
+            read_b         <= 1'b0;
+            sat_a          <= slot_sat_a;
+            sat_b          <= slot_sat_b;
+            symbols        <= slot_symbols;
+            aborted        <= 1'b0;
           end
         end
 
@@ -227,8 +310,7 @@ module slot_reduction (
 
           // the last word is already in the operand flops
           if (phase == 2'd3 && all_read) begin
-            state        <= DRAIN;
-            sums_release <= 1'b1;
+            state <= DRAIN;
           end
         end
 
@@ -261,10 +343,13 @@ module slot_reduction (
           end
         end
 
-        // busy outlasts the done pulse so that the gated clock can end it
+        // busy outlasts the done pulse so that the gated clock can end it, and
+        // the slot stays pending until its sums are released
         DONE: begin
-          state <= IDLE;
-          busy  <= 1'b0;
+          if (!holding) begin
+            state <= IDLE;
+            busy  <= 1'b0;
+          end
         end
 
         default: begin
@@ -278,20 +363,33 @@ module slot_reduction (
     end
   end
 
-  // sums reads
+  // sums reads and equalizer writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      red_rd_a    <= 1'b0;
-      red_rd_b    <= 1'b0;
-      red_addr    <= 9'd0;
-      read_valid  <= 1'b0;
-      read_window <= 1'b0;
+      red_rd_a        <= 1'b0;
+      red_rd_b        <= 1'b0;
+      red_wr_a        <= 1'b0;
+      red_wr_b        <= 1'b0;
+      red_addr        <= 9'd0;
+      read_valid      <= 1'b0;
+      read_window     <= 1'b0;
+      equalizer_count <= 10'd0;
     end else begin
-      red_rd_a <= issue_a;
-      red_rd_b <= issue_b;
+      red_rd_a <= issue_a || (equalizer_read && !tag_window[4]);
+      red_rd_b <= issue_b || (equalizer_read && tag_window[4]);
+      red_wr_a <= equalizer_due && equalizer_count[1] && !tag_window[5];
+      red_wr_b <= equalizer_due && equalizer_count[1] && tag_window[5];
 
       if (issue_a || issue_b) begin
         red_addr <= subcarrier;
+      end else if (equalizer_read || (equalizer_due && equalizer_count[1])) begin
+        red_addr <= 9'd300 + 9'(equalizer_count[9:2]);
+      end
+
+      if (start) begin
+        equalizer_count <= 10'd0;
+      end else if (equalizer_due) begin
+        equalizer_count <= equalizer_count + 10'd1;
       end
 
       if (phase == 2'd0) begin
@@ -307,21 +405,23 @@ module slot_reduction (
   // tag pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid     <= 4'd0;
-      tag_window    <= 4'd0;
-      tag_slot      <= 4'd0;
+      tag_valid     <= 6'd0;
+      tag_window    <= 6'd0;
+      tag_slot      <= 6'd0;
       tag_unused    <= 4'd0;
       tag_overrange <= 4'd0;
+      tag_computes  <= 6'd0;
     end else if (phase == 2'd3) begin
-      tag_valid     <= {tag_valid[2:0], read_valid || inject};
-      tag_window    <= {tag_window[2:0], inject ? state == SLOT_B : read_window};
-      tag_slot      <= {tag_slot[2:0], inject};
+      tag_valid     <= {tag_valid[4:0], read_valid || inject};
+      tag_window    <= {tag_window[4:0], inject ? state == SLOT_B : read_window};
+      tag_slot      <= {tag_slot[4:0], inject};
       tag_unused    <= {tag_unused[2:0], word1[31:0] == 32'd0};
       tag_overrange <= {tag_overrange[2:0], word1[63]};
+      tag_computes  <= {tag_computes[4:0], word1[31:23] != 9'd0 && !word1[63] && word0 != 64'd0};
     end
   end
 
-  assign tag_counts = tag_valid & ~tag_slot & ~tag_unused & ~tag_overrange;
+  assign tag_counts = tag_valid[3:0] & ~tag_slot[3:0] & ~tag_unused & ~tag_overrange;
 
   // stage 0 operands
   always_ff @(posedge clk) begin
@@ -369,6 +469,89 @@ module slot_reduction (
       xx_delay[1] <= xx;
       xx_delay[2] <= xx_delay[1];
       xx_delay[3] <= xx_delay[2];
+    end
+  end
+
+  // stage 0 correlation scaled to 16 bits, zr = Szx.re >> k with k = 17 - lead
+  leading_zero_count #(
+    .WIDTH (32)
+  ) u_lead_zx (
+    .value (re_magnitude | im_magnitude),
+    .count (lead_zx_count),
+    .zero  ()
+  );
+
+  assign re_normalized = {zx_re[31], zx_re} << lead_zx;
+  assign im_normalized = {zx_im[31], zx_im} << lead_zx;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      lead_zx <= lead_zx_count;
+    end
+
+    // a slot entry takes its window's normalized Tzx instead
+    if (phase == 2'd3) begin
+      if (tag_slot[0]) begin
+        zr[1] <= total_zx_re[tag_window[0]][41:26];
+        zi[1] <= total_zx_im[tag_window[0]][41:26];
+      end else begin
+        zr[1] <= re_normalized[32:17];
+        zi[1] <= im_normalized[32:17];
+      end
+      zr[2]            <= zr[1];
+      zi[2]            <= zi[1];
+      zr[3]            <= zr[2];
+      zi[3]            <= zi[2];
+      zr[4]            <= zr[3];
+      zi[4]            <= zi[3];
+      lead_zx_delay[1] <= lead_zx;
+      lead_zx_delay[2] <= lead_zx_delay[1];
+    end
+  end
+
+  // window totals of the subcarriers that compute an equalizer, added in
+  // phase 0 of stage 0. once the last word is added, each total is shifted up
+  // one bit a cycle until its top bits are reached, counting the shifts. a
+  // window without such a subcarrier has the unit mean and is not shifted.
+  assign total_window    = tag_window[0];
+  assign total_zx_sum_re = total_zx_re[total_window] + 42'($signed(zx_re));
+  assign total_zx_sum_im = total_zx_im[total_window] + 42'($signed(zx_im));
+  assign total_xx_sum    = total_xx[total_window] + 41'(xx);
+
+  // Tzx may shift while both parts stay within (-2^40, 2^40)
+  for (genvar w = 0; w < 2; w++) begin : g_total
+    assign zx_can_shift[w] = total_found[w] && shift_zx[w] != 6'd41
+                          && (total_zx_re[w][41:40] == 2'b00
+                              || (total_zx_re[w][41:40] == 2'b11 && total_zx_re[w][39:0] != 40'd0))
+                          && (total_zx_im[w][41:40] == 2'b00
+                              || (total_zx_im[w][41:40] == 2'b11 && total_zx_im[w][39:0] != 40'd0));
+    assign xx_can_shift[w] = total_found[w] && !total_xx[w][40];
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        total_zx_re[w] <= '0;
+        total_zx_im[w] <= '0;
+        total_xx[w]    <= '0;
+        total_found[w] <= 1'b0;
+        shift_zx[w]    <= '0;
+        shift_xx[w]    <= '0;
+      end else if (normalizing) begin
+        if (zx_can_shift[w]) begin
+          total_zx_re[w] <= total_zx_re[w] <<< 1;
+          total_zx_im[w] <= total_zx_im[w] <<< 1;
+          shift_zx[w]    <= shift_zx[w] + 6'd1;
+        end
+        if (xx_can_shift[w]) begin
+          total_xx[w] <= total_xx[w] << 1;
+          shift_xx[w] <= shift_xx[w] + 6'd1;
+        end
+      end else if (phase == 2'd0 && tag_valid[0] && !tag_slot[0] && tag_computes[0]
+                   && total_window == 1'(w)) begin
+        total_zx_re[w] <= total_zx_sum_re;
+        total_zx_im[w] <= total_zx_sum_im;
+        total_xx[w]    <= total_xx_sum;
+        total_found[w] <= 1'b1;
+      end
     end
   end
 
@@ -435,6 +618,11 @@ module slot_reduction (
       mantissa_denominator <= denominator_shifted[63:48];
     end
 
+    // the window mean divides by the top of Txx
+    if (phase == 2'd3 && tag_slot[2]) begin
+      mantissa_denominator <= total_xx[tag_window[2]][40:25];
+    end
+
     // the slot's denominator is S 2^24
     if (phase == 2'd2) begin
       exponent_base <= $signed({3'd0, lead_denominator_q})
@@ -445,11 +633,63 @@ module slot_reduction (
     end
   end
 
+  // stage 2 equalizer ratio Sxx / M, divided two cycles after the code. a slot
+  // entry divides 2^15 by the top of its window's Txx instead
+  leading_zero_count #(
+    .WIDTH (32)
+  ) u_lead_xx (
+    .value (xx_delay[2]),
+    .count (lead_xx_count),
+    .zero  ()
+  );
+
+  assign xx_normalized = xx_delay[2] << lead_xx;
+
+  // equalizer shift 16 - t, 32 + lead(Szx) + lead(Sxx) - lead(M) for a word and
+  // 27 + shifts(Tzx) - shifts(Txx) for a window mean, taken within 0 to 44
+  assign mean_shift = 8'sd27
+                    + $signed({2'd0, shift_zx[tag_window[2]]})
+                    - $signed({2'd0, shift_xx[tag_window[2]]});
+  assign shift_sum  = tag_slot[2]
+                    ? mean_shift
+                    : 8'sd32
+                      + $signed({3'd0, lead_zx_delay[2]})
+                      + $signed({3'd0, lead_xx})
+                      - $signed({2'd0, lead_denominator_q});
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      lead_xx <= lead_xx_count;
+    end
+
+    if (phase == 2'd1) begin
+      if (tag_slot[2]) begin
+        xx_mantissa <= 16'h8000;
+      end else begin
+        xx_mantissa <= xx_normalized[31:16];
+      end
+    end
+
+    if (phase == 2'd3) begin
+      if (shift_sum < 0) begin
+        equalizer_shift[3] <= 6'd0;
+      end else if (shift_sum > 8'sd44) begin
+        equalizer_shift[3] <= 6'd44;
+      end else begin
+        equalizer_shift[3] <= 6'(shift_sum);
+      end
+      equalizer_shift[4] <= equalizer_shift[3];
+    end
+  end
+
+  assign divide_start     = !phase[0];
+  assign divide_numerator = phase[1] ? mantissa_numerator : xx_mantissa;
+
   mantissa_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (phase == 2'd2),
-    .numerator   (mantissa_numerator),
+    .start       (divide_start),
+    .numerator   (divide_numerator),
     .denominator (mantissa_denominator),
     .quotient    (quotient)
   );
@@ -481,6 +721,107 @@ module slot_reduction (
         slot_code_a <= code;
       end else begin
         code_a <= code;
+      end
+    end
+  end
+
+  // stage 4 equalizer products zr r and -zi r in phases 0 and 1, for a window
+  // mean zr r and zi r
+  assign equalizer_operand = phase == 2'd0 ? zr[4] : zi[4];
+
+  equalizer_multiplier u_equalizer_multiplier (
+    .clk     (clk),
+    .a       (equalizer_operand),
+    .b       (quotient),
+    .product (equalizer_product)
+  );
+
+  // scale by 2^t with rounding as ((v 2^(t+1) floored) + 1) >> 1, re then im,
+  // a stage after the sign
+  assign equalizer_negate  = phase[0] && !tag_slot[4];
+  assign equalizer_wide    = $signed({equalizer_term, 17'd0}) >>> scale_shift;
+  assign equalizer_rounded = ($signed({equalizer_scaled[17], equalizer_scaled}) + 19'sd1) >>> 1;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase[1]) begin
+      equalizer_term <= equalizer_negate ? -equalizer_product : equalizer_product;
+    end
+
+    if (phase == 2'd2) begin
+      scale_shift <= equalizer_shift[4];
+    end
+
+    if (phase == 2'd3 || phase == 2'd0) begin
+      if (equalizer_wide > 45'sd131071) begin
+        equalizer_scaled <= 18'sd131071;
+      end else if (equalizer_wide < -45'sd131072) begin
+        equalizer_scaled <= -18'sd131072;
+      end else begin
+        equalizer_scaled <= equalizer_wide[17:0];
+      end
+    end
+
+    if (phase == 2'd0) begin
+      equalizer_re <= saturate16(equalizer_rounded);
+    end
+
+    if (phase == 2'd1) begin
+      equalizer_im <= saturate16(equalizer_rounded);
+    end
+  end
+
+  // stage 5 pairs. the even subcarrier waits in its window's low half, and a
+  // subcarrier that computes no equalizer keeps its half of the word read
+  // back, or takes the unit equalizer in a slot that had none.
+  assign equalizer_read = phase == 2'd3 && tag_valid[4] && !tag_slot[4] && equalizer_count[1];
+  assign equalizer_due  = phase == 2'd2 && tag_valid[5] && !tag_slot[5];
+  assign equalizer_keep = !tag_computes[5] && !unit_equalizer;
+  assign equalizer_old  = tag_window[5] ? red_data0_b : red_data0_a;
+  assign equalizer_word = tag_computes[5] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
+
+  always_ff @(posedge clk) begin
+    if (equalizer_due && !equalizer_count[1]) begin
+      pair_low[tag_window[5]]  <= equalizer_word;
+      pair_keep[tag_window[5]] <= equalizer_keep;
+    end
+
+    if (equalizer_due && equalizer_count[1]) begin
+      pair_high <= equalizer_keep ? equalizer_old[63:32] : equalizer_word;
+      if (pair_keep[tag_window[5]]) begin
+        pair_low[tag_window[5]] <= equalizer_old[31:0];
+      end
+    end
+  end
+
+  assign red_wdata_a = {pair_high, pair_low[0]};
+  assign red_wdata_b = {pair_high, pair_low[1]};
+
+  // window means, unit where no subcarrier computed an equalizer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      means_done <= 1'b0;
+    end else if (start) begin
+      means_done <= 1'b0;
+    end else if (phase == 2'd2 && tag_valid[5] && tag_slot[5] && tag_window[5]) begin
+      means_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2 && tag_valid[5] && tag_slot[5]) begin
+      if (!tag_window[5]) begin
+        mean_a <= total_found[0] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
+      end else begin
+        mean_b <= total_found[1] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
       end
     end
   end
@@ -559,7 +900,7 @@ module slot_reduction (
 
       if (build_summary) begin
         summary_1 <= {symbols,
-                      1'b0,
+                      unit_equalizer,
                       overrange_seen,
                       aborted || !engine_on,
                       full_seen,

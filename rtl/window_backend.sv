@@ -27,8 +27,13 @@ module window_backend #(
   output logic        slot_sat,
   output logic [3:0]  slot_symbols,
   input  logic        sums_release,
+  input  logic        equalizer_set,
+  output logic        equalizer_valid,
+  input  logic [31:0] mean_coefficient,
   input  logic        red_rd,
+  input  logic        red_wr,
   input  logic [8:0]  red_addr,
+  input  logic [63:0] red_wdata,
   output logic [63:0] red_data0,
   output logic [63:0] red_data1
 );
@@ -36,9 +41,10 @@ module window_backend #(
   typedef enum logic [3:0] {
     IDLE,
     DESCRIPTOR_WAIT,
+    SUMS_WAIT,
     PASS1,
     SOLVE,
-    SUMS_WAIT,
+    FACTOR,
     PASS2,
     RELEASE_WAIT
   } state_t;
@@ -51,12 +57,15 @@ module window_backend #(
   } tag_t;
 
   // pipeline stages, counted in cycles from the bin read
-  localparam int APPLY_STAGE  = 3;
-  localparam int ZS_STAGE     = 6;
-  localparam int X_STAGE      = 7;
-  localparam int SQUARE_STAGE = 8;
-  localparam int CROSS_STAGE  = 9;
-  localparam int WRITE_STAGE  = 10;
+  localparam int APPLY_STAGE     = 3;
+  localparam int EQUALIZER_STAGE = 5;
+  localparam int ZA_STAGE        = 7;
+  localparam int ZE_STAGE        = 9;
+  localparam int READ_STAGE      = 9;
+  localparam int X_STAGE         = 10;
+  localparam int SQUARE_STAGE    = 11;
+  localparam int CROSS_STAGE     = 12;
+  localparam int WRITE_STAGE     = 13;
 
   state_t state;
 
@@ -77,7 +86,7 @@ module window_backend #(
   // issue
   logic       issue_start;
   logic       issue_busy;
-  logic       issue_hold;
+  logic [1:0] issue_gap;
   logic [8:0] next_word;
   logic [3:0] next_sc;
   logic [4:0] next_rb;
@@ -86,6 +95,8 @@ module window_backend #(
   logic [3:0] sc_0;
   logic [8:0] word_1;
   logic [3:0] sc_1;
+  logic       code_used;
+  logic       code_counted;
 
   // pipeline
   logic [WRITE_STAGE:1] valid;
@@ -97,8 +108,23 @@ module window_backend #(
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
   logic [4:0]         factor_shift;
+  logic               forming;
+  logic [2:0]         factor_count;
+  logic               factor_token;
+  logic signed [15:0] decision_re;
+  logic signed [15:0] decision_im;
   logic signed [15:0] z_re;
   logic signed [15:0] z_im;
+  logic               mean_load;
+  logic               equalizer_load;
+  logic               equalizer_even;
+  logic signed [15:0] equalizer_re;
+  logic signed [15:0] equalizer_im;
+  logic [31:0]        equalizer_odd;
+  logic signed [15:0] ze_re;
+  logic signed [15:0] ze_im;
+  logic signed [15:0] za_early_re;
+  logic signed [15:0] za_early_im;
   logic signed [15:0] za_re;
   logic signed [15:0] za_im;
   logic signed [13:0] x_re;
@@ -131,14 +157,18 @@ module window_backend #(
 
   // sums macros
   logic               owner;
-  logic               mem_ce;
+  logic               mem_ce0;
+  logic               mem_ce1;
   logic               mem_we;
   logic [8:0]         mem_addr;
   logic [63:0]        mem_wdata0;
   logic [63:0]        mem_wdata1;
-  logic               sums_ce;
-  logic               sums_we;
+  logic               sums_ce0;
+  logic               sums_ce1;
+  logic               sums_we0;
+  logic               sums_we1;
   logic [8:0]         sums_addr;
+  logic [63:0]        sums_wdata0;
   logic [63:0]        sums_rdata0;
   logic [63:0]        sums_rdata1;
   logic signed [30:0] cross_re;
@@ -149,7 +179,7 @@ module window_backend #(
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
   assign start_symbol = engine_on && bins_ready && dsc_avail
                         && (state == IDLE || state == DESCRIPTOR_WAIT);
-  assign pipe_busy    = bin_rd || (valid != '0) || mem_ce;
+  assign pipe_busy    = bin_rd || (valid != '0) || mem_ce0 || mem_ce1;
   assign solver_init  = !engine_on || (fresh && (state == IDLE || state == DESCRIPTOR_WAIT));
 
   // control
@@ -175,6 +205,9 @@ module window_backend #(
       slot_pending   <= 1'b0;
       slot_sat       <= 1'b0;
       slot_symbols   <= '0;
+      equalizer_valid <= 1'b0;
+      forming        <= 1'b0;
+      factor_count   <= '0;
     end else if (!engine_on) begin
       state        <= IDLE;
       fresh        <= 1'b1;
@@ -189,6 +222,8 @@ module window_backend #(
       release_bins <= 1'b0;
       dsc_done     <= 1'b0;
       slot_pending <= 1'b0;
+      equalizer_valid <= 1'b0;
+      forming      <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
       solver_start <= 1'b0;
@@ -200,6 +235,22 @@ module window_backend #(
         slot_pending <= 1'b0;
       end
 
+      if (sums_release && equalizer_set) begin
+        equalizer_valid <= 1'b1;
+      end
+
+      // Fd = apply(F, Cm, 12) through both multipliers, after a solve and after
+      // a release that brings a new Cm, ready seven cycles later
+      if (factor_token) begin
+        forming      <= 1'b1;
+        factor_count <= '0;
+      end else if (forming) begin
+        factor_count <= factor_count + 3'd1;
+        if (factor_count == 3'd6) begin
+          forming <= 1'b0;
+        end
+      end
+
       // symbol start and slot bookkeeping
       if (start_symbol) begin
         fresh          <= 1'b0;
@@ -208,7 +259,6 @@ module window_backend #(
         symbol_dc_skip <= dsc_dc_skip;
         sc_total       <= 9'(rb_limit) * 9'd12;
         sc_half        <= 9'(rb_limit) * 9'd6;
-        issue_start    <= 1'b1;
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -221,7 +271,7 @@ module window_backend #(
       unique case (state)
         IDLE: begin
           if (start_symbol) begin
-            state <= PASS1;
+            state <= SUMS_WAIT;
           end else if (bins_ready) begin
             late_event <= 1'b1;
             state      <= DESCRIPTOR_WAIT;
@@ -230,7 +280,16 @@ module window_backend #(
 
         DESCRIPTOR_WAIT: begin
           if (start_symbol) begin
-            state <= PASS1;
+            state <= SUMS_WAIT;
+          end
+        end
+
+        // the reduction still holds the slot before, and its equalizers
+        SUMS_WAIT: begin
+          if (!slot_pending && !forming) begin
+            owner       <= 1'b1;
+            issue_start <= 1'b1;
+            state       <= PASS1;
           end
         end
 
@@ -243,15 +302,13 @@ module window_backend #(
 
         SOLVE: begin
           if (solver_done) begin
-            state <= SUMS_WAIT;
+            state <= FACTOR;
           end
         end
 
-        // the reduction still reads the slot before
-        SUMS_WAIT: begin
-          if (!slot_pending) begin
+        FACTOR: begin
+          if (forming && factor_count == 3'd6) begin
             second_pass <= 1'b1;
-            owner       <= 1'b1;
             issue_start <= 1'b1;
             state       <= PASS2;
           end
@@ -287,11 +344,12 @@ module window_backend #(
     end
   end
 
-  // subcarrier issue, one a cycle in pass 1 and one every two cycles in pass 2
+  // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
+  // cycles, the two subcarriers two cycles apart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_busy <= 1'b0;
-      issue_hold <= 1'b0;
+      issue_gap  <= '0;
       next_word  <= '0;
       next_sc    <= '0;
       next_rb    <= '0;
@@ -303,24 +361,26 @@ module window_backend #(
       sc_0       <= '0;
     end else if (!engine_on) begin
       issue_busy <= 1'b0;
-      issue_hold <= 1'b0;
+      issue_gap  <= '0;
       bin_rd     <= 1'b0;
     end else if (issue_start) begin
       issue_busy <= (sc_total != '0);
-      issue_hold <= 1'b0;
+      issue_gap  <= '0;
       next_word  <= '0;
       next_sc    <= '0;
       next_rb    <= '0;
       next_bin   <= cfg_first_sc;
       bin_rd     <= 1'b0;
-    end else if (issue_busy && !issue_hold) begin
+    end else if (issue_busy && issue_gap == '0) begin
       bin_rd     <= 1'b1;
       bin_addr   <= next_bin;
       dsc_rb     <= next_rb;
       word_0     <= next_word;
       sc_0       <= next_sc;
-      issue_hold <= second_pass;
       next_word  <= next_word + 9'd1;
+      if (second_pass) begin
+        issue_gap <= next_word[0] ? 2'd2 : 2'd1;
+      end
       if (symbol_dc_skip && next_word + 9'd1 == sc_half) begin
         next_bin <= next_bin + 9'd2;
       end else begin
@@ -336,8 +396,10 @@ module window_backend #(
         issue_busy <= 1'b0;
       end
     end else begin
-      bin_rd     <= 1'b0;
-      issue_hold <= 1'b0;
+      bin_rd <= 1'b0;
+      if (issue_gap != '0) begin
+        issue_gap <= issue_gap - 2'd1;
+      end
     end
   end
 
@@ -353,23 +415,32 @@ module window_backend #(
   end
 
   // stage tags, with the code one cycle after the read and the bin two
+  // while the equalizer is not valid, pass 2 counts the reference subcarriers alone
+  assign code_used    = (dsc_code >= 4'd1) && (dsc_code <= 4'd5);
+  assign code_counted = (second_pass && !equalizer_valid) ? dsc_code == 4'd5 : code_used;
+
   always_ff @(posedge clk) begin
     word_1          <= word_0;
     sc_1            <= sc_0;
     tag[2].word     <= word_1;
     tag[2].code     <= dsc_code;
-    tag[2].used     <= (dsc_code >= 4'd1) && (dsc_code <= 4'd5);
+    tag[2].used     <= code_counted;
     tag[2].ref_sign <= 2'(dsc_ref >> {sc_1, 1'b0});
     for (int i = 3; i <= WRITE_STAGE; i++) begin
       tag[i] <= tag[i-1];
     end
   end
 
-  // bins
+  // bins, and 1.0 in Q.12 that passes F through the first multiplier
+  assign factor_token = (state == SOLVE && solver_done) || (sums_release && equalizer_set);
+
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       y_re[APPLY_STAGE] <= bin_data[WORD_WIDTH-1:0];
       y_im[APPLY_STAGE] <= bin_data[16 +: WORD_WIDTH];
+    end else if (factor_token) begin
+      y_re[APPLY_STAGE] <= WORD_WIDTH'(4096);
+      y_im[APPLY_STAGE] <= '0;
     end
     for (int i = APPLY_STAGE + 1; i <= X_STAGE; i++) begin
       y_re[i] <= y_re[i-1];
@@ -377,16 +448,32 @@ module window_backend #(
     end
   end
 
-  // pass 2 sends each bin through twice, with F for the decision and then with Fa
+  // pass 2 sends each bin through twice, with Fd for the decision and then
+  // with Fa. to form Fd the current F goes through alone
   always_ff @(posedge clk) begin
-    if (second_pass && valid[APPLY_STAGE]) begin
+    if (factor_token) begin
+      factor_re    <= f_re;
+      factor_im    <= f_im;
+      factor_shift <= 5'd12;
+    end else if (second_pass && valid[APPLY_STAGE]) begin
       factor_re    <= fa_re;
       factor_im    <= fa_im;
       factor_shift <= fa_shift;
     end else begin
-      factor_re    <= f_re;
-      factor_im    <= f_im;
+      factor_re    <= decision_re;
+      factor_im    <= decision_im;
       factor_shift <= f_shift;
+    end
+  end
+
+  // decision factor, F itself until the first solve after an enable
+  always_ff @(posedge clk) begin
+    if (!engine_on || fresh) begin
+      decision_re <= f_re;
+      decision_im <= f_im;
+    end else if (forming && factor_count == 3'd6) begin
+      decision_re <= ze_re;
+      decision_im <= ze_im;
     end
   end
 
@@ -403,23 +490,73 @@ module window_backend #(
     .z_im  (z_im)
   );
 
+  // equalizer for the decision, the unit one until a slot has given its own.
+  // an even subcarrier finds its pair word in the read flops and keeps the
+  // odd half for the next subcarrier. in pass 2 the sums read of the odd
+  // subcarrier two pairs back replaces the word after one cycle, so pass 2
+  // loads a stage early, where no decision is waiting for the register.
+  // while Fd is formed the register holds Cm, which the reduction keeps from
+  // its last slot. Cm is read only here, and no formation falls between the
+  // reduction's new Cm and its release, so it acts as if loaded at the release.
+  assign equalizer_load = second_pass ? valid[EQUALIZER_STAGE - 1] : valid[EQUALIZER_STAGE];
+  assign equalizer_even = second_pass ? !tag[EQUALIZER_STAGE - 1].word[0]
+                                      : !tag[EQUALIZER_STAGE].word[0];
+
+  assign mean_load = forming && factor_count == 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (mean_load || equalizer_load) begin
+      if (!equalizer_valid) begin
+        equalizer_re <= 16'sd4096;
+        equalizer_im <= 16'sd0;
+      end else if (mean_load) begin
+        equalizer_re <= mean_coefficient[15:0];
+        equalizer_im <= mean_coefficient[31:16];
+      end else if (equalizer_even) begin
+        equalizer_re  <= red_data0[15:0];
+        equalizer_im  <= red_data0[31:16];
+        equalizer_odd <= red_data0[63:32];
+      end else begin
+        equalizer_re <= equalizer_odd[15:0];
+        equalizer_im <= equalizer_odd[31:16];
+      end
+    end
+  end
+
+  equalizer_apply u_equalize (
+    .clk  (clk),
+    .y_re (z_re),
+    .y_im (z_im),
+    .e_re (equalizer_re),
+    .e_im (equalizer_im),
+    .z_re (ze_re),
+    .z_im (ze_im)
+  );
+
   qam_slicer u_slicer (
     .clk      (clk),
-    .z_re     (z_re),
-    .z_im     (z_im),
-    .code     (tag[ZS_STAGE].code),
-    .ref_sign (tag[ZS_STAGE].ref_sign),
+    .z_re     (ze_re),
+    .z_im     (ze_im),
+    .code     (tag[ZE_STAGE].code),
+    .ref_sign (tag[ZE_STAGE].ref_sign),
     .x_re     (x_re),
     .x_im     (x_im),
     .x_power  (x_power)
   );
 
-  // Y conj(X) in pass 1, then Za conj(X) and Za conj(Za) in pass 2
+  // Za waits for the decision, held over the two cycles that use it
   always_ff @(posedge clk) begin
-    za_re <= z_re;
-    za_im <= z_im;
+    if (second_pass && valid[ZA_STAGE]) begin
+      za_early_re <= z_re;
+      za_early_im <= z_im;
+    end
+    if (second_pass && valid[ZE_STAGE]) begin
+      za_re <= za_early_re;
+      za_im <= za_early_im;
+    end
   end
 
+  // Y conj(X) in pass 1, then Za conj(X) and Za conj(Za) in pass 2
   always_comb begin
     if (!second_pass) begin
       correlator_a_re = 16'(y_re[X_STAGE]);
@@ -432,25 +569,19 @@ module window_backend #(
       correlator_b_re = za_re;
       correlator_b_im = za_im;
     end else begin
-      correlator_a_re = z_re;
-      correlator_a_im = z_im;
+      correlator_a_re = za_re;
+      correlator_a_im = za_im;
       correlator_b_re = 16'(x_re);
       correlator_b_im = 16'(x_im);
     end
   end
 
-  complex_multiplier #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .SUM_WIDTH (33),
-    .CONJUGATE (1'b1)
-  ) u_correlate (
+  conjugate_multiplier u_correlate (
     .clk  (clk),
     .a_re (correlator_a_re),
     .a_im (correlator_a_im),
     .b_re (correlator_b_re),
     .b_im (correlator_b_im),
-    .bias ('0),
     .p_re (correlator_re),
     .p_im (correlator_im)
   );
@@ -565,24 +696,45 @@ module window_backend #(
     end
   end
 
-  // sums port, with reads set up at stage 7 and writes at stage 10, never in one cycle
+  // sums port. the equalizer word of a pair is read at stage 1 of its even
+  // subcarrier, in pass 2 only if the pair is used. pass 2 reads the sums at
+  // stage 9 for the even subcarrier and stage 10 for the odd one, and writes
+  // both at stage 13. with a pair every five cycles no two accesses meet, and
+  // each sums word stays in the read flops up to its use at stage 13.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_ce     <= 1'b0;
+      mem_ce0    <= 1'b0;
+      mem_ce1    <= 1'b0;
       mem_we     <= 1'b0;
       mem_addr   <= '0;
       mem_wdata0 <= '0;
       mem_wdata1 <= '0;
     end else begin
-      mem_ce <= 1'b0;
-      mem_we <= 1'b0;
+      mem_ce0 <= 1'b0;
+      mem_ce1 <= 1'b0;
+      mem_we  <= 1'b0;
+      if (engine_on && owner) begin
+        if (valid[1] && !word_1[0] && (!second_pass || code_counted)) begin
+          mem_ce0  <= 1'b1;
+          mem_addr <= 9'd300 + 9'(word_1[8:1]);
+        end
+      end
       if (engine_on && second_pass) begin
-        if (valid[X_STAGE] && tag[X_STAGE].used && !symbol_first) begin
-          mem_ce   <= 1'b1;
-          mem_addr <= tag[X_STAGE].word;
+        if (valid[READ_STAGE] && !tag[READ_STAGE].word[0]
+            && tag[READ_STAGE].used && !symbol_first) begin
+          mem_ce0  <= 1'b1;
+          mem_ce1  <= 1'b1;
+          mem_addr <= tag[READ_STAGE].word;
+        end
+        if (valid[READ_STAGE + 1] && tag[READ_STAGE + 1].word[0]
+            && tag[READ_STAGE + 1].used && !symbol_first) begin
+          mem_ce0  <= 1'b1;
+          mem_ce1  <= 1'b1;
+          mem_addr <= tag[READ_STAGE + 1].word;
         end
         if (valid[WRITE_STAGE] && (tag[WRITE_STAGE].used || symbol_first)) begin
-          mem_ce     <= 1'b1;
+          mem_ce0    <= 1'b1;
+          mem_ce1    <= 1'b1;
           mem_we     <= 1'b1;
           mem_addr   <= tag[WRITE_STAGE].word;
           mem_wdata0 <= next_sums0;
@@ -592,24 +744,27 @@ module window_backend #(
     end
   end
 
-  // the reduction owns the port outside pass 2
-  assign sums_ce   = owner ? mem_ce : red_rd;
-  assign sums_we   = owner && mem_we;
-  assign sums_addr = owner ? mem_addr : red_addr;
+  // the reduction owns the port outside the passes, and writes only sums 0
+  assign sums_ce0    = owner ? mem_ce0 : red_rd || red_wr;
+  assign sums_ce1    = owner ? mem_ce1 : red_rd;
+  assign sums_we0    = owner ? mem_we : red_wr;
+  assign sums_we1    = owner && mem_we;
+  assign sums_addr   = owner ? mem_addr : red_addr;
+  assign sums_wdata0 = owner ? mem_wdata0 : red_wdata;
 
   sram_sp_512x64 u_sums0 (
     .clk   (clk),
-    .ce    (sums_ce),
-    .we    (sums_we),
+    .ce    (sums_ce0),
+    .we    (sums_we0),
     .addr  (sums_addr),
-    .wdata (mem_wdata0),
+    .wdata (sums_wdata0),
     .rdata (sums_rdata0)
   );
 
   sram_sp_512x64 u_sums1 (
     .clk   (clk),
-    .ce    (sums_ce),
-    .we    (sums_we),
+    .ce    (sums_ce1),
+    .we    (sums_we1),
     .addr  (sums_addr),
     .wdata (mem_wdata1),
     .rdata (sums_rdata1)

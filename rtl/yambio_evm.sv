@@ -123,9 +123,17 @@ module yambio_evm #(
 
   // unit clock gates
   logic engine_on_q;
+  logic engine_change;
   logic reduction_busy;
-  logic gate_fft;
-  logic gate_backend;
+  logic descriptor_busy;
+  logic fft_open_a;
+  logic fft_open_b;
+  logic backend_open_a;
+  logic backend_open_b;
+  logic gate_fft_a;
+  logic gate_fft_b;
+  logic gate_backend_a;
+  logic gate_backend_b;
   logic gate_descriptor;
   logic gate_reduction;
   logic clk_fft_a;
@@ -135,44 +143,30 @@ module yambio_evm #(
   logic clk_descriptor;
   logic clk_reduction;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      engine_on_q <= 1'b0;
-    end else begin
-      engine_on_q <= engine_on;
-    end
-  end
-
-  // one cycle past the enable's fall lets each unit see it and go idle
-  assign gate_fft        = engine_on | engine_on_q | tw_we;
-  assign gate_backend    = engine_on | engine_on_q | reduction_busy;
-  assign gate_descriptor = engine_on | engine_on_q;
-  assign gate_reduction  = engine_on | engine_on_q | reduction_busy;
-
   clock_gate u_cg_fft_a (
     .clk     (clk),
-    .enable  (gate_fft),
+    .enable  (gate_fft_a),
     .test_en (scan_en),
     .gclk    (clk_fft_a)
   );
 
   clock_gate u_cg_fft_b (
     .clk     (clk),
-    .enable  (gate_fft),
+    .enable  (gate_fft_b),
     .test_en (scan_en),
     .gclk    (clk_fft_b)
   );
 
   clock_gate u_cg_backend_a (
     .clk     (clk),
-    .enable  (gate_backend),
+    .enable  (gate_backend_a),
     .test_en (scan_en),
     .gclk    (clk_backend_a)
   );
 
   clock_gate u_cg_backend_b (
     .clk     (clk),
-    .enable  (gate_backend),
+    .enable  (gate_backend_b),
     .test_en (scan_en),
     .gclk    (clk_backend_b)
   );
@@ -329,7 +323,8 @@ module yambio_evm #(
     .done_b       (dsc_done_b),
     .rb_b         (dsc_rb_b),
     .code_b       (dsc_code_b),
-    .ref_b        (dsc_ref_b)
+    .ref_b        (dsc_ref_b),
+    .busy         (descriptor_busy)
   );
 
   // window back-ends
@@ -340,9 +335,17 @@ module yambio_evm #(
   logic        slot_sat_b;
   logic [3:0]  slot_symbols_b;
   logic        sums_release;
+  logic        equalizer_set;
+  logic        equalizer_valid_a;
   logic        red_rd_a;
   logic        red_rd_b;
+  logic        red_wr_a;
+  logic        red_wr_b;
   logic [8:0]  red_addr;
+  logic [63:0] red_wdata_a;
+  logic [63:0] red_wdata_b;
+  logic [31:0] mean_a;
+  logic [31:0] mean_b;
   logic [63:0] red_data0_a;
   logic [63:0] red_data1_a;
   logic [63:0] red_data0_b;
@@ -377,8 +380,13 @@ module yambio_evm #(
     .slot_sat          (slot_sat_a),
     .slot_symbols      (slot_symbols_a),
     .sums_release      (sums_release),
+    .equalizer_set     (equalizer_set),
+    .equalizer_valid   (equalizer_valid_a),
+    .mean_coefficient  (mean_a),
     .red_rd            (red_rd_a),
+    .red_wr            (red_wr_a),
     .red_addr          (red_addr),
+    .red_wdata         (red_wdata_a),
     .red_data0         (red_data0_a),
     .red_data1         (red_data1_a)
   );
@@ -412,8 +420,13 @@ module yambio_evm #(
     .slot_sat          (slot_sat_b),
     .slot_symbols      (slot_symbols_b),
     .sums_release      (sums_release),
+    .equalizer_set     (equalizer_set),
+    .equalizer_valid   (),
+    .mean_coefficient  (mean_b),
     .red_rd            (red_rd_b),
+    .red_wr            (red_wr_b),
     .red_addr          (red_addr),
+    .red_wdata         (red_wdata_b),
     .red_data0         (red_data0_b),
     .red_data1         (red_data1_b)
   );
@@ -429,13 +442,21 @@ module yambio_evm #(
     .slot_sat_a     (slot_sat_a),
     .slot_sat_b     (slot_sat_b),
     .slot_symbols   (slot_symbols_a),
+    .equalized      (equalizer_valid_a),
     .late_event_a   (late_event_a),
     .late_event_b   (late_event_b),
     .full_event     (full_event),
     .sums_release   (sums_release),
+    .equalizer_set  (equalizer_set),
     .red_rd_a       (red_rd_a),
     .red_rd_b       (red_rd_b),
+    .red_wr_a       (red_wr_a),
+    .red_wr_b       (red_wr_b),
     .red_addr       (red_addr),
+    .red_wdata_a    (red_wdata_a),
+    .red_wdata_b    (red_wdata_b),
+    .mean_a         (mean_a),
+    .mean_b         (mean_b),
     .red_data0_a    (red_data0_a),
     .red_data1_a    (red_data1_a),
     .red_data0_b    (red_data0_b),
@@ -447,6 +468,38 @@ module yambio_evm #(
     .busy           (reduction_busy),
     .record_done    (record_done)
   );
+
+  // unit clock enables
+  // A gate opens on a request from outside its unit and stays open while the
+  // unit works and one cycle longer, which clears the unit's last pulses. The
+  // units that keep state across an idle period also open for a change of the
+  // engine enable, so that they see it fall.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      engine_on_q    <= 1'b0;
+      fft_open_a     <= 1'b0;
+      fft_open_b     <= 1'b0;
+      backend_open_a <= 1'b0;
+      backend_open_b <= 1'b0;
+    end else begin
+      engine_on_q    <= engine_on;
+      fft_open_a     <= !fft_idle_a;
+      fft_open_b     <= !fft_idle_b;
+      backend_open_a <= bins_ready_a;
+      backend_open_b <= bins_ready_b;
+    end
+  end
+
+  assign engine_change = engine_on ^ engine_on_q;
+
+  assign gate_fft_a      = ld_valid_a | !fft_idle_a | fft_open_a | tw_we;
+  assign gate_fft_b      = ld_valid_b | !fft_idle_b | fft_open_b | tw_we;
+  assign gate_backend_a  = bins_ready_a | backend_open_a | reduction_busy | engine_change;
+  assign gate_backend_b  = bins_ready_b | backend_open_b | reduction_busy | engine_change;
+  assign gate_descriptor = (dsc_valid & dsc_ready) | descriptor_busy | dsc_done_a | dsc_done_b
+                         | bin_rd_a | bin_rd_b | engine_change;
+  assign gate_reduction  = (engine_on & slot_pending_a & slot_pending_b) | reduction_busy
+                         | late_event_a | late_event_b | full_event | engine_change;
 
   // scan chains are stitched after placement
   assign scan_out = 8'h00;
