@@ -74,9 +74,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 
 # resets
 # rst_n and presetn are asserted asynchronously and released through a reset
-# synchronizer, so only their wire to the synchronizers is bounded.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# synchronizer, so only their wire to the synchronizers is bounded. Synthesis
+# times them as inputs of their own clocks instead, because it infers no clock
+# gate whose enable depends on a flop cleared from an untimed input.
+if {[info exists ::env(SDC_STAGE)] && $::env(SDC_STAGE) eq "synthesis"} {
+  set_input_delay {*}$outside_clk 0.0 [get_ports {rst_n test_mode}]
+  set_input_delay {*}$outside_pclk 0.0 [get_ports presetn]
+} else {
+  set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # crossings between clk and pclk
 # clk and pclk are asynchronous. Every crossing is a two-flop synchronizer or
