@@ -27,8 +27,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# the register bank's write clocks
-set_clock_gating -cells sg13g2_slgcp_1 u_regs.*
+# Every group of eight or more register bits that shares a load enable gets
+# a clock gate of its own, at most eight bits behind each, so that a gate
+# drives one leaf within the fanout limit and needs no tree behind it. The
+# registers beside the ECO logic stay off these gates, since the ECO flops
+# join their leaves. gatesyn ties the gates' test enable low, and the scan
+# swap moves it to scan_en. Under the present constraints it takes no enable
+# of the clk domain (README.rst, Notes).
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 8 -except {
+  u_capture.wr_req u_capture.write_ptr* u_capture.slice_count* u_capture.space*
+  u_capture.u_reader_*.rd_req u_capture.u_reader_*.rd_addr* u_fft_*sat*
+  u_regs.u_sync_* u_regs.tw_req u_regs.apb_prdata*
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

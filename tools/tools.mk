@@ -1,6 +1,6 @@
 # synthesis: $(call synthesize,FOLDER,WORD_WIDTH)
 define synthesize
-SYNTH_OUT=$(1) WORD_WIDTH=$(2) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) \
+SDC_STAGE=synthesis SYNTH_OUT=$(1) WORD_WIDTH=$(2) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) \
 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_RTL="$(RTL)" \
 gatesyn tools/synth.tcl > $(1)/synth.log 2>&1
 endef
