@@ -10,6 +10,8 @@ module yambio_evm_tb;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int CYCLE_LIMIT = 3000000;
   localparam int PATH_LIMIT = 4000;
+  localparam int SYMBOL_CYCLES = 4103;
+  localparam int STALLS = 2;
   localparam int RESET_CLK_CYCLES = 14;
   localparam real RESET_PCLK_NS = 120.0;
   localparam int COPY_IDLE_CYCLES = 2000;
@@ -162,11 +164,20 @@ module yambio_evm_tb;
   int          records_done = 0;
   int          record_mismatches = 0;
   logic [2:0]  record_flags [0:RECORD_DEPTH-1];
+  logic        record_unit_eq [0:RECORD_DEPTH-1];
+  longint      record_span [0:RECORD_DEPTH-1];
+  bit          header_seen = 1'b0;
+  longint      header_cycle = 0;
   logic [31:0] result_random = 32'h5eed_f00d;
   int          result_stall = 0;
   bit          result_hold_last = 1'b0;
   bit          result_holding = 1'b0;
   logic [32:0] result_held = '0;
+
+  // long stalls, each before one word of the stream, counted while that word is on offer
+  int          stall_word [STALLS] = '{default: -1};
+  int          stall_length [STALLS] = '{default: 0};
+  int          stall_done [STALLS] = '{default: 0};
 
   // port checks
   bit          random_inputs = 1'b0;
@@ -420,7 +431,18 @@ module yambio_evm_tb;
       records_done = 0;
       record_mismatches = 0;
       result_holding = 1'b0;
+      header_seen = 1'b0;
+      foreach (stall_done[i])
+        stall_done[i] = 0;
     end
+
+    // header on offer, for the reduction time
+    if (checks_armed && res_valid === 1'b1 && rst_n === 1'b1 && result_word == 0 && !header_seen) begin
+      header_seen = 1'b1;
+      header_cycle = clk_cycle;
+    end
+    if (rst_n !== 1'b1)
+      header_seen = 1'b0;
 
     // a word on offer stays until taken
     if (checks_armed && result_holding && rst_n === 1'b1 && !rst_n_fell) begin
@@ -453,8 +475,12 @@ module yambio_evm_tb;
             $display("case %s record %0d: %0d of %0d words differ", case_name, record_index,
                      record_mismatches, result_word + 1);
           record_mismatches = 0;
-          if (record_index < RECORD_DEPTH)
+          if (record_index < RECORD_DEPTH) begin
             record_flags[record_index] = res_data[5:3];
+            record_unit_eq[record_index] = res_data[7];
+            record_span[record_index] = header_seen ? clk_cycle + 1 - header_cycle : 0;
+          end
+          header_seen = 1'b0;
           records_done = records_done + 1;
           result_word = 0;
         end else begin
@@ -480,6 +506,12 @@ module yambio_evm_tb;
     end
     if (result_hold_last && result_taken + 1 == result_limit)
       next_ready = 1'b0;
+    foreach (stall_word[i])
+      if (result_taken == stall_word[i] && stall_done[i] < stall_length[i]) begin
+        next_ready = 1'b0;
+        if (res_valid === 1'b1 && rst_n === 1'b1)
+          stall_done[i] = stall_done[i] + 1;
+      end
 
     @(posedge clk);
     #(clk_period * 0.2);
@@ -845,6 +877,27 @@ module yambio_evm_tb;
                      descriptor_count));
     if (records_done != record_count)
       fail($sformatf("case %s: %0d of %0d records", case_name, records_done, record_count));
+    check_unit_equalizer();
+  endtask
+
+  // summary 1 bit 7 on the first record after an enable or rst_n, and after an aborted record
+  task automatic check_unit_equalizer();
+    logic expected;
+
+    for (int r = 0; r < records_done && r < RECORD_DEPTH; r++) begin
+      expected = r == 0 || record_flags[r - 1][FLAG_ABORTED] === 1'b1;
+      if (record_unit_eq[r] !== expected)
+        fail($sformatf("case %s record %0d: unit equalizer bit %b, expected %b", case_name, r,
+                       record_unit_eq[r], expected));
+    end
+  endtask
+
+  task automatic clear_stalls();
+    foreach (stall_word[i]) begin
+      stall_word[i] = -1;
+      stall_length[i] = 0;
+      stall_done[i] = 0;
+    end
   endtask
 
   // summary 1 bits 5:3 where the scenario fixes them, -1 leaves one open
@@ -889,7 +942,8 @@ module yambio_evm_tb;
 
   // runs
   task automatic test_workload();
-    bit full_seen;
+    bit     full_seen;
+    longint reduction_max;
 
     start_fresh();
     run_case("nr_workload", MODE_FULL, MODE_FULL, MODE_FULL);
@@ -907,6 +961,22 @@ module yambio_evm_tb;
         fail($sformatf("symbol starts %0d clk cycles apart after the first slot, limit %0d",
                        path_interval_max, PATH_LIMIT));
     end
+
+    // header on offer to the second summary word taken, with res_ready held high
+    reduction_max = 0;
+    for (int r = 0; r < records_done; r++) begin
+      $display("record %0d: %0d clk cycles from header to last word", r, record_span[r]);
+      if (record_span[r] > reduction_max)
+        reduction_max = record_span[r];
+    end
+    if (reduction_max == 0) begin
+      fail("no record timed for the reduction figure");
+    end else begin
+      $display("FIGURE reduction_cycles %0d", reduction_max);
+      if (reduction_max > SYMBOL_CYCLES)
+        fail($sformatf("a record took %0d clk cycles from header to last word, more than a symbol time of %0d",
+                       reduction_max, SYMBOL_CYCLES));
+    end
   endtask
 
   task automatic test_lte();
@@ -921,15 +991,41 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
+  // once the stalled reduction holds the sums, the engine stops and the capture ring stays full
+  task automatic watch_stall(input int index, input int quiet);
+    int taken_at_start;
+    int taken_at_mark;
+
+    while (stall_done[index] == 0)
+      @(posedge clk);
+    taken_at_start = sample_taken;
+    while (stall_done[index] < stall_length[index] - quiet)
+      @(posedge clk);
+    taken_at_mark = sample_taken;
+    while (stall_done[index] < stall_length[index])
+      @(posedge clk);
+    $display("stall before word %0d: %0d clk cycles, %0d samples accepted, %0d in its last %0d cycles",
+             stall_word[index], stall_length[index], sample_taken - taken_at_start,
+             sample_taken - taken_at_mark, quiet);
+    if (taken_at_mark >= sample_count)
+      fail($sformatf("stall before word %0d: the sample stream ended before the engine could stop",
+                     stall_word[index]));
+    else if (sample_taken != taken_at_mark)
+      fail($sformatf("stall before word %0d: %0d samples accepted in the last %0d cycles of the stall",
+                     stall_word[index], sample_taken - taken_at_mark, quiet));
+  endtask
+
   task automatic test_backpressure();
     logic [31:0] data;
     int          slot_symbols;
     int          held;
+    int          first_record_words;
 
     start_fresh();
     load_case("alloc_r2");
 
-    // hold back a descriptor in the middle of the first slot
+    // hold back a descriptor in the middle of the first slot, for more than two symbol times,
+    // because dsc_ready is high while the store still holds the descriptor before
     slot_symbols = 0;
     for (int d = 0; d < descriptor_total && d < 2048; d++) begin
       slot_symbols = slot_symbols + 1;
@@ -939,14 +1035,27 @@ module yambio_evm_tb;
     held = slot_symbols > 4 ? 3 : slot_symbols - 1;
     if (held >= 1) begin
       descriptor_hold_word <= descriptor_start[held];
-      descriptor_hold_cycles <= 6000;
+      descriptor_hold_cycles <= 10000;
     end
+
+    // record 0 held at its header and in the middle of its trace words. a running engine takes
+    // samples at least once a symbol time, so a longer quiet spell shows that it has stopped
+    first_record_words = expected_mem[1][8:0] + 3;
+    stall_word[0] = 0;
+    stall_length[0] = 6000;
+    stall_word[1] = first_record_words / 2;
+    stall_length[1] = 5000;
 
     configure();
     restart_streams(MODE_GAPS, MODE_GAPS, MODE_GAPS);
     enable_engine();
-    wait_results();
+    fork
+      wait_results();
+      watch_stall(0, 4500);
+      watch_stall(1, 4500);
+    join
     check_consumed();
+    clear_stalls();
     if (held >= 1) begin
       check_flags(-1, -1, 0);
       if (record_flags[0][FLAG_LATE] !== 1'b1)
@@ -1009,14 +1118,24 @@ module yambio_evm_tb;
     apb_check(ADDR_CTRL, 32'h1, 1'b0);
     check_configuration();
 
-    // the case again from its start
-    wait_results();
-    check_consumed();
-    check_flags(0, -1, 0);
+    // the case again from its start, cut by rst_n early in its second slot, once the first slot
+    // has released its equalizers
+    while (records_done == 0)
+      @(posedge clk);
+    repeat (8000) @(posedge clk);
+    if (records_done != 1 || sample_taken >= sample_count)
+      fail($sformatf("second rst_n: %0d records and %0d of %0d samples, expected it in the second slot",
+                     records_done, sample_taken, sample_count));
     if (ready_delay < 0 || ready_delay > 12)
       fail($sformatf("smp_ready came back %0d clk edges after rst_n release", ready_delay));
     else
       $display("smp_ready back %0d clk edges after rst_n release", ready_delay);
+    pulse_rst_n(0.61);
+
+    // and once more, from the unit equalizer
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
     apb_read(ADDR_STATUS, status, 1'b0);
     if (status[1:0] !== 2'b01)
       fail($sformatf("STATUS %h after the run, expected busy and the clk domain out of reset", status));
@@ -1067,10 +1186,14 @@ module yambio_evm_tb;
     #(pclk_period * 0.2);
     apb_penable = 1'b1;
     waits = 0;
+    // the read data of the waiting access is judged too, because presetn clears both ends of the
+    // twiddle handshake at once and no state of the bank may show the pending write
     while ($realtime - asserted < RESET_PCLK_NS) begin
       @(negedge pclk);
       if (apb_pready !== 1'b0)
         fail($sformatf("STATUS read during presetn: pready %b while the bank is in reset", apb_pready));
+      if (apb_prdata[3] !== 1'b0)
+        fail($sformatf("STATUS read during presetn: read data %h shows a twiddle write pending", apb_prdata));
     end
     presetn = 1'b1;
     do begin
@@ -1441,9 +1564,10 @@ module yambio_evm_tb;
   endtask
 
   task automatic test_cases();
-    string names [6];
+    string names [9];
 
-    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5"};
+    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
+              "ripple_band_64", "ripple_band_256", "channel_step"};
     start_fresh();
     foreach (names[n]) begin
       load_case(names[n]);
@@ -1459,6 +1583,33 @@ module yambio_evm_tb;
     end
   endtask
 
+  // a slot that releases its equalizers, then the enable dropped early in the next slot, which
+  // ends without a record
+  task automatic drop_enable_mid_slot(input string name);
+    int first_record_words;
+
+    load_case(name);
+    configure();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    first_record_words = expected_mem[1][8:0] + 3;
+    result_limit <= first_record_words;
+    enable_engine();
+    while (records_done == 0)
+      @(posedge clk);
+    repeat (8000) @(posedge clk);
+    if (sample_taken >= sample_count)
+      fail("all samples were taken before the enable fell, so it does not fall in mid-slot");
+    sample_run <= 1'b0;
+    descriptor_run <= 1'b0;
+    disable_engine();
+    repeat (3000) @(posedge clk);
+    if (result_taken != first_record_words)
+      fail($sformatf("%0d result words after the enable fell in mid-slot, expected %0d", result_taken,
+                     first_record_words));
+    check_flags(0, -1, 0);
+    check_unit_equalizer();
+  endtask
+
   // the case behind a tail of the slot before, in step only from its first descriptor
   task automatic test_sync();
     localparam int LEAD = 300;
@@ -1471,6 +1622,16 @@ module yambio_evm_tb;
     logic [31:0] value;
 
     start_fresh();
+
+    // two whole passes with a new enable between, then a third cut in its second slot
+    run_case("enable_first", MODE_FULL, MODE_FULL, MODE_FULL);
+    check_flags(0, -1, 0);
+    disable_engine();
+    run_case("enable_first", MODE_FULL, MODE_FULL, MODE_FULL);
+    check_flags(0, -1, 0);
+    disable_engine();
+    drop_enable_mid_slot("enable_first");
+
     preamble = LEAD + LONG_SYMBOL + 2 * NORMAL_SYMBOL;
     load_case("windows_r1");
     $readmemh({"tests/cases/", case_name, "/samples.hex"}, sample_mem, preamble);
