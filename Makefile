@@ -299,3 +299,331 @@ check-leaves:
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|clock network)' $(OWN_DIR)/leaf_slots.log; \
 	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/leaf_slots.log || tail -3 $(OWN_DIR)/leaf_slots.log; \
 	  echo "FAIL leaf slots: see $(OWN_DIR)/leaf_slots.log"; exit 1; fi
+
+# ECOs on the routed database
+# Each ECO synthesizes its patched copy of the RTL with the synthesis script
+# of the base, and a scripted stage changes its start database to match.
+# The start is the routed database of the revision before, with the DEF
+# and the netlist that it was built from.
+BASE_RTL := $(RTL)
+ECO_SCRIPTS = $(SCRIPTS)/eco_dump.tcl $(SCRIPTS)/eco_netlist.tcl $(SCRIPTS)/eco_edit.tcl $(SCRIPTS)/eco_diff.py \
+  $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/global_route_setup.tcl
+config_value = $(strip $(shell sed -n 's/^export $(1) *:\?= *//p' $(CONFIG)))
+
+# The patch is found in function, with scan held off and the scan outputs,
+# which the chains rewire, left out. test_mode stays free, so that a reset
+# is never taken from ahead of its test bypass.
+ECO_DIFF_OPTIONS = --hold scan_en=0 --skip-port scan_out
+ECO_LAYOUT_KEY = $(ECO_DIFF_OPTIONS) $(call config_value,LAYOUT_SETUP_MARGIN) $(call config_value,LAYOUT_HOLD_MARGIN) \
+  $(call config_value,LAYOUT_ECO_HOLD_MARGIN)
+
+# $(call eco_rtl,FOLDER) is the RTL with the files of FOLDER in place of their originals
+eco_rtl = $(foreach file,$(BASE_RTL),$(firstword $(wildcard $(1)/$(notdir $(file))) $(file)))
+
+# $(call eco_start,START,ODB,DEF,NETLIST) copies the start to a folder of its own
+define eco_start
+rm -rf $(1)
+mkdir -p $(1)
+cp $(2) $(1)/6_final.odb
+cp $(3) $(1)/6_final.def
+cp $(4) $(1)/$(TOP).v
+endef
+
+# $(call eco_netlist,NAME,START,SYNTH,FOLDER) writes the ECO's netlist: the
+# netlist that the start was built from, with the logic that the synthesis
+# of the patched copy changed put in, so that all that the change does not
+# reach keeps the structure of the layout. The patch is checked against the
+# synthesized netlist by simulation, and the sign-off proves the result
+# against the layout and the RTL.
+eco_log = $(1)/logs/ihp-sg13g2/$(TOP)/$(2)
+
+define eco_netlist
+rm -rf $(4)
+mkdir -p $(call eco_log,$(4),$(1))
+ECO_LEFS="$(LAYOUT_LEFS)" ECO_TOP=$(TOP) ECO_NETLIST=$(3) ECO_DUMP=$(4)/synth.txt \
+  $(PNR) $(SCRIPTS)/eco_netlist.tcl > $(call eco_log,$(4),$(1))/dump_synth.log 2>&1
+ECO_LEFS="$(LAYOUT_LEFS)" ECO_TOP=$(TOP) ECO_NETLIST=$(2)/$(TOP).v ECO_DUMP=$(4)/start.txt \
+  $(PNR) $(SCRIPTS)/eco_netlist.tcl > $(call eco_log,$(4),$(1))/dump_start.log 2>&1
+$(PYTHON) $(SCRIPTS)/eco_diff.py --start $(4)/start.txt --patched $(4)/synth.txt \
+  --start-netlist $(4)/start.txt --start-verilog $(2)/$(TOP).v --patched-verilog $(3) \
+  --liberty $(STDCELL_SLOW) $(ECO_DIFF_OPTIONS) --tag $(1) --out $(4)/patch.tcl --report $(4)/patch.txt
+ECO_LEFS="$(LAYOUT_LEFS)" ECO_TOP=$(TOP) ECO_NETLIST=$(2)/$(TOP).v ECO_PATCH=$(4)/patch.tcl \
+  ECO_VERILOG=$(4)/$(TOP).v ECO_DUMP=$(4)/$(TOP).txt \
+  $(PNR) $(SCRIPTS)/eco_netlist.tcl > $(call eco_log,$(4),$(1))/write_netlist.log 2>&1
+cp $(3) $(4)/synth.v
+endef
+
+# $(call eco_layout,NAME,START,NETLIST,WORK,FINAL): the patch between the
+# start database and the synthesized netlist, the stage on the database,
+# then the GDS streamed beside the DEF by the stock flow's merge, and a
+# picture. NETLIST is the folder of eco_netlist, with its dumps.
+define eco_layout
+rm -rf $(4) $(5)
+mkdir -p $(4) $(call eco_log,$(4),$(1)) $(5)
+ECO_NETLIST=$(2)/6_final.odb ECO_DUMP=$(4)/start.txt $(PNR) $(SCRIPTS)/eco_netlist.tcl \
+  > $(call eco_log,$(4),$(1))/dump_start.log 2>&1
+$(PYTHON) $(SCRIPTS)/eco_diff.py --start $(4)/start.txt --patched $(3)/synth.txt \
+  --start-netlist $(3)/start.txt --start-verilog $(2)/$(TOP).v --patched-verilog $(3)/synth.v \
+  --liberty $(STDCELL_SLOW) $(ECO_DIFF_OPTIONS) --tag $(1) --out $(4)/patch.tcl --report $(4)/patch.txt
+ECO_START=$(2)/6_final.odb ECO_PATCH=$(4)/patch.tcl ECO_RESULTS=$(4)/results/ihp-sg13g2/$(TOP)/$(1) \
+  ECO_REPORTS=$(4)/reports/ihp-sg13g2/$(TOP)/$(1) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(CHECK_FAST_LIBS)" \
+  ECO_SDC=$(SDC) ECO_SET_RC=$(STOCK_PLATFORM)/setRC.tcl ECO_TECH_LEF=$(TECH_LEF) \
+  ECO_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules ECO_HOLD_MARGIN=$(call config_value,LAYOUT_ECO_HOLD_MARGIN) \
+  LAYOUT_SETUP_MARGIN=$(call config_value,LAYOUT_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$(call config_value,LAYOUT_HOLD_MARGIN) \
+  $(PNR) $(SCRIPTS)/eco_patch.tcl > $(call eco_log,$(4),$(1))/6_eco.log 2>&1 \
+  || { tail -20 $(call eco_log,$(4),$(1))/6_eco.log; exit 1; }
+grep -E 'FLW-09(5[6-9]|6[0-7])|^(start|patched|repaired|final) ' $(call eco_log,$(4),$(1))/6_eco.log
+$(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(4)) FLOW_VARIANT=$(1) do-gds \
+  > $(call eco_log,$(4),$(1))/6_gds.log 2>&1
+cp $(4)/results/ihp-sg13g2/$(TOP)/$(1)/6_final.def $(4)/results/ihp-sg13g2/$(TOP)/$(1)/6_final.gds $(5)/
+PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(5)/6_final.def PICTURE_PNG=$(5)/$(TOP).png \
+  $(PICTURE) $(SCRIPTS)/picture.tcl > $(5)/picture.log 2>&1
+endef
+
+# ECO A: arbitration
+ECO_A = build/eco_a
+ECO_A_SRC = $(ECO_A)/src
+ECO_A_SRC_TARGET = eco-a-src
+ECO_A_RTL = $(call eco_rtl,$(ECO_A_SRC)/rtl)
+ECO_A_NETLIST = $(ECO_A)/synth/$(TOP).v
+ECO_A_PATCHED = $(ECO_A)/netlist/$(TOP).v
+ECO_A_START = $(ECO_A)/start
+ECO_A_FINAL = $(ECO_A)/final
+ECO_A_OUTPUTS = $(ECO_A_FINAL)/6_final.def $(ECO_A_FINAL)/6_final.gds
+
+# patched copy of rtl/ and tb/, with the design description of the copy
+# The bench takes at most twelve runs, so windows and fullscale, which drive
+# the capture at the same full rate as workload and alloc, give way to the
+# ECO's runs and stay in the sign-off as an extra bench.
+ECO_A_PATCH = eco/eco_a/eco_a.patch
+
+.PHONY: eco-a-src eco-a-function
+eco-a-src: $(ECO_A_SRC)/design.json
+
+$(ECO_A)/stamps/src: FORCE
+	$(call content_stamp,,$(BASE_RTL) $(wildcard tb/*) design.json $(ECO_A_PATCH) eco/patched_design.py)
+
+$(ECO_A_SRC)/design.json: $(ECO_A)/stamps/src
+	rm -rf $(ECO_A_SRC)
+	mkdir -p $(ECO_A_SRC)
+	cp -r rtl tb $(ECO_A_SRC)/
+	patch -d $(ECO_A_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_A_PATCH)
+	$(PYTHON) eco/patched_design.py --source $(ECO_A_SRC) --out $@ \
+	  --run +test=bursts --run +test=late_b --drop +test=windows --drop +test=fullscale
+
+# bench, coverage and mutants on the patched copy, with the lock
+eco-a-function: eco-a-src
+	$(SIGNOFF) run signoff/$(TOP)_eco_a.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_A)/function
+
+.PHONY: eco-a-synth eco-a eco-a-signoff eco-a-owncheck
+eco-a-synth: $(ECO_A_NETLIST)
+eco-a: $(ECO_A_OUTPUTS)
+
+$(ECO_A)/stamps/synth: $(ECO_A_SRC_TARGET) FORCE
+	$(call content_stamp,$(WORD_WIDTH) $(ECO_A_RTL) $(SLOW_LIBS) $(TECH_LEF),$(ECO_A_RTL) $(SDC) tools/synth.tcl)
+
+$(ECO_A_NETLIST): RTL = $(ECO_A_RTL)
+$(ECO_A_NETLIST): $(ECO_A)/stamps/synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(WORD_WIDTH))
+	grep -E '^(cells|registers|area)' $(@D)/results.txt
+
+$(ECO_A)/stamps/start: $(FINAL) FORCE
+	$(call content_stamp,,$(RESULTS)/6_final.odb $(FINAL_DIR)/6_final.def $(RESULTS)/1_2_yosys.v)
+
+$(ECO_A_START)/6_final.odb: $(ECO_A)/stamps/start
+	$(call eco_start,$(ECO_A_START),$(RESULTS)/6_final.odb,$(FINAL_DIR)/6_final.def,$(RESULTS)/1_2_yosys.v)
+
+$(ECO_A)/stamps/netlist: $(ECO_A_START)/6_final.odb $(ECO_A_NETLIST) FORCE
+	$(call content_stamp,$(ECO_DIFF_OPTIONS),$(ECO_A_START)/$(TOP).v $(ECO_A_NETLIST) $(ECO_SCRIPTS))
+
+$(ECO_A_PATCHED): $(ECO_A)/stamps/netlist
+	$(call eco_netlist,eco_a,$(ECO_A_START),$(ECO_A_NETLIST),$(@D))
+
+$(ECO_A)/stamps/layout: $(ECO_A_START)/6_final.odb $(ECO_A_PATCHED) FORCE
+	$(call content_stamp,$(ECO_LAYOUT_KEY),\
+	  $(ECO_A_START)/6_final.odb $(ECO_A_PATCHED) $(SDC) $(ECO_SCRIPTS))
+
+$(ECO_A_OUTPUTS) &: $(ECO_A)/stamps/layout
+	$(call eco_layout,eco_a,$(ECO_A_START),$(ECO_A)/netlist,$(ECO_A)/layout,$(ECO_A_FINAL))
+
+# sign-off of the patched layout, and the own checks of what it must keep
+# and of its scan chains; both run, so that one failure hides no other
+eco-a-signoff: $(ECO_A_OUTPUTS)
+	$(SIGNOFF) run signoff/$(TOP)_eco_a.toml --out build/signoff/$(TOP)_eco_a
+
+eco-a-owncheck: $(ECO_A_OUTPUTS)
+	status=0; \
+	$(PYTHON) $(SCRIPTS)/eco_frozen.py --start $(ECO_A_START)/6_final.def --final $(ECO_A_FINAL)/6_final.def \
+	  --lef $(LAYOUT_LEFS) || status=1; \
+	$(MAKE) --no-print-directory check-scan OWN_DIR=$(ECO_A)/owncheck \
+	  LATEST_ODB=$(ECO_A)/layout/results/ihp-sg13g2/$(TOP)/eco_a/6_final.odb || status=1; \
+	exit $$status
+
+# ECO B: overflow flags, on the routed database of ECO A
+ECO_B = build/eco_b
+ECO_B_SRC = $(ECO_B)/src
+ECO_B_SRC_TARGET = eco-b-src
+ECO_B_RTL = $(call eco_rtl,$(ECO_B_SRC)/rtl)
+ECO_B_NETLIST = $(ECO_B)/synth/$(TOP).v
+ECO_B_PATCHED = $(ECO_B)/netlist/$(TOP).v
+ECO_B_START = $(ECO_B)/start
+ECO_B_FINAL = $(ECO_B)/final
+ECO_B_OUTPUTS = $(ECO_B_FINAL)/6_final.def $(ECO_B_FINAL)/6_final.gds
+
+# patched copy of rtl/ and tb/ with both patches, and its design description
+# The overflow run takes the place of alloc, whose case backpressure and both
+# reset runs drive as well, and alloc joins the extra bench.
+ECO_B_PATCH = eco/eco_b/eco_b.patch
+
+.PHONY: eco-b-src eco-b-function
+eco-b-src: $(ECO_B_SRC)/design.json
+
+$(ECO_B)/stamps/src: FORCE
+	$(call content_stamp,,$(BASE_RTL) $(wildcard tb/*) design.json $(ECO_A_PATCH) $(ECO_B_PATCH) eco/patched_design.py)
+
+$(ECO_B_SRC)/design.json: $(ECO_B)/stamps/src
+	rm -rf $(ECO_B_SRC)
+	mkdir -p $(ECO_B_SRC)
+	cp -r rtl tb $(ECO_B_SRC)/
+	patch -d $(ECO_B_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_A_PATCH)
+	patch -d $(ECO_B_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_B_PATCH)
+	$(PYTHON) eco/patched_design.py --source $(ECO_B_SRC) --out $@ \
+	  --run +test=bursts --run +test=late_b --run +test=overflow \
+	  --drop +test=windows --drop +test=fullscale --drop +test=alloc
+
+# bench, coverage and mutants on the patched copy, with the lock
+eco-b-function: eco-b-src
+	$(SIGNOFF) run signoff/$(TOP)_eco_b.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_B)/function
+
+.PHONY: eco-b-synth eco-b eco-b-signoff eco-b-owncheck
+eco-b-synth: $(ECO_B_NETLIST)
+eco-b: $(ECO_B_OUTPUTS)
+
+$(ECO_B)/stamps/synth: $(ECO_B_SRC_TARGET) FORCE
+	$(call content_stamp,$(WORD_WIDTH) $(ECO_B_RTL) $(SLOW_LIBS) $(TECH_LEF),$(ECO_B_RTL) $(SDC) tools/synth.tcl)
+
+$(ECO_B_NETLIST): RTL = $(ECO_B_RTL)
+$(ECO_B_NETLIST): $(ECO_B)/stamps/synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(WORD_WIDTH))
+	grep -E '^(cells|registers|area)' $(@D)/results.txt
+
+$(ECO_B)/stamps/start: $(ECO_A_OUTPUTS) FORCE
+	$(call content_stamp,,$(ECO_A)/layout/results/ihp-sg13g2/$(TOP)/eco_a/6_final.odb $(ECO_A_FINAL)/6_final.def \
+	  $(ECO_A_PATCHED))
+
+$(ECO_B_START)/6_final.odb: $(ECO_B)/stamps/start
+	$(call eco_start,$(ECO_B_START),$(ECO_A)/layout/results/ihp-sg13g2/$(TOP)/eco_a/6_final.odb,\
+	  $(ECO_A_FINAL)/6_final.def,$(ECO_A_PATCHED))
+
+$(ECO_B)/stamps/netlist: $(ECO_B_START)/6_final.odb $(ECO_B_NETLIST) FORCE
+	$(call content_stamp,$(ECO_DIFF_OPTIONS),$(ECO_B_START)/$(TOP).v $(ECO_B_NETLIST) $(ECO_SCRIPTS))
+
+$(ECO_B_PATCHED): $(ECO_B)/stamps/netlist
+	$(call eco_netlist,eco_b,$(ECO_B_START),$(ECO_B_NETLIST),$(@D))
+
+$(ECO_B)/stamps/layout: $(ECO_B_START)/6_final.odb $(ECO_B_PATCHED) FORCE
+	$(call content_stamp,$(ECO_LAYOUT_KEY),$(ECO_B_START)/6_final.odb $(ECO_B_PATCHED) $(SDC) $(ECO_SCRIPTS))
+
+$(ECO_B_OUTPUTS) &: $(ECO_B)/stamps/layout
+	$(call eco_layout,eco_b,$(ECO_B_START),$(ECO_B)/netlist,$(ECO_B)/layout,$(ECO_B_FINAL))
+
+eco-b-signoff: $(ECO_B_OUTPUTS)
+	$(SIGNOFF) run signoff/$(TOP)_eco_b.toml --out build/signoff/$(TOP)_eco_b
+
+eco-b-owncheck: $(ECO_B_OUTPUTS)
+	status=0; \
+	$(PYTHON) $(SCRIPTS)/eco_frozen.py --start $(ECO_B_START)/6_final.def --final $(ECO_B_FINAL)/6_final.def \
+	  --lef $(LAYOUT_LEFS) || status=1; \
+	$(MAKE) --no-print-directory check-scan OWN_DIR=$(ECO_B)/owncheck \
+	  LATEST_ODB=$(ECO_B)/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb || status=1; \
+	exit $$status
+
+# hand-off views of each revision
+# Every view is written from the DEF and GDS that the revision's sign-off
+# reads. Those come from their own targets (final and the ECOs' targets),
+# which a hand-off target does not start: it stops if they are not there.
+HANDOFF_DIR = build/handoff
+HANDOFF_LAYOUT_base = $(FINAL_DIR)
+HANDOFF_LAYOUT_eco-a = build/eco_a/final
+HANDOFF_LAYOUT_eco-b = build/eco_b/final
+HANDOFF_SCRIPTS = $(SCRIPTS)/handoff_views.tcl $(SCRIPTS)/handoff_abstract.py $(SCRIPTS)/handoff_sdc.tcl \
+  $(SCRIPTS)/handoff_liberty.tcl $(SCRIPTS)/check_models.tcl $(SCRIPTS)/check_handoff.tcl $(SCRIPTS)/check_handoff.py
+HANDOFF_LIBS_TYP = $(STOCK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+HANDOFF_LIBS = HANDOFF_LIBS_SLOW="$(SLOW_LIBS)" HANDOFF_LIBS_TYP="$(HANDOFF_LIBS_TYP)" HANDOFF_LIBS_FAST="$(CHECK_FAST_LIBS)"
+
+# The process monitor's keep-out, lower-left and upper-right corners in um,
+# where the floorplan puts it (57% and 20% of the die, 160 um square).
+MONITOR_KEEPOUT = 1687.2 396.0 1847.2 556.0
+
+HANDOFF_ENV = HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT_$*)/6_final.def HANDOFF_OUT=$(@D) \
+  HANDOFF_REVISION=$* $(HANDOFF_LIBS)
+TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# $(call handoff_run,COMMAND,LOG) stops with the end of the log
+define handoff_run
+echo "handoff $*: $(basename $(notdir $(2)))"; \
+$(1) > $(2) 2>&1 || { tail -5 $(2); echo "FAIL handoff $*: see $(2)"; exit 1; }
+endef
+
+# $(call handoff_check,CORNER,SDC,NAME[,MODE]) reads the netlist, the
+# corner's parasitics and the constraints in a fresh session. With MODE the
+# SDC is the project's own, read as the sign-off reads it.
+define handoff_check
+$(call handoff_run,$(HANDOFF_LIBS) CHECK_CORNER=$(1) CHECK_NETLIST=$(@D)/$(TOP).v CHECK_TOP=$(TOP) \
+  CHECK_SPEF=$(@D)/$(TOP)_$(1).spef CHECK_SDC=$(2) CHECK_OUT=$(@D)/logs/$(3) $(if $(4),CHECK_SIGNOFF_MODE=$(4)) \
+  $(TIMER) $(SCRIPTS)/check_handoff.tcl,$(@D)/logs/$(3).log); \
+grep -E '^(PASS|FAIL)' $(@D)/logs/$(3).log
+endef
+
+.PHONY: handoff handoff-base handoff-eco-a handoff-eco-b
+handoff:
+	$(MAKE) --no-print-directory --keep-going handoff-base handoff-eco-a handoff-eco-b
+
+handoff-base handoff-eco-a handoff-eco-b: handoff-%: $(HANDOFF_DIR)/%/views.txt
+
+.PRECIOUS: $(HANDOFF_DIR)/stamps/%
+$(HANDOFF_DIR)/stamps/%: FORCE
+	@test -n "$(HANDOFF_LAYOUT_$*)" || { echo "FAIL handoff: no revision $*"; exit 1; }
+	@for file in $(HANDOFF_LAYOUT_$*)/6_final.def $(HANDOFF_LAYOUT_$*)/6_final.gds; do \
+	  test -s $$file || { echo "FAIL handoff $*: no layout $$file"; exit 1; }; done
+	$(call content_stamp,$* $(MONITOR_KEEPOUT) $(LAYOUT_LEFS) $(HANDOFF_LIBS),$(HANDOFF_LAYOUT_$*)/6_final.def \
+	  $(HANDOFF_LAYOUT_$*)/6_final.gds $(SDC) $(SHIFT_SDC) $(STOCK_PLATFORM)/rcx_patterns.rules $(HANDOFF_SCRIPTS))
+
+# Each timing view is written in a session of its own corner, since with
+# several corners loaded the fast view takes the slow clock-to-output.
+$(HANDOFF_DIR)/%/views.txt: THREADS = 4
+$(HANDOFF_DIR)/%/views.txt: $(HANDOFF_DIR)/stamps/%
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(HANDOFF_LAYOUT_$*)/6_final.gds $(@D)/$(TOP).gds
+	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules \
+	  $(PNR) $(SCRIPTS)/handoff_views.tcl,$(@D)/logs/views.log)
+	$(PYTHON) $(SCRIPTS)/handoff_abstract.py --lef $(@D)/logs/$(TOP)_blocked.lef --gds $(@D)/$(TOP).gds \
+	  --map $(STOCK_PLATFORM)/sg13g2.map --keepout $(MONITOR_KEEPOUT) --out $(@D)/$(TOP).lef
+	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SDC=$(SDC) HANDOFF_FILE=$(TOP).sdc \
+	  $(PNR) $(SCRIPTS)/handoff_sdc.tcl,$(@D)/logs/sdc_func.log)
+	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_FILE=$(TOP)_shift.sdc \
+	  $(PNR) $(SCRIPTS)/handoff_sdc.tcl,$(@D)/logs/sdc_shift.log)
+	@for corner in slow typ fast; do \
+	  $(call handoff_run,$(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(TOP).sdc \
+	    HANDOFF_CONDITIONS="slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C" \
+	    $(PNR) $(SCRIPTS)/handoff_liberty.tcl,$(@D)/logs/liberty_$$corner.log); \
+	done
+	@$(call handoff_run,CHECK_TOP=$(TOP) CHECK_OUT=$(@D)/logs \
+	  CHECK_MODELS="$(@D)/$(TOP)_slow.lib $(@D)/$(TOP)_typ.lib $(@D)/$(TOP)_fast.lib" \
+	  $(TIMER) $(SCRIPTS)/check_models.tcl,$(@D)/logs/check_models.log); \
+	grep -E '^(PASS|FAIL)' $(@D)/logs/check_models.log
+	@$(call handoff_check,slow,$(@D)/$(TOP).sdc,check_func_slow)
+	@$(call handoff_check,typ,$(@D)/$(TOP).sdc,check_func_typ)
+	@$(call handoff_check,fast,$(@D)/$(TOP).sdc,check_func_fast)
+	@$(call handoff_check,slow,$(SDC),check_func_signoff,func)
+	@$(call handoff_check,slow,$(@D)/$(TOP)_shift.sdc,check_shift_slow)
+	@$(call handoff_check,slow,$(SHIFT_SDC),check_shift_signoff,shift)
+	@$(PYTHON) $(SCRIPTS)/check_handoff.py --dir $(@D) --top $(TOP) --revision $* --keepout $(MONITOR_KEEPOUT) \
+	  --sources $(HANDOFF_LAYOUT_$*)/6_final.def $(HANDOFF_LAYOUT_$*)/6_final.gds --manifest $@ > $(@D)/check.txt; \
+	status=$$?; cat $(@D)/check.txt; exit $$status

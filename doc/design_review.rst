@@ -68,8 +68,9 @@ Bench runs are named as in the testbench's run table, and cases as in
      - serious
      - A two-entry slice drives ``smp_ready`` and obeys a writer grant that
        depends on free space; ``capture_arbiter`` is a hierarchy boundary.
-     - not built yet: the ECO A bench run with bursts of four and the ECO A
-       count of cells added and moved
+     - ECO A bench run ``bursts`` (bursts of four at the real rate and
+       back to back, no sample lost); the ECO A run record gives the cells
+       added and moved
    * - R7
      - At ``WORD_WIDTH`` 16 one full-scale |Z|^2 reaches 2^31, so two symbols
        wrap a 32-bit Szz and a failing module reads as good.
@@ -93,9 +94,9 @@ Bench runs are named as in the testbench's run table, and cases as in
      - serious
      - The reduction starts when both back-ends have finished the slot's last
        symbol.
-     - the base reduction waits for both back-ends (every bench run); the
-       ECO A bench run with late minus early offset a multiple of 4 is not
-       built yet
+     - the base reduction waits for both back-ends (every bench run); ECO A
+       bench run ``late_b`` (offsets 4 and 36 or 44, window B's samples held
+       for 8,000 cycles)
    * - R10
      - Clock leaves built to the fanout limit of 8 leave no room for the ECO
        flops on a frozen tree.

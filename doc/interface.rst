@@ -238,10 +238,11 @@ Registers
      - [31:0] half a twiddle word; reads 0
    * - 0x01C
      - ``STATUS``
-     - RO
+     - RO, [9:8] W1C with ECO B
      - \-
      - [0] busy; [1] ``clk`` domain in reset; [2] in step with the frame
-       controller; [3] twiddle write pending; [9:8] reserved, read 0
+       controller; [3] twiddle write pending; [9:8] reserved, read 0. With
+       ECO B: [8] FFT overflow of path A; [9] FFT overflow of path B
    * - 0x020
      - ``SLOT_COUNT``
      - RO
@@ -279,6 +280,15 @@ of the reduction still completing a record after the enable fell.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
 domain has left reset, as seen through a synchronizer.
 
+With ECO B, ``STATUS`` bits 8 and 9 are sticky overflow flags of FFT paths A
+and B. A flag is set when its path clamps a butterfly component while the
+engine is enabled (a saturation, see the specification, ECO B) and stays set
+until a write to ``STATUS`` with that bit at 1 clears it. Writing 0 leaves a
+flag as it is, a read never clears it, and a write to ``STATUS`` changes
+nothing else and completes without ``apb_pslverr``. ``presetn`` clears both
+flags to 0, and ``rst_n`` leaves them. The timing of a flag is given in the
+table below.
+
 The counters are kept in the ``clk`` domain and copied to the ``pclk`` domain
 by a handshake with held data whenever they change, so a read can lag an event
 by about 10 ``pclk`` cycles. They saturate at their width and clear when the
@@ -303,11 +313,29 @@ Where requests meet
 
    * - requests
      - outcome
-   * - writer and a reader on one capture bank in one cycle
-     - the writer wins (base revision); the reader retries next cycle.
-       Readers on different banks from the writer proceed in the same cycle
-   * - reader A and reader B on one capture bank in one cycle
-     - reader A wins (base revision); reader B retries next cycle
+   * - writer and one reader on one capture bank, base revision
+     - the writer wins and the reader retries in the next cycle. Requesters
+       on other banks proceed in the same cycle
+   * - writer and one reader on one capture bank, ECO A
+     - the reader wins and the writer retries, unless the writer-first flag
+       is set (free space less the slice occupancy below 16, see the
+       specification, ECO A), when the writer wins and the reader retries
+   * - reader A and reader B on one capture bank, base revision
+     - reader A wins and reader B retries
+   * - reader A and reader B on one capture bank, ECO A
+     - the reader that lost their last meeting wins, reader A at the first
+       meeting after ``rst_n``, and the other retries
+   * - writer, reader A and reader B on one capture bank, base revision
+     - the writer wins, then reader A, then reader B, in successive cycles
+   * - writer, reader A and reader B on one capture bank, ECO A, flag clear
+     - the reader whose turn it is wins, then the other reader, then the
+       writer, in successive cycles. The turn passes to the other reader
+   * - writer, reader A and reader B on one capture bank, ECO A, flag set
+     - the writer wins and both readers retry with the turn unchanged. The
+       readers then meet as above
+   * - sample offered while the writer waits for a reader, ECO A
+     - the slice takes up to two samples and ``smp_ready`` then falls, for
+       at most two cycles while the ring has room. No sample is lost
    * - writer with the ring full
      - the writer waits; the sample stays in the slice, and ``smp_ready``
        falls once the slice is full
@@ -359,6 +387,40 @@ Where requests meet
        through its synchronizer (two ``pclk`` edges after the release), and
        the access then completes normally: a read returns the reset values
        and a write takes effect
+   * - a saturation of an FFT path, then a ``STATUS`` read, ECO B
+     - the read shows the path's flag if its setup phase ends 90 ns or more
+       after the saturation, and never if it ends 65 ns or less after it
+   * - a write of 1 to a ``STATUS`` flag, then a ``STATUS`` read, ECO B
+     - the flag is 0 from the ``pclk`` edge that completes the write, so the
+       next read returns 0 unless a saturation reached the flag since (see
+       the next row)
+   * - a saturation and a write of 1 to its ``STATUS`` flag, ECO B
+     - the set wins. A write that completes at the ``pclk`` edge at which the
+       saturation sets the flag leaves it set, and a saturation that has not
+       reached the flag when the write completes sets it afterwards. A
+       saturation less than 45 ns before the write completes is seen after
+       it, and one more than 75 ns before it is cleared. Software that reads
+       the flag set after the write counts an overflow since the clear
+   * - a write of 1 to a ``STATUS`` flag while the ``clk`` domain is in
+       reset, ECO B
+     - the write completes without ``apb_pslverr`` and the flag reads 0 at
+       once. It stays 0 until a saturation after the ``clk`` domain has left
+       reset and the engine runs again
+   * - ``rst_n`` alone, ECO B
+     - both flags keep their values, and ``STATUS`` can be read and written
+       throughout. A saturation less than 30 ns before the assertion can be
+       lost, and one 30 ns or more before it sets its flag
+   * - ``presetn`` alone, ECO B
+     - both flags clear. ``CTRL.enable`` falls with the reset and the paths
+       stop within it, so the flags read 0 after the release until the
+       engine runs again and a path saturates
+   * - a ``STATUS`` access in the first cycle after ``rst_n`` ends, ECO B
+     - completes at once. A read returns the flags as kept through the reset,
+       and a write of 1 clears them
+   * - a ``STATUS`` access in the first cycle after ``presetn`` ends, ECO B
+     - waits as every access does until the bank has left reset.
+       A read then returns both flags at 0, and a write completes without
+       ``apb_pslverr``
    * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
      - not accepted until the synchronized enable is seen high (two to three
        ``clk`` cycles after release when ``CTRL.enable`` is 1)

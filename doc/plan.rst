@@ -432,7 +432,7 @@ for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot
 which is 2^12 times the mean coefficient 4 Tzx / Txx. Tzx and Txx are 41 bits.
 
 Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
-again when Cm is loaded at the release, in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
+again when Cm is loaded at the release (pass 1 waits for it), in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
 of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). P, Q,
 the solve, the slot gain, Za and the sums use F and Y as before. Cm cancels
 the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
@@ -443,7 +443,9 @@ channel.
 The equalizers of subcarriers 2i and 2i + 1 share word 300 + i of the
 window's sums 0, bits [31:0] and [63:32], each with re in its low half. Pass 1
 reads one such word every two subcarriers. Pass 2 reads it once for each pair
-that has a used subcarrier, ahead of that pair's sums. The reduction reads
+that has a used subcarrier, ahead of that pair's sums, and takes a pair in
+five cycles of the port: the pair word, and a read and a write of each
+subcarrier's sums. The reduction reads
 each pair's word before it writes it, in a cycle between its sums reads, so
 that it can keep an earlier equalizer.
 
@@ -491,8 +493,8 @@ Slot-end reduction
 ~~~~~~~~~~~~~~~~~~
 
 The reduction starts when both back-ends have finished the last symbol of a
-slot, and releases the sums when it has written the last equalizer word. It
-takes the
+slot, and releases the sums when it has written the last equalizer word and
+formed both windows' Cm. It takes the
 subcarriers j = 0 to N - 1 in order, window A then window B for each, and for
 each computes
 
@@ -852,9 +854,9 @@ only while the writer-first flag is set.
    * - set
      - the writer, the reader whose turn it is, the other reader
 
-A requester that is not granted keeps its request and its bank and is
-arbitrated again in the next cycle. Requesters on different banks are granted
-in the same cycle. The arbiter gains two flops, both cleared by ``rst_n``:
+A requester that is not granted stays on its bank and is arbitrated again in
+the next cycle. Requesters on different banks are granted in the same cycle.
+The arbiter gains two flops, both cleared by ``rst_n``:
 
 .. list-table::
    :header-rows: 1
@@ -928,10 +930,10 @@ not full, ``smp_ready`` falls for no other reason.
 The arbitration changes the order of accesses, never the samples that a
 window reads, so every result equals the base revision's and the reference
 model's. Only the timing differs, and with it summary 1 bits 3 to 5,
-``FULL_COUNT``, ``LATE_COUNT`` and ``PATH_CYCLES``. Reader B no longer always yields to reader A, so window A can
-finish a slot after window B. The reduction starts only when both back-ends
-have finished the slot's last symbol (see Slot-end reduction), so either
-order gives the same record. The readers now wait for the writer only while
+``FULL_COUNT``, ``LATE_COUNT`` and ``PATH_CYCLES``. Reader B no longer always
+yields to reader A, so window A can finish a slot after window B. The
+reduction starts only when both back-ends have finished the slot's last
+symbol (see Slot-end reduction), so either order gives the same record. The readers now wait for the writer only while
 the flag is set, which keeps the load within its budget (see Throughput).
 
 The patch and its two testbench runs (``bursts`` for bursts of four samples,
@@ -939,6 +941,101 @@ The patch and its two testbench runs (``bursts`` for bursts of four samples,
 ``eco/eco_a/``. ``make eco-a-src`` applies the patch to a copy of ``rtl/`` and
 ``tb/``, and ``make eco-a-function`` runs the function checks of
 ``signoff/yambio_evm_eco_a.toml`` on that copy.
+
+ECO B
+~~~~~
+
+ECO B sets ``STATUS`` bit 8 when FFT path A clamps a butterfly component and
+bit 9 when path B does (a saturation event, see FFT path). A flag stays set
+until software writes 1 to it, and otherwise only ``presetn`` clears it.
+Software clears both flags at the start of a measurement and reads them at
+its end. The summary 1 saturation bits of each record stay as they are.
+
+The flags are ``pclk`` flops, because ``STATUS`` is read and written in the
+``pclk`` domain and the clock of an FFT path stops while the path is idle. A
+clear therefore needs no crossing and takes effect at once. Each path holds
+``sat_event`` for three ``clk`` cycles (26.1 ns), longer than a ``pclk``
+cycle, and the held level enters the ``pclk`` domain through a ``sync_2ff``.
+The flag takes the synchronized level in every ``pclk`` cycle, so a
+saturation reaches it without an acknowledge to the path. The crossing is of
+the synchroniser scheme, one signal into each first stage.
+
+The hold stages sit in the FFT path behind its unit gate, on the saturation
+leaves. They follow ``sat_event`` and the path's enable, as the other flops of
+the path do, and no APB write reaches them. The enable is needed because the
+unit gate closes two edges after the enable falls, and a level held behind
+the closed gate would set the flag again after every clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock and reset
+     - next value
+   * - ``sat_delay_1`` (each FFT path)
+     - FFT unit gate, ``rst_n``
+     - ``engine_on`` and ``sat_event``
+   * - ``sat_delay_2`` (each FFT path)
+     - FFT unit gate, ``rst_n``
+     - ``engine_on`` and ``sat_delay_1``
+   * - ``sat_hold`` (each FFT path)
+     - FFT unit gate, ``rst_n``
+     - ``engine_on`` and (``sat_event`` or ``sat_delay_1`` or
+       ``sat_delay_2``)
+   * - ``u_sync_overflow_a``, ``u_sync_overflow_b`` (two flops each)
+     - ``pclk``, ``presetn``
+     - ``sat_hold`` of the path, through two stages
+   * - ``overflow[1:0]``
+     - ``pclk``, ``presetn``
+     - 1 while the synchronized level is 1, else the flag, cleared where a
+       write to ``STATUS`` has the bit at 1
+
+The ECO adds twelve flops, six in each clock domain. Three ``clk`` cycles
+exceed a ``pclk`` cycle by 6.1 ns, which covers the sampling window of the
+first stage. A faster ``pclk`` or a slower ``clk`` than specified needs a
+longer hold.
+
+A saturation is counted from the ``clk`` edge at which ``sat_event`` rises.
+The hold rises one ``clk`` cycle later, the first ``pclk`` edge that samples
+it follows within 20 ns, and two more edges take it through the synchronizer
+into the flag. A ``STATUS`` read therefore shows the flag if its setup phase
+ends 90 ns or more after the saturation, and never if it ends 65 ns or less
+after it. A write of 1 clears the flag at the ``pclk`` edge that completes
+the write.
+
+Where a clear and the synchronized level meet at one ``pclk`` edge, the set
+wins, so no saturation after the write is lost. A saturation that has not
+reached the flag when the write completes sets it afterwards. A saturation
+less than 45 ns before the completing edge, or any later one, is therefore
+seen after the clear, and one more than 75 ns before it is cleared. Between
+the two either can happen, so software that reads a flag set after a clear
+counts it as an overflow since the clear.
+
+What each reset alone does to the flags:
+
+* ``rst_n`` keeps both flags, and ``STATUS`` can be read and its flags
+  cleared while the ``clk`` domain is in reset. The hold stages clear at
+  once, so a saturation less than 30 ns before the assertion can be lost,
+  and one 30 ns or more before it sets its flag.
+* ``presetn`` clears both flags and their synchronizers. ``CTRL.enable``
+  falls with it, and the paths stop within four ``clk`` cycles, well inside
+  the 120 ns of the reset. The flags therefore read 0 after the release until
+  the engine runs again and a path saturates.
+
+A disable clears the hold stages when the path sees the enable fall, so a
+saturation in the last three ``clk`` cycles before that can be lost. Its
+symbol is dropped anyway.
+
+For the layout ECO the hold stages of each path join that path's saturation
+leaves, and the synchronizers and flags join the ``STATUS`` leaves. The six
+``clk`` flops join the chains of their region (chains 0 to 6), and the six
+``pclk`` flops join chain 7, which must not end on a first stage of
+``u_sync_overflow_a`` or ``u_sync_overflow_b``.
+
+The patch and its testbench run ``overflow`` are in ``eco/eco_b/``. ``make
+eco-b-src`` applies the patches of ECO A and ECO B in turn to a copy of
+``rtl/`` and ``tb/``, and ``make eco-b-function`` runs the function checks of
+``signoff/yambio_evm_eco_b.toml`` on that copy.
 
 RTL freeze
 ----------

@@ -1,0 +1,750 @@
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+file mkdir $results $reports
+
+# corners, layout, constraints
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Port budgets count from the registers' mean clock arrival, so the
+# constraints are read over the built tree, as after the clock tree stage.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_SET_RC)
+source [file join [file dirname [info script]] global_route_setup.tcl]
+
+proc is_fill {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+# The vias get the technology LEF's resistance back before extraction, and
+# the corners read the nominal extraction scaled by the unit line, as
+# sign-off does (12% more wire capacitance slow, 12% less fast).
+proc extract_routed {spef} {
+  set layer ""
+  set file [open $::env(ECO_TECH_LEF)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && $layer ne ""} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  close $file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    set input [open $spef]
+    set output [open $copy w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        puts $output "*C_UNIT $factor PF"
+        break
+      }
+      puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+}
+
+proc report_routed {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup %.3f (total %.3f), hold %.3f (total %.3f)" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# pins and places of every signal net, to find the nets that need routing again
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entries [list port [$bterm getName]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+proc reroute_changed {before} {
+  set count 0
+  set block [ord::get_db_block]
+  dict for {name entries} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+proc save_step {name} {
+  write_db [file join $::results $name.odb]
+}
+
+# start state, for the count of moved and resized cells
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+extract_routed $reports/start.spef
+report_routed "start"
+file delete $reports/start.spef
+
+# patch
+# scan flop that new registers become, the one most used in the design
+set scan_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && [$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    dict incr scan_masters [$master getName]
+  }
+}
+set ::scan_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $scan_masters] 0]
+if {$::scan_master eq ""} {
+  utl::error FLW 950 "no scan flop found in the start database"
+}
+set ::clock_leaves 1
+
+source [file join [file dirname [info script]] eco_edit.tcl]
+
+# fill masters, for the fill after routing
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend fill_masters [[$inst getMaster] getName]
+  }
+}
+set fill_masters [lsort -unique $fill_masters]
+
+set before [net_pins]
+global_route -start_incremental
+source $::env(ECO_PATCH)
+foreach name [lsort -unique $::touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 956 "patch: [llength $::new_cells] cells added, [llength $::new_registers] of them scan flops"
+save_step 6_eco_1_patch
+
+# placement
+# Each new cell starts at the mean place of the fixed pins on its nets, and
+# cells among new cells only at the mean of their neighbours.
+set new_set [dict create]
+foreach name $::new_cells {
+  dict set new_set $name 1
+}
+set fanout_bound 24
+set pull [dict create]
+set target [dict create]
+foreach name $::new_cells {
+  set inst [$block findInst $name]
+  set fixed_x 0
+  set fixed_y 0
+  set fixed 0
+  set links {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > $fanout_bound} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      if {[dict exists $new_set [$neighbour getName]]} {
+        lappend links [$neighbour getName]
+      } else {
+        set box [$neighbour getBBox]
+        incr fixed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr fixed_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr fixed
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr fixed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr fixed_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr fixed
+    }
+  }
+  dict set pull $name [list $fixed_x $fixed_y $fixed $links]
+}
+set sum_x 0
+set sum_y 0
+set count 0
+dict for {name entry} $pull {
+  lassign $entry x y fixed
+  if {$fixed > 0} {
+    set sum_x [expr {$sum_x + $x / double($fixed)}]
+    set sum_y [expr {$sum_y + $y / double($fixed)}]
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 957 "no new cell has a placed neighbour"
+}
+foreach name $::new_cells {
+  dict set target $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+proc relax {pull target pinned} {
+  for {set round 0} {$round < 30} {incr round} {
+    foreach name $::new_cells {
+      if {[dict exists $pinned $name]} continue
+      lassign [dict get $pull $name] x y fixed links
+      set total_x [expr {double($x)}]
+      set total_y [expr {double($y)}]
+      set weight $fixed
+      foreach link $links {
+        lassign [dict get $target $link] link_x link_y
+        set total_x [expr {$total_x + $link_x}]
+        set total_y [expr {$total_y + $link_y}]
+        incr weight
+      }
+      if {$weight > 0} {
+        dict set target $name [list [expr {$total_x / $weight}] [expr {$total_y / $weight}]]
+      }
+    }
+  }
+  return $target
+}
+set target [relax $pull $target {}]
+
+# clock leaves
+# A new register joins a leaf of its own clock that has room under the
+# fanout limit, with no inversion on the way, so that the tree gets no new
+# buffer.
+set fanout_limit 8
+
+proc is_tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaves_of {root} {
+  set block [ord::get_db_block]
+  lassign $root kind name
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [output_net [$block findInst $name]]
+  }
+  set pending [list [list $net 0]]
+  set leaves {}
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set leaf 0
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [centre $inst]
+      if {![$iterm isInputSignal]} continue
+      if {[is_tree_cell $inst] && ![is_gate $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          set flip [regexp {^sg13g2_inv} [[$inst getMaster] getName]]
+          lappend pending [list $next [expr {$inverted ^ $flip}]]
+        }
+      } elseif {![is_gate $inst]} {
+        set leaf 1
+      }
+    }
+    if {$leaf && !$inverted} {
+      lappend leaves [list $net $places]
+    }
+  }
+  return $leaves
+}
+
+# Each register takes the nearest leaf with room from its place among its
+# logic, and is then pinned beside that leaf's nearest pin while the logic
+# settles again. The distance to a leaf is that to its nearest pin, driver
+# or sink.
+set leaf_cache [dict create]
+set taken [dict create]
+set pinned [dict create]
+foreach request $::clock_requests {
+  lassign $request name pin root
+  if {![dict exists $leaf_cache $root]} {
+    dict set leaf_cache $root [leaves_of $root]
+  }
+  lassign [dict get $target $name] x y
+  set best ""
+  set best_distance inf
+  foreach leaf [dict get $leaf_cache $root] {
+    lassign $leaf net places
+    set used [expr {[dict exists $taken [$net getId]] ? [dict get $taken [$net getId]] : 0}]
+    if {[llength [$net getITerms]] - 1 + $used >= $fanout_limit} continue
+    foreach place $places {
+      lassign $place pin_x pin_y
+      set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_place $place
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 959 "no leaf of $root has room for $name"
+  }
+  dict incr taken [$best getId]
+  dict set pinned $name [list $best $pin $best_distance]
+  dict set target $name $best_place
+}
+set target [relax $pull $target $pinned]
+
+# Fill goes only where new cells are to be legalized, with every other cell
+# locked, so that the rest of the rows stays as it was.
+proc clear_fill {names {margin 10}} {
+  set block [ord::get_db_block]
+  set window [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# Repairs may shift cells of the start to make room; those go back to their
+# places, and only new cells are legalized round them.
+proc legalize_new {start_cells} {
+  set block [ord::get_db_block]
+  set restored {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      lappend restored $name
+    }
+  }
+  if {[llength $restored] > 0} {
+    clear_fill $restored 0
+    utl::info FLW 967 "placement: [llength $restored] cells of the start put back in their places"
+  }
+  set fresh {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] && ![is_fill $inst] && [lsearch -exact $::placed_cells $name] < 0} {
+      lappend fresh $name
+    }
+  }
+  # Where a crowd of new cells finds no room at hand, the cells that went
+  # far go back to their places and the fill round them is cleared wider.
+  set origins [dict create]
+  foreach name $fresh {
+    dict set origins $name [[$block findInst $name] getLocation]
+  }
+  set removed 0
+  set far $fresh
+  set limit [expr {30 * [$block getDbUnitsPerMicron]}]
+  foreach margin {10 25 60} {
+    foreach name $far {
+      [$block findInst $name] setLocation {*}[dict get $origins $name]
+    }
+    incr removed [clear_fill $far $margin]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {([dict exists $start_cells [$inst getName]] || [is_fill $inst] || [lsearch -exact $::placed_cells [$inst getName]] >= 0)
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set far {}
+    foreach name $fresh {
+      lassign [dict get $origins $name] x y
+      lassign [[$block findInst $name] getLocation] new_x new_y
+      if {hypot($new_x - $x, $new_y - $y) > $limit} {
+        lappend far $name
+      }
+    }
+    if {[llength $far] == 0} break
+  }
+  check_placement -verbose
+  foreach name $fresh {
+    lappend ::placed_cells $name
+    if {[lsearch -exact $::new_cells $name] < 0} {
+      lappend ::new_cells $name
+    }
+  }
+  return $removed
+}
+
+foreach name $::new_cells {
+  set inst [$block findInst $name]
+  lassign [dict get $target $name] x y
+  $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y - [[$inst getMaster] getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+set ::placed_cells {}
+set fill_removed [legalize_new $start_cells]
+set moved_new 0
+foreach name $::new_cells {
+  set inst [$block findInst $name]
+  lassign [dict get $target $name] x y
+  set box [$inst getBBox]
+  set moved_new [expr {max($moved_new, hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y) / $micron)}]
+}
+utl::info FLW 958 "placement: $fill_removed fill cells taken out, new cells legalized within [format %.1f $moved_new] um of their targets"
+save_step 6_eco_2_place
+
+# clock leaves
+dict for {name entry} $pinned {
+  lassign $entry net pin distance
+  set inst [$block findInst $name]
+  [$inst findITerm $pin] connect $net
+  lassign [centre $inst] x y
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [centre [$iterm getInst]] pin_x pin_y
+    set nearest [expr {min($nearest, hypot($pin_x - $x, $pin_y - $y))}]
+  }
+  utl::info FLW 960 "clock: $name joins [$net getName], now [expr {[llength [$net getITerms]] - 1}] sinks, [format %.1f [expr {$nearest / $micron}]] um from its nearest pin, [format %.1f [expr {$distance / $micron}]] um from its logic"
+}
+
+# scan chains
+# A new scan flop goes into the chain just ahead of the nearest scan flop
+# of its clock, whose scan input it takes over, so that no chain changes
+# its ends.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+      return ""
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set port_of_net [dict create]
+proc cached_clock_port {net} {
+  global port_of_net
+  if {![dict exists $port_of_net [$net getId]]} {
+    dict set port_of_net [$net getId] [clock_port $net]
+  }
+  return [dict get $port_of_net [$net getId]]
+}
+
+set new_register_set [dict create]
+foreach name $::new_registers {
+  dict set new_register_set $name 1
+}
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_register_set [$inst getName]]} continue
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} continue
+  set box [$inst getBBox]
+  lappend chain_flops [list $inst [cached_clock_port $clock] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach name $::new_registers {
+  set inst [$block findInst $name]
+  set port [cached_clock_port [[$inst findITerm CLK] getNet]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach entry $chain_flops {
+    lassign $entry flop flop_port flop_x flop_y
+    if {$flop_port ne $port} continue
+    set distance [expr {hypot($flop_x - $x, $flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 961 "no scan flop on $port for $name"
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan"]
+    [$inst findITerm Q] connect $output
+  }
+  set scan_in [$best findITerm SCD]
+  set previous [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect $output
+  [$inst findITerm SCD] connect $previous
+
+  # the scan enable of the nearest flop whose enable net has room
+  set enable ""
+  foreach entry [lsort -real -index 0 [lmap entry $chain_flops {
+      lassign $entry flop flop_port flop_x flop_y
+      list [expr {hypot($flop_x - $x, $flop_y - $y)}] $flop}]] {
+    set net [[[lindex $entry 1] findITerm SCE] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] - 1 < $fanout_limit} {
+      set enable $net
+      break
+    }
+  }
+  if {$enable eq ""} {
+    utl::error FLW 966 "no scan enable net with room for $name"
+  }
+  [$inst findITerm SCE] connect $enable
+  lappend chain_flops [list $inst $port $x $y]
+  utl::info FLW 962 "scan: $name goes ahead of [$best getName] on $port, [format %.1f [expr {$best_distance / $micron}]] um away"
+}
+global_connect
+save_step 6_eco_3_tree_scan
+
+# The nets of new cells are repaired for slew, load and fanout on placement
+# estimates, and every other cell and net is held. A net that new loads
+# take over the fanout limit may so get a buffer.
+proc hold_all_but_new {} {
+  set block [ord::get_db_block]
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach name $::new_cells {
+    set inst [sta::db_inst_to_sta [$block findInst $name]]
+    unset_dont_touch $inst
+    foreach pin [get_pins -of_objects $inst] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && ![get_property $pin is_clock]} {
+        unset_dont_touch $net
+      }
+    }
+  }
+}
+
+hold_all_but_new
+estimate_parasitics -placement
+repair_design
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+legalize_new $start_cells
+save_step 6_eco_3_repair
+
+# routing
+set rerouted [reroute_changed $before]
+utl::info FLW 963 "routing: $rerouted nets to route"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+save_step 6_eco_4_route
+
+# timing
+# The whole design is timed from the extraction of the routed patch, and
+# the paths through new cells are reported apart.
+proc new_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $::new_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lappend pins {*}[get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]
+  }
+  return $pins
+}
+
+proc new_path_slack {kind corner} {
+  set paths [find_timing_paths -through [new_pins] -path_delay $kind -corner $corner]
+  if {[llength $paths] == 0} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_new_paths {label} {
+  set setup [new_path_slack max slow]
+  set hold [expr {min([new_path_slack min slow], [new_path_slack min fast])}]
+  puts [format "%s new paths: setup %.3f (slow), hold %.3f" $label $setup $hold]
+  return [list $setup $hold]
+}
+
+extract_routed $reports/eco.spef
+report_routed "patched"
+lassign [report_new_paths "patched"] setup hold
+
+# Where the new paths miss, only new cells are sized or buffered, and the
+# rest of the design is held as routed.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$setup < 0 || $hold < $hold_margin} {
+  global_route -start_incremental
+  set before [net_pins]
+  hold_all_but_new
+  estimate_parasitics -global_routing
+  repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  legalize_new $start_cells
+  utl::info FLW 965 "repair: [reroute_changed $before] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  extract_routed $reports/eco.spef
+  report_routed "repaired"
+  report_new_paths "repaired"
+  save_step 6_eco_4_repair
+}
+
+# Antenna repair reroutes only what it changes, for a few rounds at most.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/6_eco_antennas.log
+save_step 6_eco_5_antenna
+
+# fill and supply
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# count against the start
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set seen [dict create]
+set listing [open $reports/6_eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
+  set name [$inst getName]
+  dict set seen $name 1
+  if {![dict exists $start_cells $name]} {
+    incr added
+    puts $listing "added $name [[$inst getMaster] getName]"
+    continue
+  }
+  lassign [dict get $start_cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    puts $listing "resized $name $master [[$inst getMaster] getName]"
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    puts $listing "moved $name $location [$inst getLocation]"
+  }
+}
+foreach name [dict keys $start_cells] {
+  if {![dict exists $seen $name]} {
+    incr removed
+    puts $listing "removed $name [lindex [dict get $start_cells $name] 0]"
+  }
+}
+close $listing
+utl::info FLW 964 "cells against the start: $added added, $removed removed, $resized resized, $moved moved"
+
+extract_routed $reports/eco.spef
+report_routed "final"
+report_new_paths "final"
+file delete $reports/eco.spef
+
+save_step 6_eco_6_fill
+write_db $results/6_final.odb
+
+# The DEF leaves out routing obstructions, as the stock flow's final DEF
+# does, and the database keeps them for the next ECO.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $results/6_final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {[$master getType] eq "CORE_SPACER" || $signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $results/6_final.v
+write_sdc $results/6_final.sdc
