@@ -410,8 +410,7 @@ proc legalize_new {start_cells} {
     incr removed [clear_fill $far $margin]
     set locked {}
     foreach inst [$block getInsts] {
-      if {([dict exists $start_cells [$inst getName]] || [is_fill $inst] || [lsearch -exact $::placed_cells [$inst getName]] >= 0)
-          && [$inst getPlacementStatus] eq "PLACED"} {
+      if {([dict exists $start_cells [$inst getName]] || [is_fill $inst]) && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -579,8 +578,9 @@ save_step 6_eco_3_tree_scan
 
 # The nets of new cells are repaired for slew, load and fanout on placement
 # estimates, and every other cell and net is held. A net that new loads
-# take over the fanout limit may so get a buffer.
-proc hold_all_but_new {} {
+# take over the fanout limit may so get a buffer. Timing repair later takes
+# only the nets that new cells drive, so that no old path gets slower.
+proc hold_all_but_new {{outputs_only 0}} {
   set block [ord::get_db_block]
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
@@ -588,6 +588,7 @@ proc hold_all_but_new {} {
     set inst [sta::db_inst_to_sta [$block findInst $name]]
     unset_dont_touch $inst
     foreach pin [get_pins -of_objects $inst] {
+      if {$outputs_only && [get_property $pin direction] ne "output"} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne "" && ![get_property $pin is_clock]} {
         unset_dont_touch $net
@@ -650,7 +651,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   set before [net_pins]
-  hold_all_but_new
+  hold_all_but_new 1
   estimate_parasitics -global_routing
   repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
   unset_dont_touch [get_cells *]
