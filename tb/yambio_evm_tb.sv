@@ -184,6 +184,7 @@ module yambio_evm_tb;
   bit          checks_armed = 1'b0;
   bit          engine_stopped = 1'b0;
   bit          ready_pair_watch = 1'b0;
+  bit          ready_rise_watch = 1'b0;
   int          edges_after_release = 1000;
   int          ready_delay = -1;
 
@@ -553,6 +554,11 @@ module yambio_evm_tb;
           fail("smp_ready and dsc_ready fell at different clk edges when the engine stopped");
           ready_pair_watch = 1'b0;
         end
+        if (ready_rise_watch && (smp_ready === 1'b1 || dsc_ready === 1'b1)) begin
+          if (smp_ready !== dsc_ready)
+            fail("smp_ready and dsc_ready rose at different clk edges after the enable");
+          ready_rise_watch = 1'b0;
+        end
       end
     end
   end
@@ -847,8 +853,10 @@ module yambio_evm_tb;
     @(posedge clk);
   endtask
 
+  // both ready outputs rise at one clk edge, whatever the streams offer
   task automatic enable_engine();
     engine_stopped <= 1'b0;
+    ready_rise_watch = rst_n === 1'b1 && smp_ready === 1'b0 && dsc_ready === 1'b0;
     apb_write(ADDR_CTRL, 32'h1, 1'b0);
   endtask
 
@@ -856,6 +864,7 @@ module yambio_evm_tb;
   task automatic disable_engine();
     ready_pair_watch = rst_n === 1'b1 && smp_ready === 1'b1 && dsc_ready === 1'b1
                        && smp_valid !== 1'b1 && dsc_valid !== 1'b1;
+    ready_rise_watch = 1'b0;
     apb_write(ADDR_CTRL, 32'h0, 1'b0);
     wait_busy(1'b0);
     repeat (8) @(posedge clk);
@@ -1549,8 +1558,10 @@ module yambio_evm_tb;
     if (status[2:0] !== 3'b101)
       fail($sformatf("STATUS %h after the case, expected busy and in step", status));
 
-    // counters clear when the enable rises again
+    // counters clear when the enable rises again. this enable takes a gain of zero, which the
+    // back-ends must not keep for the first symbol of the next enable
     disable_engine();
+    apb_write(ADDR_GAIN_INIT, 32'h000E_0000, 1'b0);
     enable_engine();
     wait (smp_ready === 1'b1);
     #(COPY_WAIT_NS);
@@ -1561,6 +1572,10 @@ module yambio_evm_tb;
     apb_check(ADDR_FULL_COUNT, 32'h0, 1'b0);
     apb_check(ADDR_PATH_CYCLES, 32'h0, 1'b0);
     disable_engine();
+
+    // the first symbol of nr_workload carries QPSK data, which only a gain near zero decides wrongly
+    run_case("nr_workload", MODE_FULL, MODE_FULL, MODE_FULL);
+    check_flags(0, -1, 0);
   endtask
 
   task automatic test_cases();
