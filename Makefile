@@ -39,7 +39,7 @@ STOCK = $(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(S
 
 .DELETE_ON_ERROR:
 .PHONY: all power-sources synth synth-widths floorplan place check-floorplan early equiv model-test function ci-flow ci \
-  cts grt route final signoff clean FORCE
+  cts grt route final signoff release clean FORCE
 all: place
 
 # A stage's stamp holds a hash of the content of its inputs and changes only
@@ -218,12 +218,36 @@ $(FINAL_DIR)/$(TOP).png: $(FINAL)
 power-sources: $(FINAL)
 	$(PYTHON) $(SCRIPTS)/power_sources.py --def $(FINAL_DIR)/6_final.def --out signoff/$(TOP)_power.toml
 
-# From a clean checkout: every stage to GDS, the sign-off and the own checks.
-# Both checks run, so that one failure hides no other.
+# From a clean checkout: the base, ECO A and ECO B to GDS, the sign-off of each
+# revision with its own checks, and the hand-off views. The two ECO sign-offs
+# run side by side on layouts already built, each with a log of its own. Every step runs, so that one
+# failure hides no other.
 signoff: final power-sources
 	status=0; \
+	$(MAKE) --no-print-directory eco-a eco-b || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory owncheck || status=1; \
+	mkdir -p build/signoff; \
+	for eco in eco_a eco_b; do \
+	  { $(SIGNOFF) run signoff/$(TOP)_$$eco.toml --out build/signoff/$(TOP)_$$eco > build/signoff/$$eco.log 2>&1; \
+	    echo $$? > build/signoff/$$eco.status; } & \
+	done; \
+	wait; \
+	for eco in eco_a eco_b; do \
+	  echo "$$eco:"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/$$eco.log; \
+	  test "$$(cat build/signoff/$$eco.status)" = 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
+	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# the release bars on all three revisions, nothing open
+release: final power-sources eco-a eco-b
+	status=0; \
+	for config in $(TOP) $(TOP)_eco_a $(TOP)_eco_b; do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out build/release/$$config || status=1; \
+	done; \
 	exit $$status
 
 clean:
@@ -353,10 +377,11 @@ ECO_LEFS="$(LAYOUT_LEFS)" ECO_TOP=$(TOP) ECO_NETLIST=$(2)/$(TOP).v ECO_PATCH=$(4
 cp $(3) $(4)/synth.v
 endef
 
-# $(call eco_layout,NAME,START,NETLIST,WORK,FINAL): the patch between the
-# start database and the synthesized netlist, the stage on the database,
+# $(call eco_layout,NAME,START,NETLIST,WORK,FINAL[,HELD]): the patch between
+# the start database and the synthesized netlist, the stage on the database,
 # then the GDS streamed beside the DEF by the stock flow's merge, and a
-# picture. NETLIST is the folder of eco_netlist, with its dumps.
+# picture. NETLIST is the folder of eco_netlist, with its dumps. HELD names
+# the start registers whose clock leaves the new registers may join.
 define eco_layout
 rm -rf $(4) $(5)
 mkdir -p $(4) $(call eco_log,$(4),$(1)) $(5)
@@ -370,7 +395,7 @@ ECO_START=$(2)/6_final.odb ECO_PATCH=$(4)/patch.tcl ECO_RESULTS=$(4)/results/ihp
   ECO_SDC=$(SDC) ECO_SET_RC=$(STOCK_PLATFORM)/setRC.tcl ECO_TECH_LEF=$(TECH_LEF) \
   ECO_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules ECO_HOLD_MARGIN=$(call config_value,LAYOUT_ECO_HOLD_MARGIN) \
   LAYOUT_SETUP_MARGIN=$(call config_value,LAYOUT_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$(call config_value,LAYOUT_HOLD_MARGIN) \
-  $(PNR) $(SCRIPTS)/eco_patch.tcl > $(call eco_log,$(4),$(1))/6_eco.log 2>&1 \
+  $(if $(6),ECO_HELD_REGISTERS='$(6)') $(PNR) $(SCRIPTS)/eco_patch.tcl > $(call eco_log,$(4),$(1))/6_eco.log 2>&1 \
   || { tail -20 $(call eco_log,$(4),$(1))/6_eco.log; exit 1; }
 grep -E 'FLW-09(5[6-9]|6[0-7])|^(start|patched|repaired|final) ' $(call eco_log,$(4),$(1))/6_eco.log
 $(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(4)) FLOW_VARIANT=$(1) do-gds \
@@ -472,6 +497,11 @@ ECO_B_START = $(ECO_B)/start
 ECO_B_FINAL = $(ECO_B)/final
 ECO_B_OUTPUTS = $(ECO_B_FINAL)/6_final.def $(ECO_B_FINAL)/6_final.gds
 
+# The hold stages join the saturation leaves of their FFT path, and the
+# synchronizers and flags the STATUS leaves, as the clock tree holds them.
+ECO_B_HELD = ^u_fft_[ab]\..*sat ^u_regs\.u_sync_(engine_on|clk_alive|synced|tw_ack)\. ^u_regs\.tw_req \
+  ^u_regs\.apb_prdata\[[0-5]\]
+
 # patched copy of rtl/ and tb/ with both patches, and its design description
 # The overflow run takes the place of alloc, whose case backpressure and both
 # reset runs drive as well, and alloc joins the extra bench.
@@ -526,10 +556,10 @@ $(ECO_B_PATCHED): $(ECO_B)/stamps/netlist
 	$(call eco_netlist,eco_b,$(ECO_B_START),$(ECO_B_NETLIST),$(@D))
 
 $(ECO_B)/stamps/layout: $(ECO_B_START)/6_final.odb $(ECO_B_PATCHED) FORCE
-	$(call content_stamp,$(ECO_LAYOUT_KEY),$(ECO_B_START)/6_final.odb $(ECO_B_PATCHED) $(SDC) $(ECO_SCRIPTS))
+	$(call content_stamp,$(ECO_LAYOUT_KEY) $(ECO_B_HELD),$(ECO_B_START)/6_final.odb $(ECO_B_PATCHED) $(SDC) $(ECO_SCRIPTS))
 
 $(ECO_B_OUTPUTS) &: $(ECO_B)/stamps/layout
-	$(call eco_layout,eco_b,$(ECO_B_START),$(ECO_B)/netlist,$(ECO_B)/layout,$(ECO_B_FINAL))
+	$(call eco_layout,eco_b,$(ECO_B_START),$(ECO_B)/netlist,$(ECO_B)/layout,$(ECO_B_FINAL),$(ECO_B_HELD))
 
 eco-b-signoff: $(ECO_B_OUTPUTS)
 	$(SIGNOFF) run signoff/$(TOP)_eco_b.toml --out build/signoff/$(TOP)_eco_b

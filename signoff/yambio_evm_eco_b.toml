@@ -88,12 +88,14 @@ plusargs = ["+test=windows", "+test=fullscale", "+test=alloc"]
 extra_rules = false
 
 # Outline, pins and the clock tree stay as routed in ECO A, and make
-# eco-b-owncheck compares the macros and the supply grid. The clock tree
-# check lists the new flops of ECO B as new sinks until their names stand
-# under except.
+# eco-b-owncheck compares the macros and the supply grid. The twelve new
+# flops join existing clock leaves.
 [frozen]
 start = "build/eco_b/start/6_final.def"
 keep = ["outline", "pins", "ports", "clock_tree"]
+except = ["u_fft_a.sat_delay_*", "u_fft_a.sat_hold$*", "u_fft_b.sat_delay_*", "u_fft_b.sat_hold$*",
+          "u_regs.u_sync_overflow_a.*", "u_regs.u_sync_overflow_b.*", "u_regs.overflow*"]
+reason = "the new flops of ECO B are sinks of existing clock leaves: the hold stages on the saturation leaves of their FFT path, the synchronizers and flags on the STATUS leaves"
 
 # the requirement's bound on moved cells
 [[goal]]

@@ -587,6 +587,7 @@ class Patch:
         self.new_nets = set()
         self.built = {}
         self.removed = set()
+        self.clocks = {}
         self.edits = []
         self.names = set(start.masters) | set(start.nets())
 
@@ -868,6 +869,16 @@ class Patch:
                 outputs[pin] = self.create_net(net)
                 self.connect(patched_inst, pin, outputs[pin])
         self.new_pins[patched_inst] = outputs
+
+        # The clock is named by its port or gate, as the patched netlist has
+        # it, and is in place while the patch is simulated, so that a gated
+        # register compares with its enable.
+        for pin, (direction, net) in self.patched.pins[patched_inst].items():
+            if self.start.library.is_clock(self.patched.masters[patched_inst], pin):
+                root = clock_root(self.patched, net)
+                if root is None:
+                    sys.exit(f"no clock source found for {patched_inst}")
+                self.clocks[patched_inst] = (pin, root)
         self.pending_registers.append(patched_inst)
 
     def create_cell(self, name, master, source, register=False):
@@ -1096,6 +1107,21 @@ def apply_edits(start, patch):
                 design.ports[pin] = (design.ports[pin][0], None)
             elif inst in design.pins:
                 design.pins[inst].pop(pin, None)
+
+    # new registers on the root net of their clock, which the buffers of a
+    # tree pass unchanged
+    for inst, (pin, root) in patch.clocks.items():
+        if inst not in design.pins:
+            continue
+        kind, source = root.split(" ", 1)
+        if kind == "port":
+            net = start.ports.get(source, (None, None))[1]
+        else:
+            outputs = [net for _, (direction, net) in start.pins.get(source, {}).items() if direction == "out"]
+            net = outputs[0] if outputs else None
+        if net is None:
+            sys.exit(f"the clock {root} of {inst} is not in the start")
+        design.pins[inst][pin] = ("in", net)
     design.index()
     return design
 
@@ -1374,7 +1400,7 @@ def main():
     if wrong:
         sys.exit(f"patch check: {len(wrong)} sinks differ on fresh patterns, such as {wrong[:8]}")
 
-    # clocks of new registers, as the patched netlist has them
+    # new and removed cells, with the clocks of new registers
     clocks = {}
     masters = {}
     added_cells = set()
@@ -1384,13 +1410,7 @@ def main():
         for name, (master, source) in stage.new_cells.items():
             masters[name] = master
             added_cells.add(name)
-            if library.kind(master) in ("flop", "latch"):
-                for pin, (direction, net) in patched.pins[source].items():
-                    if library.is_clock(master, pin):
-                        root = clock_root(patched, net)
-                        if root is None:
-                            sys.exit(f"no clock source found for {name}")
-                        clocks[name] = (pin, root)
+        clocks.update(stage.clocks)
         removed_cells |= stage.removed
     kept_new = added_cells - removed_cells
     gone_old = removed_cells - added_cells

@@ -264,6 +264,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Where the ECO names registers of the start, its registers join only the
+# leaves that clock one of them, which the clock tree holds with room.
+set ::held_registers {}
+if {[info exists ::env(ECO_HELD_REGISTERS)]} {
+  foreach pattern [split $::env(ECO_HELD_REGISTERS)] {
+    if {$pattern ne ""} {
+      lappend ::held_registers $pattern
+    }
+  }
+}
+
+proc is_held {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $::held_registers {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc leaves_of {root} {
   set block [ord::get_db_block]
   lassign $root kind name
@@ -281,6 +302,7 @@ proc leaves_of {root} {
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
     set leaf 0
+    set held [expr {[llength $::held_registers] == 0}]
     set places {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -294,9 +316,12 @@ proc leaves_of {root} {
         }
       } elseif {![is_gate $inst]} {
         set leaf 1
+        if {!$held && [is_held $inst]} {
+          set held 1
+        }
       }
     }
-    if {$leaf && !$inverted} {
+    if {$leaf && $held && !$inverted} {
       lappend leaves [list $net $places]
     }
   }
