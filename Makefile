@@ -219,27 +219,29 @@ power-sources: $(FINAL)
 	$(PYTHON) $(SCRIPTS)/power_sources.py --def $(FINAL_DIR)/6_final.def --out signoff/$(TOP)_power.toml
 
 # From a clean checkout: the base, ECO A and ECO B to GDS, the sign-off of each
-# revision with its own checks, and the hand-off views. The two ECO sign-offs
-# run side by side on layouts already built, each with a log of its own. Every step runs, so that one
-# failure hides no other.
+# revision, the project's own checks of each, and the hand-off views. The
+# three sign-offs run side by side at four jobs each, with a log each in
+# build/signoff, while the own checks and the views are built. Every step
+# runs, so that one failure hides no other.
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco_a $(TOP)_eco_b
+
 signoff: final power-sources
 	status=0; \
 	$(MAKE) --no-print-directory eco-a eco-b || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory owncheck || status=1; \
 	mkdir -p build/signoff; \
-	for eco in eco_a eco_b; do \
-	  { $(SIGNOFF) run signoff/$(TOP)_$$eco.toml --out build/signoff/$(TOP)_$$eco > build/signoff/$$eco.log 2>&1; \
-	    echo $$? > build/signoff/$$eco.status; } & \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  { $(SIGNOFF) run signoff/$$config.toml -j 4 --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
+	    echo $$? > build/signoff/$$config.status; } & \
 	done; \
-	wait; \
-	for eco in eco_a eco_b; do \
-	  echo "$$eco:"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/$$eco.log; \
-	  test "$$(cat build/signoff/$$eco.status)" = 0 || status=1; \
-	done; \
+	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config:"; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff/$$config.log; \
+	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # the release bars on all three revisions, nothing open
