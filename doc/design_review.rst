@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second set of cases (C1 to C5) was
-raised later against the same plan. Each row gives the failing case, the
+raised later against the same plan, and rows E1 to E5 came from the review
+of the equalizer that fixed C1. Each row gives the failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
 ``tests/cases/``.
@@ -103,8 +104,10 @@ Bench runs are named as in the testbench's run table, and cases as in
      - serious
      - Leaves that drive ``capture_arbiter``, the saturation logic and
        ``STATUS`` hold at most 6 sinks.
-     - leaf-slot check of ``make owncheck`` on the routed layout (at most 4
-       sinks on those leaves); the ECO sign-off runs are not built yet
+     - leaf-slot check of ``make owncheck`` on the routed layout; the ECO
+       layout runs (``runs/eco_a.rst``, ``runs/eco_b.rst``) join every new
+       flop to an existing leaf within the fanout limit, and the frozen
+       clock tree check of each ECO sign-off
    * - R11
      - A registered ``smp_ready`` that falls only at zero free space accepts a
        second sample after a word is freed and overwrites a needed sample.
@@ -217,9 +220,10 @@ Bench runs are named as in the testbench's run table, and cases as in
        consumer has no stated outcome: the record's N, the new slot's sums
        and the record number are open.
      - moderate
-     - The ``clk`` domain takes a rising enable only once the reduction is
-       idle, and ``STATUS.busy`` stays 1 until then.
-     - bench ``reenable``
+     - Not fixed in hardware. The interface forbids setting the enable again
+       before the aborted record's last word is taken; a hardware interlock
+       (the rising enable held off while the reduction is busy) is open.
+     - no run; listed in ``signoff/pending``
    * - E5
      - Q3.13 ends at -12 dB, and per-component saturation of C = 0.2 at 30
        degrees gives (4.0, -2.5) for (4.33, -2.5).

@@ -275,8 +275,7 @@ which it never reads across the crossing again while enabled. Writes to them
 while enabled take effect at the next enable. Configuration must satisfy
 0 <= early <= late <= prefix length for each prefix type.
 
-``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable, or
-of the reduction still completing a record after the enable fell.
+``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
 domain has left reset, as seen through a synchronizer.
 
@@ -370,9 +369,10 @@ Where requests meet
        before
    * - ``CTRL.enable`` set again while the reduction still completes an
        aborted record
-     - the ``clk`` domain takes the rising enable only once the record is
-       complete and the reduction idle; until then ``smp_ready`` and
-       ``dsc_ready`` stay low and ``STATUS.busy`` reads 1
+     - not allowed: the outcome is not defined. After clearing
+       ``CTRL.enable``, software must wait until the record in progress has
+       ended with ``res_last`` taken, or apply ``rst_n``, before it sets the
+       enable again. ``STATUS.busy`` does not show the record in progress
    * - ``res_ready`` low while a record is produced
      - the reduction waits; the order of words is unchanged
    * - ``CTRL.enable`` cleared while a record is produced

@@ -749,7 +749,9 @@ cells included) take about 1,351,000 um2 and the macros 1,284,408 um2. At 46%
 the core needs 5.73 mm2, which at 1.5:1 is about 2,930 x 1,955 um, so the core
 is 2,940 x 1,960 um and the die 2,960 x 1,980 um with a 10 um margin.
 Utilization is macro and standard-cell area (fill excluded) over the core
-area, measured after placement (45.8% placed, 46.5% routed).
+area, measured after placement: 45.8% placed and 46.5% routed at freeze. The
+equalizer added after freeze raised it to 49.5% placed and 50.5% routed on
+the same outline (run ``layout_5``), which routes clean and meets timing.
 
 .. code-block:: text
 
@@ -1048,3 +1050,10 @@ at 16 bits to about 0.9% for a noise-free signal, which is a known cost of
 the choice. The outline is 2,960 x 1,980 um with the keep-out's lower-left
 corner at (1,687.2, 396.0) um. After freeze an RTL change needs a reason from
 a report, a review or a failing test.
+
+Two changes followed freeze. Review case C1 (case ``ripple_c1``) added the
+per-subcarrier equalizer, and the requirement of clock gating throughout
+added gates at register level and unit gates that close while idle.
+Synthesis now gives 85,065 cells (11,202 registers, 766 clock gates). Without
+the register-level gates the equalizer alone took the design to 95,152
+cells.
