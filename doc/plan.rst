@@ -430,6 +430,10 @@ for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot
         Cm.im = sat(scale(zi r, t), 16)
 
 which is 2^12 times the mean coefficient 4 Tzx / Txx. Tzx and Txx are 41 bits.
+A Tzx that cancels to exactly (0, 0) with Txx above zero gives Cm = (0, 0),
+and the next slot's decisions are then all zero. That needs the slot's
+coefficients to sum to exactly zero over every subcarrier, which no channel
+within the equalizer's range gives.
 
 Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
 again when Cm is loaded at the release (pass 1 waits for it), in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
