@@ -21,7 +21,8 @@ sign-off reads.
      - layout read
      - target
    * - ``base``
-     - as signed off (run ``signoff_base``)
+     - the equalizer and clock-gating revision, signed off in run
+       ``release_1``
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``
@@ -114,7 +115,7 @@ typical one only in the capacitance unit of their header, which takes the
 capacitance 12% up and down as the sign-off does for its maximum and minimum
 RC. Resistance is the same at every corner. Net names are those of
 ``yambio_evm.v``. Outputs that drive nothing (unused flop and SRAM outputs,
-9,633 in the base revision) have no wire and no entry.
+9,633 in the base of run ``layout_4``) have no wire and no entry.
 
 Constraints
 ~~~~~~~~~~~
@@ -126,7 +127,7 @@ delay from the mean clock arrival at the block's registers, which the
 sign-off works out in each session. The hand-off files give instead, as
 ``-reference_pin``, the register clock pin nearest that mean at all three
 corners. Their header names these pins with the mean arrivals and each pin's
-distance from them, which is under 1 ps in the base revision. The files also
+distance from them, which was under 1 ps in the base of run ``layout_4``. The files also
 hold the drive and load of every port, the derates and the clock uncertainty.
 Pin names are those of ``yambio_evm.v``, and the files constrain the block as
 the top design.
@@ -223,8 +224,8 @@ for two reasons. The kit's density rules are judged in windows (200 x 200 um,
 stepped by 100 um, in the technology LEF) that straddle the block's edge, the
 keep-out and the chip's TopMetal2 straps, so they can only be met on the
 whole die. Fill in the block would also change the parasitics that the views
-were written with. The block's own metal covers, on average over the block in
-the base revision, 24.5% of Metal1, 13.0% of Metal2, 15.4% of Metal3, 14.2% of
+were written with. The block's own metal covered, on average over the block in
+the base of run ``layout_4``, 24.5% of Metal1, 13.0% of Metal2, 15.4% of Metal3, 14.2% of
 Metal4, 8.8% of Metal5 and 10.4% of TopMetal1, against a minimum density of
 35% for Metal1 to Metal5 and 25% for TopMetal1 in the technology LEF.
 
@@ -256,9 +257,9 @@ Clocks, resets and test
 ``clk`` and ``pclk`` are asynchronous to each other, and each needs its own
 tree root at the north edge. The constraints hold a clock uncertainty of
 0.26 ns for setup and 0.05 ns for hold, and 5% early and late derates. The
-block's own trees give a mean insertion delay at its registers of 1.425,
+block's own trees gave a mean insertion delay at its registers of 1.425,
 0.941 and 0.667 ns on ``clk`` and 0.804, 0.514 and 0.352 ns on ``pclk`` at the
-slow, typical and fast corners in the base revision. Each revision's SDC
+slow, typical and fast corners in the base of run ``layout_4``. Each revision's SDC
 header gives its own values, and the timing views include them.
 
 Both resets are asynchronous and active low, ``rst_n`` for the ``clk`` domain
