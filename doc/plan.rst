@@ -726,10 +726,11 @@ fewer bits saves less clock power than its own latch and clock pin cost. Eight
 bits fill one leaf within the fanout limit, so no tree is built behind an
 inferred gate. Synthesis gates only an enable that it can time against the
 clock. Nearly every enable of the ``clk`` domain depends on registers that
-are cleared through the reset bypass, and the constraints give ``rst_n`` a maximum
-delay and ``test_mode`` a case analysis instead of an input delay. Under the
-present constraints synthesis therefore gates the ``pclk`` register bank alone,
-with 24 gates for 172 bits.
+are cleared through the reset bypass, so synthesis reads the constraints with
+``rst_n``, ``presetn`` and ``test_mode`` timed as inputs of their clocks (the
+layout and the sign-off keep the maximum delay and the case analysis). It
+then gates 5,699 register bits behind 760 gates, 5,527 of the bits in the
+``clk`` domain.
 
 Both clocks enter at the north edge. The ``clk`` tree runs down the central gap
 between the FFT and back-end columns into the lane channels. The fanout limit
