@@ -220,24 +220,27 @@ power-sources: $(FINAL)
 
 # From a clean checkout: the base, ECO A and ECO B to GDS, the sign-off of each
 # revision, the project's own checks of each, and the hand-off views. The
-# three sign-offs run side by side at four jobs each, with a log each in
-# build/signoff, while the own checks and the views are built. Every step
-# runs, so that one failure hides no other.
+# sign-offs of the base and ECO A run side by side at four jobs each, with a
+# log each in build/signoff, while the own checks and the views are built,
+# and ECO B's follows. Three side by side took more than the machine's 47 GB,
+# and one was stopped for lack of memory. Every step runs, so that one
+# failure hides no other.
 SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco_a $(TOP)_eco_b
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j 4 --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+  echo $$? > build/signoff/$(1).status
 
 signoff: final power-sources
 	status=0; \
 	$(MAKE) --no-print-directory eco-a eco-b || status=1; \
 	mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  { $(SIGNOFF) run signoff/$$config.toml -j 4 --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
-	    echo $$? > build/signoff/$$config.status; } & \
-	done; \
+	{ $(call signoff_run,$(TOP)); } & \
+	{ $(call signoff_run,$(TOP)_eco_a); } & \
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait; \
+	$(call signoff_run,$(TOP)_eco_b); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "$$config:"; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \

@@ -68,6 +68,42 @@ the standard-cell area without fill.
      - 0
      - 1,393,789
      - `Sign-off of the base revision <signoff_base.rst>`_
+   * - ``layout_5``
+     - GDS, equalizer and clock gating, judged by the full check set
+     - +0.939
+     - 0
+     - +0.093
+     - 246 on 140
+     - 0
+     - 1,623,580
+     - `Equalizer and clock gating on the fixed outline <layout_5.rst>`_
+   * - ``eco_a``
+     - ECO A on ``layout_5``
+     - +0.939
+     - 0
+     - +0.093
+     - \-
+     - 0
+     - 1,623,880
+     - `ECO A on the closed base <eco_a.rst>`_
+   * - ``eco_b``
+     - ECO B on ``eco_a``
+     - +0.939
+     - 0
+     - +0.093
+     - \-
+     - 0
+     - 1,625,300
+     - `ECO B on ECO A <eco_b.rst>`_
+   * - ``release_1``
+     - clean rebuild of all three revisions and their sign-off
+     - RELEASE
+     - RELEASE
+     - RELEASE
+     - 246 on 140
+     - 0
+     - as above
+     - `Release 1.0 <release_1.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
