@@ -97,9 +97,9 @@ the standard-cell area without fill.
      - `ECO B on ECO A <eco_b.rst>`_
    * - ``release_1``
      - clean rebuild of all three revisions and their sign-off
-     - RELEASE
-     - RELEASE
-     - RELEASE
+     - not finished
+     - not finished
+     - not finished
      - 246 on 140
      - 0
      - as above
