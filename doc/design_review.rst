@@ -220,10 +220,15 @@ Bench runs are named as in the testbench's run table, and cases as in
        consumer has no stated outcome: the record's N, the new slot's sums
        and the record number are open.
      - moderate
-     - Not fixed in hardware. The interface forbids setting the enable again
-       before the aborted record's last word is taken; a hardware interlock
-       (the rising enable held off while the reduction is busy) is open.
-     - no run; listed in ``signoff/pending``
+     - The rising enable is held off while the reduction is busy, so the
+       engine starts only after the aborted record's last word is taken and
+       the sums are released, and then starts as after any enable. Because
+       the start, and with it the capture of the configuration, can now come
+       long after the enable, the interface forbids configuration writes
+       from the enable until ``STATUS.busy`` reads 1. No run writes the
+       configuration in that time.
+     - second part of run ``backpressure``, which a copy of the RTL without
+       the interlock fails
    * - E5
      - Q3.13 ends at -12 dB, and per-component saturation of C = 0.2 at 30
        degrees gives (4.0, -2.5) for (4.33, -2.5).

@@ -269,13 +269,19 @@ Writes to read-only registers are ignored without an error. Writable fields
 read back as written, and unused bits read 0.
 
 ``CTRL.enable`` reaches the ``clk`` domain through a two-flop synchronizer.
-When the synchronized enable rises, the ``clk`` domain clears its processing
-state and captures ``CONFIG``, ``FIRST_SC``, ``CP_LENGTH`` and ``GAIN_INIT``,
-which it never reads across the crossing again while enabled. Writes to them
-while enabled take effect at the next enable. Configuration must satisfy
-0 <= early <= late <= prefix length for each prefix type.
+The engine starts when the synchronized enable is high and the reduction is
+not completing a record, which after a disable in mid-record can take until
+that record's last word is taken. At the start the ``clk`` domain clears its
+processing state and captures ``CONFIG``, ``FIRST_SC``, ``CP_LENGTH`` and
+``GAIN_INIT``, which it never reads across the crossing again while enabled.
+Writes to them while ``STATUS.busy`` reads 1 take effect at the next enable.
+They must not be written from the write that sets ``CTRL.enable`` until
+``STATUS.busy`` reads 1, because the engine can start, and capture them, at
+any cycle in that time. Configuration must satisfy 0 <= early <= late <=
+prefix length for each prefix type.
 
-``STATUS.busy`` is the synchronized copy of the ``clk`` domain's enable.
+``STATUS.busy`` is the synchronized copy of the ``clk`` domain's engine
+enable, which rises at the start and falls with the synchronized enable.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
 domain has left reset, as seen through a synchronizer.
 
@@ -291,7 +297,7 @@ table below.
 The counters are kept in the ``clk`` domain and copied to the ``pclk`` domain
 by a handshake with held data whenever they change, so a read can lag an event
 by about 10 ``pclk`` cycles. They saturate at their width and clear when the
-synchronized enable rises, on ``rst_n`` (``clk`` side) and on ``presetn``
+engine starts, on ``rst_n`` (``clk`` side) and on ``presetn``
 (``pclk`` copy).
 
 Twiddle table
@@ -369,10 +375,12 @@ Where requests meet
        before
    * - ``CTRL.enable`` set again while the reduction still completes an
        aborted record
-     - not allowed: the outcome is not defined. After clearing
-       ``CTRL.enable``, software must wait until the record in progress has
-       ended with ``res_last`` taken, or apply ``rst_n``, before it sets the
-       enable again. ``STATUS.busy`` does not show the record in progress
+     - the enable is held off until the record's last word has been taken
+       and the reduction has released the sums. Until then ``STATUS.busy``
+       stays 0 and both ready outputs stay low. The engine then starts as
+       after any enable, in the same ``clk`` cycle for both ready outputs,
+       with the counters cleared, the configuration captured, record numbers
+       from 0 and a training slot first
    * - ``res_ready`` low while a record is produced
      - the reduction waits; the order of words is unchanged
    * - ``CTRL.enable`` cleared while a record is produced

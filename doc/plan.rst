@@ -581,6 +581,14 @@ enable), and aborted says that the enable fell while the record was being
 produced. A record that has started is always completed, except when ``rst_n``
 clears the ``clk`` domain.
 
+The engine starts only while the reduction is idle. An enable that rises again
+while an aborted record is still being completed, for example with
+``res_ready`` held low, is held off until the record's last word has been
+taken and the sums are released, and the engine then starts as after any
+enable, with a training slot. Until then ``STATUS.busy`` reads 0 and both
+ready outputs stay low, so no sample or descriptor of the new run can meet the
+state of the old one.
+
 Throughput
 ----------
 
@@ -668,8 +676,10 @@ synthesis gates the register groups that share a load enable.
 A unit gate's enable is built only from signals that change without the gated
 clock: requests from ports, other units and the register bank, flops on the
 free-running ``clk``, and the unit's own busy state, which only a request
-from outside can start. ``engine_on`` below is the synchronized engine enable
-and a change of it is its difference from the same flag one cycle earlier.
+from outside can start. ``engine_on`` below is the engine enable, which
+rises when the synchronized enable is high and the reduction is idle and falls
+with the synchronized enable. A change of it is its difference from the same
+flag one cycle earlier.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +722,7 @@ and a change of it is its difference from the same flag one cycle earlier.
      - The reduction starts only with both slots pending, and ``busy`` lasts
        from the start to one cycle past ``record_done``. The summary's late and
        capture-full flags collect events while the reduction is idle. The
-       record number is cleared and the flags are taken when the enable rises.
+       record number is cleared and the flags are taken when ``engine_on`` rises.
 
 Every state of the reduction but idle must hold ``busy``, or its gate closes
 under it. The reduction's four-cycle phase counter runs only while its gate is
@@ -1056,9 +1066,10 @@ the choice. The outline is 2,960 x 1,980 um with the keep-out's lower-left
 corner at (1,687.2, 396.0) um. After freeze an RTL change needs a reason from
 a report, a review or a failing test.
 
-Two changes followed freeze. Review case C1 (case ``ripple_c1``) added the
-per-subcarrier equalizer, and the requirement of clock gating throughout
-added gates at register level and unit gates that close while idle.
-Synthesis now gives 85,065 cells (11,202 registers, 766 clock gates). Without
-the register-level gates the equalizer alone took the design to 95,152
-cells.
+Three changes followed freeze. Review case C1 (case ``ripple_c1``) added the
+per-subcarrier equalizer, the requirement of clock gating throughout added
+gates at register level and unit gates that close while idle, and review case
+E4 added the interlock that holds a rising enable off while the reduction
+completes a record. Without the register-level gates the equalizer alone took
+the design to 95,152 cells. Synthesis now gives
+85,268 cells (11,202 registers, 766 clock gates).

@@ -29,6 +29,7 @@ module apb_regs (
   output logic [63:0] tw_data,
 
   input  logic        synced,
+  input  logic        reduction_busy,
   input  logic        record_done,
   input  logic        late_event_a,
   input  logic        late_event_b,
@@ -397,20 +398,24 @@ module apb_regs (
     end
   end
 
-  // enable and configuration capture
+  // enable and configuration capture. A rising enable is held off while the
+  // reduction still completes a record (an aborted one, after a disable), so
+  // the engine starts only once that record's last word is taken and the
+  // sums are released
   logic engine_rise;
 
-  assign engine_rise = ctrl_enable_clk && !engine_on;
+  assign engine_rise = ctrl_enable_clk && !engine_on && !reduction_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_on <= 1'b0;
     end else begin
-      engine_on <= ctrl_enable_clk;
+      engine_on <= ctrl_enable_clk && (engine_on || !reduction_busy);
     end
   end
 
-  // the pclk registers are stable while the synchronized enable rises
+  // software holds the pclk registers from the enable until STATUS.busy is set,
+  // so they are stable at the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_early_normal  <= '0;

@@ -72,6 +72,7 @@ module yambio_evm #(
 
   // events and status into the register bank
   logic        synced;
+  logic        reduction_busy;
   logic        record_done;
   logic        late_event_a;
   logic        late_event_b;
@@ -111,6 +112,7 @@ module yambio_evm #(
     .tw_addr           (tw_addr),
     .tw_data           (tw_data),
     .synced            (synced),
+    .reduction_busy    (reduction_busy),
     .record_done       (record_done),
     .late_event_a      (late_event_a),
     .late_event_b      (late_event_b),
@@ -124,7 +126,6 @@ module yambio_evm #(
   // unit clock gates
   logic engine_on_q;
   logic engine_change;
-  logic reduction_busy;
   logic descriptor_busy;
   logic fft_open_a;
   logic fft_open_b;

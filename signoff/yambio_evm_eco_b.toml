@@ -65,7 +65,7 @@ reason = "counters held in clk flops while the synchronized copy request is pend
 scheme = "qualified"
 from = ["u_regs.config_word", "u_regs.first_sc", "u_regs.cp_normal", "u_regs.cp_long", "u_regs.gain_mantissa", "u_regs.gain_shift"]
 to = ["u_regs.cfg_early_long", "u_regs.cfg_early_normal", "u_regs.cfg_late_long", "u_regs.cfg_late_normal", "u_regs.cfg_rb_count", "u_regs.cfg_first_sc", "u_regs.cfg_cp_normal", "u_regs.cfg_cp_long", "u_regs.cfg_gain_mantissa", "u_regs.cfg_gain_shift"]
-reason = "quasi-static configuration, captured when the synchronized enable rises"
+reason = "quasi-static configuration, captured when the engine starts; software leaves it unchanged from the enable until STATUS.busy reads 1"
 
 [[crossing]]
 scheme = "synchroniser"

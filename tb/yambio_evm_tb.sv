@@ -183,6 +183,7 @@ module yambio_evm_tb;
   bit          random_inputs = 1'b0;
   bit          checks_armed = 1'b0;
   bit          engine_stopped = 1'b0;
+  bit          engine_held = 1'b0;
   bit          ready_pair_watch = 1'b0;
   bit          ready_rise_watch = 1'b0;
   int          edges_after_release = 1000;
@@ -550,6 +551,10 @@ module yambio_evm_tb;
           ready_delay = next_edge;
         if (engine_stopped && (smp_ready !== 1'b0 || dsc_ready !== 1'b0))
           fail("smp_ready or dsc_ready high while the engine is disabled");
+        if (engine_held && (smp_ready !== 1'b0 || dsc_ready !== 1'b0)) begin
+          fail("smp_ready or dsc_ready high while the enable waits for the aborted record");
+          engine_held = 1'b0;
+        end
         if (ready_pair_watch && smp_ready !== dsc_ready) begin
           fail("smp_ready and dsc_ready fell at different clk edges when the engine stopped");
           ready_pair_watch = 1'b0;
@@ -1691,6 +1696,98 @@ module yambio_evm_tb;
     descriptor_gate_word <= 0;
   endtask
 
+  // the enable cleared with record 0 held after a few words and set again at once, so that the new
+  // enable waits for the aborted record while the case is on offer again from its start
+  task automatic test_reenable();
+    localparam int HELD_WORD = 6;
+    localparam int HELD_CYCLES = 12000;
+    localparam int POLLS = 8;
+    localparam int POLL_CYCLES = 1000;
+    localparam int QUIET_CYCLES = 3000;
+    localparam int COPY_LAG_PCLK = 10;
+    logic [31:0] status;
+    logic [31:0] data;
+    int          first_record_words;
+    longint      last_word_cycle;
+
+    start_fresh();
+    load_case("alloc_r2");
+    configure();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    first_record_words = expected_mem[1][8:0] + 3;
+    result_limit <= first_record_words;
+    stall_word[0] = HELD_WORD;
+    stall_length[0] = HELD_CYCLES;
+    enable_engine();
+    while (stall_done[0] == 0)
+      @(posedge clk);
+    if (records_done != 0 || sample_taken >= sample_count)
+      fail("record 0 is not in progress with samples still to come when the enable falls");
+
+    // counters of the old enable, which the next start clears
+    apb_read(ADDR_PATH_CYCLES, data, 1'b0);
+    if (data == 0)
+      fail("PATH_CYCLES 0 before the disable, so its clearing at the start cannot be seen");
+
+    // disable and enable again, with the case on offer from its start
+    disable_engine();
+    sample_restart <= sample_restart + 1;
+    descriptor_restart <= descriptor_restart + 1;
+    @(posedge clk);
+    @(posedge clk);
+    engine_held = 1'b1;
+    enable_engine();
+
+    for (int poll = 0; poll < POLLS; poll++) begin
+      apb_read(ADDR_STATUS, status, 1'b0);
+      if (status[0] !== 1'b0)
+        fail($sformatf("STATUS %h in read %0d after the enable: busy set while the aborted record waits",
+                       status, poll + 1));
+      repeat (POLL_CYCLES) @(posedge clk);
+    end
+    apb_check(ADDR_CTRL, 32'h1, 1'b0);
+    if (result_taken != HELD_WORD || stall_done[0] >= stall_length[0])
+      fail($sformatf("record 0 moved on to word %0d before the last STATUS read", result_taken));
+    if (sample_taken != 0 || descriptor_taken != 0)
+      fail($sformatf("%0d samples and %0d descriptor words accepted while the enable waits", sample_taken,
+                     descriptor_taken));
+
+    // the aborted record ends, then the engine starts
+    while (records_done == 0)
+      @(posedge clk);
+    engine_held = 1'b0;
+    last_word_cycle = clk_cycle;
+    if (record_flags[0][FLAG_ABORTED] !== 1'b1)
+      fail("record 0 completed after the disable without the aborted flag");
+    if (record_flags[0][FLAG_LATE] !== 1'b0)
+      fail("record 0 reports descriptor late");
+
+    // the copy of the aborted record's count is still in flight at the start, so the cleared
+    // counters are read after the full lag of a copy and not within the bound of a quiet start
+    wait (smp_ready === 1'b1);
+    $display("record 0 held for %0d clk cycles at word %0d, smp_ready back %0d clk cycles after its last word",
+             stall_done[0], HELD_WORD, clk_cycle - last_word_cycle);
+    repeat (COPY_LAG_PCLK) @(posedge pclk);
+    apb_check(ADDR_SLOT_COUNT, 32'h0, 1'b0);
+    apb_check(ADDR_LATE_COUNT, 32'h0, 1'b0);
+    apb_check(ADDR_FULL_COUNT, 32'h0, 1'b0);
+    apb_check(ADDR_PATH_CYCLES, 32'h0, 1'b0);
+    wait_busy(1'b1);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    if (result_taken != first_record_words)
+      fail($sformatf("%0d result words of the aborted enable, expected %0d", result_taken, first_record_words));
+
+    // the new enable runs the whole case
+    clear_stalls();
+    result_restart <= result_restart + 1;
+    result_limit <= expected_count;
+    @(posedge clk);
+    @(posedge clk);
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+  endtask
+
   task automatic run_test();
     $display("run %s: clk %0.3f ns, pclk %0.1f ns with offset %0.2f ns", test_name, clk_period,
              pclk_period, pclk_offset);
@@ -1700,7 +1797,10 @@ module yambio_evm_tb;
       "windows":      test_single("windows_r1");
       "alloc":        test_single("alloc_r2");
       "fullscale":    test_single("fullscale_r7");
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_reenable();
+      end
       "reset_clk":    test_reset_clk();
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
