@@ -50,7 +50,7 @@
  endmodule
 --- a/tb/yambio_evm_tb.sv
 +++ b/tb/yambio_evm_tb.sv
-@@ -1692,9 +1692,11 @@
+@@ -1807,9 +1807,11 @@
        "registers":    test_registers();
        "cases":        test_cases();
        "sync":         test_sync();

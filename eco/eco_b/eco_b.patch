@@ -1,6 +1,6 @@
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -36,7 +36,9 @@
+@@ -37,7 +37,9 @@
    input  logic [12:0] path_cycles_a,
    input  logic [12:0] path_cycles_b,
    input  logic        path_done_a,
@@ -11,7 +11,7 @@
  );
  
    localparam logic [9:0] REG_CTRL         = 10'd0;
-@@ -67,6 +69,7 @@
+@@ -68,6 +70,7 @@
    logic tw_ack_pclk;
    logic copy_req;
    logic copy_req_pclk;
@@ -19,7 +19,7 @@
  
    sync_2ff u_sync_clk_alive (
      .clk   (pclk),
-@@ -103,6 +106,20 @@
+@@ -104,6 +107,20 @@
      .q     (copy_req_pclk)
    );
  
@@ -40,7 +40,7 @@
    // bus decode
    logic [9:0] reg_index;
    logic       setup;
-@@ -230,6 +247,21 @@
+@@ -231,6 +248,21 @@
      end
    end
  
@@ -62,7 +62,7 @@
    // response
    logic [31:0] read_word;
    logic [31:0] status_word;
-@@ -238,7 +270,7 @@
+@@ -239,7 +271,7 @@
    logic [15:0] full_count_copy;
    logic [12:0] path_cycles_copy;
  
@@ -108,7 +108,7 @@
        write_word0 <= issue_word0;
 --- a/rtl/yambio_evm.sv
 +++ b/rtl/yambio_evm.sv
-@@ -82,6 +82,8 @@
+@@ -83,6 +83,8 @@
    logic        path_done_b;
    logic        sat_event_a;
    logic        sat_event_b;
@@ -117,7 +117,7 @@
  
    apb_regs u_regs (
      .pclk              (pclk),
-@@ -118,7 +120,9 @@
+@@ -120,7 +122,9 @@
      .path_cycles_a     (path_cycles_a),
      .path_cycles_b     (path_cycles_b),
      .path_done_a       (path_done_a),
@@ -128,7 +128,7 @@
    );
  
    // unit clock gates
-@@ -253,6 +257,7 @@
+@@ -254,6 +258,7 @@
      .bins_ready  (bins_ready_a),
      .bins_sat    (bins_sat_a),
      .sat_event   (sat_event_a),
@@ -136,7 +136,7 @@
      .bin_rd      (bin_rd_a),
      .bin_addr    (bin_addr_a),
      .bin_data    (bin_data_a),
-@@ -277,6 +282,7 @@
+@@ -278,6 +283,7 @@
      .bins_ready  (bins_ready_b),
      .bins_sat    (bins_sat_b),
      .sat_event   (sat_event_b),
@@ -146,7 +146,7 @@
      .bin_data    (bin_data_b),
 --- a/tb/yambio_evm_tb.sv
 +++ b/tb/yambio_evm_tb.sv
-@@ -1692,11 +1692,13 @@
+@@ -1807,11 +1807,13 @@
        "registers":    test_registers();
        "cases":        test_cases();
        "sync":         test_sync();
