@@ -222,38 +222,38 @@ power-sources: $(FINAL)
 # revision, the project's own checks of each, and the hand-off views. The
 # sign-offs of the base and ECO A run side by side at four jobs each, with a
 # log each in build/signoff, while the own checks and the views are built,
-# and ECO B's follows. Three side by side took more than the machine's 47 GB,
-# and one was stopped for lack of memory. Every step runs, so that one
-# failure hides no other.
+# and ECO B's follows alone at eight jobs. Three side by side took more than
+# the machine's 47 GB, and one was stopped for lack of memory. Every step
+# runs, so that one failure hides no other. SIGNOFF_FLAGS passes options to
+# every sign-off run.
 SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco_a $(TOP)_eco_b
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j 4 --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
-  echo $$? > build/signoff/$(1).status
+SIGNOFF_FLAGS =
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1) \
+  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
 signoff: final power-sources
 	status=0; \
 	$(MAKE) --no-print-directory eco-a eco-b || status=1; \
 	mkdir -p build/signoff; \
-	{ $(call signoff_run,$(TOP)); } & \
-	{ $(call signoff_run,$(TOP)_eco_a); } & \
+	{ $(call signoff_run,$(TOP),4); } & \
+	{ $(call signoff_run,$(TOP)_eco_a,4); } & \
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait; \
-	$(call signoff_run,$(TOP)_eco_b); \
+	$(call signoff_run,$(TOP)_eco_b,8); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "$$config:"; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
 	done; \
 	exit $$status
 
-# the release bars on all three revisions, nothing open
-release: final power-sources eco-a eco-b
-	status=0; \
-	for config in $(TOP) $(TOP)_eco_a $(TOP)_eco_b; do \
-	  $(SIGNOFF) run signoff/$$config.toml --release --out build/release/$$config || status=1; \
-	done; \
-	exit $$status
+# The release is the same clean rebuild with the release bars, under which an
+# open item fails, and it records each revision's figures in runs/signoff.csv
+# to be committed with its run record.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 clean:
 	rm -rf $(BUILD)
