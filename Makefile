@@ -250,10 +250,10 @@ signoff: final power-sources
 	exit $$status
 
 # The release is the same clean rebuild with the release bars, under which an
-# open item fails, and it records each revision's figures in runs/signoff.csv
-# to be committed with its run record.
+# open item fails. Its figures are compared with runs/signoff.csv, which a
+# run of its own must have recorded beforehand.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release"
 
 clean:
 	rm -rf $(BUILD)
