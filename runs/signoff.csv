@@ -1,46 +1,46 @@
 name,figure,value
 yambio_evm,bench_path_cycles,3723
 yambio_evm,bench_reduction_cycles,2345
-yambio_evm,cell_area_um2,1.62358e+06
+yambio_evm,cell_area_um2,1.63361e+06
 yambio_evm,core_area_um2,5.7557e+06
 yambio_evm,die_area_um2,5.8608e+06
 yambio_evm,excepted_endpoints,6076
 yambio_evm,exceptions,16
-yambio_evm,hold_slack_ns,0.093165
+yambio_evm,hold_slack_ns,0.091391
 yambio_evm,max_delays_ns,8.7
 yambio_evm,period_ns,8.7
-yambio_evm,power_mw,65.2856
-yambio_evm,setup_slack_ns,0.938949
-yambio_evm,synth_cells,85065
+yambio_evm,power_mw,65.2651
+yambio_evm,setup_slack_ns,0.819314
+yambio_evm,synth_cells,85254
 yambio_evm,timed_endpoints,53304
-yambio_evm,wire_length_um,5.5728e+06
+yambio_evm,wire_length_um,5.57268e+06
 yambio_evm_eco_a,bench_path_cycles,3723
 yambio_evm_eco_a,bench_reduction_cycles,2345
-yambio_evm_eco_a,cell_area_um2,1.62388e+06
+yambio_evm_eco_a,cell_area_um2,1.63416e+06
 yambio_evm_eco_a,core_area_um2,5.7557e+06
 yambio_evm_eco_a,die_area_um2,5.8608e+06
 yambio_evm_eco_a,excepted_endpoints,6080
 yambio_evm_eco_a,exceptions,16
-yambio_evm_eco_a,hold_slack_ns,0.093165
+yambio_evm_eco_a,hold_slack_ns,0.070399
 yambio_evm_eco_a,max_delays_ns,8.7
 yambio_evm_eco_a,period_ns,8.7
-yambio_evm_eco_a,power_mw,65.2976
-yambio_evm_eco_a,setup_slack_ns,0.938949
-yambio_evm_eco_a,synth_cells,85084
+yambio_evm_eco_a,power_mw,65.2853
+yambio_evm_eco_a,setup_slack_ns,0.819314
+yambio_evm_eco_a,synth_cells,85273
 yambio_evm_eco_a,timed_endpoints,53316
-yambio_evm_eco_a,wire_length_um,5.57433e+06
+yambio_evm_eco_a,wire_length_um,5.58429e+06
 yambio_evm_eco_b,bench_path_cycles,3723
 yambio_evm_eco_b,bench_reduction_cycles,2345
-yambio_evm_eco_b,cell_area_um2,1.62527e+06
+yambio_evm_eco_b,cell_area_um2,1.63554e+06
 yambio_evm_eco_b,core_area_um2,5.7557e+06
 yambio_evm_eco_b,die_area_um2,5.8608e+06
 yambio_evm_eco_b,excepted_endpoints,6112
 yambio_evm_eco_b,exceptions,16
-yambio_evm_eco_b,hold_slack_ns,0.093374
+yambio_evm_eco_b,hold_slack_ns,0.067918
 yambio_evm_eco_b,max_delays_ns,8.7
 yambio_evm_eco_b,period_ns,8.7
-yambio_evm_eco_b,power_mw,65.3523
-yambio_evm_eco_b,setup_slack_ns,0.938949
-yambio_evm_eco_b,synth_cells,85128
+yambio_evm_eco_b,power_mw,65.3394
+yambio_evm_eco_b,setup_slack_ns,0.819314
+yambio_evm_eco_b,synth_cells,85317
 yambio_evm_eco_b,timed_endpoints,53388
-yambio_evm_eco_b,wire_length_um,5.58627e+06
+yambio_evm_eco_b,wire_length_um,5.60004e+06
