@@ -380,7 +380,9 @@ Where requests meet
        stays 0 and both ready outputs stay low. The engine then starts as
        after any enable, in the same ``clk`` cycle for both ready outputs,
        with the counters cleared, the configuration captured, record numbers
-       from 0 and a training slot first
+       from 0 and a training slot first. The copy of the aborted record's
+       count can still be in flight at the start, so a counter read within
+       about 10 ``pclk`` cycles of it can show the old value
    * - ``res_ready`` low while a record is produced
      - the reduction waits; the order of words is unchanged
    * - ``CTRL.enable`` cleared while a record is produced
