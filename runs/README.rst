@@ -95,6 +95,15 @@ the standard-cell area without fill.
      - 0
      - 1,625,300
      - `ECO B on ECO A <eco_b.rst>`_
+   * - ``layout_6``
+     - GDS of all three revisions with the enable interlock
+     - +0.819
+     - 0
+     - +0.091
+     - 32 on 28
+     - 0
+     - 1,633,611
+     - `The enable interlock <layout_6.rst>`_
    * - ``release_1``
      - clean rebuild of all three revisions and their sign-off
      - not finished
