@@ -100,7 +100,11 @@ The patch finds 240 register inputs changed between the routed base and the
 patched netlist, among them the capture slice's ``head_data``, ``second_data``
 and ``head_tag``, whose load enables share gates with the arbiter's grants in
 the routed database, so those shared gates are replaced as well. No existing
-cell moves. ECO B adds the same 56 cells as before and 18 buffers.
+cell moves. ECO B adds the same 56 cells as before and 18 buffers. Its
+synchronizer stages are placed as in ``eco_b`` but farther apart: the second
+stages (``u_sync_overflow_a.q``, ``u_sync_overflow_b.q``) lie 262 and 265 um
+from their logic, against 166 and 205 um before, which shortens the
+resolution time by the wire's delay.
 
 Not run here: the gatesim, ir, goals, record and faults checks and the ECOs'
 logic and layout checks beyond those above. They run in the release run
