@@ -627,6 +627,28 @@ estimate_parasitics -placement
 repair_design
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+
+# A buffer that the repair puts on a net of the start, to carry it to new
+# loads, goes beside the net's old driver, so that the old net gains no wire.
+# The old driver is held, and a long new branch on it can take a macro pin
+# over its slew.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [is_fill $inst]} continue
+  if {[lsearch -exact $::new_cells [$inst getName]] >= 0} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [set net [[lindex $inputs 0] getNet]] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $start_cells [[$iterm getInst] getName]]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      utl::info FLW 968 "placement: [$inst getName] goes beside [[$iterm getInst] getName], the old driver of [$net getName]"
+    }
+  }
+}
 legalize_new $start_cells
 save_step 6_eco_3_repair
 
@@ -666,18 +688,37 @@ proc report_new_paths {label} {
   return [list $setup $hold]
 }
 
+proc electrical_violations {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "$label electrical: $slew slew and $cap capacitance violations"
+  if {$slew + $cap > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  return [expr {$slew + $cap}]
+}
+
 extract_routed $reports/eco.spef
 report_routed "patched"
 lassign [report_new_paths "patched"] setup hold
+set electrical [electrical_violations "patched"]
 
-# Where the new paths miss, only new cells are sized or buffered, and the
-# rest of the design is held as routed.
+# Where the new paths miss, or a pin is over its slew or load on the routed
+# wires, only new cells are sized or buffered, on the nets that they reach
+# for slew and load and on the nets that they drive for timing, and the rest
+# of the design is held as routed. A new load on a long net to a macro pin
+# can take the pin over its slew on the routed wire where the placement
+# estimate passed it, so this repair keeps a margin.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < 0 || $hold < $hold_margin || $electrical > 0} {
   global_route -start_incremental
   set before [net_pins]
-  hold_all_but_new 1
+  hold_all_but_new
   estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  hold_all_but_new 1
   repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
@@ -688,6 +729,7 @@ if {$setup < 0 || $hold < $hold_margin} {
   extract_routed $reports/eco.spef
   report_routed "repaired"
   report_new_paths "repaired"
+  electrical_violations "repaired"
   save_step 6_eco_4_repair
 }
 
