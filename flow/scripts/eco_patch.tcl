@@ -143,9 +143,97 @@ foreach inst [$block getInsts] {
 }
 set fill_masters [lsort -unique $fill_masters]
 
+# The patch is found with scan held off, so it may take a buffer or inverter
+# that also carries a chain's scan data for its logic. Each scan input's
+# source flop and inversion are noted before the patch, and a link that the
+# patch takes away is put back with a new buffer or inverter from the same
+# flop.
+proc scan_source {net} {
+  set parity 0
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $parity]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      return [list flop [$inst getName] $parity]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+      return ""
+    }
+    if {$kind eq "inv"} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# scan inputs of the flops and the scan outputs of the block
+proc scan_sinks {} {
+  set block [ord::get_db_block]
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+      dict set sinks "pin [$inst getName]" [scan_source [$scan_in getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      dict set sinks "port [$bterm getName]" [scan_source [$bterm getNet]]
+    }
+  }
+  return $sinks
+}
+
+set scan_sources [scan_sinks]
+
 set before [net_pins]
 global_route -start_incremental
 source $::env(ECO_PATCH)
+
+set relinked 0
+set scan_now [scan_sinks]
+dict for {sink source} $scan_sources {
+  lassign $sink sink_kind name
+  if {$source eq "" || ![dict exists $scan_now $sink] || [dict get $scan_now $sink] eq $source} continue
+  if {$sink_kind eq "pin"} {
+    set term [[$block findInst $name] findITerm SCD]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  lassign $source kind from parity
+  if {$kind eq "port"} {
+    set from_net [[$block findBTerm $from] getNet]
+  } else {
+    set from_net [[[$block findInst $from] findITerm Q] getNet]
+  }
+  set cell scan_link_$relinked
+  eco_cell $cell [expr {$parity ? "sg13g2_inv_1" : "sg13g2_buf_1"}] logic
+  eco_net ${cell}_net
+  if {[$term getNet] ne "NULL"} {
+    lappend ::touched_nets [[$term getNet] getName]
+    $term disconnect
+  }
+  [[$block findInst $cell] findITerm A] connect $from_net
+  [[$block findInst $cell] findITerm [expr {$parity ? "Y" : "X"}]] connect [$block findNet ${cell}_net]
+  $term connect [$block findNet ${cell}_net]
+  utl::info FLW 969 "scan: $name takes its scan data from $from again through $cell"
+  incr relinked
+}
 foreach name [lsort -unique $::touched_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
