@@ -113,6 +113,15 @@ the standard-cell area without fill.
      - 0
      - as above
      - `Release 1.0 <release_1.rst>`_
+   * - ``release_2``
+     - clean rebuild of commit 326150c under the release bars
+     - +0.819
+     - 0
+     - +0.091
+     - 32 on 28
+     - 0
+     - 1,633,611
+     - `Release run 2 <release_2.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).

@@ -1,0 +1,82 @@
+Release run 2: the three revisions with the enable interlock
+=============================================================
+
+``make release`` (the clean rebuild of ``make signoff`` with the sign-off's
+release bars) ran on a fresh clone of commit 326150c with an empty build
+folder and an empty HOME. It rebuilt the base, ECO A and ECO B to GDS, ran
+the own checks and built the hand-off views of all three, and started the
+sign-offs of the base and ECO A side by side at four jobs each. A first try
+with ``--record`` added stopped at once, because the sign-off refuses to
+record in a release, so the figures were recorded beforehand in runs of
+their own (``layout_6.rst``).
+
+Base
+----
+
+The base's sign-off under the release bars went on after the rest of the
+run was stopped (below). Every check that had ended at the time of writing
+passed::
+
+    PASS  electrical   19 of 19 items passed, 844 s
+    PASS  slack        39 of 39 items passed, 845 s
+    PASS  power        4 of 4 items passed, 1171 s
+    PASS  lvs          13 of 13 items passed, 1255 s
+    PASS  rtl          7 of 7 items passed, 1567 s
+    PASS  drc          3 of 3 items passed, 1926 s
+    PASS  routing      6 of 6 items passed, 2064 s
+    PASS  ir           2 of 2 items passed, 2462 s
+
+That is 26 checks passed and none failed, with gatesim, mutants, goals,
+record and the rest still running. Its verdict is not part of this record.
+
+ECO A and ECO B
+---------------
+
+The clean rebuild showed two defects of the ECO stage on the rebuilt base.
+Neither had shown on ``layout_5``.
+
+* ECO A's electrical check failed under the release bars::
+
+      fail slew/func/slow_1p08V_125C: 2 pins over; worst
+        u_capture.u_bank2.u_macro/A_REN 0.6316 ns (at most 0.5952),
+        u_capture.u_bank1.u_macro/A_WEN 0.5953 ns (at most 0.5952)
+
+  The patch reads the bank enables for the new arbiter logic. The repair
+  put a buffer for that branch 140 um from the held ``inv_1`` that drives
+  ``A_REN``, so the old net gained 140 um of wire. Three attempts followed.
+  A 20% slew margin in the repair on placement estimates changed nothing.
+  A repair on the routed patch with that margin, run when a pin is over,
+  fixed ``A_WEN`` and left ``A_REN`` at 0.65 ns. Letting that repair also
+  size the old driver moved three start cells and took other enables to
+  0.90 ns, so it was taken back. The fix that stands puts each repair
+  buffer that hangs on a start net beside the net's old driver (20 buffers
+  in ECO A, 6 in ECO B), and keeps the routed repair. Both ECOs now end
+  with no slew or load violation in the router's check, and no start cell
+  moves.
+* ``make eco-a-owncheck`` and ``make eco-b-owncheck`` failed::
+
+      chain 3: 0 successors after 1561 flops
+      FAIL scan: chains not traced
+
+  The last flop of chain 3, ``u_capture.u_reader_b.rd_addr[5]``, reached
+  ``scan_out[3]`` through two inverters that also fed the arbiter's logic.
+  The patch is found with scan held off and ``scan_out`` skipped, so it moved
+  the first inverter's input to ``u_reader_a.rd_addr[5]``, which its new
+  logic needed. The stage now notes the source flop and inversion of every
+  scan input and scan output before the patch and puts a changed link back
+  through a new buffer or inverter (one in ECO A). All eight chains of both
+  ECOs shift through again.
+
+The ECO sign-offs of this run were stopped once the first defect was seen.
+The ECO sign-offs under the release bars were then started again on a clean
+clone of the commit with both fixes. Their outcome is given in the README.
+
+Own checks and views
+--------------------
+
+In the run of commit 326150c, the base's own checks passed (scan shift of all
+eight chains, known control outputs after reset on the RTL and the netlist,
+the leaf slots), as did the ECOs' frozen macros, grid and clock tree. The
+hand-off views of all three revisions were built and checked (12 of 12 views
+each, with the SDC of each mode standing alone). The ECOs' scan checks failed
+as above.
