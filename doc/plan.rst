@@ -852,6 +852,14 @@ ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
 write. The saturation events exist in the base, where they are reported per
 slot, and the two ``STATUS`` bits are reserved and read 0.
 
+The ECO stage finds the patch with ``scan_en`` held at 0, so a buffer or
+inverter that also carries scan data may be rewired for the new logic. The
+stage notes the source flop and inversion of every scan input and scan
+output before the patch and puts a changed link back through a new buffer or
+inverter. A repair buffer that carries a held net to new loads is placed
+beside the net's old driver, so that a held driver, such as the ``inv_1`` on
+a bank enable, gains no wire.
+
 ECO A
 ~~~~~
 
