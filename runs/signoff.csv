@@ -21,14 +21,14 @@ yambio_evm_eco_a,core_area_um2,5.7557e+06
 yambio_evm_eco_a,die_area_um2,5.8608e+06
 yambio_evm_eco_a,excepted_endpoints,6080
 yambio_evm_eco_a,exceptions,16
-yambio_evm_eco_a,hold_slack_ns,0.070399
+yambio_evm_eco_a,hold_slack_ns,0.074743
 yambio_evm_eco_a,max_delays_ns,8.7
 yambio_evm_eco_a,period_ns,8.7
 yambio_evm_eco_a,power_mw,65.2853
 yambio_evm_eco_a,setup_slack_ns,0.819314
 yambio_evm_eco_a,synth_cells,85273
 yambio_evm_eco_a,timed_endpoints,53316
-yambio_evm_eco_a,wire_length_um,5.58429e+06
+yambio_evm_eco_a,wire_length_um,5.5863e+06
 yambio_evm_eco_b,bench_path_cycles,3723
 yambio_evm_eco_b,bench_reduction_cycles,2345
 yambio_evm_eco_b,cell_area_um2,1.63554e+06
@@ -36,11 +36,11 @@ yambio_evm_eco_b,core_area_um2,5.7557e+06
 yambio_evm_eco_b,die_area_um2,5.8608e+06
 yambio_evm_eco_b,excepted_endpoints,6112
 yambio_evm_eco_b,exceptions,16
-yambio_evm_eco_b,hold_slack_ns,0.067918
+yambio_evm_eco_b,hold_slack_ns,0.072045
 yambio_evm_eco_b,max_delays_ns,8.7
 yambio_evm_eco_b,period_ns,8.7
-yambio_evm_eco_b,power_mw,65.3394
+yambio_evm_eco_b,power_mw,65.3384
 yambio_evm_eco_b,setup_slack_ns,0.819314
 yambio_evm_eco_b,synth_cells,85317
 yambio_evm_eco_b,timed_endpoints,53388
-yambio_evm_eco_b,wire_length_um,5.60004e+06
+yambio_evm_eco_b,wire_length_um,5.60356e+06
