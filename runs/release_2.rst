@@ -68,8 +68,14 @@ Neither had shown on ``layout_5``.
   ECOs shift through again.
 
 The ECO sign-offs of this run were stopped once the first defect was seen.
-The ECO sign-offs under the release bars were then started again on a clean
-clone of the commit with both fixes. Their outcome is given in the README.
+With both fixes, recording runs of ECO A and ECO B passed bench, size,
+placement, routing, slack, constrained, exceptions, power, electrical,
+antenna and frozen, and ``make eco-a-owncheck`` and ``make eco-b-owncheck``
+passed in the main build. A clean clone of commit a072699 rebuilt the three
+revisions to the same DEFs as the main build and was fast-forwarded to
+commit 17d1dd7, which changes only ``runs/signoff.csv``. The sign-offs of
+ECO A and ECO B under the release bars were started there at three jobs
+each, beside the base's, and had not ended at the time of writing.
 
 Own checks and views
 --------------------
