@@ -224,13 +224,25 @@ dict for {sink source} $scan_sources {
   set cell scan_link_$relinked
   eco_cell $cell [expr {$parity ? "sg13g2_inv_1" : "sg13g2_buf_1"}] logic
   eco_net ${cell}_net
-  if {[$term getNet] ne "NULL"} {
-    lappend ::touched_nets [[$term getNet] getName]
-    $term disconnect
+  set link_net [$block findNet ${cell}_net]
+  if {$sink_kind eq "pin"} {
+    if {[$term getNet] ne "NULL"} {
+      lappend ::touched_nets [[$term getNet] getName]
+      $term disconnect
+    }
+    $term connect $link_net
+    set driven $link_net
+  } else {
+    # the port keeps its net, whose old driver and loads move to the new net
+    set driven [$term getNet]
+    lappend ::touched_nets [$driven getName]
+    foreach iterm [$driven getITerms] {
+      $iterm disconnect
+      $iterm connect $link_net
+    }
   }
   [[$block findInst $cell] findITerm A] connect $from_net
-  [[$block findInst $cell] findITerm [expr {$parity ? "Y" : "X"}]] connect [$block findNet ${cell}_net]
-  $term connect [$block findNet ${cell}_net]
+  [[$block findInst $cell] findITerm [expr {$parity ? "Y" : "X"}]] connect $driven
   utl::info FLW 969 "scan: $name takes its scan data from $from again through $cell"
   incr relinked
 }
