@@ -14,8 +14,8 @@ Base
 ----
 
 The base's sign-off under the release bars went on after the rest of the
-run was stopped (below). Every check that had ended at the time of writing
-passed::
+run was stopped (below) and gave SIGNOFF PASS, with 30 checks passed and
+frozen, rebuilt, levels and faults not applicable::
 
     PASS  electrical   19 of 19 items passed, 844 s
     PASS  slack        39 of 39 items passed, 845 s
@@ -25,9 +25,18 @@ passed::
     PASS  drc          3 of 3 items passed, 1926 s
     PASS  routing      6 of 6 items passed, 2064 s
     PASS  ir           2 of 2 items passed, 2462 s
+    PASS  gatesim      24 of 24 items passed, 6180 s
+    PASS  mutants      2 of 2 items passed, 6362 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_path_cycles=3723 bench_reduction_cycles=2345 synth_cells=85254
+      power_mw=65.265 setup_slack_ns=0.81931 hold_slack_ns=0.091391
+    SIGNOFF PASS yambio_evm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-That is 26 checks passed and none failed, with gatesim, mutants, goals,
-record and the rest still running. Its verdict is not part of this record.
+Mutants caught 26 of 30 over all modules and 19 of 20 in control logic, with
+the same five survivors as before (``tb/README.rst``). Coverage reached
+98.99% of lines and 97.99% of branches. The static drop was 0.055%. The
+pending list of commit 326150c was empty, so no item was open.
 
 ECO A and ECO B
 ---------------
@@ -75,7 +84,19 @@ passed in the main build. A clean clone of commit a072699 rebuilt the three
 revisions to the same DEFs as the main build and was fast-forwarded to
 commit 17d1dd7, which changes only ``runs/signoff.csv``. The sign-offs of
 ECO A and ECO B under the release bars were started there at three jobs
-each, beside the base's, and had not ended at the time of writing.
+each, beside the base's. Both failed ``structure`` at once::
+
+      fail drivers: 1 nets with drivers that can fight not listed under
+        [[allow]] what = "drivers": scan_out[3]
+
+  The put-back link had moved the port to a new net, while the old net kept
+  the port's name and its old driver. The port now keeps its net, and the
+  old driver and loads move to the new one. ``structure`` then passed on
+  both ECOs, and the two sign-offs were stopped.
+
+The sign-offs of ECO A and ECO B under the release bars were started again
+at six jobs each on a clean clone of commit 857a8c3 (fixed stage, empty
+pending list) and had not ended at the time of writing.
 
 Own checks and views
 --------------------
