@@ -96,7 +96,12 @@ each, beside the base's. Both failed ``structure`` at once::
 
 The sign-offs of ECO A and ECO B under the release bars were started again
 at six jobs each on a clean clone of commit 857a8c3 (fixed stage, empty
-pending list) and had not ended at the time of writing.
+pending list), which rebuilt the three revisions to the same DEFs as the
+main build. In that clone ``make eco-a-owncheck eco-b-owncheck handoff``
+passed with 131 PASS lines and no FAIL: the frozen die, macros, grid and
+clock tree of both ECOs, all eight chains of each shifting through, and 12
+of 12 views of each revision. The two sign-offs had not ended at the time of
+writing, with 16 and 21 checks passed and none failed.
 
 Own checks and views
 --------------------
