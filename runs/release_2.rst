@@ -100,8 +100,20 @@ pending list), which rebuilt the three revisions to the same DEFs as the
 main build. In that clone ``make eco-a-owncheck eco-b-owncheck handoff``
 passed with 131 PASS lines and no FAIL: the frozen die, macros, grid and
 clock tree of both ECOs, all eight chains of each shifting through, and 12
-of 12 views of each revision. The two sign-offs had not ended at the time of
-writing, with 16 and 21 checks passed and none failed.
+of 12 views of each revision. ECO A gave SIGNOFF PASS under the release bars::
+
+    PASS  gatesim      24 of 24 items passed, 4596 s
+    PASS  mutants      2 of 2 items passed, 4728 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: synth_cells=85273 power_mw=65.285 setup_slack_ns=0.81931
+      hold_slack_ns=0.071478
+    SIGNOFF PASS yambio_evm_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+
+It moved no existing cell (153 added, 103 removed), with mutants 26 of 30 and
+19 of 20, coverage 99.0% of lines and 98.0% of branches, and a static drop
+of 0.055%. ECO B's sign-off had passed 27 checks and failed none, and was
+still running, when this was written.
 
 Own checks and views
 --------------------
