@@ -112,8 +112,18 @@ of 12 views of each revision. ECO A gave SIGNOFF PASS under the release bars::
 
 It moved no existing cell (153 added, 103 removed), with mutants 26 of 30 and
 19 of 20, coverage 99.0% of lines and 98.0% of branches, and a static drop
-of 0.055%. ECO B's sign-off had passed 27 checks and failed none, and was
-still running, when this was written.
+of 0.055%. ECO B gave SIGNOFF PASS under the release bars as well::
+
+    PASS  gatesim      24 of 24 items passed, 5228 s
+    PASS  mutants      2 of 2 items passed, 5282 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: synth_cells=85317 power_mw=65.338 setup_slack_ns=0.81931
+      hold_slack_ns=0.068901
+    SIGNOFF PASS yambio_evm_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+
+It moved 0 existing cells (73 added, 12 removed), with a static drop of
+0.055%.
 
 Own checks and views
 --------------------
