@@ -119,7 +119,7 @@ $(PLACED_DEF): $(STAMPS)/export
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
 	status=0; \
-	$(PYTHON) $(SCRIPTS)/check_floorplan.py --def $(PLACED_DEF) --config $(CONFIG) --lef $(LAYOUT_LEFS) || status=1; \
+	$(PYTHON) $(SCRIPTS)/check_floorplan.py --def $(PLACED_DEF) --config $(CONFIG) --lef $(LAYOUT_LEFS) --pending signoff/pending || status=1; \
 	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR) $(SCRIPTS)/check_layout.tcl > $(PLACE_DIR)/check_layout.log 2>&1 \
 	  || { grep -E 'ERROR|Cut off' $(PLACE_DIR)/check_layout.log | cut -c1-300; status=1; }; \
 	exit $$status

@@ -37,8 +37,18 @@ export MAKE_TRACKS = $(FLOW_ROOT)/scripts/tracks.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_ROOT)/scripts/pdn.tcl
 
+# The netlist's buffers are removed ahead of placement, and not repaired for
+# timing on a floorplan that has no wires yet: there the reset and enable nets
+# read tens of nanoseconds late and the repair strung about 2,900 buffers on
+# them, which placement kept (runs/utilization.rst).
+export REMOVE_ABC_BUFFERS = 1
+
 # placement
 export PLACE_DENSITY = 0.60
+# Timing-driven placement weights nets by slack, and its trial repairs are
+# undone, since it kept about 7,400 buffers (58,600 um2) that the repairs
+# after legalization do not need (runs/utilization.rst).
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/place_repair.tcl
 

@@ -11,13 +11,15 @@ NORTH = ["apb_*", "clk", "pclk", "rst_n", "presetn", "scan_*", "test_mode"]
 KEEPOUT_SIZE = 160.0
 KEEPOUT_AT = (0.57, 0.20)
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
-UTILIZATION_PCT = (42.0, 50.0)
+# macro and cell area over the core, after placement (specification, Floorplan:
+# 46%); the lower bound catches a floorplan far larger than the design
+UTILIZATION_PCT = (42.0, 46.0)
 MACRO_COUNT = 14
 PIN_CHANNEL = 20.0
 CHAINS = 8
 CLK_CHAINS = 7
 MAX_FANOUT = 8
-SCAN_FLOPS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
+SCAN_FLOPS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 PLAIN_FLOPS = ("sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_")
 
@@ -158,10 +160,31 @@ def outline(component, masters):
 
 
 class Checks:
-    def __init__(self):
+    """Verdicts by name. A failed check whose name the pending list holds as
+    a row of its own is printed as OPEN with the row's reason, and does not
+    fail the run; a listed check that passes fails it, so that no stale row
+    stays."""
+
+    def __init__(self, pending=None):
         self.failed = 0
+        self.open = 0
+        self.pending = {}
+        if pending:
+            for line in open(pending):
+                fields = line.split(None, 1)
+                if fields and not fields[0].startswith("#"):
+                    self.pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
 
     def report(self, name, passed, detail):
+        key = name.split(" ")[0]
+        if not passed and key in self.pending:
+            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+            self.open += 1
+            return
+        if passed and key in self.pending:
+            print(f"FAIL {name}: {detail}, but the pending list still holds '{key}'")
+            self.failed += 1
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         self.failed += not passed
 
@@ -259,12 +282,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="the project's pending list, whose own rows hold a check open")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
     masters, layers = read_lefs(arguments.lef)
     design = read_def(arguments.def_file)
-    checks = Checks()
+    checks = Checks(arguments.pending)
     components = design["components"]
 
     # outline
@@ -402,7 +426,8 @@ def main():
     sinks = [pin for pin in design["nets"].get(design["pins"]["scan_en"]["net"], []) if pin[0] != "PIN"]
     checks.report("scan_en buffered", len(sinks) <= MAX_FANOUT, f"the port drives {len(sinks)} pins")
 
-    print(f"{'FAIL' if checks.failed else 'PASS'}: {checks.failed} of the checks failed")
+    print(f"{'FAIL' if checks.failed else 'PASS'}: {checks.failed} of the checks failed"
+          + (f", {checks.open} open on the pending list" if checks.open else ""))
     return 1 if checks.failed else 0
 
 

@@ -80,7 +80,7 @@ proc first_stage {flop domain} {
 # scan flops by clock
 set domains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+  if {![regexp {^sg13g2_sdfrbpq?_[12]$} [[$inst getMaster] getName]]} continue
   set domain [clock_source [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $domain]} {
     utl::error FLW 920 "[$inst getName] is clocked from '$domain', not clk or pclk"

@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # every flop becomes a scan flop of the same name, with its scan data left
