@@ -280,6 +280,19 @@ They must not be written from the write that sets ``CTRL.enable`` until
 any cycle in that time. Configuration must satisfy 0 <= early <= late <=
 prefix length for each prefix type.
 
+A write in that time takes effect either at this start or at the next one.
+The capture takes the fields straight across the crossing in one ``clk``
+cycle, without a handshake, so in silicon each captured bit can take its value
+from before or after the write, and the engine can run its whole enable period
+on a configuration that mixes the old and new values of the written register.
+The records then carry the results of that configuration. Their format and
+number and the handshakes are those of any configuration, and where the mixed
+value breaks 0 <= early <= late <= prefix length the contents of a record are
+not specified, but its framing is. The next enable after a disable captures
+the written values. RTL simulation has no metastability, so a testbench sees
+the whole write land either before or after the capture and cannot show a
+mixed value.
+
 ``STATUS.busy`` is the synchronized copy of the ``clk`` domain's engine
 enable, which rises at the start and falls with the synchronized enable.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``

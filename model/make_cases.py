@@ -446,6 +446,17 @@ def crowded_s5(rng):
     return config, plans, case
 
 
+# the stream of crowded_s5 with its subcarriers one resource block higher, for a second
+# configuration of the same samples
+SHIFTED_FIRST_SC = 512 - 48 + 12
+
+
+def crowded_shift(rng):
+    config, plans, case = crowded_s5(rng)
+    config.first_sc = SHIFTED_FIRST_SC
+    return config, plans, case
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -462,6 +473,7 @@ CASES = [
     ("ripple_band_64", ripple_band_64, 113),
     ("enable_first", enable_first, 114),
     ("channel_step", channel_step, 115),
+    ("crowded_shift", crowded_shift, 111),
 ]
 
 
@@ -799,6 +811,8 @@ CONTENT = {
     "channel_step": "NR, 64QAM, noise-free, the channel of ripple_band_256 stepping 1 dB at "
                     "slot 2 and 1 dB on the upper half of the band at slot 3, block 20 "
                     "unused in slot 3",
+    "crowded_shift": "the streams of crowded_s5 with FIRST_SC one resource block higher, "
+                     "for a second configuration of the same samples",
 }
 
 

@@ -116,6 +116,7 @@ module yambio_evm_tb;
   logic [35:0] sample_mem [0:SAMPLE_DEPTH-1];
   logic [35:0] descriptor_mem [0:DESCRIPTOR_DEPTH-1];
   logic [35:0] expected_mem [0:EXPECTED_DEPTH-1];
+  logic [35:0] other_mem [0:EXPECTED_DEPTH-1];
   logic [31:0] twiddle_mem [0:128];
   int          config_count = 0;
   int          sample_count = 0;
@@ -173,6 +174,10 @@ module yambio_evm_tb;
   bit          result_hold_last = 1'b0;
   bit          result_holding = 1'b0;
   logic [32:0] result_held = '0;
+
+  // words kept for a later choice between two expected streams of one framing
+  bit          result_either = 1'b0;
+  logic [32:0] received_mem [0:EXPECTED_DEPTH-1];
 
   // long stalls, each before one word of the stream, counted while that word is on offer
   int          stall_word [STALLS] = '{default: -1};
@@ -466,7 +471,9 @@ module yambio_evm_tb;
         expected_word = expected_mem[result_taken + 1][31:0];
         expected_last = expected_mem[result_taken + 1][32];
         mask = expected_last ? 32'hFFFF_FFC7 : 32'hFFFF_FFFF;
-        if (((res_data ^ expected_word) & mask) !== 32'h0 || res_last !== expected_last) begin
+        if (result_either) begin
+          received_mem[result_taken + 1] = {res_last, res_data};
+        end else if (((res_data ^ expected_word) & mask) !== 32'h0 || res_last !== expected_last) begin
           record_mismatches = record_mismatches + 1;
           fail($sformatf("record %0d word %0d: got %h last %b, expected %h last %b, compared under mask %h",
                          record_index, result_word, res_data, res_last, expected_word,
@@ -1788,6 +1795,167 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
+  function automatic bit word_differs(input logic [35:0] expected, input logic [32:0] word);
+    logic [31:0] mask;
+
+    mask = expected[32] ? 32'hFFFF_FFC7 : 32'hFFFF_FFFF;
+    return ((word[31:0] ^ expected[31:0]) & mask) !== 32'h0 || word[32] !== expected[32];
+  endfunction
+
+  // the words of one enable, kept by the sink, against the expected streams of the old and the new
+  // configuration. the stream with fewer differing words is taken, and every word must equal it
+  task automatic check_either(input string write_point, input string old_case, input string new_case,
+                              output bit took_new);
+    int old_differs;
+    int new_differs;
+
+    old_differs = 0;
+    new_differs = 0;
+    for (int i = 1; i <= expected_count; i++) begin
+      old_differs = old_differs + word_differs(expected_mem[i], received_mem[i]);
+      new_differs = new_differs + word_differs(other_mem[i], received_mem[i]);
+    end
+    took_new = new_differs < old_differs;
+    $display("write %s: records of %s, %0d of %0d words differ from %s and %0d from %s", write_point,
+             took_new ? new_case : old_case, old_differs, expected_count, old_case, new_differs, new_case);
+    if (result_taken != expected_count)
+      fail($sformatf("write %s: %0d result words, expected %0d", write_point, result_taken, expected_count));
+    for (int i = 1; i <= expected_count; i++)
+      if (word_differs(took_new ? other_mem[i] : expected_mem[i], received_mem[i]))
+        fail($sformatf("write %s: word %0d got %h last %b, expected %h of %s", write_point, i - 1,
+                       received_mem[i][31:0], received_mem[i][32],
+                       took_new ? other_mem[i][31:0] : expected_mem[i][31:0], took_new ? new_case : old_case));
+    if (old_differs > 0 && new_differs > 0)
+      fail($sformatf("write %s: records match neither configuration as a whole", write_point));
+  endtask
+
+  task automatic swap_expected();
+    logic [35:0] word;
+
+    for (int i = 0; i <= expected_count; i++) begin
+      word = expected_mem[i];
+      expected_mem[i] = other_mem[i];
+      other_mem[i] = word;
+    end
+  endtask
+
+  // one configuration register written between the enable and STATUS.busy reading 1. the engine
+  // captures it at the start, so a whole enable runs on the old or on the new value, and the next
+  // enable takes the new one
+  task automatic test_config_write();
+    localparam string OLD_CASE = "crowded_s5";
+    localparam string NEW_CASE = "crowded_shift";
+    localparam int HELD_WORD = 6;
+    localparam int HELD_CYCLES = 4000;
+    logic [43:0] new_config [0:63];
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] status;
+    int          changed;
+    int          streams_differ;
+    bit          took_new;
+
+    start_fresh();
+    load_case(NEW_CASE);
+    new_config = config_mem;
+    other_mem = expected_mem;
+    load_case(OLD_CASE);
+
+    // both cases share their streams and framing and differ in one register
+    changed = 0;
+    for (int i = 1; i <= config_count; i++)
+      if (config_mem[i] !== new_config[i]) begin
+        changed = changed + 1;
+        address = config_mem[i][43:32];
+        old_value = config_mem[i][31:0];
+        new_value = new_config[i][31:0];
+      end
+    streams_differ = 0;
+    for (int i = 1; i <= expected_count; i++) begin
+      if (other_mem[i][32] !== expected_mem[i][32])
+        fail($sformatf("cases %s and %s differ in the framing of word %0d", OLD_CASE, NEW_CASE, i - 1));
+      streams_differ = streams_differ + word_differs(other_mem[i], expected_mem[i][32:0]);
+    end
+    if (changed != 1 || new_config[0] !== config_mem[0] || other_mem[0] !== expected_mem[0]
+        || streams_differ == 0) begin
+      fail($sformatf("cases %s and %s do not differ in one register alone (%0d registers, %0d words)",
+                     OLD_CASE, NEW_CASE, changed, streams_differ));
+      return;
+    end
+    $display("register %h written from %h to %h, %0d of %0d expected words change", address, old_value,
+             new_value, streams_differ, expected_count);
+
+    // the write in the next access after the enable
+    configure();
+    result_either = 1'b1;
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    apb_write(address, new_value, 1'b0);
+    wait_busy(1'b1);
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+    check_either("in the next access after the enable", OLD_CASE, NEW_CASE, took_new);
+
+    // the next enable takes the new value. a write while busy reads 1 waits for the enable after,
+    // and the record is held so that this enable ends with it aborted
+    disable_engine();
+    swap_expected();
+    result_either = 1'b0;
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    stall_word[0] = HELD_WORD;
+    stall_length[0] = HELD_CYCLES;
+    enable_engine();
+    wait_busy(1'b1);
+    apb_write(address, old_value, 1'b0);
+    while (stall_done[0] == 0)
+      @(posedge clk);
+    if (records_done != 0)
+      fail("record 0 is not held when the enable falls");
+
+    // the enable set again while the aborted record waits, with the new value written in that time
+    disable_engine();
+    sample_restart <= sample_restart + 1;
+    descriptor_restart <= descriptor_restart + 1;
+    @(posedge clk);
+    @(posedge clk);
+    engine_held = 1'b1;
+    enable_engine();
+    apb_read(ADDR_STATUS, status, 1'b0);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %h after the enable: busy set while the aborted record waits", status));
+    apb_write(address, new_value, 1'b0);
+    if (stall_done[0] >= stall_length[0])
+      fail("record 0 released before the write, so the write may follow the start");
+    while (records_done == 0)
+      @(posedge clk);
+    engine_held = 1'b0;
+    if (record_flags[0][FLAG_ABORTED] !== 1'b1)
+      fail("record 0 completed after the disable without the aborted flag");
+    swap_expected();
+    clear_stalls();
+    wait (smp_ready === 1'b1);
+    result_either = 1'b1;
+    result_restart <= result_restart + 1;
+    @(posedge clk);
+    @(posedge clk);
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+    check_either("while the start waits for the aborted record", OLD_CASE, NEW_CASE, took_new);
+
+    // and the enable after takes the new value again
+    disable_engine();
+    swap_expected();
+    result_either = 1'b0;
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+  endtask
+
   task automatic run_test();
     $display("run %s: clk %0.3f ns, pclk %0.1f ns with offset %0.2f ns", test_name, clk_period,
              pclk_period, pclk_offset);
@@ -1800,6 +1968,7 @@ module yambio_evm_tb;
       "backpressure": begin
         test_backpressure();
         test_reenable();
+        test_config_write();
       end
       "reset_clk":    test_reset_clk();
       "reset_apb":    test_reset_apb();
