@@ -219,7 +219,8 @@ power-sources: $(FINAL)
 	$(PYTHON) $(SCRIPTS)/power_sources.py --def $(FINAL_DIR)/6_final.def --out signoff/$(TOP)_power.toml
 
 # From a clean checkout: the base, ECO A and ECO B to GDS, the sign-off of each
-# revision, the project's own checks of each, and the hand-off views. The
+# revision, the project's own checks of each, the reset and synchronizer
+# reports, and the hand-off views. The
 # sign-offs of the base and ECO A run side by side at four jobs each, with a
 # log each in build/signoff, while the own checks and the views are built,
 # and ECO B's follows alone at eight jobs. Three side by side took more than
@@ -240,6 +241,7 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
+	$(MAKE) --no-print-directory reset-report sync-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait; \
 	$(call signoff_run,$(TOP)_eco_b,8); \
@@ -328,6 +330,50 @@ check-leaves:
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|clock network)' $(OWN_DIR)/leaf_slots.log; \
 	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/leaf_slots.log || tail -3 $(OWN_DIR)/leaf_slots.log; \
 	  echo "FAIL leaf slots: see $(OWN_DIR)/leaf_slots.log"; exit 1; fi
+
+# reset release networks on the final layout, one corner a run
+.PHONY: reset-report
+reset-report: THREADS = 4
+reset-report:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(CHECK_FAST_LIBS)"; \
+	  REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_SDC=$(SDC) REPORT_CLOCK_TREE=1 \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_SET_RC=$(STOCK_PLATFORM)/setRC.tcl \
+	  $(PNR) $(SCRIPTS)/reset_report.tcl > $(OWN_DIR)/reset_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|reset networks|network|u_rst)' $(OWN_DIR)/reset_$$corner.log; \
+	  if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/reset_$$corner.log || tail -3 $(OWN_DIR)/reset_$$corner.log; \
+	    echo "FAIL reset report $$corner: see $(OWN_DIR)/reset_$$corner.log"; failed=1; fi; \
+	done; exit $$failed
+
+# distance and setup slack between the stages of every synchronizer, on the
+# final database of each revision
+SYNC_DIR = $(BUILD)/sync
+SYNC_PATTERN = u_sync_.*|u_rst_clk|u_rst_pclk
+SYNC_REVISIONS = base eco_a eco_b
+SYNC_ODB_base = $(FINAL_ODB)
+SYNC_ODB_eco_a = build/eco_a/layout/results/ihp-sg13g2/$(TOP)/eco_a/6_final.odb
+SYNC_ODB_eco_b = build/eco_b/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb
+
+define sync_run
+SYNC_REVISION=$(1) SYNC_ODB=$(SYNC_ODB_$(1)) SYNC_LIBS="$(SLOW_LIBS)" SYNC_SDC=$(SDC) SYNC_TECH_LEF=$(TECH_LEF) \
+  SYNC_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules SYNC_PATTERN='$(SYNC_PATTERN)' SYNC_SPEF=$(SYNC_DIR)/$(1).spef \
+  SYNC_OUT=$(SYNC_DIR)/$(1).txt $(PNR) $(SCRIPTS)/sync_report.tcl > $(SYNC_DIR)/$(1).log 2>&1 \
+  || { status=1; grep -q '^FAIL' $(SYNC_DIR)/$(1).log \
+    || { tail -3 $(SYNC_DIR)/$(1).log; echo "FAIL sync $(1): stopped, see $(SYNC_DIR)/$(1).log" | tee -a $(SYNC_DIR)/$(1).txt; }; }; \
+grep -E '^(PASS|FAIL)' $(SYNC_DIR)/$(1).log; \
+{ cat $(SYNC_DIR)/$(1).txt; echo; } >> $(SYNC_DIR)/sync_report.txt;
+endef
+
+.PHONY: sync-report
+sync-report: THREADS = 4
+sync-report:
+	@rm -rf $(SYNC_DIR)
+	@mkdir -p $(SYNC_DIR)
+	@status=0; \
+	$(foreach revision,$(SYNC_REVISIONS),$(call sync_run,$(revision))) \
+	echo "report in $(SYNC_DIR)/sync_report.txt"; \
+	exit $$status
 
 # ECOs on the routed database
 # Each ECO synthesizes its patched copy of the RTL with the synthesis script

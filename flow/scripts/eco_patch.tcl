@@ -201,6 +201,18 @@ proc scan_sinks {} {
 
 set scan_sources [scan_sinks]
 
+# The base marks its reset trees and the shared tie nets of the macros
+# dont_touch, so that its later repairs leave them. New registers join the
+# reset trees, so the nets are freed; their buffers stay marked.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+utl::info FLW 972 "freed $freed dont_touch nets for the patch"
+
 set before [net_pins]
 global_route -start_incremental
 source $::env(ECO_PATCH)
@@ -428,25 +440,71 @@ proc leaves_of {root} {
   return $leaves
 }
 
-# Each register takes the nearest leaf with room from its place among its
-# logic, and is then pinned beside that leaf's nearest pin while the logic
-# settles again. The distance to a leaf is that to its nearest pin, driver
-# or sink.
-set leaf_cache [dict create]
-set taken [dict create]
-set pinned [dict create]
+# synchronizers
+# Two new registers on one clock, where the first drives nothing but the D
+# of the second, are taken as stages of a synchronizer. The stages of each
+# share one leaf and are pinned side by side, so that no wire between them
+# eats into the resolution time.
+set request_of [dict create]
 foreach request $::clock_requests {
-  lassign $request name pin root
-  if {![dict exists $leaf_cache $root]} {
-    dict set leaf_cache $root [leaves_of $root]
+  dict set request_of [lindex $request 0] $request
+}
+set next_stage [dict create]
+set previous_stage [dict create]
+dict for {name request} $request_of {
+  set output [[$block findInst $name] findITerm Q]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+  if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} continue
+  foreach iterm [$net getITerms] {
+    set load [[$iterm getInst] getName]
+    if {$load eq $name || [[$iterm getMTerm] getName] ne "D" || ![dict exists $request_of $load]} continue
+    if {[lindex [dict get $request_of $load] 2] ne [lindex $request 2]} continue
+    dict set next_stage $name $load
+    dict set previous_stage $load $name
   }
-  lassign [dict get $target $name] x y
+}
+set stage_chains [dict create]
+dict for {name load} $next_stage {
+  if {[dict exists $previous_stage $name]} continue
+  set chain [list $name]
+  while {[dict exists $next_stage [lindex $chain end]] && [llength $chain] <= [dict size $next_stage]} {
+    lappend chain [dict get $next_stage [lindex $chain end]]
+  }
+  dict set stage_chains $name $chain
+}
+
+# The RTL names the stages u_sync_*, which must agree with the structure.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+set staged [dict create]
+dict for {head chain} $stage_chains {
+  set owners [lsort -unique [lmap stage $chain {regsub {\.[^.]+$} [plain_name $stage] ""}]]
+  if {[llength $owners] != 1 || ![regexp {(^|\.)u_sync_[^.]+$} [lindex $owners 0]]} {
+    utl::warn FLW 971 "synchronizer: [join $chain { -> }] are chained as stages but not named as one u_sync_* instance"
+  }
+  foreach stage $chain {
+    dict set staged $stage 1
+  }
+}
+foreach name [dict keys $request_of] {
+  if {[regexp {(^|\.)u_sync_[^.]+\.} [plain_name $name]] && ![dict exists $staged $name]} {
+    utl::warn FLW 971 "synchronizer: $name is named as a stage but has no new stage next to it"
+  }
+}
+
+# Each register, or each synchronizer as a whole, takes the nearest leaf
+# with room from its place among its logic, and is then pinned beside that
+# leaf's nearest pin while the logic settles again. The distance to a leaf
+# is that to its nearest pin, driver or sink.
+proc nearest_leaf {leaves taken x y room} {
   set best ""
   set best_distance inf
-  foreach leaf [dict get $leaf_cache $root] {
+  set best_place ""
+  foreach leaf $leaves {
     lassign $leaf net places
     set used [expr {[dict exists $taken [$net getId]] ? [dict get $taken [$net getId]] : 0}]
-    if {[llength [$net getITerms]] - 1 + $used >= $fanout_limit} continue
+    if {[llength [$net getITerms]] - 1 + $used + $room > $::fanout_limit} continue
     foreach place $places {
       lassign $place pin_x pin_y
       set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
@@ -457,12 +515,54 @@ foreach request $::clock_requests {
       }
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 959 "no leaf of $root has room for $name"
+  return [list $best $best_distance $best_place]
+}
+
+set leaf_cache [dict create]
+set taken [dict create]
+set pinned [dict create]
+set synchronizers {}
+foreach request $::clock_requests {
+  lassign $request name pin root
+  if {[dict exists $staged $name] && ![dict exists $stage_chains $name]} continue
+  if {![dict exists $leaf_cache $root]} {
+    dict set leaf_cache $root [leaves_of $root]
   }
-  dict incr taken [$best getId]
-  dict set pinned $name [list $best $pin $best_distance]
-  dict set target $name $best_place
+  set stages [list $name]
+  if {[dict exists $stage_chains $name]} {
+    set stages [dict get $stage_chains $name]
+  }
+  set x 0.0
+  set y 0.0
+  foreach stage $stages {
+    lassign [dict get $target $stage] stage_x stage_y
+    set x [expr {$x + $stage_x / [llength $stages]}]
+    set y [expr {$y + $stage_y / [llength $stages]}]
+  }
+  lassign [nearest_leaf [dict get $leaf_cache $root] $taken $x $y [llength $stages]] best best_distance best_place
+  if {$best eq ""} {
+    utl::error FLW 959 "no leaf of $root has room for [join $stages {, }]"
+  }
+  dict incr taken [$best getId] [llength $stages]
+
+  # stages in a row, centred on the leaf's pin, in the order of the chain
+  lassign $best_place place_x place_y
+  set width 0
+  foreach stage $stages {
+    incr width [[[$block findInst $stage] getMaster] getWidth]
+  }
+  set left [expr {$place_x - $width / 2.0}]
+  foreach stage $stages {
+    set stage_width [[[$block findInst $stage] getMaster] getWidth]
+    lassign [dict get $target $stage] stage_x stage_y
+    set distance [expr {[llength $stages] == 1 ? $best_distance : hypot($place_x - $stage_x, $place_y - $stage_y)}]
+    dict set pinned $stage [list $best [lindex [dict get $request_of $stage] 1] $distance]
+    dict set target $stage [list [expr {$left + $stage_width / 2.0}] $place_y]
+    set left [expr {$left + $stage_width}]
+  }
+  if {[llength $stages] > 1} {
+    lappend synchronizers $stages
+  }
 }
 set target [relax $pull $target $pinned]
 
@@ -580,6 +680,87 @@ foreach name $::new_cells {
   set moved_new [expr {max($moved_new, hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y) / $micron)}]
 }
 utl::info FLW 958 "placement: $fill_removed fill cells taken out, new cells legalized within [format %.1f $moved_new] um of their targets"
+
+# The legalizer can part the stages of a synchronizer round the cells at
+# their leaf. A later stage that does not abut the stage before it goes to
+# the nearest row site beside that stage, within 30 um, where only fill
+# stands, and is legalized again from there.
+proc stage_gap {previous inst} {
+  set block [ord::get_db_block]
+  set box [$previous getBBox]
+  set window [expr {30 * [$block getDbUnitsPerMicron]}]
+  set x0 [expr {[$box xMin] - $window}]
+  set y0 [expr {[$box yMin] - $window}]
+  set x1 [expr {[$box xMax] + $window}]
+  set y1 [expr {[$box yMax] + $window}]
+  set obstacles {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [is_fill $other]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+    lappend obstacles [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set candidates {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {$y < $y0 || $y + $height > $y1 || $y + $height > [$row_box yMax]} continue
+    set step [$row getSpacing]
+    set first [expr {max([$row_box xMin], $x0)}]
+    set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $step - 1) / $step) * $step}]
+    for {set x $first} {$x + $width <= min([$row_box xMax], $x1)} {incr x $step} {
+      set distance [expr {hypot($x + $width / 2.0 - $centre_x, $y + $height / 2.0 - $centre_y)}]
+      lappend candidates [list $distance $x $y [$row getOrient]]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance x y orient
+    set free 1
+    foreach obstacle $obstacles {
+      lassign $obstacle left bottom right top
+      if {$x < $right && $x + $width > $left && $y < $top && $y + $height > $bottom} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y $orient]
+    }
+  }
+  return ""
+}
+
+set regrouped {}
+foreach stages $synchronizers {
+  for {set index 1} {$index < [llength $stages]} {incr index} {
+    set previous [$block findInst [lindex $stages [expr {$index - 1}]]]
+    set inst [$block findInst [lindex $stages $index]]
+    lassign [$previous getLocation] previous_x previous_y
+    lassign [$inst getLocation] x y
+    set width [[$previous getMaster] getWidth]
+    if {$y == $previous_y && ($x == $previous_x + $width || $x + [[$inst getMaster] getWidth] == $previous_x)} continue
+    set gap [stage_gap $previous $inst]
+    if {$gap eq ""} {
+      set gap [list [expr {$previous_x + $width}] $previous_y [$previous getOrient]]
+    }
+    lassign $gap x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend regrouped [$inst getName]
+  }
+}
+if {[llength $regrouped] > 0} {
+  set ::placed_cells [lmap name $::placed_cells {
+    if {$name in $regrouped} continue
+    set name
+  }]
+  set fill_removed [legalize_new $start_cells]
+  utl::info FLW 970 "placement: [llength $regrouped] synchronizer stages legalized again beside the stage before, $fill_removed more fill cells taken out"
+}
 save_step 6_eco_2_place
 
 # clock leaves
@@ -885,6 +1066,19 @@ foreach name [dict keys $start_cells] {
 }
 close $listing
 utl::info FLW 964 "cells against the start: $added added, $removed removed, $resized resized, $moved moved"
+
+# distance between the stages of each synchronizer, as placed
+foreach stages $synchronizers {
+  for {set index 1} {$index < [llength $stages]} {incr index} {
+    set first [lindex $stages [expr {$index - 1}]]
+    set second [lindex $stages $index]
+    lassign [centre [$block findInst $first]] first_x first_y
+    lassign [centre [$block findInst $second]] second_x second_y
+    puts [format "final synchronizer: %s to %s, %.1f um apart on %s" $first $second \
+      [expr {hypot($second_x - $first_x, $second_y - $first_y) / $micron}] \
+      [[[[$block findInst $second] findITerm CLK] getNet] getName]]
+  }
+}
 
 extract_routed $reports/eco.spef
 report_routed "final"

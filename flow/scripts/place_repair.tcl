@@ -1,3 +1,7 @@
+# The reset release nets are built as trees of their own before any setup
+# repair, which otherwise strings them into chains across the die.
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # The flow gives every tied pin of a macro its own tie cell, and the SRAMs'
 # test inputs take about 2,000 of them. Pins of one macro that are tied to
 # the same level share one tie cell, up to the fanout limit of 8, in the

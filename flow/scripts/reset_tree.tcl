@@ -1,0 +1,414 @@
+# Each reset synchronizer's release net, from its test-mode mux to the
+# RESET_B pins, is rebuilt as a balanced buffer tree and kept from later
+# repairs, which otherwise grow it into long fanout chains.
+
+set ::reset_tree_fanout 8
+set ::reset_tree_slew_target 0.5
+set ::reset_tree_mux_reach 200
+
+# Buffers by drive, each with the load it is first given (pF). The budgets are
+# an eighth of the Liberty capacitance limits, so the estimate of a star net
+# leaves room for the wire's resistance.
+set ::reset_tree_buffers {sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
+
+proc reset_tree_corner {} {
+  set corner [sta::find_corner slow]
+  if {$corner eq "NULL"} {
+    set corner [sta::cmd_corner]
+  }
+  return $corner
+}
+
+proc reset_tree_role {inst} {
+  global reset_tree_roles
+  set master [[$inst getMaster] getName]
+  if {![info exists reset_tree_roles($master)]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set role ""
+    if {$cell ne ""} {
+      if {[$cell is_buffer]} {
+        set role buffer
+      } elseif {[$cell is_inverter]} {
+        set role inverter
+      }
+    }
+    set reset_tree_roles($master) $role
+  }
+  return $reset_tree_roles($master)
+}
+
+proc reset_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc reset_tree_is_mux {inst} {
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    lappend pins [$mterm getName]
+  }
+  foreach pin {A0 A1 S X} {
+    if {$pin ni $pins} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The release flop is the synchronizer's flop whose output reaches a mux data
+# input, through buffers only.
+proc reset_tree_mux {sync} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "${sync}.*" $name] && ![string match "${sync}/*" $name]} continue
+    if {[reset_tree_role $inst] ne ""} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set nets [list [$output getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set load [$iterm getInst]
+          if {[reset_tree_is_mux $load] && [[$iterm getMTerm] getName] in {A0 A1}} {
+            if {$load ni $found} {
+              lappend found $load
+            }
+          } elseif {[reset_tree_role $load] eq "buffer"} {
+            set next [reset_tree_output $load]
+            if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+              lappend nets [$next getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$sync: [llength $found] test-mode muxes after the release flop, expected 1"
+  }
+  return [lindex $found 0]
+}
+
+# buffers, inverters and sinks below a net, each sink with its inversion count
+proc reset_tree_trace {root} {
+  set repeaters {}
+  set nets {}
+  set sinks {}
+  set levels 0
+  set front [list [list $root 0 0]]
+  while {[llength $front]} {
+    set front [lassign $front entry]
+    lassign $entry net depth inversions
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set role [reset_tree_role $inst]
+      set output [reset_tree_output $inst]
+      if {$role ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend repeaters $inst
+        set levels [expr {max($levels, $depth + 1)}]
+        lappend front [list [$output getNet] [expr {$depth + 1}] \
+          [expr {$inversions + ($role eq "inverter")}]]
+      } else {
+        lappend sinks [list $iterm $inversions]
+      }
+    }
+  }
+  return [dict create repeaters $repeaters nets $nets sinks $sinks levels $levels]
+}
+
+proc reset_tree_pin_cap {iterm} {
+  set inst [$iterm getInst]
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$cell eq ""} {
+    return 0.0
+  }
+  set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+  if {$port eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$port capacitance NULL max] * 1e12}]
+}
+
+# Recursive bisection along the longer side into count groups, each of at
+# most fanout points. A point is {iterm x y}.
+proc reset_tree_split {points count fanout} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set total [llength $points]
+  set first_count [expr {$count / 2}]
+  set second_count [expr {$count - $first_count}]
+  set first_size [expr {round(double($total) * $first_count / $count)}]
+  set first_size [expr {min($first_size, $fanout * $first_count)}]
+  set first_size [expr {max($first_size, $total - $fanout * $second_count)}]
+  return [concat \
+    [reset_tree_split [lrange $sorted 0 $first_size-1] $first_count $fanout] \
+    [reset_tree_split [lrange $sorted $first_size end] $second_count $fanout]]
+}
+
+proc reset_tree_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc reset_tree_remove {sync root} {
+  set network [reset_tree_trace $root]
+  set removed [llength [dict get $network repeaters]]
+  set buffers {}
+  set inverters {}
+  foreach inst [dict get $network repeaters] {
+    if {[reset_tree_role $inst] eq "buffer"} {
+      lappend buffers [$inst getName]
+    } else {
+      lappend inverters $inst
+    }
+  }
+  foreach sink [dict get $network sinks] {
+    if {[lindex $sink 1] % 2} {
+      error "$sync: [[[lindex $sink 0] getInst] getName] sees the reset inverted"
+    }
+  }
+
+  # Buffers of an earlier tree are dont_touch and would be kept.
+  foreach inst [dict get $network repeaters] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [dict get $network nets] {
+    $net setDoNotTouch 0
+  }
+
+  # With no names, remove_buffers takes every buffer of the design, the clock
+  # tree's included.
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+
+  # Inverters come in pairs here, as no sink is inverted, so their sinks move
+  # to the root net and the inverters go.
+  if {[llength $inverters]} {
+    set root [[reset_tree_output [reset_tree_mux $sync]] getNet]
+    set network [reset_tree_trace $root]
+    foreach sink [dict get $network sinks] {
+      set iterm [lindex $sink 0]
+      if {[$iterm getNet] ne $root} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    foreach net [lrange [dict get $network nets] 1 end] {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      if {[llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach inst [dict get $network repeaters] {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  set root [[reset_tree_output [reset_tree_mux $sync]] getNet]
+  set left [llength [dict get [reset_tree_trace $root] repeaters]]
+  if {$left} {
+    error "$sync: $left buffers or inverters left on the reset network"
+  }
+  return $removed
+}
+
+proc reset_tree_build {sync} {
+  global reset_tree_fanout reset_tree_buffers reset_tree_mux_reach
+  set block [ord::get_db_block]
+  set corner [reset_tree_corner]
+  set wire_cap [expr {[rsz::wire_signal_capacitance $corner] * 1e6}]
+  set micron [$block getDbUnitsPerMicron]
+
+  set removed [reset_tree_remove $sync [[reset_tree_output [reset_tree_mux $sync]] getNet]]
+  set mux [reset_tree_mux $sync]
+  set root [[reset_tree_output $mux] getNet]
+
+  set points {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend points [list $iterm {*}[reset_tree_center [$iterm getInst]]]
+    }
+  }
+  if {[llength $points] == 0} {
+    error "$sync: no RESET_B pin on [$root getName]"
+  }
+  set sink_count [llength $points]
+
+  # levels from the sinks up, until one buffer is left for the mux to drive
+  set buffers {}
+  set nets [list $root]
+  set level 0
+  while {1} {
+    incr level
+    set count [expr {([llength $points] + $reset_tree_fanout - 1) / $reset_tree_fanout}]
+    set groups [reset_tree_split $points $count $reset_tree_fanout]
+    set points {}
+    set index 0
+    foreach group $groups {
+      set x [expr {round(1.0 * [tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}]
+      set y [expr {round(1.0 * [tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group])}]
+
+      # load of a star net from the centroid
+      set load 0.0
+      foreach point $group {
+        lassign $point iterm px py
+        set load [expr {$load + [reset_tree_pin_cap $iterm] \
+          + $wire_cap * (abs($px - $x) + abs($py - $y)) / $micron}]
+      }
+      foreach {name budget} $reset_tree_buffers {
+        set master_name $name
+        if {$load <= $budget} break
+      }
+      set master [[ord::get_db] findMaster $master_name]
+
+      set name "${sync}_reset_${level}_$index"
+      set inst [odb::dbInst_create $block $master ${name}_buf]
+      set net [odb::dbNet_create $block $name]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [reset_tree_output $inst] connect $net
+      set input [$inst findITerm A]
+      lappend points [list $input $x $y]
+      lappend buffers $inst
+      lappend nets $net
+      incr index
+    }
+    if {[llength $points] == 1} {
+      break
+    }
+  }
+
+  # A root far from the mux gets a driver beside the mux, because the mux
+  # alone gives the long wire a slow edge.
+  lassign [lindex $points 0] input x y
+  lassign [reset_tree_center $mux] mux_x mux_y
+  if {abs($x - $mux_x) + abs($y - $mux_y) > $reset_tree_mux_reach * $micron} {
+    incr level
+    set master [[ord::get_db] findMaster [lindex $reset_tree_buffers end-1]]
+    set name "${sync}_reset_${level}_0"
+    set inst [odb::dbInst_create $block $master ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $inst setLocation [expr {$mux_x - [$master getWidth] / 2}] [expr {$mux_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    $input connect $net
+    [reset_tree_output $inst] connect $net
+    set input [$inst findITerm A]
+    lappend buffers $inst
+    lappend nets $net
+  }
+  $input connect $root
+  return [dict create mux $mux removed $removed sinks $sink_count buffers $buffers nets $nets levels $level]
+}
+
+proc reset_tree_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+# upsizes a buffer whose net is slower than the target, then checks the
+# Liberty limits on every net of the tree
+proc reset_tree_check {trees} {
+  global reset_tree_buffers reset_tree_slew_target
+  set corner [reset_tree_corner]
+  set sizes [dict keys $reset_tree_buffers]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    dict for {sync tree} $trees {
+      foreach inst [dict get $tree buffers] {
+        set net [[reset_tree_output $inst] getNet]
+        set slew [reset_tree_slew $net]
+        set size [lsearch $sizes [[$inst getMaster] getName]]
+        if {$slew > $reset_tree_slew_target && $size < [llength $sizes] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+          incr resized
+        }
+      }
+    }
+    if {$resized == 0} break
+    puts "reset tree: upsized $resized buffers with a slew over $reset_tree_slew_target ns"
+    detailed_placement
+  }
+
+  set violations 0
+  set worst_slew 0.0
+  dict for {sync tree} $trees {
+    foreach net [dict get $tree nets] {
+      with_output_to_variable report \
+        {report_check_types -max_slew -max_capacitance -max_fanout -corner [$corner name] -net [$net getName]}
+      if {![regexp {\((MET|VIOLATED)\)} $report]} {
+        error "$sync: no limit checks read on [$net getName]"
+      }
+      incr violations [regexp -all {\(VIOLATED\)} $report]
+      set worst_slew [expr {max($worst_slew, [reset_tree_slew $net])}]
+    }
+  }
+  if {$violations} {
+    error "reset tree: $violations slew, capacitance or fanout violations"
+  }
+  return $worst_slew
+}
+
+proc reset_tree_run {syncs} {
+  set trees {}
+  foreach sync $syncs {
+    dict set trees $sync [reset_tree_build $sync]
+  }
+  global_connect
+  detailed_placement
+  check_placement
+
+  set worst_slew [reset_tree_check $trees]
+
+  # Later repairs leave the tree as it is.
+  dict for {sync tree} $trees {
+    foreach inst [dict get $tree buffers] {
+      $inst setDoNotTouch 1
+    }
+    foreach net [dict get $tree nets] {
+      $net setDoNotTouch 1
+    }
+    set sizes {}
+    foreach inst [dict get $tree buffers] {
+      dict incr sizes [[$inst getMaster] getName]
+    }
+    puts [format "reset tree %s: %d sinks, %d buffers removed, %d placed in %d levels (%s)" $sync \
+      [dict get $tree sinks] [dict get $tree removed] [llength [dict get $tree buffers]] \
+      [dict get $tree levels] [join [lmap {name count} $sizes {string cat "$count $name"}] ", "]]
+  }
+  puts [format "reset tree: worst slew %.3f ns at the %s corner" $worst_slew [[reset_tree_corner] name]]
+}
+
+# The report sources this file for the tracing alone.
+if {![info exists ::reset_tree_trace_only]} {
+  reset_tree_run {u_rst_clk u_rst_pclk}
+}
