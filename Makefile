@@ -331,6 +331,19 @@ check-leaves:
 	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/leaf_slots.log || tail -3 $(OWN_DIR)/leaf_slots.log; \
 	  echo "FAIL leaf slots: see $(OWN_DIR)/leaf_slots.log"; exit 1; fi
 
+# standard-cell area by class and unit, placed and final
+.PHONY: area-breakdown
+area-breakdown: $(PLACED_DEF)
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(PYTHON) $(SCRIPTS)/area_breakdown.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) --netlist $(NETLIST) \
+	  --label placed > $(OWN_DIR)/area_placed.txt || status=1; \
+	if [ -f $(FINAL_DIR)/6_final.def ]; then \
+	  $(PYTHON) $(SCRIPTS)/area_breakdown.py --def $(FINAL_DIR)/6_final.def --lef $(LAYOUT_LEFS) --netlist $(NETLIST) \
+	    --label routed > $(OWN_DIR)/area_routed.txt || status=1; \
+	else echo "FAIL area breakdown: no final layout in $(FINAL_DIR)"; status=1; fi; \
+	head -20 $(OWN_DIR)/area_placed.txt $(OWN_DIR)/area_routed.txt; exit $$status
+
 # reset release networks on the final layout, one corner a run
 .PHONY: reset-report
 reset-report: THREADS = 4

@@ -660,8 +660,10 @@ Test and clock gating
 
 Full scan has eight chains: ``scan_in[0]`` to ``scan_in[6]`` for the ``clk``
 domain and ``scan_in[7]`` for the ``pclk`` domain, so no chain mixes clocks
-and no lockup latch is needed. Flops are swapped to scan flops after the
-floorplan and stitched by location after the first global placement. No chain
+and no lockup latch is needed. Flops are swapped to scan flops
+(sg13g2_sdfrbpq_1, which has no inverted output and takes 63.5 um2 against
+68.9 um2) after the floorplan and stitched by location after the first global
+placement. No chain
 ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
 synchronizers. Every clock gate is an sg13g2_slgcp_1 with ``scan_en`` on its
 test enable, so shift clocks every flop. Synthesis ties the test enable of the
@@ -767,6 +769,10 @@ Utilization is macro and standard-cell area (fill excluded) over the core
 area, measured after placement: 45.8% placed and 46.5% routed at freeze. The
 equalizer added after freeze raised it to 49.5% placed and 50.5% routed on
 the same outline (run ``layout_5``), which routes clean and meets timing.
+Changes to what the flow adds brought it back to 48.1% placed (run
+``layout_7``). The rest lies in the scan flops (48% of the cell area) and the
+synthesized logic (44%), so 46% needs RTL that holds fewer registers or less
+logic, and stays open.
 
 .. code-block:: text
 
@@ -838,6 +844,24 @@ Placed slow-corner timing with scan flops, clock gates, derates and
 uncertainty must be within 5% of the period (no worse than -0.435 ns) before
 routing.
 
+The two reset release nets, from the test-mode multiplexer behind each reset
+synchronizer to the asynchronous clears, are built as trees by a script of
+the flow at the end of placement, ahead of any setup repair, like the clock
+tree. The script clusters the clears by location into groups of at most
+eight, puts a buffer at each group's centre and repeats up to the root, sizes
+each buffer by its load (buf_4, buf_8 or buf_16), and marks the trees so that
+later repairs leave them. Left to the repairs, the ``clk`` network grew into
+chains about 40 buffers deep whose recovery check into back-end B was the
+worst setup-type path of the block. ``make reset-report`` gives the buffers,
+levels, worst arrival, spread and recovery and removal slack of both networks
+at both corners on the final layout.
+
+Pins of one macro that are tied to the same level share one tie cell, up to
+the fanout limit of eight, in the order of the pins along the macro's edge.
+Timing-driven placement weights nets by slack, and the buffers of its trial
+repairs are not kept; the netlist's buffers are removed ahead of placement
+and not repaired on the floorplan, which has no wires yet.
+
 ECOs designed in
 ----------------
 
@@ -858,7 +882,11 @@ stage notes the source flop and inversion of every scan input and scan
 output before the patch and puts a changed link back through a new buffer or
 inverter. A repair buffer that carries a held net to new loads is placed
 beside the net's old driver, so that a held driver, such as the ``inv_1`` on
-a bank enable, gains no wire.
+a bank enable, gains no wire. New registers where the first one's output drives only the
+second one's data input are the stages of a synchronizer: the two take one
+clock leaf with room for both and abut, so that no wire takes time from the
+resolution. ``make sync-report`` gives the distance and setup slack between
+the stages of every synchronizer of the three revisions.
 
 ECO A
 ~~~~~

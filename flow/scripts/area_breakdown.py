@@ -8,9 +8,8 @@ if they do not.
 
 Classes: scan flops and clock gates by unit; the logic that synthesis wrote,
 by unit and at its synthesized size; the area that sizing added to or took
-from those cells; the cells that the layout added, by the name that the step
-gave them; and, across these, the buffers and inverters that the layout added
-on the two reset release nets. The unit of a logic cell is that of the first
+from those cells; and the cells that the layout added, by the name that the
+step gave them, the reset release trees of the flow's script among them. The unit of a logic cell is that of the first
 register, macro or output port that it drives, found backwards from each.
 """
 import argparse
@@ -25,10 +24,10 @@ FLOP = re.compile(r"sg13g2_s?dfrb")
 GATE = re.compile(r"sg13g2_s?lgcp")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
-RESET_ROOTS = ("u_rst_clk.", "u_rst_pclk.")
 
 # names that the layout's steps give the cells they add
 ADDED = [
+    ("reset release trees", re.compile(r"^u_rst_p?clk_reset_")),
     ("hold repair", re.compile(r"hold\d+$")),
     ("clock tree", re.compile(r"(clkbuf|clkload|clknet|cts)")),
     ("port buffers", re.compile(r"(input|output)\d+$")),
@@ -159,27 +158,6 @@ def main():
         for upstream in inputs_of[inst]:
             frontier.append((upstream, unit))
 
-    # the reset release nets: from each synchronizer's output through the
-    # buffers and inverters that the layout added, up to the first other cell
-    reset_cells = set()
-    starts = [net for net, source in driver.items()
-              if source[0] != "PIN" and source[0].startswith(RESET_ROOTS) and FLOP.match(components[source[0]]["master"])]
-    reset_levels = {}
-    stack = [(net, 0) for net in starts]
-    while stack:
-        net, level = stack.pop()
-        for inst, _pin in loads[net]:
-            if inst == "PIN" or inst in reset_cells or inst not in counted:
-                continue
-            comp = counted[inst]
-            if BUFFER.match(comp["master"]) and inst not in synth:
-                reset_cells.add(inst)
-                reset_levels[inst] = level + 1
-                for out_net, source in ((n, s) for n, s in driver.items() if s[0] == inst):
-                    stack.append((out_net, level + 1))
-    # faster lookup for the loop above would index drivers by instance; the
-    # reset nets are few, so the scan stays short in practice
-
     table = collections.defaultdict(lambda: [0, 0.0])
     sizing = [0, 0.0]
     for name, comp in counted.items():
@@ -194,10 +172,7 @@ def main():
                 sizing[0] += 1
                 sizing[1] += delta
             continue
-        if name in reset_cells:
-            key = ("reset release network (added)", "")
-        else:
-            key = (label, unit)
+        key = (label, unit)
         table[key][0] += 1
         table[key][1] += area(comp["master"])
     if sizing[0]:
@@ -224,11 +199,6 @@ def main():
     for (label, unit), (count, cell_area) in rows:
         if unit:
             print(f"{label + ', ' + unit:44s} {count:8d} {cell_area:11.0f} {100 * cell_area / total:6.1f}%")
-    if reset_levels:
-        print()
-        print(f"reset release network: {len(reset_cells)} added buffers and inverters, "
-              f"at most {max(reset_levels.values())} levels deep")
-
 
 if __name__ == "__main__":
     main()
