@@ -122,6 +122,15 @@ the standard-cell area without fill.
      - 0
      - 1,633,611
      - `Release run 2 <release_2.rst>`_
+   * - ``layout_7``
+     - GDS of all three revisions: less added area, reset release trees
+     - +0.466
+     - 0
+     - +0.084
+     - 210 on 139
+     - 0
+     - 1,554,946
+     - `Layout 7 <layout_7.rst>`_, `Utilization <utilization.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
