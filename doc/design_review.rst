@@ -225,10 +225,13 @@ Bench runs are named as in the testbench's run table, and cases as in
        the sums are released, and then starts as after any enable. Because
        the start, and with it the capture of the configuration, can now come
        long after the enable, the interface forbids configuration writes
-       from the enable until ``STATUS.busy`` reads 1. No run writes the
-       configuration in that time.
+       from the enable until ``STATUS.busy`` reads 1. The interface states
+       the outcome of such a write: the old or the new value at this start,
+       bit by bit in silicon, with the record's framing kept.
      - second part of run ``backpressure``, which a copy of the RTL without
-       the interlock fails
+       the interlock fails; its third part writes ``FIRST_SC`` after the
+       enable, while busy, and while the start waits, and a copy of the RTL
+       that reads the configuration again while enabled fails it
    * - E5
      - Q3.13 ends at -12 dB, and per-component saturation of C = 0.2 at 30
        degrees gives (4.0, -2.5) for (4.33, -2.5).
