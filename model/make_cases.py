@@ -406,6 +406,49 @@ def floored_d2(rng):
     return config, plans, case
 
 
+INVERTED_REFERENCE_RB = 21
+INVERTED_DATA_RB = 10
+INVERTED_BLOCKS = (0, 5, INVERTED_DATA_RB)
+
+# Fd.re one step above the bottom of its range, and a 64QAM point sliced 0.7 short of a
+# threshold that Fd.re = -32,768 meets exactly. The reference bin lies opposite its points, so P
+# of symbol 0 is real and negative, and the bins make it exactly -2^25. One reference block and
+# three 64QAM blocks, with bin 128 at the outer level in pass 1, give Q = 268,386,816, whose top
+# 15 bits are 32,762, so F = Fd = (-32762, 0) with a shift of 12. Pass 2 slices (474, 474) to
+# -3791.3 per axis, short of the threshold 3792 = 474 x 8. Bin 0 stays at the inner level and
+# trims P, and the axes of the two bins differ so that P_im = 896 normalizes to 0. Symbol 1 puts
+# bin 128 on the level-5 point, so its residual depends on the decision of symbol 0.
+INVERTED_SYMBOLS = [
+    {0: (94, 100), 128: (474, 474), 256: (-6538, -6539)},
+    {0: (94, 100), 128: (395, 395), 256: (-6538, -6539)},
+]
+
+
+def inverted_p25(rng):
+    # a factor of 10 in pass 1 puts bin 128 at the outer level and bin 0 at the inner one
+    config = model.Config(early_normal=4, late_normal=20, early_long=4, late_long=28,
+                          rb_field=25, first_sc=0, cp_normal=36, cp_long=44,
+                          gain_mantissa=0x5000, gain_shift=11)
+    samples = dropped_preroll(config.cp_normal)
+
+    # an empty training slot, so that the 64QAM blocks reach the sums of the next slot
+    plans = [SymbolPlan(codes=[0] * 25, long=True, number=0, first=True, last=True)]
+    words = exact_symbol(INVERTED_SYMBOLS[0], config.cp_long)
+    samples += [(3, words[0])] + [(0, word) for word in words[1:]]
+    for number, bins in enumerate(INVERTED_SYMBOLS):
+        row = [3 if rb in INVERTED_BLOCKS else 0 for rb in range(25)]
+        row[INVERTED_REFERENCE_RB] = 5
+        long = number == 0
+        plans.append(SymbolPlan(codes=row, long=long, number=number, first=number == 0,
+                                last=number == len(INVERTED_SYMBOLS) - 1,
+                                reference_signs={INVERTED_REFERENCE_RB: 0}))
+        words = exact_symbol(bins, config.cp_long if long else config.cp_normal)
+        samples += [(3 if long else 1, words[0])] + [(0, word) for word in words[1:]]
+    samples += silence(64)
+    case = ofdm.Case(samples, descriptor_stream(plans, 25), [], 0)
+    return config, plans, case
+
+
 CROWDED_SPACING = 160
 CROWDED_SYMBOLS = 14
 CROWDED_QUIET = 5
@@ -474,6 +517,7 @@ CASES = [
     ("enable_first", enable_first, 114),
     ("channel_step", channel_step, 115),
     ("crowded_shift", crowded_shift, 111),
+    ("inverted_p25", inverted_p25, 116),
 ]
 
 
@@ -696,6 +740,16 @@ while window A begins with four nonzero samples. Window B then finds P = 0
 and skips the factor solve, finishes the symbol first and takes the next
 symbol start before window A does.
 
+``inverted_p25`` is built from exact bins in the same way, with an empty slot
+first. In symbol 0 of the second slot the reference bin on subcarrier 256 lies
+opposite its points, so P is real and exactly -2^25, and Q = {inverted_q}
+has {inverted_q_norm} in its top 15 bits. The solve gives F = {inverted_factor}
+with a shift of {inverted_shift}, and Fd equals F because Cm = 1. Pass 2 then
+slices the 64QAM point on subcarrier 128 to {inverted_slice}, one below the
+threshold of 3792 that a factor of -32,768 would meet exactly, and decides it
+at level 5. Symbol 1 puts the subcarrier on the level-5 point, so its trace
+word and the slot code depend on that one decision.
+
 Equalizer cases
 ---------------
 
@@ -813,6 +867,9 @@ CONTENT = {
                     "unused in slot 3",
     "crowded_shift": "the streams of crowded_s5 with FIRST_SC one resource block higher, "
                      "for a second configuration of the same samples",
+    "inverted_p25": "bins 0, 128 and 256 set exactly, an empty slot, then a slot whose "
+                    "reference bin turns F to (-32762, 0) and slices a 64QAM point one below "
+                    "a threshold",
 }
 
 
@@ -929,6 +986,15 @@ def generate(out_dir):
 
     details["floored_d"] = built_cases["floored_d2"]["records"][1].window_a.raw_d[0]
     details["crowded_spacing"] = CROWDED_SPACING
+    backend = built_cases["inverted_p25"]["engine"].backends[1]
+    step = backend.trace[1]
+    q = sum(x[0] ** 2 + x[1] ** 2 for _, x in step["pass1"])
+    details["inverted_q"] = f"{q:,}"
+    details["inverted_q_norm"] = f"{q >> (q.bit_length() - 15):,}"
+    details["inverted_factor"] = "({}, {})".format(*step["decision_factor"])
+    details["inverted_shift"] = step["shift"]
+    details["inverted_slice"] = "({}, {})".format(
+        *next(z for j, z in step["equalized"][1] if j == 128))
     details["crowded_quiet"] = CROWDED_QUIET
 
     (out_dir / "README.rst").write_text(readme(summaries, details))

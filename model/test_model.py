@@ -920,3 +920,25 @@ def test_committed_cases_are_current(generated):
     assert names == committed
     for name in names:
         assert filecmp.cmp(folder / name, CASES_DIR / name, shallow=False), name
+
+
+def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
+    item = make_cases.build_case("inverted_p25")
+    step = item["engine"].backends[1].trace[1]
+    assert step["decision_factor"] == (-32762, 0)
+    assert step["shift"] == 12
+    assert dict(step["equalized"][1])[128] == (-3791, -3791)
+    assert model.apply((474, 474), (-32768, 0), 12) == (-3792, -3792)
+
+    # the low end of the clamp moved up by 8, as in the RTL's Z_MIN with bit 3 inverted
+    formed = model.WindowBackend.formed_decision_factor
+
+    def clamped(backend):
+        re, im = formed(backend)
+        return (-32768 if -32768 < re < -32760 else re), im
+
+    monkeypatch.setattr(model.WindowBackend, "formed_decision_factor", clamped)
+    changed = make_cases.build_case("inverted_p25")["records"][1]
+    record = item["records"][1]
+    assert changed.window_b.slot_code != record.window_b.slot_code
+    assert changed.window_b.codes[128] != record.window_b.codes[128]

@@ -1591,10 +1591,10 @@ module yambio_evm_tb;
   endtask
 
   task automatic test_cases();
-    string names [9];
+    string names [10];
 
     names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
-              "ripple_band_64", "ripple_band_256", "channel_step"};
+              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25"};
     start_fresh();
     foreach (names[n]) begin
       load_case(names[n]);
