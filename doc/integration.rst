@@ -21,8 +21,8 @@ sign-off reads.
      - layout read
      - target
    * - ``base``
-     - the equalizer and clock-gating revision, signed off in run
-       ``release_1``
+     - the equalizer and clock-gating revision, signed off with both ECOs
+       in release 1.0 (run ``release_3``)
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``

@@ -112,7 +112,7 @@ the standard-cell area without fill.
      - 246 on 140
      - 0
      - as above
-     - `Release 1.0 <release_1.rst>`_
+     - `Release run 1 <release_1.rst>`_
    * - ``release_2``
      - clean rebuild of commit 326150c under the release bars
      - +0.819
@@ -131,6 +131,15 @@ the standard-cell area without fill.
      - 0
      - 1,554,946
      - `Layout 7 <layout_7.rst>`_, `Utilization <utilization.rst>`_
+   * - ``release_3``
+     - release 1.0: clean rebuild of commit 95d319b, SIGNOFF PASS on all three
+     - +0.466
+     - 0
+     - +0.084
+     - 210 on 139
+     - 0
+     - 1,554,946
+     - `Release 1.0 <release_3.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).

@@ -1,5 +1,5 @@
-Release 1.0: clean rebuild of the three revisions
-=================================================
+Release run 1: a first clean rebuild of the three revisions
+===========================================================
 
 ``make signoff`` ran on a fresh clone of commit 38fa065, with an empty build
 folder and an empty HOME, and took 1 hour 46 minutes. It rebuilt the base,
