@@ -21,7 +21,8 @@ on the placed design::
     PASS: 0 of the checks failed, 1 open on the pending list
 
 So the sign-off's release bars, under which an open item fails, were not
-used, and ``make release`` was not run.
+used, ``make release`` was not run, and the block is not signed off while
+the row stands.
 
 .. image:: release_3.png
    :width: 480
