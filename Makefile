@@ -100,7 +100,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(PLACED_DEF)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(config_head),$(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl)
+	$(call content_stamp,$(config_head),$(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl \
+	  $(SCRIPTS)/sync_pairs.tcl $(SCRIPTS)/reset_tree.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	rm -f $(RESULTS)/3_*
@@ -165,7 +166,7 @@ cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$(call config_part,clock tree,global route),$(RESULTS)/3_place.odb $(SDC) \
-	  $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/clock_leaves.tcl)
+	  $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/sync_pairs.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	rm -f $(RESULTS)/4_*

@@ -1,6 +1,10 @@
 # leaves held for the ECO flops
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
+# synchronizer stages on one leaf
+source [file join [file dirname [info script]] sync_pairs.tcl]
+sync_share_leaves
+
 # Port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1

@@ -1,3 +1,8 @@
+# synchronizer stages side by side, ahead of the reset trees that the
+# release stages drive
+source [file join [file dirname [info script]] sync_pairs.tcl]
+sync_place_side_by_side
+
 # The reset release nets are built as trees of their own before any setup
 # repair, which otherwise strings them into chains across the die.
 source [file join [file dirname [info script]] reset_tree.tcl]
