@@ -159,7 +159,11 @@ unrotated symbol, so the bins carry no phase ramp and the window's samples,
 and so its EVM, are unchanged. The reader starts when its FFT path is idle and
 the ring holds the last sample of the window (address s + o + 511). It issues
 one read a cycle when granted, and the samples reach the FFT path in order
-through two register stages, marked valid and last.
+through two register stages, marked valid and last. The first stage holds
+only the word of the bank that the reader read, which is the bank below its
+current read address. The reader's position in the window is its read address
+minus its tail, and its rotation d follows from the window's prefix type,
+because the configuration holds while the engine is enabled.
 
 Each reader keeps a tail, the address s + o of the window that it is reading
 or will read next. The ring's fill is the write pointer minus the oldest of the
@@ -169,7 +173,9 @@ two starts closer together than the difference of the offsets. The writer may st
 while the fill is below 1,024, so a sample that a reader still needs is never
 overwritten. Free space is 1,024 minus the fill, and the arbiter also receives
 the slice occupancy, so that ECO A counts free space with the samples already
-accepted. A cycle in which the slice holds a sample and the ring is full is a
+accepted. The free space is formed in one stage, with the oldest of the tails
+and the queued start chosen by comparing them with one another, and is
+registered twice, so that it trails the pointers by two cycles. A cycle in which the slice holds a sample and the ring is full is a
 capture-full event.
 
 Symbol pairing
@@ -210,7 +216,17 @@ A descriptor is one symbol, a sequence of 32-bit words ending with
 Resource blocks at or above ``CONFIG.rb_count`` are ignored. Reference words
 beyond the number of reference resource blocks are ignored, and a reference
 resource block without a word uses all signs positive. Words after the 30th
-are accepted and ignored. The descriptor store holds one descriptor in flops.
+are accepted and ignored. The descriptor store holds one descriptor in flops,
+as one 24-bit cell for each resource block and a flag for each reference
+resource block whose word has arrived. A flagged cell holds the signs of its
+word, and its code is 5. Every other cell holds its block's code in bits
+[3:0], which the header clears. Each back-end's resource block number is
+registered ahead of the read multiplexers, so code and signs appear one
+cycle after the number, as registered outputs would, because the store does
+not change between a symbol's first read and its release. The input slice
+holds two words. Its second entry fills only while the store is full, and
+the word ahead of it is then the next header, of which bits [6:4] and
+``dsc_last`` are kept.
 It accepts a descriptor once both back-ends have finished the symbol before,
 which leaves about 2,800 cycles for it to arrive. A back-end that reaches
 pass 1 without a complete descriptor for its symbol stalls, and that is a
@@ -254,8 +270,23 @@ round(-16384 sin(2 pi k / 512))) with round(x) = floor(x + 0.5). Each path's
 64x64 macro holds W_m in bits [31:0] and W_(m+64) in bits [63:32] of word m
 (m = 0 to 63). An index k of 128 or more uses W_(k-128) times -j, that is
 (im, -re). Software writes the table through ``TWIDDLE_ADDR`` and
-``TWIDDLE_DATA`` while the engine is disabled. Twiddle reads are issued ahead
-of the data reads, so the macro's read time is off the recursion.
+``TWIDDLE_DATA`` while the engine is disabled. The twiddle macro is read in
+the cycle of the data reads, and its word is registered once, with the
+operands.
+
+In the load the sample takes the place of operand b and the twiddle register
+holds (16384, 0), so the sample passes through the multiplier and gives
+exactly 2^14 b. Each partial product is held in W + 8 bits, since its top bit
+always equals the bit below. The product sum keeps t from bit 14 up, with a
+flag set when bits 13 to 0 are not all zero. Because a 2^14 + 2^14 is zero
+below bit 14, the flag never carries into a + t and takes exactly one from
+a - t, so results and saturation events are those of the full sum. Write data
+goes to the banks from the output adders without a register, because the
+banks' data setup time is negative. The write address and enable stay
+registered. The pipeline carries only the bank 0 word address, and the other
+is formed from their difference, held once per issue, which is valid while
+the stage gap is three slots or more (it is five). The write into the banks
+follows the read by six cycles.
 
 The bins stay in the banks until the back-end has finished pass 2, and the
 back-end reads bin k at address k.
@@ -320,7 +351,10 @@ symbol with no used subcarrier keeps the factor of the symbol before:
     s  = clamp(14 + k - j, 0, 31)
 
 u is then conj(P) / |P| in Q2.14, and F = u g 2^-s is Q conj(P) / |P|^2, which
-maps a bin to constellation units. The slot gain (gs, ss) is set to the
+maps a bin to constellation units. The three divisions (u.re, u.im and g)
+take turns on one divider, 18 cycles each, and one 38-bit register holds in
+turn |p.re| and |p.im|, the scaled p and the radicand of the square root, so
+the solve takes 115 cycles. The slot gain (gs, ss) is set to the
 factor's (g, s) after the solve of the first symbol of a slot, and again after
 each solve that loads a factor until one has loaded in the slot. It is
 therefore the gain of the slot's first symbol that carried data.
@@ -449,7 +483,10 @@ window's sums 0, bits [31:0] and [63:32], each with re in its low half. Pass 1
 reads one such word every two subcarriers. Pass 2 reads it once for each pair
 that has a used subcarrier, ahead of that pair's sums, and takes a pair in
 five cycles of the port: the pair word, and a read and a write of each
-subcarrier's sums. The reduction reads
+subcarrier's sums. The odd subcarrier of a pair is issued three cycles after
+the even one. Each sums word read back and its terms stay in their registers
+until the write, so the updated word is formed in the cycle of the write and
+goes to the macros from the saturating adders without a register. The reduction reads
 each pair's word before it writes it, in a cycle between its sums reads, so
 that it can keep an earlier equalizer.
 
@@ -545,12 +582,24 @@ in cycles between its sums reads of that window. At the end of the slot it
 computes each window's Cm with one more division and two more equalizer
 products.
 
-The reduction has one shared pipelined 32x32 multiplier, which forms Sxx Szz,
-Szx.re^2, Szx.im^2 and Sxx (1024 + m) for each subcarrier, a pipelined 16x12
-multiplier for the equalizer products, and one shared divider on the
-normalized 16-bit mantissas. The divider gives the 12 top quotient bits in
-two halves, each on its own pipeline stage, so it accepts a division every
-two cycles, and it takes two divisions for each subcarrier (the code and r).
+The reduction has one shared pipelined 32x32 multiplier with a latency of
+three cycles, which forms Sxx Szz, Szx.re^2, Szx.im^2 and Sxx (1024 + m) for
+each subcarrier, a pipelined 16x12 multiplier for the equalizer products,
+and one shared divider on the normalized 16-bit mantissas. The divider gives
+the 12 top quotient bits in two halves, each on its own pipeline stage, so it
+accepts a division every two cycles, and it takes two divisions for each
+subcarrier (the code and r). M builds up in the denominator register as the
+squares leave the multiplier, and D is taken from Sxx Szz as it leaves, so
+neither product is held, and the weighted term is added to E as it leaves.
+A word's equalizer pair is written three groups after its sums were read.
+
+The word in the reduction's first stage is taken from the back-end's read
+registers, which hold the last word read. A window's sums are read again only
+an even number of groups after its last read, so each window's sums reads and
+equalizer reads fall in groups of one parity and never in the group that uses
+its word. Tzx is held in 41 bits, because 300 terms of at most 2^31 stay
+within (-2^40, 2^40), and Txx is normalized by its leading zeros when the
+slot's entry takes it.
 
 Result records
 ~~~~~~~~~~~~~~
@@ -606,14 +655,14 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - eight stages of 256 butterflies, with 8 cycles of drain each
      - 2,112
    * - pass 1 over 300 subcarriers with the equalizer, and pipeline
-     - 325
-   * - factor solve
-     - 80
+     - 324
+   * - factor solve, three divisions on one divider
+     - 115
    * - pass 2 at two cycles a subcarrier, one equalizer read a pair, and
        pipeline
      - 770
    * - total, against 4,000 required and 4,103 available
-     - 3,863
+     - 3,897
 
 .. list-table::
    :header-rows: 1
@@ -627,17 +676,17 @@ cycles of a 548-sample symbol at 15.36 Msps.
      - 2,400
    * - multiplier, normalizer, divider and equalizer latency, up to the
        last equalizer write, Cm of both windows and the release of the sums
-     - 90
+     - 82
    * - the two slot divisions and the summary
      - 40
    * - total, within a symbol time of 4,103
-     - 2,530
+     - 2,522
 
 The next slot's first symbol needs the equalizers at its pass 1, 2,688 cycles
 after its load began (load and FFT). Its load begins when its path's back-end
 has finished the slot's last pass 2, and the reduction starts when the later
-of the two back-ends has done so, so the sums are released 2,490 cycles after
-the later path finished. A path that finishes up to 198 cycles before the
+of the two back-ends has done so, so the sums are released 2,482 cycles after
+the later path finished. A path that finishes up to 206 cycles before the
 other therefore never waits. In the workload run both paths finish within a
 few cycles of each other. At the real rate window B's last sample arrives up
 to the difference of the offsets later (at most the long prefix of 44
@@ -770,9 +819,10 @@ area, measured after placement: 45.8% placed and 46.5% routed at freeze. The
 equalizer added after freeze raised it to 49.5% placed and 50.5% routed on
 the same outline (run ``layout_5``), which routes clean and meets timing.
 Changes to what the flow adds brought it back to 48.1% placed (run
-``layout_7``). The rest lies in the scan flops (48% of the cell area) and the
-synthesized logic (44%), so 46% needs RTL that holds fewer registers or less
-logic, and stays open.
+``layout_7``). The rest lay in the scan flops (48% of the cell area) and the
+synthesized logic (44%), and the area recovery of the RTL (see RTL freeze)
+took out 2,690 registers. The placed standard cells now take 1,311,702 um2,
+45.1% placed, against the 1,363,213 um2 that 46% allows.
 
 .. code-block:: text
 
@@ -828,8 +878,12 @@ uncertainty, the 512x64 read (6.45 ns clock to output) leaves about 1 ns of
 wire into its output flop, and the 256-word and 64-word reads (5.1 to 5.3 ns)
 about 2.5 ns. Every macro output therefore goes straight into a flop within
 50 um of its pins, with at most one mux level on the 256-word and 64-word
-macros and none on the 512x64. Every macro input comes from a flop or from
-the bank-select logic alone. The grant path from a request flop through the
+macros and none on the 512x64. Every address and enable input of a macro
+comes from a flop or from the bank-select logic alone. The data inputs of the
+sums macros and of the FFT banks come from the adders of the stage before,
+because their data setup time is negative (-0.94 to -0.40 ns on the 512x64 at
+the slow corner). The reduction's first stage reads the back-ends' read
+registers across the middle channel without a register of its own. The grant path from a request flop through the
 arbiter to a capture bank's enable has about 7 ns for about 750 um of wire.
 Multiplier stages are sized so that no stage exceeds 7.5 ns at placement. The
 descriptor input is registered at the west edge and taken to the centre in two
@@ -1107,5 +1161,14 @@ per-subcarrier equalizer, the requirement of clock gating throughout added
 gates at register level and unit gates that close while idle, and review case
 E4 added the interlock that holds a rising enable off while the reduction
 completes a record. Without the register-level gates the equalizer alone took
-the design to 95,152 cells. Synthesis now gives
-85,268 cells (11,202 registers, 766 clock gates).
+the design to 95,152 cells. Synthesis then gave 85,268 cells (11,202
+registers, 766 clock gates).
+
+A fourth change recovered area for the utilization target, with every result
+word unchanged. It narrows the registers whose dropped bits cannot change a
+result, takes the sums macros' and the FFT banks' write data from the adders,
+runs the solver's three divisions on one divider, reads the reduction's first
+operands from the back-ends' read registers, keeps a resource block's code
+and reference signs in one cell of the descriptor store, and passes the FFT
+load through the butterfly's multiplier. Synthesis now gives 81,830 cells
+(8,512 registers, 586 clock gates) and 2,408,719 um2 with the macros.
