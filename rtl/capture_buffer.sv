@@ -167,7 +167,6 @@ module capture_buffer (
 
   // readers
   logic [3:0][31:0] bank_rdata;
-  logic [3:0][31:0] bank_data;
   logic             busy_a;
   logic [10:0]      tail_a;
   logic             busy_b;
@@ -191,7 +190,7 @@ module capture_buffer (
     .rd_req        (rd_req_a),
     .rd_addr       (rd_addr_a),
     .rd_grant      (rd_grant_a),
-    .bank_data     (bank_data),
+    .bank_rdata    (bank_rdata),
     .busy          (busy_a),
     .tail          (tail_a),
     .ld_valid      (ld_valid_a),
@@ -217,7 +216,7 @@ module capture_buffer (
     .rd_req        (rd_req_b),
     .rd_addr       (rd_addr_b),
     .rd_grant      (rd_grant_b),
-    .bank_data     (bank_data),
+    .bank_rdata    (bank_rdata),
     .busy          (busy_b),
     .tail          (tail_b),
     .ld_valid      (ld_valid_b),
@@ -229,46 +228,51 @@ module capture_buffer (
   logic [10:0] gap_a;
   logic [10:0] gap_b;
   logic [10:0] gap_fifo;
-  logic [10:0] space_a;
-  logic [10:0] space_b;
-  logic [10:0] space_fifo;
+  logic        behind_a;
+  logic        behind_b;
+  logic        behind_fifo;
+  logic [10:0] lead_a_b;
+  logic [10:0] lead_a_fifo;
+  logic [10:0] lead_b_fifo;
   logic [10:0] space_next;
+  logic [10:0] space_early;
 
   assign gap_a    = tail_a - write_ptr;
   assign gap_b    = tail_b - write_ptr;
   assign gap_fifo = oldest_addr - write_ptr;
 
-  // space in two register stages, so it trails the pointers by two cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      space_a    <= 11'd1024;
-      space_b    <= 11'd1024;
-      space_fifo <= 11'd1024;
-    end else if (!engine_on) begin
-      space_a    <= 11'd1024;
-      space_b    <= 11'd1024;
-      space_fifo <= 11'd1024;
+  // Only a tail behind the write pointer limits the space, to gap[9:0]; a
+  // window that starts ahead of it holds nothing yet. Two such spaces differ
+  // by the difference of their tails, which fits the signed range, so the
+  // tails are compared beside the gaps rather than after them.
+  assign behind_a    = busy_a && gap_a[10];
+  assign behind_b    = busy_b && gap_b[10];
+  assign behind_fifo = oldest_valid && gap_fifo[10];
+
+  assign lead_a_b    = tail_a - tail_b;
+  assign lead_a_fifo = tail_a - oldest_addr;
+  assign lead_b_fifo = tail_b - oldest_addr;
+
+  always_comb begin
+    if (behind_a && (!behind_b || lead_a_b[10]) && (!behind_fifo || lead_a_fifo[10])) begin
+      space_next = {1'b0, gap_a[9:0]};
+    end else if (behind_b && (!behind_fifo || lead_b_fifo[10])) begin
+      space_next = {1'b0, gap_b[9:0]};
+    end else if (behind_fifo) begin
+      space_next = {1'b0, gap_fifo[9:0]};
     end else begin
-      // a window that starts ahead of the write pointer holds nothing yet
-      space_a    <= (!busy_a || (!gap_a[10] && gap_a[9:0] != 10'd0)) ? 11'd1024 : {!gap_a[10], gap_a[9:0]};
-      space_b    <= (!busy_b || (!gap_b[10] && gap_b[9:0] != 10'd0)) ? 11'd1024 : {!gap_b[10], gap_b[9:0]};
-      space_fifo <= !oldest_valid ? 11'd1024 : {!gap_fifo[10], gap_fifo[9:0]};
+      space_next = 11'd1024;
     end
   end
 
-  always_comb begin
-    logic a_below_b;
-    logic a_below_fifo;
-    logic b_below_fifo;
-    a_below_b    = space_a <= space_b;
-    a_below_fifo = space_a <= space_fifo;
-    b_below_fifo = space_b <= space_fifo;
-    if (a_below_b && a_below_fifo) begin
-      space_next = space_a;
-    end else if (!a_below_b && b_below_fifo) begin
-      space_next = space_b;
+  // space in two register stages, so it trails the pointers by two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space_early <= 11'd1024;
+    end else if (!engine_on) begin
+      space_early <= 11'd1024;
     end else begin
-      space_next = space_fifo;
+      space_early <= space_next;
     end
   end
 
@@ -313,7 +317,7 @@ module capture_buffer (
       write_ptr    <= write_ptr + {10'd0, write_fire};
       write_fire_1 <= write_fire;
       write_fire_2 <= write_fire_1;
-      space        <= space_next;
+      space        <= space_early;
       full_q       <= full_now;
       full_event   <= full_now && !full_q;
     end
@@ -375,10 +379,5 @@ module capture_buffer (
     .wdata (head_data),
     .rdata (bank_rdata[3])
   );
-
-  // first read stage, next to the banks
-  always_ff @(posedge clk) begin
-    bank_data <= bank_rdata;
-  end
 
 endmodule

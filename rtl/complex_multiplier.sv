@@ -20,25 +20,23 @@ module complex_multiplier #(
   logic signed [PRODUCT_WIDTH-1:0] im_im;
   logic signed [PRODUCT_WIDTH-1:0] re_im;
   logic signed [PRODUCT_WIDTH-1:0] im_re;
-  logic signed [SUM_WIDTH-1:0]     bias_q;
 
   // partial products
   always_ff @(posedge clk) begin
-    re_re  <= a_re * b_re;
-    im_im  <= a_im * b_im;
-    re_im  <= a_re * b_im;
-    im_re  <= a_im * b_re;
-    bias_q <= bias;
+    re_re <= a_re * b_re;
+    im_im <= a_im * b_im;
+    re_im <= a_re * b_im;
+    im_re <= a_im * b_re;
   end
 
-  // a * b, or a * conj(b)
+  // a * b, or a * conj(b), with the bias given a cycle after the operands
   always_ff @(posedge clk) begin
     if (CONJUGATE) begin
-      p_re <= SUM_WIDTH'(re_re) + SUM_WIDTH'(im_im) + bias_q;
-      p_im <= SUM_WIDTH'(im_re) - SUM_WIDTH'(re_im) + bias_q;
+      p_re <= SUM_WIDTH'(re_re) + SUM_WIDTH'(im_im) + bias;
+      p_im <= SUM_WIDTH'(im_re) - SUM_WIDTH'(re_im) + bias;
     end else begin
-      p_re <= SUM_WIDTH'(re_re) - SUM_WIDTH'(im_im) + bias_q;
-      p_im <= SUM_WIDTH'(re_im) + SUM_WIDTH'(im_re) + bias_q;
+      p_re <= SUM_WIDTH'(re_re) - SUM_WIDTH'(im_im) + bias;
+      p_im <= SUM_WIDTH'(re_im) + SUM_WIDTH'(im_re) + bias;
     end
   end
 

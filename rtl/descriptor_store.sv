@@ -34,8 +34,11 @@ module descriptor_store (
   localparam logic [3:0] CODE_REFERENCE = 4'd5;
   localparam logic [2:0] WORD_REFERENCE = 3'd5;
 
-  // input slice
-  logic [32:0] slice_entry [2];
+  // input slice. A second word waits only while the store is full, and the
+  // head is then the next descriptor's header, so the head moves to a narrow
+  // entry that keeps the header fields and the last flag alone.
+  logic [32:0] slice_word;
+  logic [3:0]  slice_header;
   logic [1:0]  slice_count;
   logic [1:0]  slice_count_next;
   logic        push;
@@ -44,8 +47,8 @@ module descriptor_store (
   logic        head_last;
 
   assign push      = dsc_valid && dsc_ready;
-  assign head_data = slice_entry[0][31:0];
-  assign head_last = slice_entry[0][32];
+  assign head_data = (slice_count == 2'd2) ? {25'd0, slice_header[2:0], 4'd0} : slice_word[31:0];
+  assign head_last = (slice_count == 2'd2) ? slice_header[3] : slice_word[32];
 
   always_comb begin
     slice_count_next = slice_count;
@@ -71,22 +74,13 @@ module descriptor_store (
     end
   end
 
+  // ready is low whenever two words wait, so no word arrives then
   always_ff @(posedge clk) begin
-    if (take) begin
-      if (slice_count == 2'd2) begin
-        slice_entry[0] <= slice_entry[1];
-      end else if (push) begin
-        slice_entry[0] <= {dsc_last, dsc_data};
-      end
-      if (push) begin
-        slice_entry[1] <= {dsc_last, dsc_data};
-      end
-    end else if (push) begin
-      if (slice_count == 2'd0) begin
-        slice_entry[0] <= {dsc_last, dsc_data};
-      end else begin
-        slice_entry[1] <= {dsc_last, dsc_data};
-      end
+    if (push && !take && (slice_count == 2'd1)) begin
+      slice_header <= {slice_word[32], slice_word[6:4]};
+    end
+    if (push) begin
+      slice_word <= {dsc_last, dsc_data};
     end
   end
 
@@ -146,44 +140,42 @@ module descriptor_store (
   assign avail_a = full && synced && !done_seen_a;
   assign avail_b = full && synced && !done_seen_b;
 
-  // header and codes
-  logic [3:0] codes [RB_MAX];
-
+  // header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first        <= 1'b0;
       final_symbol <= 1'b0;
       dc_skip      <= 1'b0;
-      for (int r = 0; r < RB_MAX; r++) begin
-        codes[r] <= 4'd0;
-      end
     end else if (take && (word_index == 3'd0)) begin
       first        <= head_data[4];
       final_symbol <= head_data[5];
       dc_skip      <= head_data[6];
-      for (int r = 0; r < RB_MAX; r++) begin
-        codes[r] <= 4'd0;
-      end
-    end else if (take) begin
-      for (int r = 0; r < RB_MAX; r++) begin
-        if (word_index == 3'(1 + r / 8)) begin
-          codes[r] <= head_data[4 * (r % 8) +: 4];
-        end
-      end
+    end
+  end
+
+  // Each resource block has one cell. A reference block that has received its
+  // word holds the signs there, and its code is implied. Every other block
+  // holds its code in bits [3:0].
+  logic [3:0]        cell_low [RB_MAX];
+  logic [23:4]       cell_high [RB_MAX];
+  logic [3:0]        codes [RB_MAX];
+  logic [RB_MAX-1:0] ref_valid;
+
+  always_comb begin
+    for (int r = 0; r < RB_MAX; r++) begin
+      codes[r] = ref_valid[r] ? CODE_REFERENCE : cell_low[r];
     end
   end
 
   // reference words fill the reference blocks in order; a word that finds no open
   // block, which includes every word after the 30th, is dropped
-  logic [RB_MAX-1:0] ref_valid;
   logic [RB_MAX-1:0] ref_open;
   logic [RB_MAX-1:0] ref_target;
-  logic [23:0]       ref_store [RB_MAX];
   logic              ref_take;
 
   always_comb begin
     for (int r = 0; r < RB_MAX; r++) begin
-      ref_open[r] = (codes[r] == CODE_REFERENCE) && (5'(r) < cfg_rb_count) && !ref_valid[r];
+      ref_open[r] = (cell_low[r] == CODE_REFERENCE) && (5'(r) < cfg_rb_count) && !ref_valid[r];
     end
   end
 
@@ -200,56 +192,73 @@ module descriptor_store (
     end
   end
 
+  // codes arrive in words 1 to 4, before any reference word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RB_MAX; r++) begin
+        cell_low[r] <= 4'd0;
+      end
+    end else if (take && (word_index == 3'd0)) begin
+      for (int r = 0; r < RB_MAX; r++) begin
+        cell_low[r] <= 4'd0;
+      end
+    end else if (take) begin
+      for (int r = 0; r < RB_MAX; r++) begin
+        if (word_index == 3'(1 + r / 8)) begin
+          cell_low[r] <= head_data[4 * (r % 8) +: 4];
+        end
+        if (ref_take && ref_target[r]) begin
+          cell_low[r] <= head_data[3:0];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RB_MAX; r++) begin
       if (ref_take && ref_target[r]) begin
-        ref_store[r] <= head_data[23:0];
+        cell_high[r] <= head_data[23:4];
       end
     end
   end
 
-  // read ports
-  logic [3:0]  code_a_next;
-  logic [23:0] ref_a_next;
-  logic [3:0]  code_b_next;
-  logic [23:0] ref_b_next;
-
-  always_comb begin
-    code_a_next = 4'd0;
-    ref_a_next  = 24'd0;
-    code_b_next = 4'd0;
-    ref_b_next  = 24'd0;
-    for (int r = 0; r < RB_MAX; r++) begin
-      if (rb_a == 5'(r)) begin
-        if (5'(r) < cfg_rb_count) begin
-          code_a_next = codes[r];
-        end
-        if (ref_valid[r]) begin
-          ref_a_next = ref_store[r];
-        end
-      end
-      if (rb_b == 5'(r)) begin
-        if (5'(r) < cfg_rb_count) begin
-          code_b_next = codes[r];
-        end
-        if (ref_valid[r]) begin
-          ref_b_next = ref_store[r];
-        end
-      end
-    end
-  end
+  // read ports. The resource block is registered ahead of the multiplexers,
+  // which gives the same outputs as registering them, because the store does
+  // not change from the first read of a symbol to both back-ends' done.
+  logic [4:0] read_rb_a;
+  logic [4:0] read_rb_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_a <= 4'd0;
-      ref_a  <= 24'd0;
-      code_b <= 4'd0;
-      ref_b  <= 24'd0;
+      read_rb_a <= 5'd0;
+      read_rb_b <= 5'd0;
     end else begin
-      code_a <= code_a_next;
-      ref_a  <= ref_a_next;
-      code_b <= code_b_next;
-      ref_b  <= ref_b_next;
+      read_rb_a <= rb_a;
+      read_rb_b <= rb_b;
+    end
+  end
+
+  // indexed reads, so that the multiplexers form a tree rather than a chain
+  always_comb begin
+    code_a = 4'd0;
+    ref_a  = 24'd0;
+    code_b = 4'd0;
+    ref_b  = 24'd0;
+    if (read_rb_a < 5'(RB_MAX)) begin
+      if (read_rb_a < cfg_rb_count) begin
+        code_a = codes[read_rb_a];
+      end
+      if (ref_valid[read_rb_a]) begin
+        ref_a = {cell_high[read_rb_a], cell_low[read_rb_a]};
+      end
+    end
+    if (read_rb_b < 5'(RB_MAX)) begin
+      if (read_rb_b < cfg_rb_count) begin
+        code_b = codes[read_rb_b];
+      end
+      if (ref_valid[read_rb_b]) begin
+        ref_b = {cell_high[read_rb_b], cell_low[read_rb_b]};
+      end
     end
   end
 

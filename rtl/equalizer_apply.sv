@@ -9,7 +9,7 @@ module equalizer_apply (
 );
 
   // apply(y, e, 12) with e in Q4.12, in the three stages of factor_apply
-  localparam int SUM_WIDTH = 34;
+  localparam int SUM_WIDTH = 33;
 
   localparam logic signed [SUM_WIDTH-1:0] HALF  = 34'sd2048;
   localparam logic signed [SUM_WIDTH-1:0] Z_MAX = 32767;

@@ -14,9 +14,8 @@ module equalizer_multiplier (
     high <= 22'(a * $signed({1'b0, b[11:6]}));
   end
 
-  // a 16-bit signed value times a 12-bit quotient always fits in 28 bits
-  always_ff @(posedge clk) begin
-    product <= 28'(low) + (28'(high) <<< 6);
-  end
+  // a 16-bit signed value times a 12-bit quotient always fits in 28 bits, and
+  // the sum is left to the stage that takes it
+  assign product = 28'(low) + (28'(high) <<< 6);
 
 endmodule

@@ -12,7 +12,7 @@ module factor_apply #(
 );
 
   // wide enough for the product plus a rounding bias of up to 2^30
-  localparam int SUM_WIDTH = 34;
+  localparam int SUM_WIDTH = Y_WIDTH + 18;
 
   localparam logic signed [SUM_WIDTH-1:0] Z_MAX = 32767;
   localparam logic signed [SUM_WIDTH-1:0] Z_MIN = -32768;
@@ -23,11 +23,11 @@ module factor_apply #(
   logic [4:0]                  shift_1;
   logic [4:0]                  shift_2;
 
-  // rounding bias
+  // rounding bias, from the shift a cycle behind the operands
   always_comb begin
     bias = '0;
-    if (shift != 5'd0) begin
-      bias[6'(shift) - 6'd1] = 1'b1;
+    if (shift_1 != 5'd0) begin
+      bias[6'(shift_1) - 6'd1] = 1'b1;
     end
   end
 

@@ -27,7 +27,6 @@ module factor_solver (
     SQUARE,
     ROOT,
     DIVIDE,
-    LOAD,
     SLOT_GAIN,
     PRODUCT,
     FINISH
@@ -37,8 +36,8 @@ module factor_solver (
   logic [2:0] step;
 
   // factor and slot gain
-  logic signed [16:0] u_re;
-  logic signed [16:0] u_im;
+  logic signed [15:0] u_re;
+  logic signed [15:0] u_im;
   logic [14:0]        gain;
   logic [4:0]         shift;
   logic [14:0]        slot_gain;
@@ -46,9 +45,9 @@ module factor_solver (
   logic               slot_loaded;
   logic               loaded;
 
-  // normalization
-  logic [37:0]        magnitude_re;
-  logic [37:0]        magnitude_im;
+  // normalization, with |P.re| | |P.im|, the scaled P and then the radicand
+  // |p|^2 in one register
+  logic [37:0]        work;
   logic               empty;
   logic [5:0]         p_length;
   logic [5:0]         q_length;
@@ -56,30 +55,26 @@ module factor_solver (
   logic signed [6:0]  q_exponent;
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
-  logic [14:0]        scaled_q;
   logic signed [7:0]  shift_raw;
+  logic [4:0]         scaled_shift;
   logic [15:0]        abs_re;
   logic [15:0]        abs_im;
   logic               negative_re;
   logic               negative_im;
-  logic [31:0]        radicand;
 
   // shared multiplier, two cycles from operands to product
-  logic signed [17:0] product_a;
-  logic signed [17:0] product_b;
-  logic signed [35:0] product;
+  logic signed [16:0] product_a;
+  logic signed [16:0] product_b;
+  logic signed [33:0] product;
 
   // iterative units
   logic               root_start;
   logic [15:0]        root;
   logic               root_done;
   logic               divide_start;
-  logic [15:0]        quotient_re;
-  logic [15:0]        quotient_im;
-  logic [15:0]        quotient_gain;
+  logic [29:0]        numerator;
+  logic [15:0]        quotient;
   logic               divide_done;
-  logic               divide_im_done;
-  logic               divide_gain_done;
 
   function automatic logic [5:0] bit_length(input logic [37:0] value);
     logic [5:0] length;
@@ -110,6 +105,9 @@ module factor_solver (
 
   assign p_exponent = 7'(p_length) - 7'sd15;
   assign q_exponent = 7'(q_length) - 7'sd15;
+  assign shift_raw  = 8'sd14 + 8'(p_exponent) - 8'(q_exponent);
+  assign scaled_re  = work[15:0];
+  assign scaled_im  = work[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +116,7 @@ module factor_solver (
       done         <= 1'b0;
       root_start   <= 1'b0;
       divide_start <= 1'b0;
-      u_re         <= 17'sd16384;
+      u_re         <= 16'sd16384;
       u_im         <= '0;
       gain         <= 15'h4000;
       shift        <= 5'd14;
@@ -138,7 +136,7 @@ module factor_solver (
       done         <= 1'b0;
       root_start   <= 1'b0;
       divide_start <= 1'b0;
-      u_re         <= 17'sd16384;
+      u_re         <= 16'sd16384;
       u_im         <= '0;
       gain         <= init_gain;
       shift        <= init_shift;
@@ -193,29 +191,32 @@ module factor_solver (
         ROOT: begin
           if (root_done) begin
             divide_start <= 1'b1;
+            step         <= '0;
             state        <= DIVIDE;
           end
         end
 
+        // u.re, u.im and g in turn on the one divider
         DIVIDE: begin
           if (divide_done) begin
-            state <= LOAD;
+            step <= step + 1'b1;
+            unique case (step)
+              3'd0: begin
+                u_re         <= negative_re ? -16'(quotient) : 16'(quotient);
+                divide_start <= 1'b1;
+              end
+              3'd1: begin
+                u_im         <= negative_im ? 16'(quotient) : -16'(quotient);
+                divide_start <= 1'b1;
+              end
+              default: begin
+                gain   <= quotient[14:0];
+                loaded <= 1'b1;
+                shift  <= scaled_shift;
+                state  <= SLOT_GAIN;
+              end
+            endcase
           end
-        end
-
-        LOAD: begin
-          u_re   <= negative_re ? -17'(quotient_re) : 17'(quotient_re);
-          u_im   <= negative_im ? 17'(quotient_im) : -17'(quotient_im);
-          gain   <= quotient_gain[14:0];
-          loaded <= 1'b1;
-          if (shift_raw < 0) begin
-            shift <= 5'd0;
-          end else if (shift_raw > 8'sd31) begin
-            shift <= 5'd31;
-          end else begin
-            shift <= 5'(shift_raw);
-          end
-          state <= SLOT_GAIN;
         end
 
         // the slot keeps the gain of its first symbol that loaded a factor
@@ -261,15 +262,15 @@ module factor_solver (
 
   // multiplier operands
   always_ff @(posedge clk) begin
-    product_a <= 18'(abs_re);
-    product_b <= 18'(abs_re);
+    product_a <= 17'(abs_re);
+    product_b <= 17'(abs_re);
     if (state == SQUARE && step == 3'd1) begin
-      product_a <= 18'(abs_im);
-      product_b <= 18'(abs_im);
+      product_a <= 17'(abs_im);
+      product_b <= 17'(abs_im);
     end
     if (state == PRODUCT) begin
-      product_a <= 18'(step[0] ? u_im : u_re);
-      product_b <= 18'(step[1] ? slot_gain : gain);
+      product_a <= 17'(step[0] ? u_im : u_re);
+      product_b <= 17'(step[1] ? slot_gain : gain);
     end
   end
 
@@ -277,19 +278,22 @@ module factor_solver (
   always_ff @(posedge clk) begin
     unique case (state)
       MAGNITUDE: begin
-        magnitude_re <= p_re[37] ? 38'(-p_re) : 38'(p_re);
-        magnitude_im <= p_im[37] ? 38'(-p_im) : 38'(p_im);
-        empty        <= (p_re == '0 && p_im == '0) || q == '0;
+        work  <= (p_re[37] ? 38'(-p_re) : 38'(p_re)) | (p_im[37] ? 38'(-p_im) : 38'(p_im));
+        empty <= (p_re == '0 && p_im == '0) || q == '0;
       end
       LENGTH: begin
-        p_length <= bit_length(magnitude_re | magnitude_im);
+        p_length <= bit_length(work);
         q_length <= bit_length(38'(q));
       end
       SCALE: begin
-        scaled_re <= normalize(p_re, p_exponent);
-        scaled_im <= normalize(p_im, p_exponent);
-        scaled_q  <= 15'(normalize(38'(q), q_exponent));
-        shift_raw <= 8'sd14 + 8'(p_exponent) - 8'(q_exponent);
+        work <= 38'({normalize(p_im, p_exponent), normalize(p_re, p_exponent)});
+        if (shift_raw < 0) begin
+          scaled_shift <= 5'd0;
+        end else if (shift_raw > 8'sd31) begin
+          scaled_shift <= 5'd31;
+        end else begin
+          scaled_shift <= 5'(shift_raw);
+        end
       end
       SIGN: begin
         abs_re      <= scaled_re[15] ? 16'(-scaled_re) : 16'(scaled_re);
@@ -299,9 +303,14 @@ module factor_solver (
       end
       SQUARE: begin
         if (step == 3'd2) begin
-          radicand <= 32'(product);
+          work <= 38'(32'(product));
         end else if (step == 3'd3) begin
-          radicand <= radicand + 32'(product);
+          work <= 38'(work[31:0] + 32'(product));
+        end
+      end
+      ROOT: begin
+        if (!root_start) begin
+          work <= work << 2;
         end
       end
       default: begin
@@ -312,54 +321,36 @@ module factor_solver (
   integer_sqrt #(
     .ROOT_WIDTH (16)
   ) u_root (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (root_start),
-    .radicand (radicand),
-    .root     (root),
-    .done     (root_done)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (root_start),
+    .digits (work[31:30]),
+    .root   (root),
+    .done   (root_done)
   );
+
+  // Q stays in place through the solve, so the gain's numerator is scaled
+  // from it when its division starts
+  always_comb begin
+    unique case (step)
+      3'd0:    numerator = {abs_re, 14'd0};
+      3'd1:    numerator = {abs_im, 14'd0};
+      default: numerator = {1'b0, 15'(normalize(38'(q), q_exponent)), 14'd0};
+    endcase
+  end
 
   serial_divider #(
     .NUMERATOR_WIDTH   (30),
     .DENOMINATOR_WIDTH (16),
     .QUOTIENT_WIDTH    (16)
-  ) u_divide_re (
+  ) u_divide (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (divide_start),
-    .numerator   ({abs_re, 14'd0}),
+    .numerator   (numerator),
     .denominator (root),
-    .quotient    (quotient_re),
+    .quotient    (quotient),
     .done        (divide_done)
-  );
-
-  serial_divider #(
-    .NUMERATOR_WIDTH   (30),
-    .DENOMINATOR_WIDTH (16),
-    .QUOTIENT_WIDTH    (16)
-  ) u_divide_im (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   ({abs_im, 14'd0}),
-    .denominator (root),
-    .quotient    (quotient_im),
-    .done        (divide_im_done)
-  );
-
-  serial_divider #(
-    .NUMERATOR_WIDTH   (30),
-    .DENOMINATOR_WIDTH (16),
-    .QUOTIENT_WIDTH    (16)
-  ) u_divide_gain (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   ({1'b0, scaled_q, 14'd0}),
-    .denominator (root),
-    .quotient    (quotient_gain),
-    .done        (divide_gain_done)
   );
 
 endmodule

@@ -10,9 +10,6 @@ module fft_butterfly #(
   input  logic signed [15:0]           w_re,
   input  logic signed [15:0]           w_im,
   input  logic                         rotate,
-  input  logic                         bypass,
-  input  logic signed [WORD_WIDTH-1:0] bypass_re,
-  input  logic signed [WORD_WIDTH-1:0] bypass_im,
 
   output logic signed [WORD_WIDTH-1:0] x_re,
   output logic signed [WORD_WIDTH-1:0] x_im,
@@ -21,9 +18,11 @@ module fft_butterfly #(
   output logic                         saturated
 );
 
+  // the largest partial product, (-2^(W-1)) (-128), still fits in W + 8 bits
   localparam int W       = WORD_WIDTH;
-  localparam int PART    = W + 9;
+  localparam int PART    = W + 8;
   localparam int SUM     = W + 17;
+  localparam int HIGH    = SUM - 14;
 
   // each 16-bit twiddle is split into a signed high byte and an unsigned low byte
   logic signed [8:0] w_re_high;
@@ -48,9 +47,6 @@ module fft_butterfly #(
   logic signed [W-1:0]    a_re_1;
   logic signed [W-1:0]    a_im_1;
   logic                   rotate_1;
-  logic                   bypass_1;
-  logic signed [W-1:0]    bypass_re_1;
-  logic signed [W-1:0]    bypass_im_1;
 
   always_ff @(posedge clk) begin
     re_re_high  <= b_re * w_re_high;
@@ -64,9 +60,6 @@ module fft_butterfly #(
     a_re_1      <= a_re;
     a_im_1      <= a_im;
     rotate_1    <= rotate;
-    bypass_1    <= bypass;
-    bypass_re_1 <= bypass_re;
-    bypass_im_1 <= bypass_im;
   end
 
   // product sums
@@ -79,40 +72,40 @@ module fft_butterfly #(
               + (SUM'(im_re_high) <<< 8) + SUM'(im_re_low);
 
   // an index of 128 or more takes b w (-j), applied as a swap here and in the last stage
-  // the bypass value enters as if multiplied by a twiddle of 1.0, which keeps the load off the multiplier
-  logic signed [SUM-1:0] u_re;
-  logic signed [SUM-1:0] u_im;
-  logic signed [W-1:0]   a_re_2;
-  logic signed [W-1:0]   a_im_2;
-  logic                  rotate_2;
+  // Only bits 14 and up of t are kept, with a flag for a nonzero rest. Below bit 14 the rounded
+  // base is zero, so the rest never carries into the sum and borrows one from the difference.
+  logic signed [HIGH-1:0] u_re;
+  logic signed [HIGH-1:0] u_im;
+  logic                   u_re_rest;
+  logic                   u_im_rest;
+  logic signed [W-1:0]    a_re_2;
+  logic signed [W-1:0]    a_im_2;
+  logic                   rotate_2;
 
   always_ff @(posedge clk) begin
-    if (bypass_1) begin
-      u_re <= SUM'(bypass_re_1) <<< 14;
-      u_im <= SUM'(bypass_im_1) <<< 14;
-    end else begin
-      u_re <= rotate_1 ? t_im : t_re;
-      u_im <= rotate_1 ? t_re : t_im;
-    end
-    a_re_2   <= a_re_1;
-    a_im_2   <= a_im_1;
-    rotate_2 <= rotate_1 && !bypass_1;
+    u_re      <= rotate_1 ? t_im[SUM-1:14] : t_re[SUM-1:14];
+    u_im      <= rotate_1 ? t_re[SUM-1:14] : t_im[SUM-1:14];
+    u_re_rest <= rotate_1 ? |t_im[13:0] : |t_re[13:0];
+    u_im_rest <= rotate_1 ? |t_re[13:0] : |t_im[13:0];
+    a_re_2    <= a_re_1;
+    a_im_2    <= a_im_1;
+    rotate_2  <= rotate_1;
   end
 
-  // rounded sum and difference
-  logic signed [SUM-1:0] base_re;
-  logic signed [SUM-1:0] base_im;
-  logic signed [SUM-1:0] sum_re;
-  logic signed [SUM-1:0] diff_re;
-  logic signed [SUM-1:0] sum_im;
-  logic signed [SUM-1:0] diff_im;
+  // rounded sum and difference, from bit 14 up
+  logic signed [HIGH-1:0] base_re;
+  logic signed [HIGH-1:0] base_im;
+  logic signed [HIGH-1:0] sum_re;
+  logic signed [HIGH-1:0] diff_re;
+  logic signed [HIGH-1:0] sum_im;
+  logic signed [HIGH-1:0] diff_im;
 
-  assign base_re = (SUM'(a_re_2) <<< 14) + SUM'(1 << 14);
-  assign base_im = (SUM'(a_im_2) <<< 14) + SUM'(1 << 14);
+  assign base_re = HIGH'(a_re_2) + HIGH'(1);
+  assign base_im = HIGH'(a_im_2) + HIGH'(1);
   assign sum_re  = base_re + u_re;
-  assign diff_re = base_re - u_re;
+  assign diff_re = base_re - u_re - HIGH'(u_re_rest);
   assign sum_im  = base_im + u_im;
-  assign diff_im = base_im - u_im;
+  assign diff_im = base_im - u_im - HIGH'(u_im_rest);
 
   // saturation
   logic signed [W-1:0] sum_re_sat;
@@ -121,16 +114,16 @@ module fft_butterfly #(
   logic signed [W-1:0] diff_im_sat;
   logic [3:0]          clamped;
 
-  function automatic logic overflow(input logic signed [SUM-1:0] value);
-    logic [SUM-W-15:0] top;
-    top = value[SUM-1:W+14];
+  function automatic logic overflow(input logic signed [HIGH-1:0] value);
+    logic [HIGH-W-1:0] top;
+    top = value[HIGH-1:W];
     return !((&top) || !(|top));
   endfunction
 
-  function automatic logic signed [W-1:0] clamp(input logic signed [SUM-1:0] value);
+  function automatic logic signed [W-1:0] clamp(input logic signed [HIGH-1:0] value);
     if (!overflow(value)) begin
-      return value[W+14:15];
-    end else if (value[SUM-1]) begin
+      return value[W:1];
+    end else if (value[HIGH-1]) begin
       return {1'b1, {(W - 1){1'b0}}};
     end else begin
       return {1'b0, {(W - 1){1'b1}}};

@@ -40,6 +40,11 @@ module fft_control (
   logic       finishing;
   logic       sat_seen;
 
+  // the counter walks the samples of a load and then the butterflies of each stage, the
+  // last stage leaving it at zero for the next load
+  assign index = count[7:0];
+  assign mask  = 8'hFF >> shift;
+
   // issue
   logic load_issue;
   logic stage_issue;
@@ -93,8 +98,6 @@ module fft_control (
       transform_phase <= 1'b0;
       bins_ready      <= 1'b0;
       count           <= 9'd0;
-      index           <= 8'd0;
-      mask            <= 8'd0;
       shift           <= 3'd0;
       gap             <= 3'd0;
       finishing       <= 1'b0;
@@ -104,7 +107,6 @@ module fft_control (
       transform_phase <= 1'b0;
       bins_ready      <= 1'b0;
       count           <= 9'd0;
-      index           <= 8'd0;
       gap             <= 3'd0;
       finishing       <= 1'b0;
     end else begin
@@ -114,7 +116,6 @@ module fft_control (
         load_phase <= count != 9'd511;
         if (count == 9'd511) begin
           transform_phase <= 1'b1;
-          mask            <= 8'h01;
           shift           <= 3'd7;
           gap             <= STAGE_GAP;
         end
@@ -125,13 +126,12 @@ module fft_control (
       end
 
       if (stage_issue) begin
-        index <= index + 8'd1;
+        count <= count + 9'd1;
         if (stage_end) begin
           if (mask[7]) begin
             finishing <= 1'b1;
             gap       <= FINISH_GAP;
           end else begin
-            mask  <= {mask[6:0], 1'b1};
             shift <= shift - 3'd1;
             gap   <= STAGE_GAP;
           end

@@ -68,27 +68,17 @@ module fft_path #(
     .issue_word1  (issue_word1)
   );
 
-  // sample delay line, x = component >> (16 - W)
-  logic [W-1:0] sample_re [1:4];
-  logic [W-1:0] sample_im [1:4];
-
-  always_ff @(posedge clk) begin
-    sample_re[1] <= ld_data[31:32-W];
-    sample_im[1] <= ld_data[15:16-W];
-    for (int stage = 2; stage <= 4; stage++) begin
-      sample_re[stage] <= sample_re[stage-1];
-      sample_im[stage] <= sample_im[stage-1];
-    end
-  end
-
   // twiddle macro, written only while the engine is off
   // the write comes straight from the register bank's flops, because the gated clock runs only in the tw_we cycle
+  // the read goes with the data reads, so that the word is registered once on its way to the butterfly
+  logic        tw_read_2;
+  logic [5:0]  tw_word_2;
   logic        tw_ce;
   logic [5:0]  tw_macro_addr;
   logic [63:0] tw_rdata;
 
-  assign tw_ce         = tw_we | tw_read;
-  assign tw_macro_addr = tw_we ? tw_addr : tw_word;
+  assign tw_ce         = tw_we | tw_read_2;
+  assign tw_macro_addr = tw_we ? tw_addr : tw_word_2;
 
   sram_sp_64x64 u_twiddle (
     .clk   (clk),
@@ -112,23 +102,51 @@ module fft_path #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_en0 <= 1'b0;
-      read_en1 <= 1'b0;
-      valid_2  <= 1'b0;
+      read_en0  <= 1'b0;
+      read_en1  <= 1'b0;
+      valid_2   <= 1'b0;
+      tw_read_2 <= 1'b0;
     end else begin
-      read_en0 <= engine_on && issue_valid && !(issue_load && issue_swap);
-      read_en1 <= engine_on && issue_valid && !(issue_load && !issue_swap);
-      valid_2  <= engine_on && issue_valid;
+      read_en0  <= engine_on && issue_valid && !(issue_load && issue_swap);
+      read_en1  <= engine_on && issue_valid && !(issue_load && !issue_swap);
+      valid_2   <= engine_on && issue_valid;
+      tw_read_2 <= engine_on && tw_read;
     end
   end
 
   always_ff @(posedge clk) begin
     read_word0 <= issue_word0;
     read_word1 <= issue_word1;
+    tw_word_2  <= tw_word;
     load_2     <= issue_load;
     swap_2     <= issue_swap;
     half_2     <= tw_half;
-    rotate_2   <= tw_rotate;
+    rotate_2   <= tw_rotate && !issue_load;
+  end
+
+  // The two words of a butterfly differ in the bit of its stage, or not at all in a load, so the
+  // line carries word 0 and the difference is kept once. The stage gap empties the line before
+  // the first read of the next stage changes it.
+  logic [7:0] word_step;
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      word_step <= issue_word0 ^ issue_word1;
+    end
+  end
+
+  // sample delay line, x = component >> (16 - W)
+  // a load's sample leaves the line as operand b, zero otherwise
+  logic [W-1:0] sample_re [1:3];
+  logic [W-1:0] sample_im [1:3];
+
+  always_ff @(posedge clk) begin
+    sample_re[1] <= ld_data[31:32-W];
+    sample_im[1] <= ld_data[15:16-W];
+    sample_re[2] <= sample_re[1];
+    sample_im[2] <= sample_im[1];
+    sample_re[3] <= load_2 ? sample_re[2] : '0;
+    sample_im[3] <= load_2 ? sample_im[2] : '0;
   end
 
   // bank read ports, shared with the bin port once the bins are ready
@@ -187,13 +205,15 @@ module fft_path #(
   // macro outputs
   logic        data_from0;
   logic        data_from1;
-  logic [31:0] twiddle_3;
+  logic        b_from0;
+  logic        b_from1;
+  logic        twiddle_high_3;
+  logic        twiddle_low_3;
   logic        valid_3;
   logic        load_3;
   logic        swap_3;
   logic        rotate_3;
   logic [7:0]  word0_3;
-  logic [7:0]  word1_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,25 +228,26 @@ module fft_path #(
   end
 
   always_ff @(posedge clk) begin
-    twiddle_3 <= half_2 ? tw_rdata[63:32] : tw_rdata[31:0];
-    load_3    <= load_2;
-    swap_3    <= swap_2;
-    rotate_3  <= rotate_2;
-    word0_3   <= read_word0;
-    word1_3   <= read_word1;
+    b_from0        <= swap_2 && !load_2;
+    b_from1        <= !swap_2 && !load_2;
+    twiddle_high_3 <= half_2 && !load_2;
+    twiddle_low_3  <= !half_2 && !load_2;
+    load_3         <= load_2;
+    swap_3         <= swap_2;
+    rotate_3       <= rotate_2;
+    word0_3        <= read_word0;
   end
 
   // operands, operand a doubles as the bin output register
   // registered selects and no hold keep a single AND-OR level behind the macros
+  // a load takes its sample as operand b with a twiddle of 1.0, which is exact
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] twiddle_4;
   logic        valid_4;
-  logic        load_4;
   logic        swap_4;
   logic        rotate_4;
   logic [7:0]  word0_4;
-  logic [7:0]  word1_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,13 +260,13 @@ module fft_path #(
   end
 
   always_ff @(posedge clk) begin
-    operand_b <= ({32{data_from1}} & bank_rdata0) | ({32{data_from0}} & bank_rdata1);
-    twiddle_4 <= twiddle_3;
-    load_4    <= load_3;
+    operand_b <= ({32{b_from0}} & bank_rdata0) | ({32{b_from1}} & bank_rdata1)
+               | complex_word(sample_re[3], sample_im[3]);
+    twiddle_4 <= ({32{twiddle_high_3}} & tw_rdata[63:32]) | ({32{twiddle_low_3}} & tw_rdata[31:0])
+               | {17'd0, load_3, 14'd0};
     swap_4    <= swap_3;
     rotate_4  <= rotate_3;
     word0_4   <= word0_3;
-    word1_4   <= word1_3;
   end
 
   assign bin_data = operand_a;
@@ -268,9 +289,6 @@ module fft_path #(
     .w_re      (twiddle_4[15:0]),
     .w_im      (twiddle_4[31:16]),
     .rotate    (rotate_4),
-    .bypass    (load_4),
-    .bypass_re (sample_re[4]),
-    .bypass_im (sample_im[4]),
     .x_re      (x_re),
     .x_im      (x_im),
     .y_re      (y_re),
@@ -283,9 +301,6 @@ module fft_path #(
   logic       swap_5;
   logic       swap_6;
   logic [7:0] word0_5;
-  logic [7:0] word1_5;
-  logic [7:0] word0_6;
-  logic [7:0] word1_6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,19 +316,22 @@ module fft_path #(
     swap_5  <= swap_4;
     swap_6  <= swap_5;
     word0_5 <= word0_4;
-    word1_5 <= word1_4;
-    word0_6 <= word0_5;
-    word1_6 <= word1_5;
   end
 
   // write-back, or a sample of the first half written as it arrives
+  // The data goes to the banks unregistered, since their input setup is negative. Address and
+  // enable stay registered, one cycle after the issue for a sample and after valid_5 for a result.
+  logic        direct_2;
   logic [31:0] x_word;
   logic [31:0] y_word;
   logic [31:0] sample_word;
 
+  assign direct_2    = load_2 && !valid_2;
   assign x_word      = complex_word(x_re, x_im);
   assign y_word      = complex_word(y_re, y_im);
-  assign sample_word = complex_word(sample_re[1], sample_im[1]);
+  assign sample_word = complex_word(sample_re[2], sample_im[2]);
+  assign write_data0 = direct_2 ? sample_word : swap_6 ? y_word : x_word;
+  assign write_data1 = direct_2 ? sample_word : swap_6 ? x_word : y_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,8 +339,8 @@ module fft_path #(
       write_en1 <= 1'b0;
       sat_event <= 1'b0;
     end else begin
-      write_en0 <= engine_on && (valid_6 || (issue_direct && !issue_swap));
-      write_en1 <= engine_on && (valid_6 || (issue_direct && issue_swap));
+      write_en0 <= engine_on && (valid_5 || (issue_direct && !issue_swap));
+      write_en1 <= engine_on && (valid_5 || (issue_direct && issue_swap));
       sat_event <= engine_on && valid_6 && saturated;
     end
   end
@@ -331,13 +349,9 @@ module fft_path #(
     if (issue_direct) begin
       write_word0 <= issue_word0;
       write_word1 <= issue_word1;
-      write_data0 <= sample_word;
-      write_data1 <= sample_word;
     end else begin
-      write_word0 <= word0_6;
-      write_word1 <= word1_6;
-      write_data0 <= swap_6 ? y_word : x_word;
-      write_data1 <= swap_6 ? x_word : y_word;
+      write_word0 <= word0_5;
+      write_word1 <= word0_5 ^ word_step;
     end
   end
 

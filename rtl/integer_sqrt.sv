@@ -4,22 +4,22 @@ module integer_sqrt #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    start,
-  input  logic [2*ROOT_WIDTH-1:0] radicand,
+  input  logic [1:0]              digits,
   output logic [ROOT_WIDTH-1:0]   root,
   output logic                    done
 );
 
-  // digit by digit, two radicand bits a cycle
+  // digit by digit, with the radicand shifted in by the caller two bits a
+  // cycle, the highest first, from the cycle after the start
   localparam int COUNT_WIDTH = $clog2(ROOT_WIDTH + 1);
 
-  logic [2*ROOT_WIDTH-1:0] pending;
   logic [ROOT_WIDTH+1:0]   remainder;
   logic [ROOT_WIDTH+3:0]   widened;
   logic [ROOT_WIDTH+3:0]   trial;
   logic [COUNT_WIDTH-1:0]  count;
   logic                    busy;
 
-  assign widened = {remainder, pending[2*ROOT_WIDTH-1 -: 2]};
+  assign widened = {remainder, digits};
   assign trial   = {2'b00, root, 2'b01};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,11 +44,9 @@ module integer_sqrt #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pending   <= radicand;
       remainder <= '0;
       root      <= '0;
     end else if (busy) begin
-      pending <= pending << 2;
       if (widened >= trial) begin
         remainder <= (ROOT_WIDTH + 2)'(widened - trial);
         root      <= {root[ROOT_WIDTH-2:0], 1'b1};

@@ -10,20 +10,19 @@ module mantissa_divider (
   // only the top 12 bits of floor(numerator 2^16 / denominator) are used, so
   // the divider stops there. each half gives six bits at three a cycle and
   // hands on to the next, so a division may start every second cycle and is
-  // ready four edges after its start
+  // ready four edges after its start. the denominator must be held for the
+  // cycle after the start, which the upper half takes it from directly.
   localparam int STEPS = 3;
 
   logic        upper_second;
   logic        lower_first;
   logic        lower_second;
-  logic [15:0] upper_divisor;
   logic [15:0] upper_remainder;
   logic [2:0]  upper_bits;
   logic [15:0] lower_divisor;
   logic [15:0] lower_remainder;
   logic [8:0]  lower_bits;
 
-  logic [15:0]      upper_step_divisor;
   logic [15:0]      upper_partial [STEPS+1];
   logic [16:0]      upper_trial   [STEPS];
   logic [STEPS-1:0] upper_step_bits;
@@ -31,9 +30,8 @@ module mantissa_divider (
   logic [16:0]      lower_trial   [STEPS];
   logic [STEPS-1:0] lower_step_bits;
 
-  // upper half, from the operands or from its own registers
-  assign upper_step_divisor = start ? denominator : upper_divisor;
-  assign upper_partial[0]   = start ? numerator : upper_remainder;
+  // upper half, from the numerator or from its own remainder
+  assign upper_partial[0] = start ? numerator : upper_remainder;
 
   // the first step of a division compares the numerator itself
   for (genvar i = 0; i < STEPS; i++) begin : g_upper
@@ -43,9 +41,9 @@ module mantissa_divider (
       assign upper_trial[i] = {upper_partial[i], 1'b0};
     end
 
-    assign upper_step_bits[STEPS-1-i] = upper_trial[i] >= {1'b0, upper_step_divisor};
+    assign upper_step_bits[STEPS-1-i] = upper_trial[i] >= {1'b0, denominator};
     assign upper_partial[i+1]         = upper_step_bits[STEPS-1-i]
-                                      ? 16'(upper_trial[i] - {1'b0, upper_step_divisor})
+                                      ? 16'(upper_trial[i] - {1'b0, denominator})
                                       : upper_trial[i][15:0];
   end
 
@@ -74,13 +72,12 @@ module mantissa_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      upper_divisor   <= denominator;
       upper_remainder <= upper_partial[STEPS];
       upper_bits      <= upper_step_bits;
     end
 
     if (upper_second) begin
-      lower_divisor   <= upper_divisor;
+      lower_divisor   <= denominator;
       lower_remainder <= upper_partial[STEPS];
       lower_bits[5:0] <= {upper_bits, upper_step_bits};
     end else if (lower_first) begin

@@ -11,8 +11,6 @@ module multiplier_32x32 (
   logic [31:0] low_high;
   logic [31:0] high_low;
   logic [31:0] high_high;
-  logic [32:0] middle;
-  logic [63:0] outer;
 
   // operands
   always_ff @(posedge clk) begin
@@ -28,15 +26,9 @@ module multiplier_32x32 (
     high_high <= a_q[31:16] * b_q[31:16];
   end
 
-  // cross terms
+  // cross terms and final sum
   always_ff @(posedge clk) begin
-    middle <= {1'b0, low_high} + {1'b0, high_low};
-    outer <= {high_high, low_low};
-  end
-
-  // final sum
-  always_ff @(posedge clk) begin
-    product <= outer + {15'd0, middle, 16'd0};
+    product <= {high_high, low_low} + {15'd0, {1'b0, low_high} + {1'b0, high_low}, 16'd0};
   end
 
 endmodule

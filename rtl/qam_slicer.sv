@@ -2,17 +2,15 @@ module qam_slicer (
   input  logic               clk,
   input  logic signed [15:0] z_re,
   input  logic signed [15:0] z_im,
-  input  logic [3:0]         code,
+  input  logic [1:0]         order,
+  input  logic               reference,
   input  logic [1:0]         ref_sign,
+  input  logic               decide,
+  input  logic               load,
   output logic signed [13:0] x_re,
   output logic signed [13:0] x_im,
   output logic [25:0]        x_power
 );
-
-  localparam logic [3:0] QAM16     = 4'd2;
-  localparam logic [3:0] QAM64     = 4'd3;
-  localparam logic [3:0] QAM256    = 4'd4;
-  localparam logic [3:0] REFERENCE = 4'd5;
 
   // level c = min(L/2 - 1, floor(|z| / 2A)), counted as thresholds 2A k passed
   function automatic logic [2:0] level(input logic signed [15:0] z, input logic [1:0] order);
@@ -87,7 +85,6 @@ module qam_slicer (
     return value;
   endfunction
 
-  logic [1:0]  order;
   logic [2:0]  level_re;
   logic [2:0]  level_im;
   logic        negative_re;
@@ -100,15 +97,9 @@ module qam_slicer (
 
   // order 0 is QPSK and the reference grid, 1 to 3 are 16QAM to 256QAM
   always_comb begin
-    unique case (code)
-      QAM16:   order = 2'd1;
-      QAM64:   order = 2'd2;
-      QAM256:  order = 2'd3;
-      default: order = 2'd0;
-    endcase
     level_re = level(z_re, order);
     level_im = level(z_im, order);
-    if (code == REFERENCE) begin
+    if (reference) begin
       negative_re = ref_sign[1];
       negative_im = ref_sign[0];
     end else begin
@@ -119,18 +110,22 @@ module qam_slicer (
     amplitude_im = amplitude(order, level_im);
   end
 
-  // decision
+  // decision, with the levels held for the power
   always_ff @(posedge clk) begin
-    x_re       <= negative_re ? -14'(amplitude_re) : 14'(amplitude_re);
-    x_im       <= negative_im ? -14'(amplitude_im) : 14'(amplitude_im);
-    order_q    <= order;
-    level_re_q <= level_re;
-    level_im_q <= level_im;
+    x_re <= negative_re ? -14'(amplitude_re) : 14'(amplitude_re);
+    x_im <= negative_im ? -14'(amplitude_im) : 14'(amplitude_im);
+    if (decide) begin
+      order_q    <= order;
+      level_re_q <= level_re;
+      level_im_q <= level_im;
+    end
   end
 
-  // power of the decided point
+  // power of the decided point, held until the next subcarrier's
   always_ff @(posedge clk) begin
-    x_power <= 26'(power(order_q, level_re_q)) + 26'(power(order_q, level_im_q));
+    if (load) begin
+      x_power <= 26'(power(order_q, level_re_q)) + 26'(power(order_q, level_im_q));
+    end
   end
 
 endmodule

@@ -64,6 +64,7 @@ module slot_reduction (
   logic [8:0]  count;
   logic [8:0]  subcarrier;
   logic        read_b;
+  logic        group_odd;
   logic        all_read;
   logic [7:0]  record_number;
   logic        sat_a;
@@ -91,17 +92,19 @@ module slot_reduction (
   // tags per stage
   logic        read_valid;
   logic        read_window;
-  logic [5:0]  tag_valid;
-  logic [5:0]  tag_window;
-  logic [5:0]  tag_slot;
+  logic [3:0]  tag_valid;
+  logic [3:0]  tag_window;
+  logic [3:0]  tag_slot;
   logic [3:0]  tag_unused;
   logic [3:0]  tag_overrange;
-  logic [5:0]  tag_computes;
+  logic [3:0]  tag_computes;
   logic [3:0]  tag_counts;
 
   // sums word
   logic [63:0] word0;
   logic [63:0] word1;
+  logic [63:0] stage_word0;
+  logic [63:0] stage_word1;
   logic [31:0] zx_re;
   logic [31:0] zx_im;
   logic [31:0] xx;
@@ -114,8 +117,6 @@ module slot_reduction (
   logic [31:0] mul_a;
   logic [31:0] mul_b;
   logic [63:0] product;
-  logic [62:0] product_xz;
-  logic [62:0] square_re;
   logic [64:0] difference;
   logic [63:0] numerator;
   logic [63:0] denominator;
@@ -140,15 +141,12 @@ module slot_reduction (
   logic [15:0] ratio_code;
   logic [15:0] code;
   logic [15:0] code_a;
-  logic [15:0] slot_code_a;
 
   // weighting and accumulation
   logic        weight_valid;
   logic        weight_window;
   logic [5:0]  weight_shift;
   logic [70:0] weight_wide;
-  logic        term_valid;
-  logic        term_window;
   logic [63:0] term;
   logic [64:0] energy_sum;
   logic [63:0] energy [2];
@@ -157,24 +155,21 @@ module slot_reduction (
   // equalizer
   logic [4:0]         lead_zx_count;
   logic [4:0]         lead_zx;
-  logic [4:0]         lead_zx_delay [1:2];
   logic [32:0]        re_normalized;
   logic [32:0]        im_normalized;
-  logic signed [15:0] zr [1:4];
-  logic signed [15:0] zi [1:4];
+  logic signed [15:0] zr [1:2];
+  logic signed [15:0] zi [1:2];
   logic [4:0]         lead_xx_count;
-  logic [4:0]         lead_xx;
+  logic [5:0]         lead_sum;
   logic [31:0]        xx_normalized;
   logic [15:0]        xx_mantissa;
   logic signed [7:0]  shift_sum;
-  logic [5:0]         equalizer_shift [3:4];
+  logic [5:0]         equalizer_shift;
   logic signed [15:0] equalizer_operand;
   logic signed [27:0] equalizer_product;
   logic signed [27:0] equalizer_term;
-  logic [5:0]         scale_shift;
   logic signed [44:0] equalizer_wide;
-  logic signed [17:0] equalizer_scaled;
-  logic signed [18:0] equalizer_rounded;
+  logic signed [44:0] equalizer_rounded;
   logic signed [15:0] equalizer_re;
   logic signed [15:0] equalizer_im;
   logic               equalizer_negate;
@@ -190,17 +185,17 @@ module slot_reduction (
 
   // window means of the computed subcarriers, Tzx and Txx
   logic               total_window;
-  logic [41:0]        total_zx_sum_re;
-  logic [41:0]        total_zx_sum_im;
+  logic [40:0]        total_zx_sum_re;
+  logic [40:0]        total_zx_sum_im;
   logic [40:0]        total_xx_sum;
-  logic signed [41:0] total_zx_re [2];
-  logic signed [41:0] total_zx_im [2];
+  logic signed [40:0] total_zx_re [2];
+  logic signed [40:0] total_zx_im [2];
   logic [40:0]        total_xx [2];
   logic [1:0]         total_found;
   logic [5:0]         shift_zx [2];
-  logic [5:0]         shift_xx [2];
   logic [1:0]         zx_can_shift;
-  logic [1:0]         xx_can_shift;
+  logic [63:0]        total_xx_shifted;
+  logic [5:0]         lead_total_xx;
   logic signed [7:0]  mean_shift;
 
   // output queue
@@ -215,6 +210,7 @@ module slot_reduction (
   logic [2:0]  queue_fill;
   logic        queue_pop;
   logic        queue_push;
+  logic [2:0]  summary_flags;
   logic [11:0] summary_1;
 
   // record control
@@ -225,12 +221,16 @@ module slot_reduction (
   assign credit_two  = outstanding < 3'(CAPACITY - 1);
   assign all_read    = subcarrier == count && !read_b;
 
-  assign issue_a = state == READ && phase == 2'd0 && !all_read && !read_b && credit_one;
+  // window A is read an even number of groups after its last read, so each
+  // window's reads, and with them the equalizer reads of its words, keep to
+  // groups of one parity
+  assign issue_a = state == READ && phase == 2'd0 && !all_read && !read_b && credit_one
+                && (subcarrier == 9'd0 || !group_odd);
   assign issue_b = state == READ && phase == 2'd0 && read_b;
 
   assign pipeline_clear = !read_valid && tag_valid[2:0] == 3'd0;
   assign normalizing    = state == DRAIN && !(phase == 2'd0 && tag_valid[0]);
-  assign normalized     = zx_can_shift == 2'b00 && xx_can_shift == 2'b00;
+  assign normalized     = zx_can_shift == 2'b00;
   assign inject = phase == 2'd3
                && ((state == DRAIN && pipeline_clear && credit_two && normalized) || state == SLOT_B);
 
@@ -244,6 +244,7 @@ module slot_reduction (
     if (!rst_n) begin
       state          <= IDLE;
       phase          <= 2'd0;
+      group_odd      <= 1'b0;
       engine_on_q    <= 1'b0;
       busy           <= 1'b0;
       record_done    <= 1'b0;
@@ -261,6 +262,12 @@ module slot_reduction (
       aborted        <= 1'b0;
     end else begin
       phase         <= phase + 2'd1;
+
+      if (issue_a) begin
+        group_odd <= 1'b0;
+      end else if (phase == 2'd3) begin
+        group_odd <= !group_odd;
+      end
       engine_on_q   <= engine_on;
       sums_release  <= release_due;
       equalizer_set <= release_due && !aborted && engine_on;
@@ -375,10 +382,10 @@ module slot_reduction (
       read_window     <= 1'b0;
       equalizer_count <= 10'd0;
     end else begin
-      red_rd_a <= issue_a || (equalizer_read && !tag_window[4]);
-      red_rd_b <= issue_b || (equalizer_read && tag_window[4]);
-      red_wr_a <= equalizer_due && equalizer_count[1] && !tag_window[5];
-      red_wr_b <= equalizer_due && equalizer_count[1] && tag_window[5];
+      red_rd_a <= issue_a || (equalizer_read && !tag_window[2]);
+      red_rd_b <= issue_b || (equalizer_read && tag_window[2]);
+      red_wr_a <= equalizer_due && equalizer_count[1] && !tag_window[3];
+      red_wr_b <= equalizer_due && equalizer_count[1] && tag_window[3];
 
       if (issue_a || issue_b) begin
         red_addr <= subcarrier;
@@ -405,33 +412,33 @@ module slot_reduction (
   // tag pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid     <= 6'd0;
-      tag_window    <= 6'd0;
-      tag_slot      <= 6'd0;
+      tag_valid     <= 4'd0;
+      tag_window    <= 4'd0;
+      tag_slot      <= 4'd0;
       tag_unused    <= 4'd0;
       tag_overrange <= 4'd0;
-      tag_computes  <= 6'd0;
+      tag_computes  <= 4'd0;
     end else if (phase == 2'd3) begin
-      tag_valid     <= {tag_valid[4:0], read_valid || inject};
-      tag_window    <= {tag_window[4:0], inject ? state == SLOT_B : read_window};
-      tag_slot      <= {tag_slot[4:0], inject};
+      tag_valid     <= {tag_valid[2:0], read_valid || inject};
+      tag_window    <= {tag_window[2:0], inject ? state == SLOT_B : read_window};
+      tag_slot      <= {tag_slot[2:0], inject};
       tag_unused    <= {tag_unused[2:0], word1[31:0] == 32'd0};
       tag_overrange <= {tag_overrange[2:0], word1[63]};
-      tag_computes  <= {tag_computes[4:0], word1[31:23] != 9'd0 && !word1[63] && word0 != 64'd0};
+      tag_computes  <= {tag_computes[2:0], word1[31:23] != 9'd0 && !word1[63] && word0 != 64'd0};
     end
   end
 
   assign tag_counts = tag_valid[3:0] & ~tag_slot[3:0] & ~tag_unused & ~tag_overrange;
 
-  // stage 0 operands
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
-      zx_re <= word0[31:0];
-      zx_im <= word0[63:32];
-      xx    <= word1[31:0];
-      zz    <= word1[62:32];
-    end
-  end
+  // stage 0 operands straight from the read flops of the word's window,
+  // which hold it for the whole group since that window is read only in
+  // groups of the other parity
+  assign stage_word0 = tag_window[0] ? red_data0_b : red_data0_a;
+  assign stage_word1 = tag_window[0] ? red_data1_b : red_data1_a;
+  assign zx_re       = stage_word0[31:0];
+  assign zx_im       = stage_word0[63:32];
+  assign xx          = stage_word1[31:0];
+  assign zz          = stage_word1[62:32];
 
   assign re_magnitude = zx_re[31] ? -zx_re : zx_re;
   assign im_magnitude = zx_im[31] ? -zx_im : zx_im;
@@ -439,16 +446,16 @@ module slot_reduction (
   always_comb begin
     unique case (phase)
       2'd0: begin
-        mul_a = xx;
-        mul_b = {1'b0, zz};
-      end
-      2'd1: begin
         mul_a = re_magnitude;
         mul_b = re_magnitude;
       end
-      2'd2: begin
+      2'd1: begin
         mul_a = im_magnitude;
         mul_b = im_magnitude;
+      end
+      2'd2: begin
+        mul_a = xx;
+        mul_b = {1'b0, zz};
       end
       default: begin
         mul_a = xx_delay[3];
@@ -485,95 +492,88 @@ module slot_reduction (
   assign im_normalized = {zx_im[31], zx_im} << lead_zx;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (phase == 2'd1) begin
       lead_zx <= lead_zx_count;
     end
 
     // a slot entry takes its window's normalized Tzx instead
     if (phase == 2'd3) begin
       if (tag_slot[0]) begin
-        zr[1] <= total_zx_re[tag_window[0]][41:26];
-        zi[1] <= total_zx_im[tag_window[0]][41:26];
+        zr[1] <= total_zx_re[tag_window[0]][40:25];
+        zi[1] <= total_zx_im[tag_window[0]][40:25];
       end else begin
         zr[1] <= re_normalized[32:17];
         zi[1] <= im_normalized[32:17];
       end
-      zr[2]            <= zr[1];
-      zi[2]            <= zi[1];
-      zr[3]            <= zr[2];
-      zi[3]            <= zi[2];
-      zr[4]            <= zr[3];
-      zi[4]            <= zi[3];
-      lead_zx_delay[1] <= lead_zx;
-      lead_zx_delay[2] <= lead_zx_delay[1];
+      zr[2] <= zr[1];
+      zi[2] <= zi[1];
     end
   end
 
   // window totals of the subcarriers that compute an equalizer, added in
-  // phase 0 of stage 0. once the last word is added, each total is shifted up
-  // one bit a cycle until its top bits are reached, counting the shifts. a
-  // window without such a subcarrier has the unit mean and is not shifted.
+  // phase 0 of stage 0. once the last word is added, Tzx is shifted up one bit
+  // a cycle until its top bits are reached, counting the shifts, while Txx is
+  // normalized by its leading zeros as its slot entry takes it. a window
+  // without such a subcarrier has the unit mean and is not shifted.
   assign total_window    = tag_window[0];
-  assign total_zx_sum_re = total_zx_re[total_window] + 42'($signed(zx_re));
-  assign total_zx_sum_im = total_zx_im[total_window] + 42'($signed(zx_im));
+  assign total_zx_sum_re = total_zx_re[total_window] + 41'($signed(zx_re));
+  assign total_zx_sum_im = total_zx_im[total_window] + 41'($signed(zx_im));
   assign total_xx_sum    = total_xx[total_window] + 41'(xx);
 
-  // Tzx may shift while both parts stay within (-2^40, 2^40)
+  // 300 words of at most 2^31 keep Tzx within (-2^40, 2^40), so it is held in
+  // 41 bits and normalized one shift short, to within (-2^40, -2^39] or
+  // [2^39, 2^40). the shift count and the top bits taken make up for it. a
+  // window has found a word when its Txx is not zero, since every word brings
+  // at least 2^23.
   for (genvar w = 0; w < 2; w++) begin : g_total
-    assign zx_can_shift[w] = total_found[w] && shift_zx[w] != 6'd41
-                          && (total_zx_re[w][41:40] == 2'b00
-                              || (total_zx_re[w][41:40] == 2'b11 && total_zx_re[w][39:0] != 40'd0))
-                          && (total_zx_im[w][41:40] == 2'b00
-                              || (total_zx_im[w][41:40] == 2'b11 && total_zx_im[w][39:0] != 40'd0));
-    assign xx_can_shift[w] = total_found[w] && !total_xx[w][40];
+    assign total_found[w]  = total_xx[w] != 41'd0;
+    assign zx_can_shift[w] = total_found[w] && shift_zx[w] != 6'd40
+                          && (total_zx_re[w][40:39] == 2'b00
+                              || (total_zx_re[w][40:39] == 2'b11 && total_zx_re[w][38:0] != 39'd0))
+                          && (total_zx_im[w][40:39] == 2'b00
+                              || (total_zx_im[w][40:39] == 2'b11 && total_zx_im[w][38:0] != 39'd0));
 
     always_ff @(posedge clk) begin
       if (start) begin
         total_zx_re[w] <= '0;
         total_zx_im[w] <= '0;
         total_xx[w]    <= '0;
-        total_found[w] <= 1'b0;
         shift_zx[w]    <= '0;
-        shift_xx[w]    <= '0;
       end else if (normalizing) begin
         if (zx_can_shift[w]) begin
           total_zx_re[w] <= total_zx_re[w] <<< 1;
           total_zx_im[w] <= total_zx_im[w] <<< 1;
           shift_zx[w]    <= shift_zx[w] + 6'd1;
         end
-        if (xx_can_shift[w]) begin
-          total_xx[w] <= total_xx[w] << 1;
-          shift_xx[w] <= shift_xx[w] + 6'd1;
-        end
       end else if (phase == 2'd0 && tag_valid[0] && !tag_slot[0] && tag_computes[0]
                    && total_window == 1'(w)) begin
         total_zx_re[w] <= total_zx_sum_re;
         total_zx_im[w] <= total_zx_sum_im;
         total_xx[w]    <= total_xx_sum;
-        total_found[w] <= 1'b1;
       end
     end
   end
 
-  // stage 1 residual and correlation power
-  assign difference = {2'b00, product_xz} - {1'b0, denominator};
+  // correlation power and residual, three cycles after the operands. the
+  // previous word leaves them in phase 3 of its stage 1, so the power can
+  // build up in the denominator from then on.
+  assign difference = {1'b0, product} - {1'b0, denominator};
 
   always_ff @(posedge clk) begin
     unique case (phase)
-      2'd0: begin
-        product_xz <= product[62:0];
-      end
-      2'd1: begin
-        square_re <= product[62:0];
-      end
-      2'd2: begin
-        if (tag_slot[1]) begin
-          denominator <= {23'd0, sum_xx[tag_window[1]]};
+      2'd3: begin
+        if (tag_slot[0]) begin
+          denominator <= {23'd0, sum_xx[tag_window[0]]};
         end else begin
-          denominator <= {1'b0, square_re} + product;
+          denominator <= product;
         end
       end
-      default: begin
+      2'd0: begin
+        if (!tag_slot[1]) begin
+          denominator <= denominator + product;
+        end
+      end
+      2'd1: begin
         if (tag_slot[1]) begin
           numerator <= energy[tag_window[1]];
         end else if (difference[64]) begin
@@ -582,10 +582,13 @@ module slot_reduction (
           numerator <= difference[63:0];
         end
       end
+      default: begin
+      end
     endcase
   end
 
-  // stage 2 normalize and divide
+  // the residual is normalized in phase 3 of stage 1 and divided in phase 0
+  // of stage 2
   leading_zero_count #(
     .WIDTH (64)
   ) u_lead_numerator (
@@ -602,25 +605,38 @@ module slot_reduction (
     .zero  (denominator_zero)
   );
 
-  assign numerator_shifted   = numerator << lead_numerator_q;
-  assign denominator_shifted = denominator << lead_denominator_q;
+  assign numerator_shifted   = numerator << lead_numerator;
+  assign denominator_shifted = denominator << lead_denominator;
+
+  // the equalizer ratio takes the top of M in phase 1 and the code takes it
+  // again in phase 3. a slot entry divides by the top of its window's Txx
+  // first and by that of S 2^24 after.
+  leading_zero_count #(
+    .WIDTH (64)
+  ) u_lead_total_xx (
+    .value ({total_xx[tag_window[1]], 23'd0}),
+    .count (lead_total_xx),
+    .zero  ()
+  );
+
+  assign total_xx_shifted = {total_xx[tag_window[1]], 23'd0} << lead_total_xx;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      lead_numerator_q   <= lead_numerator;
-      lead_denominator_q <= lead_denominator;
-      numerator_zero_q   <= numerator_zero;
-      denominator_zero_q <= denominator_zero;
+    if (phase == 2'd1) begin
+      if (tag_slot[1]) begin
+        mantissa_denominator <= total_xx_shifted[63:48];
+      end else begin
+        mantissa_denominator <= denominator_shifted[63:48];
+      end
     end
 
-    if (phase == 2'd1) begin
+    if (phase == 2'd3) begin
+      lead_numerator_q     <= lead_numerator;
+      lead_denominator_q   <= lead_denominator;
+      numerator_zero_q     <= numerator_zero;
+      denominator_zero_q   <= denominator_zero;
       mantissa_numerator   <= numerator_shifted[63:48];
       mantissa_denominator <= denominator_shifted[63:48];
-    end
-
-    // the window mean divides by the top of Txx
-    if (phase == 2'd3 && tag_slot[2]) begin
-      mantissa_denominator <= total_xx[tag_window[2]][40:25];
     end
 
     // the slot's denominator is S 2^24
@@ -633,57 +649,56 @@ module slot_reduction (
     end
   end
 
-  // stage 2 equalizer ratio Sxx / M, divided two cycles after the code. a slot
-  // entry divides 2^15 by the top of its window's Txx instead
+  // equalizer ratio Sxx / M, divided in phase 2 of stage 1, two cycles ahead
+  // of the code. a slot entry divides 2^15 by the top of its window's Txx
   leading_zero_count #(
     .WIDTH (32)
   ) u_lead_xx (
-    .value (xx_delay[2]),
+    .value (xx_delay[1]),
     .count (lead_xx_count),
     .zero  ()
   );
 
-  assign xx_normalized = xx_delay[2] << lead_xx;
+  assign xx_normalized = xx_delay[1] << lead_xx_count;
 
   // equalizer shift 16 - t, 32 + lead(Szx) + lead(Sxx) - lead(M) for a word and
-  // 27 + shifts(Tzx) - shifts(Txx) for a window mean, taken within 0 to 44
-  assign mean_shift = 8'sd27
+  // 28 + shifts(Tzx) - lead(Txx) for a window mean, taken within 0 to 44
+  assign mean_shift = 8'sd28
                     + $signed({2'd0, shift_zx[tag_window[2]]})
-                    - $signed({2'd0, shift_xx[tag_window[2]]});
+                    - $signed({2'd0, lead_sum});
   assign shift_sum  = tag_slot[2]
                     ? mean_shift
                     : 8'sd32
-                      + $signed({3'd0, lead_zx_delay[2]})
-                      + $signed({3'd0, lead_xx})
+                      + $signed({2'd0, lead_sum})
                       - $signed({2'd0, lead_denominator_q});
 
+  // lead(Szx) + lead(Sxx) of a word, taken in the cycle that hands lead_zx to
+  // the next word, or the leading zeros of Txx for a slot entry
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      lead_xx <= lead_xx_count;
-    end
-
     if (phase == 2'd1) begin
-      if (tag_slot[2]) begin
+      if (tag_slot[1]) begin
+        lead_sum    <= lead_total_xx;
         xx_mantissa <= 16'h8000;
       end else begin
+        lead_sum    <= 6'(lead_zx) + 6'(lead_xx_count);
         xx_mantissa <= xx_normalized[31:16];
       end
     end
 
-    if (phase == 2'd3) begin
+    // a stage 2 word, in the cycle that hands lead_sum to the next one
+    if (phase == 2'd1) begin
       if (shift_sum < 0) begin
-        equalizer_shift[3] <= 6'd0;
+        equalizer_shift <= 6'd0;
       end else if (shift_sum > 8'sd44) begin
-        equalizer_shift[3] <= 6'd44;
+        equalizer_shift <= 6'd44;
       end else begin
-        equalizer_shift[3] <= 6'(shift_sum);
+        equalizer_shift <= 6'(shift_sum);
       end
-      equalizer_shift[4] <= equalizer_shift[3];
     end
   end
 
   assign divide_start     = !phase[0];
-  assign divide_numerator = phase[1] ? mantissa_numerator : xx_mantissa;
+  assign divide_numerator = phase[1] ? xx_mantissa : mantissa_numerator;
 
   mantissa_divider u_divider (
     .clk         (clk),
@@ -704,7 +719,7 @@ module slot_reduction (
   );
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (phase == 2'd0) begin
       if (tag_slot[3]) begin
         code <= ratio_denominator_zero ? 16'hFFFF : ratio_code;
       end else if (tag_unused[3]) begin
@@ -716,18 +731,15 @@ module slot_reduction (
       end
     end
 
+    // window A's slot code follows its last trace code
     if (phase == 2'd3 && !tag_window[3]) begin
-      if (tag_slot[3]) begin
-        slot_code_a <= code;
-      end else begin
-        code_a <= code;
-      end
+      code_a <= code;
     end
   end
 
-  // stage 4 equalizer products zr r and -zi r in phases 0 and 1, for a window
+  // stage 2 equalizer products zr r and -zi r in phases 2 and 3, for a window
   // mean zr r and zi r
-  assign equalizer_operand = phase == 2'd0 ? zr[4] : zi[4];
+  assign equalizer_operand = phase[0] ? zi[2] : zr[2];
 
   equalizer_multiplier u_equalizer_multiplier (
     .clk     (clk),
@@ -736,38 +748,25 @@ module slot_reduction (
     .product (equalizer_product)
   );
 
-  // scale by 2^t with rounding as ((v 2^(t+1) floored) + 1) >> 1, re then im,
-  // a stage after the sign
-  assign equalizer_negate  = phase[0] && !tag_slot[4];
-  assign equalizer_wide    = $signed({equalizer_term, 17'd0}) >>> scale_shift;
-  assign equalizer_rounded = ($signed({equalizer_scaled[17], equalizer_scaled}) + 19'sd1) >>> 1;
+  // scale by 2^t with rounding as ((v 2^(t+1) floored) + 1) >> 1, re then im.
+  // no clamp is needed before the rounding, since any value that a clamp to
+  // 18 bits would change saturates to the same end of 16 bits after it.
+  assign equalizer_negate  = phase == 2'd0 && !tag_slot[3];
+  assign equalizer_wide    = $signed({equalizer_term, 17'd0}) >>> equalizer_shift;
+  assign equalizer_rounded = (equalizer_wide + 45'sd1) >>> 1;
 
-  function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [44:0] value);
+    if (value > 45'sd32767) begin
       return 16'sh7fff;
-    end else if (value < -19'sd32768) begin
+    end else if (value < -45'sd32768) begin
       return 16'sh8000;
     end
     return value[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
-    if (phase[1]) begin
-      equalizer_term <= equalizer_negate ? -equalizer_product : equalizer_product;
-    end
-
-    if (phase == 2'd2) begin
-      scale_shift <= equalizer_shift[4];
-    end
-
     if (phase == 2'd3 || phase == 2'd0) begin
-      if (equalizer_wide > 45'sd131071) begin
-        equalizer_scaled <= 18'sd131071;
-      end else if (equalizer_wide < -45'sd131072) begin
-        equalizer_scaled <= -18'sd131072;
-      end else begin
-        equalizer_scaled <= equalizer_wide[17:0];
-      end
+      equalizer_term <= equalizer_negate ? -equalizer_product : equalizer_product;
     end
 
     if (phase == 2'd0) begin
@@ -779,25 +778,25 @@ module slot_reduction (
     end
   end
 
-  // stage 5 pairs. the even subcarrier waits in its window's low half, and a
+  // stage 3 pairs. the even subcarrier waits in its window's low half, and a
   // subcarrier that computes no equalizer keeps its half of the word read
   // back, or takes the unit equalizer in a slot that had none.
-  assign equalizer_read = phase == 2'd3 && tag_valid[4] && !tag_slot[4] && equalizer_count[1];
-  assign equalizer_due  = phase == 2'd2 && tag_valid[5] && !tag_slot[5];
-  assign equalizer_keep = !tag_computes[5] && !unit_equalizer;
-  assign equalizer_old  = tag_window[5] ? red_data0_b : red_data0_a;
-  assign equalizer_word = tag_computes[5] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
+  assign equalizer_read = phase == 2'd3 && tag_valid[2] && !tag_slot[2] && equalizer_count[1];
+  assign equalizer_due  = phase == 2'd2 && tag_valid[3] && !tag_slot[3];
+  assign equalizer_keep = !tag_computes[3] && !unit_equalizer;
+  assign equalizer_old  = tag_window[3] ? red_data0_b : red_data0_a;
+  assign equalizer_word = tag_computes[3] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
 
   always_ff @(posedge clk) begin
     if (equalizer_due && !equalizer_count[1]) begin
-      pair_low[tag_window[5]]  <= equalizer_word;
-      pair_keep[tag_window[5]] <= equalizer_keep;
+      pair_low[tag_window[3]]  <= equalizer_word;
+      pair_keep[tag_window[3]] <= equalizer_keep;
     end
 
     if (equalizer_due && equalizer_count[1]) begin
       pair_high <= equalizer_keep ? equalizer_old[63:32] : equalizer_word;
-      if (pair_keep[tag_window[5]]) begin
-        pair_low[tag_window[5]] <= equalizer_old[31:0];
+      if (pair_keep[tag_window[3]]) begin
+        pair_low[tag_window[3]] <= equalizer_old[31:0];
       end
     end
   end
@@ -811,14 +810,14 @@ module slot_reduction (
       means_done <= 1'b0;
     end else if (start) begin
       means_done <= 1'b0;
-    end else if (phase == 2'd2 && tag_valid[5] && tag_slot[5] && tag_window[5]) begin
+    end else if (phase == 2'd2 && tag_valid[3] && tag_slot[3] && tag_window[3]) begin
       means_done <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2 && tag_valid[5] && tag_slot[5]) begin
-      if (!tag_window[5]) begin
+    if (phase == 2'd2 && tag_valid[3] && tag_slot[3]) begin
+      if (!tag_window[3]) begin
         mean_a <= total_found[0] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
       end else begin
         mean_b <= total_found[1] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
@@ -826,37 +825,29 @@ module slot_reduction (
     end
   end
 
-  // stage 4 weighting term Sxx value(code) 2^24
+  // stage 4 weighting term Sxx value(code) 2^24, added as it leaves the
+  // multiplier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_valid  <= 1'b0;
       weight_window <= 1'b0;
-      term_valid    <= 1'b0;
-      term_window   <= 1'b0;
     end else if (phase == 2'd3) begin
       weight_valid  <= tag_counts[3] && code[15:10] != 6'd0;
       weight_window <= tag_window[3];
-      term_valid    <= weight_valid;
-      term_window   <= weight_window;
     end
   end
 
   assign weight_wide = {product[42:0], 28'd0} >> weight_shift;
+  assign term        = weight_wide[70:64] != 7'd0 ? '1 : weight_wide[63:0];
 
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
       weight_shift <= 6'd62 - code[15:10];
-
-      if (weight_wide[70:64] != 7'd0) begin
-        term <= '1;
-      end else begin
-        term <= weight_wide[63:0];
-      end
     end
   end
 
-  // stage 5 window sums
-  assign energy_sum = {1'b0, energy[term_window]} + {1'b0, term};
+  // window sums
+  assign energy_sum = {1'b0, energy[weight_window]} + {1'b0, term};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -864,12 +855,12 @@ module slot_reduction (
       energy[1] <= 64'd0;
       sum_xx[0] <= 41'd0;
       sum_xx[1] <= 41'd0;
-    end else if (phase == 2'd0) begin
-      if (term_valid) begin
-        energy[term_window] <= energy_sum[64] ? '1 : energy_sum[63:0];
+    end else begin
+      if (phase == 2'd2 && weight_valid) begin
+        energy[weight_window] <= energy_sum[64] ? '1 : energy_sum[63:0];
       end
 
-      if (tag_counts[1]) begin
+      if (phase == 2'd0 && tag_counts[1]) begin
         sum_xx[tag_window[1]] <= sum_xx[tag_window[1]] + 41'(xx_delay[1]);
       end
     end
@@ -881,7 +872,7 @@ module slot_reduction (
       late_seen      <= 1'b0;
       full_seen      <= 1'b0;
       overrange_seen <= 1'b0;
-      summary_1      <= 12'd0;
+      summary_flags  <= 3'd0;
     end else begin
       if (enable_rise) begin
         late_seen <= late_event_a || late_event_b;
@@ -899,18 +890,14 @@ module slot_reduction (
       end
 
       if (build_summary) begin
-        summary_1 <= {symbols,
-                      unit_equalizer,
-                      overrange_seen,
-                      aborted || !engine_on,
-                      full_seen,
-                      late_seen,
-                      sat_b,
-                      sat_a,
-                      code > slot_code_a};
+        summary_flags <= {aborted || !engine_on, full_seen, late_seen};
       end
     end
   end
+
+  // the other fields hold still until the word is queued, the cycle after
+  assign summary_1 = {symbols, unit_equalizer, overrange_seen, summary_flags, sat_b, sat_a,
+                      code > code_a};
 
   // record words
   always_comb begin
@@ -925,7 +912,7 @@ module slot_reduction (
       push = 1'b1;
     end else if (build_summary) begin
       push      = 1'b1;
-      push_data = {code, slot_code_a};
+      push_data = {code, code_a};
     end else if (state == SUMMARY) begin
       push      = 1'b1;
       push_last = 1'b1;

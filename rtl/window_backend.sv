@@ -49,11 +49,13 @@ module window_backend #(
     RELEASE_WAIT
   } state_t;
 
+  // the slicer's grid is its order, or on a reference subcarrier the signs
+  // of the reference point
   typedef struct packed {
-    logic [8:0] word;
+    logic       odd;
     logic       used;
-    logic [3:0] code;
-    logic [1:0] ref_sign;
+    logic       reference;
+    logic [1:0] grid;
   } tag_t;
 
   // pipeline stages, counted in cycles from the bin read
@@ -65,7 +67,8 @@ module window_backend #(
   localparam int X_STAGE         = 10;
   localparam int SQUARE_STAGE    = 11;
   localparam int CROSS_STAGE     = 12;
-  localparam int WRITE_STAGE     = 13;
+  localparam int WRITE_STAGE     = 12;
+  localparam int UPDATE_STAGE    = 13;
 
   state_t state;
 
@@ -76,7 +79,6 @@ module window_backend #(
   logic       symbol_dc_skip;
   logic       second_pass;
   logic [8:0] sc_total;
-  logic [8:0] sc_half;
   logic       previous_closed;
   logic       slot_sat_acc;
   logic [3:0] slot_count;
@@ -87,21 +89,20 @@ module window_backend #(
   logic       issue_start;
   logic       issue_busy;
   logic [1:0] issue_gap;
-  logic [8:0] next_word;
-  logic [3:0] next_sc;
-  logic [4:0] next_rb;
-  logic [8:0] next_bin;
+  logic       issue_first;
+  logic [8:0] issue_word;
   logic [8:0] word_0;
   logic [3:0] sc_0;
-  logic [8:0] word_1;
+  logic       odd_1;
   logic [3:0] sc_1;
   logic       code_used;
   logic       code_counted;
 
   // pipeline
   logic [WRITE_STAGE:1] valid;
-  tag_t                 tag [2:WRITE_STAGE];
+  tag_t                 tag [2:UPDATE_STAGE];
   logic                 pipe_busy;
+  logic [8:0]           sums_word;
 
   logic signed [WORD_WIDTH-1:0] y_re [APPLY_STAGE:X_STAGE];
   logic signed [WORD_WIDTH-1:0] y_im [APPLY_STAGE:X_STAGE];
@@ -130,14 +131,12 @@ module window_backend #(
   logic signed [13:0] x_re;
   logic signed [13:0] x_im;
   logic [25:0]        x_power;
-  logic [25:0]        x_power_cross;
-  logic [25:0]        x_power_write;
   logic signed [15:0] correlator_a_re;
   logic signed [15:0] correlator_a_im;
   logic signed [15:0] correlator_b_re;
   logic signed [15:0] correlator_b_im;
   logic signed [32:0] correlator_re;
-  logic signed [32:0] correlator_im;
+  logic signed [29:0] correlator_im;
 
   // factor
   logic               solver_init;
@@ -161,8 +160,6 @@ module window_backend #(
   logic               mem_ce1;
   logic               mem_we;
   logic [8:0]         mem_addr;
-  logic [63:0]        mem_wdata0;
-  logic [63:0]        mem_wdata1;
   logic               sums_ce0;
   logic               sums_ce1;
   logic               sums_we0;
@@ -171,8 +168,8 @@ module window_backend #(
   logic [63:0]        sums_wdata0;
   logic [63:0]        sums_rdata0;
   logic [63:0]        sums_rdata1;
-  logic signed [30:0] cross_re;
-  logic signed [30:0] cross_im;
+  logic signed [27:0] cross_re;
+  logic signed [27:0] cross_im;
   logic [63:0]        next_sums0;
   logic [63:0]        next_sums1;
 
@@ -192,7 +189,6 @@ module window_backend #(
       symbol_dc_skip <= 1'b0;
       second_pass    <= 1'b0;
       sc_total       <= '0;
-      sc_half        <= '0;
       previous_closed <= 1'b1;
       slot_sat_acc   <= 1'b0;
       slot_count     <= '0;
@@ -258,7 +254,6 @@ module window_backend #(
         symbol_final   <= dsc_final;
         symbol_dc_skip <= dsc_dc_skip;
         sc_total       <= 9'(rb_limit) * 9'd12;
-        sc_half        <= 9'(rb_limit) * 9'd6;
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -345,54 +340,54 @@ module window_backend #(
   end
 
   // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
-  // cycles, the two subcarriers two cycles apart
+  // cycles, the odd subcarrier three cycles after the even one. the issued
+  // word, bin, resource block and subcarrier count on from their last values.
+  assign issue_word = issue_first ? 9'd0 : word_0 + 9'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_busy <= 1'b0;
-      issue_gap  <= '0;
-      next_word  <= '0;
-      next_sc    <= '0;
-      next_rb    <= '0;
-      next_bin   <= '0;
-      bin_rd     <= 1'b0;
-      bin_addr   <= '0;
-      dsc_rb     <= '0;
-      word_0     <= '0;
-      sc_0       <= '0;
+      issue_busy  <= 1'b0;
+      issue_first <= 1'b0;
+      issue_gap   <= '0;
+      bin_rd      <= 1'b0;
+      bin_addr    <= '0;
+      dsc_rb      <= '0;
+      word_0      <= '0;
+      sc_0        <= '0;
     end else if (!engine_on) begin
       issue_busy <= 1'b0;
       issue_gap  <= '0;
       bin_rd     <= 1'b0;
     end else if (issue_start) begin
-      issue_busy <= (sc_total != '0);
-      issue_gap  <= '0;
-      next_word  <= '0;
-      next_sc    <= '0;
-      next_rb    <= '0;
-      next_bin   <= cfg_first_sc;
-      bin_rd     <= 1'b0;
+      issue_busy  <= (sc_total != '0);
+      issue_first <= 1'b1;
+      issue_gap   <= '0;
+      bin_rd      <= 1'b0;
     end else if (issue_busy && issue_gap == '0) begin
-      bin_rd     <= 1'b1;
-      bin_addr   <= next_bin;
-      dsc_rb     <= next_rb;
-      word_0     <= next_word;
-      sc_0       <= next_sc;
-      next_word  <= next_word + 9'd1;
+      bin_rd      <= 1'b1;
+      issue_first <= 1'b0;
+      word_0      <= issue_word;
+      if (issue_first) begin
+        bin_addr <= cfg_first_sc;
+        dsc_rb   <= '0;
+        sc_0     <= '0;
+      end else begin
+        if (symbol_dc_skip && issue_word == sc_total[8:1]) begin
+          bin_addr <= bin_addr + 9'd2;
+        end else begin
+          bin_addr <= bin_addr + 9'd1;
+        end
+        if (sc_0 == 4'd11) begin
+          sc_0   <= '0;
+          dsc_rb <= dsc_rb + 5'd1;
+        end else begin
+          sc_0 <= sc_0 + 4'd1;
+        end
+      end
       if (second_pass) begin
-        issue_gap <= next_word[0] ? 2'd2 : 2'd1;
+        issue_gap <= issue_word[0] ? 2'd1 : 2'd2;
       end
-      if (symbol_dc_skip && next_word + 9'd1 == sc_half) begin
-        next_bin <= next_bin + 9'd2;
-      end else begin
-        next_bin <= next_bin + 9'd1;
-      end
-      if (next_sc == 4'd11) begin
-        next_sc <= '0;
-        next_rb <= next_rb + 5'd1;
-      end else begin
-        next_sc <= next_sc + 4'd1;
-      end
-      if (next_word + 9'd1 == sc_total) begin
+      if (issue_word + 9'd1 == sc_total) begin
         issue_busy <= 1'b0;
       end
     end else begin
@@ -420,13 +415,19 @@ module window_backend #(
   assign code_counted = (second_pass && !equalizer_valid) ? dsc_code == 4'd5 : code_used;
 
   always_ff @(posedge clk) begin
-    word_1          <= word_0;
-    sc_1            <= sc_0;
-    tag[2].word     <= word_1;
-    tag[2].code     <= dsc_code;
-    tag[2].used     <= code_counted;
-    tag[2].ref_sign <= 2'(dsc_ref >> {sc_1, 1'b0});
-    for (int i = 3; i <= WRITE_STAGE; i++) begin
+    odd_1            <= word_0[0];
+    sc_1             <= sc_0;
+    tag[2].odd       <= odd_1;
+    tag[2].used      <= code_counted;
+    tag[2].reference <= dsc_code == 4'd5;
+    unique case (dsc_code)
+      4'd2:    tag[2].grid <= 2'd1;
+      4'd3:    tag[2].grid <= 2'd2;
+      4'd4:    tag[2].grid <= 2'd3;
+      4'd5:    tag[2].grid <= 2'(dsc_ref >> {sc_1, 1'b0});
+      default: tag[2].grid <= 2'd0;
+    endcase
+    for (int i = 3; i <= UPDATE_STAGE; i++) begin
       tag[i] <= tag[i-1];
     end
   end
@@ -493,14 +494,12 @@ module window_backend #(
   // equalizer for the decision, the unit one until a slot has given its own.
   // an even subcarrier finds its pair word in the read flops and keeps the
   // odd half for the next subcarrier. in pass 2 the sums read of the odd
-  // subcarrier two pairs back replaces the word after one cycle, so pass 2
-  // loads a stage early, where no decision is waiting for the register.
+  // subcarrier two pairs back replaces the word right after the even load.
   // while Fd is formed the register holds Cm, which the reduction keeps from
   // its last slot. Cm is read only here, and no formation falls between the
   // reduction's new Cm and its release, so it acts as if loaded at the release.
-  assign equalizer_load = second_pass ? valid[EQUALIZER_STAGE - 1] : valid[EQUALIZER_STAGE];
-  assign equalizer_even = second_pass ? !tag[EQUALIZER_STAGE - 1].word[0]
-                                      : !tag[EQUALIZER_STAGE].word[0];
+  assign equalizer_load = valid[EQUALIZER_STAGE];
+  assign equalizer_even = !tag[EQUALIZER_STAGE].odd;
 
   assign mean_load = forming && factor_count == 3'd2;
 
@@ -533,15 +532,21 @@ module window_backend #(
     .z_im (ze_im)
   );
 
+  // the power is ready at stage 11 in pass 1, for Q. pass 2 holds the levels
+  // and takes the power a stage later, so that it lasts up to the sums write
+  // of an odd subcarrier, which the next decision follows by only two cycles.
   qam_slicer u_slicer (
-    .clk      (clk),
-    .z_re     (ze_re),
-    .z_im     (ze_im),
-    .code     (tag[ZE_STAGE].code),
-    .ref_sign (tag[ZE_STAGE].ref_sign),
-    .x_re     (x_re),
-    .x_im     (x_im),
-    .x_power  (x_power)
+    .clk       (clk),
+    .z_re      (ze_re),
+    .z_im      (ze_im),
+    .order     (tag[ZE_STAGE].reference ? 2'd0 : tag[ZE_STAGE].grid),
+    .reference (tag[ZE_STAGE].reference),
+    .ref_sign  (tag[ZE_STAGE].grid),
+    .decide    (valid[ZE_STAGE]),
+    .load      (second_pass ? valid[SQUARE_STAGE] : valid[X_STAGE]),
+    .x_re      (x_re),
+    .x_im      (x_im),
+    .x_power   (x_power)
   );
 
   // Za waits for the decision, held over the two cycles that use it
@@ -627,14 +632,13 @@ module window_backend #(
     .fa_shift   (fa_shift)
   );
 
-  // pass 2 terms, aligned with the sums read back
+  // pass 2 cross terms, held for the sums update. |Za X| stays below 2^29, so
+  // 28 bits hold a term after the shift
   always_ff @(posedge clk) begin
     if (valid[CROSS_STAGE]) begin
-      cross_re <= 31'(correlator_re >>> 2);
-      cross_im <= 31'(correlator_im >>> 2);
+      cross_re <= 28'(correlator_re >>> 2);
+      cross_im <= 28'(correlator_im >>> 2);
     end
-    x_power_cross <= x_power;
-    x_power_write <= x_power_cross;
   end
 
   // saturating update of one subcarrier's sums
@@ -667,7 +671,7 @@ module window_backend #(
     sum_re = 33'(old_re) + 33'(cross_re);
     sum_im = 33'(old_im) + 33'(cross_im);
     sum_zz = 32'(old_zz) + 32'(correlator_re[32:4]);
-    sum_xx = 33'(old_xx) + 33'(x_power_write);
+    sum_xx = 33'(old_xx) + 33'(x_power);
     over   = old_over;
 
     if (sum_re[32] != sum_re[31]) begin
@@ -687,7 +691,7 @@ module window_backend #(
       over   = 1'b1;
     end
 
-    if (tag[WRITE_STAGE].used) begin
+    if (tag[UPDATE_STAGE].used) begin
       next_sums0 = {sum_im[31:0], sum_re[31:0]};
       next_sums1 = {over, sum_zz[30:0], sum_xx[31:0]};
     end else begin
@@ -699,46 +703,53 @@ module window_backend #(
   // sums port. the equalizer word of a pair is read at stage 1 of its even
   // subcarrier, in pass 2 only if the pair is used. pass 2 reads the sums at
   // stage 9 for the even subcarrier and stage 10 for the odd one, and writes
-  // both at stage 13. with a pair every five cycles no two accesses meet, and
-  // each sums word stays in the read flops up to its use at stage 13.
+  // each at stage 12. with the odd subcarrier three cycles behind the even one
+  // no two accesses meet, and each sums word and its terms stay in their
+  // registers up to the write at stage 13, so the macros take the update
+  // straight from the adders. sums_word counts subcarriers out of stage 10.
+  // the next one follows by two cycles or more, so the count is a subcarrier's
+  // word up to stage 10 and one ahead at stage 12.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_ce0    <= 1'b0;
       mem_ce1    <= 1'b0;
       mem_we     <= 1'b0;
       mem_addr   <= '0;
-      mem_wdata0 <= '0;
-      mem_wdata1 <= '0;
+      sums_word  <= '0;
     end else begin
       mem_ce0 <= 1'b0;
       mem_ce1 <= 1'b0;
       mem_we  <= 1'b0;
+      if (issue_start) begin
+        sums_word <= '0;
+      end else if (valid[READ_STAGE + 1]) begin
+        sums_word <= sums_word + 9'd1;
+      end
+      // at stage 1 word_0 holds the even subcarrier or its odd partner
       if (engine_on && owner) begin
-        if (valid[1] && !word_1[0] && (!second_pass || code_counted)) begin
+        if (valid[1] && !odd_1 && (!second_pass || code_counted)) begin
           mem_ce0  <= 1'b1;
-          mem_addr <= 9'd300 + 9'(word_1[8:1]);
+          mem_addr <= 9'd300 + 9'(word_0[8:1]);
         end
       end
       if (engine_on && second_pass) begin
-        if (valid[READ_STAGE] && !tag[READ_STAGE].word[0]
+        if (valid[READ_STAGE] && !tag[READ_STAGE].odd
             && tag[READ_STAGE].used && !symbol_first) begin
           mem_ce0  <= 1'b1;
           mem_ce1  <= 1'b1;
-          mem_addr <= tag[READ_STAGE].word;
+          mem_addr <= sums_word;
         end
-        if (valid[READ_STAGE + 1] && tag[READ_STAGE + 1].word[0]
+        if (valid[READ_STAGE + 1] && tag[READ_STAGE + 1].odd
             && tag[READ_STAGE + 1].used && !symbol_first) begin
           mem_ce0  <= 1'b1;
           mem_ce1  <= 1'b1;
-          mem_addr <= tag[READ_STAGE + 1].word;
+          mem_addr <= sums_word;
         end
         if (valid[WRITE_STAGE] && (tag[WRITE_STAGE].used || symbol_first)) begin
-          mem_ce0    <= 1'b1;
-          mem_ce1    <= 1'b1;
-          mem_we     <= 1'b1;
-          mem_addr   <= tag[WRITE_STAGE].word;
-          mem_wdata0 <= next_sums0;
-          mem_wdata1 <= next_sums1;
+          mem_ce0  <= 1'b1;
+          mem_ce1  <= 1'b1;
+          mem_we   <= 1'b1;
+          mem_addr <= sums_word - 9'd1;
         end
       end
     end
@@ -750,7 +761,7 @@ module window_backend #(
   assign sums_we0    = owner ? mem_we : red_wr;
   assign sums_we1    = owner && mem_we;
   assign sums_addr   = owner ? mem_addr : red_addr;
-  assign sums_wdata0 = owner ? mem_wdata0 : red_wdata;
+  assign sums_wdata0 = owner ? next_sums0 : red_wdata;
 
   sram_sp_512x64 u_sums0 (
     .clk   (clk),
@@ -766,7 +777,7 @@ module window_backend #(
     .ce    (sums_ce1),
     .we    (sums_we1),
     .addr  (sums_addr),
-    .wdata (mem_wdata1),
+    .wdata (next_sums1),
     .rdata (sums_rdata1)
   );
 

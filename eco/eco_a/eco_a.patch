@@ -50,7 +50,7 @@
  endmodule
 --- a/tb/yambio_evm_tb.sv
 +++ b/tb/yambio_evm_tb.sv
-@@ -1807,9 +1807,11 @@
+@@ -1976,9 +1976,11 @@
        "registers":    test_registers();
        "cases":        test_cases();
        "sync":         test_sync();

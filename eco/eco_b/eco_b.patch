@@ -81,7 +81,7 @@
    input  logic        bin_rd,
    input  logic [8:0]  bin_addr,
    output logic [31:0] bin_data,
-@@ -327,6 +328,24 @@
+@@ -345,6 +346,24 @@
      end
    end
  
@@ -146,7 +146,7 @@
      .bin_data    (bin_data_b),
 --- a/tb/yambio_evm_tb.sv
 +++ b/tb/yambio_evm_tb.sv
-@@ -1807,11 +1807,13 @@
+@@ -1976,11 +1976,13 @@
        "registers":    test_registers();
        "cases":        test_cases();
        "sync":         test_sync();
