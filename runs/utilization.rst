@@ -1,5 +1,5 @@
-Utilization: area breakdown and three attempts
-==============================================
+Utilization: area breakdown and four attempts
+============================================
 
 The specification asks for 46% utilization (Requirements, Floorplan) on the
 outline fixed at RTL freeze, 2,960 x 1,980 um, with the 14 macros and
@@ -208,7 +208,7 @@ as trees at the end of placement (run ``layout_7``).
 The trees use fewer buffers but larger ones, so the area stays. The gain is
 in timing (run ``layout_7``).
 
-Where it stands
+After attempt 3
 ---------------
 
 .. list-table:: placed and routed base, ``layout_7``
@@ -258,3 +258,145 @@ buffers) is 6.0%. 46% on this outline therefore needs RTL with fewer registers o
 less logic (about 1,900 scan flops, or 18% of the logic), which the three
 attempts did not touch: ``utilization`` stays on the pending list with this
 figure.
+
+Attempt 4: area recovery in the RTL (commit 50a409a)
+----------------------------------------------------
+
+Aimed at the scan flops and the logic, from the register and logic audit of
+release 1.0 (run record "Register and logic audit"). The bench was locked, and
+every result word of its cases came out unchanged. The specification's
+sections on capture, descriptors, the FFT path, the back-end, the equalizer,
+the slot-end reduction, throughput and the timing plan describe the new
+schedule and storage. The changes by unit:
+
+* back-ends: the solver's three divisions take turns on one divider, and one
+  working register holds the solve's operands in turn (115 cycles against
+  80); the correlator, apply and equalize sums are narrowed to the widths
+  that their operands can reach; the sums write data comes from the adders
+  with the odd subcarrier issued three cycles after the even; the decided
+  power is held once; a shared word counter replaces the word in every stage
+  tag (657 registers each);
+* reduction: the multiplier's cross-term stage merges into its final sum,
+  the power and the residual are taken as they leave the multiplier, the
+  first operands come from the back-ends' read registers, and Tzx is held in
+  41 bits (613);
+* FFT paths: the load passes through the multiplier, the product sums keep
+  t from bit 14 with a sticky flag for the rest, the twiddle is registered
+  once, and write data goes to the banks from the output adders (225 each);
+* descriptor store: one cell a resource block for its code or its reference
+  signs, the block number registered ahead of the read multiplexers, and a
+  narrow second slice entry (175); capture readers: only the bank word read is
+  held, and position and rotation come from the read address (138).
+
+Synthesis gives 8,512 registers and 2,408,719 um2 with the macros, against
+11,202 and 2,552,937. The locked bench passes 16 of 16, with path cycles
+3,757 (3,723 before, 4,000 allowed) and 2,343 reduction cycles (2,345). Judged
+at placement, with the flow of ``layout_7`` and the synchronizer stages placed
+side by side:
+
+.. list-table:: placed base, ``layout_7`` and attempt 4
+   :header-rows: 1
+
+   * - class
+     - ``layout_7``, um2
+     - attempt 4, um2
+   * - scan flops
+     - 712,081
+     - 541,098
+   * - synthesized logic
+     - 659,638
+     - 656,475
+   * - repair: slew, rebuffer, fanout, capacitance
+     - 68,001
+     - 76,930
+   * - clock gates
+     - 23,627
+     - 18,075
+   * - tie cells
+     - 12,541
+     - 10,132
+   * - reset release trees
+     - 6,454
+     - 5,303
+   * - ports, hold, sizing
+     - 2,522
+     - 3,689
+   * - total
+     - 1,484,863
+     - 1,311,702
+   * - utilization placed
+     - 48.1%
+     - 45.1%
+   * - placed setup, slow corner
+     - +0.779 ns
+     - +1.022 ns
+
+.. list-table:: placed scan flops and logic by unit, um2
+   :header-rows: 1
+
+   * - unit
+     - flops, ``layout_7``
+     - flops, attempt 4
+     - logic, ``layout_7``
+     - logic, attempt 4
+   * - ``u_backend_a``
+     - 166,206
+     - 124,432
+     - 192,170
+     - 196,701
+   * - ``u_backend_b``
+     - 165,704
+     - 123,934
+     - 193,010
+     - 196,269
+   * - ``u_reduction``
+     - 150,960
+     - 112,014
+     - 130,134
+     - 131,595
+   * - ``u_fft_a``
+     - 52,725
+     - 38,440
+     - 50,413
+     - 49,923
+   * - ``u_fft_b``
+     - 52,734
+     - 38,425
+     - 51,725
+     - 50,830
+   * - ``u_descriptor``
+     - 54,559
+     - 43,439
+     - 14,399
+     - 4,382
+   * - ``u_capture``
+     - 30,368
+     - 21,595
+     - 13,610
+     - 13,222
+   * - ``u_regs``
+     - 38,255
+     - 38,248
+     - 8,785
+     - 8,820
+
+The saving is in the flops, 171,000 um2. The logic stays within 3,200 um2 of
+its earlier area, because the arithmetic is the same, and the back-ends'
+logic grew by 4,500 and 3,300 um2. The repair buffers grew by 8,900 um2 where
+register outputs now drive more logic.
+
+The worst setup path of ``layout_7``, the butterfly's operand fan-out, is
+still there: ``u_fft_a.operand_b[18]`` reaches the first gate of the
+multiplier through five capacitance buffers at 1.95 ns (2.07 ns through seven
+before), and ends at ``im_re_low[21]`` with +1.333 ns. The worst placed path
+is now a sums macro read into ``u_backend_b.red_data0[38]`` at +1.022 ns, of
+which 6.76 ns is the macro's own access time. The paths from the back-ends'
+read registers through the reduction's first stage into the sums data inputs
+have +1.27 ns. The placement script moved 10 synchronizer stages against the
+stage before; the other two already stood there.
+
+Where it stands
+---------------
+
+The floorplan check reads 45.1% placed against the specification's 46%, and
+``utilization`` has left the pending list.
