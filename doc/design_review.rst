@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second set of cases (C1 to C5) was
 raised later against the same plan, and rows E1 to E5 came from the review
-of the equalizer that fixed C1. Each row gives the failing case, the
+of the equalizer that fixed C1. Rows A1 to A16 came from the review of the
+area recovery, which changed the schedule and storage of several units with
+every result word kept. Each row gives the failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
 ``tests/cases/``.
@@ -239,3 +241,137 @@ Bench runs are named as in the testbench's run table, and cases as in
      - E(j) and Cm are Q4.12, which reaches -18 dB; a deeper notch is
        stated as a limit.
      - specification, Equalizer
+   * - A1
+     - Pass 2 as first written cannot keep an odd subcarrier's sums word
+       in the one read register of sums 0: a pair word read between its
+       read and its write replaces it (reads at Re and Re + 3, pair word
+       at Re + 4, odd write at Re + 6).
+     - serious
+     - The specification gives the port schedule: for the pair whose even
+       bin is read at cycle t, pair word t + 1, even read t + 9, even
+       write t + 12, odd read t + 13 and odd write t + 15, one access in
+       each cycle of the period. Each update finds its own word in the
+       read register, with no cycle to spare, and a write does not read.
+     - every case with equalizers (``ripple_c1``, ``ripple_band_64``,
+       ``ripple_band_256``, ``channel_step``) bit-exact on the locked
+       bench
+   * - A2
+     - The reduction's read-parity rule, as written, allows a pair word
+       read after a sums read in the same group, so the first stage would
+       take the pair word as Szx, and the register that keeps the old pair
+       word until its write is not named.
+     - moderate
+     - None in the RTL. In a group the port carries a pair word read in
+       the first cycle, a sums read in the second and a pair word write in
+       the fourth, and the old pair word is taken into the pair's write
+       registers in the third cycle, before the sums read replaces it. The
+       specification states this order.
+     - run ``backpressure`` (a copy of the RTL without the parity rule
+       fails it) and the cases with kept equalizers (``channel_step``)
+   * - A3
+     - The capture readers' first stage takes one word of four banks that
+       stand on both lane channels, so it cannot be within 50 um of every
+       bank's pins as the timing plan's rule asks.
+     - moderate
+     - The timing plan budgets this path on its own: one AND-OR level
+       from the banks into the reader's first stage.
+     - placed timing of attempt 4, +1.38 ns from ``u_bank2`` into
+       ``u_reader_b``
+   * - A4
+     - The read registers to the reduction's first stage and on to the
+       sums data inputs, and the descriptor's read multiplexers to the
+       back-ends, have no budget, and both cross the middle channel.
+     - moderate
+     - The timing plan lists each unregistered path with its placed slack
+       at the slow corner with derates and uncertainty.
+     - placed timing of attempt 4 (+1.27 ns and +1.66 ns); sign-off
+       timing of the routed base
+   * - A5
+     - With one cell for a code or reference signs, a reference block
+       without a word after one with word 0xFFFFFF would read stale signs
+       if the header cleared only bits [3:0].
+     - moderate
+     - None in the RTL, which reads signs only from a flagged cell and
+       clears codes and flags with the header. The specification states
+       both.
+     - random comparison of the new store with the earlier one, 1.8
+       million cycles, outside the repository; cases ``crowded_s5`` and
+       ``alloc_r2`` on the locked bench
+   * - A6
+     - The bank 1 write address "formed from their difference" is wrong
+       where the difference changes sign from one butterfly to the next.
+     - moderate
+     - Wording: the RTL registers the bank 1 address from the bank 0
+       address and the exclusive OR of the two read addresses. The
+       specification says so.
+     - every case, whose bins pass all nine stages, bit-exact
+   * - A7
+     - The margin before the next slot's pass 1 waits, 206 cycles,
+       assumes the load's full budget of 576 cycles.
+     - minor
+     - The specification uses the shortest load (about 520 cycles) and
+       gives about 140 cycles.
+     - workload run (paths a few cycles apart)
+   * - A8
+     - The load of samples 0 to 255 through the butterfly would halve
+       them if they entered with a zero partner.
+     - minor
+     - None in the RTL, which writes them from the sample line unchanged.
+       The specification says so.
+     - every case, bit-exact
+   * - A9
+     - The equalizer write three groups after the read meets its group
+       with no cycle to spare, and the group's schedule is not given.
+     - minor
+     - No change. The bench compares every equalizer through the cases.
+     - cases with equalizers, bit-exact
+   * - A10
+     - Choosing the oldest of the tails by a plain compare fails across
+       the wrap of the 11-bit pointers (tails 2040 and 5).
+     - minor
+     - None in the RTL, which compares the distances behind the write
+       pointer. The specification says so.
+     - random comparison of the new capture buffer with the earlier one,
+       outside the repository; case ``crowded_shift``
+   * - A11
+     - The reader's bank select (the bank below the read address) and its
+       rotation rest on the read address and the configuration holding,
+       which the specification did not state as rules.
+     - minor
+     - The specification states that ``CONFIG`` and ``CP_LENGTH`` hold
+       while the engine is enabled, as the interface has them.
+     - random comparison of the new reader with the earlier one, outside
+       the repository; cases ``windows_r1`` and ``lte_slot``
+   * - A12
+     - The twiddle register's place and the route to it are not stated.
+     - minor
+     - The specification says that it takes the macro output through one
+       AND-OR select.
+     - placed timing of attempt 4 (+1.18 ns into ``twiddle_4``)
+   * - A13
+     - Only the 512x64's data setup was given, and the data hold now
+       falls on adder outputs.
+     - minor
+     - The timing plan gives the two-port 256x32's data setup and the
+       hold of both.
+     - hold at both corners in the sign-off of the routed base
+   * - A14
+     - The split behind partial products of W + 8 bits is not stated.
+     - minor
+     - The specification states the split by the twiddle's low and high
+       byte.
+     - random comparison of the new butterfly with the earlier one, 3
+       million vectors, outside the repository
+   * - A15
+     - Where the divisions read |p| once the shared register holds the
+       radicand is not stated.
+     - minor
+     - The specification names the 16-bit registers that the divisions
+       read, and Q as the gain's source.
+     - random comparison of the new solver with the earlier one, 40,000
+       solves, outside the repository; every case
+   * - A16
+     - Pass 1 went from 325 to 324 cycles without a reason.
+     - minor
+     - The pipeline of pass 1 now ends at stage 12; the table says so.
+     - bench figure ``path_cycles`` 3,757

@@ -162,8 +162,9 @@ one read a cycle when granted, and the samples reach the FFT path in order
 through two register stages, marked valid and last. The first stage holds
 only the word of the bank that the reader read, which is the bank below its
 current read address. The reader's position in the window is its read address
-minus its tail, and its rotation d follows from the window's prefix type,
-because the configuration holds while the engine is enabled.
+minus its tail, and its rotation d follows from the window's prefix type.
+Both rest on ``CONFIG`` and ``CP_LENGTH``, which are captured at the start
+and hold while the engine is enabled (see the register interface).
 
 Each reader keeps a tail, the address s + o of the window that it is reading
 or will read next. The ring's fill is the write pointer minus the oldest of the
@@ -174,8 +175,10 @@ while the fill is below 1,024, so a sample that a reader still needs is never
 overwritten. Free space is 1,024 minus the fill, and the arbiter also receives
 the slice occupancy, so that ECO A counts free space with the samples already
 accepted. The free space is formed in one stage, with the oldest of the tails
-and the queued start chosen by comparing them with one another, and is
-registered twice, so that it trails the pointers by two cycles. A cycle in which the slice holds a sample and the ring is full is a
+and the queued start chosen by comparing their distances behind the write
+pointer, which is exact across the wrap of the 11-bit pointers, and is
+registered twice, so that it trails the pointers by two cycles. The writer
+counts its own writes that the free space has not yet seen. A cycle in which the slice holds a sample and the ring is full is a
 capture-full event.
 
 Symbol pairing
@@ -220,7 +223,9 @@ are accepted and ignored. The descriptor store holds one descriptor in flops,
 as one 24-bit cell for each resource block and a flag for each reference
 resource block whose word has arrived. A flagged cell holds the signs of its
 word, and its code is 5. Every other cell holds its block's code in bits
-[3:0], which the header clears. Each back-end's resource block number is
+[3:0]. The header clears the codes and the flags, and the signs are read only
+from a flagged cell, so a reference block without a word reads all signs
+positive whatever its cell held before. Each back-end's resource block number is
 registered ahead of the read multiplexers, so code and signs appear one
 cycle after the number, as registered outputs would, because the store does
 not change between a symbol's first read and its release. The input slice
@@ -276,17 +281,25 @@ operands.
 
 In the load the sample takes the place of operand b and the twiddle register
 holds (16384, 0), so the sample passes through the multiplier and gives
-exactly 2^14 b. Each partial product is held in W + 8 bits, since its top bit
-always equals the bit below. The product sum keeps t from bit 14 up, with a
+exactly 2^14 b. Each multiplier is split into two partial products, by the low
+and the high byte of the 16-bit twiddle component, and each partial product
+is held in W + 8 bits, since its top bit always equals the bit below. The product sum keeps t from bit 14 up, with a
 flag set when bits 13 to 0 are not all zero. Because a 2^14 + 2^14 is zero
 below bit 14, the flag never carries into a + t and takes exactly one from
 a - t, so results and saturation events are those of the full sum. Write data
 goes to the banks from the output adders without a register, because the
 banks' data setup time is negative. The write address and enable stay
-registered. The pipeline carries only the bank 0 word address, and the other
-is formed from their difference, held once per issue, which is valid while
-the stage gap is three slots or more (it is five). The write into the banks
-follows the read by six cycles.
+registered. The pipeline carries only the bank 0 word address. The bank 1
+write address is registered from it and from the exclusive OR of the two
+read addresses, held once per issue (zero in the load, one address bit in a
+stage), which the line carries unchanged because consecutive stages are
+separated by the drain. The write into the banks follows the read by six
+cycles. In the load, samples 0 to 255 go from the sample line to the bank's data
+input as they arrive, unchanged, and samples 256 to 511 take the place of
+operand b.
+The twiddle register takes the macro output through one AND-OR select of
+its half, as the timing plan allows for a 64-word macro, in the cycle after
+the twiddle read.
 
 The bins stay in the banks until the back-end has finished pass 2, and the
 back-end reads bin k at address k.
@@ -354,7 +367,9 @@ u is then conj(P) / |P| in Q2.14, and F = u g 2^-s is Q conj(P) / |P|^2, which
 maps a bin to constellation units. The three divisions (u.re, u.im and g)
 take turns on one divider, 18 cycles each, and one 38-bit register holds in
 turn |p.re| and |p.im|, the scaled p and the radicand of the square root, so
-the solve takes 115 cycles. The slot gain (gs, ss) is set to the
+the solve takes 115 cycles. The divisions read |p.re| and |p.im| from their
+own 16-bit registers, loaded when p is scaled, and q from Q, which holds
+through the solve because it changes only at a symbol start and in pass 1. The slot gain (gs, ss) is set to the
 factor's (g, s) after the solve of the first symbol of a slot, and again after
 each solve that loads a factor until one has loaded in the slot. It is
 therefore the gain of the slot's first symbol that carried data.
@@ -484,9 +499,19 @@ reads one such word every two subcarriers. Pass 2 reads it once for each pair
 that has a used subcarrier, ahead of that pair's sums, and takes a pair in
 five cycles of the port: the pair word, and a read and a write of each
 subcarrier's sums. The odd subcarrier of a pair is issued three cycles after
-the even one. Each sums word read back and its terms stay in their registers
-until the write, so the updated word is formed in the cycle of the write and
-goes to the macros from the saturating adders without a register. The reduction reads
+the even one. For the pair whose even subcarrier is read from the FFT banks
+at cycle t, the port carries the pair word read at t + 1, the even read at
+t + 9, the even write at t + 12, the odd read at t + 13 and the odd write at
+t + 15, one access in each cycle of the five-cycle period (cycles are those
+in which the access is requested). A read's word is in the read registers
+from the third cycle after its request until the next read's word replaces
+it, and a write does not read, so the read registers keep their word through
+a write. Each update therefore finds its own word there, with no cycle to
+spare: the pair word of the next pair arrives the cycle after the even write
+and the next even read's word the cycle after the odd write. The terms stay
+in their registers until the write, so the updated word is formed in the
+cycle of the write and goes to the macros from the saturating adders without
+a register. The reduction reads
 each pair's word before it writes it, in a cycle between its sums reads, so
 that it can keep an earlier equalizer.
 
@@ -594,10 +619,13 @@ neither product is held, and the weighted term is added to E as it leaves.
 A word's equalizer pair is written three groups after its sums were read.
 
 The word in the reduction's first stage is taken from the back-end's read
-registers, which hold the last word read. A window's sums are read again only
-an even number of groups after its last read, so each window's sums reads and
-equalizer reads fall in groups of one parity and never in the group that uses
-its word. Tzx is held in 41 bits, because 300 terms of at most 2^31 stay
+registers, which hold the last word read. In a group the port carries a pair word read in
+the first cycle, a sums read in the second and a pair word write in the
+fourth, and a pair word read back is taken into the pair's write registers in
+the third cycle, the one cycle in which it is in the read register. A
+window's sums are read again only an even number of groups after its last
+read, so each window's sums reads and equalizer reads fall in groups of one
+parity and never in the group that uses its word. Tzx is held in 41 bits, because 300 terms of at most 2^31 stay
 within (-2^40, 2^40), and Txx is normalized by its leading zeros when the
 slot's entry takes it.
 
@@ -654,7 +682,8 @@ cycles of a 548-sample symbol at 15.36 Msps.
      - 576
    * - eight stages of 256 butterflies, with 8 cycles of drain each
      - 2,112
-   * - pass 1 over 300 subcarriers with the equalizer, and pipeline
+   * - pass 1 over 300 subcarriers with the equalizer, and pipeline ending
+       at stage 12
      - 324
    * - factor solve, three divisions on one divider
      - 115
@@ -686,8 +715,9 @@ The next slot's first symbol needs the equalizers at its pass 1, 2,688 cycles
 after its load began (load and FFT). Its load begins when its path's back-end
 has finished the slot's last pass 2, and the reduction starts when the later
 of the two back-ends has done so, so the sums are released 2,482 cycles after
-the later path finished. A path that finishes up to 206 cycles before the
-other therefore never waits. In the workload run both paths finish within a
+the later path finished. The shortest load with its first stage takes about
+520 cycles rather than 576, so a path that finishes up to about 140 cycles
+before the other never waits. In the workload run both paths finish within a
 few cycles of each other. At the real rate window B's last sample arrives up
 to the difference of the offsets later (at most the long prefix of 44
 samples, 330 cycles). Path A's next window then also completes up to 330
@@ -881,9 +911,17 @@ about 2.5 ns. Every macro output therefore goes straight into a flop within
 macros and none on the 512x64. Every address and enable input of a macro
 comes from a flop or from the bank-select logic alone. The data inputs of the
 sums macros and of the FFT banks come from the adders of the stage before,
-because their data setup time is negative (-0.94 to -0.40 ns on the 512x64 at
-the slow corner). The reduction's first stage reads the back-ends' read
-registers across the middle channel without a register of its own. The grant path from a request flop through the
+because their data setup time is negative at the slow corner (-0.94 to
+-0.40 ns on the 512x64, -0.92 to -0.38 ns on the two-port 256x32). Their data
+hold of up to 1.03 ns is then met by delay cells on the adder outputs, as
+before on the register outputs. Four paths are longer than the rule above
+and have their own budget, checked at placement with 5% derates and the
+uncertainty: the capture banks' output through one AND-OR level into a
+reader's first stage, between the banks (+1.38 ns placed), the back-ends'
+read registers across the middle channel through the reduction's first stage
+into the sums data inputs (+1.27 ns), the descriptor store's read
+multiplexers into the back-ends' stage tags (+1.66 ns), and the FFT output
+adders into the bank data inputs (+1.89 ns). The grant path from a request flop through the
 arbiter to a capture bank's enable has about 7 ns for about 750 um of wire.
 Multiplier stages are sized so that no stage exceeds 7.5 ns at placement. The
 descriptor input is registered at the west edge and taken to the centre in two
