@@ -2,7 +2,7 @@
 # take two more and stay within the fanout limit of 8. The copies are driven
 # from the same parent, so their sinks keep their level in the tree.
 set block [ord::get_db_block]
-set held_limit 6
+set ::held_limit 6
 set ::fanout_limit 8
 
 # registers beside the ECO logic
@@ -144,7 +144,7 @@ while {[llength $pending] > 0} {
       set held 1
     }
   }
-  if {$held && [llength $sinks] > $held_limit} {
+  if {$held && [llength $sinks] > $::held_limit} {
     lappend leaves [list $net $sinks]
   }
 }
@@ -193,7 +193,7 @@ proc copy_driver {net ordered} {
 foreach leaf $leaves {
   lassign $leaf net sinks
   set ordered [by_x $sinks]
-  set shares [expr {([llength $ordered] + $held_limit - 1) / $held_limit}]
+  set shares [expr {([llength $ordered] + $::held_limit - 1) / $::held_limit}]
   set size [expr {([llength $ordered] + $shares - 1) / $shares}]
   for {set share 1} {$share < $shares} {incr share} {
     copy_driver $net [lrange $ordered [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
