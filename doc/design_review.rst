@@ -105,7 +105,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        flops on a frozen tree.
      - serious
      - Leaves that drive ``capture_arbiter``, the saturation logic and
-       ``STATUS`` hold at most 6 sinks.
+       ``STATUS`` hold at most 5 sinks (6 before the area recovery, when
+       ECO B's three saturation flops of a path found two leaves).
      - leaf-slot check of ``make owncheck`` on the routed layout; the ECO
        layout runs (``runs/eco_a.rst``, ``runs/eco_b.rst``) join every new
        flop to an existing leaf within the fanout limit, and the frozen

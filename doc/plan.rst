@@ -826,8 +826,10 @@ then gates 5,699 register bits behind 760 gates, 5,527 of the bits in the
 Both clocks enter at the north edge. The ``clk`` tree runs down the central gap
 between the FFT and back-end columns into the lane channels. The fanout limit
 of 8 in the Liberty limits leaves to 8 sinks, and leaves that drive
-``capture_arbiter``, the FFT saturation logic and ``STATUS`` hold at most 6, so
-that the ECO flops can join them. Their registers are kept off the inferred
+``capture_arbiter``, the FFT saturation logic and ``STATUS`` hold at most 5, so
+that the ECO flops can join them. ECO B adds three flops beside a path's
+saturation registers, and the area recovery left all three of those on one
+leaf, so a leaf of 6 had room for two of them only. Their registers are kept off the inferred
 gates, so each such leaf is driven by a tree buffer that can be split. The
 arbiter's and the ``STATUS`` leaves run on the free clocks. The saturation
 leaves are behind the FFT path's unit gate and are clocked only while the path

@@ -1,8 +1,10 @@
-# Leaves that the ECO flops will join are split to 6 sinks, so that each can
-# take two more and stay within the fanout limit of 8. The copies are driven
-# from the same parent, so their sinks keep their level in the tree.
+# Leaves that the ECO flops will join are split to 5 sinks, so that each can
+# take three more and stay within the fanout limit of 8. ECO B adds three
+# flops beside an FFT path's saturation registers, which the tree can put on
+# one leaf. The copies are driven from the same parent, so their sinks keep
+# their level in the tree.
 set block [ord::get_db_block]
-set ::held_limit 6
+set ::held_limit 5
 set ::fanout_limit 8
 
 # registers beside the ECO logic

@@ -2,7 +2,7 @@ read_db $::env(LEAF_ODB)
 set block [ord::get_db_block]
 
 # leaves held for the ECO flops, by register name
-set held_limit 6
+set held_limit 5
 set other_limit 8
 set groups {
   saturation {u_fft_a.*sat* u_fft_b.*sat*}
