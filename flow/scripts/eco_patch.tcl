@@ -886,10 +886,27 @@ save_step 6_eco_3_tree_scan
 # estimates, and every other cell and net is held. A net that new loads
 # take over the fanout limit may so get a buffer. Timing repair later takes
 # only the nets that new cells drive, so that no old path gets slower.
+# The signal nets that the patch rewired stay open to buffering as well,
+# while their old drivers and loads are held: a buffer of the start that the
+# patch removed leaves its loads on the net before it, which can then be
+# long. Clock, reset and clock-gate nets stay held.
 proc hold_all_but_new {{outputs_only 0}} {
   set block [ord::get_db_block]
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
+  foreach name [lsort -unique $::touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set held 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK RESET_B GATE}} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      unset_dont_touch [sta::db_net_to_sta $net]
+    }
+  }
   foreach name $::new_cells {
     set inst [sta::db_inst_to_sta [$block findInst $name]]
     unset_dont_touch $inst
