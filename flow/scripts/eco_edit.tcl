@@ -72,6 +72,7 @@ proc eco_net {name} {
 
 proc eco_connect {name pin net_name} {
   set net [find_net $net_name]
+  lappend ::touched_nets $net_name
   if {$name eq "port"} {
     [[ord::get_db_block] findBTerm $pin] connect $net
   } else {

@@ -887,9 +887,9 @@ save_step 6_eco_3_tree_scan
 # take over the fanout limit may so get a buffer. Timing repair later takes
 # only the nets that new cells drive, so that no old path gets slower.
 # The signal nets that the patch rewired stay open to buffering as well,
-# while their old drivers and loads are held: a buffer of the start that the
-# patch removed leaves its loads on the net before it, which can then be
-# long. Clock, reset and clock-gate nets stay held.
+# while their old drivers and loads are held: an old net that takes old
+# loads from another net can become long. Clock, reset and clock-gate nets
+# stay held.
 proc hold_all_but_new {{outputs_only 0}} {
   set block [ord::get_db_block]
   set_dont_touch [get_cells *]
