@@ -22,7 +22,9 @@ sign-off reads.
      - target
    * - ``base``
      - the equalizer and clock-gating revision, signed off with both ECOs
-       in release 1.0 (run ``release_3``)
+       in release 1.0 (run ``release_3``); the area-recovered RTL of run
+       ``layout_8`` passes every sign-off check but ``rtl``, which stands in
+       the pending list
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``

@@ -854,7 +854,8 @@ Changes to what the flow adds brought it back to 48.1% placed (run
 ``layout_7``). The rest lay in the scan flops (48% of the cell area) and the
 synthesized logic (44%), and the area recovery of the RTL (see RTL freeze)
 took out 2,690 registers. The placed standard cells now take 1,311,702 um2,
-45.1% placed, against the 1,363,213 um2 that 46% allows.
+45.1% placed, against the 1,363,213 um2 that 46% allows, and 45.8% routed
+(run ``layout_8``).
 
 .. code-block:: text
 

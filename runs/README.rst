@@ -140,6 +140,17 @@ the standard-cell area without fill.
      - 0
      - 1,554,946
      - `Release 1.0 <release_3.rst>`_
+   * - ``layout_8``
+     - GDS of all three revisions after the area recovery of the RTL; all
+       sign-off checks pass but ``rtl`` (listed)
+     - +0.500
+     - 0
+     - +0.071
+     - 211 on 116
+     - 0
+     - 1,353,744
+     - `Layout 8 <layout_8.rst>`_, `Utilization <utilization.rst>`_,
+       `Register and logic audit <area_audit.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).

@@ -399,4 +399,6 @@ Where it stands
 ---------------
 
 The floorplan check reads 45.1% placed against the specification's 46%, and
-``utilization`` has left the pending list.
+``utilization`` has left the pending list. Routed, the base of run
+``layout_8`` takes 1,353,744 um2 of cells, 45.8% with the macros, and ECO A
+45.9%.
