@@ -157,7 +157,7 @@ module descriptor_store (
   // word holds the signs there, and its code is implied. Every other block
   // holds its code in bits [3:0].
   logic [3:0]        cell_low [RB_MAX];
-  logic [23:4]       cell_high [RB_MAX];
+  logic [19:0]       cell_high [RB_MAX];
   logic [3:0]        codes [RB_MAX];
   logic [RB_MAX-1:0] ref_valid;
 
