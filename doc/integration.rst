@@ -22,9 +22,8 @@ sign-off reads.
      - target
    * - ``base``
      - the equalizer and clock-gating revision, signed off with both ECOs
-       in release 1.0 (run ``release_3``); the area-recovered RTL of run
-       ``layout_8`` passes every sign-off check but ``rtl``, which stands in
-       the pending list
+       in release 1.0 (run ``release_3``); the area-recovered RTL gave
+       SIGNOFF PASS with both ECOs in run ``layout_9``
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``

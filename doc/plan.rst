@@ -853,9 +853,9 @@ the same outline (run ``layout_5``), which routes clean and meets timing.
 Changes to what the flow adds brought it back to 48.1% placed (run
 ``layout_7``). The rest lay in the scan flops (48% of the cell area) and the
 synthesized logic (44%), and the area recovery of the RTL (see RTL freeze)
-took out 2,690 registers. The placed standard cells now take 1,311,702 um2,
-45.1% placed, against the 1,363,213 um2 that 46% allows, and 45.8% routed
-(run ``layout_8``).
+took out 2,690 registers. The placed standard cells now take 1,296,024 um2,
+44.8% placed (the floorplan check of CI at commit 44a17ac), against the
+1,363,213 um2 that 46% allows, and 45.7% routed (run ``layout_9``).
 
 .. code-block:: text
 

@@ -151,6 +151,16 @@ the standard-cell area without fill.
      - 1,353,744
      - `Layout 8 <layout_8.rst>`_, `Utilization <utilization.rst>`_,
        `Register and logic audit <area_audit.rst>`_
+   * - ``layout_9``
+     - GDS of all three revisions with the descriptor store's cells declared
+       from bit 0; SIGNOFF PASS on all three, recorded
+     - +0.813
+     - 0
+     - +0.081
+     - 10 on 10
+     - 0
+     - 1,346,472
+     - `Layout 9 <layout_9.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).

@@ -398,10 +398,11 @@ stage before; the other two already stood there.
 Where it stands
 ---------------
 
-The floorplan check reads 45.1% placed against the specification's 46%, and
-``utilization`` has left the pending list. Routed, the base of run
-``layout_8`` takes 1,353,744 um2 of cells, 45.8% with the macros, and ECO A
+The floorplan check read 45.1% placed at attempt 4 (commit 50a409a) against
+the specification's 46%, and ``utilization`` has left the pending list. Routed, the base of run
+``layout_8`` took 1,353,744 um2 of cells, 45.8% with the macros, and ECO A
 45.9%. With the descriptor store's cells declared from bit 0 (commit
 44a17ac), synthesis maps the same function somewhat differently, and CI's
-floorplan check at that commit reads 44.8% placed (1,296,024 um2 of cells);
-that RTL has not been routed.
+floorplan check at that commit reads 44.8% placed (1,296,024 um2 of cells).
+Run ``layout_9`` routed that RTL: the base takes 1,346,472 um2 of cells,
+45.7% routed, and ECO A 45.7% (``layout_9.rst``).
