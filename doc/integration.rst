@@ -21,9 +21,10 @@ sign-off reads.
      - layout read
      - target
    * - ``base``
-     - the equalizer and clock-gating revision, signed off with both ECOs
-       in release 1.0 (run ``release_3``); the area-recovered RTL gave
-       SIGNOFF PASS with both ECOs in run ``layout_9``
+     - the equalizer and clock-gating revision with the RTL's area
+       recovery, signed off with both ECOs in release 1.1 (commit 59ecd00,
+       run ``release_4``); release 1.0 (run ``release_3``) holds the RTL
+       before the area recovery
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``

@@ -161,6 +161,16 @@ the standard-cell area without fill.
      - 0
      - 1,346,472
      - `Layout 9 <layout_9.rst>`_
+   * - ``release_4``
+     - release 1.1: clean rebuild of commit 59ecd00 under the release bars,
+       SIGNOFF PASS on all three
+     - +0.813
+     - 0
+     - +0.081
+     - 10 on 10
+     - 0
+     - 1,346,472
+     - `Release 1.1 <release_4.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
