@@ -6,7 +6,8 @@ working concrete cases through it. A second set of cases (C1 to C5) was
 raised later against the same plan, and rows E1 to E5 came from the review
 of the equalizer that fixed C1. Rows A1 to A16 came from the review of the
 area recovery, which changed the schedule and storage of several units with
-every result word kept. Each row gives the failing case, the
+every result word kept. Rows S1 to S5 came from the review of the plan for
+spare cells and the metal-only ECO C. Each row gives the failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
 ``tests/cases/``.
@@ -376,3 +377,47 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - The pipeline of pass 1 now ends at stage 12; the table says so.
      - bench figure ``path_cycles`` 3,757
+   * - S1
+     - A spare flop on a leaf kept for ECO flops takes one of its free
+       slots, and once ECO B's synchronizer stages join such a leaf it goes
+       past the fanout limit of 8.
+     - moderate
+     - The clock tree step moves every spare flop off a kept leaf, to a
+       neighbouring leaf of the same parent with room or to a copy of its
+       driver. Kept leaves hold at most five sinks.
+     - leaf and kept-slot report of the leaf check on the clock tree's
+       database (CI), and the leaf check after each ECO
+   * - S2
+     - A spare flop behind a unit clock gate (an FFT path is idle about
+       1,415 of 4,103 cycles) would give a register made in metal an enable
+       that its RTL lacks.
+     - moderate
+     - Spare flops take their clock from the clock port's net before the
+       tree is built, so they lie on ungated leaves of their domain.
+     - leaf, gate and domain of every spare flop in the leaf check (CI);
+       ECO B run ``overflow`` clears a flag while the engine is disabled
+       and reads it back
+   * - S3
+     - Spares at 1% of the core with their tie cells, and the ECO cells,
+       would bring base + A + B to 46.0% routed before repair.
+     - moderate
+     - The spares are sized from the routed headroom, and the reset
+       repeaters and clock leaves that they bring are counted with them.
+     - utilization in the floorplan check (CI) and the routed utilization
+       of each revision in its sign-off
+   * - S4
+     - A net routed anew onto a minimum-size spare input can break the
+       antenna ratio, and no diode may be added in metal.
+     - moderate
+     - Every cluster has a spare diode. The metal-only stage connects the
+       nearest free one to a net with a violation and routes it again.
+     - antenna check of the ECO C stage and of its sign-off
+   * - S5
+     - The router moves neighbours and clock trunks to make way, which the
+       frozen clock-tree item does not compare, and a hold miss would have
+       no delay cell to cure it.
+     - moderate
+     - The changed nets are routed with every other net held as fixed
+       wiring, and only their wiring is spliced into ECO B's DEF.
+     - wiring comparison of clock and reset nets in the ECO C record, and
+       hold at the fast corner in the ECO C sign-off

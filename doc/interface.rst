@@ -336,8 +336,9 @@ Where requests meet
        on other banks proceed in the same cycle
    * - writer and one reader on one capture bank, ECO A
      - the reader wins and the writer retries, unless the writer-first flag
-       is set (free space less the slice occupancy below 16, see the
-       specification, ECO A), when the writer wins and the reader retries
+       is set (free space less the slice occupancy below 16, or 24 with ECO
+       C, see the specification, ECO A and ECO C), when the writer wins and
+       the reader retries
    * - reader A and reader B on one capture bank, base revision
      - reader A wins and reader B retries
    * - reader A and reader B on one capture bank, ECO A
@@ -447,3 +448,50 @@ Where requests meet
    * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
      - not accepted until the synchronized enable is seen high (two to three
        ``clk`` cycles after release when ``CTRL.enable`` is 1)
+
+Bursts near a full ring, ECO C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ECO C the writer-first flag is set when the free space less the slice
+occupancy falls below 24 samples, and it follows the ring three cycles late
+(see the specification, ECO A and ECO C). The table holds for a burst of eight
+samples offered back to back while one or both readers read a window, with
+the first sample taken when the slice is empty and no sample has been written
+in the three cycles before. Write n is the writer's request for the n-th
+sample of the burst, and a write that a reader wins is repeated in the next
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - free samples when the burst starts
+     - slice occupancy counted by the flag
+     - winner of a bank meeting
+     - ``smp_ready``
+     - samples lost
+   * - 23
+     - 0 at write 1, 1 at the later writes
+     - the writer, at every write
+     - high throughout, so the eight transfers take eight cycles
+     - none, and 15 samples stay free
+   * - 24
+     - 0 at write 1, 1 at the later writes and at a repeated write 1
+     - a reader at write 1, since 24 is not below 24 + 0. The writer from
+       write 2 on and at the repeated write 1, since 24 is below 24 + 1
+     - low for one cycle, after the second transfer, when a reader takes
+       the bank of write 1, and high otherwise
+     - none, and 16 samples stay free
+   * - 25
+     - 0 at write 1, 1 at writes 2 to 8 and at the first repeat, 2 at a
+       second repeat
+     - a reader at writes 1 to 4 and at the first repeat. The writer from
+       write 5 on and at a second repeat
+     - low for one cycle, after the second transfer, when one reader takes
+       the bank of write 1, and for two cycles when the other reader follows
+       it onto that bank
+     - none, and 17 samples stay free
+
+Only the order of accesses changes, so every record word is that of the base
+revision. Without ECO C the readers win all of these meetings, and with both
+readers on the writer's bank ``smp_ready`` is low for two cycles at each of
+the three free spaces.

@@ -11,9 +11,10 @@ tracking and zero-forcing equalizer, and the slot-end reduction reports both
 windows' EVM, per subcarrier and per slot, and which window is worse.
 
 The block is the level ``yambio_evm``, closed flat in IHP SG13G2 at 115 MHz
-with 14 SRAM macros. It is then changed by two functional ECOs, ECO A
-(capture arbitration) and ECO B (sticky FFT overflow flags), each applied as a
-script on the routed database.
+with 14 SRAM macros. It is then changed by three functional ECOs, ECO A
+(capture arbitration), ECO B (sticky FFT overflow flags) and ECO C (writer
+priority for bursts of eight samples), each applied as a script on the routed
+database. ECO C changes only metal and via layers.
 
 The ports and registers, with the outcome wherever requests meet on one
 resource, are specified in the interface specification (``doc/interface.rst``).
@@ -943,13 +944,38 @@ The two reset release nets, from the test-mode multiplexer behind each reset
 synchronizer to the asynchronous clears, are built as trees by a script of
 the flow at the end of placement, ahead of any setup repair, like the clock
 tree. The script clusters the clears by location into groups of at most
-eight, puts a buffer at each group's centre and repeats up to the root, sizes
-each buffer by its load (buf_4, buf_8 or buf_16), and marks the trees so that
-later repairs leave them. Left to the repairs, the ``clk`` network grew into
-chains about 40 buffers deep whose recovery check into back-end B was the
-worst setup-type path of the block. ``make reset-report`` gives the buffers,
-levels, worst arrival, spread and recovery and removal slack of both networks
-at both corners on the final layout.
+eight (four above the second level), puts a buffer at each group's centre
+and repeats up to the root, sizes each buffer by its load (buf_4, buf_8 or
+buf_16), and marks the trees so that later repairs leave them. Left to the
+repairs, the ``clk`` network grew into chains about 40 buffers deep whose
+recovery check into back-end B was the worst setup-type path of the block.
+``make reset-report`` gives the buffers, levels, worst arrival, spread and
+recovery and removal slack of both networks at both corners on the final
+layout.
+
+A glitch on an asynchronous clear corrupts state, so the trees are also
+built against coupling from switching neighbours. In run ``layout_9`` the
+router's repair found ten nets of the ``clk`` tree that neighbours could move
+by up to 0.79 of the supply after placement, and one by 0.64 on the final
+layout. The worst was the release net itself, which a scan flop drove
+across 670 um to the multiplexer and to the end of its scan chain. Three
+measures cure it:
+
+* The first stage of each reset synchronizer is placed beside its test-mode
+  multiplexer, and the second beside the first, so that the release net is a
+  few microns long.
+* Every branch of a tree that runs more than 400 um from its driver gets
+  buf_16 repeaters evenly along it, so that no driver holds a long wire
+  alone. Isolated clears, such as those of the spare flops, would otherwise
+  hang on long leaf nets.
+* The nets of both trees take a non-default rule with twice the normal
+  spacing on every routing layer. The clock tree keeps its own rule.
+
+``make coupling-report`` reads the final database of each revision as the
+final timing step reads it and asks the repair for hold just above the
+worst hold slack, so that its coupling estimate is made, and fails if that
+estimate names any net ahead of a set or reset pin or if the repair changed
+no cell.
 
 Pins of one macro that are tied to the same level share one tie cell, up to
 the fanout limit of eight, in the order of the pins along the macro's edge.
@@ -964,12 +990,17 @@ ECO A changes only ``capture_arbiter``, which is kept as a hierarchy boundary
 through synthesis. Its base inputs already include the free space, the slice
 occupancy and every requester's bank, and the writer already obeys a grant.
 With ECO A the readers take turns on a bank, and the writer wins only when the
-free space less the slice occupancy falls below 16 samples. Its region keeps a
-local density of at most 60%.
+free space less the slice occupancy falls below 16 samples (24 with ECO C).
+Its region keeps a local density of at most 60%.
 
 ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
 write. The saturation events exist in the base, where they are reported per
 slot, and the two ``STATUS`` bits are reserved and read 0.
+
+ECO C raises the threshold of ECO A's comparison from 16 to 24 samples, so
+that bursts of up to eight samples back to back go ahead of the readers near a
+full ring. It is made on the routed database of ECO B with spare cells of the
+base, so no cell is added, removed or moved.
 
 The ECO stage finds the patch with ``scan_en`` held at 0, so a buffer or
 inverter that also carries scan data may be rewired for the new logic. The
@@ -982,6 +1013,132 @@ second one's data input are the stages of a synchronizer: the two take one
 clock leaf with room for both and abut, so that no wire takes time from the
 resolution. ``make sync-report`` gives the distance and setup slack between
 the stages of every synchronizer of the three revisions.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that a change after its base layers are
+frozen can be made in the metal and via layers alone. They stand in clusters
+of one mix, each two rows high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - area (um2)
+   * - ``sg13g2_sdfrbpq_1``, the scan flop of the design
+     - 1
+     - 63.50
+   * - ``sg13g2_antennanp``, antenna diode
+     - 1
+     - 5.44
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 10.89
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+   * - ``sg13g2_tielo``, for the 23 inputs
+     - 3
+     - 21.77
+   * - cluster
+     - 15
+     - 174.18
+
+The mix follows the logic of the two ECO patches of run ``layout_9``. ECO
+A's 67 logic cells are inverters (17), AOI and OAI gates (21), XNOR gates
+(6), NAND gates (5) and 18 cells that each map onto two to four cells of the
+mix (AND, OR, NAND and NOR gates with an inverted, third or fourth input).
+ECO B's 25 logic cells are AOI, OAI, AND, NAND and NOR gates and one
+inverter.
+A cluster holds ten gates, so a change of a few gates, such as ECO C,
+takes one cluster near its logic, and one of the size of ECO B's logic two
+or three. Registers are the scarce part: ECO A's two flops would come from
+two clusters, but ECO B's twelve would draw on clusters across half the
+die, so a change with more than a few registers stays a change of all
+layers. The diode protects a net that is routed anew onto a minimum-size
+spare input, since no cell may be added in metal.
+
+The clusters are placed after the first global placement by a script of
+the flow, most where changes land, and on a coarse grid elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells followed
+     - clusters
+     - flop clock
+     - farthest cell from a cluster
+   * - arbiter
+     - ``capture_arbiter`` and its grant logic
+     - 2
+     - ``clk``
+     - 100 um
+   * - capture
+     - the capture buffer between the capture banks and the FFT column
+     - 4
+     - ``clk``
+     - 450 um
+   * - APB registers
+     - ``apb_regs``
+     - 6
+     - 3 ``pclk``, 3 ``clk``
+     - 250 um
+   * - FFT control A, B
+     - ``fft_control`` of each path
+     - 3 each
+     - ``clk``
+     - 300 um
+   * - grid
+     - a 440 um grid over the core, where no region cluster lies within
+       150 um
+     - 27
+     - ``clk``
+     - 500 um, for every cell of the block
+
+Region clusters sit at centres found by k-means over the region's cells.
+Each cluster goes to the nearest two-row span, within 150 um, that no macro
+halo, the keep-out's blockage or another fixed cell takes, and is fixed
+there. Gate inputs and the flop's data input are tied low, at most eight
+pins to a tie cell, gate outputs and the diode are left open, and gates and
+ties are kept from sizing and removal. A flop's clock pin is connected to
+the clock port's net before the clock tree is built, so that the flop
+becomes a sink of an ungated leaf of its domain, its reset pin to its
+domain's reset release tree, and its scan pins to ``scan_en`` and to the
+chains, which the stitch that follows builds through it. The clock tree
+step moves a spare flop that lands on a leaf kept for ECO flops to a
+neighbouring leaf of the same parent with room, or to a copy of its driver,
+so that every kept leaf keeps its free slots.
+
+The base holds 45 clusters, 675 cells of 7,838 um2, 0.14% of the core.
+With the reset repeaters and the clock leaves that the spare flops bring,
+the base is 45.2% placed (the floorplan check) and 45.85% routed, and the
+revisions with ECO A, B and C are 45.86%, 45.88% and 45.88% routed (cells
+and macros over the core, run ``layout_10``), each below the 46% of the
+requirements. A cluster stands within 470 um of every cell of the block.
+
+The floorplan check of CI counts the clusters by region, checks the mix,
+the ties, the open outputs, that none lies in the keep-out or a macro halo,
+and the distance of every cell of each region from its nearest cluster. The
+leaf check on the clock tree's database reports each spare flop's leaf,
+clock gate and domain and each kept leaf's free slots.
 
 ECO A
 ~~~~~
@@ -1014,7 +1171,8 @@ The arbiter gains two flops, both cleared by ``rst_n``:
      - next value
    * - ``writer_first``
      - 0
-     - 1 if ``space`` < 16 + ``slice_count``, else 0
+     - 1 if ``space`` < 16 + ``slice_count``, else 0 (24 in place of 16
+       with ECO C)
    * - ``b_turn``
      - 0 (reader A's turn)
      - 1 if both readers request one bank and reader A is granted, 0 if
@@ -1029,10 +1187,10 @@ on the traffic before it.
 ``space`` is the free space of the ring as the base counts it (see Capture),
 from a register stage that trails the ring pointers by two cycles, and
 ``slice_count`` is the slice occupancy. The flag is set when the free space
-less the samples already accepted falls below 16. The comparison is
-registered to keep it off the grant path (see Timing plan), so the flag
-follows the ring three cycles late, in which at most three samples are
-written. The order never decides whether a sample is written. The writer
+less the samples already accepted falls below 16, or 24 with ECO C. The
+comparison is registered to keep it off the grant path (see Timing plan), so
+the flag follows the ring three cycles late, in which at most three samples
+are written. The order never decides whether a sample is written. The writer
 still requests only while the ring has room with its own unseen writes
 counted, so a late flag cannot overwrite a sample that a reader needs.
 
@@ -1184,6 +1342,71 @@ The patch and its testbench run ``overflow`` are in ``eco/eco_b/``. ``make
 eco-b-src`` applies the patches of ECO A and ECO B in turn to a copy of
 ``rtl/`` and ``tb/``, and ``make eco-b-function`` runs the function checks of
 ``signoff/yambio_evm_eco_b.toml`` on that copy.
+
+ECO C
+~~~~~
+
+ECO C changes one constant of ``capture_arbiter``, the threshold of the
+writer-first comparison, from 16 to 24. The slice term of ECO A stays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - after ``rst_n``
+     - next value
+   * - ``writer_first``
+     - 0
+     - 1 if ``space`` < 24 + ``slice_count``, else 0
+
+The order on a bank, the turn of the readers and the longest waits are those
+of ECO A, and the order still never decides whether a sample is written. Every
+result equals the base revision's, so the reference model and the expected
+files need no change.
+
+The threshold is set for bursts of up to eight samples back to back. Write n
+of a burst is the writer's request for its n-th sample. While every earlier
+write of the burst has been granted, it is made in the cycle that begins at
+the clock edge at which that sample is taken. The comparison that decides
+write n reads ``space`` and ``slice_count`` of the cycle before, and ``space``
+trails the pointers by two more cycles. A burst whose first sample is taken
+with F free samples, the slice empty and no write in the three cycles before,
+therefore has write n judged on F less the writes up to write n - 4, with a
+slice occupancy of 0 at write 1 and 1 at every later write. The flag is then
+set at these writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - free samples F when the burst starts
+     - writes of the burst with the flag set
+   * - 23 or fewer
+     - every write
+   * - 24
+     - write 2 on, since 24 < 24 + 1
+   * - 25 to 28
+     - write F - 20 on
+   * - 29 or more
+     - none of the first eight
+
+With ECO A's threshold the same rows lie 8 samples lower. A write that a reader
+wins is made again in the next cycle, after the burst's second sample has
+entered the slice. The repeated write is judged with an occupancy of 1, and a
+third attempt with 2, so a third attempt at 25 free samples finds the flag
+set. A write within
+the three cycles before the burst is not yet in ``space``, so such a burst is
+judged on the free space before that write. The outcomes at 23, 24 and 25
+free samples are given in the interface specification.
+
+The readers wait for the writer only while the flag is set, which now covers
+eight more writes each time the ring fills. On the ECO C copy the workload
+run's path figure is 3,757 cycles (``make eco-c-function``), as on the ECO B
+copy, within the 4,000 of the window path budget (see Throughput).
+
+The patch and its testbench run ``near_full`` are in ``eco/eco_c/``. ``make
+eco-c-src`` applies the patches of ECO A, ECO B and ECO C in turn to a copy of
+``rtl/`` and ``tb/``, and ``make eco-c-function`` runs the function checks of
+``signoff/yambio_evm_eco_c.toml`` on that copy.
 
 RTL freeze
 ----------
