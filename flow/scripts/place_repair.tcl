@@ -1,11 +1,14 @@
 # synchronizer stages side by side, ahead of the reset trees that the
 # release stages drive
 source [file join [file dirname [info script]] sync_pairs.tcl]
+set ::reset_tree_trace_only 1
+source [file join [file dirname [info script]] reset_tree.tcl]
+sync_place_beside_muxes
 sync_place_side_by_side
 
 # The reset release nets are built as trees of their own before any setup
 # repair, which otherwise strings them into chains across the die.
-source [file join [file dirname [info script]] reset_tree.tcl]
+reset_tree_run {u_rst_clk u_rst_pclk}
 
 # The flow gives every tied pin of a macro its own tie cell, and the SRAMs'
 # test inputs take about 2,000 of them. Pins of one macro that are tied to

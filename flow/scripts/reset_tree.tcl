@@ -3,6 +3,11 @@
 # repairs, which otherwise grow it into long fanout chains.
 
 set ::reset_tree_fanout 8
+
+# Above the second level a buffer drives at most four, which keeps the long
+# upper nets short enough for their drivers to hold them against coupling.
+set ::reset_tree_upper_fanout 4
+set ::reset_tree_reach 400
 set ::reset_tree_slew_target 0.5
 set ::reset_tree_mux_reach 200
 
@@ -231,8 +236,75 @@ proc reset_tree_remove {sync root} {
   return $removed
 }
 
+# A branch as the points that it passes: straight, or round the first macro
+# that the straight line crosses, by the shortest of the four sides.
+proc reset_tree_crosses {box from to} {
+  lassign $box x0 y0 x1 y1
+  lassign $from ax ay
+  lassign $to bx by
+  for {set step 1} {$step < 64} {incr step} {
+    set x [expr {$ax + ($bx - $ax) * $step / 64.0}]
+    set y [expr {$ay + ($by - $ay) * $step / 64.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reset_tree_length {path} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+proc reset_tree_path {from to boxes} {
+  lassign $from ax ay
+  lassign $to bx by
+  foreach box $boxes {
+    if {![reset_tree_crosses $box $from $to]} continue
+    lassign $box x0 y0 x1 y1
+    set best [list $from $to]
+    set best_length -1
+    foreach path [list \
+      [list $from [list $x0 $ay] [list $x0 $by] $to] [list $from [list $x1 $ay] [list $x1 $by] $to] \
+      [list $from [list $ax $y0] [list $bx $y0] $to] [list $from [list $ax $y1] [list $bx $y1] $to]] {
+      set clear 1
+      foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        if {[reset_tree_crosses $box $a $b]} {
+          set clear 0
+        }
+      }
+      set length [reset_tree_length $path]
+      if {$clear && ($best_length < 0 || $length < $best_length)} {
+        set best $path
+        set best_length $length
+      }
+    }
+    return $best
+  }
+  return [list $from $to]
+}
+
+# the point at a distance along a path
+proc reset_tree_along {path distance} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$distance <= $leg && $leg > 0} {
+      set share [expr {double($distance) / $leg}]
+      return [list [expr {round($ax + ($bx - $ax) * $share)}] [expr {round($ay + ($by - $ay) * $share)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $path end]
+}
+
 proc reset_tree_build {sync} {
-  global reset_tree_fanout reset_tree_buffers reset_tree_mux_reach
+  global reset_tree_fanout reset_tree_upper_fanout reset_tree_buffers reset_tree_mux_reach reset_tree_reach
   set block [ord::get_db_block]
   set corner [reset_tree_corner]
   set wire_cap [expr {[rsz::wire_signal_capacitance $corner] * 1e6}]
@@ -259,8 +331,9 @@ proc reset_tree_build {sync} {
   set level 0
   while {1} {
     incr level
-    set count [expr {([llength $points] + $reset_tree_fanout - 1) / $reset_tree_fanout}]
-    set groups [reset_tree_split $points $count $reset_tree_fanout]
+    set fanout [expr {$level <= 2 ? $reset_tree_fanout : $reset_tree_upper_fanout}]
+    set count [expr {([llength $points] + $fanout - 1) / $fanout}]
+    set groups [reset_tree_split $points $count $fanout]
     set points {}
     set index 0
     foreach group $groups {
@@ -321,7 +394,57 @@ proc reset_tree_build {sync} {
     lappend nets $net
   }
   $input connect $root
-  return [dict create mux $mux removed $removed sinks $sink_count buffers $buffers nets $nets levels $level]
+
+  # Repeaters on every branch that runs further than the reach from its
+  # driver, evenly along the branch. A long branch held by one driver drew
+  # coupling warnings from the repairs. A branch that would cross a macro
+  # is taken round its nearer side, as the router takes it, so that no
+  # repeater lands in the macro and is legalized to its far edge.
+  set repeater [[ord::get_db] findMaster sg13g2_buf_16]
+  set reach [expr {$reset_tree_reach * $micron}]
+  set margin [expr {5 * $micron}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set number 0
+  foreach net $nets {
+    set driver [reset_tree_output $mux]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set from [reset_tree_center [$driver getInst]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set path [reset_tree_path $from [reset_tree_center [$iterm getInst]] $boxes]
+      set length [reset_tree_length $path]
+      set steps [expr {int(ceil(double($length) / $reach))}]
+      if {$steps < 2} continue
+      $iterm disconnect
+      set load $iterm
+      for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+        lassign [reset_tree_along $path [expr {$length * double($step) / $steps}]] x y
+        set name "${sync}_reset_repeat_[incr number]"
+        set inst [odb::dbInst_create $block $repeater ${name}_buf]
+        set branch [odb::dbNet_create $block $name]
+        $inst setLocation [expr {$x - [$repeater getWidth] / 2}] [expr {$y - [$repeater getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        $load connect $branch
+        [reset_tree_output $inst] connect $branch
+        set load [$inst findITerm A]
+        lappend buffers $inst
+        lappend nets $branch
+      }
+      $load connect $net
+    }
+  }
+  return [dict create mux $mux removed $removed sinks $sink_count buffers $buffers nets $nets levels $level \
+    repeaters $number]
 }
 
 proc reset_tree_slew {net} {
@@ -401,9 +524,9 @@ proc reset_tree_run {syncs} {
     foreach inst [dict get $tree buffers] {
       dict incr sizes [[$inst getMaster] getName]
     }
-    puts [format "reset tree %s: %d sinks, %d buffers removed, %d placed in %d levels (%s)" $sync \
+    puts [format "reset tree %s: %d sinks, %d buffers removed, %d placed in %d levels with %d repeaters (%s)" $sync \
       [dict get $tree sinks] [dict get $tree removed] [llength [dict get $tree buffers]] \
-      [dict get $tree levels] [join [lmap {name count} $sizes {string cat "$count $name"}] ", "]]
+      [dict get $tree levels] [dict get $tree repeaters] [join [lmap {name count} $sizes {string cat "$count $name"}] ", "]]
   }
   puts [format "reset tree: worst slew %.3f ns at the %s corner" $worst_slew [[reset_tree_corner] name]]
 }

@@ -65,6 +65,43 @@ proc sync_spot_free {x y master skip} {
   return $inside
 }
 
+# The first stage of each reset synchronizer stands beside its test-mode
+# multiplexer, so that the release net from the last stage stays a few
+# microns long. Driven by a scan flop across the die, it drew coupling
+# warnings from the repairs.
+proc sync_place_beside_muxes {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set row_height [$site getHeight]
+  foreach chain [sync_chains] {
+    set first [lindex $chain 0]
+    if {![regexp {^(u_rst_[^.]+)\.} [sync_plain_name $first] -> sync]} continue
+    set box [[reset_tree_mux $sync] getBBox]
+    set master [$first getMaster]
+    set placed 0
+    for {set ring 0} {$ring < 40 && !$placed} {incr ring} {
+      foreach rows [list $ring [expr {-$ring}]] {
+        set y [expr {[$box yMin] + $rows * $row_height}]
+        for {set sites 0} {$sites <= 4 * $ring + 8 && !$placed} {incr sites} {
+          foreach x [list [expr {[$box xMax] + $sites * $step}] [expr {[$box xMin] - [$master getWidth] - $sites * $step}]] {
+            set orient [sync_spot_free $x $y $master $first]
+            if {$orient eq ""} continue
+            $first setOrient $orient
+            $first setLocation $x $y
+            set placed 1
+            break
+          }
+        }
+        if {$placed} break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 986 "no spot beside the test-mode multiplexer of $sync"
+    }
+  }
+}
+
 # After legal placement each later stage goes against the right edge of the
 # stage before, or its left edge, or above or below it. The stages are then
 # held (FIRM) and the legalizer moves the cells that they now overlap, so
