@@ -2,6 +2,7 @@
 import argparse
 import collections
 import fnmatch
+import math
 import re
 import sys
 
@@ -22,6 +23,30 @@ MAX_FANOUT = 8
 SCAN_FLOPS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 PLAIN_FLOPS = ("sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_")
+KEEPOUT_HALO = 10.0
+MACRO_HALO = 5.0
+MACRO_PIN_HALO = 10.0
+
+# spare clusters by region: the unit's cells, the fewest clusters and the
+# farthest any of its cells may lie from the nearest cluster, in um
+SPARE_REGIONS = {
+    "arbiter": ("u_capture.u_arbiter/", 2, 100.0),
+    "capture": ("u_capture.", 4, 450.0),
+    "apb": ("u_regs.", 6, 250.0),
+    "fft_a": ("u_fft_a.u_control.", 3, 300.0),
+    "fft_b": ("u_fft_b.u_control.", 3, 300.0),
+}
+SPARE_GRID_CLUSTERS = 25
+SPARE_REACH = 500.0
+SPARE_MIX = {
+    "flop": "sg13g2_sdfrbpq_1", "diode": "sg13g2_antennanp",
+    "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+    "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1",
+    "a21oi_0": "sg13g2_a21oi_1", "o21ai_0": "sg13g2_o21ai_1", "a22oi_0": "sg13g2_a22oi_1", "xnor2_0": "sg13g2_xnor2_1",
+    "tie_0": "sg13g2_tielo", "tie_1": "sg13g2_tielo", "tie_2": "sg13g2_tielo",
+}
+SPARE_NAME = re.compile(r"spare_(arbiter|capture|apb|fft_a|fft_b|grid)_(\d+)_(\w+)$")
 
 
 def read_config(path):
@@ -157,6 +182,20 @@ def outline(component, masters):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def middle(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def reach(points, targets):
+    # Manhattan distance from each point to the nearest target
+    return [min(abs(x - tx) + abs(y - ty) for tx, ty in targets) for x, y in points]
+
+
+def percentile(distances, share):
+    ordered = sorted(distances)
+    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
 
 
 class Checks:
@@ -425,6 +464,105 @@ def main():
 
     sinks = [pin for pin in design["nets"].get(design["pins"]["scan_en"]["net"], []) if pin[0] != "PIN"]
     checks.report("scan_en buffered", len(sinks) <= MAX_FANOUT, f"the port drives {len(sinks)} pins")
+
+    # spare clusters
+    spares = [name for name in components if name.startswith("spare_")]
+    clusters = collections.defaultdict(dict)
+    strays = []
+    for name in spares:
+        found = SPARE_NAME.match(name)
+        if found and found.group(3) in SPARE_MIX:
+            clusters[(found.group(1), int(found.group(2)))][found.group(3)] = name
+        else:
+            strays.append(name)
+    counts = collections.Counter(region for region, _ in clusters)
+    fewest = {region: least for region, (_, least, _) in SPARE_REGIONS.items()}
+    fewest["grid"] = SPARE_GRID_CLUSTERS
+    short = [region for region, least in fewest.items() if counts[region] < least]
+    spare_area = sum(masters[components[name]["master"]]["width"] * masters[components[name]["master"]]["height"]
+                     for name in spares)
+    checks.report("spare clusters", not short,
+                  ", ".join(f"{region} {counts[region]} (at least {least})" for region, least in fewest.items())
+                  + f", {len(spares)} cells of {spare_area:.0f} um2 with ties, {100.0 * spare_area / core_area:.2f}% of the core"
+                  + (f", too few in {', '.join(short)}" if short else ""))
+
+    incomplete = [f"{name} has no role" for name in strays]
+    for (region, number), cells in sorted(clusters.items()):
+        missing = [role for role in SPARE_MIX if role not in cells]
+        if missing:
+            incomplete.append(f"spare_{region}_{number} lacks {' '.join(missing)}")
+        incomplete += [f"{name} is {components[name]['master']}" for role, name in sorted(cells.items())
+                       if components[name]["master"] != SPARE_MIX[role]]
+    checks.report("spare mix", not incomplete, f"{len(clusters)} clusters of {len(SPARE_MIX)} cells each"
+                  + (f", {len(incomplete)} faults: {'; '.join(incomplete[:8])}" if incomplete else ""))
+
+    loose = [f"{name} {components[name]['status']}" for name in spares if components[name]["status"] != "FIXED"]
+    checks.report("spare fixed", bool(spares) and not loose, f"{len(spares) - len(loose)} of {len(spares)} spare cells fixed"
+                  + (f", not {', '.join(loose[:8])}" if loose else ""))
+
+    # The keep-out takes its halo here, as the floorplan's placement
+    # blockage does, and each macro its halo, wider on the pin edge.
+    guarded = [keepout[0] - KEEPOUT_HALO, keepout[1] - KEEPOUT_HALO, keepout[2] + KEEPOUT_HALO, keepout[3] + KEEPOUT_HALO]
+    halos = {}
+    for name, box in boxes.items():
+        bottom, top = (MACRO_PIN_HALO, MACRO_HALO) if macros[name]["orient"] == "N" else (MACRO_HALO, MACRO_PIN_HALO)
+        halos[name] = [box[0] - MACRO_HALO, box[1] - bottom, box[2] + MACRO_HALO, box[3] + top]
+    placed_spares = {name: outline(components[name], masters) for name in spares if components[name]["status"] != "UNPLACED"}
+    inside = [name for name, box in placed_spares.items() if overlap(box, guarded)]
+    checks.report("spare keep-out", not inside, f"{len(inside)} spare cells in ({guarded[0]:.1f}, {guarded[1]:.1f}) to"
+                  f" ({guarded[2]:.1f}, {guarded[3]:.1f})" + (f": {', '.join(inside[:8])}" if inside else ""))
+    crowded = [f"{name} at {macro}" for name, box in placed_spares.items() for macro, halo in halos.items() if overlap(box, halo)]
+    checks.report("spare macro halos", not crowded, f"{len(crowded)} spare cells in a macro halo of {MACRO_HALO:.0f} um,"
+                  f" {MACRO_PIN_HALO:.0f} um on the pin edge" + (f": {', '.join(crowded[:8])}" if crowded else ""))
+
+    # inputs on the cluster's own ties, outputs and diode pins open
+    untied = []
+    loaded = []
+    inputs = 0
+    for (region, number), cells in sorted(clusters.items()):
+        ties = {cells[role] for role in cells if role.startswith("tie_")}
+        tie_net = re.compile(rf"spare_{region}_{number}_low_\d+$")
+        for role, name in sorted(cells.items()):
+            if role.startswith("tie_"):
+                continue
+            for pin, direction in masters[components[name]["master"]]["pins"].items():
+                net = netlist.net_of.get((name, pin))
+                others = [member for member in design["nets"].get(net, []) if member != (name, pin)]
+                if role == "diode" or (direction == "OUTPUT" and role != "flop"):
+                    if others:
+                        loaded.append(f"{name}/{pin} drives {net}")
+                elif direction == "INPUT" and (role != "flop" or pin == "D"):
+                    inputs += 1
+                    source = netlist.driver.get(net, (None, None))
+                    if net is None or not tie_net.match(net) or source[0] not in ties or source[1] != "L_LO":
+                        untied.append(f"{name}/{pin} on {net or 'no net'}")
+    checks.report("spare inputs tied", inputs > 0 and not untied, f"{inputs - len(untied)} of {inputs} gate inputs and flop D pins"
+                  " on the cluster's tie nets" + (f", not {', '.join(untied[:8])}" if untied else ""))
+    checks.report("spare outputs open", not loaded, f"{len(loaded)} gate outputs or diode pins with a load"
+                  + (f": {', '.join(loaded[:8])}" if loaded else ""))
+
+    # distance from each unit's cells to the nearest cluster
+    centres = []
+    for key, cells in sorted(clusters.items()):
+        shapes = [placed_spares[name] for name in cells.values() if name in placed_spares]
+        if shapes:
+            centres.append(middle([min(box[0] for box in shapes), min(box[1] for box in shapes),
+                                   max(box[2] for box in shapes), max(box[3] for box in shapes)]))
+    points = {name: middle(outline(component, masters)) for name, component in components.items()
+              if not name.startswith("spare_") and component["status"] != "UNPLACED"
+              and masters[component["master"]]["class"] == "CORE" and not NOT_COUNTED.match(component["master"])}
+    limits = [(region, prefix, limit) for region, (prefix, _, limit) in SPARE_REGIONS.items()] + [("block", "", SPARE_REACH)]
+    for region, prefix, limit in limits:
+        members = [point for name, point in points.items() if name.startswith(prefix)]
+        if not members or not centres:
+            checks.report(f"spare reach {region}", False, f"{len(members)} cells and {len(centres)} clusters to measure")
+            continue
+        distances = reach(members, centres)
+        beyond = sum(distance > limit for distance in distances)
+        checks.report(f"spare reach {region}", not beyond,
+                      f"{len(members)} cells, nearest cluster at most {max(distances):.1f} um away and within"
+                      f" {percentile(distances, 0.9):.1f} um for 90%, limit {limit:.0f} um"
+                      + (f", {beyond} cells beyond it" if beyond else ""))
 
     print(f"{'FAIL' if checks.failed else 'PASS'}: {checks.failed} of the checks failed"
           + (f", {checks.open} open on the pending list" if checks.open else ""))

@@ -127,12 +127,14 @@ foreach port {clk pclk} {
   lappend pending [[$block findBTerm $port] getNet]
 }
 set visited [dict create]
+set clock_nets {}
 set leaves {}
 while {[llength $pending] > 0} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
   if {[dict exists $visited [$net getId]]} continue
   dict set visited [$net getId] 1
+  lappend clock_nets $net
   set sinks [loads_of $net]
   set held 0
   foreach iterm $sinks {
@@ -150,6 +152,7 @@ while {[llength $pending] > 0} {
     lappend leaves [list $net $sinks]
   }
 }
+
 
 # A copy of a net's driver, on the same parent net, takes over the given
 # loads. A parent that already drives 8 cells is split first, and so on up
@@ -191,9 +194,74 @@ proc copy_driver {net ordered} {
   $copy setPlacementStatus PLACED
 }
 
+# Spare flops leave the held leaves for a neighbouring leaf of the same
+# parent with room and no held register, or else for a copy of the leaf's
+# driver, so that they take none of the slots kept for the ECO flops.
+proc is_spare {iterm} {
+  return [string match spare_* [plain_name [$iterm getInst]]]
+}
+
+proc leaf_held {net} {
+  foreach iterm [loads_of $net] {
+    if {![is_tree_cell [$iterm getInst]] && [is_held $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_leaf {net} {
+  foreach iterm [loads_of $net] {
+    if {[is_tree_cell [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved_spares 0
+foreach net $clock_nets {
+  set spares {}
+  foreach iterm [loads_of $net] {
+    if {[is_spare $iterm]} {
+      lappend spares $iterm
+    }
+  }
+  if {[llength $spares] == 0 || ![leaf_held $net]} continue
+  set parent [[input_of [driver_of $net]] getNet]
+  foreach iterm $spares {
+    lassign [centre $iterm] x y
+    set best ""
+    set best_distance -1
+    foreach load [loads_of $parent] {
+      set inst [$load getInst]
+      if {![is_tree_cell $inst]} continue
+      set sibling [[output_of $inst] getNet]
+      if {$sibling eq "NULL" || $sibling eq $net || [leaf_held $sibling]} continue
+      if {[llength [loads_of $sibling]] >= $::fanout_limit || ![is_leaf $sibling]} continue
+      lassign [centre $load] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $sibling
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+    } else {
+      copy_driver $net [list [list $iterm $x $y]]
+    }
+    incr moved_spares
+  }
+}
+utl::info FLW 934 "moved $moved_spares spare flops off held clock leaves"
+
 # sinks in order along x, so that each share stays together
 foreach leaf $leaves {
-  lassign $leaf net sinks
+  set net [lindex $leaf 0]
+  set sinks [loads_of $net]
+  if {[llength $sinks] <= $::held_limit} continue
   set ordered [by_x $sinks]
   set shares [expr {([llength $ordered] + $::held_limit - 1) / $::held_limit}]
   set size [expr {([llength $ordered] + $shares - 1) / $shares}]

@@ -227,9 +227,10 @@ class Design:
         self.ports = {}
 
     @classmethod
-    def read(cls, path, library):
+    def read(cls, path, library, exclude=()):
         # A flat netlist written and read again escapes the slash of a kept
-        # module's cells; names are compared without that escape.
+        # module's cells; names are compared without that escape. Excluded
+        # cells, such as spare cells, take no part in the comparison.
         design = cls(library)
         current = None
 
@@ -243,10 +244,13 @@ class Design:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "I":
                 current = plain(fields[1])
+                if any(current.startswith(prefix) for prefix in exclude):
+                    current = None
+                    continue
                 design.masters[current] = fields[2]
                 design.places[current] = (int(fields[3]), int(fields[4]))
                 design.pins[current] = {}
-            elif fields[0] == "P":
+            elif fields[0] == "P" and current is not None:
                 design.pins[current][fields[1]] = (fields[2], plain(fields[3]))
             elif fields[0] == "B":
                 design.ports[fields[1]] = (fields[2], plain(fields[3]))
@@ -1246,6 +1250,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in function")
     parser.add_argument("--skip-port", nargs="*", default=[], help="ports, by bus name, left out")
+    parser.add_argument("--exclude-prefix", nargs="*", default=[], help="cells of the start left out, by name prefix")
     parser.add_argument("--tag", default="eco")
     parser.add_argument("--buffer", default="sg13g2_buf_1")
     parser.add_argument("--out", required=True)
@@ -1254,7 +1259,7 @@ def main():
     sys.setrecursionlimit(100000)
 
     library = Library(read_liberty(arguments.liberty))
-    start = Design.read(arguments.start, library)
+    start = Design.read(arguments.start, library, arguments.exclude_prefix)
     start_design = start
     patched = Design.read(arguments.patched, library)
     holds = {entry.split("=")[0]: int(entry.split("=")[1]) for entry in arguments.hold}

@@ -1,13 +1,16 @@
 read_db $::env(LEAF_ODB)
 set block [ord::get_db_block]
 
-# leaves held for the ECO flops, by register name
-set held_limit 5
+# leaves held for the ECO flops, by register name, each with three free
+# slots under the fanout limit
 set other_limit 8
+set free_slots 3
+set held_limit [expr {$other_limit - $free_slots}]
 set groups {
   saturation {u_fft_a.*sat* u_fft_b.*sat*}
   status {u_regs.u_sync_engine_on.q* u_regs.u_sync_clk_alive.q* u_regs.u_sync_synced.q*
           u_regs.tw_req* u_regs.u_sync_tw_ack.q*}
+  readback {{u_regs.apb_prdata\[[0-5]\]*}}
 }
 
 proc plain_name {object} {
@@ -123,6 +126,7 @@ set groups [linsert $groups 0 arbiter $arbiter_registers]
 # held leaves
 set failed 0
 set held [dict create]
+set held_sinks [dict create]
 foreach {group patterns} $groups {
   set found 0
   set largest 0
@@ -144,7 +148,8 @@ foreach {group patterns} $groups {
     }
     incr found [llength $matched]
     lappend nets $name
-    dict set held $name 1
+    dict lappend held $name $group
+    dict set held_sinks $name $sinks
     set largest [expr {max($largest, $sinks)}]
     if {$sinks > $held_limit} {
       lappend over "$name $sinks sinks ([lindex $matched 0])"
@@ -181,6 +186,122 @@ if {[llength $over] > 0} {
   incr failed
 } else {
   puts "PASS leaf slots other: $count leaves, at most $largest sinks of $other_limit"
+}
+
+# every held leaf with its free slots
+set fewest $other_limit
+foreach name [lsort -dictionary [dict keys $held]] {
+  set sinks [dict get $held_sinks $name]
+  set free [expr {$other_limit - $sinks}]
+  set fewest [expr {min($fewest, $free)}]
+  puts "held leaf $name: $sinks sinks, $free free slots ([join [lsort -unique [dict get $held $name]] {, }])"
+}
+if {[dict size $held] == 0} {
+  puts "FAIL leaf slots held: no held leaf found"
+  incr failed
+} elseif {$fewest < $free_slots} {
+  puts "FAIL leaf slots held: [dict size $held] leaves, the fullest with $fewest free slots where $free_slots are kept"
+  incr failed
+} else {
+  puts "PASS leaf slots held: [dict size $held] leaves, at least $fewest free slots on each"
+}
+
+# Spare flops must sit on ungated leaves of the clock they were built on,
+# and never on a held leaf. The apb clusters take pclk and clk in turn,
+# starting with pclk, and every other cluster takes clk.
+proc clock_gate_cell {inst} {
+  return [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]
+}
+
+proc clock_root {net} {
+  set gates {}
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getId]]} {
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk pclk}} {
+        return [list [$bterm getName] $gates]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+      break
+    }
+    if {[clock_gate_cell $driver]} {
+      lappend gates [plain_name $driver]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [list none $gates]
+}
+
+set leaf_sinks [dict create]
+foreach leaf $leaves {
+  dict set leaf_sinks [lindex $leaf 0] [lindex $leaf 1]
+}
+set spare_faults {}
+set spare_flops 0
+set clusters [dict create]
+set domains [dict create clk 0 pclk 0]
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![regexp {^spare_(arbiter|capture|apb|fft_a|fft_b|grid)_(\d+)_} $name -> region number]} continue
+  dict set clusters ${region}_$number 1
+  if {![[$inst getMaster] isSequential]} continue
+  incr spare_flops
+  set wanted clk
+  if {$region eq "apb" && $number % 2 == 0} {
+    set wanted pclk
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    puts "spare flop $name: no clock net"
+    lappend spare_faults "$name unclocked"
+    continue
+  }
+  set net [$clock getNet]
+  set leaf [plain_name $net]
+  lassign [clock_root $net] domain gates
+  set sinks [expr {[dict exists $leaf_sinks $leaf] ? [dict get $leaf_sinks $leaf] : "?"}]
+  set gate [expr {[llength $gates] > 0 ? [lindex $gates 0] : "none"}]
+  puts "spare flop $name: leaf $leaf, $sinks sinks, clock gate $gate, domain $domain, wanted $wanted"
+  if {[dict exists $domains $domain]} {
+    dict incr domains $domain
+  }
+  if {![dict exists $leaf_sinks $leaf]} {
+    lappend spare_faults "$name on $leaf, not a clock leaf"
+  }
+  if {[llength $gates] > 0} {
+    lappend spare_faults "$name behind $gate"
+  }
+  if {$domain ne $wanted} {
+    lappend spare_faults "$name on $domain, not $wanted"
+  }
+  if {[dict exists $held $leaf]} {
+    lappend spare_faults "$name on held leaf $leaf"
+  }
+}
+set unflopped [expr {[dict size $clusters] - $spare_flops}]
+if {$unflopped != 0} {
+  lappend spare_faults "$spare_flops flops for [dict size $clusters] clusters"
+}
+if {$spare_flops == 0} {
+  puts "FAIL leaf slots spare flops: no spare flop found"
+  incr failed
+} elseif {[llength $spare_faults] > 0} {
+  puts "FAIL leaf slots spare flops: [llength $spare_faults] faults in $spare_flops flops of [dict size $clusters] clusters:\
+    [join [lrange $spare_faults 0 9] {; }]"
+  incr failed
+} else {
+  puts "PASS leaf slots spare flops: $spare_flops flops on ungated leaves of their own clock\
+    ([dict get $domains clk] clk, [dict get $domains pclk] pclk), none on a held leaf"
 }
 
 if {$failed > 0} {

@@ -1,3 +1,6 @@
+# spare cells first, so that their flops become links of the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
