@@ -682,84 +682,139 @@ foreach name $::new_cells {
 utl::info FLW 958 "placement: $fill_removed fill cells taken out, new cells legalized within [format %.1f $moved_new] um of their targets"
 
 # The legalizer can part the stages of a synchronizer round the cells at
-# their leaf. A later stage that does not abut the stage before it goes to
-# the nearest row site beside that stage, within 30 um, where only fill
-# stands, and is legalized again from there.
-proc stage_gap {previous inst} {
+# their leaf. Stages that do not abut go together to the nearest place
+# within 60 um of the first stage where only fill stands, side by side in a
+# row or stacked in rows above each other, and stay fixed there through the
+# later legalizations.
+# orientation of the row span at y that holds x to x + width clear of the
+# obstacles, or nothing
+proc span_free {rows obstacles x y width height} {
+  if {![dict exists $rows $y]} {
+    return ""
+  }
+  foreach span [dict get $rows $y] {
+    lassign $span left right orient
+    if {$x < $left || $x + $width > $right} continue
+    foreach obstacle $obstacles {
+      lassign $obstacle bx0 by0 bx1 by1
+      if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $height > $by0} {
+        return ""
+      }
+    }
+    return $orient
+  }
+  return ""
+}
+
+proc group_gap {stages} {
   set block [ord::get_db_block]
-  set box [$previous getBBox]
-  set window [expr {30 * [$block getDbUnitsPerMicron]}]
+  set first [lindex $stages 0]
+  set box [$first getBBox]
+  set window [expr {60 * [$block getDbUnitsPerMicron]}]
   set x0 [expr {[$box xMin] - $window}]
   set y0 [expr {[$box yMin] - $window}]
   set x1 [expr {[$box xMax] + $window}]
   set y1 [expr {[$box yMax] + $window}]
   set obstacles {}
   foreach other [$block getInsts] {
-    if {$other eq $inst || [is_fill $other]} continue
+    if {$other in $stages || [is_fill $other]} continue
     set other_box [$other getBBox]
     if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
     lappend obstacles [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
   }
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
+  set width 0
+  set widest 0
+  foreach stage $stages {
+    incr width [[$stage getMaster] getWidth]
+    set widest [expr {max($widest, [[$stage getMaster] getWidth])}]
+  }
+  set height [[$first getMaster] getHeight]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set candidates {}
+
+  # row spans by bottom edge, with their orientation
+  set rows [dict create]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    set y [$row_box yMin]
-    if {$y < $y0 || $y + $height > $y1 || $y + $height > [$row_box yMax]} continue
-    set step [$row getSpacing]
-    set first [expr {max([$row_box xMin], $x0)}]
-    set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $step - 1) / $step) * $step}]
-    for {set x $first} {$x + $width <= min([$row_box xMax], $x1)} {incr x $step} {
-      set distance [expr {hypot($x + $width / 2.0 - $centre_x, $y + $height / 2.0 - $centre_y)}]
-      lappend candidates [list $distance $x $y [$row getOrient]]
+    dict lappend rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row getOrient] [$row getSpacing]]
+  }
+
+  # side by side in one row, or stacked in rows one above the other
+  set candidates {}
+  dict for {y spans} $rows {
+    if {$y < $y0 || $y > $y1} continue
+    foreach span $spans {
+      lassign $span left right orient step
+      set start [expr {max($left, $x0)}]
+      set start [expr {$left + (($start - $left + $step - 1) / $step) * $step}]
+      for {set x $start} {$x + $width <= min($right, $x1)} {incr x $step} {
+        lappend candidates [list [expr {hypot($x + $width / 2.0 - $centre_x, $y + $height / 2.0 - $centre_y)}] $x $y row]
+      }
+      for {set x $start} {$x + $widest <= min($right, $x1)} {incr x $step} {
+        lappend candidates [list [expr {hypot($x + $widest / 2.0 - $centre_x, $y + $height * [llength $stages] / 2.0 - $centre_y) + 0.5 * $height}] $x $y column]
+      }
     }
   }
   foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate distance x y orient
-    set free 1
-    foreach obstacle $obstacles {
-      lassign $obstacle left bottom right top
-      if {$x < $right && $x + $width > $left && $y < $top && $y + $height > $bottom} {
-        set free 0
-        break
+    lassign $candidate distance x y layout
+    set places {}
+    foreach stage $stages {
+      set stage_width [[$stage getMaster] getWidth]
+      set orient [span_free $rows $obstacles $x $y $stage_width $height]
+      if {$orient eq ""} break
+      lappend places [list $x $y $orient]
+      if {$layout eq "row"} {
+        incr x $stage_width
+      } else {
+        incr y $height
       }
     }
-    if {$free} {
-      return [list $x $y $orient]
+    if {[llength $places] == [llength $stages]} {
+      return $places
     }
   }
   return ""
 }
 
-set regrouped {}
-foreach stages $synchronizers {
+proc stages_abut {stages} {
   for {set index 1} {$index < [llength $stages]} {incr index} {
-    set previous [$block findInst [lindex $stages [expr {$index - 1}]]]
-    set inst [$block findInst [lindex $stages $index]]
+    set previous [lindex $stages [expr {$index - 1}]]
+    set inst [lindex $stages $index]
     lassign [$previous getLocation] previous_x previous_y
     lassign [$inst getLocation] x y
-    set width [[$previous getMaster] getWidth]
-    if {$y == $previous_y && ($x == $previous_x + $width || $x + [[$inst getMaster] getWidth] == $previous_x)} continue
-    set gap [stage_gap $previous $inst]
-    if {$gap eq ""} {
-      set gap [list [expr {$previous_x + $width}] $previous_y [$previous getOrient]]
+    set height [[$previous getMaster] getHeight]
+    set beside [expr {$y == $previous_y && ($x == $previous_x + [[$previous getMaster] getWidth] \
+      || $x + [[$inst getMaster] getWidth] == $previous_x)}]
+    set stacked [expr {$x == $previous_x && abs($y - $previous_y) == $height}]
+    if {!$beside && !$stacked} {
+      return 0
     }
-    lassign $gap x y orient
+  }
+  return 1
+}
+
+set regrouped {}
+foreach names $synchronizers {
+  set stages [lmap name $names {$block findInst $name}]
+  if {[stages_abut $stages]} continue
+  set places [group_gap $stages]
+  if {$places eq ""} {
+    utl::warn FLW 973 "placement: no free span beside [lindex $names 0] for its [llength $names] stages"
+    continue
+  }
+  foreach inst $stages place $places {
+    lassign $place x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
     lappend regrouped [$inst getName]
   }
 }
 if {[llength $regrouped] > 0} {
-  set ::placed_cells [lmap name $::placed_cells {
-    if {$name in $regrouped} continue
-    set name
-  }]
-  set fill_removed [legalize_new $start_cells]
-  utl::info FLW 970 "placement: [llength $regrouped] synchronizer stages legalized again beside the stage before, $fill_removed more fill cells taken out"
+  set fill_removed [clear_fill $regrouped 0]
+  set ::placed_cells [concat $::placed_cells $regrouped]
+  incr fill_removed [legalize_new $start_cells]
+  utl::info FLW 970 "placement: [llength $regrouped] synchronizer stages placed again side by side, $fill_removed more fill cells taken out"
 }
 save_step 6_eco_2_place
 
