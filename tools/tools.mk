@@ -40,3 +40,24 @@ PYTHON = python3
 define simulate
 poppy sim -f $(1) --top $(2) --seed 1 --threads 2 +define+FUNCTIONAL -nospecify $(4) > $(3) 2>&1
 endef
+
+# $(call coupling_check,ODB,FOLDER,LABEL) runs the coupling probe on a final
+# database. The router's repair names each net ahead of a set or reset pin
+# that neighbours could flip in warning RSZ-9971. The check fails on that
+# warning, and also where the repair changed no cell, since it then made no
+# estimate.
+define coupling_check
+mkdir -p $(2); \
+PROBE_ODB=$(1) PROBE_OUT=$(2) PROBE_SDC=$(SDC) PROBE_SLOW_LIBS="$(SLOW_LIBS)" PROBE_FAST_LIBS="$(CHECK_FAST_LIBS)" \
+  PROBE_SET_RC=$(STOCK_PLATFORM)/setRC.tcl PROBE_TECH_LEF=$(TECH_LEF) PROBE_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules \
+  PROBE_DONT_USE="$(PLATFORM_DONT_USE)" LAYOUT_SETUP_MARGIN=$(call config_value,LAYOUT_SETUP_MARGIN) \
+  LAYOUT_HOLD_MARGIN=$(call config_value,LAYOUT_HOLD_MARGIN) \
+  $(PNR) $(SCRIPTS)/coupling_probe.tcl > $(2)/probe.log 2>&1; status=$$?; \
+grep '^probe:' $(2)/probe.log; \
+if [ $$status -ne 0 ]; then tail -3 $(2)/probe.log; echo "FAIL coupling $(3): the probe stopped"; exit 1; fi; \
+if ! grep -Eq '^probe: [1-9][0-9]* cells added or resized' $(2)/probe.log; then \
+  echo "FAIL coupling $(3): the repair changed no cell, so no estimate was made"; exit 1; fi; \
+if grep -q 'RSZ-9971' $(2)/probe.log; then grep 'RSZ-9971' $(2)/probe.log | cut -c1-200; \
+  echo "FAIL coupling $(3): neighbours could flip a net ahead of a set or reset pin"; exit 1; fi; \
+echo "PASS coupling $(3): no net ahead of a set or reset pin named"
+endef
