@@ -1002,13 +1002,133 @@ module yambio_evm_tb;
 
   task automatic test_lte();
     start_fresh();
-    run_case("lte_slot", MODE_RATE, MODE_FULL, MODE_FULL);
+    load_case("lte_slot");
+    configure();
+    restart_streams(MODE_RATE, MODE_FULL, MODE_FULL);
+    enable_engine();
+    rewrite_configuration();
+    wait_results();
+    check_consumed();
     check_flags(0, 0, 0);
   endtask
 
   task automatic test_single(input string name);
     start_fresh();
     run_case(name, MODE_FULL, MODE_FULL, MODE_FULL);
+    check_flags(0, -1, 0);
+  endtask
+
+  // the engine captured the configuration at its start, so a running case must not see new values
+  // in the registers. the values are valid, differ from those of every case, and read back as written
+  task automatic rewrite_configuration();
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+
+    addresses = '{ADDR_CONFIG, ADDR_FIRST_SC, ADDR_CP_LENGTH, ADDR_GAIN_INIT};
+    values = '{32'h0C78_0500, 32'h0000_0100, 32'h0000_2A22, 32'h000D_6000};
+    wait_busy(1'b1);
+    foreach (addresses[a]) begin
+      for (int i = 1; i <= config_count; i++)
+        if (config_mem[i][43:32] == addresses[a] && config_mem[i][31:0] == values[a])
+          fail($sformatf("case %s already holds %h at %h", case_name, values[a], addresses[a]));
+      apb_write(addresses[a], values[a], 1'b0);
+    end
+    foreach (addresses[a])
+      apb_check(addresses[a], values[a], 1'b0);
+    if (sample_taken >= sample_count || result_taken > 0)
+      fail("the configuration was written after the case had been taken in, so the check is void");
+  endtask
+
+  task automatic test_windows();
+    start_fresh();
+    load_case("windows_r1");
+    configure();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    rewrite_configuration();
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+  endtask
+
+  // reference blocks that a descriptor leaves without a word read all signs positive. the case runs
+  // again behind one dropped descriptor that gives those blocks the word 0xFFFFFF, so that a store
+  // that kept signs across a header would decide their references with all signs negative
+  task automatic test_alloc();
+    localparam logic [31:0] ALL_NEGATIVE = 32'h00FF_FFFF;
+    logic [35:0] dropped [0:31];
+    logic [24:0] targets;
+    logic [24:0] worded;
+    logic [3:0]  code;
+    int          rb_count;
+    int          first;
+    int          words;
+    int          references;
+    int          dropped_words;
+    int          count;
+
+    start_fresh();
+    run_case("alloc_r2", MODE_FULL, MODE_FULL, MODE_FULL);
+    check_flags(0, -1, 0);
+    disable_engine();
+
+    // reference blocks without a word, and whether an earlier descriptor gave them one
+    load_case("alloc_r2");
+    rb_count = 25;
+    for (int i = 1; i <= config_count; i++)
+      if (config_mem[i][43:32] == ADDR_CONFIG && config_mem[i][28:24] < 25)
+        rb_count = config_mem[i][28:24];
+    targets = '0;
+    worded = '0;
+    for (int d = 0; d < descriptor_total && d < 2048; d++) begin
+      first = descriptor_start[d];
+      words = 1;
+      while (!descriptor_mem[first + words - 1][32])
+        words = words + 1;
+      references = 0;
+      for (int r = 0; r < rb_count; r++) begin
+        code = words > 1 + r / 8 ? descriptor_mem[first + 1 + r / 8][4 * (r % 8) +: 4] : 4'd0;
+        if (code == 4'd5) begin
+          if (references < words - 5)
+            worded[r] = 1'b1;
+          else if (!worded[r])
+            targets[r] = 1'b1;
+          references = references + 1;
+        end
+      end
+    end
+    if (targets == '0) begin
+      fail($sformatf("case %s has no reference block without a word, so stale signs cannot show",
+                     case_name));
+      return;
+    end
+
+    // symbol 3, not first in slot, codes in words 1 to 4, then the words of the target blocks
+    dropped[1] = {4'b0000, 32'h0000_0003};
+    for (int w = 2; w <= 5; w++)
+      dropped[w] = '0;
+    dropped_words = 5;
+    for (int r = 0; r < 25; r++)
+      if (targets[r]) begin
+        dropped[2 + r / 8][4 * (r % 8) +: 4] = 4'd5;
+        dropped_words = dropped_words + 1;
+        dropped[dropped_words] = {4'b0000, ALL_NEGATIVE};
+      end
+    dropped[dropped_words][32] = 1'b1;
+    $display("descriptor of %0d words ahead of the case gives all-negative signs to blocks %b", dropped_words,
+             targets);
+
+    $readmemh({"tests/cases/", case_name, "/descriptors.hex"}, descriptor_mem, dropped_words);
+    count = int'(descriptor_mem[dropped_words]);
+    for (int i = 1; i <= dropped_words; i++)
+      descriptor_mem[i] = dropped[i];
+    descriptor_count = dropped_words + count;
+    index_case();
+    configure();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    wait_results();
+    check_consumed();
     check_flags(0, -1, 0);
   endtask
 
@@ -1855,6 +1975,10 @@ module yambio_evm_tb;
     int          changed;
     int          streams_differ;
     bit          took_new;
+    realtime     released;
+    realtime     start_lag;
+    realtime     landed;
+    realtime     rose;
 
     start_fresh();
     load_case(NEW_CASE);
@@ -1914,13 +2038,15 @@ module yambio_evm_tb;
     if (records_done != 0)
       fail("record 0 is not held when the enable falls");
 
-    // the enable set again while the aborted record waits, with the new value written in that time
+    // the enable set again while the aborted record waits, with the new value written in that time.
+    // the last word of the record is held, and its release gives the lag of the start
     disable_engine();
     sample_restart <= sample_restart + 1;
     descriptor_restart <= descriptor_restart + 1;
     @(posedge clk);
     @(posedge clk);
     engine_held = 1'b1;
+    result_hold_last <= 1'b1;
     enable_engine();
     apb_read(ADDR_STATUS, status, 1'b0);
     if (status[0] !== 1'b0)
@@ -1928,14 +2054,20 @@ module yambio_evm_tb;
     apb_write(address, new_value, 1'b0);
     if (stall_done[0] >= stall_length[0])
       fail("record 0 released before the write, so the write may follow the start");
+    wait_held_word();
+    @(posedge clk);
+    released = $realtime;
+    engine_held = 1'b0;
+    result_hold_last = 1'b0;
+    wait (smp_ready === 1'b1);
+    start_lag = $realtime - released;
+    $display("ready outputs rose %0.2f ns after the release of the held word", start_lag);
     while (records_done == 0)
       @(posedge clk);
-    engine_held = 1'b0;
     if (record_flags[0][FLAG_ABORTED] !== 1'b1)
       fail("record 0 completed after the disable without the aborted flag");
     swap_expected();
     clear_stalls();
-    wait (smp_ready === 1'b1);
     result_either = 1'b1;
     result_restart <= result_restart + 1;
     @(posedge clk);
@@ -1954,6 +2086,110 @@ module yambio_evm_tb;
     wait_results();
     check_consumed();
     check_flags(0, -1, 0);
+
+    // a delayed start again, with the old value written so that it lands in the clk cycle after both
+    // ready outputs rose. the start has captured the new value by then, so this enable keeps it
+    disable_engine();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    stall_word[0] = HELD_WORD;
+    stall_length[0] = HELD_CYCLES;
+    enable_engine();
+    wait_busy(1'b1);
+    while (stall_done[0] == 0)
+      @(posedge clk);
+    disable_engine();
+    sample_restart <= sample_restart + 1;
+    descriptor_restart <= descriptor_restart + 1;
+    @(posedge clk);
+    @(posedge clk);
+    engine_held = 1'b1;
+    result_hold_last <= 1'b1;
+    enable_engine();
+    wait_held_word();
+    write_after_start(address, old_value, start_lag, landed, rose);
+    $display("write of %h landed %0.2f ns after the ready outputs rose", old_value, landed - rose);
+    if (landed - rose < 0.2 * clk_period || landed - rose > 0.8 * clk_period)
+      fail($sformatf("write landed %0.2f ns after the ready outputs rose, not inside the clk cycle after",
+                     landed - rose));
+    while (records_done == 0)
+      @(posedge clk);
+    if (record_flags[0][FLAG_ABORTED] !== 1'b1)
+      fail("record 0 completed after the disable without the aborted flag");
+    clear_stalls();
+    result_restart <= result_restart + 1;
+    @(posedge clk);
+    @(posedge clk);
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+
+    // the write waited for this enable
+    disable_engine();
+    swap_expected();
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+  endtask
+
+  task automatic wait_held_word();
+    while (!(result_hold_last && result_taken + 1 == result_limit && res_valid === 1'b1))
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+  endtask
+
+  // release the held word at the clk edge after which the start, a known lag later, falls in the
+  // middle of the clk cycle that ends before the write's last pclk edge
+  task automatic write_after_start(input logic [11:0] address, input logic [31:0] value, input realtime lag,
+                                   output realtime landed, output realtime rose);
+    realtime clk_edge;
+    realtime pclk_edge;
+    realtime target;
+    realtime release_at;
+    real     position;
+    bit      found;
+
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    found = 1'b0;
+    for (int k = 8; k < 40 && !found; k++) begin
+      target = pclk_edge + k * pclk_period;
+      position = (target - lag - clk_edge) / clk_period;
+      release_at = clk_edge + $floor(position) * clk_period;
+      found = position - $floor(position) >= 0.3 && position - $floor(position) <= 0.7
+              && release_at > $realtime + clk_period;
+    end
+    landed = 0.0;
+    rose = 0.0;
+    if (!found) begin
+      fail($sformatf("no release edge puts a start %0.2f ns later inside the clk cycle before a pclk edge",
+                     lag));
+      return;
+    end
+    fork
+      begin
+        #(target - 2.5 * pclk_period - $realtime);
+        apb_write(address, value, 1'b0);
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1);
+        @(posedge pclk);
+        landed = $realtime;
+      end
+      begin
+        #(release_at - 0.25 * clk_period - $realtime);
+        @(posedge clk);
+        engine_held = 1'b0;
+        result_hold_last = 1'b0;
+        wait (smp_ready === 1'b1);
+        rose = $realtime;
+      end
+    join
+    if (landed < target - 0.001 || landed > target + 0.001)
+      fail($sformatf("write landed at %0.3f ns, planned for %0.3f ns", landed, target));
   endtask
 
   task automatic run_test();
@@ -1962,8 +2198,8 @@ module yambio_evm_tb;
     case (test_name)
       "workload":     test_workload();
       "lte":          test_lte();
-      "windows":      test_single("windows_r1");
-      "alloc":        test_single("alloc_r2");
+      "windows":      test_windows();
+      "alloc":        test_alloc();
       "fullscale":    test_single("fullscale_r7");
       "backpressure": begin
         test_backpressure();
