@@ -100,7 +100,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(PLACED_DEF)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(config_head),$(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl \
+	$(call content_stamp,$(config_head),$(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/spare_cells.tcl $(SCRIPTS)/place_repair.tcl \
 	  $(SCRIPTS)/sync_pairs.tcl $(SCRIPTS)/reset_tree.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -153,9 +153,9 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/function
 
-# the flow's part of CI
+# the flow's part of CI, up to the clock tree
 ci-flow:
-	$(MAKE) --keep-going check-floorplan early equiv
+	$(MAKE) --keep-going check-floorplan early equiv check-tree-leaves
 
 # every check runs, so that one failure hides no other
 ci:
@@ -180,7 +180,7 @@ $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 	  $(SCRIPTS)/global_route_setup.tcl)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
-	rm -f $(RESULTS)/5_*
+	rm -f $(RESULTS)/5_1_*
 	$(STOCK) do-5_1_grt
 	grep -E 'GRT-9010|GRT-9011' $(STOCK_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -2 || true
 
@@ -200,7 +200,8 @@ FINAL = $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds
 final: $(FINAL) $(FINAL_DIR)/$(TOP).png
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$(call config_part,final),$(RESULTS)/5_route.odb $(SCRIPTS)/eco_timing.tcl)
+	$(call content_stamp,$(call config_part,final),$(RESULTS)/5_route.odb $(SCRIPTS)/eco_timing.tcl \
+	  $(SCRIPTS)/antenna_diodes.tcl $(SCRIPTS)/antenna_reference.tcl)
 
 # The GDS is streamed beside the DEF, since the layer file finds the LEFs
 # from the DEF's folder, and only then copied.
@@ -219,33 +220,34 @@ $(FINAL_DIR)/$(TOP).png: $(FINAL)
 power-sources: $(FINAL)
 	$(PYTHON) $(SCRIPTS)/power_sources.py --def $(FINAL_DIR)/6_final.def --out signoff/$(TOP)_power.toml
 
-# From a clean checkout: the base, ECO A and ECO B to GDS, the sign-off of each
-# revision, the project's own checks of each, the reset and synchronizer
-# reports, and the hand-off views. The
-# sign-offs of the base and ECO A run side by side at four jobs each, with a
-# log each in build/signoff, while the own checks and the views are built,
-# and ECO B's follows alone at eight jobs. Three side by side took more than
-# the machine's 47 GB, and one was stopped for lack of memory. Every step
-# runs, so that one failure hides no other. SIGNOFF_FLAGS passes options to
-# every sign-off run.
-SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco_a $(TOP)_eco_b
+# From a clean checkout: the base and ECOs A, B and C to GDS, the sign-off
+# of each revision, the project's own checks of each, the reset, coupling
+# and synchronizer reports, and the hand-off views. The sign-offs run one
+# after the other at eight jobs, with a log each in build/signoff, and the
+# own checks and the views are built beside the first. Three side by side
+# took more than the machine's 47 GB, and one was stopped for lack of
+# memory. Every step runs, so that one failure hides no other. SIGNOFF_FLAGS
+# passes options to every sign-off run.
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c
 SIGNOFF_FLAGS =
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1) \
   > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
 signoff: final power-sources
 	status=0; \
-	$(MAKE) --no-print-directory eco-a eco-b || status=1; \
+	$(MAKE) --no-print-directory eco-a eco-b eco-c || status=1; \
 	mkdir -p build/signoff; \
-	{ $(call signoff_run,$(TOP),4); } & \
-	{ $(call signoff_run,$(TOP)_eco_a,4); } & \
+	{ $(call signoff_run,$(TOP),8); } & \
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-a-owncheck || status=1; \
 	$(MAKE) --no-print-directory eco-b-owncheck || status=1; \
-	$(MAKE) --no-print-directory reset-report sync-report || status=1; \
+	$(MAKE) --no-print-directory eco-c-owncheck || status=1; \
+	$(MAKE) --no-print-directory reset-report sync-report coupling-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait; \
+	$(call signoff_run,$(TOP)_eco_a,8); \
 	$(call signoff_run,$(TOP)_eco_b,8); \
+	$(call signoff_run,$(TOP)_eco_c,8); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "$$config:"; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
@@ -322,7 +324,14 @@ check-clock-slew:
 	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(OWN_DIR)/slew/clock_slew.log || tail -3 $(OWN_DIR)/slew/clock_slew.log; \
 	  echo "FAIL clock slew: see $(OWN_DIR)/slew/clock_slew.log"; exit 1; fi
 
-# spare sinks on the clock leaves for the ECO flops
+# The held leaves and the spare flops are judged on the clock tree's own
+# database, which CI builds, and not on a later stage.
+.PHONY: check-tree-leaves
+check-tree-leaves: $(RESULTS)/4_cts.odb
+	@$(MAKE) --no-print-directory check-leaves TREE_ODB=$<
+
+# spare sinks on the clock leaves for the ECO flops, and the spare flops'
+# leaves
 check-leaves:
 	@test -n "$(TREE_ODB)" || { echo "FAIL leaf slots: no database after the clock tree in $(RESULTS)"; exit 1; }
 	@mkdir -p $(OWN_DIR)
@@ -364,10 +373,11 @@ reset-report:
 # final database of each revision
 SYNC_DIR = $(BUILD)/sync
 SYNC_PATTERN = u_sync_.*|u_rst_clk|u_rst_pclk
-SYNC_REVISIONS = base eco_a eco_b
+SYNC_REVISIONS = base eco_a eco_b eco_c
 SYNC_ODB_base = $(FINAL_ODB)
 SYNC_ODB_eco_a = build/eco_a/layout/results/ihp-sg13g2/$(TOP)/eco_a/6_final.odb
 SYNC_ODB_eco_b = build/eco_b/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb
+SYNC_ODB_eco_c = build/eco_c/layout/results/ihp-sg13g2/$(TOP)/eco_c/6_final.odb
 
 define sync_run
 SYNC_REVISION=$(1) SYNC_ODB=$(SYNC_ODB_$(1)) SYNC_LIBS="$(SLOW_LIBS)" SYNC_SDC=$(SDC) SYNC_TECH_LEF=$(TECH_LEF) \
@@ -389,6 +399,18 @@ sync-report:
 	echo "report in $(SYNC_DIR)/sync_report.txt"; \
 	exit $$status
 
+# coupling onto the nets ahead of set and reset pins, on the final database
+# of each revision
+COUPLING_DIR = $(BUILD)/coupling
+PLATFORM_DONT_USE = $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' $(STOCK_PLATFORM)/config.mk | grep -o 'sg13g2_[a-z0-9_]*')
+
+.PHONY: coupling-report
+coupling-report: THREADS = 4
+coupling-report:
+	@status=0; \
+	$(foreach revision,$(SYNC_REVISIONS),( $(call coupling_check,$(SYNC_ODB_$(revision)),$(COUPLING_DIR)/$(revision),$(revision)) ) || status=1;) \
+	exit $$status
+
 # ECOs on the routed database
 # Each ECO synthesizes its patched copy of the RTL with the synthesis script
 # of the base, and a scripted stage changes its start database to match.
@@ -401,8 +423,9 @@ config_value = $(strip $(shell sed -n 's/^export $(1) *:\?= *//p' $(CONFIG)))
 
 # The patch is found in function, with scan held off and the scan outputs,
 # which the chains rewire, left out. test_mode stays free, so that a reset
-# is never taken from ahead of its test bypass.
-ECO_DIFF_OPTIONS = --hold scan_en=0 --skip-port scan_out
+# is never taken from ahead of its test bypass. The spare cells are left out
+# of the comparison, so that a patch neither takes nor removes them.
+ECO_DIFF_OPTIONS = --hold scan_en=0 --skip-port scan_out --exclude-prefix spare_
 ECO_LAYOUT_KEY = $(ECO_DIFF_OPTIONS) $(call config_value,LAYOUT_SETUP_MARGIN) $(call config_value,LAYOUT_HOLD_MARGIN) \
   $(call config_value,LAYOUT_ECO_HOLD_MARGIN)
 
@@ -637,6 +660,116 @@ eco-b-owncheck: $(ECO_B_OUTPUTS)
 	  LATEST_ODB=$(ECO_B)/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb || status=1; \
 	exit $$status
 
+# ECO C: the writer-first threshold, metal-only on the routed database of ECO B
+ECO_C = build/eco_c
+ECO_C_SRC = $(ECO_C)/src
+
+# patched copy of rtl/ and tb/ with all three patches, and its design description
+# The near_full run takes the place of lte, since bursts drives the capture at
+# twice its rate, and lte joins the extra bench.
+ECO_C_PATCH = eco/eco_c/eco_c.patch
+
+.PHONY: eco-c-src eco-c-function
+eco-c-src: $(ECO_C_SRC)/design.json
+
+$(ECO_C)/stamps/src: FORCE
+	$(call content_stamp,,$(BASE_RTL) $(wildcard tb/*) design.json $(ECO_A_PATCH) $(ECO_B_PATCH) $(ECO_C_PATCH) \
+	  eco/patched_design.py)
+
+$(ECO_C_SRC)/design.json: $(ECO_C)/stamps/src
+	rm -rf $(ECO_C_SRC)
+	mkdir -p $(ECO_C_SRC)
+	cp -r rtl tb $(ECO_C_SRC)/
+	patch -d $(ECO_C_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_A_PATCH)
+	patch -d $(ECO_C_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_B_PATCH)
+	patch -d $(ECO_C_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_C_PATCH)
+	$(PYTHON) eco/patched_design.py --source $(ECO_C_SRC) --out $@ \
+	  --run +test=bursts --run +test=late_b --run +test=overflow --run +test=near_full \
+	  --drop +test=windows --drop +test=fullscale --drop +test=alloc --drop +test=lte
+
+# bench, coverage and mutants on the patched copy, with the lock
+eco-c-function: eco-c-src
+	$(SIGNOFF) run signoff/$(TOP)_eco_c.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_C)/function
+
+# The metal-only layout stage takes spare cells of the routed database of
+# ECO B. The change is a script on that database, the changed nets are
+# routed with all other wiring held, and only their wiring is spliced into
+# ECO B's DEF.
+ECO_C_RTL = $(call eco_rtl,$(ECO_C_SRC)/rtl)
+ECO_C_NETLIST = $(ECO_C)/synth/$(TOP).v
+ECO_C_START = $(ECO_C)/start
+ECO_C_FINAL = $(ECO_C)/final
+ECO_C_OUTPUTS = $(ECO_C_FINAL)/6_final.def $(ECO_C_FINAL)/6_final.gds
+ECO_C_CHANGE = eco/eco_c/eco_c_spares.tcl
+ECO_C_WORK = $(ECO_C)/layout
+ECO_C_RESULTS = $(ECO_C_WORK)/results/ihp-sg13g2/$(TOP)/eco_c
+ECO_C_REPORTS = $(ECO_C_WORK)/reports/ihp-sg13g2/$(TOP)/eco_c
+ECO_C_LOGS = $(call eco_log,$(ECO_C_WORK),eco_c)
+ECO_C_SCRIPTS = $(SCRIPTS)/eco_metal.tcl $(SCRIPTS)/eco_metal_final.tcl $(SCRIPTS)/eco_splice.py \
+  $(SCRIPTS)/global_route_setup.tcl $(SCRIPTS)/reset_tree.tcl $(SCRIPTS)/antenna_diodes.tcl $(SCRIPTS)/antenna_reference.tcl
+
+.PHONY: eco-c-synth eco-c eco-c-signoff eco-c-owncheck
+eco-c-synth: $(ECO_C_NETLIST)
+eco-c: $(ECO_C_OUTPUTS) $(ECO_C_NETLIST)
+
+# the patched RTL, synthesized, is the reference of the equivalence check
+$(ECO_C)/stamps/synth: eco-c-src FORCE
+	$(call content_stamp,$(WORD_WIDTH) $(ECO_C_RTL) $(SLOW_LIBS) $(TECH_LEF),$(ECO_C_RTL) $(SDC) tools/synth.tcl)
+
+$(ECO_C_NETLIST): RTL = $(ECO_C_RTL)
+$(ECO_C_NETLIST): $(ECO_C)/stamps/synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(WORD_WIDTH))
+	grep -E '^(cells|registers|area)' $(@D)/results.txt
+
+$(ECO_C)/stamps/start: $(ECO_B_OUTPUTS) FORCE
+	$(call content_stamp,,$(ECO_B)/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb $(ECO_B_FINAL)/6_final.def \
+	  $(ECO_B_PATCHED))
+
+$(ECO_C_START)/6_final.odb: $(ECO_C)/stamps/start
+	$(call eco_start,$(ECO_C_START),$(ECO_B)/layout/results/ihp-sg13g2/$(TOP)/eco_b/6_final.odb,\
+	  $(ECO_B_FINAL)/6_final.def,$(ECO_B_PATCHED))
+
+$(ECO_C)/stamps/layout: $(ECO_C_START)/6_final.odb FORCE
+	$(call content_stamp,,$(ECO_C_START)/6_final.odb $(ECO_C_START)/6_final.def $(ECO_C_CHANGE) $(SDC) $(ECO_C_SCRIPTS))
+
+$(ECO_C_OUTPUTS) &: $(ECO_C)/stamps/layout
+	rm -rf $(ECO_C_WORK) $(ECO_C_FINAL)
+	mkdir -p $(ECO_C_LOGS) $(ECO_C_RESULTS) $(ECO_C_REPORTS) $(ECO_C_FINAL)
+	ECO_START=$(ECO_C_START)/6_final.odb ECO_CHANGE=$(ECO_C_CHANGE) ECO_RESULTS=$(ECO_C_RESULTS) ECO_LEFS="$(LAYOUT_LEFS)" \
+	  LAYOUT_SETUP_MARGIN=$(call config_value,LAYOUT_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$(call config_value,LAYOUT_HOLD_MARGIN) \
+	  ECO_REPORTS=$(ECO_C_REPORTS) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(CHECK_FAST_LIBS)" ECO_SDC=$(SDC) \
+	  ECO_SET_RC=$(STOCK_PLATFORM)/setRC.tcl $(PNR) $(SCRIPTS)/eco_metal.tcl > $(ECO_C_LOGS)/6_eco.log 2>&1 \
+	  || { tail -20 $(ECO_C_LOGS)/6_eco.log; exit 1; }
+	grep -E '^(spare taken|change|antenna):|FLW-099[56]' $(ECO_C_LOGS)/6_eco.log
+	$(PYTHON) $(SCRIPTS)/eco_splice.py --start $(ECO_C_START)/6_final.def --routed $(ECO_C_RESULTS)/routed.def \
+	  --nets $(ECO_C_REPORTS)/eco_nets.txt --lef $(TECH_LEF) --out $(ECO_C_RESULTS)/6_final.def \
+	  > $(ECO_C_REPORTS)/splice.txt \
+	  || { cat $(ECO_C_REPORTS)/splice.txt; exit 1; }
+	cat $(ECO_C_REPORTS)/splice.txt
+	ECO_LEFS="$(LAYOUT_LEFS)" ECO_RESULTS=$(ECO_C_RESULTS) ECO_REPORTS=$(ECO_C_REPORTS) ECO_SLOW_LIBS="$(SLOW_LIBS)" \
+	  ECO_FAST_LIBS="$(CHECK_FAST_LIBS)" ECO_SDC=$(SDC) ECO_SET_RC=$(STOCK_PLATFORM)/setRC.tcl ECO_TECH_LEF=$(TECH_LEF) \
+	  ECO_RCX_RULES=$(STOCK_PLATFORM)/rcx_patterns.rules ECO_SPARES_TAKEN="$$(cat $(ECO_C_REPORTS)/eco_spares.txt)" \
+	  $(PNR) $(SCRIPTS)/eco_metal_final.tcl > $(ECO_C_LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(ECO_C_LOGS)/6_final.log; exit 1; }
+	grep -E '^(final|changed path|FAIL)' $(ECO_C_LOGS)/6_final.log
+	$(STOCK_FLOW) DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(ECO_C_WORK)) FLOW_VARIANT=eco_c do-gds \
+	  > $(ECO_C_LOGS)/6_gds.log 2>&1
+	cp $(ECO_C_RESULTS)/6_final.def $(ECO_C_RESULTS)/6_final.gds $(ECO_C_FINAL)/
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(ECO_C_FINAL)/6_final.def PICTURE_PNG=$(ECO_C_FINAL)/$(TOP).png \
+	  $(PICTURE) $(SCRIPTS)/picture.tcl > $(ECO_C_FINAL)/picture.log 2>&1
+
+eco-c-signoff: $(ECO_C_OUTPUTS)
+	$(SIGNOFF) run signoff/$(TOP)_eco_c.toml --out build/signoff/$(TOP)_eco_c
+
+eco-c-owncheck: $(ECO_C_OUTPUTS)
+	status=0; \
+	$(PYTHON) $(SCRIPTS)/eco_frozen.py --start $(ECO_C_START)/6_final.def --final $(ECO_C_FINAL)/6_final.def \
+	  --lef $(LAYOUT_LEFS) || status=1; \
+	$(MAKE) --no-print-directory check-scan OWN_DIR=$(ECO_C)/owncheck LATEST_ODB=$(ECO_C_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
 # hand-off views of each revision
 # Every view is written from the DEF and GDS that the revision's sign-off
 # reads. Those come from their own targets (final and the ECOs' targets),
@@ -645,6 +778,7 @@ HANDOFF_DIR = build/handoff
 HANDOFF_LAYOUT_base = $(FINAL_DIR)
 HANDOFF_LAYOUT_eco-a = build/eco_a/final
 HANDOFF_LAYOUT_eco-b = build/eco_b/final
+HANDOFF_LAYOUT_eco-c = build/eco_c/final
 HANDOFF_SCRIPTS = $(SCRIPTS)/handoff_views.tcl $(SCRIPTS)/handoff_abstract.py $(SCRIPTS)/handoff_sdc.tcl \
   $(SCRIPTS)/handoff_liberty.tcl $(SCRIPTS)/check_models.tcl $(SCRIPTS)/check_handoff.tcl $(SCRIPTS)/check_handoff.py
 HANDOFF_LIBS_TYP = $(STOCK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -675,11 +809,11 @@ $(call handoff_run,$(HANDOFF_LIBS) CHECK_CORNER=$(1) CHECK_NETLIST=$(@D)/$(TOP).
 grep -E '^(PASS|FAIL)' $(@D)/logs/$(3).log
 endef
 
-.PHONY: handoff handoff-base handoff-eco-a handoff-eco-b
+.PHONY: handoff handoff-base handoff-eco-a handoff-eco-b handoff-eco-c
 handoff:
-	$(MAKE) --no-print-directory --keep-going handoff-base handoff-eco-a handoff-eco-b
+	$(MAKE) --no-print-directory --keep-going handoff-base handoff-eco-a handoff-eco-b handoff-eco-c
 
-handoff-base handoff-eco-a handoff-eco-b: handoff-%: $(HANDOFF_DIR)/%/views.txt
+handoff-base handoff-eco-a handoff-eco-b handoff-eco-c: handoff-%: $(HANDOFF_DIR)/%/views.txt
 
 .PRECIOUS: $(HANDOFF_DIR)/stamps/%
 $(HANDOFF_DIR)/stamps/%: FORCE

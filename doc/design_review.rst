@@ -7,7 +7,9 @@ raised later against the same plan, and rows E1 to E5 came from the review
 of the equalizer that fixed C1. Rows A1 to A16 came from the review of the
 area recovery, which changed the schedule and storage of several units with
 every result word kept. Rows S1 to S5 came from the review of the plan for
-spare cells and the metal-only ECO C. Each row gives the failing case, the
+spare cells and the metal-only ECO C, and rows EC1 to EC6 from the review of
+ECO C itself, which stand in a section of their own. Each row gives the
+failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
 ``tests/cases/``.
@@ -296,9 +298,10 @@ Bench runs are named as in the testbench's run table, and cases as in
      - None in the RTL, which reads signs only from a flagged cell and
        clears codes and flags with the header. The specification states
        both.
-     - random comparison of the new store with the earlier one, 1.8
-       million cycles, outside the repository; cases ``crowded_s5`` and
-       ``alloc_r2`` on the locked bench
+     - second pass of run ``alloc``, which sends ``alloc_r2`` behind a
+       dropped descriptor that leaves the word 0xFFFFFF in blocks 18 and 19,
+       used without a word in symbol 8 (a copy of the RTL that read a
+       cell's signs without its flag fails it); case ``crowded_s5``
    * - A6
      - The bank 1 write address "formed from their difference" is wrong
        where the difference changes sign from one butterfly to the next.
@@ -333,8 +336,10 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - None in the RTL, which compares the distances behind the write
        pointer. The specification says so.
-     - random comparison of the new capture buffer with the earlier one,
-       outside the repository; case ``crowded_shift``
+     - runs ``workload``, ``windows``, ``alloc`` and ``fullscale``, in which
+       the ring fills while the pointers wrap (a copy of the RTL that took
+       the oldest by a plain compare stops taking samples in all four); case
+       ``crowded_shift``
    * - A11
      - The reader's bank select (the bank below the read address) and its
        rotation rest on the read address and the configuration holding,
@@ -342,8 +347,11 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - The specification states that ``CONFIG`` and ``CP_LENGTH`` hold
        while the engine is enabled, as the interface has them.
-     - random comparison of the new reader with the earlier one, outside
-       the repository; cases ``windows_r1`` and ``lte_slot``
+     - runs ``windows`` and ``lte``, which write ``CONFIG``,
+       ``CP_LENGTH``, ``FIRST_SC`` and ``GAIN_INIT`` to other values once
+       the engine runs (a copy of the RTL that loads the offsets and prefix
+       lengths while enabled fails both); cases ``windows_r1`` and
+       ``lte_slot`` for the bank select and rotation
    * - A12
      - The twiddle register's place and the route to it are not stated.
      - minor
@@ -362,16 +370,20 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - The specification states the split by the twiddle's low and high
        byte.
-     - random comparison of the new butterfly with the earlier one, 3
-       million vectors, outside the repository
+     - run ``fullscale``, whose clipped symbols drive the butterflies to
+       full scale (a copy of the RTL with partial products of W + 7 bits
+       fails it in 13 words and passes every other run). No test in the
+       repository compares the butterfly alone
    * - A15
      - Where the divisions read |p| once the shared register holds the
        radicand is not stated.
      - minor
      - The specification names the 16-bit registers that the divisions
        read, and Q as the gain's source.
-     - random comparison of the new solver with the earlier one, 40,000
-       solves, outside the repository; every case
+     - every run, since each symbol's factor decides its points (a copy of
+       the RTL whose first division reads the shared register fails
+       ``workload``, ``lte``, ``windows``, ``alloc`` and ``fullscale``). No
+       test in the repository compares the solver alone
    * - A16
      - Pass 1 went from 325 to 324 cycles without a reason.
      - minor
@@ -421,3 +433,129 @@ Bench runs are named as in the testbench's run table, and cases as in
        wiring, and only their wiring is spliced into ECO B's DEF.
      - wiring comparison of clock and reset nets in the ECO C record, and
        hold at the fast corner in the ECO C sign-off
+
+ECO C review
+------------
+
+ECO C was reviewed as written into the specification and the interface
+specification, by working bursts at 20 to 29 free samples through the RTL of
+the patched copy (``make eco-c-src``). The cases were then run in the
+four-state simulator on that copy, with run ``near_full`` as it stands and
+with copies of it outside the repository that trace the arbiter, change the
+idle cycles before a burst, split a burst after two or four samples, lengthen
+it to twelve or move the free space. The sign-off's bench uses Verilator, so
+these runs are evidence for the review and not sign-off results.
+
+``near_full`` passed on the ECO C copy with 0, 1 and 2 waits from clk edges
+15,982, 35,618 and 55,329, and failed on the ECO B copy with two waits at each
+point. All twelve runs of the bench and the four of the extra bench passed on
+the ECO C copy, and ``workload`` gave ``path_cycles`` 3,757 on both copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC1
+     - The specification has ECO C change only metal and via layers, with
+       spare cells of the base, so that no cell is added, removed or moved.
+       The copy under review held no spare cells and no layout stage for
+       ECO C, and a new constant in the comparison changes its logic, which
+       needs cells.
+     - major
+     - The base carries spare cells (specification, Spare cells), and the
+       metal-only stage builds the new comparison term from one NAND and
+       two NOR gates of the arbiter's nearest cluster, with no cell added,
+       removed, resized or moved.
+     - the ECO C stage (cells against ECO B, wiring comparison) and the
+       frozen check of its sign-off (base layers, clock tree, pins)
+   * - EC2
+     - The rule as written, writer first while the free space less the
+       slice occupancy is below 24, fails within three cycles of a write,
+       because the flag compares the free space of three cycles before. A
+       burst at 24 free samples with one idle cycle after its second sample
+       meets a reader at write 3 with 22 samples free and one in the slice,
+       and the reader wins (24 is not below 24 + 0). At 26 free samples the
+       same burst loses write 3 to both readers with 24 samples free and
+       first one and then two in the slice.
+     - moderate
+     - The specification (ECOs designed in, ECO A) and the interface's row
+       for the writer and one reader say that the free space is counted
+       three cycles before, so the writer can lose with up to three samples
+       fewer than the threshold. The RTL stays as it is. An exact flag would
+       need the arbiter's own grants of the last three cycles, two flops and
+       an adder more, beyond the one constant that ECO C changes.
+     - none in the bench. A copy of ``near_full`` outside the repository
+       that splits each burst after two samples gave 0, 1 and 1 waits at
+       23, 24 and 25 free samples and 2 waits at 26, 27 and 28.
+   * - EC3
+     - The interface's table of bursts gave an occupancy of 1 at every write
+       after write 1, and a reader winning writes 2 to 4 at 25 free samples.
+       After a repeated write 1 the slice holds two samples, so write 2 is
+       judged with an occupancy of 2. At 25 free samples the flag is then set
+       at write 2, clear at writes 3 and 4 and set again from write 5, as a
+       trace of ``near_full`` outside the repository shows at clk edges
+       55,332 to 55,335.
+     - minor
+     - The interface's table gives the occupancy of 2 at write 2 after a
+       repeat and the writer's win there, and the specification's ECO C
+       section states the rule. No RTL change, because a back-to-back burst
+       meets no reader after write 1 unless a reader starts or stalls during
+       it.
+     - none. ``near_full`` counts only the waits, which the flag at write 2
+       does not change.
+   * - EC4
+     - The interface's table holds only after three idle cycles. A source
+       that leaves one idle cycle before a burst has write 1 judged on the
+       free space before the two writes ahead of it. A burst that meets both
+       readers then waits 1, 2 and 2 cycles at 23, 24 and 25 free samples in
+       place of 0, 1 and 2, and goes first at every write only from 21 free
+       samples down (0, 0 and 1 waits at 20, 21 and 22).
+     - minor
+     - The interface's subsection gives the outcome after one idle cycle.
+       The specification's ECO C section already gives the rule.
+     - none in the bench. A copy of ``near_full`` outside the repository
+       with one idle cycle before each burst gave the waits above.
+   * - EC5
+     - ``near_full`` places every burst after five idle cycles with the
+       meeting at write 1, so it cannot tell how late the flag follows the
+       ring. A copy whose arbiter reads the free space one register stage
+       earlier (two cycles late in place of three) passed all sixteen runs
+       of the bench and extra bench, with the same 0, 1 and 2 waits. The
+       rows of 25 to 28 free samples (flag from write F - 20 on) and the
+       rule for writes in the three cycles before a burst are untested.
+     - moderate
+     - A better test in the bench. ``near_full`` adds a burst one idle cycle
+       after the stream, which gives 1, 2 and 2 waits at 23, 24 and 25 free
+       samples on the ECO C copy and 1, 1 and 2 on the earlier flag, and a
+       burst split after two samples, which gives 0, 1 and 1 against 0, 0
+       and 1. The RTL stays as it is.
+     - none until that run is added. Both variants were run outside the
+       repository on the ECO C copy and on the copy with the earlier flag.
+   * - EC6
+     - The ECO C section said that every result equals the base revision's,
+       and the interface that every record word does. Summary 1 bits 3 to 5
+       and the counters ``FULL_COUNT``, ``LATE_COUNT`` and ``PATH_CYCLES``
+       follow the timing, which ECO C changes as ECO A did.
+     - minor
+     - Both documents name the fields that follow the timing, as the ECO A
+       section does.
+     - every run of the bench and extra bench on the ECO C copy, which
+       compare every record word with summary 1 bits 3 to 5 masked
+
+Several cases gave no finding. The writer requests only while the ring has
+room with its unseen writes counted, whatever the order, so no burst lost or
+overwrote a sample, and every variant passed the bench's checks of record
+words and consumed samples. ``rst_n`` clears ``writer_first`` at once. A
+disable sets the free space to 1,024, so the flag falls one cycle later, in
+which neither the writer nor a reader requests. Where the writer wins against
+both readers, the readers then meet each other and a reader waits at most two
+cycles, as with ECO A. The flag compares the free space, which is exact across
+the wrap of the 11-bit pointers (row A10). A burst of twelve at 25, 27 and 29
+free samples whose write 1 met both readers waited two cycles, since the flag
+was clear there, as the specification's table gives. A burst cannot start with
+two samples in the slice, because ``smp_ready`` is then low.

@@ -337,8 +337,8 @@ Where requests meet
    * - writer and one reader on one capture bank, ECO A
      - the reader wins and the writer retries, unless the writer-first flag
        is set (free space less the slice occupancy below 16, or 24 with ECO
-       C, see the specification, ECO A and ECO C), when the writer wins and
-       the reader retries
+       C, as counted three cycles before, see the specification, ECO A and
+       ECO C), when the writer wins and the reader retries
    * - reader A and reader B on one capture bank, base revision
      - reader A wins and reader B retries
    * - reader A and reader B on one capture bank, ECO A
@@ -475,23 +475,33 @@ cycle.
      - high throughout, so the eight transfers take eight cycles
      - none, and 15 samples stay free
    * - 24
-     - 0 at write 1, 1 at the later writes and at a repeated write 1
+     - 0 at write 1 and 1 at the later writes. Where a reader takes the bank
+       of write 1, 1 at the repeated write 1 and 2 at write 2
      - a reader at write 1, since 24 is not below 24 + 0. The writer from
        write 2 on and at the repeated write 1, since 24 is below 24 + 1
      - low for one cycle, after the second transfer, when a reader takes
        the bank of write 1, and high otherwise
      - none, and 16 samples stay free
    * - 25
-     - 0 at write 1, 1 at writes 2 to 8 and at the first repeat, 2 at a
-       second repeat
-     - a reader at writes 1 to 4 and at the first repeat. The writer from
-       write 5 on and at a second repeat
+     - 0 at write 1 and 1 at the later writes. Where readers take the bank
+       of write 1, 1 at the first repeat, and 2 at a second repeat and at
+       write 2
+     - a reader at write 1 and at the first repeat, and the writer at a
+       second repeat. A reader at writes 2 to 4 and the writer from write 5
+       on, except that the writer also wins write 2 after a repeated write 1
      - low for one cycle, after the second transfer, when one reader takes
        the bank of write 1, and for two cycles when the other reader follows
        it onto that bank
      - none, and 17 samples stay free
 
 Only the order of accesses changes, so every record word is that of the base
-revision. Without ECO C the readers win all of these meetings, and with both
-readers on the writer's bank ``smp_ready`` is low for two cycles at each of
-the three free spaces.
+revision apart from summary 1 bits 3 to 5, which follow the timing. Without
+ECO C the readers win all of these meetings, and with both readers on the
+writer's bank ``smp_ready`` is low for two cycles at each of the three free
+spaces.
+
+A write in the three cycles before the burst's first sample is not yet
+counted, so the burst is judged on the free space before that write. After a
+single idle cycle, write 1 misses two writes and its repeat one. A burst that
+meets both readers at write 1 then waits 1, 2 and 2 cycles at 23, 24 and 25
+free samples, and goes first at every write only from 21 free samples down.

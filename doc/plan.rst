@@ -990,8 +990,9 @@ ECO A changes only ``capture_arbiter``, which is kept as a hierarchy boundary
 through synthesis. Its base inputs already include the free space, the slice
 occupancy and every requester's bank, and the writer already obeys a grant.
 With ECO A the readers take turns on a bank, and the writer wins only when the
-free space less the slice occupancy falls below 16 samples (24 with ECO C).
-Its region keeps a local density of at most 60%.
+free space less the slice occupancy, as counted three cycles before, falls
+below 16 samples (24 with ECO C). Its region keeps a local density of at most
+60%.
 
 ECO B adds a sticky FFT-overflow flag per path in ``STATUS``, cleared by an APB
 write. The saturation events exist in the base, where they are reported per
@@ -1190,9 +1191,11 @@ from a register stage that trails the ring pointers by two cycles, and
 less the samples already accepted falls below 16, or 24 with ECO C. The
 comparison is registered to keep it off the grant path (see Timing plan), so
 the flag follows the ring three cycles late, in which at most three samples
-are written. The order never decides whether a sample is written. The writer
-still requests only while the ring has room with its own unseen writes
-counted, so a late flag cannot overwrite a sample that a reader needs.
+are written. The writer can therefore lose a meeting while the free space
+less the slice occupancy is up to three samples below the threshold. The
+order never decides whether a sample is written. The writer still requests
+only while the ring has room with its own unseen writes counted, so a late
+flag cannot overwrite a sample that a reader needs.
 
 A granted reader moves to the next bank and comes back to a bank only after
 four reads, and a granted writer moves on in the same way. The longest waits
@@ -1360,9 +1363,11 @@ writer-first comparison, from 16 to 24. The slice term of ECO A stays:
      - 1 if ``space`` < 24 + ``slice_count``, else 0
 
 The order on a bank, the turn of the readers and the longest waits are those
-of ECO A, and the order still never decides whether a sample is written. Every
-result equals the base revision's, so the reference model and the expected
-files need no change.
+of ECO A, and the order still never decides whether a sample is written. As
+with ECO A, every result equals the base revision's except the fields that
+follow the timing (summary 1 bits 3 to 5, ``FULL_COUNT``, ``LATE_COUNT`` and
+``PATH_CYCLES``), so the reference model and the expected files need no
+change.
 
 The threshold is set for bursts of up to eight samples back to back. Write n
 of a burst is the writer's request for its n-th sample. While every earlier
@@ -1393,10 +1398,12 @@ With ECO A's threshold the same rows lie 8 samples lower. A write that a reader
 wins is made again in the next cycle, after the burst's second sample has
 entered the slice. The repeated write is judged with an occupancy of 1, and a
 third attempt with 2, so a third attempt at 25 free samples finds the flag
-set. A write within
-the three cycles before the burst is not yet in ``space``, so such a burst is
-judged on the free space before that write. The outcomes at 23, 24 and 25
-free samples are given in the interface specification.
+set. Write 2 after a repeated write 1 is also judged with an occupancy of 2,
+because the slice held two samples in the cycle before. At 25 free samples the
+flag is then set at write 2, clear at writes 3 and 4 and set from write 5 on.
+A write within the three cycles before the burst is not yet in ``space``, so
+such a burst is judged on the free space before that write. The outcomes at
+23, 24 and 25 free samples are given in the interface specification.
 
 The readers wait for the writer only while the flag is set, which now covers
 eight more writes each time the ring fills. On the ECO C copy the workload

@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement, and the ECO flops join them"
+reason = "scan chains are stitched after the first global placement, and the spare flops and the ECO flops join them"
 
 [[crossing]]
 scheme = "reset"

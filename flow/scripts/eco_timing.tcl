@@ -85,11 +85,19 @@ proc net_pins {} {
 extract_routed $spef
 report_routed "routed"
 
+# antenna faults by OpenROAD's rules get diodes
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+set ::env(ANTENNA_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+
 # Ends that meet hold by less than the margin are taken up too, because
 # sign-off also times the typical corner, which is not loaded here.
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin} {
   puts "eco: timing met on the routed database with [format %.3f $hold_margin] ns of hold in hand"
+  if {[antenna_mend $::env(REPORTS_DIR) new]} {
+    extract_routed $spef
+    report_routed "antenna"
+  }
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
@@ -134,6 +142,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $fillers
 global_connect
 check_placement -verbose
+antenna_mend $::env(REPORTS_DIR) new
+global_connect
 
 extract_routed $spef
 report_routed "eco"
