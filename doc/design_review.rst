@@ -257,8 +257,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        each cycle of the period. Each update finds its own word in the
        read register, with no cycle to spare, and a write does not read.
      - every case with equalizers (``ripple_c1``, ``ripple_band_64``,
-       ``ripple_band_256``, ``channel_step``) bit-exact on the locked
-       bench
+       ``ripple_band_256``, ``channel_step``) bit-exact on the bench
    * - A2
      - The reduction's read-parity rule, as written, allows a pair word
        read after a sums read in the same group, so the first stage would

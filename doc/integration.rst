@@ -9,7 +9,7 @@ provide around it.
 Revisions and views
 -------------------
 
-The block is delivered in three revisions. Each has its own set of views,
+The block is delivered in four revisions. Each has its own set of views,
 built from that revision's final DEF and GDS, which are the layout that its
 sign-off reads.
 
@@ -21,10 +21,11 @@ sign-off reads.
      - layout read
      - target
    * - ``base``
-     - the equalizer and clock-gating revision with the RTL's area
-       recovery, signed off with both ECOs in release 1.1 (commit 59ecd00,
-       run ``release_4``); release 1.0 (run ``release_3``) holds the RTL
-       before the area recovery
+     - the RTL of the area recovery, with spare cells for metal-only
+       changes and the reset release trees built against coupling (run
+       ``layout_10``); release 1.1 (commit 59ecd00, run ``release_4``) holds
+       the same RTL without spare cells, and release 1.0 (run ``release_3``)
+       the RTL before the area recovery
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``
@@ -35,8 +36,14 @@ sign-off reads.
      - base with ECO A and ECO B (sticky FFT overflow flags)
      - ``build/eco_b/final``
      - ``make handoff-eco-b``
+   * - ``eco-c``
+     - base with ECO A, ECO B and ECO C (writer first below 24 free
+       samples), made in metal and via layers alone on spare cells, so its
+       base layers are those of ``eco-b``
+     - ``build/eco_c/final``
+     - ``make handoff-eco-c``
 
-``make handoff`` builds all three into ``build/handoff/<revision>/``. A target
+``make handoff`` builds all four into ``build/handoff/<revision>/``. A target
 stops if its revision's layout is missing, and does not build it. The views
 are build output and are not kept in the repository. Every set is checked
 (see Checks) before ``views.txt`` is written. That file names the revision,
