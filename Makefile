@@ -153,13 +153,53 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/function
 
+# proofs that mutants left by the bench change nothing the design reads
+# Each proof runs on a copy of the RTL patched with a shadow of the mutant's
+# register and its assertions. Every proof runs, and an undecided one fails.
+PROOFS = integer_sqrt_done slot_reduction_xx_mantissa factor_solver_gain
+PROOF_FILES = tests/proofs
+PROOF_DIR = $(BUILD)/proofs
+SBY = sby
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@failed=0; \
+	for name in $(PROOFS); do \
+	  dir=$(PROOF_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  missing=; \
+	  for tool in $(SBY) yosys yosys-smtbmc yices-smt2; do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	  for file in $(PROOF_FILES)/$$name.sby $(PROOF_FILES)/$$name.patch; do test -f $$file || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "FAIL proof $$name: not found:$$missing"; failed=1; continue; fi; \
+	  cp -r rtl $$dir/rtl; cp $(PROOF_FILES)/$$name.sby $$dir/; \
+	  if ! patch -p1 --fuzz=0 -d $$dir < $(PROOF_FILES)/$$name.patch > $$dir/patch.log 2>&1; then \
+	    echo "FAIL proof $$name: the patch does not apply, see $$dir/patch.log"; failed=1; continue; fi; \
+	  start=$$(date +%s.%N); \
+	  (cd $$dir && $(SBY) -f $$name.sby) > $$dir/sby.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	  result=$$(sed -n 's/.*\] DONE (\([A-Z]*\), rc=.*/\1/p' $$dir/sby.log); \
+	  depth=$$(sed -n 's/^depth *//p' $$dir/$$name.sby); \
+	  if [ $$status -eq 0 ] && [ "$$result" = PASS ] \
+	    && grep -q 'summary: successful proof by k-induction' $$dir/sby.log; then \
+	    echo "PASS proof $$name: successful proof by k-induction, depth $$depth, $$seconds s"; \
+	  elif [ -n "$$result" ]; then \
+	    detail=$$( { sed -n 's/.*summary: *\(.*return.*\|failed assertion .*\)$$/\1/p' $$dir/sby.log; \
+	      sed -n 's/.*\(ERROR: .*\)/\1/p' $$dir/sby.log | head -1; } | awk '!seen[$$0]++ { printf "%s%s", (n++ ? "; " : ""), $$0 }'); \
+	    echo "FAIL proof $$name: $$result after $$seconds s, $$detail"; failed=1; \
+	  else \
+	    echo "FAIL proof $$name: no result, exit code $$status, see $$dir/sby.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # the flow's part of CI, up to the clock tree
 ci-flow:
 	$(MAKE) --keep-going check-floorplan early equiv check-tree-leaves
 
 # every check runs, so that one failure hides no other
 ci:
-	$(MAKE) --keep-going model-test function ci-flow
+	$(MAKE) --keep-going model-test function mutant-proofs ci-flow
 
 # clock tree, with timing repair over the built tree
 cts: $(RESULTS)/4_cts.odb
