@@ -406,8 +406,11 @@ Bench runs are named as in the testbench's run table, and cases as in
      - Spare flops take their clock from the clock port's net before the
        tree is built, so they lie on ungated leaves of their domain.
      - leaf, gate and domain of every spare flop in the leaf check (CI);
-       ECO B run ``overflow`` clears a flag while the engine is disabled
-       and reads it back
+       ECO B run ``overflow`` clears both flags while the engine is
+       disabled, and again with the engine on and both FFT paths idle
+       between the two clipped symbols of ``fullscale_r7``. The flags read 0
+       in 40 reads with 50 ``pclk`` cycles between them, and the second
+       symbol sets them again
    * - S3
      - Spares at 1% of the core with their tie cells, and the ECO cells,
        would bring base + A + B to 46.0% routed before repair.
@@ -488,9 +491,10 @@ the ECO C copy, and ``workload`` gave ``path_cycles`` 3,757 on both copies.
        fewer than the threshold. The RTL stays as it is. An exact flag would
        need the arbiter's own grants of the last three cycles, two flops and
        an adder more, beyond the one constant that ECO C changes.
-     - none in the bench. A copy of ``near_full`` outside the repository
-       that splits each burst after two samples gave 0, 1 and 1 waits at
-       23, 24 and 25 free samples and 2 waits at 26, 27 and 28.
+     - ``near_full``, whose bursts split by one idle cycle after two
+       samples must wait 0, 1 and 1 cycles at 23, 24 and 25 free samples.
+       The cases at 26 to 28 free samples (2 waits each) were run only in a
+       copy of ``near_full`` outside the repository.
    * - EC3
      - The interface's table of bursts gave an occupancy of 1 at every write
        after write 1, and a reader winning writes 2 to 4 at 25 free samples.
@@ -517,8 +521,9 @@ the ECO C copy, and ``workload`` gave ``path_cycles`` 3,757 on both copies.
      - minor
      - The interface's subsection gives the outcome after one idle cycle.
        The specification's ECO C section already gives the rule.
-     - none in the bench. A copy of ``near_full`` outside the repository
-       with one idle cycle before each burst gave the waits above.
+     - ``near_full``, whose bursts after one idle cycle must wait 1, 2 and
+       2 cycles at 23, 24 and 25 free samples. The cases at 20 to 22 free
+       samples were run only in a copy outside the repository.
    * - EC5
      - ``near_full`` places every burst after five idle cycles with the
        meeting at write 1, so it cannot tell how late the flag follows the
@@ -533,8 +538,10 @@ the ECO C copy, and ``workload`` gave ``path_cycles`` 3,757 on both copies.
        samples on the ECO C copy and 1, 1 and 2 on the earlier flag, and a
        burst split after two samples, which gives 0, 1 and 1 against 0, 0
        and 1. The RTL stays as it is.
-     - none until that run is added. Both variants were run outside the
-       repository on the ECO C copy and on the copy with the earlier flag.
+     - ``near_full`` bursts after one idle cycle (1, 2 and 2 waits) and
+       split after two samples (0, 1 and 1) at 23, 24 and 25 free samples.
+       The copy with the earlier flag fails both at 24 free samples, with 1
+       and 0 waits
    * - EC6
      - The ECO C section said that every result equals the base revision's,
        and the interface that every record word does. Summary 1 bits 3 to 5

@@ -116,6 +116,22 @@ before it.
    * - whole case again
      - ``fullscale_r7`` after all resets
      - every record word, both flags set, and clear after a write of 1
+   * - clear with the paths idle
+     - ``fullscale_r7`` stopped after its first clipped symbol (3,908
+       samples) for 12,000 cycles with ``CTRL.enable`` at 1, a write of 1 to
+       both flags, 40 reads with 50 ``pclk`` cycles between them, then the
+       rest of the case
+     - both flags and ``STATUS`` bit 0 set before the write, both flags 0 and
+       bit 0 set in every read after it, every record word, and both flags
+       set again by the second clipped symbol
+
+In the last part no symbol is in flight, so both FFT paths are idle and their
+unit gates are closed while the flags are cleared and read. A hold stage
+left high behind a closed gate, or a flag that took its clear only while its
+path's clock runs, would show the flag again after the clear. The part
+``disable`` clears the flags with the engine off, and the part ``writes``
+after the whole case with the engine on, but neither sees a saturation after
+the clear without a reset or an enable in between.
 
 The bounds for ``rst_n`` follow from the specification. A read shows a flag
 90 ns or less after the saturation, so an assertion 90 ns or more before the
@@ -127,8 +143,10 @@ specification gives for a flag to be kept.
 Results
 -------
 
-Measured on ``build/eco_b/src`` (``WORD_WIDTH`` 14) with the Verilator build
-of the sign-off's bench options, four runs at a time.
+Measured by ``make eco-b-function`` at the working copy of 2026-12-25, on
+``build/eco_b/src`` (``WORD_WIDTH`` 14) with the Verilator build of the
+sign-off's bench options, four runs at a time. The extra bench was run
+afterwards with the same build, one run at a time.
 
 .. list-table::
    :header-rows: 1
@@ -137,43 +155,46 @@ of the sign-off's bench options, four runs at a time.
      - clk cycles
      - wall time (s)
    * - ``overflow``
-     - 769,667
-     - 5.6
+     - 849,610
+     - 3.8
    * - twelve runs of the bench
-     - 3,884,100
-     - 26.5
+     - 4,663,115
+     - 22.0
    * - ``windows``, ``fullscale``, ``alloc`` (extra bench)
-     - 272,743
-     - 1.9
+     - 378,504
+     - 2.9
 
-The run printed that flag A first reads 1 at the replay's ``pclk`` edge 2,239
-after the release and flag B at 2,254. All four writes that completed at a
-set edge left the flag set, and no lone saturation was missed at any of the
-23 phases. Of the 19 ``rst_n`` points, 7 lost flag A, 5 kept it and 7 lay
-between the bounds. The same fifteen runs pass in the four-state simulator
-with the same cycle counts, and ``overflow``, ``registers`` and
-``reset_both`` also pass from random two-state starts of the block (seeds 7
-and 11 for ``overflow``, 7 for the others).
+The run printed that flag A first reads 1 at the replay's ``pclk`` edge 2,254
+after the release and flag B at 2,268 (2,269 at the other phase). All four
+writes that completed at a set edge left the flag set, and no lone saturation
+was missed at any of the 23 phases. Of the 19 ``rst_n`` points, 8 lost flag A,
+4 kept it and 7 lay between the bounds. The clear with the paths idle came
+after 3,908 samples, and all 40 reads after it showed both flags 0.
+``overflow`` also passes in the four-state simulator with the same cycle
+count, and from random two-state starts of the block (seeds 7 and 11). The
+other runs were not repeated there for this revision.
 
-``make eco-b-function`` passed the lock, design, bench (all twelve runs) and
-coverage checks, with 99.0% of lines and 98.0% of branches, and failed the
-mutant check::
+``make eco-b-function`` passed the lock, design, bench (all twelve runs),
+coverage and mutant checks. All fifteen runs reached 99.3% of the lines and
+98.1% of the branches, and the twelve alone the same. The mutant check's
+items read::
 
-    FAIL  mutants      1 of 2 items passed, 827 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
 
-The draw is the one of ``make eco-a-function`` on the ECO A copy, with the
-same five survivors in the ``all`` draw (5, 16, 20, 25 and 26) and the same
-18 of 20 in control logic. No mutant of either draw lies in the logic of ECO
-B, so the shortfall comes with the ECO A revision and stays open here.
+The survivors are 6, 12 and 26 of the ``all`` draw and 91 in control logic,
+all outside ECO B. No mutant of either draw lies in the logic of ECO B, so
+the mutant check does not measure ``overflow``. The changes by hand below do.
 
 A copy of the bench that prints the FFT paths' ``sat_event`` and the flags,
 which the sign-off's bench may not do, measured 49.1 to 68.4 ns from a lone
 saturation to the edge that sets its flag over the 23 phases, so a read shows
-it 69.1 to 88.4 ns after the saturation.
+it 69.1 to 88.4 ns after the saturation. That measurement was made on an
+earlier revision of the copy and was not repeated.
 
 Each change below was made by hand in a copy of the patched RTL and failed
-``overflow``:
+``overflow``. Only the last one was run on this revision of the run, in a
+Verilator build outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +217,7 @@ Each change below was made by hand in a copy of the patched RTL and failed
      - the reads after the writes to other registers
    * - a write to any register clears
      - ``STATUS`` after the writes to other registers
+   * - a clear taken only while the path's unit gate is open
+     - the clears bit by bit after ``fullscale_r7`` (``STATUS`` 0x305 where
+       0x205 is expected). The part with the paths idle, run alone, fails
+       at each of its 40 reads

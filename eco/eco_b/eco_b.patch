@@ -162,7 +162,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/eco_b_runs.svh
-@@ -0,0 +1,561 @@
+@@ -0,0 +1,614 @@
 +  // ECO B runs
 +  localparam logic [31:0] OVERFLOW_BITS = 32'h0000_0300;
 +  localparam int PHASE_CYCLES = 200;
@@ -176,6 +176,9 @@
 +  localparam int CLEAR_LAST = 3;
 +  localparam realtime SWEEP_BEFORE_NS = 150.0;
 +  localparam realtime SWEEP_AFTER_NS = 10.0;
++  localparam int IDLE_HOLD_CYCLES = 12000;
++  localparam int IDLE_READS = 40;
++  localparam int IDLE_READ_GAP = 50;
 +
 +  // last rising edge of each clock at or before a time
 +  function automatic longint clk_edge(input realtime t);
@@ -632,6 +635,52 @@
 +    check_flags(0, -1, 0);
 +  endtask
 +
++  // fullscale_r7 held after its first clipped symbol until both FFT paths are idle and their unit
++  // gates closed, with the engine on. A hold stage left high behind a closed gate would set its
++  // flag again after the clear.
++  task automatic clear_while_idle();
++    logic [31:0] data;
++    int          held;
++
++    load_case("fullscale_r7");
++    held = symbol_sample(REPLAY_SYMBOL + 1) - 1;
++    if (held <= 0) begin
++      fail("case fullscale_r7 has no symbol after its first clipped one");
++      return;
++    end
++    configure();
++    apb_write(ADDR_STATUS, OVERFLOW_BITS, 1'b0);
++    burst_mode = 1'b1;
++    restart_streams(MODE_RATE, MODE_FULL, MODE_FULL);
++    enable_engine();
++    sample_credit = held;
++    wait (sample_taken >= held);
++    repeat (IDLE_HOLD_CYCLES) @(posedge clk);
++
++    apb_read(ADDR_STATUS, data, 1'b0);
++    if (data[0] !== 1'b1 || data[9:8] !== 2'b11)
++      fail($sformatf("STATUS %h with the paths idle after a clipped symbol, expected bits 9, 8 and 0 set", data));
++    apb_write(ADDR_STATUS, OVERFLOW_BITS, 1'b0);
++    for (int i = 0; i < IDLE_READS; i++) begin
++      apb_read(ADDR_STATUS, data, 1'b0);
++      if (data[0] !== 1'b1 || data[9:8] !== 2'b00)
++        fail($sformatf("STATUS %h in read %0d after a clear with the paths idle", data, i));
++      repeat (IDLE_READ_GAP) @(posedge pclk);
++    end
++
++    // the rest of the case, whose second clipped symbol sets both flags again
++    sample_credit = sample_count - held;
++    wait_results();
++    burst_mode = 1'b0;
++    check_consumed();
++    check_flags(0, -1, 0);
++    apb_read(ADDR_STATUS, data, 1'b0);
++    if (data[9:8] !== 2'b11)
++      fail($sformatf("STATUS %h after the second clipped symbol, both flags expected", data));
++    $display("clear with the paths idle: %0d samples, then %0d reads with %0d pclk cycles between them", held,
++             IDLE_READS, IDLE_READ_GAP);
++  endtask
++
 +  task automatic test_overflow();
 +    logic [31:0] data;
 +    logic        error;
@@ -723,4 +772,8 @@
 +    apb_read(ADDR_STATUS, data, 1'b0);
 +    if (data[9:8] !== 2'b00)
 +      fail($sformatf("STATUS %h after the last clear", data));
++
++    // a clear between two clipped symbols, with the engine on
++    disable_engine();
++    clear_while_idle();
 +  endtask

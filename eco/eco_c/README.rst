@@ -48,8 +48,9 @@ At each point the samples stop eight short of the end of window A and wait
 starts two cycles after the last sample of its window is written, and reader
 B starts 32 or 40 cycles later on reader A's bank. One of the two falls a bank
 behind the other, and the writer runs a bank ahead of the leading reader and
-meets neither. An idle cycle puts the writer onto the leading reader's bank,
-and five idle cycles do the same with the ring settled.
+meets neither. Each idle cycle moves the writer one bank back against the
+readers. One or five idle cycles therefore put it onto the leading reader's
+bank, and four leave it a bank ahead.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +72,48 @@ and five idle cycles do the same with the ring settled.
        from reader A's tail on
      - no wait
    * - burst
-     - five idle cycles, then eight samples back to back with F free
-     - taken from the planned edge, with 0 waits at F = 23 (processed symbol
-       2), 1 at F = 24 (symbol 5) and 2 at F = 25 (symbol 8)
+     - idle cycles, then eight samples back to back with F free, as in the
+       table of points
+     - taken from the planned edge, with the waits of the table of points
    * - whole case
      - the rest of ``alloc_r2`` as fast as the block takes it
      - every record word, all samples and descriptor words accepted,
        descriptor late and aborted 0, ``smp_ready`` falling only in the
        cycle after a transfer
+
+The writer-first flag that decides a write compares ``space`` and the slice
+occupancy of the cycle before, and ``space`` trails the ring pointers by two
+more cycles. An attempt in cycle t therefore counts the writes made up to
+cycle t - 4. A lost attempt is repeated in the next cycle, with one more
+sample in the slice. The bursts of the nine points meet both readers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - processed symbols
+     - burst
+     - first meeting judged on
+     - waits at F = 23, 24 and 25
+   * - 2, 5, 8
+     - after five idle cycles
+     - write 1, on F with occupancy 0. Its repeat on F with occupancy 1
+     - 0, 1 and 2
+   * - 11, 14, 17
+     - after one idle cycle
+     - write 1, on F + 2 with occupancy 0, as the last two writes of the
+       stream are not yet counted. Its repeat on F + 1 with occupancy 1
+     - 1, 2 and 2
+   * - 20, 23, 26
+     - after four idle cycles, split by one idle cycle after two samples
+     - write 3, on F with occupancy 0, as the slice drained in the idle
+       cycle. Its repeat on F - 1 with occupancy 1
+     - 0, 1 and 1
+
+The writer wins where the free space judged is below 24 plus the occupancy,
+and both readers have passed after two lost attempts. A flag that follows the
+ring one cycle less late counts the writes of one more cycle at each attempt.
+It gives the same waits after five idle cycles, but 1, 1 and 2 after one idle
+cycle and 0, 0 and 1 for the split burst.
 
 The run stops if a chosen symbol's windows and prefix are not multiples of
 four apart, since the readers would then not line up as planned.
@@ -86,10 +121,10 @@ four apart, since the readers would then not line up as planned.
 Results
 -------
 
-Measured on ``build/eco_c/src`` (``WORD_WIDTH`` 14) with the Verilator build
-of the sign-off's bench options, in ``make eco-c-function`` with four runs at
-a time. The extra bench was run afterwards with the same build, one run at a
-time.
+Measured by ``make eco-c-function`` at the working copy of 2026-12-25, on
+``build/eco_c/src`` (``WORD_WIDTH`` 14) with the Verilator build of the
+sign-off's bench options, four runs at a time. The extra bench was run
+afterwards with the same build, one run at a time.
 
 .. list-table::
    :header-rows: 1
@@ -98,47 +133,83 @@ time.
      - clk cycles
      - wall time (s)
    * - ``near_full``
-     - 132,191
-     - 0.6
+     - 186,027
+     - 0.8
    * - twelve runs of the bench
-     - 4,456,197
-     - 20.6
+     - 4,716,742
+     - 22.8
    * - ``windows``, ``fullscale``, ``alloc``, ``lte`` (extra bench)
-     - 407,444
-     - 1.7
+     - 510,938
+     - 2.1
 
-``near_full`` printed the bursts taken from clk edges 15,982, 35,618 and
-55,329 with 0, 1 and 2 waits, and every probe waited two cycles. The workload
-figure is 3,757 cycles (``path_cycles``), as on the ECO B copy, and the other
-runs took at most 18 cycles more than there.
+``near_full`` printed the nine bursts with the waits of the table of points,
+and every probe waited two cycles::
 
-The same bench, built with the same options on the RTL of the ECO B copy,
-whose threshold is 16, fails ``near_full``. Every burst there waits two
-cycles, as the writer loses to both readers::
+    near_full: symbol 2, burst of 8 after 5 idle cycles at 23 free samples taken from clk edge 15982, 0 waits
+    near_full: symbol 5, burst of 8 after 5 idle cycles at 24 free samples taken from clk edge 35618, 1 waits
+    near_full: symbol 8, burst of 8 after 5 idle cycles at 25 free samples taken from clk edge 55329, 2 waits
+    near_full: symbol 11, burst of 8 after one idle cycle at 23 free samples taken from clk edge 74963, 1 waits
+    near_full: symbol 14, burst of 8 after one idle cycle at 24 free samples taken from clk edge 94674, 2 waits
+    near_full: symbol 17, burst of 8 after one idle cycle at 25 free samples taken from clk edge 114391, 2 waits
+    near_full: symbol 20, burst of 8 after 4 idle cycles, split after 2 at 23 free samples taken from clk edge 134108, 0 waits
+    near_full: symbol 23, burst of 8 after 4 idle cycles, split after 2 at 24 free samples taken from clk edge 153823, 1 waits
+    near_full: symbol 26, burst of 8 after 4 idle cycles, split after 2 at 25 free samples taken from clk edge 173535, 1 waits
 
-    near_full: symbol 2, burst of 8 at 23 free samples taken from clk edge 15982, 2 waits
-    BENCH FAIL 139113.000 ns (clk 15990): burst of 8 at 23 free samples waited 2 cycles, expected 0
-    near_full: symbol 5, burst of 8 at 24 free samples taken from clk edge 35616, 2 waits
-    BENCH FAIL 309928.800 ns (clk 35624): burst of 8 at 24 free samples waited 2 cycles, expected 1
-    near_full: symbol 8, burst of 8 at 25 free samples taken from clk edge 55326, 2 waits
+The workload figure is 3,757 cycles (``path_cycles``), as on the ECO B copy,
+and the other runs took at most 18 cycles more than there. ``near_full``
+also passes in the four-state simulator with the same cycle count.
+
+The copies below were built with Verilator outside the repository and run
+with the same bench. The RTL of the ECO B copy, whose threshold is 16, fails
+six bursts, as the writer loses to both readers at every point. The copy
+whose arbiter takes the free space from the first register stage, so that
+the flag follows the ring two cycles late, passes the bursts after five idle
+cycles and fails one burst of each new shape::
+
+    near_full: symbol 14, burst of 8 after one idle cycle at 24 free samples taken from clk edge 94674, 1 waits
+    BENCH FAIL 823724.700 ns (clk 94681): burst of 8 after one idle cycle at 24 free samples waited 1 cycles, expected 2
+    near_full: symbol 23, burst of 8 after 4 idle cycles, split after 2 at 24 free samples taken from clk edge 153824, 0 waits
+    BENCH FAIL 1338329.700 ns (clk 153831): burst of 8 after 4 idle cycles, split after 2 at 24 free samples waited 0 cycles, expected 1
     BENCH FAIL 2 checks failed
 
-Each change below was made by hand in a copy of the patched RTL and failed
-``near_full``:
+The waits at 23, 24 and 25 free samples on the ECO C copy and on copies of
+it changed by hand, each of which fails ``near_full``:
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - waits at 23, 24 and 25 free samples
+     - after five idle cycles
+     - after one idle cycle
+     - split after two
+   * - none (ECO C)
+     - 0, 1 and 2
+     - 1, 2 and 2
+     - 0, 1 and 1
+   * - threshold 16 (ECO B)
+     - 2, 2 and 2
+     - 2, 2 and 2
+     - 2, 2 and 2
+   * - free space from the first register stage
+     - 0, 1 and 2
+     - 1, 1 and 2
+     - 0, 0 and 1
    * - threshold 23
      - 1, 2 and 2
+     - 2, 2 and 2
+     - 1, 1 and 2
    * - threshold 25
+     - 0, 0 and 1
+     - 1, 1 and 2
      - 0, 0 and 1
    * - slice term left out (``space`` < 24)
      - 0, 2 and 2
+     - 2, 2 and 2
+     - 0, 1 and 2
    * - comparison not registered
      - 0, 0 and 1
+     - 0, 1 and 1
+     - 0, 0 and 0
 
 ``make eco-c-function`` passed the lock, design, bench (all twelve runs),
 coverage and mutant checks. All sixteen runs reached 99.3% of the lines and
@@ -149,7 +220,9 @@ check's items read::
     control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
 
 The one mutant drawn in the arbiter (13, ``writer_first`` stuck at 1) was
-caught by ``near_full``. The survivors (6, 12 and 26 over all modules, 91 in
+caught, with ``bursts`` as the failing run that the check recorded.
+``near_full`` fails on it too, with 16 failed checks (every probe and seven
+bursts without a wait). The survivors (6, 12 and 26 over all modules, 91 in
 control logic) lie outside ECO C and are those listed for the area-recovery
 RTL in the testbench notes. ``make eco-b-function`` on the ECO B copy of the
 same sources drew the same mutants and gave the same counts and survivors,

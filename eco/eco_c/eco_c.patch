@@ -28,9 +28,9 @@
  endmodule
 --- /dev/null
 +++ b/tb/eco_c_runs.svh
-@@ -0,0 +1,174 @@
+@@ -0,0 +1,199 @@
 +  // ECO C runs
-+  localparam int NEAR_FULL_POINTS = 3;
++  localparam int NEAR_FULL_POINTS = 9;
 +  localparam int NEAR_FULL_BURST = 8;
 +  localparam int NEAR_FULL_PROBE = 3;
 +  localparam int NEAR_FULL_LEAD = 8;
@@ -38,10 +38,13 @@
 +  // a hold outlasts a window read, a path's symbol and a slot-end reduction
 +  localparam int NEAR_FULL_HOLD_CYCLES = 12000;
 +
-+  // processed symbol, free space when its burst starts, and the cycles that the burst waits
-+  int near_full_symbol [NEAR_FULL_POINTS] = '{2, 5, 8};
-+  int near_full_space [NEAR_FULL_POINTS] = '{23, 24, 25};
-+  int near_full_waits [NEAR_FULL_POINTS] = '{0, 1, 2};
++  // processed symbol, free space when its burst starts, idle cycles before it, samples ahead of
++  // an idle cycle within it (0 for none), and the cycles that the burst waits
++  int near_full_symbol [NEAR_FULL_POINTS] = '{2, 5, 8, 11, 14, 17, 20, 23, 26};
++  int near_full_space [NEAR_FULL_POINTS] = '{23, 24, 25, 23, 24, 25, 23, 24, 25};
++  int near_full_idle [NEAR_FULL_POINTS] = '{5, 5, 5, 1, 1, 1, 4, 4, 4};
++  int near_full_split [NEAR_FULL_POINTS] = '{0, 0, 0, 0, 0, 0, 2, 2, 2};
++  int near_full_waits [NEAR_FULL_POINTS] = '{0, 1, 2, 1, 2, 2, 0, 1, 1};
 +
 +  int near_full_taken = 0;
 +
@@ -102,8 +105,12 @@
 +    int          probe;
 +    int          burst;
 +    int          waits;
++    int          rest_waits;
 +    longint      first_taken;
++    longint      rest_taken;
 +    longint      planned;
++    longint      resumed;
++    string       shape;
 +
 +    first = symbol_sample(near_full_symbol[point]);
 +    if (first == 0) begin
@@ -162,20 +169,38 @@
 +    if (waits != 0)
 +      fail($sformatf("point %0d: %0d waits before the burst", point, waits));
 +
-+    // Five idle cycles let the free space settle and bring the writer onto the leading reader's
-+    // bank at the burst's first write.
-+    planned = last_taken + 6;
-+    offer_run(planned, NEAR_FULL_BURST, first_taken, last_taken, waits);
-+    $display("near_full: symbol %0d, burst of %0d at %0d free samples taken from clk edge %0d, %0d waits",
-+             near_full_symbol[point], NEAR_FULL_BURST, near_full_space[point], first_taken, waits);
++    // One or five idle cycles bring the writer onto the leading reader's bank at the burst's
++    // first write. After one, write 1 is judged without the last two writes of the stream, and
++    // after five the free space has settled. Four keep the writer a bank ahead, so that a split
++    // burst meets the readers at write 3, judged with no write of its own counted.
++    planned = last_taken + 1 + near_full_idle[point];
++    if (near_full_idle[point] == 1)
++      shape = $sformatf("burst of %0d after one idle cycle", NEAR_FULL_BURST);
++    else
++      shape = $sformatf("burst of %0d after %0d idle cycles", NEAR_FULL_BURST, near_full_idle[point]);
++    if (near_full_split[point] == 0) begin
++      offer_run(planned, NEAR_FULL_BURST, first_taken, last_taken, waits);
++    end else begin
++      shape = $sformatf("%s, split after %0d", shape, near_full_split[point]);
++      offer_run(planned, near_full_split[point], first_taken, last_taken, waits);
++      if (waits != 0)
++        fail($sformatf("point %0d: %0d waits before the split", point, waits));
++      resumed = last_taken + 2;
++      offer_run(resumed, NEAR_FULL_BURST - near_full_split[point], rest_taken, last_taken, rest_waits);
++      if (rest_taken != resumed)
++        fail($sformatf("point %0d: burst resumed at clk edge %0d, planned %0d", point, rest_taken, resumed));
++      waits = waits + rest_waits;
++    end
++    $display("near_full: symbol %0d, %s at %0d free samples taken from clk edge %0d, %0d waits",
++             near_full_symbol[point], shape, near_full_space[point], first_taken, waits);
 +    if (first_taken != planned)
 +      fail($sformatf("point %0d: burst taken from clk edge %0d, planned %0d", point, first_taken, planned));
 +    if (waits != near_full_waits[point])
-+      fail($sformatf("burst of %0d at %0d free samples waited %0d cycles, expected %0d", NEAR_FULL_BURST,
-+                     near_full_space[point], waits, near_full_waits[point]));
++      fail($sformatf("%s at %0d free samples waited %0d cycles, expected %0d", shape, near_full_space[point],
++                     waits, near_full_waits[point]));
 +  endtask
 +
-+  // bursts of eight at 23, 24 and 25 free samples, each meeting both readers
++  // bursts of eight at 23, 24 and 25 free samples, each meeting both readers, in three shapes
 +  task automatic test_near_full();
 +    longint first_taken;
 +    longint last_taken;
