@@ -856,7 +856,10 @@ Changes to what the flow adds brought it back to 48.1% placed (run
 synthesized logic (44%), and the area recovery of the RTL (see RTL freeze)
 took out 2,690 registers. The placed standard cells now take 1,296,024 um2,
 44.8% placed (the floorplan check of CI at commit 44a17ac), against the
-1,363,213 um2 that 46% allows, and 45.7% routed (run ``layout_9``).
+1,363,213 um2 that 46% allows, and 45.7% routed (run ``layout_9``). The
+spare cells (see ECOs designed in) and the reset repeaters then brought the
+base to 1,319,528 um2 placed, 45.2% (the floorplan check of CI at commit
+b751149), and 45.85% routed (run ``layout_10``).
 
 .. code-block:: text
 

@@ -171,6 +171,17 @@ the standard-cell area without fill.
      - 0
      - 1,346,472
      - `Release 1.1 <release_4.rst>`_
+   * - ``layout_10``
+     - GDS of four revisions: the base with spare cells and reset trees
+       built against coupling, ECO A, ECO B and the metal-only ECO C;
+       recorded
+     - +0.575
+     - 0
+     - +0.019
+     - 46 on 44
+     - 0
+     - 1,354,310
+     - `Layout 10 <layout_10.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
