@@ -54,9 +54,11 @@ The sign-offs ran one after the other at eight jobs. ECO C's sign-off was
 also started by hand beside the base's, at four jobs, with ``--record`` and
 its own output folder (``build/signoff_early``), to have its verdict
 earlier. That run gave SIGNOFF PASS after about 1 hour 33 minutes,
-and the ECO C figures here are its own. The make target's own ECO C sign-off, which follows ECO B's, was still
-running when this record was written; its verdict is added below when it
-ends. The base, ECO A and ECO B sign-offs took 50, 52 and 55 minutes.
+and the ECO C figures here are its own. The make target's own ECO C sign-off, which followed ECO B's, also gave
+SIGNOFF PASS (``rtl`` 1,278 s, ``mutants`` 2,894 s) with the same figures,
+and ``runs/signoff.csv`` is the same after it. The base, ECO A, ECO B and
+ECO C sign-offs took 50, 52, 55 and 50 minutes. The whole run took 3 hours
+25 minutes and exited with status 0, with every sign-off status 0.
 
 Figures
 -------
