@@ -193,13 +193,37 @@ mutant-proofs:
 	done; \
 	exit $$failed
 
+# unit clock gates on the RTL, shut while their units idle and open in scan
+GATE_DIR = $(BUILD)/gates
+GATE_FILES = tests/clock_gate_tb.sv tests/cases/twiddle.hex \
+  $(foreach file,config samples descriptors expected,tests/cases/floored_d2/$(file).hex)
+GATE_TIMEOUT = 300
+
+.PHONY: check-clock-gates
+check-clock-gates:
+	@mkdir -p $(GATE_DIR)
+	@missing="$(if $(RTL),, rtl/*.sv)"; \
+	for file in $(CELL_MODELS) $(RTL) $(GATE_FILES); do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL clock gates: not found:$$missing"; exit 1; fi
+	@printf '%s\n' $(CELL_MODELS) $(RTL) tests/clock_gate_tb.sv > $(GATE_DIR)/files.txt
+	@start=$$(date +%s.%N); \
+	timeout $(GATE_TIMEOUT) $(call simulate,$(GATE_DIR)/files.txt,clock_gate_tb,$(GATE_DIR)/clock_gate.log,); \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	grep -E '^(PASS|FAIL|note)|^  [^ ]' $(GATE_DIR)/clock_gate.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^GATES PASS' $(GATE_DIR)/clock_gate.log; then \
+	  reason="exit code $$status after $$seconds s"; \
+	  [ $$status -eq 124 ] && reason="stopped at the time-out of $(GATE_TIMEOUT) s"; \
+	  echo "FAIL clock gates: $$reason, see $(GATE_DIR)/clock_gate.log"; exit 1; fi; \
+	echo "PASS clock gates: $$(sed -n 's/^GATES PASS: //p' $(GATE_DIR)/clock_gate.log), $$seconds s"
+
 # the flow's part of CI, up to the clock tree
 ci-flow:
 	$(MAKE) --keep-going check-floorplan early equiv check-tree-leaves
 
 # every check runs, so that one failure hides no other
 ci:
-	$(MAKE) --keep-going model-test function mutant-proofs ci-flow
+	$(MAKE) --keep-going model-test function mutant-proofs check-clock-gates ci-flow
 
 # clock tree, with timing repair over the built tree
 cts: $(RESULTS)/4_cts.odb
