@@ -154,9 +154,9 @@ function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/function
 
 # proofs that mutants left by the bench change nothing the design reads
-# Each proof runs on a copy of the RTL patched with a shadow of the mutant's
-# register and its assertions. Every proof runs, and an undecided one fails.
-PROOFS = integer_sqrt_done slot_reduction_xx_mantissa factor_solver_gain
+# Each proof runs on a copy of the RTL patched with a shadow of what the mutant
+# changes and its assertions. Every proof runs, and an undecided one fails.
+PROOFS = slot_reduction_total_xx integer_sqrt_done slot_reduction_xx_mantissa factor_solver_gain
 PROOF_FILES = tests/proofs
 PROOF_DIR = $(BUILD)/proofs
 SBY = sby
