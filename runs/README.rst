@@ -182,6 +182,16 @@ the standard-cell area without fill.
      - 0
      - 1,354,310
      - `Layout 10 <layout_10.rst>`_
+   * - ``release_5``
+     - release 1.2: clean rebuild of commit abe4a59 under the release bars,
+       SIGNOFF PASS on all four
+     - +0.575
+     - 0
+     - +0.019
+     - 46 on 44
+     - 0
+     - 1,354,310
+     - `Release 1.2 <release_5.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
