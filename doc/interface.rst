@@ -182,10 +182,10 @@ APB
 
 APB3 with ``apb_pready`` and ``apb_pslverr``. Every access completes in its
 first access cycle except a twiddle data write that starts a macro write,
-which inserts wait states until the ``clk`` domain has taken it (about 6
-``pclk`` cycles), and an access that meets the register bank in reset, which
-waits until the bank has left reset. An access to an address that is not in the map reads 0,
-writes nothing and ends with ``apb_pslverr``.
+which inserts wait states until the ``clk`` domain has taken it (5 or 6 wait
+states at the rated clocks), and an access that meets the register bank in
+reset, which waits until the bank has left reset. An access to an address that
+is not in the map reads 0, writes nothing and ends with ``apb_pslverr``.
 
 Registers
 ---------
@@ -241,8 +241,13 @@ Registers
      - RO, [9:8] W1C with ECO B
      - \-
      - [0] busy; [1] ``clk`` domain in reset; [2] in step with the frame
-       controller; [3] twiddle write pending; [9:8] reserved, read 0. With
-       ECO B: [8] FFT overflow of path A; [9] FFT overflow of path B
+       controller, set when a long-prefix symbol start is paired with the
+       arming descriptor (see the specification, Symbol pairing), cleared
+       when the engine stops and by ``rst_n``; [3] twiddle write pending, 1
+       from a second ``TWIDDLE_DATA`` write until its acknowledge has
+       returned, up to two ``pclk`` cycles after the access ends; [9:8]
+       reserved, read 0. With ECO B: [8] FFT overflow of path A; [9] FFT
+       overflow of path B
    * - 0x020
      - ``SLOT_COUNT``
      - RO
@@ -257,13 +262,15 @@ Registers
      - ``FULL_COUNT``
      - RO
      - 0
-     - [15:0] capture-full episodes
+     - [15:0] capture-full episodes. A run of consecutive capture-full
+       cycles counts once
    * - 0x02C
      - ``PATH_CYCLES``
      - RO
      - 0
      - [12:0] largest number of cycles that a window path took for one symbol,
-       from its first load sample to the release of its bins
+       from its first load sample to the release of its bins. It saturates at
+       8,191
 
 Writes to read-only registers are ignored without an error. Writable fields
 read back as written, and unused bits read 0.
@@ -296,7 +303,8 @@ mixed value.
 ``STATUS.busy`` is the synchronized copy of the ``clk`` domain's engine
 enable, which rises at the start and falls with the synchronized enable.
 ``STATUS`` bit 1 is high from the assertion of ``rst_n`` until the ``clk``
-domain has left reset, as seen through a synchronizer.
+domain has left reset, as seen through a synchronizer. A read whose setup
+phase ends four or more ``pclk`` edges after the assertion shows it.
 
 With ECO B, ``STATUS`` bits 8 and 9 are sticky overflow flags of FFT paths A
 and B. A flag is set when its path clamps a butterfly component while the
@@ -310,14 +318,16 @@ table below.
 The counters are kept in the ``clk`` domain and copied to the ``pclk`` domain
 by a handshake with held data whenever they change, so a read can lag an event
 by about 10 ``pclk`` cycles. They saturate at their width and clear when the
-engine starts, on ``rst_n`` (``clk`` side) and on ``presetn``
-(``pclk`` copy).
+engine starts and on ``rst_n``. ``presetn`` clears the ``pclk`` copy, which
+takes the ``clk`` side's counts again within 10 ``pclk`` cycles of the
+release.
 
 Twiddle table
 ~~~~~~~~~~~~~
 
 Word m of each FFT path's twiddle macro holds W_m in bits [31:0] and W_(m+64)
-in bits [63:32] (see the specification, FFT path). To load it, software writes
+in bits [63:32] (see the specification, FFT path). Each half holds re in bits
+[15:0] and im in bits [31:16], 16-bit Q2.14. To load it, software writes
 ``TWIDDLE_ADDR`` and then pairs of ``TWIDDLE_DATA`` writes, bits [31:0] first.
 The second write of a pair writes the 64-bit word into both paths' macros and
 advances the word address by one, wrapping after 63, so 128 data writes after
@@ -361,13 +371,20 @@ Where requests meet
    * - ``TWIDDLE_DATA`` second write while ``CTRL.enable`` is 1 or
        ``STATUS.busy`` is 1
      - ``apb_pslverr``, nothing is written, the half pointer returns to the
-       first half and the word address is unchanged
+       first half and the word address is unchanged. A first write is always
+       taken and sets the half pointer
    * - ``TWIDDLE_DATA`` second write while the ``clk`` domain is in reset
-     - ``apb_pslverr``, nothing is written now or later
+     - ``apb_pslverr``, nothing is written now or later, the half pointer
+       returns to the first half and the word address is unchanged
    * - ``rst_n`` asserted while a twiddle write waits
-     - the access ends with ``apb_pslverr``. The write either took place
-       before the reset or never takes place, and it never takes place after
-       the release. Software repeats the pair after an error
+     - the access ends with ``apb_pslverr``, the half pointer returns to the
+       first half and the word address is unchanged. The write either took
+       place before the reset or never takes place, and never after the
+       release. Software repeats the pair after an error. Where the ``clk``
+       domain acknowledged the write more than one ``pclk`` cycle before the
+       reset, the access completes without ``apb_pslverr``, the write took
+       place and the word address advances. An acknowledge less than one
+       ``pclk`` cycle before the reset can give either outcome
    * - ``presetn`` asserted while a twiddle write is in flight
      - the request is withdrawn at both ends. A request that had already
        entered the ``clk`` synchronizer still writes its own address and data
@@ -446,8 +463,10 @@ Where requests meet
        A read then returns both flags at 0, and a write completes without
        ``apb_pslverr``
    * - a sample or descriptor offered in the first cycle after ``rst_n`` ends
-     - not accepted until the synchronized enable is seen high (two to three
-       ``clk`` cycles after release when ``CTRL.enable`` is 1)
+     - not accepted until the synchronized enable is seen high (``smp_ready``
+       and ``dsc_ready`` rise at the sixth ``clk`` edge after the release when
+       ``CTRL.enable`` is 1, the seventh when the release falls in the reset
+       synchronizer's recovery window)
 
 Bursts near a full ring, ECO C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

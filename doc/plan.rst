@@ -53,6 +53,7 @@ What each reset alone does:
 
 * ``rst_n`` clears the ``clk`` domain: capture ring pointers, FFT paths,
   back-ends, descriptor store, reduction, counters and the output register.
+  The twiddle tables keep their contents.
   A result record in progress is cut short and ``res_valid`` falls at once,
   so the consumer must be cleared with it. ``smp_ready`` and ``dsc_ready``
   stay low while ``rst_n`` is asserted and until the synchronized enable is
@@ -240,7 +241,8 @@ descriptor-late event.
 
 A symbol opens a new slot if its descriptor is marked first in slot or if the
 symbol before it was marked last in slot. A slot closes with a symbol marked
-last in slot. At most 15 symbols are counted in a slot.
+last in slot. A slot still open when a symbol opens a new one is dropped
+without a record. At most 15 symbols are counted in a slot.
 
 FFT path
 ~~~~~~~~
@@ -642,7 +644,7 @@ A record is N + 3 words on ``res_data``, with ``res_last`` on the last:
      - content
    * - header
      - [31:24] 0xE5, [23:16] record number since enable (modulo 256),
-       [8:0] N
+       [15:9] 0, [8:0] N
    * - trace j (0 to N - 1)
      - [15:0] window A code, [31:16] window B code of subcarrier j
    * - summary 0
@@ -655,9 +657,10 @@ A record is N + 3 words on ``res_data``, with ``res_last`` on the last:
 
 The saturation flags cover the FFTs of the slot's symbols. Descriptor late and
 capture full report events since the summary of the record before (or since
-enable), and aborted says that the enable fell while the record was being
-produced. A record that has started is always completed, except when ``rst_n``
-clears the ``clk`` domain.
+enable), and aborted says that the engine enable, as the ``clk`` domain sees
+it, fell between the record's start and the forming of summary 1. A record
+that has started is always completed, except when ``rst_n`` clears the ``clk``
+domain.
 
 The engine starts only while the reduction is idle. An enable that rises again
 while an aborted record is still being completed, for example with
