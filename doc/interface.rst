@@ -378,9 +378,10 @@ Where requests meet
        returns to the first half and the word address is unchanged
    * - ``rst_n`` asserted while a twiddle write waits
      - the access ends with ``apb_pslverr``, the half pointer returns to the
-       first half and the word address is unchanged. The write either took
-       place before the reset or never takes place, and never after the
-       release. Software repeats the pair after an error. Where the ``clk``
+       first half and the word address is unchanged. The write is whole or
+       absent. It takes place at the latest at the first ``clk`` edge after
+       the assertion, and never after the release. Software repeats the pair
+       after an error. Where the ``clk``
        domain acknowledged the write more than one ``pclk`` cycle before the
        reset, the access completes without ``apb_pslverr``, the write took
        place and the word address advances. An acknowledge less than one

@@ -53,15 +53,16 @@ What each reset alone does:
 
 * ``rst_n`` clears the ``clk`` domain: capture ring pointers, FFT paths,
   back-ends, descriptor store, reduction, counters and the output register.
-  The twiddle tables keep their contents.
+  The twiddle tables keep their contents, and the flops at their pins have
+  no reset, so a twiddle write that the reset meets is whole or absent.
   A result record in progress is cut short and ``res_valid`` falls at once,
   so the consumer must be cleared with it. ``smp_ready`` and ``dsc_ready``
   stay low while ``rst_n`` is asserted and until the synchronized enable is
   seen high again after release. The register bank keeps its contents.
   ``STATUS`` shows the ``clk`` domain in reset, and an APB access that needs
   the ``clk`` domain (a twiddle write) ends with ``apb_pslverr``. A twiddle
-  write that was pending when ``rst_n`` arrived is withdrawn and never takes
-  place later.
+  write that was pending when ``rst_n`` arrived takes place at the latest at
+  the first ``clk`` edge after the assertion, and never later.
 * ``presetn`` clears the register bank, so ``CTRL.enable`` falls. The ``clk``
   domain sees the enable fall through its synchronizer, stops, finishes a
   result record in progress with the aborted flag set in its summary, and
@@ -280,7 +281,14 @@ round(-16384 sin(2 pi k / 512))) with round(x) = floor(x + 0.5). Each path's
 (im, -re). Software writes the table through ``TWIDDLE_ADDR`` and
 ``TWIDDLE_DATA`` while the engine is disabled. The twiddle macro is read in
 the cycle of the data reads, and its word is registered once, with the
-operands.
+operands. The table is the only memory read after ``rst_n`` without being
+written again, so the twiddle macro runs on the free-running ``clk``, outside
+the path's unit gate, and every flop at its pins has no asynchronous reset:
+the register bank's write enable, word address and data, and the path's read
+enable and read address. The register bank's word address and data follow
+the held pair in every cycle, and only the write enable depends on flops that
+``rst_n`` clears, so an ``rst_n`` at any moment leaves a write whole or
+absent.
 
 In the load the sample takes the place of operand b and the twiddle register
 holds (16384, 0), so the sample passes through the multiplier and gives
@@ -326,7 +334,11 @@ factor F = ((u.re g) >> 14, (u.im g) >> 14) with shift s, and, with the slot
 gain (gs, ss), the accumulation factor Fa = ((u.re gs) >> 14, (u.im gs) >> 14)
 with shift ss. After enable or ``rst_n`` the factor is u = (16384, 0),
 g = ``GAIN_INIT.mantissa``, s = ``GAIN_INIT.shift``, and the slot gain equals
-(g, s). Applying a factor (f, s) to a bin Y gives
+(g, s). ``GAIN_INIT`` must give a factor between 1/64 and 8 times the one that
+the signal needs. The solve corrects the factor from the equalized bins,
+which a factor far below that range leaves at zero and one far above it
+saturates, so the first slot after enable then reads wrong, and from 16 times
+on the later slots as well. Applying a factor (f, s) to a bin Y gives
 
     apply(Y, f, s).re = sat(rnd(Y.re f.re - Y.im f.im, s), 16)
     apply(Y, f, s).im = sat(rnd(Y.re f.im + Y.im f.re, s), 16)
@@ -346,36 +358,72 @@ it forms Yd = apply(Y, Fd, s) with the decision factor of the symbol before
 subcarrier's equalizer, takes X as the slicer's decision on Ye (or the
 reference), and accumulates
 
-    P.re += Y.re X.re + Y.im X.im
-    P.im += Y.im X.re - Y.re X.im
+    P.re += Ye.re X.re + Ye.im X.im
+    P.im += Ye.im X.re - Ye.re X.im
     Q    += X.re^2 + X.im^2
 
-P is 38 bits signed and Q 34 bits unsigned, which holds 300 subcarriers at
-full scale.
+and the same terms of the trusted decisions alone in Pt and Qt, with their
+count Nt. A reference or QPSK decision is always trusted. A 16QAM, 64QAM or
+256QAM decision is trusted when |Ye.re| and |Ye.im| are both below T, half
+the largest level of the order: T = 1942 for 16QAM, 2212 for 64QAM and 2355
+for 256QAM. P and Pt are 38 bits signed and Q and Qt 34 bits unsigned, which
+holds 300 subcarriers at full scale. The solve takes Pt and Qt in place of P
+and Q when Nt is at least 16 and the trusted decisions find the factor off by
+2^-5 or more, that is when |Pt.re - Qt| or |Pt.im| is at least Qt >> 5.
 
-**Solve.** The factor is loaded only if Q is not zero and P is not zero, so a
-symbol with no used subcarrier keeps the factor of the symbol before:
+P and Q compare the bins after the factor of the symbol before, Cm and E(j)
+with their decisions, so the solve measures only what is left of the common
+gain and phase. Because E(j) has already removed the shape of the channel, a
+symbol that uses part of the band gets the same factor as one that uses all
+of it. The trusted points lie in the inner half of the constellation on both
+axes, where a wrong factor moves them less than a decision step. In 256QAM
+their decisions stay right, without noise, while the factor of the symbol
+before is between 14% too small and 20% too large, or within about 8 degrees
+of the symbol's phase. An equalizer held over the whole slot decides the
+outer 256QAM points right within 6.7% and 3.8 degrees of the slot's mean, so
+a step of common gain or phase between two symbols that such an equalizer
+decides (up to 14% and 7.6 degrees) still gives the symbol after the step its
+right factor. Without a step every decision is right and P and Q, which
+average over all of them, give the finer factor. A symbol with fewer than 16
+trusted decisions, such as 256QAM on one or two resource blocks, always takes
+P and Q, because a few inner points would give a noisy common phase, and a
+step on such a symbol is followed only as far as its decisions allow.
+
+**Solve.** The solve turns P and Q into a correction of the factor (u', g',
+s') of the symbol before. The factor is loaded only if the Q and P that it
+takes are not zero:
 
     k  = bitlen(max(|P.re|, |P.im|)) - 15
     p  = P >> k (or P << -k if k < 0), each component
-    m  = floor(sqrt(p.re^2 + p.im^2))
-    u.re = sign(p.re) floor(|p.re| 2^14 / m)
-    u.im = -sign(p.im) floor(|p.im| 2^14 / m)
+    r.re = (p.re u'.re + p.im u'.im) >> 14
+    r.im = (p.im u'.re - p.re u'.im) >> 14
+    m  = floor(sqrt(r.re^2 + r.im^2))
+    u.re = sign(r.re) floor(|r.re| 2^14 / m)
+    u.im = -sign(r.im) floor(|r.im| 2^14 / m)
     j  = bitlen(Q) - 15
     q  = Q >> j (or Q << -j if j < 0)
-    g  = floor(q 2^14 / m)
-    s  = clamp(14 + k - j, 0, 31)
+    d  = floor(q 2^14 / m)
+    G  = d g'
+    n  = bitlen(G) - 15
+    g  = G >> n (or G << -n if n < 0)
+    s  = clamp(s' + k - j + 14 - n, 0, 31)
 
-u is then conj(P) / |P| in Q2.14, and F = u g 2^-s is Q conj(P) / |P|^2, which
-maps a bin to constellation units. The three divisions (u.re, u.im and g)
-take turns on one divider, 18 cycles each, and one 38-bit register holds in
-turn |p.re| and |p.im|, the scaled p and the radicand of the square root, so
-the solve takes 115 cycles. The divisions read |p.re| and |p.im| from their
-own 16-bit registers, loaded when p is scaled, and q from Q, which holds
-through the solve because it changes only at a symbol start and in pass 1. The slot gain (gs, ss) is set to the
-factor's (g, s) after the solve of the first symbol of a slot, and again after
-each solve that loads a factor until one has loaded in the slot. It is
-therefore the gain of the slot's first symbol that carried data.
+conj(P) / |P| and Q / |P| are the phase and gain that map Ye to X. r is p
+turned by conj(u'), so u = u' conj(P) / |P| in Q2.14, normalized afresh at
+every solve, and g 2^-s = g' 2^-s' Q / |P| with g kept to 15 significant
+bits. F = u g 2^-s is then the factor of the symbol before times the
+correction, which maps a bin to constellation units. After enable or
+``rst_n`` the factor before the first solve is the initial one. The three
+divisions (u.re, u.im and d) take turns on one divider, 18 cycles each, and
+the four products of r and the product G take turns with the squares on one
+multiplier. One 38-bit register holds in turn |p.re| and |p.im|, the scaled
+p, r and the radicand of the square root, so the solve takes 122 cycles, and
+one more cycle ahead of it chooses the sums. The divisions read |r.re| and |r.im| from their own 16-bit registers,
+loaded when r is formed, and q from Q, which holds through the solve because
+it changes only at a symbol start and in pass 1. The slot gain (gs, ss) is
+set to the factor's (g, s) after the solve of the first symbol of a slot, and
+again after each solve that loads a factor until one has loaded in the slot.
+It is therefore the gain of the slot's first symbol that carried data.
 
 **Pass 2** reads each subcarrier again, takes X as the slicer's decision on
 apply(apply(Y, Fd, s), E(j), 12) with the new decision factor (or the
@@ -489,8 +537,9 @@ within the equalizer's range gives.
 
 Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
 again when Cm is loaded at the release (pass 1 waits for it), in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
-of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). P, Q,
-the solve, the slot gain, Za and the sums use F and Y as before. Cm cancels
+of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). The
+slot gain, Za and the sums use F and Y, and the solve corrects F by what pass 1
+measured on the equalized bins. Cm cancels
 the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
 below the slot's mean (Za is scaled by one gain for the whole slot) does not
 scale the next slot's decisions, and E(j) corrects only the shape of the
@@ -689,13 +738,13 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - pass 1 over 300 subcarriers with the equalizer, and pipeline ending
        at stage 12
      - 324
-   * - factor solve, three divisions on one divider
-     - 115
+   * - choice of sums and factor solve, three divisions on one divider
+     - 123
    * - pass 2 at two cycles a subcarrier, one equalizer read a pair, and
        pipeline
      - 770
    * - total, against 4,000 required and 4,103 available
-     - 3,897
+     - 3,905
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +801,7 @@ synchronizers. Every clock gate is an sg13g2_slgcp_1 with ``scan_en`` on its
 test enable, so shift clocks every flop. Synthesis ties the test enable of the
 gates that it infers low, and the scan swap moves it to ``scan_en``.
 
-Clocks are gated at two levels. Each FFT path, back-end, the reduction and
+Clocks are gated at two levels. Each FFT path (but for its twiddle macro), back-end, the reduction and
 the descriptor store sit behind a unit gate (``clock_gate``, a wrapper of
 sg13g2_slgcp_1) in ``yambio_evm``, which is open while its unit works and
 closed while the unit is idle, also with the engine enabled. Inside the units,
@@ -773,14 +822,14 @@ flag one cycle earlier.
      - gate open in a cycle with
      - why no event is missed
    * - FFT path
-     - ``ld_valid`` of its window, the path not idle in this or the previous
-       cycle, or ``tw_we``
+     - ``ld_valid`` of its window, or the path not idle in this or the
+       previous cycle
      - The path leaves idle only by loading a sample, which the capture reader
        offers with ``ld_valid``. A working path sees the enable fall, and an
        idle path already holds the state that the fall sets. The cycle after
        the path goes idle ends ``path_done`` and the bin read selects. The
-       twiddle write comes straight from the register bank's flops, and
-       ``tw_we`` opens both paths for exactly that cycle.
+       twiddle macro runs on the free-running clock, so a twiddle write needs
+       no gate.
    * - back-end
      - ``bins_ready`` of its path in this or the previous cycle, the
        reduction busy, or a change of ``engine_on``

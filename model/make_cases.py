@@ -374,10 +374,11 @@ FLOORED_HELPER_RB = 10
 FLOORED_REFERENCE_RB = 21
 
 # bins 0, 128 and 256 of a period-4 waveform come out of the FFT exactly, and no factor loads
-# because the reference bin cancels P. Subcarrier 0 then sums (2524, 0) against a 16QAM point
-# and (612, 0) against a 256QAM point, which leaves D = 2 after the floors.
+# because the reference bin cancels P of the trusted decisions. Subcarrier 0 then sums
+# (2524, 0) against a 16QAM point, beyond the trusted bound, and (612, 0) against a 256QAM
+# point, which leaves D = 2 after the floors.
 FLOORED_SYMBOLS = [
-    ({0: (2524, 0), 128: (372, 0), 256: (-1295, 0)}, {FLOORED_RB: 2, FLOORED_HELPER_RB: 2}),
+    ({0: (2524, 0), 128: (362, 0), 256: (-79, 0)}, {FLOORED_RB: 2, FLOORED_HELPER_RB: 3}),
     ({0: (612, 0), 128: (145, 0), 256: (-98, 0)}, {FLOORED_RB: 4, FLOORED_HELPER_RB: 3}),
 ]
 
@@ -408,27 +409,27 @@ def floored_d2(rng):
 
 INVERTED_REFERENCE_RB = 21
 INVERTED_DATA_RB = 10
-INVERTED_BLOCKS = (0, 5, INVERTED_DATA_RB)
+INVERTED_BLOCKS = (0, 1, 2, 3, 4, 5, INVERTED_DATA_RB)
 
-# Fd.re one step above the bottom of its range, and a 64QAM point sliced 0.7 short of a
-# threshold that Fd.re = -32,768 meets exactly. The reference bin lies opposite its points, so P
-# of symbol 0 is real and negative, and the bins make it exactly -2^25. One reference block and
-# three 64QAM blocks, with bin 128 at the outer level in pass 1, give Q = 268,386,816, whose top
-# 15 bits are 32,762, so F = Fd = (-32762, 0) with a shift of 12. Pass 2 slices (474, 474) to
-# -3791.3 per axis, short of the threshold 3792 = 474 x 8. Bin 0 stays at the inner level and
-# trims P, and the axes of the two bins differ so that P_im = 896 normalizes to 0. Symbol 1 puts
-# bin 128 on the level-5 point, so its residual depends on the decision of symbol 0.
+# Fd.re 6 above the bottom of its range, and a 64QAM point sliced 0.7 short of a threshold that
+# Fd.re = -32,768 meets exactly. At the reset gain, pass 1 of symbol 0 decides the bins as they
+# are, every one at the inner level and trusted. The reference bin lies opposite its points and
+# the bins make P exactly -2^25, so the solve keeps the top 15 bits of Q. One reference block and
+# seven 64QAM blocks give Q = 268,386,816, whose top 15 bits are 32,762, so F = Fd = (-32762, 0)
+# with a shift of 12. Pass 2 slices (474, 474) to -3791.3 per axis, short of the threshold
+# 3792 = 474 x 8. Bins 0 and 128 trim P, and the axes of bins 0 and 256 differ so that
+# P_im = 896 normalizes to 0. Symbol 1 decides bin 128 at level 5, so its residual depends on the
+# decision of symbol 0.
 INVERTED_SYMBOLS = [
-    {0: (94, 100), 128: (474, 474), 256: (-6538, -6539)},
-    {0: (94, 100), 128: (395, 395), 256: (-6538, -6539)},
+    {0: (42, 48), 128: (474, 474), 256: (-5906, -5907)},
+    {0: (42, 48), 128: (281, 281), 256: (-5906, -5907)},
 ]
 
 
 def inverted_p25(rng):
-    # a factor of 10 in pass 1 puts bin 128 at the outer level and bin 0 at the inner one
     config = model.Config(early_normal=4, late_normal=20, early_long=4, late_long=28,
                           rb_field=25, first_sc=0, cp_normal=36, cp_long=44,
-                          gain_mantissa=0x5000, gain_shift=11)
+                          gain_mantissa=0x4000, gain_shift=14)
     samples = dropped_preroll(config.cp_normal)
 
     # an empty training slot, so that the 64QAM blocks reach the sums of the next slot
@@ -500,6 +501,69 @@ def crowded_shift(rng):
     return config, plans, case
 
 
+# bins at 0.08 of full scale, with the gain that maps them to the unit 4096 at WORD_WIDTH 14
+SENT_LEVEL = 0.08
+SENT_GAIN = (0x6400, 9)
+SENT_OFFSETS = (8, 28, 8, 36)
+SENT_PHASE = 1.0
+SENT_SLOTS = 3
+
+
+def sent_carrier(**settings):
+    return nr_carrier(first_sc=LTE_FIRST_SC, rb_count=25, level=SENT_LEVEL,
+                      channel=cmath.exp(1j * SENT_PHASE), **settings)
+
+
+PARTIAL_SYMBOL = 5
+PARTIAL_BLOCKS = 8
+PARTIAL_DELAY = 0.1
+
+
+def ripple_delay_channel(carrier, phases):
+    """Ripple of sin(2 pi 3 f + p1) + 0.5 sin(2 pi 7 f + p2) dB and a delay of 0.1 sample."""
+    gains = {}
+    for j, k in enumerate(carrier.bins(False)):
+        f = signed_bin(k) / ofdm.FFT_SIZE
+        level = (math.sin(2 * math.pi * 3 * f + phases[0])
+                 + 0.5 * math.sin(2 * math.pi * 7 * f + phases[1]))
+        gains[j] = 10 ** (level / 20) * cmath.exp(-2j * math.pi * f * PARTIAL_DELAY)
+    return gains
+
+
+def partial_band_256(rng):
+    # one symbol of every later slot fills only the lowest blocks, so its own common phase
+    # lies away from the band's
+    carrier = sent_carrier()
+    carrier.subcarrier_gains = ripple_delay_channel(carrier, rng.uniform(0, 2 * math.pi, 2))
+    rows = [[5] * 25] + [[4] * 25] * 13
+    plans = slot_plans(training_rows(rows, 25))
+    partial = [4 if rb < PARTIAL_BLOCKS else 0 for rb in range(25)]
+    for _ in range(1, SENT_SLOTS):
+        plans += slot_plans(rows[:PARTIAL_SYMBOL] + [partial] + rows[PARTIAL_SYMBOL + 1:])
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.01, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+GAIN_STEP = 0.05
+
+
+def gain_step_256(rng):
+    # seven symbols of each slot 5% high and seven 5% low, in an order drawn per slot
+    carrier = sent_carrier()
+    rows = [[5] * 25] + [[4] * 25] * 13
+    plans = []
+    for _ in range(SENT_SLOTS):
+        slot_plan = slot_plans(rows)
+        levels = rng.permutation([1 + GAIN_STEP] * 7 + [1 - GAIN_STEP] * 7)
+        for plan, level in zip(slot_plan, levels):
+            plan.amplitude = float(level)
+        plans += slot_plan
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -518,6 +582,8 @@ CASES = [
     ("channel_step", channel_step, 115),
     ("crowded_shift", crowded_shift, 111),
     ("inverted_p25", inverted_p25, 116),
+    ("partial_band_256", partial_band_256, 117),
+    ("gain_step_256", gain_step_256, 118),
 ]
 
 
@@ -572,6 +638,108 @@ def mean_equalizer(record):
     return sum(values) / len(values)
 
 
+# EVM of the points sent
+
+SENT_EVM_CASES = ("partial_band_256", "gain_step_256")
+
+
+def known_channel(carrier, plan, j):
+    gain = (carrier.subcarrier_gains.get(j, 1.0) * plan.rb_gains.get(j // 12, 1.0)
+            * plan.subcarrier_gains.get(j, 1.0))
+    return carrier.channel * plan.amplitude * gain
+
+
+def window_bins(built, number, late, fixed_point):
+    """Bins of one window, from the model's FFT or from a floating-point FFT of its samples."""
+    engine = built["engine"]
+    symbol = engine.symbols[number]
+    if fixed_point:
+        bins = symbol["outputs"][late][0]
+        return np.array([complex(*value) for value in bins])
+    samples = engine.window_samples(built["case"].samples, symbol["start"], symbol["long"], late)
+    return np.fft.fft(np.array([complex(*value) for value in samples]))
+
+
+def sent_evm(built, fixed_point=False):
+    """Per record and window, the EVM squared of every subcarrier (None if unused) and of the slot.
+
+    Each symbol is turned by its common phase, fitted against the known channel times the points
+    sent, so that a symbol on part of the band has the phase reference of a full one.
+    """
+    engine = built["engine"]
+    carrier = built["carrier"]
+    count = built["config"].subcarriers
+    records = []
+    training = True
+    sums = None
+    for number, (symbol, truth) in enumerate(zip(engine.symbols, built["case"].truth)):
+        plan = built["plans"][number]
+        if symbol["opens"]:
+            sums = [[[0j, 0.0, 0.0] for _ in range(count)] for _ in range(2)]
+        for late in (False, True):
+            bins = window_bins(built, number, late, fixed_point)
+            used = [(j, sc.bin, complex(*truth.points[j]))
+                    for j, sc in enumerate(symbol["subcarriers"]) if sc.used]
+            fit = sum(bins[b] * np.conj(known_channel(carrier, plan, j) * x) for j, b, x in used)
+            turn = np.exp(-1j * np.angle(fit))
+            for j, b, x in used:
+                if training and symbol["subcarriers"][j].code != ofdm.REFERENCE:
+                    continue
+                z = bins[b] * turn
+                entry = sums[late][j]
+                entry[0] += z * np.conj(x)
+                entry[1] += abs(z) ** 2
+                entry[2] += abs(x) ** 2
+        if symbol["descriptor"].last:
+            windows = []
+            for window in sums:
+                values = []
+                weighted = total = 0.0
+                for zx, zz, xx in window:
+                    if xx == 0:
+                        values.append(None)
+                        continue
+                    value = max(xx * zz - abs(zx) ** 2, 0.0) / abs(zx) ** 2
+                    values.append(value)
+                    weighted += xx * value
+                    total += xx
+                windows.append((values, weighted / total if total else None))
+            records.append(windows)
+            training = False
+    return records
+
+
+def float_code(value):
+    """16-bit EVM code of an EVM squared, truncated as ratio16 truncates."""
+    if value is None:
+        return model.UNUSED_CODE
+    if value <= 0:
+        return 0x0000
+    mantissa, exponent = math.frexp(value)
+    e = exponent - 1 + 48
+    if e <= 0:
+        return 0x0000
+    if e >= 63:
+        return model.TOP_CODE
+    return (e << 10) + int((2 * mantissa - 1) * 1024)
+
+
+def sent_evm_entries(built, records):
+    """Header, trace and slot words of every record, in the framing of expected.hex."""
+    entries = []
+    count = built["config"].subcarriers
+    for number, (window_a, window_b) in enumerate(records):
+        entries.append(model.RECORD_MARK << 24 | (number & 0xFF) << 16 | count)
+        for value_a, value_b in zip(window_a[0], window_b[0]):
+            entries.append(float_code(value_b) << 16 | float_code(value_a))
+        entries.append(1 << 32 | float_code(window_b[1]) << 16 | float_code(window_a[1]))
+    return entries
+
+
+def evm_percent(value):
+    return "unused" if value is None else f"{100 * math.sqrt(value):.2f}"
+
+
 # files
 
 def hex_lines(entries, digits):
@@ -622,9 +790,9 @@ repository root with::
 The run is deterministic, because every case draws from its own fixed seed.
 The expected results hold for ``WORD_WIDTH`` @WIDTH@.
 
-Every case folder holds four files for the testbench, each of them plain hex
-readable by ``$readmemh``, one value a line. The first line is the number of
-entries that follow, in the same digit width.
+Every case folder holds four files for the testbench, and two cases a fifth,
+each of them plain hex readable by ``$readmemh``, one value a line. The first
+line is the number of entries that follow, in the same digit width.
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +808,9 @@ entries that follow, in the same digit width.
      - ``{3'b000, last, data[31:0]}``, the descriptor words in order
    * - ``expected.hex``
      - ``{3'b000, last, data[31:0]}``, every result word of the case in order
+   * - ``sent_evm.hex``
+     - ``{3'b000, last, data[31:0]}``, the EVM of the points sent (see below),
+       in ``partial_band_256`` and ``gain_step_256``
 
 ``twiddle.hex`` holds the 128 ``TWIDDLE_DATA`` writes that follow
 ``TWIDDLE_ADDR`` = 0 and is shared by all cases. Summary 1 bits [5:3] are
@@ -811,6 +982,68 @@ right with the equalizers of record {flat_step}. Resource block {idle_rb} is
 unused in record {idle_slot} and reads 0xFFFF there. It keeps the equalizers of
 record {idle_before}, which still decide it right in record {idle_after}, where
 it lies 1.5 dB above the mean. The unit equalizer would decide it wrongly.
+
+EVM of the points sent
+----------------------
+
+``partial_band_256`` and ``gain_step_256`` are measured a second way, from
+the points sent rather than from the engine's decisions. Both run at
+15.36 Msps with ``CONFIG`` 0x19908708 (window offsets 8 and 28, long 8 and
+36, 25 resource blocks), ``FIRST_SC`` 362, the reset ``CP_LENGTH`` and
+``GAIN_INIT`` 0x96400, which maps bins at 0.08 of full scale to the unit 4096
+at ``WORD_WIDTH`` 14. DC skip is off, so subcarrier 150 lies on bin 0.
+
+In ``partial_band_256`` bin k has the channel e^(j 1.0) 10^(r / 20)
+e^(-j 2 pi 0.1 f), with f = k / 512 (k counted from -256 to 255) and a ripple
+r = sin(2 pi 3 f + p1) + 0.5 sin(2 pi 7 f + p2) dB, whose phases are drawn
+from the case's seed. The noise is 1% of the constellation's rms, added after
+the channel. The training slot has references in symbols 0 and 7 and
+256QAM elsewhere. Slots 1 and 2 have references in symbol 0 and 256QAM in the
+rest, except symbol {partial_symbol}, which uses blocks 0 to {partial_last_rb}
+alone. The common phase that such a symbol finds from its own blocks differs
+from the band's by the channel's delay and ripple over those blocks, while
+its subcarriers are measured against the whole slot.
+
+``gain_step_256`` has the flat channel e^(j 1.0) and 0.5% of noise. Every
+slot has references in symbol 0 and 256QAM in the rest, and seven of its
+symbols are sent 5% above the level and seven 5% below, in an order drawn
+for each slot. The amplitude steps stay in the measurement, so every
+subcarrier and every slot reads about 5%.
+
+``sent_evm.hex`` has the framing of ``expected.hex`` without summary 1. Each
+record has a header word as in the result record, one word for each
+subcarrier with the window A code in bits [15:0] and the window B code in bits
+[31:16], and a word with the slot codes of both windows, marked last. The
+codes use the format of the result record and are computed in floating point.
+Each window's 512 samples, taken as the engine takes them, are transformed
+by a floating-point FFT. Every symbol is turned by its common phase, the
+angle of the sum of Y conj(H X) over its used subcarriers, where H is the
+channel that the generator applied and X the point sent. A symbol on part of
+the band therefore gets the same phase reference as a full one. The sums
+Szx, Szz and Sxx of the specification are then formed with the points sent
+in place of the decisions and one gain for the slot, and the subcarrier and
+slot codes follow as in the slot-end reduction, without its integer
+rounding. The training record takes the reference subcarriers alone, as the
+engine does, and the testbench checks only the records after it.
+
+The table gives the slot EVM of the points sent (A, B), the range of its
+subcarriers in both windows without the one on bin 0, the same measurement
+on the bins of the model's 14-bit FFT, and the slot codes of ``expected.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - record
+     - points sent (%)
+     - subcarriers (%)
+     - 14-bit bins (%)
+     - expected.hex (%)
+{sent_rows}
+
+The 14-bit FFT adds its rounding in quadrature. The offset that its rounding
+leaves in bin 0 raises subcarrier 150 further, on top of the points sent.
+{sent_dc}
 """
 
 
@@ -870,6 +1103,11 @@ CONTENT = {
     "inverted_p25": "bins 0, 128 and 256 set exactly, an empty slot, then a slot whose "
                     "reference bin turns F to (-32762, 0) and slices a 64QAM point one below "
                     "a threshold",
+    "partial_band_256": "NR, 25 RBs at 0.08 of full scale, 256QAM, 1% EVM of noise, up to 1.5 dB "
+                        "of ripple and a delay of 0.1 sample, symbol 5 of slots 1 and 2 on "
+                        "blocks 0 to 7 alone",
+    "gain_step_256": "NR, 25 RBs at 0.08 of full scale, 256QAM, 0.5% EVM of noise, flat channel, "
+                     "seven symbols of each slot 5% high and seven 5% low in a drawn order",
 }
 
 
@@ -886,6 +1124,11 @@ def generate(out_dir):
         built = build_case(name)
         built_cases[name] = built
         samples, descriptors, words = write_case(out_dir / name, built)
+        if name in SENT_EVM_CASES:
+            built["sent"] = sent_evm(built)
+            built["sent_fixed"] = sent_evm(built, fixed_point=True)
+            entries = sent_evm_entries(built, built["sent"])
+            (out_dir / name / "sent_evm.hex").write_text(hex_lines(entries, 9))
         records = built["records"]
         summaries.append({
             "name": name,
@@ -996,9 +1239,46 @@ def generate(out_dir):
     details["inverted_slice"] = "({}, {})".format(
         *next(z for j, z in step["equalized"][1] if j == 128))
     details["crowded_quiet"] = CROWDED_QUIET
+    details.update(sent_details(built_cases))
 
     (out_dir / "README.rst").write_text(readme(summaries, details))
     return summaries, built_cases
+
+
+def sent_details(built_cases):
+    rows = []
+    for name in SENT_EVM_CASES:
+        built = built_cases[name]
+        dc = dc_subcarrier(built)
+        for number, record in enumerate(built["records"]):
+            sent = built["sent"][number]
+            fixed = built["sent_fixed"][number]
+            traces = [value for window in sent for j, value in enumerate(window[0])
+                      if value is not None and j != dc]
+            spread = "none used"
+            if traces:
+                spread = f"{evm_percent(min(traces))} to {evm_percent(max(traces))}"
+            rows.append(f"   * - ``{name}``")
+            rows.append(f"     - {number}")
+            rows.append(f"     - {evm_percent(sent[0][1])}, {evm_percent(sent[1][1])}")
+            rows.append(f"     - {spread}")
+            rows.append(f"     - {evm_percent(fixed[0][1])}, {evm_percent(fixed[1][1])}")
+            rows.append(f"     - {percent(record.window_a.slot_code)}, "
+                        f"{percent(record.window_b.slot_code)}")
+    dc_rows = []
+    for name in SENT_EVM_CASES:
+        built = built_cases[name]
+        dc = dc_subcarrier(built)
+        pairs = [(built["sent"][number][window][0][dc], built["sent_fixed"][number][window][0][dc])
+                 for number in range(1, len(built["records"])) for window in (0, 1)]
+        dc_rows.append(f"In ``{name}`` it reads "
+                       f"{evm_percent(min(sent for sent, _ in pairs))}% to "
+                       f"{evm_percent(max(sent for sent, _ in pairs))}% sent and "
+                       f"{evm_percent(min(fixed for _, fixed in pairs))}% to "
+                       f"{evm_percent(max(fixed for _, fixed in pairs))}% from the 14-bit bins.")
+    return {"sent_rows": "\n".join(rows), "sent_dc": "\n".join(dc_rows),
+            "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,
+            "sent_slots": SENT_SLOTS}
 
 
 def main():

@@ -226,14 +226,20 @@ def test_solve_against_float():
     for _ in range(500):
         p = complex(generator.uniform(-1, 1), generator.uniform(-1, 1)) * 10 ** generator.uniform(2, 10)
         q = int(abs(p) * generator.uniform(0.5, 200))
-        (u_re, u_im), gain, shift = model.solve(int(p.real), int(p.imag), q)
+        angle = generator.uniform(-math.pi, math.pi)
+        u_before = (int(16384 * math.cos(angle)), int(16384 * math.sin(angle)))
+        gain_before = generator.randrange(1 << 14, 1 << 15)
+        shift_before = generator.randrange(8, 20)
+        solution = model.solve(int(p.real), int(p.imag), q, u_before, gain_before, shift_before)
+        (u_re, u_im), gain, shift = solution
         p = complex(int(p.real), int(p.imag))
-        expected = np.conj(p) / abs(p) * q / abs(p)
+        before = complex(*u_before) / 16384 * gain_before / 2 ** shift_before
+        expected = before * np.conj(p) / abs(p) * q / abs(p)
         obtained = complex(u_re, u_im) / 16384 * gain / 2 ** shift
-        assert 0 < gain < 2 ** 15 and abs(u_re) <= 16384 and abs(u_im) <= 16384
+        assert 1 << 14 <= gain < 1 << 15 and abs(u_re) <= 16384 and abs(u_im) <= 16384
         assert abs(obtained - expected) < 2e-3 * abs(expected)
-    assert model.solve(0, 0, 1000) is None
-    assert model.solve(100, 5, 0) is None
+    assert model.solve(0, 0, 1000, (16384, 0), 1 << 14, 14) is None
+    assert model.solve(100, 5, 0, (16384, 0), 1 << 14, 14) is None
 
 
 def test_equalizer_against_float():
@@ -694,7 +700,7 @@ def test_band_256_at_floor_from_third_slot(generated):
     dc = make_cases.dc_subcarrier(item)
     assert {k for _, _, _, k in wrong_in_slot(item, 1)} == {dc}
     counts = make_cases.wrong_decisions(item)
-    assert counts == [2978, 8, 0, 0]
+    assert counts == [2986, 8, 0, 0]
     assert make_cases.floor_slot(counts) == 2
     for record in item["records"][1:]:
         assert math.sqrt(value(record.window_a.slot_code)) < 0.011
@@ -759,7 +765,7 @@ def test_channel_step_followed(generated, monkeypatch):
 
     counts = make_cases.wrong_decisions(item)
     assert len(counts) == make_cases.STEP_SLOTS
-    assert counts == [30, 0, 0, 0, 0]
+    assert counts == [42, 0, 0, 0, 0]
     assert [unit_bit(record) for record in records] == [True] + [False] * 4
 
     # the flat step moves the slot gain by 1 dB
@@ -868,32 +874,33 @@ def flat_step_run(step_db=1.0, slots=5, seed=401):
 
 
 def test_flat_step_256_with_data_in_first_symbol():
-    # the step is decided wrongly until the common factor has followed it in the first
-    # three symbols of its slot, and the Cm of that slot decides the next slot right from
-    # its first symbol on
+    # pass 1 of the first symbol after the step decides its outer points wrongly, but its
+    # trusted inner points give the right factor, so pass 2 and every later symbol decide right
     item = flat_step_run()
     counts = make_cases.wrong_decisions(item)
     assert counts[2] > 100 and counts[3:] == [0, 0]
     first = slot_range(item, 2)[0]
     dc = make_cases.dc_subcarrier(item)
-    assert {number - first for number, _, _, k in wrong_in_slot(item, 2) if k != dc} == {0, 1, 2}
-    assert all(evm < 0.01 for evm in slot_evm(item["records"][3:]))
+    assert {(number - first, passes) for number, _, passes, k in wrong_in_slot(item, 2)
+            if k != dc} == {(0, 1)}
+    assert all(evm < 0.01 for evm in slot_evm(item["records"][2:]))
 
 
 def test_half_band_step_256_followed_within_two_slots():
     item = band_run(step_db=1.0, slots=6)
     counts = wrong_off_dc(item)
-    assert counts[1] == 0 and counts[2] > 1000 and counts[3] < 100 and counts[4:] == [0, 0]
+    assert counts[1] == 0 and counts[2] > 100 and counts[3:] == [0, 0, 0]
     assert all(evm < 0.01 for evm in slot_evm(item["records"][3:]))
 
 
-def test_half_band_step_256_beyond_margin_not_followed():
-    # 1.2 dB on half the band is +-0.6 dB about the new mean, which a new training slot
-    # must take up. The errors stay without running away.
+def test_half_band_step_256_beyond_margin_followed_over_slots():
+    # 1.2 dB on half the band is +-0.6 dB about the new mean, beyond the margin of the
+    # outer points. The errors fall from slot to slot and are gone three slots later.
     item = band_run(step_db=1.2, slots=6)
-    counts = make_cases.wrong_decisions(item)
-    assert min(counts[2:]) > 1000 and counts[2:] == sorted(counts[2:], reverse=True)
-    assert all(evm < 0.06 for evm in slot_evm(item["records"]))
+    counts = wrong_off_dc(item)
+    assert counts[2] > 1000 and counts[2:] == sorted(counts[2:], reverse=True)
+    assert counts[-1] == 0
+    assert all(evm < 0.07 for evm in slot_evm(item["records"]))
 
 
 def test_nr_workload_sizes(generated):
@@ -924,11 +931,13 @@ def test_committed_cases_are_current(generated):
 
 def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
     item = make_cases.build_case("inverted_p25")
-    step = item["engine"].backends[1].trace[1]
+    trace = item["engine"].backends[1].trace
+    step = trace[1]
     assert step["decision_factor"] == (-32762, 0)
     assert step["shift"] == 12
     assert dict(step["equalized"][1])[128] == (-3791, -3791)
     assert model.apply((474, 474), (-32768, 0), 12) == (-3792, -3792)
+    assert next(x for j, _, x in trace[2]["pass2"] if j == 128) == (-3160, -3160)
 
     # the low end of the clamp moved up by 8, as in the RTL's Z_MIN with bit 3 inverted
     formed = model.WindowBackend.formed_decision_factor
@@ -942,3 +951,65 @@ def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
     record = item["records"][1]
     assert changed.window_b.slot_code != record.window_b.slot_code
     assert changed.window_b.codes[128] != record.window_b.codes[128]
+
+
+# few trusted points and the range of GAIN_INIT
+
+# at 16 bits the nominal gain register gives the factor that the signal needs
+WIDTH_UNDER_TEST = 16
+
+
+def one_block_run(noise_evm, gain_factor=1.0, seed=7):
+    rng = np.random.default_rng(seed)
+    carrier = make_cases.nr_carrier(channel=make_cases.phasor(0.9, 20))
+    plans = make_cases.slot_plans(make_cases.training_rows([[5] * 24] + [[4] * 24] * 13))
+    for _ in range(3):
+        rows = [[5] * 24]
+        for _ in range(13):
+            first = int(rng.integers(0, 24))
+            rows.append([4 if rb == first else 0 for rb in range(24)])
+        plans += make_cases.slot_plans(rows)
+    config = make_cases.nominal_config(carrier, (8, 32, 8, 40))
+    mantissa, shift = config.gain_mantissa, config.gain_shift
+    config.gain_mantissa, config.gain_shift = ofdm.gain_register(mantissa / 2 ** shift * gain_factor)
+    noise = ofdm.noise_for_evm(noise_evm, carrier.level, carrier.channel)
+    case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 24))
+    engine = model.Engine(config, width=WIDTH_UNDER_TEST)
+    records = engine.run(case.samples, case.descriptors)
+    return engine, case, records
+
+
+def test_one_block_256_reads_its_noise():
+    # 256QAM on one block has about three trusted points, too few for the common
+    # phase, so the solve takes every decision
+    engine, case, records = one_block_run(0.03)
+    for slot, record in enumerate(records[1:], start=1):
+        expected = float_slot_evm_range(engine, case, 14 * slot, 14 * slot + 14)
+        measured = math.sqrt(value(record.window_a.slot_code))
+        assert expected * 0.9 < measured < expected * 1.2
+
+
+def float_slot_evm_range(engine, case, first, last):
+    symbols, truths = engine.symbols, case.truth
+    engine.symbols, case.truth = symbols[first:last], truths[first:last]
+    try:
+        return float_slot_evm(engine, case, False)
+    finally:
+        engine.symbols, case.truth = symbols, truths
+
+
+@pytest.mark.parametrize("gain_factor", [1 / 64, 8])
+def test_gain_init_range_gives_nominal_records(gain_factor):
+    # the ends of the range change the training slot's first solves a little
+    _, _, nominal = one_block_run(0.01)
+    _, _, records = one_block_run(0.01, gain_factor)
+    for record, reference in zip(records, nominal, strict=True):
+        ratio = value(record.window_a.slot_code) / value(reference.window_a.slot_code)
+        assert abs(math.sqrt(ratio) - 1) < 0.02
+
+
+def test_gain_init_beyond_range_reads_wrong():
+    _, _, nominal = one_block_run(0.01)
+    _, _, records = one_block_run(0.01, 16)
+    assert value(records[0].window_a.slot_code) > 4 * value(nominal[0].window_a.slot_code)

@@ -293,6 +293,15 @@ def decide_axis(z, levels, step):
     return -x if z < 0 else x
 
 
+# |z| bound of a decision that pass 1 trusts, half the largest level of the order
+TRUST_BOUND = {2: 1942, 3: 2212, 4: 2355}
+
+
+def trusted(z, subcarrier):
+    bound = TRUST_BOUND.get(subcarrier.code)
+    return bound is None or (abs(z[0]) < bound and abs(z[1]) < bound)
+
+
 def decide(z, subcarrier):
     if subcarrier.code == REFERENCE:
         return subcarrier.reference
@@ -300,8 +309,8 @@ def decide(z, subcarrier):
     return decide_axis(z[0], levels, step), decide_axis(z[1], levels, step)
 
 
-def solve(p_re, p_im, q):
-    """Return (u, gain, shift) from the pass 1 sums, or None when nothing loads."""
+def solve(p_re, p_im, q, u, gain, shift):
+    """Return (u, gain, shift) from the pass 1 sums and the factor before, or None."""
     if q == 0 or (p_re == 0 and p_im == 0):
         return None
     k = max(abs(p_re), abs(p_im)).bit_length() - 15
@@ -309,14 +318,21 @@ def solve(p_re, p_im, q):
         p_re, p_im = p_re >> k, p_im >> k
     else:
         p_re, p_im = p_re << -k, p_im << -k
-    m = math.isqrt(p_re * p_re + p_im * p_im)
-    u_re = sign(p_re) * ((abs(p_re) << 14) // m)
-    u_im = -sign(p_im) * ((abs(p_im) << 14) // m)
+    r_re = (p_re * u[0] + p_im * u[1]) >> 14
+    r_im = (p_im * u[0] - p_re * u[1]) >> 14
+    m = math.isqrt(r_re * r_re + r_im * r_im)
+    u_re = sign(r_re) * ((abs(r_re) << 14) // m)
+    u_im = -sign(r_im) * ((abs(r_im) << 14) // m)
     j = q.bit_length() - 15
     q_norm = q >> j if j >= 0 else q << -j
-    gain = (q_norm << 14) // m
-    shift = min(max(14 + k - j, 0), 31)
-    return (u_re, u_im), gain, shift
+    step = (q_norm << 14) // m
+
+    # g' times the gain step, kept to 15 significant bits
+    product = step * gain
+    n = product.bit_length() - 15
+    new_gain = product >> n if n >= 0 else product << -n
+    new_shift = min(max(shift + k - j + 14 - n, 0), 31)
+    return (u_re, u_im), new_gain, new_shift
 
 
 @dataclass
@@ -391,6 +407,7 @@ class WindowBackend:
         # pass 1 with the decision factor of the symbol before
         slicing = self.decision_factor
         p_re = p_im = q = 0
+        trusted_re = trusted_im = trusted_q = trusted_count = 0
         decisions = []
         equalized = []
         for j, sc in enumerate(subcarriers):
@@ -402,14 +419,28 @@ class WindowBackend:
             x = decide(y_equalized, sc)
             decisions.append((j, x))
             equalized.append((j, y_equalized))
-            p_re += y[0] * x[0] + y[1] * x[1]
-            p_im += y[1] * x[0] - y[0] * x[1]
-            q += x[0] * x[0] + x[1] * x[1]
+            cross_re = y_equalized[0] * x[0] + y_equalized[1] * x[1]
+            cross_im = y_equalized[1] * x[0] - y_equalized[0] * x[1]
+            power = x[0] * x[0] + x[1] * x[1]
+            p_re += cross_re
+            p_im += cross_im
+            q += power
+            if trusted(y_equalized, sc):
+                trusted_re += cross_re
+                trusted_im += cross_im
+                trusted_q += power
+                trusted_count += 1
         assert -(1 << 37) <= p_re < (1 << 37) and -(1 << 37) <= p_im < (1 << 37)
         assert q < (1 << 34)
 
         # solve and slot gain
-        solution = solve(p_re, p_im, q)
+        # the trusted decisions alone count where at least 16 of them find the factor off by
+        # 2^-5 or more
+        bound = trusted_q >> 5
+        if trusted_count >= 16 and not (abs(trusted_re - trusted_q) < bound
+                                        and abs(trusted_im) < bound):
+            p_re, p_im, q = trusted_re, trusted_im, trusted_q
+        solution = solve(p_re, p_im, q, self.u, self.gain, self.shift)
         if opens:
             self.loaded_in_slot = False
             self.slot_saturated = False

@@ -16,6 +16,11 @@ module yambio_evm_tb;
   localparam real RESET_PCLK_NS = 120.0;
   localparam int COPY_IDLE_CYCLES = 2000;
   localparam real COPY_WAIT_NS = 100.0;
+  localparam int SHOWN_EVM_FAILS = 20;
+
+  // rounding floor of the 14-bit FFT, and the offset that collects in bin 0, in percent EVM
+  localparam real FFT_FLOOR = 0.9;
+  localparam real BIN0_ALLOWANCE = 6.0;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -117,11 +122,15 @@ module yambio_evm_tb;
   logic [35:0] descriptor_mem [0:DESCRIPTOR_DEPTH-1];
   logic [35:0] expected_mem [0:EXPECTED_DEPTH-1];
   logic [35:0] other_mem [0:EXPECTED_DEPTH-1];
+  logic [35:0] sent_mem [0:EXPECTED_DEPTH-1];
+  logic [31:0] result_mem [0:EXPECTED_DEPTH-1];
   logic [31:0] twiddle_mem [0:128];
   int          config_count = 0;
   int          sample_count = 0;
   int          descriptor_count = 0;
   int          expected_count = 0;
+  int          sent_count = 0;
+  int          sent_misses = 0;
   int          record_count = 0;
   int          processed_starts = 0;
   int          descriptor_total = 0;
@@ -266,6 +275,8 @@ module yambio_evm_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d checks failed", failures);
+    if (sent_misses > 0)
+      $error("%0d codes outside their bounds around the EVM of the points sent", sent_misses);
     $finish;
   endtask
 
@@ -464,6 +475,8 @@ module yambio_evm_tb;
     if (checks_armed && res_valid === 1'b1 && res_ready === 1'b1 && rst_n === 1'b1) begin
       progress = progress + 1;
       record_index = records_done;
+      if (result_taken + 1 < EXPECTED_DEPTH)
+        result_mem[result_taken + 1] = res_data;
       if (result_taken >= result_limit) begin
         fail($sformatf("unexpected result word %h (last %b) after %0d words", res_data, res_last,
                        result_taken));
@@ -959,6 +972,134 @@ module yambio_evm_tb;
   task automatic start_fresh();
     power_up();
     load_twiddles();
+  endtask
+
+  // EVM of the points sent
+  function automatic real code_percent(input logic [15:0] code);
+    if (code == 16'h0000)
+      return 0.0;
+    return 100.0 * $sqrt(real'(1024 + int'(code[9:0])) * $pow(2.0, real'(int'(code[15:10]) - 58)));
+  endfunction
+
+  task automatic load_sent_evm();
+    string path;
+
+    path = {"tests/cases/", case_name, "/sent_evm.hex"};
+    sent_count = 0;
+    if (!file_exists(path)) begin
+      fail({"missing ", path});
+      return;
+    end
+    $readmemh(path, sent_mem);
+    sent_count = int'(sent_mem[0]);
+    if (sent_count == 0 || sent_count >= EXPECTED_DEPTH)
+      fail($sformatf("case %s: %s holds %0d entries", case_name, path, sent_count));
+  endtask
+
+  function automatic int first_sc_written();
+    for (int i = 1; i <= config_count; i++)
+      if (config_mem[i][43:32] == ADDR_FIRST_SC)
+        return int'(config_mem[i][8:0]);
+    return 0;
+  endfunction
+
+  // a mark must equal the mark of the points sent
+  task automatic check_sent_code(input int record, input string place, input string window,
+                                 input logic [15:0] got, input logic [15:0] sent,
+                                 input real low, input real high, input bit shown,
+                                 inout int checked, inout int misses);
+    real got_percent;
+    bit  missed;
+
+    if (sent == 16'hFFFF && got == 16'hFFFF)
+      return;
+    checked = checked + 1;
+    got_percent = code_percent(got);
+    if (sent >= 16'hFC00 || got >= 16'hFC00)
+      missed = got != sent;
+    else
+      missed = got_percent < low || got_percent > high;
+    if (!missed)
+      return;
+    misses = misses + 1;
+    sent_misses = sent_misses + 1;
+    failures = failures + 1;
+    if (shown || misses <= SHOWN_EVM_FAILS)
+      $display("BENCH FAIL case %s slot %0d %s window %s: code %h (%0.2f%%) outside %0.2f%% to %0.2f%%, points sent %h (%0.2f%%)",
+               case_name, record, place, window, got, got_percent, low, high, sent, code_percent(sent));
+  endtask
+
+  // records after the training record, with the floor of the FFT in quadrature
+  task automatic check_sent_evm();
+    int          sent_at;
+    int          got_at;
+    int          count;
+    int          bin0;
+    int          checked;
+    int          misses;
+    int          slots;
+    logic [31:0] sent_word;
+    logic [31:0] got_word;
+    real         sent_percent;
+    real         low;
+    real         high;
+    real         extra;
+    real         floor_squared;
+
+    floor_squared = FFT_FLOOR * FFT_FLOOR;
+    checked = 0;
+    misses = 0;
+    slots = 0;
+    bin0 = (512 - first_sc_written()) % 512;
+    sent_at = 1;
+    got_at = 1;
+    for (int record = 0; sent_at <= sent_count; record++) begin
+      sent_word = sent_mem[sent_at][31:0];
+      count = int'(sent_word[8:0]);
+      if (record >= records_done) begin
+        fail($sformatf("case %s slot %0d: no record to hold to the points sent", case_name, record));
+        break;
+      end
+      got_word = result_mem[got_at];
+      if (got_word[31:24] != 8'hE5 || got_word[8:0] != sent_word[8:0]) begin
+        fail($sformatf("case %s slot %0d: header %h against %h of the points sent", case_name, record,
+                       got_word, sent_word));
+        break;
+      end
+      if (record > 0) begin
+        for (int j = 0; j < count; j++)
+          for (int w = 0; w < 2; w++) begin
+            sent_word = sent_mem[sent_at + 1 + j][31:0];
+            got_word = result_mem[got_at + 1 + j];
+            sent_percent = code_percent(w == 1 ? sent_word[31:16] : sent_word[15:0]);
+            extra = j == bin0 ? BIN0_ALLOWANCE * BIN0_ALLOWANCE : 0.0;
+            high = $sqrt((sent_percent + FFT_FLOOR) * (sent_percent + FFT_FLOOR) + 2.0 * floor_squared + extra);
+            low = (sent_percent - FFT_FLOOR) * (sent_percent - FFT_FLOOR) - 2.0 * floor_squared;
+            low = low > 0.0 ? $sqrt(low) : 0.0;
+            if (low < sent_percent / 2.0)
+              low = sent_percent / 2.0;
+            check_sent_code(record, $sformatf("subcarrier %0d", j), w == 1 ? "B" : "A",
+                            w == 1 ? got_word[31:16] : got_word[15:0],
+                            w == 1 ? sent_word[31:16] : sent_word[15:0], low, high, 1'b0, checked, misses);
+          end
+        for (int w = 0; w < 2; w++) begin
+          sent_word = sent_mem[sent_at + 1 + count][31:0];
+          got_word = result_mem[got_at + 1 + count];
+          sent_percent = code_percent(w == 1 ? sent_word[31:16] : sent_word[15:0]);
+          high = $sqrt(sent_percent * sent_percent + 2.0 * floor_squared);
+          low = sent_percent * sent_percent - floor_squared / 2.0;
+          low = low > 0.0 ? $sqrt(low) : 0.0;
+          check_sent_code(record, "summary 0", w == 1 ? "B" : "A", w == 1 ? got_word[31:16] : got_word[15:0],
+                          w == 1 ? sent_word[31:16] : sent_word[15:0], low, high, 1'b1, slots, misses);
+        end
+      end
+      sent_at = sent_at + count + 2;
+      got_at = got_at + count + 3;
+    end
+    $display("case %s: %0d trace codes and %0d slot codes held to the EVM of the points sent, %0d outside their bounds",
+             case_name, checked, slots, misses);
+    if (checked == 0 || slots == 0)
+      fail($sformatf("case %s: no code held to the EVM of the points sent", case_name));
   endtask
 
   // runs
@@ -1710,14 +1851,28 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
+  // +case=NAME runs one case of the list alone
   task automatic test_cases();
-    string names [10];
+    string names [12];
+    string only;
+    int    run;
 
     names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
-              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25"};
+              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
+              "gain_step_256"};
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    run = 0;
     start_fresh();
     foreach (names[n]) begin
+      if (only != "" && names[n] != only)
+        continue;
+      run = run + 1;
       load_case(names[n]);
+      if (names[n] inside {"partial_band_256", "gain_step_256"})
+        load_sent_evm();
+      else
+        sent_count = 0;
       configure();
       result_hold_last <= 1'b1;
       restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
@@ -1726,8 +1881,12 @@ module yambio_evm_tb;
       wait_results();
       check_consumed();
       check_flags(0, -1, 0);
+      if (sent_count > 0)
+        check_sent_evm();
       disable_engine();
     end
+    if (run == 0)
+      fail({"no case named ", only});
   endtask
 
   // a slot that releases its equalizers, then the enable dropped early in the next slot, which
