@@ -23,17 +23,17 @@ module factor_solver (
     MAGNITUDE,
     LENGTH,
     SCALE,
-    SIGN,
-    SQUARE,
+    ROTATE,
     ROOT,
     DIVIDE,
+    GAIN,
     SLOT_GAIN,
     PRODUCT,
     FINISH
   } state_t;
 
   state_t state;
-  logic [2:0] step;
+  logic [3:0] step;
 
   // factor and slot gain
   logic signed [15:0] u_re;
@@ -45,8 +45,8 @@ module factor_solver (
   logic               slot_loaded;
   logic               loaded;
 
-  // normalization, with |P.re| | |P.im|, the scaled P and then the radicand
-  // |p|^2 in one register
+  // normalization, with |P.re| | |P.im|, the scaled P, the radicand |r|^2 and
+  // then the gain product in one register
   logic [37:0]        work;
   logic               empty;
   logic [5:0]         p_length;
@@ -56,11 +56,16 @@ module factor_solver (
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
   logic signed [7:0]  shift_raw;
-  logic [4:0]         scaled_shift;
+  logic signed [31:0] rotate_sum;
+  logic signed [16:0] rotated_re;
+  logic signed [16:0] rotated_im;
   logic [15:0]        abs_re;
   logic [15:0]        abs_im;
   logic               negative_re;
   logic               negative_im;
+  logic [5:0]         gain_length;
+  logic signed [6:0]  gain_exponent;
+  logic signed [7:0]  shift_total;
 
   // shared multiplier, two cycles from operands to product
   logic signed [16:0] product_a;
@@ -108,6 +113,10 @@ module factor_solver (
   assign shift_raw  = 8'sd14 + 8'(p_exponent) - 8'(q_exponent);
   assign scaled_re  = work[15:0];
   assign scaled_im  = work[31:16];
+
+  // s = s' + k - j + 14 - n, clamped when the gain loads
+  assign gain_exponent = 7'(gain_length) - 7'sd15;
+  assign shift_total   = shift_raw + $signed({3'b000, shift}) - 8'(gain_exponent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,18 +180,14 @@ module factor_solver (
         end
 
         SCALE: begin
-          state <= SIGN;
-        end
-
-        SIGN: begin
           step  <= '0;
-          state <= SQUARE;
+          state <= ROTATE;
         end
 
-        // |p|^2 summed into the radicand
-        SQUARE: begin
+        // r = p conj(u') >> 14, then |r|^2 summed into the radicand
+        ROTATE: begin
           step <= step + 1'b1;
-          if (step == 3'd3) begin
+          if (step == 4'd8) begin
             root_start <= 1'b1;
             state      <= ROOT;
           end
@@ -196,26 +201,41 @@ module factor_solver (
           end
         end
 
-        // u.re, u.im and g in turn on the one divider
+        // u.re, u.im and the gain step d in turn on the one divider
         DIVIDE: begin
           if (divide_done) begin
             step <= step + 1'b1;
             unique case (step)
-              3'd0: begin
+              4'd0: begin
                 u_re         <= negative_re ? -16'(quotient) : 16'(quotient);
                 divide_start <= 1'b1;
               end
-              3'd1: begin
+              4'd1: begin
                 u_im         <= negative_im ? 16'(quotient) : -16'(quotient);
                 divide_start <= 1'b1;
               end
               default: begin
-                gain   <= quotient[14:0];
-                loaded <= 1'b1;
-                shift  <= scaled_shift;
-                state  <= SLOT_GAIN;
+                step  <= '0;
+                state <= GAIN;
               end
             endcase
+          end
+        end
+
+        // g = d g' kept to 15 bits
+        GAIN: begin
+          step <= step + 1'b1;
+          if (step == 4'd2) begin
+            gain   <= 15'(normalize(work, gain_exponent));
+            loaded <= 1'b1;
+            if (shift_total < 0) begin
+              shift <= 5'd0;
+            end else if (shift_total > 8'sd31) begin
+              shift <= 5'd31;
+            end else begin
+              shift <= 5'(shift_total);
+            end
+            state <= SLOT_GAIN;
           end
         end
 
@@ -234,10 +254,10 @@ module factor_solver (
         PRODUCT: begin
           step <= step + 1'b1;
           unique case (step)
-            3'd2: f_re  <= 16'(product >>> 14);
-            3'd3: f_im  <= 16'(product >>> 14);
-            3'd4: fa_re <= 16'(product >>> 14);
-            3'd5: begin
+            4'd2: f_re  <= 16'(product >>> 14);
+            4'd3: f_im  <= 16'(product >>> 14);
+            4'd4: fa_re <= 16'(product >>> 14);
+            4'd5: begin
               fa_im    <= 16'(product >>> 14);
               f_shift  <= shift;
               fa_shift <= slot_shift;
@@ -262,16 +282,46 @@ module factor_solver (
 
   // multiplier operands
   always_ff @(posedge clk) begin
-    product_a <= 17'(abs_re);
-    product_b <= 17'(abs_re);
-    if (state == SQUARE && step == 3'd1) begin
-      product_a <= 17'(abs_im);
-      product_b <= 17'(abs_im);
-    end
-    if (state == PRODUCT) begin
-      product_a <= 17'(step[0] ? u_im : u_re);
-      product_b <= 17'(step[1] ? slot_gain : gain);
-    end
+    case (state)
+      ROTATE: begin
+        unique case (step)
+          4'd0: begin
+            product_a <= 17'(scaled_re);
+            product_b <= 17'(u_re);
+          end
+          4'd1: begin
+            product_a <= 17'(scaled_im);
+            product_b <= 17'(u_im);
+          end
+          4'd2: begin
+            product_a <= 17'(scaled_im);
+            product_b <= 17'(u_re);
+          end
+          4'd3: begin
+            product_a <= 17'(scaled_re);
+            product_b <= 17'(u_im);
+          end
+          4'd4: begin
+            product_a <= rotated_re;
+            product_b <= rotated_re;
+          end
+          default: begin
+            product_a <= rotated_im;
+            product_b <= rotated_im;
+          end
+        endcase
+      end
+      DIVIDE: begin
+        product_a <= 17'(quotient);
+        product_b <= 17'(gain);
+      end
+      PRODUCT: begin
+        product_a <= 17'(step[0] ? u_im : u_re);
+        product_b <= 17'(step[1] ? slot_gain : gain);
+      end
+      default: begin
+      end
+    endcase
   end
 
   // normalization datapath
@@ -287,30 +337,35 @@ module factor_solver (
       end
       SCALE: begin
         work <= 38'({normalize(p_im, p_exponent), normalize(p_re, p_exponent)});
-        if (shift_raw < 0) begin
-          scaled_shift <= 5'd0;
-        end else if (shift_raw > 8'sd31) begin
-          scaled_shift <= 5'd31;
-        end else begin
-          scaled_shift <= 5'(shift_raw);
-        end
       end
-      SIGN: begin
-        abs_re      <= scaled_re[15] ? 16'(-scaled_re) : 16'(scaled_re);
-        abs_im      <= scaled_im[15] ? 16'(-scaled_im) : 16'(scaled_im);
-        negative_re <= scaled_re[15];
-        negative_im <= scaled_im[15];
-      end
-      SQUARE: begin
-        if (step == 3'd2) begin
-          work <= 38'(32'(product));
-        end else if (step == 3'd3) begin
-          work <= 38'(work[31:0] + 32'(product));
-        end
+      // products arrive two steps after their operands
+      ROTATE: begin
+        unique case (step)
+          4'd2: rotate_sum <= 32'(product);
+          4'd3: rotated_re <= 17'((rotate_sum + 32'(product)) >>> 14);
+          4'd4: rotate_sum <= 32'(product);
+          4'd5: rotated_im <= 17'((rotate_sum - 32'(product)) >>> 14);
+          4'd6: work       <= 38'(32'(product));
+          4'd7: begin
+            abs_re      <= rotated_re[16] ? 16'(-rotated_re) : 16'(rotated_re);
+            abs_im      <= rotated_im[16] ? 16'(-rotated_im) : 16'(rotated_im);
+            negative_re <= rotated_re[16];
+            negative_im <= rotated_im[16];
+          end
+          4'd8: work <= 38'(work[31:0] + 32'(product));
+          default: begin
+          end
+        endcase
       end
       ROOT: begin
         if (!root_start) begin
           work <= work << 2;
+        end
+      end
+      GAIN: begin
+        if (step == 4'd1) begin
+          work        <= 38'(product);
+          gain_length <= bit_length(38'(product));
         end
       end
       default: begin
@@ -333,8 +388,8 @@ module factor_solver (
   // from it when its division starts
   always_comb begin
     unique case (step)
-      3'd0:    numerator = {abs_re, 14'd0};
-      3'd1:    numerator = {abs_im, 14'd0};
+      4'd0:    numerator = {abs_re, 14'd0};
+      4'd1:    numerator = {abs_im, 14'd0};
       default: numerator = {1'b0, 15'(normalize(38'(q), q_exponent)), 14'd0};
     endcase
   end

@@ -43,6 +43,7 @@ module window_backend #(
     DESCRIPTOR_WAIT,
     SUMS_WAIT,
     PASS1,
+    CHOOSE,
     SOLVE,
     FACTOR,
     PASS2,
@@ -104,8 +105,8 @@ module window_backend #(
   logic                 pipe_busy;
   logic [8:0]           sums_word;
 
-  logic signed [WORD_WIDTH-1:0] y_re [APPLY_STAGE:X_STAGE];
-  logic signed [WORD_WIDTH-1:0] y_im [APPLY_STAGE:X_STAGE];
+  logic signed [WORD_WIDTH-1:0] y_re;
+  logic signed [WORD_WIDTH-1:0] y_im;
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
   logic [4:0]         factor_shift;
@@ -131,6 +132,8 @@ module window_backend #(
   logic signed [13:0] x_re;
   logic signed [13:0] x_im;
   logic [25:0]        x_power;
+  logic               trust;
+  logic [CROSS_STAGE:X_STAGE] trusted;
   logic signed [15:0] correlator_a_re;
   logic signed [15:0] correlator_a_im;
   logic signed [15:0] correlator_b_re;
@@ -153,6 +156,15 @@ module window_backend #(
   logic signed [37:0] p_re;
   logic signed [37:0] p_im;
   logic [33:0]        q_sum;
+  logic signed [37:0] trusted_re;
+  logic signed [37:0] trusted_im;
+  logic [33:0]        trusted_q;
+  logic [8:0]         trusted_count;
+  logic signed [38:0] trusted_gap;
+  logic signed [38:0] trusted_imag;
+  logic signed [38:0] trusted_bound;
+  logic               trusted_near;
+  logic               take_trusted;
 
   // sums macros
   logic               owner;
@@ -290,9 +302,13 @@ module window_backend #(
 
         PASS1: begin
           if (!issue_start && !issue_busy && !pipe_busy) begin
-            solver_start <= 1'b1;
-            state        <= SOLVE;
+            state <= CHOOSE;
           end
+        end
+
+        CHOOSE: begin
+          solver_start <= 1'b1;
+          state        <= SOLVE;
         end
 
         SOLVE: begin
@@ -437,15 +453,11 @@ module window_backend #(
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      y_re[APPLY_STAGE] <= bin_data[WORD_WIDTH-1:0];
-      y_im[APPLY_STAGE] <= bin_data[16 +: WORD_WIDTH];
+      y_re <= bin_data[WORD_WIDTH-1:0];
+      y_im <= bin_data[16 +: WORD_WIDTH];
     end else if (factor_token) begin
-      y_re[APPLY_STAGE] <= WORD_WIDTH'(4096);
-      y_im[APPLY_STAGE] <= '0;
-    end
-    for (int i = APPLY_STAGE + 1; i <= X_STAGE; i++) begin
-      y_re[i] <= y_re[i-1];
-      y_im[i] <= y_im[i-1];
+      y_re <= WORD_WIDTH'(4096);
+      y_im <= '0;
     end
   end
 
@@ -482,8 +494,8 @@ module window_backend #(
     .Y_WIDTH (WORD_WIDTH)
   ) u_apply (
     .clk   (clk),
-    .y_re  (y_re[APPLY_STAGE]),
-    .y_im  (y_im[APPLY_STAGE]),
+    .y_re  (y_re),
+    .y_im  (y_im),
     .f_re  (factor_re),
     .f_im  (factor_im),
     .shift (factor_shift),
@@ -549,33 +561,48 @@ module window_backend #(
     .x_power   (x_power)
   );
 
-  // Za waits for the decision, held over the two cycles that use it
+  // Za waits for the decision, held over the two cycles that use it. in pass 1
+  // the same register brings Ye to the decision instead
   always_ff @(posedge clk) begin
     if (second_pass && valid[ZA_STAGE]) begin
       za_early_re <= z_re;
       za_early_im <= z_im;
     end
-    if (second_pass && valid[ZE_STAGE]) begin
-      za_re <= za_early_re;
-      za_im <= za_early_im;
+    if (valid[ZE_STAGE]) begin
+      za_re <= second_pass ? za_early_re : ze_re;
+      za_im <= second_pass ? za_early_im : ze_im;
     end
   end
 
-  // Y conj(X) in pass 1, then Za conj(X) and Za conj(Za) in pass 2
+  // pass 1 trusts a QAM decision only inside half the order's largest level
+  function automatic logic bounded(input logic signed [15:0] z, input logic signed [15:0] bound);
+    return z > -bound && z < bound;
+  endfunction
+
   always_comb begin
-    if (!second_pass) begin
-      correlator_a_re = 16'(y_re[X_STAGE]);
-      correlator_a_im = 16'(y_im[X_STAGE]);
-      correlator_b_re = 16'(x_re);
-      correlator_b_im = 16'(x_im);
-    end else if (valid[SQUARE_STAGE]) begin
-      correlator_a_re = za_re;
-      correlator_a_im = za_im;
+    unique case (tag[ZE_STAGE].grid)
+      2'd1:    trust = bounded(ze_re, 16'sd1942) && bounded(ze_im, 16'sd1942);
+      2'd2:    trust = bounded(ze_re, 16'sd2212) && bounded(ze_im, 16'sd2212);
+      2'd3:    trust = bounded(ze_re, 16'sd2355) && bounded(ze_im, 16'sd2355);
+      default: trust = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    trusted[X_STAGE] <= trust || tag[ZE_STAGE].reference;
+    for (int i = X_STAGE + 1; i <= CROSS_STAGE; i++) begin
+      trusted[i] <= trusted[i-1];
+    end
+  end
+
+  // Ye conj(X) in pass 1, then Za conj(X) and Za conj(Za) in pass 2
+  always_comb begin
+    correlator_a_re = za_re;
+    correlator_a_im = za_im;
+    if (second_pass && valid[SQUARE_STAGE]) begin
       correlator_b_re = za_re;
       correlator_b_im = za_im;
     end else begin
-      correlator_a_re = za_re;
-      correlator_a_im = za_im;
       correlator_b_re = 16'(x_re);
       correlator_b_im = 16'(x_im);
     end
@@ -591,23 +618,52 @@ module window_backend #(
     .p_im (correlator_im)
   );
 
+  // the trusted sums replace the others where at least 16 trusted decisions
+  // find the factor off by 2^-5 or more
+  assign trusted_gap   = $signed({trusted_re[37], trusted_re}) - $signed({5'd0, trusted_q});
+  assign trusted_imag  = $signed({trusted_im[37], trusted_im});
+  assign trusted_bound = $signed({10'd0, trusted_q[33:5]});
+  assign trusted_near  = (trusted_gap > -trusted_bound) && (trusted_gap < trusted_bound)
+                         && (trusted_imag > -trusted_bound) && (trusted_imag < trusted_bound);
+  assign take_trusted  = state == CHOOSE && trusted_count >= 9'd16 && !trusted_near;
+
   // pass 1 sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_re  <= '0;
-      p_im  <= '0;
-      q_sum <= '0;
+      p_re          <= '0;
+      p_im          <= '0;
+      q_sum         <= '0;
+      trusted_re    <= '0;
+      trusted_im    <= '0;
+      trusted_q     <= '0;
+      trusted_count <= '0;
     end else if (start_symbol) begin
-      p_re  <= '0;
-      p_im  <= '0;
-      q_sum <= '0;
+      p_re          <= '0;
+      p_im          <= '0;
+      q_sum         <= '0;
+      trusted_re    <= '0;
+      trusted_im    <= '0;
+      trusted_q     <= '0;
+      trusted_count <= '0;
+    end else if (take_trusted) begin
+      p_re  <= trusted_re;
+      p_im  <= trusted_im;
+      q_sum <= trusted_q;
     end else if (!second_pass) begin
       if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used) begin
         p_re <= p_re + 38'(correlator_re);
         p_im <= p_im + 38'(correlator_im);
       end
+      if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used && trusted[CROSS_STAGE]) begin
+        trusted_re    <= trusted_re + 38'(correlator_re);
+        trusted_im    <= trusted_im + 38'(correlator_im);
+        trusted_count <= trusted_count + 9'd1;
+      end
       if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used) begin
         q_sum <= q_sum + 34'(x_power);
+      end
+      if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used && trusted[SQUARE_STAGE]) begin
+        trusted_q <= trusted_q + 34'(x_power);
       end
     end
   end
