@@ -217,13 +217,44 @@ check-clock-gates:
 	  echo "FAIL clock gates: $$reason, see $(GATE_DIR)/clock_gate.log"; exit 1; fi; \
 	echo "PASS clock gates: $$(sed -n 's/^GATES PASS: //p' $(GATE_DIR)/clock_gate.log), $$seconds s"
 
+# twiddle macro pins on the elaborated RTL, driven from flops without an
+# asynchronous clear or set and clocked without a unit clock gate
+TWIDDLE_DIR = $(BUILD)/twiddle
+TWIDDLE_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+TWIDDLE_INSTANCES = 2
+TWIDDLE_TIMEOUT = 300
+TWIDDLE_ELABORATE = $(foreach lib,$(STDCELL_SLOW) $(SRAM_SLOW),read_liberty -lib $(lib);) \
+  read_slang -G WORD_WIDTH=$(WORD_WIDTH) --top $(TOP) $(RTL); \
+  hierarchy -top $(TOP); proc; flatten; opt_clean; write_json $(TWIDDLE_DIR)/design.json
+
+.PHONY: check-twiddle-drivers
+check-twiddle-drivers:
+	@mkdir -p $(TWIDDLE_DIR)
+	@rm -f $(TWIDDLE_DIR)/design.json
+	@missing="$(if $(RTL),, rtl/*.sv)"; \
+	for tool in yosys $(PYTHON); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	for file in $(STDCELL_SLOW) $(SRAM_SLOW) $(RTL) tests/twiddle_drivers.py; do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL twiddle drivers: not found:$$missing"; exit 1; fi
+	@timeout $(TWIDDLE_TIMEOUT) yosys -q -l $(TWIDDLE_DIR)/yosys.log -p '$(TWIDDLE_ELABORATE)' > /dev/null 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || [ ! -s $(TWIDDLE_DIR)/design.json ]; then \
+	  reason="exit code $$status"; \
+	  [ $$status -eq 124 ] && reason="the time-out of $(TWIDDLE_TIMEOUT) s"; \
+	  tail -5 $(TWIDDLE_DIR)/yosys.log; echo "FAIL twiddle drivers: elaboration stopped at $$reason"; exit 1; fi
+	@$(PYTHON) tests/twiddle_drivers.py $(TWIDDLE_DIR)/design.json --top $(TOP) --macro $(TWIDDLE_MACRO) --count $(TWIDDLE_INSTANCES) \
+	  --clock-pin A_CLK --liberty $(STDCELL_SLOW) > $(TWIDDLE_DIR)/report.txt 2>&1; \
+	status=$$?; \
+	grep -v ': constant$$' $(TWIDDLE_DIR)/report.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS twiddle drivers' $(TWIDDLE_DIR)/report.txt; then \
+	  grep -q '^FAIL twiddle drivers' $(TWIDDLE_DIR)/report.txt || echo "FAIL twiddle drivers: exit code $$status"; exit 1; fi
+
 # the flow's part of CI, up to the clock tree
 ci-flow:
 	$(MAKE) --keep-going check-floorplan early equiv check-tree-leaves
 
 # every check runs, so that one failure hides no other
 ci:
-	$(MAKE) --keep-going model-test function mutant-proofs check-clock-gates ci-flow
+	$(MAKE) --keep-going model-test function mutant-proofs check-clock-gates check-twiddle-drivers ci-flow
 
 # clock tree, with timing repair over the built tree
 cts: $(RESULTS)/4_cts.odb

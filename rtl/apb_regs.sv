@@ -449,8 +449,8 @@ module apb_regs (
 
   assign tw_fire = tw_req_clk && tw_idle_seen && clk_alive && preset_alive_clk && !engine_on;
 
-  // acknowledge two cycles after tw_we, once the FFT path's input flops and then
-  // the macro have taken it, so an rst_n in between ends the access with an error
+  // acknowledge two cycles after tw_we, one cycle after the macro has taken it,
+  // so an rst_n in between ends the access with an error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tw_idle_seen <= 1'b0;
@@ -475,18 +475,13 @@ module apb_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tw_we   <= 1'b0;
-      tw_addr <= '0;
-      tw_data <= '0;
-    end else begin
-      tw_we <= tw_fire;
-      if (tw_fire) begin
-        tw_addr <= tw_hold_addr;
-        tw_data <= tw_hold_data;
-      end
-    end
+  // No reset and no load enable, so that an rst_n near the edge cannot cut a
+  // macro write short. tw_fire falls in reset, and the held word and address
+  // stay still from tw_start until the acknowledge.
+  always_ff @(posedge clk) begin
+    tw_we   <= tw_fire;
+    tw_addr <= tw_hold_addr;
+    tw_data <= tw_hold_data;
   end
 
   // events taken into flops first

@@ -2,6 +2,7 @@ module fft_path #(
   parameter int WORD_WIDTH = 16
 ) (
   input  logic        clk,
+  input  logic        clk_twiddle,
   input  logic        rst_n,
   input  logic        engine_on,
   output logic        idle,
@@ -69,8 +70,10 @@ module fft_path #(
   );
 
   // twiddle macro, written only while the engine is off
-  // the write comes straight from the register bank's flops, because the gated clock runs only in the tw_we cycle
-  // the read goes with the data reads, so that the word is registered once on its way to the butterfly
+  // The macro and the flops at its pins run on the free clock and have no
+  // reset, so that rst_n never reaches a pin inside a write. The read goes
+  // with the data reads, so that the word is registered once on its way to
+  // the butterfly.
   logic        tw_read_2;
   logic [5:0]  tw_word_2;
   logic        tw_ce;
@@ -80,8 +83,13 @@ module fft_path #(
   assign tw_ce         = tw_we | tw_read_2;
   assign tw_macro_addr = tw_we ? tw_addr : tw_word_2;
 
+  always_ff @(posedge clk_twiddle) begin
+    tw_read_2 <= engine_on && tw_read;
+    tw_word_2 <= tw_word;
+  end
+
   sram_sp_64x64 u_twiddle (
-    .clk   (clk),
+    .clk   (clk_twiddle),
     .ce    (tw_ce),
     .we    (tw_we),
     .addr  (tw_macro_addr),
@@ -105,19 +113,16 @@ module fft_path #(
       read_en0  <= 1'b0;
       read_en1  <= 1'b0;
       valid_2   <= 1'b0;
-      tw_read_2 <= 1'b0;
     end else begin
       read_en0  <= engine_on && issue_valid && !(issue_load && issue_swap);
       read_en1  <= engine_on && issue_valid && !(issue_load && !issue_swap);
       valid_2   <= engine_on && issue_valid;
-      tw_read_2 <= engine_on && tw_read;
     end
   end
 
   always_ff @(posedge clk) begin
     read_word0 <= issue_word0;
     read_word1 <= issue_word1;
-    tw_word_2  <= tw_word;
     load_2     <= issue_load;
     swap_2     <= issue_swap;
     half_2     <= tw_half;

@@ -242,6 +242,7 @@ module yambio_evm #(
     .WORD_WIDTH (WORD_WIDTH)
   ) u_fft_a (
     .clk         (clk_fft_a),
+    .clk_twiddle (clk),
     .rst_n       (rst_clk_n),
     .engine_on   (engine_on),
     .idle        (fft_idle_a),
@@ -266,6 +267,7 @@ module yambio_evm #(
     .WORD_WIDTH (WORD_WIDTH)
   ) u_fft_b (
     .clk         (clk_fft_b),
+    .clk_twiddle (clk),
     .rst_n       (rst_clk_n),
     .engine_on   (engine_on),
     .idle        (fft_idle_b),
@@ -493,8 +495,8 @@ module yambio_evm #(
 
   assign engine_change = engine_on ^ engine_on_q;
 
-  assign gate_fft_a      = ld_valid_a | !fft_idle_a | fft_open_a | tw_we;
-  assign gate_fft_b      = ld_valid_b | !fft_idle_b | fft_open_b | tw_we;
+  assign gate_fft_a      = ld_valid_a | !fft_idle_a | fft_open_a;
+  assign gate_fft_b      = ld_valid_b | !fft_idle_b | fft_open_b;
   assign gate_backend_a  = bins_ready_a | backend_open_a | reduction_busy | engine_change;
   assign gate_backend_b  = bins_ready_b | backend_open_b | reduction_busy | engine_change;
   assign gate_descriptor = (dsc_valid & dsc_ready) | descriptor_busy | dsc_done_a | dsc_done_b

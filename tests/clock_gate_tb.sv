@@ -266,8 +266,8 @@ module clock_gate_tb;
   logic requested_backend_b;
   logic requested_descriptor;
   logic requested_reduction;
-  assign requested_fft_a = dut.ld_valid_a | !dut.fft_idle_a | fft_busy_before_a | dut.tw_we;
-  assign requested_fft_b = dut.ld_valid_b | !dut.fft_idle_b | fft_busy_before_b | dut.tw_we;
+  assign requested_fft_a = dut.ld_valid_a | !dut.fft_idle_a | fft_busy_before_a;
+  assign requested_fft_b = dut.ld_valid_b | !dut.fft_idle_b | fft_busy_before_b;
   assign requested_backend_a = dut.bins_ready_a | bins_before_a | dut.reduction_busy | engine_change;
   assign requested_backend_b = dut.bins_ready_b | bins_before_b | dut.reduction_busy | engine_change;
   assign requested_descriptor = word_accepted | word_waiting | dut.dsc_done_a | dut.dsc_done_b
