@@ -722,6 +722,13 @@ proc group_gap {stages} {
     if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
     lappend obstacles [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
   }
+
+  # placement blockages, such as the keep-out beside the macros
+  foreach blockage [$block getBlockages] {
+    set blockage_box [$blockage getBBox]
+    if {[$blockage_box xMax] <= $x0 || [$blockage_box xMin] >= $x1 || [$blockage_box yMax] <= $y0 || [$blockage_box yMin] >= $y1} continue
+    lappend obstacles [list [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]
+  }
   set width 0
   set widest 0
   foreach stage $stages {
