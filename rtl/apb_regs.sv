@@ -475,13 +475,16 @@ module apb_regs (
     end
   end
 
-  // No reset and no load enable, so that an rst_n near the edge cannot cut a
-  // macro write short. tw_fire falls in reset, and the held word and address
-  // stay still from tw_start until the acknowledge.
+  // no reset, so that an rst_n near the edge cannot cut a macro write short.
+  // the word and address load while the synchronized request is high, which
+  // rst_n only ever sets, and the held pair stays still from tw_start until
+  // the acknowledge, so a load that rst_n meets takes the value already held
   always_ff @(posedge clk) begin
-    tw_we   <= tw_fire;
-    tw_addr <= tw_hold_addr;
-    tw_data <= tw_hold_data;
+    tw_we <= tw_fire;
+    if (tw_req_clk) begin
+      tw_addr <= tw_hold_addr;
+      tw_data <= tw_hold_data;
+    end
   end
 
   // events taken into flops first

@@ -92,7 +92,9 @@ set ::env(ANTENNA_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONA
 # Ends that meet hold by less than the margin are taken up too, because
 # sign-off also times the typical corner, which is not loaded here.
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin} {
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+utl::info FLW 944 "eco: $electrical capacitance and slew violations on the routed database"
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && $electrical == 0} {
   puts "eco: timing met on the routed database with [format %.3f $hold_margin] ns of hold in hand"
   if {[antenna_mend $::env(REPORTS_DIR) new]} {
     extract_routed $spef
@@ -114,6 +116,13 @@ remove_fillers
 
 set before [net_pins]
 global_route -start_incremental
+
+# the stages before judged loads on estimated wires, and a long routed one can
+# still pass the limit
+if {$electrical > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
 detailed_placement
 check_placement -verbose
