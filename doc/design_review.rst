@@ -8,7 +8,11 @@ of the equalizer that fixed C1. Rows A1 to A16 came from the review of the
 area recovery, which changed the schedule and storage of several units with
 every result word kept. Rows S1 to S5 came from the review of the plan for
 spare cells and the metal-only ECO C, and rows EC1 to EC6 from the review of
-ECO C itself, which stand in a section of their own. Each row gives the
+ECO C itself, which stand in a section of their own. Rows F1 to F9 came from
+the review of the common factor taken from the equalized bins and trusted
+decisions, which mended a symbol on part of the band and a step of gain
+between symbols, both of which had locked the back-ends onto wrong
+decisions. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -435,6 +439,75 @@ Bench runs are named as in the testbench's run table, and cases as in
        wiring, and only their wiring is spliced into ECO B's DEF.
      - wiring comparison of clock and reset nets in the ECO C record, and
        hold at the fast corner in the ECO C sign-off
+
+   * - F1
+     - 256QAM on one or two resource blocks has about three trusted points a
+       symbol. A factor from them alone carries a noisy common phase into Za,
+       and at 3% of noise a slot read 4.5% against 1.9% of the points sent.
+     - serious
+     - Pass 1 keeps P and Q over every decision beside Pt and Qt over the
+       trusted ones, and the solve takes the trusted pair only where at
+       least 16 trusted decisions find the factor off by 2^-5 or more.
+     - model test ``test_one_block_256_reads_its_noise``
+   * - F2
+     - A ``GAIN_INIT`` that leaves Ye at zero (mantissa 0, or 0x4000 with
+       shift 31) never loads a factor, and every slot reads 0.00%. One that
+       saturates Ye (0x4000 with shift 0) corrects too little at each
+       reference symbol.
+     - serious
+     - The specification gives the range of ``GAIN_INIT``: 1/64 to 8 times
+       the factor that the signal needs.
+     - model tests ``test_gain_init_range_gives_nominal_records`` and
+       ``test_gain_init_beyond_range_reads_wrong``
+   * - F3
+     - After enable, a slot that opens with 256QAM or 64QAM data before its
+       first reference pulls in from a narrower range of ``GAIN_INIT`` than
+       before. Those symbols are not counted in the training slot, and the
+       first reference symbol corrects the factor.
+     - minor
+     - The range of ``GAIN_INIT`` above.
+     - as F2
+   * - F4
+     - The ranges of a trusted decision (14% too small to 20% too large,
+       8 degrees) hold without noise. With 1% of noise -12%, +16% and 7.6
+       degrees decided right, -14% did not.
+     - moderate
+     - The specification says that the ranges hold without noise.
+     - cases ``gain_step_256`` (steps of 10%) against the points sent
+   * - F5
+     - A symbol of outer 256QAM points alone has no trusted decision, and a
+       step on it is decided as the old method did.
+     - minor
+     - None needed. It takes P and Q over every decision, as every symbol
+       with fewer than 16 trusted decisions does.
+     - model test ``test_flat_step_256_with_data_in_first_symbol``
+   * - F6
+     - The solve's length and the window path total were not given.
+     - minor
+     - The throughput table gives 123 cycles for the choice and the solve,
+       3,905 in all.
+     - bench figure ``path_cycles`` (3,765)
+   * - F7
+     - ``inverted_p25`` no longer drove the decision factor next to the
+       clamp, so the change of ``Z_MIN`` in ``equalizer_apply`` it was built
+       for would go unseen.
+     - moderate
+     - The case is rebuilt from new exact bins that reach Fd.re = -32,762
+       under the new pass 1.
+     - model test ``test_inverted_factor_meets_threshold_when_clamped``
+   * - F8
+     - At a level of 1/128 and ``WORD_WIDTH`` 14, trusted decisions alone
+       read 8.8% against 7.9% of the points sent.
+     - minor
+     - As F1.
+     - as F1
+   * - F9
+     - No drift of |u| or g over 210 symbols, P and Q within their widths at
+       a saturated Ye, mixed orders, QPSK-only trusted points, DC and the
+       training slot: no failing case found.
+     - none
+     - None needed.
+     - existing cases
 
 ECO C review
 ------------

@@ -596,9 +596,11 @@ decisions. A change of the mean level or phase is removed at once by the
 common factor and by Cm. A change of the channel's shape between slots is
 decided with the old equalizers in the slot in which it happens, and
 followed in the next slot while it stays within about +-0.5 dB of the mean
-in 256QAM and +-1.0 dB in 64QAM. A larger change of shape, such as a
-different module under test, needs a new training slot, which the engine
-starts at every enable.
+in 256QAM and +-1.0 dB in 64QAM. A somewhat larger change is followed over a
+few slots with wrong decisions meanwhile (in 256QAM a step of 1.2 dB on half
+the band over three). A larger change of shape, such as a different module
+under test, needs a new training slot, which the engine starts at every
+enable.
 
 The equalizer range of Q4.12 reaches -18 dB below the mean. A deeper notch
 saturates its equalizer, and the decisions on that subcarrier can be wrong.
