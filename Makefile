@@ -168,7 +168,7 @@ mutant-proofs:
 	  dir=$(PROOF_DIR)/$$name; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  missing=; \
-	  for tool in $(SBY) yosys yosys-smtbmc yices-smt2; do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	  for tool in $(SBY) yosys yosys-smtbmc z3; do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	  for file in $(PROOF_FILES)/$$name.sby $(PROOF_FILES)/$$name.patch; do test -f $$file || missing="$$missing $$file"; done; \
 	  if [ -n "$$missing" ]; then echo "FAIL proof $$name: not found:$$missing"; failed=1; continue; fi; \
 	  cp -r rtl $$dir/rtl; cp $(PROOF_FILES)/$$name.sby $$dir/; \
