@@ -17,14 +17,16 @@ set spare_mix {
 set ::spare_tie_fanout 8
 
 # clusters by region: units where changes land, with the flops' domains in
-# turn
+# turn, and the farthest that a cell of the region may lie from a cluster (um)
 set spare_regions {
-  arbiter {u_capture.u_arbiter/*} 2 clk
-  capture {u_capture.*} 4 clk
-  apb {u_regs.*} 6 {pclk clk}
-  fft_a {u_fft_a.u_control.*} 3 clk
-  fft_b {u_fft_b.u_control.*} 3 clk
+  arbiter {u_capture.u_arbiter/*} 2 clk 100
+  capture {u_capture.*} 4 clk 450
+  apb {u_regs.*} 6 {pclk clk} 250
+  fft_a {u_fft_a.u_control.*} 3 clk 300
+  fft_b {u_fft_b.u_control.*} 3 clk 300
 }
+set spare_reach_margin 60.0
+set spare_extra_clusters 3
 set spare_grid_pitch 440.0
 set spare_grid_clearance 150.0
 
@@ -259,8 +261,10 @@ proc spare_build {name x0 y0 lower_orient upper_orient domain} {
 
 # region centres, then a coarse grid over the rest of the core
 set targets {}
-foreach {region patterns count domains} $spare_regions {
+set region_points [dict create]
+foreach {region patterns count domains reach} $spare_regions {
   set points [spare_points $patterns]
+  dict set region_points $region $points
   if {[llength $points] < $count} {
     utl::error FLW 942 "spare region $region: [llength $points] cells for $count clusters"
   }
@@ -271,12 +275,19 @@ foreach {region patterns count domains} $spare_regions {
     incr index
   }
 }
+# The grid points are spread evenly over the core at the pitch or less, so
+# that no band along an edge, where the port buffers stand, is left a whole
+# pitch from the nearest row of clusters.
 set core [$block getCoreArea]
-set pitch [expr {round($spare_grid_pitch * $micron)}]
+set pitch [expr {$spare_grid_pitch * $micron}]
 set clearance [expr {$spare_grid_clearance * $micron}]
+set grid_columns [expr {int(ceil([$core dx] / $pitch))}]
+set grid_rows [expr {int(ceil([$core dy] / $pitch))}]
 set index 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+for {set row 0} {$row < $grid_rows} {incr row} {
+  set y [expr {[$core yMin] + round([$core dy] * ($row + 0.5) / $grid_rows)}]
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {[$core xMin] + round([$core dx] * ($column + 0.5) / $grid_columns)}]
     set near 0
     foreach target $targets {
       lassign $target name tx ty
@@ -288,6 +299,37 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
       lappend targets [list grid_$index $x $y clk]
       incr index
     }
+  }
+}
+
+# A region cell that is left farther than its reach, less a margin for the
+# placement still to come, from every target gets a cluster of its region
+# on the farthest such cell, a few at most.
+foreach {region patterns count domains reach} $spare_regions {
+  set limit [expr {($reach - $spare_reach_margin) * $micron}]
+  set index $count
+  for {set extra 0} {$extra < $spare_extra_clusters} {incr extra} {
+    set farthest ""
+    set farthest_distance $limit
+    foreach point [dict get $region_points $region] {
+      lassign $point x y
+      set nearest -1
+      foreach target $targets {
+        lassign $target name tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest_distance} {
+        set farthest $point
+        set farthest_distance $nearest
+      }
+    }
+    if {$farthest eq ""} break
+    set domain [lindex $domains [expr {$index % [llength $domains]}]]
+    lappend targets [list ${region}_$index {*}$farthest $domain]
+    incr index
   }
 }
 
