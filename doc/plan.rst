@@ -1165,13 +1165,18 @@ the flow, most where changes land, and on a coarse grid elsewhere:
      - ``clk``
      - 300 um
    * - grid
-     - a 440 um grid over the core, where no region cluster lies within
-       150 um
-     - 27
+     - 7 columns and 5 rows spread evenly over the core, at most 440 um
+       apart, where no region cluster lies within 150 um
+     - 30
      - ``clk``
      - 500 um, for every cell of the block
 
-Region clusters sit at centres found by k-means over the region's cells.
+Region clusters sit at centres found by k-means over the region's cells. A
+region cell that lies farther than its reach less 60 um from every centre
+and grid point then gets a cluster of its region of its own, on the farthest
+such cell first and at most three in a region, so that the reach holds after
+the placement that follows (on the base of run ``layout_12`` one more in the
+capture buffer and two more among the APB registers).
 Each cluster goes to the nearest two-row span, within 150 um, that no macro
 halo, the keep-out's blockage or another fixed cell takes, and is fixed
 there. Gate inputs and the flop's data input are tied low, at most eight
