@@ -502,7 +502,7 @@ Bench runs are named as in the testbench's run table, and cases as in
      - As F1.
      - as F1
    * - F9
-     - No drift of |u| or g over 210 symbols, P and Q within their widths at
+     - No drift of ``|u|`` or g over 210 symbols, P and Q within their widths at
        a saturated Ye, mixed orders, QPSK-only trusted points, DC and the
        training slot: no failing case found.
      - none

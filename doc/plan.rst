@@ -364,12 +364,12 @@ reference), and accumulates
 
 and the same terms of the trusted decisions alone in Pt and Qt, with their
 count Nt. A reference or QPSK decision is always trusted. A 16QAM, 64QAM or
-256QAM decision is trusted when |Ye.re| and |Ye.im| are both below T, half
+256QAM decision is trusted when ``|Ye.re|`` and ``|Ye.im|`` are both below T, half
 the largest level of the order: T = 1942 for 16QAM, 2212 for 64QAM and 2355
 for 256QAM. P and Pt are 38 bits signed and Q and Qt 34 bits unsigned, which
 holds 300 subcarriers at full scale. The solve takes Pt and Qt in place of P
 and Q when Nt is at least 16 and the trusted decisions find the factor off by
-2^-5 or more, that is when |Pt.re - Qt| or |Pt.im| is at least Qt >> 5.
+2^-5 or more, that is when ``|Pt.re - Qt|`` or ``|Pt.im|`` is at least Qt >> 5.
 
 P and Q compare the bins after the factor of the symbol before, Cm and E(j)
 with their decisions, so the solve measures only what is left of the common
@@ -408,9 +408,9 @@ takes are not zero:
     g  = G >> n (or G << -n if n < 0)
     s  = clamp(s' + k - j + 14 - n, 0, 31)
 
-conj(P) / |P| and Q / |P| are the phase and gain that map Ye to X. r is p
-turned by conj(u'), so u = u' conj(P) / |P| in Q2.14, normalized afresh at
-every solve, and g 2^-s = g' 2^-s' Q / |P| with g kept to 15 significant
+``conj(P) / |P|`` and ``Q / |P|`` are the phase and gain that map Ye to X. r is p
+turned by conj(u'), so ``u = u' conj(P) / |P|`` in Q2.14, normalized afresh at
+every solve, and ``g 2^-s = g' 2^-s' Q / |P|`` with g kept to 15 significant
 bits. F = u g 2^-s is then the factor of the symbol before times the
 correction, which maps a bin to constellation units. After enable or
 ``rst_n`` the factor before the first solve is the initial one. The three
@@ -418,7 +418,8 @@ divisions (u.re, u.im and d) take turns on one divider, 18 cycles each, and
 the four products of r and the product G take turns with the squares on one
 multiplier. One 38-bit register holds in turn |p.re| and |p.im|, the scaled
 p, r and the radicand of the square root, so the solve takes 122 cycles, and
-one more cycle ahead of it chooses the sums. The divisions read |r.re| and |r.im| from their own 16-bit registers,
+one more cycle ahead of it chooses the sums. The divisions read ``|r.re|``
+and ``|r.im|`` from their own 16-bit registers,
 loaded when r is formed, and q from Q, which holds through the solve because
 it changes only at a symbol start and in pass 1. The slot gain (gs, ss) is
 set to the factor's (g, s) after the solve of the first symbol of a slot, and
@@ -913,7 +914,10 @@ took out 2,690 registers. The placed standard cells now take 1,296,024 um2,
 1,363,213 um2 that 46% allows, and 45.7% routed (run ``layout_9``). The
 spare cells (see ECOs designed in) and the reset repeaters then brought the
 base to 1,319,528 um2 placed, 45.2% (the floorplan check of CI at commit
-b751149), and 45.85% routed (run ``layout_10``).
+b751149), and 45.85% routed (run ``layout_10``). The new pass 1 of the
+back-ends and the spare clusters spread over the core bring it to
+1,351,104 um2 placed, 45.8% (the floorplan check of CI at commit 7ec1df1),
+and 46.62% routed (run ``layout_12``), above the 46% target.
 
 .. code-block:: text
 
@@ -1190,12 +1194,14 @@ step moves a spare flop that lands on a leaf kept for ECO flops to a
 neighbouring leaf of the same parent with room, or to a copy of its driver,
 so that every kept leaf keeps its free slots.
 
-The base holds 45 clusters, 675 cells of 7,838 um2, 0.14% of the core.
+The base holds 51 clusters, 765 cells of 8,883 um2, 0.15% of the core.
 With the reset repeaters and the clock leaves that the spare flops bring,
-the base is 45.2% placed (the floorplan check) and 45.85% routed, and the
-revisions with ECO A, B and C are 45.86%, 45.88% and 45.88% routed (cells
-and macros over the core, run ``layout_10``), each below the 46% of the
-requirements. A cluster stands within 470 um of every cell of the block.
+the base is 45.8% placed (the floorplan check) and 46.62% routed, and the
+revisions with ECO A, B and C are 46.63%, 46.65% and 46.65% routed (cells
+and macros over the core, run ``layout_12``). The routed figures are above
+the 46% of the requirements, since the pass 1 of commit 1c0c491 added 4,325
+cells in synthesis. A cluster stands within 407 um of every cell of the
+block.
 
 The floorplan check of CI counts the clusters by region, checks the mix,
 the ties, the open outputs, that none lies in the keep-out or a macro halo,

@@ -192,6 +192,26 @@ the standard-cell area without fill.
      - 0
      - 1,354,310
      - `Release 1.2 <release_5.rst>`_
+   * - ``layout_11``
+     - GDS of four revisions with the new pass 1 and the twiddle mend;
+       recorded, SIGNOFF PASS on all four, floorplan check failed
+     - +0.162
+     - 0
+     - +0.094
+     - 677 on 376
+     - 0
+     - 1,402,312
+     - `Layout 11 <layout_11.rst>`_
+   * - ``layout_12``
+     - GDS of four revisions with the spare grid spread over the core;
+       recorded, SIGNOFF PASS on all four
+     - +0.458
+     - 0
+     - +0.064
+     - 261 on 152
+     - 0
+     - 1,398,988
+     - `Layout 12 <layout_12.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_).
