@@ -21,11 +21,13 @@ sign-off reads.
      - layout read
      - target
    * - ``base``
-     - the RTL of the area recovery, with spare cells for metal-only
-       changes and the reset release trees built against coupling (run
-       ``layout_10``); release 1.1 (commit 59ecd00, run ``release_4``) holds
-       the same RTL without spare cells, and release 1.0 (run ``release_3``)
-       the RTL before the area recovery
+     - the RTL with the back-ends' pass 1 on the equalized bins and the
+       twiddle macros on the free-running clock, with spare cells for
+       metal-only changes and the reset release trees built against
+       coupling (run ``layout_12``); release 1.2 (commit abe4a59, run
+       ``release_5``) holds the RTL before those two changes, release 1.1
+       (commit 59ecd00, run ``release_4``) that RTL without spare cells, and
+       release 1.0 (run ``release_3``) the RTL before the area recovery
      - ``build/yambio_evm/final``
      - ``make handoff-base``
    * - ``eco-a``

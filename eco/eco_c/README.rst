@@ -156,7 +156,10 @@ and every probe waited two cycles::
     near_full: symbol 26, burst of 8 after 4 idle cycles, split after 2 at 25 free samples taken from clk edge 173535, 1 waits
 
 The workload figure is 3,757 cycles (``path_cycles``), as on the ECO B copy,
-and the other runs took at most 18 cycles more than there. ``near_full``
+and the other runs took at most 18 cycles more than there. In ECO C's
+sign-off of run ``layout_12``, on the RTL with the new pass 1 of the
+back-ends, ``near_full`` took 186,165 cycles with the same waits in every
+burst, and the workload figure was 3,765 cycles. ``near_full``
 also passes in the four-state simulator with the same cycle count.
 
 The copies below were built with Verilator outside the repository and run
@@ -244,4 +247,4 @@ moved, and splices only the wiring of the changed nets into ECO B's DEF
 (``flow/scripts/eco_splice.py``), which also compares the clock and reset
 wiring with ECO B's and lists the masks that change. The resynthesized
 patched RTL is the reference of the sign-off's equivalence check. The run
-record ``layout_10`` gives the figures.
+record ``layout_12`` gives the figures of the current base.
