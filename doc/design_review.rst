@@ -391,7 +391,7 @@ Bench runs are named as in the testbench's run table, and cases as in
      - Pass 1 went from 325 to 324 cycles without a reason.
      - minor
      - The pipeline of pass 1 now ends at stage 12; the table says so.
-     - bench figure ``path_cycles`` 3,757
+     - bench figure ``path_cycles`` (3,765 in run ``layout_12``)
    * - S1
      - A spare flop on a leaf kept for ECO flops takes one of its free
        slots, and once ECO B's synchronizer stages join such a leaf it goes

@@ -1475,8 +1475,9 @@ such a burst is judged on the free space before that write. The outcomes at
 
 The readers wait for the writer only while the flag is set, which now covers
 eight more writes each time the ring fills. On the ECO C copy the workload
-run's path figure is 3,757 cycles (``make eco-c-function``), as on the ECO B
-copy, within the 4,000 of the window path budget (see Throughput).
+run's path figure is 3,765 cycles (ECO C's sign-off of run ``layout_12``), as
+on the ECO B copy, within the 4,000 of the window path budget (see
+Throughput).
 
 The patch and its testbench run ``near_full`` are in ``eco/eco_c/``. ``make
 eco-c-src`` applies the patches of ECO A, ECO B and ECO C in turn to a copy of
