@@ -334,11 +334,10 @@ factor F = ((u.re g) >> 14, (u.im g) >> 14) with shift s, and, with the slot
 gain (gs, ss), the accumulation factor Fa = ((u.re gs) >> 14, (u.im gs) >> 14)
 with shift ss. After enable or ``rst_n`` the factor is u = (16384, 0),
 g = ``GAIN_INIT.mantissa``, s = ``GAIN_INIT.shift``, and the slot gain equals
-(g, s). ``GAIN_INIT`` must give a factor between 1/64 and 8 times the one that
-the signal needs. The solve corrects the factor from the equalized bins,
-which a factor far below that range leaves at zero and one far above it
-saturates, so the first slot after enable then reads wrong, and from 16 times
-on the later slots as well. Applying a factor (f, s) to a bin Y gives
+(g, s). The factor is unmeasured until a solve takes its sums from reference
+subcarriers (see Pass 1), which sets it whatever ``GAIN_INIT`` holds, so
+``GAIN_INIT`` serves only to decide data that comes ahead of the first
+reference. Applying a factor (f, s) to a bin Y gives
 
     apply(Y, f, s).re = sat(rnd(Y.re f.re - Y.im f.im, s), 16)
     apply(Y, f, s).im = sat(rnd(Y.re f.im + Y.im f.re, s), 16)
@@ -352,11 +351,11 @@ step A:
 
 For a reference subcarrier X is the reference point.
 
-**Pass 1** reads every subcarrier of the range once. For each used subcarrier
-it forms Yd = apply(Y, Fd, s) with the decision factor of the symbol before
-(see Equalizer), equalizes it to Ye = apply(Yd, E(j), 12) with the
-subcarrier's equalizer, takes X as the slicer's decision on Ye (or the
-reference), and accumulates
+**Pass 1** reads every subcarrier of the range, once on a wide range and
+twice on a narrow one (see Narrow ranges). For each used subcarrier it forms
+Yd = apply(Y, Fd, s) with the current decision factor (see Equalizer),
+equalizes it to Ye = apply(Yd, E(j), 12) with the subcarrier's equalizer,
+takes X as the slicer's decision on Ye (or the reference), and accumulates
 
     P.re += Ye.re X.re + Ye.im X.im
     P.im += Ye.im X.re - Ye.re X.im
@@ -367,31 +366,106 @@ count Nt. A reference or QPSK decision is always trusted. A 16QAM, 64QAM or
 256QAM decision is trusted when ``|Ye.re|`` and ``|Ye.im|`` are both below T, half
 the largest level of the order: T = 1942 for 16QAM, 2212 for 64QAM and 2355
 for 256QAM. P and Pt are 38 bits signed and Q and Qt 34 bits unsigned, which
-holds 300 subcarriers at full scale. The solve takes Pt and Qt in place of P
-and Q when Nt is at least 16 and the trusted decisions find the factor off by
-2^-5 or more, that is when ``|Pt.re - Qt|`` or ``|Pt.im|`` is at least Qt >> 5.
+holds 300 subcarriers at full scale. The sums clear at the start of each pass.
 
-P and Q compare the bins after the factor of the symbol before, Cm and E(j)
-with their decisions, so the solve measures only what is left of the common
-gain and phase. Because E(j) has already removed the shape of the channel, a
-symbol that uses part of the band gets the same factor as one that uses all
-of it. The trusted points lie in the inner half of the constellation on both
-axes, where a wrong factor moves them less than a decision step. In 256QAM
-their decisions stay right, without noise, while the factor of the symbol
-before is between 14% too small and 20% too large, or within about 8 degrees
-of the symbol's phase. An equalizer held over the whole slot decides the
-outer 256QAM points right within 6.7% and 3.8 degrees of the slot's mean, so
-a step of common gain or phase between two symbols that such an equalizer
-decides (up to 14% and 7.6 degrees) still gives the symbol after the step its
-right factor. Without a step every decision is right and P and Q, which
-average over all of them, give the finer factor. A symbol with fewer than 16
-trusted decisions, such as 256QAM on one or two resource blocks, always takes
-P and Q, because a few inner points would give a noisy common phase, and a
-step on such a symbol is followed only as far as its decisions allow.
+While the factor is unmeasured, a reference subcarrier is measured on the bin
+as it is: Yd = apply(Y, (16384, 0), 14) = Y. Its terms go to Pt, Qt and Nt
+alone, and the terms of the data subcarriers, decided with Fd, go to P and Q
+alone. A reference subcarrier needs no decision, so its terms measure the
+factor exactly for any ``GAIN_INIT``, without the saturation or the zeros that
+a factor far from the right one would give Ye.
 
-**Solve.** The solve turns P and Q into a correction of the factor (u', g',
-s') of the symbol before. The factor is loaded only if the Q and P that it
-takes are not zero:
+The solve then takes, in this order of precedence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - sums
+     - composed with
+   * - unmeasured and Nt >= 1
+     - Pt, Qt; the factor is measured once it loads
+     - the unit factor u' = (16384, 0), g' = 16384, s' = 14
+   * - unmeasured and Nt = 0
+     - P, Q
+     - the factor before
+   * - first pass of a narrow range, no slot held yet, Nt >= 1, and the
+       trusted decisions find the factor off by 2^-4 or more
+     - Pt, Qt
+     - the factor before
+   * - Nt >= 16 and the trusted decisions find the factor off by 2^-5 or more
+     - Pt, Qt
+     - the factor before
+   * - otherwise
+     - P, Q
+     - the factor before
+
+The trusted decisions find the factor off by 2^-n or more when
+``|Pt.re - Qt|`` or ``|Pt.im|`` is at least Qt >> n.
+
+P and Q compare the bins after the decision factor, Cm and E(j) with their
+decisions, so the solve measures only what is left of the common gain and
+phase. Because E(j) has already removed the shape of the channel, a symbol
+that uses part of the band gets the same factor as one that uses all of it.
+The trusted points lie in the inner half of the constellation on both axes,
+where a wrong factor moves them less than a decision step. In 256QAM their
+decisions stay right, without noise, while the decision factor is between 14%
+too small and 20% too large, or within about 8 degrees of the symbol's phase.
+An equalizer held over the whole slot decides the outer 256QAM points right
+within 6.7% and 3.8 degrees of the slot's mean. On a wide range a step of
+common gain or phase between two symbols that such an equalizer decides (up
+to 14% and 7.6 degrees) therefore still gives the symbol after the step its
+right factor from the trusted decisions, and without a step every decision
+is right and P and Q, which average over all of them, give the finer factor.
+
+**Narrow ranges.** A range of up to eight resource blocks (``rb_count`` at
+most 8) is narrow. In 256QAM about a quarter of the points are trusted, so
+such a range has fewer than 16 trusted decisions, and a few inner points
+would give a noisy common phase. A step from the symbol before may also be
+larger than the outer points' margin, so that most decisions taken with the
+factor of the symbol before are wrong, and on a dozen points those wrong
+decisions can fit a wrong factor better than the right one. A narrow range
+therefore starts from a factor held over the slots rather than from the
+symbol before:
+
+#. The held solve loads the mean factor of the slot before into the factor,
+   or, in the first slot after an enable or ``rst_n``, the mean of the
+   symbols of the slot so far. The first symbol after an enable or ``rst_n``
+   has no mean and skips it.
+#. Pass 1 decides with the held factor, and its solve corrects it.
+#. Pass 1 runs again, deciding with the factor that the first pass solved,
+   and its solve gives the symbol's factor.
+
+A symbol that an equalizer held over the slot decides lies within the
+outer points' margins of the slot's mean, so where that mean moves little
+from one slot to the next, the first pass decides every point right and the
+second refines from right decisions. Within the first slot after an enable
+the mean of the symbols so far can still be off by a step, so the first pass
+there takes even a single trusted decision where it finds the factor 2^-4
+off (the third row of the table above). Later slots take the trusted pair
+only where at least 16 trusted decisions find the factor off, as a wide
+range does, because a held mean that is right is better served by every
+decision than by a few noisy inner points.
+
+Each back-end keeps the mean sums of two slots, the current one and the one
+held. After the last solve of each symbol of a narrow range, the factor
+(u, g, s) is added to the current sums: Su += u, component by component, and
+Sg += g at the shift sm of the first symbol added to them (g >> 1 where
+s = sm + 1, g << 1 where s = sm - 1). A symbol whose shift differs from sm by
+more than one, or a sixteenth symbol, is not added. When a symbol opens a
+slot and the current sums hold at least one symbol, they become the held sums
+and the current sums clear. Su is 20 bits signed and Sg 20 bits unsigned. The
+held solve is the solve below with P = (Su.re, -Su.im) and Q = Sg of the held
+sums, or of the current sums while none is held, composed with u' =
+(16384, 0), g' = 16384 and s' = sm, so that u = Su / |Su| and g 2^-s =
+Sg 2^(14 - sm) / |Su|, the mean phase and gain. It loads the factor as any
+solve does, forms Fd, and leaves the slot gain as it is. An enable or
+``rst_n`` clears both sums.
+
+**Solve.** The solve turns P and Q into a correction of the factor that it
+is composed with, (u', g', s'): the factor before (the one that decided the
+pass), or the unit factor of the table above or of the held solve. The factor
+is loaded only if the Q and P that it takes are not zero:
 
     k  = bitlen(max(|P.re|, |P.im|)) - 15
     p  = P >> k (or P << -k if k < 0), each component
@@ -411,9 +485,9 @@ takes are not zero:
 ``conj(P) / |P|`` and ``Q / |P|`` are the phase and gain that map Ye to X. r is p
 turned by conj(u'), so ``u = u' conj(P) / |P|`` in Q2.14, normalized afresh at
 every solve, and ``g 2^-s = g' 2^-s' Q / |P|`` with g kept to 15 significant
-bits. F = u g 2^-s is then the factor of the symbol before times the
-correction, which maps a bin to constellation units. After enable or
-``rst_n`` the factor before the first solve is the initial one. The three
+bits. F = u g 2^-s is then the factor before times the correction, which
+maps a bin to constellation units. After enable or ``rst_n`` the factor
+before the first solve is the initial one. The three
 divisions (u.re, u.im and d) take turns on one divider, 18 cycles each, and
 the four products of r and the product G take turns with the squares on one
 multiplier. One 38-bit register holds in turn |p.re| and |p.im|, the scaled
@@ -421,10 +495,12 @@ p, r and the radicand of the square root, so the solve takes 122 cycles, and
 one more cycle ahead of it chooses the sums. The divisions read ``|r.re|``
 and ``|r.im|`` from their own 16-bit registers,
 loaded when r is formed, and q from Q, which holds through the solve because
-it changes only at a symbol start and in pass 1. The slot gain (gs, ss) is
-set to the factor's (g, s) after the solve of the first symbol of a slot, and
-again after each solve that loads a factor until one has loaded in the slot.
-It is therefore the gain of the slot's first symbol that carried data.
+it changes only at the start of a pass, in a pass 1 and ahead of the held
+solve. The slot gain (gs, ss) is set to the factor's (g, s) after each solve
+of a pass 1 of the first symbol of a slot, and after each such solve that
+loads a factor until one has loaded in the slot. The held solve leaves it as
+it is. The slot gain is therefore the gain of the slot's first symbol that
+carried data, as its last pass 1 found it.
 
 **Pass 2** reads each subcarrier again, takes X as the slicer's decision on
 apply(apply(Y, Fd, s), E(j), 12) with the new decision factor (or the
@@ -537,10 +613,10 @@ coefficients to sum to exactly zero over every subcarrier, which no channel
 within the equalizer's range gives.
 
 Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
-again when Cm is loaded at the release (pass 1 waits for it), in place of F: pass 1 decides on apply(apply(Y, Fd', s), E(j), 12) with Fd'
-of the symbol before, and pass 2 on apply(apply(Y, Fd, s), E(j), 12). The
-slot gain, Za and the sums use F and Y, and the solve corrects F by what pass 1
-measured on the equalized bins. Cm cancels
+again when Cm is loaded at the release (the passes and the held solve wait
+for it), in place of F: each pass decides on apply(apply(Y, Fd, s), E(j), 12)
+with the Fd formed last. The slot gain, Za and the sums use F and Y, and the
+solve corrects F by what pass 1 measured on the equalized bins. Cm cancels
 the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
 below the slot's mean (Za is scaled by one gain for the whole slot) does not
 scale the next slot's decisions, and E(j) corrects only the shape of the
@@ -741,13 +817,35 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - pass 1 over 300 subcarriers with the equalizer, and pipeline ending
        at stage 12
      - 324
-   * - choice of sums and factor solve, three divisions on one divider
-     - 123
+   * - choice of sums, factor solve (three divisions on one divider) and
+       formation of Fd
+     - 130
    * - pass 2 at two cycles a subcarrier, one equalizer read a pair, and
        pipeline
      - 770
    * - total, against 4,000 required and 4,103 available
-     - 3,905
+     - 3,912
+
+A narrow range runs the held solve and pass 1 twice on at most 96
+subcarriers, and stays well inside the budget of the wide one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window path, one symbol of eight resource blocks
+     - cycles
+   * - load and FFT, as above
+     - 2,688
+   * - held solve: loading of the mean sums, solve and formation of Fd
+     - 130
+   * - two passes 1 over 96 subcarriers, with pipeline
+     - 240
+   * - two choices of sums, solves and formations of Fd
+     - 260
+   * - pass 2 over 96 subcarriers, with pipeline
+     - 260
+   * - total
+     - 3,578
 
 .. list-table::
    :header-rows: 1
