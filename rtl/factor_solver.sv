@@ -5,11 +5,19 @@ module factor_solver (
   input  logic [14:0]        init_gain,
   input  logic [4:0]         init_shift,
   input  logic               start,
+  input  logic               unit_base,
+  input  logic [4:0]         unit_shift,
+  input  logic               keep_slot_gain,
   input  logic               slot_first,
   input  logic signed [37:0] p_re,
   input  logic signed [37:0] p_im,
   input  logic [33:0]        q,
   output logic               done,
+  output logic               loaded,
+  output logic signed [15:0] u_re,
+  output logic signed [15:0] u_im,
+  output logic [14:0]        gain,
+  output logic [4:0]         shift,
   output logic signed [15:0] f_re,
   output logic signed [15:0] f_im,
   output logic [4:0]         f_shift,
@@ -35,15 +43,14 @@ module factor_solver (
   state_t state;
   logic [3:0] step;
 
-  // factor and slot gain
-  logic signed [15:0] u_re;
-  logic signed [15:0] u_im;
-  logic [14:0]        gain;
-  logic [4:0]         shift;
+  // slot gain, and the factor that a solve is composed with
   logic [14:0]        slot_gain;
   logic [4:0]         slot_shift;
   logic               slot_loaded;
-  logic               loaded;
+  logic signed [15:0] base_u_re;
+  logic signed [15:0] base_u_im;
+  logic [14:0]        base_gain;
+  logic [4:0]         base_shift;
 
   // normalization, with |P.re| | |P.im|, the scaled P, the radicand |r|^2 and
   // then the gain product in one register
@@ -116,7 +123,13 @@ module factor_solver (
 
   // s = s' + k - j + 14 - n, clamped when the gain loads
   assign gain_exponent = 7'(gain_length) - 7'sd15;
-  assign shift_total   = shift_raw + $signed({3'b000, shift}) - 8'(gain_exponent);
+  assign shift_total   = shift_raw + $signed({3'b000, base_shift}) - 8'(gain_exponent);
+
+  // the unit factor leaves a bin as it is
+  assign base_u_re  = unit_base ? 16'sd16384 : u_re;
+  assign base_u_im  = unit_base ? 16'sd0 : u_im;
+  assign base_gain  = unit_base ? 15'h4000 : gain;
+  assign base_shift = unit_base ? unit_shift : shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,11 +254,13 @@ module factor_solver (
 
         // the slot keeps the gain of its first symbol that loaded a factor
         SLOT_GAIN: begin
-          if (slot_first || !slot_loaded) begin
+          if (!keep_slot_gain && (slot_first || !slot_loaded)) begin
             slot_gain  <= gain;
             slot_shift <= shift;
           end
-          slot_loaded <= slot_first ? loaded : (slot_loaded | loaded);
+          if (!keep_slot_gain) begin
+            slot_loaded <= slot_first ? loaded : (slot_loaded | loaded);
+          end
           step        <= '0;
           state       <= PRODUCT;
         end
@@ -287,19 +302,19 @@ module factor_solver (
         unique case (step)
           4'd0: begin
             product_a <= 17'(scaled_re);
-            product_b <= 17'(u_re);
+            product_b <= 17'(base_u_re);
           end
           4'd1: begin
             product_a <= 17'(scaled_im);
-            product_b <= 17'(u_im);
+            product_b <= 17'(base_u_im);
           end
           4'd2: begin
             product_a <= 17'(scaled_im);
-            product_b <= 17'(u_re);
+            product_b <= 17'(base_u_re);
           end
           4'd3: begin
             product_a <= 17'(scaled_re);
-            product_b <= 17'(u_im);
+            product_b <= 17'(base_u_im);
           end
           4'd4: begin
             product_a <= rotated_re;
@@ -313,7 +328,7 @@ module factor_solver (
       end
       DIVIDE: begin
         product_a <= 17'(quotient);
-        product_b <= 17'(gain);
+        product_b <= 17'(base_gain);
       end
       PRODUCT: begin
         product_a <= 17'(step[0] ? u_im : u_re);

@@ -42,6 +42,8 @@ module window_backend #(
     IDLE,
     DESCRIPTOR_WAIT,
     SUMS_WAIT,
+    HELD,
+    HELD_SOLVE,
     PASS1,
     CHOOSE,
     SOLVE,
@@ -85,6 +87,10 @@ module window_backend #(
   logic [3:0] slot_count;
   logic       start_symbol;
   logic [4:0] rb_limit;
+  logic       narrow;
+  logic       first_round;
+  logic       held_phase;
+  logic       unmeasured;
 
   // issue
   logic       issue_start;
@@ -145,6 +151,14 @@ module window_backend #(
   logic               solver_init;
   logic               solver_start;
   logic               solver_done;
+  logic               solver_loaded;
+  logic               unit_base;
+  logic [4:0]         unit_shift;
+  logic               keep_slot_gain;
+  logic signed [15:0] factor_u_re;
+  logic signed [15:0] factor_u_im;
+  logic [14:0]        factor_gain;
+  logic [4:0]         factor_step_shift;
   logic signed [15:0] f_re;
   logic signed [15:0] f_im;
   logic [4:0]         f_shift;
@@ -163,8 +177,29 @@ module window_backend #(
   logic signed [38:0] trusted_gap;
   logic signed [38:0] trusted_imag;
   logic signed [38:0] trusted_bound;
+  logic signed [38:0] trusted_bound_wide;
   logic               trusted_near;
+  logic               trusted_near_wide;
   logic               take_trusted;
+  logic               reference_sums;
+
+  // mean factor of the current slot and of the slot held
+  logic signed [19:0] current_u_re;
+  logic signed [19:0] current_u_im;
+  logic [19:0]        current_gain;
+  logic [4:0]         current_shift;
+  logic [3:0]         current_count;
+  logic signed [19:0] held_u_re;
+  logic signed [19:0] held_u_im;
+  logic [19:0]        held_gain;
+  logic [4:0]         held_shift;
+  logic               held_valid;
+  logic signed [19:0] mean_u_re;
+  logic signed [19:0] mean_u_im;
+  logic [19:0]        mean_gain;
+  logic [4:0]         mean_shift;
+  logic signed [5:0]  mean_step;
+  logic               mean_add;
 
   // sums macros
   logic               owner;
@@ -186,6 +221,7 @@ module window_backend #(
   logic [63:0]        next_sums1;
 
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
+  assign narrow       = rb_limit <= 5'd8;
   assign start_symbol = engine_on && bins_ready && dsc_avail
                         && (state == IDLE || state == DESCRIPTOR_WAIT);
   assign pipe_busy    = bin_rd || (valid != '0) || mem_ce0 || mem_ce1;
@@ -216,6 +252,11 @@ module window_backend #(
       equalizer_valid <= 1'b0;
       forming        <= 1'b0;
       factor_count   <= '0;
+      first_round    <= 1'b0;
+      held_phase     <= 1'b0;
+      unit_base      <= 1'b0;
+      unit_shift     <= '0;
+      keep_slot_gain <= 1'b0;
     end else if (!engine_on) begin
       state        <= IDLE;
       fresh        <= 1'b1;
@@ -232,6 +273,10 @@ module window_backend #(
       slot_pending <= 1'b0;
       equalizer_valid <= 1'b0;
       forming      <= 1'b0;
+      first_round  <= 1'b0;
+      held_phase   <= 1'b0;
+      unit_base    <= 1'b0;
+      keep_slot_gain <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
       solver_start <= 1'b0;
@@ -294,9 +339,31 @@ module window_backend #(
         // the reduction still holds the slot before, and its equalizers
         SUMS_WAIT: begin
           if (!slot_pending && !forming) begin
-            owner       <= 1'b1;
-            issue_start <= 1'b1;
-            state       <= PASS1;
+            if (narrow && (held_valid || current_count != '0)) begin
+              state <= HELD;
+            end else begin
+              owner       <= 1'b1;
+              issue_start <= 1'b1;
+              first_round <= narrow;
+              state       <= PASS1;
+            end
+          end
+        end
+
+        // a narrow range starts from the mean factor, with P and Q loaded
+        // from its sums in this cycle
+        HELD: begin
+          solver_start   <= 1'b1;
+          unit_base      <= 1'b1;
+          unit_shift     <= mean_shift;
+          keep_slot_gain <= 1'b1;
+          held_phase     <= 1'b1;
+          state          <= HELD_SOLVE;
+        end
+
+        HELD_SOLVE: begin
+          if (solver_done) begin
+            state <= FACTOR;
           end
         end
 
@@ -307,8 +374,11 @@ module window_backend #(
         end
 
         CHOOSE: begin
-          solver_start <= 1'b1;
-          state        <= SOLVE;
+          solver_start   <= 1'b1;
+          unit_base      <= reference_sums;
+          unit_shift     <= 5'd14;
+          keep_slot_gain <= 1'b0;
+          state          <= SOLVE;
         end
 
         SOLVE: begin
@@ -319,9 +389,19 @@ module window_backend #(
 
         FACTOR: begin
           if (forming && factor_count == 3'd6) begin
-            second_pass <= 1'b1;
             issue_start <= 1'b1;
-            state       <= PASS2;
+            if (held_phase) begin
+              held_phase  <= 1'b0;
+              owner       <= 1'b1;
+              first_round <= 1'b1;
+              state       <= PASS1;
+            end else if (first_round) begin
+              first_round <= 1'b0;
+              state       <= PASS1;
+            end else begin
+              second_pass <= 1'b1;
+              state       <= PASS2;
+            end
           end
         end
 
@@ -354,6 +434,71 @@ module window_backend #(
       endcase
     end
   end
+
+  // the factor is unmeasured until a solve of reference sums loads it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unmeasured <= 1'b1;
+    end else if (!engine_on) begin
+      unmeasured <= 1'b1;
+    end else if (state == SOLVE && solver_done && unit_base && solver_loaded) begin
+      unmeasured <= 1'b0;
+    end
+  end
+
+  // the factor after the last solve of each symbol of a narrow range joins
+  // the current slot's sums, with its gain at the shift of the first one.
+  // the sums of a slot become the held ones when the next slot opens.
+  assign mean_step = $signed({1'b0, factor_step_shift}) - $signed({1'b0, current_shift});
+  assign mean_add  = state == FACTOR && forming && factor_count == 3'd6 && !held_phase
+                     && !first_round && narrow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_u_re  <= '0;
+      current_u_im  <= '0;
+      current_gain  <= '0;
+      current_shift <= '0;
+      current_count <= '0;
+      held_u_re     <= '0;
+      held_u_im     <= '0;
+      held_gain     <= '0;
+      held_shift    <= '0;
+      held_valid    <= 1'b0;
+    end else if (!engine_on) begin
+      current_count <= '0;
+      held_valid    <= 1'b0;
+    end else if (start_symbol && (dsc_first || previous_closed) && current_count != '0) begin
+      held_u_re     <= current_u_re;
+      held_u_im     <= current_u_im;
+      held_gain     <= current_gain;
+      held_shift    <= current_shift;
+      held_valid    <= 1'b1;
+      current_count <= '0;
+    end else if (mean_add && current_count == '0) begin
+      current_u_re  <= 20'(factor_u_re);
+      current_u_im  <= 20'(factor_u_im);
+      current_gain  <= 20'(factor_gain);
+      current_shift <= factor_step_shift;
+      current_count <= 4'd1;
+    end else if (mean_add && current_count != 4'd15 && mean_step >= -6'sd1 && mean_step <= 6'sd1) begin
+      current_u_re  <= current_u_re + 20'(factor_u_re);
+      current_u_im  <= current_u_im + 20'(factor_u_im);
+      if (mean_step == 6'sd1) begin
+        current_gain <= current_gain + 20'(factor_gain >> 1);
+      end else if (mean_step == -6'sd1) begin
+        current_gain <= current_gain + {4'd0, factor_gain, 1'b0};
+      end else begin
+        current_gain <= current_gain + 20'(factor_gain);
+      end
+      current_count <= current_count + 4'd1;
+    end
+  end
+
+  assign mean_u_re  = held_valid ? held_u_re : current_u_re;
+  assign mean_u_im  = held_valid ? held_u_im : current_u_im;
+  assign mean_gain  = held_valid ? held_gain : current_gain;
+  assign mean_shift = held_valid ? held_shift : current_shift;
 
   // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
   // cycles, the odd subcarrier three cycles after the even one. the issued
@@ -449,7 +594,8 @@ module window_backend #(
   end
 
   // bins, and 1.0 in Q.12 that passes F through the first multiplier
-  assign factor_token = (state == SOLVE && solver_done) || (sums_release && equalizer_set);
+  assign factor_token = ((state == SOLVE || state == HELD_SOLVE) && solver_done)
+                        || (sums_release && equalizer_set);
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
@@ -472,6 +618,10 @@ module window_backend #(
       factor_re    <= fa_re;
       factor_im    <= fa_im;
       factor_shift <= fa_shift;
+    end else if (!second_pass && unmeasured && tag[2].reference) begin
+      factor_re    <= 16'sd16384;
+      factor_im    <= '0;
+      factor_shift <= 5'd14;
     end else begin
       factor_re    <= decision_re;
       factor_im    <= decision_im;
@@ -589,7 +739,7 @@ module window_backend #(
   end
 
   always_ff @(posedge clk) begin
-    trusted[X_STAGE] <= trust || tag[ZE_STAGE].reference;
+    trusted[X_STAGE] <= unmeasured ? tag[ZE_STAGE].reference : trust || tag[ZE_STAGE].reference;
     for (int i = X_STAGE + 1; i <= CROSS_STAGE; i++) begin
       trusted[i] <= trusted[i-1];
     end
@@ -625,7 +775,19 @@ module window_backend #(
   assign trusted_bound = $signed({10'd0, trusted_q[33:5]});
   assign trusted_near  = (trusted_gap > -trusted_bound) && (trusted_gap < trusted_bound)
                          && (trusted_imag > -trusted_bound) && (trusted_imag < trusted_bound);
-  assign take_trusted  = state == CHOOSE && trusted_count >= 9'd16 && !trusted_near;
+  assign trusted_bound_wide = $signed({9'd0, trusted_q[33:4]});
+  assign trusted_near_wide  = (trusted_gap > -trusted_bound_wide) && (trusted_gap < trusted_bound_wide)
+                              && (trusted_imag > -trusted_bound_wide) && (trusted_imag < trusted_bound_wide);
+
+  // while unmeasured the references alone, composed with the unit factor.
+  // the first pass of a narrow range in the first slot takes even one
+  // trusted decision that finds the factor 2^-4 off
+  assign reference_sums = unmeasured && trusted_count != '0;
+  assign take_trusted   = state == CHOOSE
+                          && (reference_sums
+                              || (!unmeasured && first_round && !held_valid && trusted_count != '0
+                                  && !trusted_near_wide)
+                              || (!unmeasured && trusted_count >= 9'd16 && !trusted_near));
 
   // pass 1 sums
   always_ff @(posedge clk or negedge rst_n) begin
@@ -637,7 +799,7 @@ module window_backend #(
       trusted_im    <= '0;
       trusted_q     <= '0;
       trusted_count <= '0;
-    end else if (start_symbol) begin
+    end else if (start_symbol || (issue_start && state == PASS1)) begin
       p_re          <= '0;
       p_im          <= '0;
       q_sum         <= '0;
@@ -645,12 +807,17 @@ module window_backend #(
       trusted_im    <= '0;
       trusted_q     <= '0;
       trusted_count <= '0;
+    end else if (state == HELD) begin
+      p_re  <= 38'(mean_u_re);
+      p_im  <= -38'(mean_u_im);
+      q_sum <= 34'(mean_gain);
     end else if (take_trusted) begin
       p_re  <= trusted_re;
       p_im  <= trusted_im;
       q_sum <= trusted_q;
     end else if (!second_pass) begin
-      if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used) begin
+      if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used
+          && !(unmeasured && tag[CROSS_STAGE].reference)) begin
         p_re <= p_re + 38'(correlator_re);
         p_im <= p_im + 38'(correlator_im);
       end
@@ -659,7 +826,8 @@ module window_backend #(
         trusted_im    <= trusted_im + 38'(correlator_im);
         trusted_count <= trusted_count + 9'd1;
       end
-      if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used) begin
+      if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used
+          && !(unmeasured && tag[SQUARE_STAGE].reference)) begin
         q_sum <= q_sum + 34'(x_power);
       end
       if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used && trusted[SQUARE_STAGE]) begin
@@ -675,11 +843,19 @@ module window_backend #(
     .init_gain  (cfg_gain_mantissa),
     .init_shift (cfg_gain_shift),
     .start      (solver_start),
+    .unit_base  (unit_base),
+    .unit_shift (unit_shift),
+    .keep_slot_gain (keep_slot_gain),
     .slot_first (symbol_first),
     .p_re       (p_re),
     .p_im       (p_im),
     .q          (q_sum),
     .done       (solver_done),
+    .loaded     (solver_loaded),
+    .u_re       (factor_u_re),
+    .u_im       (factor_u_im),
+    .gain       (factor_gain),
+    .shift      (factor_step_shift),
     .f_re       (f_re),
     .f_im       (f_im),
     .f_shift    (f_shift),
