@@ -81,6 +81,7 @@
       "+test=reset_both",
       "+test=registers",
       "+test=cases",
+      "+test=steps",
       "+test=sync"
     ]
   },

@@ -370,16 +370,15 @@ def dropped_preroll(cp):
 
 
 FLOORED_RB = 0
-FLOORED_HELPER_RB = 10
 FLOORED_REFERENCE_RB = 21
 
-# bins 0, 128 and 256 of a period-4 waveform come out of the FFT exactly, and no factor loads
-# because the reference bin cancels P of the trusted decisions. Subcarrier 0 then sums
-# (2524, 0) against a 16QAM point, beyond the trusted bound, and (612, 0) against a 256QAM
-# point, which leaves D = 2 after the floors.
+# The waveform is constant, so the FFT gives bin 0 alone and without rounding. The reference
+# block lies on zero bins. While the back-end is unmeasured, pass 1 takes the references alone,
+# so both symbols find P = 0 and no factor loads. Subcarrier 0 then sums (2524, 0) against a
+# 16QAM point and (612, 0) against a 256QAM point, which leaves D = 2 after the floors.
 FLOORED_SYMBOLS = [
-    ({0: (2524, 0), 128: (362, 0), 256: (-79, 0)}, {FLOORED_RB: 2, FLOORED_HELPER_RB: 3}),
-    ({0: (612, 0), 128: (145, 0), 256: (-98, 0)}, {FLOORED_RB: 4, FLOORED_HELPER_RB: 3}),
+    ({0: (2524, 0)}, {FLOORED_RB: 2}),
+    ({0: (612, 0)}, {FLOORED_RB: 4}),
 ]
 
 
@@ -407,22 +406,22 @@ def floored_d2(rng):
     return config, plans, case
 
 
-INVERTED_REFERENCE_RB = 21
 INVERTED_DATA_RB = 10
-INVERTED_BLOCKS = (0, 1, 2, 3, 4, 5, INVERTED_DATA_RB)
+INVERTED_REFERENCE_BLOCKS = (21, 22, 23)
 
 # Fd.re 6 above the bottom of its range, and a 64QAM point sliced 0.7 short of a threshold that
-# Fd.re = -32,768 meets exactly. At the reset gain, pass 1 of symbol 0 decides the bins as they
-# are, every one at the inner level and trusted. The reference bin lies opposite its points and
-# the bins make P exactly -2^25, so the solve keeps the top 15 bits of Q. One reference block and
-# seven 64QAM blocks give Q = 268,386,816, whose top 15 bits are 32,762, so F = Fd = (-32762, 0)
-# with a shift of 12. Pass 2 slices (474, 474) to -3791.3 per axis, short of the threshold
-# 3792 = 474 x 8. Bins 0 and 128 trim P, and the axes of bins 0 and 256 differ so that
-# P_im = 896 normalizes to 0. Symbol 1 decides bin 128 at level 5, so its residual depends on the
-# decision of symbol 0.
+# Fd.re = -32,768 meets exactly. Bins 128 and 256 of a waveform that repeats every four samples
+# come out of the FFT exactly. Symbol 0 is the first measured symbol after the enable, so pass 1
+# takes the three reference blocks alone, at the unit factor. Bin 256 lies opposite its points and
+# the other reference bins are zero, so P = -2 x 2896 x 6517 is real, and Q = 36 x 2 x 2896^2 has
+# 18,428 in its top 15 bits. One or two reference blocks would need a bin beyond the input range
+# for this F. The solve gives F = Fd = (-32762, 0) with a shift of 11, and pass 2 slices (237, 237)
+# to -3791.3 per axis, short of the threshold 3792 = 237 x 16. In symbol 1 the reference bins are
+# zero and bin 128 is beyond the trusted bound, so the trusted decisions find P = 0 and the factor
+# stays. Symbol 1 decides bin 128 at level 5, so its residual depends on the decision of symbol 0.
 INVERTED_SYMBOLS = [
-    {0: (42, 48), 128: (474, 474), 256: (-5906, -5907)},
-    {0: (42, 48), 128: (281, 281), 256: (-5906, -5907)},
+    {128: (237, 237), 256: (-6517, -6517)},
+    {128: (198, 198)},
 ]
 
 
@@ -432,17 +431,17 @@ def inverted_p25(rng):
                           gain_mantissa=0x4000, gain_shift=14)
     samples = dropped_preroll(config.cp_normal)
 
-    # an empty training slot, so that the 64QAM blocks reach the sums of the next slot
+    # an empty training slot, so that the 64QAM block reaches the sums of the next slot
     plans = [SymbolPlan(codes=[0] * 25, long=True, number=0, first=True, last=True)]
     words = exact_symbol(INVERTED_SYMBOLS[0], config.cp_long)
     samples += [(3, words[0])] + [(0, word) for word in words[1:]]
+    signs = {rb: 0 for rb in INVERTED_REFERENCE_BLOCKS}
     for number, bins in enumerate(INVERTED_SYMBOLS):
-        row = [3 if rb in INVERTED_BLOCKS else 0 for rb in range(25)]
-        row[INVERTED_REFERENCE_RB] = 5
+        row = [5 if rb in signs else 3 if rb == INVERTED_DATA_RB else 0 for rb in range(25)]
         long = number == 0
         plans.append(SymbolPlan(codes=row, long=long, number=number, first=number == 0,
                                 last=number == len(INVERTED_SYMBOLS) - 1,
-                                reference_signs={INVERTED_REFERENCE_RB: 0}))
+                                reference_signs=signs))
         words = exact_symbol(bins, config.cp_long if long else config.cp_normal)
         samples += [(3 if long else 1, words[0])] + [(0, word) for word in words[1:]]
     samples += silence(64)
@@ -510,8 +509,9 @@ SENT_SLOTS = 3
 
 
 def sent_carrier(**settings):
-    return nr_carrier(first_sc=LTE_FIRST_SC, rb_count=25, level=SENT_LEVEL,
-                      channel=cmath.exp(1j * SENT_PHASE), **settings)
+    settings.setdefault("first_sc", LTE_FIRST_SC)
+    settings.setdefault("rb_count", 25)
+    return nr_carrier(level=SENT_LEVEL, channel=cmath.exp(1j * SENT_PHASE), **settings)
 
 
 PARTIAL_SYMBOL = 5
@@ -548,20 +548,76 @@ def partial_band_256(rng):
 GAIN_STEP = 0.05
 
 
+def stepped_slots(rng, rb_count, steps):
+    # seven symbols of each slot take the first step and seven the second, in an order drawn
+    # per slot
+    rows = [[5] * rb_count] + [[4] * rb_count] * 13
+    plans = []
+    for _ in range(SENT_SLOTS):
+        slot_plan = slot_plans(rows)
+        order = rng.permutation([0] * 7 + [1] * 7)
+        for plan, index in zip(slot_plan, order):
+            plan.amplitude = steps[index]
+        plans += slot_plan
+    return plans
+
+
 def gain_step_256(rng):
-    # seven symbols of each slot 5% high and seven 5% low, in an order drawn per slot
+    carrier = sent_carrier()
+    plans = stepped_slots(rng, 25, (1 + GAIN_STEP, 1 - GAIN_STEP))
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+# one to four resource blocks clear of bin 0, which leave a symbol few points for its common
+# factor
+STEP_FIRST_SC = 100
+PHASE_STEP = 3.0
+
+
+def phase_step_2rb(rng):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=2)
+    plans = stepped_slots(rng, 2, (phasor(1.0, PHASE_STEP), phasor(1.0, -PHASE_STEP)))
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+def narrow_gain_step(rng, rb_count):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=rb_count)
+    plans = stepped_slots(rng, rb_count, (1 + GAIN_STEP, 1 - GAIN_STEP))
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+def gain_step_1rb(rng):
+    return narrow_gain_step(rng, 1)
+
+
+def gain_step_4rb(rng):
+    return narrow_gain_step(rng, 4)
+
+
+def high_gain_init(rng, times):
     carrier = sent_carrier()
     rows = [[5] * 25] + [[4] * 25] * 13
     plans = []
     for _ in range(SENT_SLOTS):
-        slot_plan = slot_plans(rows)
-        levels = rng.permutation([1 + GAIN_STEP] * 7 + [1 - GAIN_STEP] * 7)
-        for plan, level in zip(slot_plan, levels):
-            plan.amplitude = float(level)
-        plans += slot_plan
-    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
-    noise = ofdm.noise_for_evm(0.005, carrier.level)
+        plans += slot_plans(rows)
+    gain = (SENT_GAIN[0], SENT_GAIN[1] - int(math.log2(times)))
+    config = nominal_config(carrier, SENT_OFFSETS, gain=gain)
+    noise = ofdm.noise_for_evm(0.01, carrier.level)
     return config, carrier, plans, noise, 64
+
+
+def gain_init_16(rng):
+    return high_gain_init(rng, 16)
+
+
+def gain_init_64(rng):
+    return high_gain_init(rng, 64)
 
 
 CASES = [
@@ -584,6 +640,11 @@ CASES = [
     ("inverted_p25", inverted_p25, 116),
     ("partial_band_256", partial_band_256, 117),
     ("gain_step_256", gain_step_256, 118),
+    ("phase_step_2rb", phase_step_2rb, 119),
+    ("gain_step_1rb", gain_step_1rb, 120),
+    ("gain_step_4rb", gain_step_4rb, 121),
+    ("gain_init_16", gain_init_16, 122),
+    ("gain_init_64", gain_init_64, 123),
 ]
 
 
@@ -640,13 +701,15 @@ def mean_equalizer(record):
 
 # EVM of the points sent
 
-SENT_EVM_CASES = ("partial_band_256", "gain_step_256")
+SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
+                  "gain_step_4rb", "gain_init_16", "gain_init_64")
 
 
 def known_channel(carrier, plan, j):
     gain = (carrier.subcarrier_gains.get(j, 1.0) * plan.rb_gains.get(j // 12, 1.0)
             * plan.subcarrier_gains.get(j, 1.0))
-    return carrier.channel * plan.amplitude * gain
+    # a symbol's own turn is common phase error, which the fit removes
+    return carrier.channel * abs(plan.amplitude) * gain
 
 
 def window_bins(built, number, late, fixed_point):
@@ -790,9 +853,10 @@ repository root with::
 The run is deterministic, because every case draws from its own fixed seed.
 The expected results hold for ``WORD_WIDTH`` @WIDTH@.
 
-Every case folder holds four files for the testbench, and two cases a fifth,
-each of them plain hex readable by ``$readmemh``, one value a line. The first
-line is the number of entries that follow, in the same digit width.
+Every case folder holds four files for the testbench, and the cases measured
+against the points sent a fifth, each of them plain hex readable by
+``$readmemh``, one value a line. The first line is the number of entries that
+follow, in the same digit width.
 
 .. list-table::
    :header-rows: 1
@@ -809,8 +873,8 @@ line is the number of entries that follow, in the same digit width.
    * - ``expected.hex``
      - ``{3'b000, last, data[31:0]}``, every result word of the case in order
    * - ``sent_evm.hex``
-     - ``{3'b000, last, data[31:0]}``, the EVM of the points sent (see below),
-       in ``partial_band_256`` and ``gain_step_256``
+     - ``{3'b000, last, data[31:0]}``, the EVM of the points sent (see
+       EVM of the points sent)
 
 ``twiddle.hex`` holds the 128 ``TWIDDLE_DATA`` writes that follow
 ``TWIDDLE_ADDR`` = 0 and is shared by all cases. Summary 1 bits [5:3] are
@@ -894,10 +958,11 @@ set and the symbol count in bits [11:8] stops at 15.
 
 ``floored_d2`` is built from exact bins. A slot of one symbol without a used
 subcarrier comes first, so that the second slot is decided with the unit
-equalizer and Cm = 1 and its data reaches the sums. The waveform repeats every
-four samples, so only bins 0, 128 and 256 are nonzero and the FFT computes them
-without rounding. The reference bin cancels P in both symbols of the second
-slot, no factor is loaded and Za equals the bin. Subcarrier 0 sums (2524, 0)
+equalizer and Cm = 1 and its data reaches the sums. The waveform is constant,
+so bin 0 is the only nonzero bin and the FFT computes it without rounding. The
+reference block of the second slot lies on zero bins, and while the factor is
+unmeasured pass 1 takes the references alone, so P = 0 in both symbols, no
+factor is loaded and Za equals the bin. Subcarrier 0 sums (2524, 0)
 against the 16QAM point (1295, 1295) and (612, 0) against the 256QAM point
 (314, 314). The exact D is 0, and the floored sums leave D = {floored_d}, so
 the normalizer of the reduction meets a numerator whose leading one is in its
@@ -912,14 +977,15 @@ and skips the factor solve, finishes the symbol first and takes the next
 symbol start before window A does.
 
 ``inverted_p25`` is built from exact bins in the same way, with an empty slot
-first. In symbol 0 of the second slot the reference bin on subcarrier 256 lies
-opposite its points, so P is real and exactly -2^25, and Q = {inverted_q}
-has {inverted_q_norm} in its top 15 bits. The solve gives F = {inverted_factor}
+first. Symbol 0 of the second slot is the first with references, so its solve
+takes the three reference blocks alone, measured on the bins as they are. The
+reference bin on subcarrier 256 lies opposite its points, so P is real, and
+Q = {inverted_q} has {inverted_q_norm} in its top 15 bits. The solve gives F = {inverted_factor}
 with a shift of {inverted_shift}, and Fd equals F because Cm = 1. Pass 2 then
 slices the 64QAM point on subcarrier 128 to {inverted_slice}, one below the
 threshold of 3792 that a factor of -32,768 would meet exactly, and decides it
-at level 5. Symbol 1 puts the subcarrier on the level-5 point, so its trace
-word and the slot code depend on that one decision.
+at level 5. Symbol 1 puts the subcarrier near the level-5 point and loads no
+factor, so its trace word and the slot code depend on that one decision.
 
 Equalizer cases
 ---------------
@@ -986,29 +1052,54 @@ it lies 1.5 dB above the mean. The unit equalizer would decide it wrongly.
 EVM of the points sent
 ----------------------
 
-``partial_band_256`` and ``gain_step_256`` are measured a second way, from
-the points sent rather than from the engine's decisions. Both run at
-15.36 Msps with ``CONFIG`` 0x19908708 (window offsets 8 and 28, long 8 and
-36, 25 resource blocks), ``FIRST_SC`` 362, the reset ``CP_LENGTH`` and
-``GAIN_INIT`` 0x96400, which maps bins at 0.08 of full scale to the unit 4096
-at ``WORD_WIDTH`` 14. DC skip is off, so subcarrier 150 lies on bin 0.
+The cases of the table below are measured a second way, from the points
+sent rather than from the engine's decisions. All of them run at 15.36 Msps,
+548 samples a normal-prefix symbol, with window offsets 8 and 28 (long 8 and
+36) and the reset ``CP_LENGTH``. Their bins lie at 0.08 of full scale, which
+``GAIN_INIT`` 0x96400 maps to the unit 4096 at ``WORD_WIDTH`` 14. DC skip is
+off. Every slot has references in symbol 0 and 256QAM in symbols 1 to 13, and
+the noise is given as a share of the constellation's rms, added after the
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``CONFIG``
+     - ``FIRST_SC``
+     - ``GAIN_INIT``
+     - subcarrier on bin 0
+     - noise (%)
+{sent_config_rows}
 
 In ``partial_band_256`` bin k has the channel e^(j 1.0) 10^(r / 20)
 e^(-j 2 pi 0.1 f), with f = k / 512 (k counted from -256 to 255) and a ripple
 r = sin(2 pi 3 f + p1) + 0.5 sin(2 pi 7 f + p2) dB, whose phases are drawn
-from the case's seed. The noise is 1% of the constellation's rms, added after
-the channel. The training slot has references in symbols 0 and 7 and
-256QAM elsewhere. Slots 1 and 2 have references in symbol 0 and 256QAM in the
-rest, except symbol {partial_symbol}, which uses blocks 0 to {partial_last_rb}
-alone. The common phase that such a symbol finds from its own blocks differs
-from the band's by the channel's delay and ripple over those blocks, while
-its subcarriers are measured against the whole slot.
+from the case's seed. The training slot has a second reference symbol in
+symbol 7. In slots 1 and 2 symbol {partial_symbol} uses blocks 0 to
+{partial_last_rb} alone. The common phase that such a symbol finds from its
+own blocks differs from the band's by the channel's delay and ripple over
+those blocks, while its subcarriers are measured against the whole slot.
 
-``gain_step_256`` has the flat channel e^(j 1.0) and 0.5% of noise. Every
-slot has references in symbol 0 and 256QAM in the rest, and seven of its
-symbols are sent 5% above the level and seven 5% below, in an order drawn
-for each slot. The amplitude steps stay in the measurement, so every
-subcarrier and every slot reads about 5%.
+The other cases have the flat channel e^(j 1.0). In ``gain_step_256`` seven
+symbols of every slot are sent 5% above the level and seven 5% below, in an
+order drawn for each slot. The amplitude steps stay in the measurement, so
+every subcarrier and every slot reads about 5%. ``gain_step_1rb`` and
+``gain_step_4rb`` send the same steps on one and four resource blocks, which
+leave a symbol few points from which to find its common factor.
+
+In ``phase_step_2rb`` seven symbols of every slot are turned by +3 degrees and
+seven by -3 degrees, in an order drawn for each slot, on two resource blocks.
+The turn of a symbol is common phase error and not part of the channel, so
+the measurement removes it with the symbol's common phase, and every code
+reads the noise and the rounding alone, as the 14-bit bins do in the table
+below. An engine whose sums keep the turns reports about 5%, the sine of 3
+degrees.
+
+``gain_init_16`` and ``gain_init_64`` write ``GAIN_INIT`` 0x56400 and
+0x36400, 16 and 64 times the gain that the level needs, and send no steps.
+The start shows at most in the training record, which is not checked. The
+records after it must read as with the right ``GAIN_INIT``.
 
 ``sent_evm.hex`` has the framing of ``expected.hex`` without summary 1. Each
 record has a header word as in the result record, one word for each
@@ -1018,7 +1109,8 @@ codes use the format of the result record and are computed in floating point.
 Each window's 512 samples, taken as the engine takes them, are transformed
 by a floating-point FFT. Every symbol is turned by its common phase, the
 angle of the sum of Y conj(H X) over its used subcarriers, where H is the
-channel that the generator applied and X the point sent. A symbol on part of
+channel that the generator applied, with the symbol's amplitude but without
+its turn, and X the point sent. A symbol on part of
 the band therefore gets the same phase reference as a full one. The sums
 Szx, Szz and Sxx of the specification are then formed with the points sent
 in place of the decisions and one gain for the slot, and the subcarrier and
@@ -1042,7 +1134,8 @@ on the bins of the model's 14-bit FFT, and the slot codes of ``expected.hex``.
 {sent_rows}
 
 The 14-bit FFT adds its rounding in quadrature. The offset that its rounding
-leaves in bin 0 raises subcarrier 150 further, on top of the points sent.
+leaves in bin 0 raises subcarrier 150 further, on top of the points sent, in
+the cases whose range holds bin 0.
 {sent_dc}
 """
 
@@ -1086,7 +1179,7 @@ CONTENT = {
     "ripple_c1": "NR, 256QAM, noise-free, one subcarrier with a gain of 1.1",
     "overrange_r20": "NR, the full-scale reference tone of fullscale_r7 for a slot of 20 "
                      "symbols, whose sums saturate",
-    "floored_d2": "bins 0, 128 and 256 set exactly, an empty slot, then a slot of two symbols "
+    "floored_d2": "bin 0 set exactly, an empty slot, then a slot of two symbols "
                   "with no factor loaded that leaves D = 2 on subcarrier 0",
     "crowded_s5": "random samples against reference symbols, 14 symbol starts 160 samples "
                   "apart, window B of symbol 5 silent",
@@ -1100,7 +1193,7 @@ CONTENT = {
                     "unused in slot 3",
     "crowded_shift": "the streams of crowded_s5 with FIRST_SC one resource block higher, "
                      "for a second configuration of the same samples",
-    "inverted_p25": "bins 0, 128 and 256 set exactly, an empty slot, then a slot whose "
+    "inverted_p25": "bins 128 and 256 set exactly, an empty slot, then a slot whose "
                     "reference bin turns F to (-32762, 0) and slices a 64QAM point one below "
                     "a threshold",
     "partial_band_256": "NR, 25 RBs at 0.08 of full scale, 256QAM, 1% EVM of noise, up to 1.5 dB "
@@ -1108,6 +1201,15 @@ CONTENT = {
                         "blocks 0 to 7 alone",
     "gain_step_256": "NR, 25 RBs at 0.08 of full scale, 256QAM, 0.5% EVM of noise, flat channel, "
                      "seven symbols of each slot 5% high and seven 5% low in a drawn order",
+    "phase_step_2rb": "NR, 2 RBs from bin 100 at 0.08 of full scale, 256QAM, 0.5% EVM of noise, "
+                     "flat channel, seven symbols of each slot turned by +3 degrees and seven by "
+                     "-3 degrees in a drawn order",
+    "gain_step_1rb": "the amplitude steps of gain_step_256 on 1 RB from bin 100",
+    "gain_step_4rb": "the amplitude steps of gain_step_256 on 4 RBs from bin 100",
+    "gain_init_16": "NR, 25 RBs at 0.08 of full scale, 256QAM, 1% EVM of noise, flat channel, "
+                    "GAIN_INIT 16 times the gain that the level needs",
+    "gain_init_64": "the signal of gain_init_16 with GAIN_INIT 64 times the gain that the level "
+                    "needs",
 }
 
 
@@ -1231,7 +1333,9 @@ def generate(out_dir):
     details["crowded_spacing"] = CROWDED_SPACING
     backend = built_cases["inverted_p25"]["engine"].backends[1]
     step = backend.trace[1]
-    q = sum(x[0] ** 2 + x[1] ** 2 for _, x in step["pass1"])
+    references = {j for j, sc in enumerate(built_cases["inverted_p25"]["engine"].symbols[1]["subcarriers"])
+                  if sc.code == model.REFERENCE}
+    q = sum(x[0] ** 2 + x[1] ** 2 for j, x in step["pass1"] if j in references)
     details["inverted_q"] = f"{q:,}"
     details["inverted_q_norm"] = f"{q >> (q.bit_length() - 15):,}"
     details["inverted_factor"] = "({}, {})".format(*step["decision_factor"])
@@ -1269,6 +1373,8 @@ def sent_details(built_cases):
     for name in SENT_EVM_CASES:
         built = built_cases[name]
         dc = dc_subcarrier(built)
+        if dc >= built["config"].subcarriers:
+            continue
         pairs = [(built["sent"][number][window][0][dc], built["sent_fixed"][number][window][0][dc])
                  for number in range(1, len(built["records"])) for window in (0, 1)]
         dc_rows.append(f"In ``{name}`` it reads "
@@ -1276,7 +1382,20 @@ def sent_details(built_cases):
                        f"{evm_percent(max(sent for sent, _ in pairs))}% sent and "
                        f"{evm_percent(min(fixed for _, fixed in pairs))}% to "
                        f"{evm_percent(max(fixed for _, fixed in pairs))}% from the 14-bit bins.")
+    config_rows = []
+    for name in SENT_EVM_CASES:
+        built = built_cases[name]
+        registers = built["config"].registers()
+        dc = dc_subcarrier(built)
+        noise = built["noise"] / ofdm.noise_for_evm(1.0, built["carrier"].level)
+        config_rows.append(f"   * - ``{name}``")
+        config_rows.append(f"     - 0x{registers['CONFIG']:08X}")
+        config_rows.append(f"     - {registers['FIRST_SC']}")
+        config_rows.append(f"     - 0x{registers['GAIN_INIT']:05X}")
+        config_rows.append(f"     - {dc if dc < built['config'].subcarriers else 'none'}")
+        config_rows.append(f"     - {100 * noise:.1f}")
     return {"sent_rows": "\n".join(rows), "sent_dc": "\n".join(dc_rows),
+            "sent_config_rows": "\n".join(config_rows),
             "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,
             "sent_slots": SENT_SLOTS}
 

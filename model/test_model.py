@@ -1,3 +1,4 @@
+import cmath
 import filecmp
 import math
 import random
@@ -561,6 +562,8 @@ def test_floored_sums_leave_two(generated):
         ({model.UNUSED_CODE}, True, False)
     for window in (record.window_a, record.window_b):
         assert window.raw_d[0] == 2
+
+    # the reference block lies on zero bins, so pass 1 finds P = 0 while unmeasured
     for backend in item["engine"].backends:
         assert not any(step["loaded"] for step in backend.trace)
     for symbol, (bins, _) in zip(item["engine"].symbols[1:], make_cases.FLOORED_SYMBOLS):
@@ -700,7 +703,7 @@ def test_band_256_at_floor_from_third_slot(generated):
     dc = make_cases.dc_subcarrier(item)
     assert {k for _, _, _, k in wrong_in_slot(item, 1)} == {dc}
     counts = make_cases.wrong_decisions(item)
-    assert counts == [2986, 8, 0, 0]
+    assert counts == [2990, 8, 0, 0]
     assert make_cases.floor_slot(counts) == 2
     for record in item["records"][1:]:
         assert math.sqrt(value(record.window_a.slot_code)) < 0.011
@@ -932,11 +935,16 @@ def test_committed_cases_are_current(generated):
 def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
     item = make_cases.build_case("inverted_p25")
     trace = item["engine"].backends[1].trace
+
+    # symbol 0 solves on its references alone, at the unit factor, and symbol 1 keeps the factor
     step = trace[1]
+    assert (step["loaded"], trace[2]["loaded"]) == (True, False)
     assert step["decision_factor"] == (-32762, 0)
-    assert step["shift"] == 12
+    assert step["shift"] == 11
+
+    # (237, 237) slices 0.7 short of the threshold that -32,768 meets, and symbol 1 at level 5
     assert dict(step["equalized"][1])[128] == (-3791, -3791)
-    assert model.apply((474, 474), (-32768, 0), 12) == (-3792, -3792)
+    assert model.apply((237, 237), (-32768, 0), 11) == (-3792, -3792)
     assert next(x for j, _, x in trace[2]["pass2"] if j == 128) == (-3160, -3160)
 
     # the low end of the clamp moved up by 8, as in the RTL's Z_MIN with bit 3 inverted
@@ -999,17 +1007,77 @@ def float_slot_evm_range(engine, case, first, last):
         engine.symbols, case.truth = symbols, truths
 
 
-@pytest.mark.parametrize("gain_factor", [1 / 64, 8])
-def test_gain_init_range_gives_nominal_records(gain_factor):
-    # the ends of the range change the training slot's first solves a little
+@pytest.mark.parametrize("gain_factor", [1 / 512, 1 / 64, 8, 16, 64, 1024])
+def test_gain_init_leaves_reference_slots_unchanged(gain_factor):
+    # a slot that begins with references measures its first factor on them alone,
+    # so that any GAIN_INIT gives the records of the nominal one
     _, _, nominal = one_block_run(0.01)
     _, _, records = one_block_run(0.01, gain_factor)
     for record, reference in zip(records, nominal, strict=True):
-        ratio = value(record.window_a.slot_code) / value(reference.window_a.slot_code)
-        assert abs(math.sqrt(ratio) - 1) < 0.02
+        assert record.words == reference.words
 
 
-def test_gain_init_beyond_range_reads_wrong():
-    _, _, nominal = one_block_run(0.01)
-    _, _, records = one_block_run(0.01, 16)
-    assert value(records[0].window_a.slot_code) > 4 * value(nominal[0].window_a.slot_code)
+# EVM of the points sent
+
+# the bench's bounds, in percent
+FFT_FLOOR = 0.9
+BIN0_ALLOWANCE = 6.0
+
+
+def sent_bounds(sent, slot, on_bin0):
+    floor = FFT_FLOOR ** 2
+    if slot:
+        return math.sqrt(max(sent ** 2 - floor / 2, 0.0)), math.sqrt(sent ** 2 + 2 * floor)
+    low = math.sqrt(max((sent - FFT_FLOOR) ** 2 - 2 * floor, 0.0))
+    high = math.sqrt((sent + FFT_FLOOR) ** 2 + 2 * floor + (BIN0_ALLOWANCE ** 2 if on_bin0 else 0))
+    return max(low, sent / 2), high
+
+
+@pytest.mark.parametrize("name", make_cases.SENT_EVM_CASES)
+def test_fixed_point_bins_meet_sent_bounds(generated, name):
+    # the 14-bit bins measured with the points sent stand in for an engine whose decisions
+    # are right, so a case that they fail would fail such an engine too
+    _, built = generated
+    item = built[name]
+    dc = make_cases.dc_subcarrier(item)
+    outside = []
+    for number in range(1, len(item["records"])):
+        for window in (0, 1):
+            sent = item["sent"][number][window]
+            fixed = item["sent_fixed"][number][window]
+            places = [(j, sent[0][j], fixed[0][j]) for j in range(len(sent[0]))]
+            places.append(("slot", sent[1], fixed[1]))
+            for place, sent_value, fixed_value in places:
+                if sent_value is None:
+                    assert fixed_value is None
+                    continue
+                sent_code = make_cases.float_code(sent_value)
+                fixed_code = make_cases.float_code(fixed_value)
+                if max(sent_code, fixed_code) >= 0xFC00:
+                    if fixed_code != sent_code:
+                        outside.append((number, window, place, hex(fixed_code)))
+                    continue
+                measured = model.code_percent(fixed_code)
+                low, high = sent_bounds(model.code_percent(sent_code), place == "slot", place == dc)
+                if not low <= measured <= high:
+                    outside.append((number, window, place, round(measured, 2)))
+    assert outside == []
+
+
+def test_phase_turns_left_to_the_fit(generated):
+    # the turns of 3 degrees would read about 5% if they stayed in the measurement
+    _, built = generated
+    item = built["phase_step_2rb"]
+    turns = {round(math.degrees(cmath.phase(plan.amplitude)), 6) for plan in item["plans"]}
+    assert turns == {-make_cases.PHASE_STEP, make_cases.PHASE_STEP}
+    for record in item["sent"][1:]:
+        for _, slot in record:
+            assert 0.003 < math.sqrt(slot) < 0.007
+
+
+@pytest.mark.parametrize("name, times", [("gain_init_16", 16), ("gain_init_64", 64)])
+def test_gain_init_cases_start_high(generated, name, times):
+    _, built = generated
+    config = built[name]["config"]
+    nominal = make_cases.SENT_GAIN[0] / 2 ** make_cases.SENT_GAIN[1]
+    assert config.gain_mantissa / 2 ** config.gain_shift == times * nominal

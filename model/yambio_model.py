@@ -335,6 +335,35 @@ def solve(p_re, p_im, q, u, gain, shift):
     return (u_re, u_im), new_gain, new_shift
 
 
+# unit factor (u, g, s) and its F, which leaves a bin as it is
+UNIT_BASE = ((16384, 0), 16384, 14)
+UNIT_FACTOR = (16384, 0)
+
+# a range of up to eight resource blocks runs pass 1 twice, from the held factor
+NARROW_BLOCKS = 8
+
+
+@dataclass
+class FactorMean:
+    """Sums of the factors of a slot's symbols, gains at the shift of the first."""
+    u_re: int = 0
+    u_im: int = 0
+    gain: int = 0
+    shift: int = 0
+    count: int = 0
+
+    def add(self, u, gain, shift):
+        if self.count == 0:
+            self.shift = shift
+        step = shift - self.shift
+        if abs(step) > 1 or self.count == 15:
+            return
+        self.u_re += u[0]
+        self.u_im += u[1]
+        self.gain += gain >> 1 if step == 1 else gain << 1 if step == -1 else gain
+        self.count += 1
+
+
 @dataclass
 class Sums:
     zx_re: int = 0
@@ -371,6 +400,9 @@ class WindowBackend:
         self.slot_gain = (self.gain, self.shift)
         self.loaded_in_slot = False
         self.slot_saturated = False
+        self.unmeasured = True
+        self.previous_mean = FactorMean()
+        self.current_mean = FactorMean()
         self.equalizer_valid = False
         self.mean_coefficient = UNIT_EQUALIZER
         self.slot_unit_equalizer = True
@@ -400,12 +432,38 @@ class WindowBackend:
         # pass 1 of the next slot's first symbol decides with the new Cm
         self.decision_factor = self.formed_decision_factor()
 
-    def symbol(self, bins, subcarriers, opens, saturated):
-        if opens:
-            self.slot_unit_equalizer = not self.equalizer_valid
+    def narrow(self):
+        return self.config.rb_count <= NARROW_BLOCKS
 
-        # pass 1 with the decision factor of the symbol before
+    def solve_into_factor(self, sums, base, counts_for_slot, opens):
+        """Solve, load the factor and form Fd. Return whether the factor loaded."""
+        solution = solve(*sums, *base)
+        if counts_for_slot and opens:
+            self.loaded_in_slot = False
+        if solution is not None:
+            self.u, self.gain, self.shift = solution
+        if counts_for_slot:
+            if opens or (solution is not None and not self.loaded_in_slot):
+                self.slot_gain = (self.gain, self.shift)
+            if solution is not None:
+                self.loaded_in_slot = True
+        self.decision_factor = self.formed_decision_factor()
+        return solution is not None
+
+    def held_solve(self, opens):
+        """Load the mean factor of the slot before, or of the slot so far."""
+        if opens and self.current_mean.count:
+            self.previous_mean = self.current_mean
+            self.current_mean = FactorMean()
+        mean = self.previous_mean if self.previous_mean.count else self.current_mean
+        if mean.count:
+            self.solve_into_factor((mean.u_re, -mean.u_im, mean.gain), UNIT_BASE[:2] + (mean.shift,),
+                                   False, opens)
+
+    def pass1_round(self, bins, subcarriers, opens, first_of_two):
+        """One pass 1 over the range, the choice of sums and the solve."""
         slicing = self.decision_factor
+        unmeasured = self.unmeasured
         p_re = p_im = q = 0
         trusted_re = trusted_im = trusted_q = trusted_count = 0
         decisions = []
@@ -414,7 +472,11 @@ class WindowBackend:
             if not sc.used:
                 continue
             y = bins[sc.bin]
-            y_slice = apply(y, slicing, self.shift)
+            reference = sc.code == REFERENCE
+            if unmeasured and reference:
+                y_slice = apply(y, UNIT_FACTOR, UNIT_BASE[2])
+            else:
+                y_slice = apply(y, slicing, self.shift)
             y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
             x = decide(y_equalized, sc)
             decisions.append((j, x))
@@ -422,36 +484,57 @@ class WindowBackend:
             cross_re = y_equalized[0] * x[0] + y_equalized[1] * x[1]
             cross_im = y_equalized[1] * x[0] - y_equalized[0] * x[1]
             power = x[0] * x[0] + x[1] * x[1]
-            p_re += cross_re
-            p_im += cross_im
-            q += power
-            if trusted(y_equalized, sc):
+            if not (unmeasured and reference):
+                p_re += cross_re
+                p_im += cross_im
+                q += power
+            if reference if unmeasured else trusted(y_equalized, sc):
                 trusted_re += cross_re
                 trusted_im += cross_im
                 trusted_q += power
                 trusted_count += 1
         assert -(1 << 37) <= p_re < (1 << 37) and -(1 << 37) <= p_im < (1 << 37)
-        assert q < (1 << 34)
+        assert q < (1 << 34) and trusted_q < (1 << 34)
 
-        # solve and slot gain
-        # the trusted decisions alone count where at least 16 of them find the factor off by
-        # 2^-5 or more
-        bound = trusted_q >> 5
-        if trusted_count >= 16 and not (abs(trusted_re - trusted_q) < bound
-                                        and abs(trusted_im) < bound):
-            p_re, p_im, q = trusted_re, trusted_im, trusted_q
-        solution = solve(p_re, p_im, q, self.u, self.gain, self.shift)
+        def off_by(shift):
+            bound = trusted_q >> shift
+            return not (abs(trusted_re - trusted_q) < bound and abs(trusted_im) < bound)
+
+        # while unmeasured the references alone count, measured with the unit factor.
+        # later the trusted decisions replace the others where they find the factor off,
+        # in the first slot after an enable from a single one
+        base = (self.u, self.gain, self.shift)
+        take_trusted = False
+        if unmeasured:
+            if trusted_count > 0:
+                take_trusted = True
+                base = UNIT_BASE
+        elif first_of_two and not self.previous_mean.count and trusted_count >= 1 and off_by(4):
+            take_trusted = True
+        elif trusted_count >= 16 and off_by(5):
+            take_trusted = True
+        sums = (trusted_re, trusted_im, trusted_q) if take_trusted else (p_re, p_im, q)
+        loaded = self.solve_into_factor(sums, base, True, opens)
+        if unmeasured and take_trusted and loaded:
+            self.unmeasured = False
+        return decisions, equalized, loaded
+
+    def symbol(self, bins, subcarriers, opens, saturated):
         if opens:
-            self.loaded_in_slot = False
+            self.slot_unit_equalizer = not self.equalizer_valid
             self.slot_saturated = False
-        if solution is not None:
-            self.u, self.gain, self.shift = solution
-        if opens or (solution is not None and not self.loaded_in_slot):
-            self.slot_gain = (self.gain, self.shift)
-        if solution is not None:
-            self.loaded_in_slot = True
         self.slot_saturated |= saturated
-        self.decision_factor = self.formed_decision_factor()
+
+        # pass 1 once, or on a narrow range from the held factor and then again
+        rounds = 1
+        if self.narrow():
+            rounds = 2
+            self.held_solve(opens)
+        for round_number in range(rounds):
+            decisions, equalized, loaded = self.pass1_round(bins, subcarriers, opens,
+                                                            round_number < rounds - 1)
+        if self.narrow():
+            self.current_mean.add(self.u, self.gain, self.shift)
 
         # pass 2
         slicing = self.decision_factor
@@ -481,7 +564,7 @@ class WindowBackend:
             self.sums[j] = Sums(zx_re, zx_im, zz, xx, overrange)
             steps.append((j, z, x))
             equalized_2.append((j, z_equalized))
-        self.trace.append({"loaded": solution is not None, "u": self.u, "gain": self.gain,
+        self.trace.append({"loaded": loaded, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
                            "decision_factor": self.decision_factor,
                            "pass1": decisions, "pass2": steps,

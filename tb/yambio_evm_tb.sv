@@ -234,9 +234,9 @@ module yambio_evm_tb;
   endfunction
 
   task automatic read_plusargs();
-    string names [12];
+    string names [13];
     names = '{"workload", "lte", "windows", "alloc", "fullscale", "backpressure",
-              "reset_clk", "reset_apb", "reset_both", "registers", "cases", "sync"};
+              "reset_clk", "reset_apb", "reset_both", "registers", "cases", "steps", "sync"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1851,15 +1851,22 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
+  // the steps run holds the cases of steps on narrow ranges and of GAIN_INIT far off.
   // +case=NAME runs one case of the list alone
-  task automatic test_cases();
-    string names [12];
+  task automatic test_cases(input bit steps);
+    string names [$];
+    string sent_names [7];
     string only;
     int    run;
 
-    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
-              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
-              "gain_step_256"};
+    if (steps)
+      names = '{"phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16", "gain_init_64"};
+    else
+      names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
+                "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
+                "gain_step_256"};
+    sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
+                   "gain_init_16", "gain_init_64"};
     if (!$value$plusargs("case=%s", only))
       only = "";
     run = 0;
@@ -1869,7 +1876,7 @@ module yambio_evm_tb;
         continue;
       run = run + 1;
       load_case(names[n]);
-      if (names[n] inside {"partial_band_256", "gain_step_256"})
+      if (names[n] inside {sent_names})
         load_sent_evm();
       else
         sent_count = 0;
@@ -2369,7 +2376,8 @@ module yambio_evm_tb;
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
       "registers":    test_registers();
-      "cases":        test_cases();
+      "cases":        test_cases(1'b0);
+      "steps":        test_cases(1'b1);
       "sync":         test_sync();
       default:        fail({"unknown test ", test_name});
     endcase
