@@ -384,13 +384,15 @@ The solve then takes, in this order of precedence:
      - sums
      - composed with
    * - unmeasured and Nt >= 1
-     - Pt, Qt; the factor is measured once it loads
+     - Pt, Qt; once it loads, the factor is measured, the slot gain is set
+       as by a slot's first symbol and the mean sums clear (see Narrow
+       ranges)
      - the unit factor u' = (16384, 0), g' = 16384, s' = 14
    * - unmeasured and Nt = 0
      - P, Q
      - the factor before
-   * - first pass of a narrow range, no slot held yet, Nt >= 1, and the
-       trusted decisions find the factor off by 2^-4 or more
+   * - first of the two rounds of a narrow range, Nt >= 1, and the trusted
+       decisions find the factor off by 2^-4 or more
      - Pt, Qt
      - the factor before
    * - Nt >= 16 and the trusted decisions find the factor off by 2^-5 or more
@@ -418,34 +420,46 @@ to 14% and 7.6 degrees) therefore still gives the symbol after the step its
 right factor from the trusted decisions, and without a step every decision
 is right and P and Q, which average over all of them, give the finer factor.
 
-**Narrow ranges.** A range of up to eight resource blocks (``rb_count`` at
-most 8) is narrow. In 256QAM about a quarter of the points are trusted, so
-such a range has fewer than 16 trusted decisions, and a few inner points
-would give a noisy common phase. A step from the symbol before may also be
+**Narrow ranges.** A range of up to ten resource blocks (``rb_count`` at
+most 10) is narrow. In 256QAM about a quarter of the points are trusted, so
+such a range often has fewer than 16 trusted decisions, and a few inner
+points give a noisy common phase. A step from the symbol before may also be
 larger than the outer points' margin, so that most decisions taken with the
 factor of the symbol before are wrong, and on a dozen points those wrong
-decisions can fit a wrong factor better than the right one. A narrow range
-therefore starts from a factor held over the slots rather than from the
-symbol before:
+decisions can fit a wrong factor better than the right one. The factor of
+the symbol before is still the better start where the common phase drifts or
+the level steps between slots. A narrow range therefore chooses between two
+starts, the factor before and a factor held over the slots, and runs pass 1
+twice from the one that decides closer:
 
-#. The held solve loads the mean factor of the slot before into the factor,
-   or, in the first slot after an enable or ``rst_n``, the mean of the
-   symbols of the slot so far. The first symbol after an enable or ``rst_n``
-   has no mean and skips it.
-#. Pass 1 decides with the held factor, and its solve corrects it.
-#. Pass 1 runs again, deciding with the factor that the first pass solved,
-   and its solve gives the symbol's factor.
+#. Pass 1 decides every used subcarrier with the factor before and sums the
+   distance D = |Ye.re - X.re| + |Ye.im - X.im| over them. Its other sums are
+   not kept.
+#. The held solve loads the mean factor of the slot before, or, in the first
+   slot after an enable or ``rst_n``, the mean of that slot's symbols so
+   far, and forms Fd. The factor before is kept aside.
+#. Pass 1 decides with the held factor, sums D again, and keeps its sums.
+   Where this D is below the first, its sums are the first round's.
+   Otherwise the factor before is taken back, Fd is formed from it again, and
+   pass 1 runs from it to give the first round's sums.
+#. The first round's solve corrects the start, the first of two rounds in
+   the table above.
+#. Pass 1 runs once more, deciding with the factor that the first round
+   solved, and its solve gives the symbol's factor.
 
-A symbol that an equalizer held over the slot decides lies within the
-outer points' margins of the slot's mean, so where that mean moves little
-from one slot to the next, the first pass decides every point right and the
-second refines from right decisions. Within the first slot after an enable
-the mean of the symbols so far can still be off by a step, so the first pass
-there takes even a single trusted decision where it finds the factor 2^-4
-off (the third row of the table above). Later slots take the trusted pair
-only where at least 16 trusted decisions find the factor off, as a wide
-range does, because a held mean that is right is better served by every
-decision than by a few noisy inner points.
+Steps 1 to 3 are skipped while the factor is unmeasured and while no mean
+sums hold a symbol, as for the first symbol after an enable, and step 3
+decides with the factor before where the held solve loads nothing. D is 25
+bits, which holds 120 subcarriers.
+
+A symbol that an equalizer held over the slot decides lies within the outer
+points' margins of the slot's mean, so where that mean moves little from one
+slot to the next, the held factor decides every point right. Where it has
+moved, by a drift of the common phase or a step of the level between slots,
+the symbol before is nearer and decides closer. The first round takes even a
+single trusted decision where it finds its start 2^-4 off, which pulls a
+start that is a step away within the outer points' margins, and the second
+round refines from right decisions.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol of a narrow range, the factor
@@ -460,7 +474,8 @@ sums, or of the current sums while none is held, composed with u' =
 (16384, 0), g' = 16384 and s' = sm, so that u = Su / |Su| and g 2^-s =
 Sg 2^(14 - sm) / |Su|, the mean phase and gain. It loads the factor as any
 solve does, forms Fd, and leaves the slot gain as it is. An enable or
-``rst_n`` clears both sums.
+``rst_n`` clears both sums, and so does the solve that measures the factor,
+so that a factor found from a ``GAIN_INIT`` far off is never held.
 
 **Solve.** The solve turns P and Q into a correction of the factor that it
 is composed with, (u', g', s'): the factor before (the one that decided the
@@ -826,26 +841,33 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - total, against 4,000 required and 4,103 available
      - 3,912
 
-A narrow range runs the held solve and pass 1 twice on at most 96
-subcarriers, and stays well inside the budget of the wide one:
+A narrow range runs up to four passes 1 on at most 120 subcarriers, the held
+solve, the taking back of the factor before and two solves, and stays inside
+the budget:
 
 .. list-table::
    :header-rows: 1
 
-   * - window path, one symbol of eight resource blocks
+   * - window path, one symbol of ten resource blocks
      - cycles
    * - load and FFT, as above
      - 2,688
+   * - pass 1 from the factor before, for D, with pipeline
+     - 144
    * - held solve: loading of the mean sums, solve and formation of Fd
      - 130
-   * - two passes 1 over 96 subcarriers, with pipeline
-     - 240
+   * - pass 1 from the held factor, with pipeline
+     - 144
+   * - taking back the factor before (its F, Fa and Fd) and pass 1 from it
+     - 160
    * - two choices of sums, solves and formations of Fd
      - 260
-   * - pass 2 over 96 subcarriers, with pipeline
-     - 260
+   * - pass 1 of the second round, with pipeline
+     - 144
+   * - pass 2 over 120 subcarriers, with pipeline
+     - 320
    * - total
-     - 3,578
+     - 3,990
 
 .. list-table::
    :header-rows: 1
