@@ -339,8 +339,8 @@ def solve(p_re, p_im, q, u, gain, shift):
 UNIT_BASE = ((16384, 0), 16384, 14)
 UNIT_FACTOR = (16384, 0)
 
-# a range of up to eight resource blocks runs pass 1 twice, from the held factor
-NARROW_BLOCKS = 8
+# a range of up to ten resource blocks runs pass 1 twice, from the better of two starts
+NARROW_BLOCKS = 10
 
 
 @dataclass
@@ -450,15 +450,34 @@ class WindowBackend:
         self.decision_factor = self.formed_decision_factor()
         return solution is not None
 
-    def held_solve(self, opens):
-        """Load the mean factor of the slot before, or of the slot so far."""
+    def start_distance(self, bins, subcarriers):
+        """Sum of |Ye.re - X.re| + |Ye.im - X.im| over the used subcarriers."""
+        total = 0
+        for j, sc in enumerate(subcarriers):
+            if not sc.used:
+                continue
+            y_slice = apply(bins[sc.bin], self.decision_factor, self.shift)
+            y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
+            x = decide(y_equalized, sc)
+            total += abs(y_equalized[0] - x[0]) + abs(y_equalized[1] - x[1])
+        return total
+
+    def choose_start(self, bins, subcarriers, opens):
+        """Keep the factor before or load the held one, whichever decides closer."""
         if opens and self.current_mean.count:
             self.previous_mean = self.current_mean
             self.current_mean = FactorMean()
         mean = self.previous_mean if self.previous_mean.count else self.current_mean
-        if mean.count:
-            self.solve_into_factor((mean.u_re, -mean.u_im, mean.gain), UNIT_BASE[:2] + (mean.shift,),
-                                   False, opens)
+        if self.unmeasured or not mean.count:
+            return
+        distance_before = self.start_distance(bins, subcarriers)
+        before = (self.u, self.gain, self.shift, self.decision_factor)
+        loaded = self.solve_into_factor((mean.u_re, -mean.u_im, mean.gain),
+                                        UNIT_BASE[:2] + (mean.shift,), False, opens)
+        if not loaded:
+            return
+        if self.start_distance(bins, subcarriers) >= distance_before:
+            self.u, self.gain, self.shift, self.decision_factor = before
 
     def pass1_round(self, bins, subcarriers, opens, first_of_two):
         """One pass 1 over the range, the choice of sums and the solve."""
@@ -509,14 +528,17 @@ class WindowBackend:
             if trusted_count > 0:
                 take_trusted = True
                 base = UNIT_BASE
-        elif first_of_two and not self.previous_mean.count and trusted_count >= 1 and off_by(4):
+        elif first_of_two and trusted_count >= 1 and off_by(4):
             take_trusted = True
         elif trusted_count >= 16 and off_by(5):
             take_trusted = True
         sums = (trusted_re, trusted_im, trusted_q) if take_trusted else (p_re, p_im, q)
-        loaded = self.solve_into_factor(sums, base, True, opens)
-        if unmeasured and take_trusted and loaded:
+        measuring = unmeasured and take_trusted
+        loaded = self.solve_into_factor(sums, base, True, opens or measuring)
+        if measuring and loaded:
             self.unmeasured = False
+            self.previous_mean = FactorMean()
+            self.current_mean = FactorMean()
         return decisions, equalized, loaded
 
     def symbol(self, bins, subcarriers, opens, saturated):
@@ -525,11 +547,11 @@ class WindowBackend:
             self.slot_saturated = False
         self.slot_saturated |= saturated
 
-        # pass 1 once, or on a narrow range from the held factor and then again
+        # pass 1 once, or on a narrow range twice from the better start
         rounds = 1
         if self.narrow():
             rounds = 2
-            self.held_solve(opens)
+            self.choose_start(bins, subcarriers, opens)
         for round_number in range(rounds):
             decisions, equalized, loaded = self.pass1_round(bins, subcarriers, opens,
                                                             round_number < rounds - 1)

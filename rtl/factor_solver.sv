@@ -5,6 +5,11 @@ module factor_solver (
   input  logic [14:0]        init_gain,
   input  logic [4:0]         init_shift,
   input  logic               start,
+  input  logic               load,
+  input  logic signed [15:0] load_u_re,
+  input  logic signed [15:0] load_u_im,
+  input  logic [14:0]        load_gain,
+  input  logic [4:0]         load_shift,
   input  logic               unit_base,
   input  logic [4:0]         unit_shift,
   input  logic               keep_slot_gain,
@@ -177,9 +182,17 @@ module factor_solver (
       root_start   <= 1'b0;
       divide_start <= 1'b0;
       unique case (state)
+        // a load takes a kept factor back and forms its F and Fa
         IDLE: begin
           if (start) begin
             state <= MAGNITUDE;
+          end else if (load) begin
+            u_re  <= load_u_re;
+            u_im  <= load_u_im;
+            gain  <= load_gain;
+            shift <= load_shift;
+            step  <= '0;
+            state <= PRODUCT;
           end
         end
 
@@ -253,13 +266,14 @@ module factor_solver (
         end
 
         // the slot keeps the gain of its first symbol that loaded a factor
+        // the solve that measures the factor from references also sets it
         SLOT_GAIN: begin
-          if (!keep_slot_gain && (slot_first || !slot_loaded)) begin
+          if (!keep_slot_gain && (slot_first || unit_base || !slot_loaded)) begin
             slot_gain  <= gain;
             slot_shift <= shift;
           end
           if (!keep_slot_gain) begin
-            slot_loaded <= slot_first ? loaded : (slot_loaded | loaded);
+            slot_loaded <= (slot_first || unit_base) ? loaded : (slot_loaded | loaded);
           end
           step        <= '0;
           state       <= PRODUCT;

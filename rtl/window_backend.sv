@@ -44,6 +44,7 @@ module window_backend #(
     SUMS_WAIT,
     HELD,
     HELD_SOLVE,
+    RESTORE,
     PASS1,
     CHOOSE,
     SOLVE,
@@ -51,6 +52,16 @@ module window_backend #(
     PASS2,
     RELEASE_WAIT
   } state_t;
+
+  // which pass 1 runs: the only one of a wide range, the distances of the
+  // factor before and of the held one, or the two rounds of a narrow range
+  typedef enum logic [2:0] {
+    STEP_ONLY,
+    STEP_BEFORE,
+    STEP_HELD,
+    STEP_FIRST,
+    STEP_SECOND
+  } step_t;
 
   // the slicer's grid is its order, or on a reference subcarrier the signs
   // of the reference point
@@ -88,9 +99,11 @@ module window_backend #(
   logic       start_symbol;
   logic [4:0] rb_limit;
   logic       narrow;
-  logic       first_round;
-  logic       held_phase;
+  step_t      step;
+  step_t      next_step;
+  logic       next_pass2;
   logic       unmeasured;
+  logic       mean_available;
 
   // issue
   logic       issue_start;
@@ -152,6 +165,11 @@ module window_backend #(
   logic               solver_start;
   logic               solver_done;
   logic               solver_loaded;
+  logic               solver_load;
+  logic signed [15:0] saved_u_re;
+  logic signed [15:0] saved_u_im;
+  logic [14:0]        saved_gain;
+  logic [4:0]         saved_shift;
   logic               unit_base;
   logic [4:0]         unit_shift;
   logic               keep_slot_gain;
@@ -201,6 +219,13 @@ module window_backend #(
   logic signed [5:0]  mean_step;
   logic               mean_add;
 
+  // distance of the equalized bins from their decisions
+  logic [17:0]        distance_term;
+  logic [24:0]        distance;
+  logic [24:0]        distance_before;
+  logic               distance_on;
+  logic               sums_on;
+
   // sums macros
   logic               owner;
   logic               mem_ce0;
@@ -221,7 +246,8 @@ module window_backend #(
   logic [63:0]        next_sums1;
 
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
-  assign narrow       = rb_limit <= 5'd8;
+  assign narrow       = rb_limit <= 5'd10;
+  assign mean_available = held_valid || current_count != '0;
   assign start_symbol = engine_on && bins_ready && dsc_avail
                         && (state == IDLE || state == DESCRIPTOR_WAIT);
   assign pipe_busy    = bin_rd || (valid != '0) || mem_ce0 || mem_ce1;
@@ -252,8 +278,15 @@ module window_backend #(
       equalizer_valid <= 1'b0;
       forming        <= 1'b0;
       factor_count   <= '0;
-      first_round    <= 1'b0;
-      held_phase     <= 1'b0;
+      step           <= STEP_ONLY;
+      next_step      <= STEP_ONLY;
+      next_pass2     <= 1'b0;
+      solver_load    <= 1'b0;
+      saved_u_re     <= '0;
+      saved_u_im     <= '0;
+      saved_gain     <= '0;
+      saved_shift    <= '0;
+      distance_before <= '0;
       unit_base      <= 1'b0;
       unit_shift     <= '0;
       keep_slot_gain <= 1'b0;
@@ -273,13 +306,15 @@ module window_backend #(
       slot_pending <= 1'b0;
       equalizer_valid <= 1'b0;
       forming      <= 1'b0;
-      first_round  <= 1'b0;
-      held_phase   <= 1'b0;
+      step         <= STEP_ONLY;
+      next_pass2   <= 1'b0;
+      solver_load  <= 1'b0;
       unit_base    <= 1'b0;
       keep_slot_gain <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
       solver_start <= 1'b0;
+      solver_load  <= 1'b0;
       late_event   <= 1'b0;
       release_bins <= 1'b0;
       dsc_done     <= 1'b0;
@@ -336,40 +371,73 @@ module window_backend #(
           end
         end
 
-        // the reduction still holds the slot before, and its equalizers
+        // the reduction still holds the slot before, and its equalizers. a
+        // narrow range first measures how close the factor before decides
         SUMS_WAIT: begin
           if (!slot_pending && !forming) begin
-            if (narrow && (held_valid || current_count != '0)) begin
-              state <= HELD;
+            owner       <= 1'b1;
+            issue_start <= 1'b1;
+            state       <= PASS1;
+            if (!narrow) begin
+              step <= STEP_ONLY;
+            end else if (!unmeasured && mean_available) begin
+              step <= STEP_BEFORE;
             end else begin
-              owner       <= 1'b1;
-              issue_start <= 1'b1;
-              first_round <= narrow;
-              state       <= PASS1;
+              step <= STEP_FIRST;
             end
           end
         end
 
-        // a narrow range starts from the mean factor, with P and Q loaded
-        // from its sums in this cycle
+        // the factor before is kept aside while the held one is solved from
+        // the mean sums, which P and Q take in this cycle
         HELD: begin
           solver_start   <= 1'b1;
           unit_base      <= 1'b1;
           unit_shift     <= mean_shift;
           keep_slot_gain <= 1'b1;
-          held_phase     <= 1'b1;
           state          <= HELD_SOLVE;
         end
 
         HELD_SOLVE: begin
           if (solver_done) begin
-            state <= FACTOR;
+            next_step  <= solver_loaded ? STEP_HELD : STEP_FIRST;
+            next_pass2 <= 1'b0;
+            state      <= FACTOR;
+          end
+        end
+
+        RESTORE: begin
+          if (solver_done) begin
+            next_step  <= STEP_FIRST;
+            next_pass2 <= 1'b0;
+            state      <= FACTOR;
           end
         end
 
         PASS1: begin
           if (!issue_start && !issue_busy && !pipe_busy) begin
-            state <= CHOOSE;
+            unique case (step)
+              STEP_BEFORE: begin
+                distance_before <= distance;
+                saved_u_re      <= factor_u_re;
+                saved_u_im      <= factor_u_im;
+                saved_gain      <= factor_gain;
+                saved_shift     <= factor_step_shift;
+                state           <= HELD;
+              end
+              STEP_HELD: begin
+                if (distance < distance_before) begin
+                  step  <= STEP_FIRST;
+                  state <= CHOOSE;
+                end else begin
+                  solver_load <= 1'b1;
+                  state       <= RESTORE;
+                end
+              end
+              default: begin
+                state <= CHOOSE;
+              end
+            endcase
           end
         end
 
@@ -383,24 +451,21 @@ module window_backend #(
 
         SOLVE: begin
           if (solver_done) begin
-            state <= FACTOR;
+            next_step  <= STEP_SECOND;
+            next_pass2 <= step != STEP_FIRST;
+            state      <= FACTOR;
           end
         end
 
         FACTOR: begin
           if (forming && factor_count == 3'd6) begin
             issue_start <= 1'b1;
-            if (held_phase) begin
-              held_phase  <= 1'b0;
-              owner       <= 1'b1;
-              first_round <= 1'b1;
-              state       <= PASS1;
-            end else if (first_round) begin
-              first_round <= 1'b0;
-              state       <= PASS1;
-            end else begin
+            if (next_pass2) begin
               second_pass <= 1'b1;
               state       <= PASS2;
+            end else begin
+              step  <= next_step;
+              state <= PASS1;
             end
           end
         end
@@ -450,8 +515,7 @@ module window_backend #(
   // the current slot's sums, with its gain at the shift of the first one.
   // the sums of a slot become the held ones when the next slot opens.
   assign mean_step = $signed({1'b0, factor_step_shift}) - $signed({1'b0, current_shift});
-  assign mean_add  = state == FACTOR && forming && factor_count == 3'd6 && !held_phase
-                     && !first_round && narrow;
+  assign mean_add  = state == FACTOR && forming && factor_count == 3'd6 && next_pass2 && narrow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +529,7 @@ module window_backend #(
       held_gain     <= '0;
       held_shift    <= '0;
       held_valid    <= 1'b0;
-    end else if (!engine_on) begin
+    end else if (!engine_on || (state == SOLVE && solver_done && unit_base && solver_loaded)) begin
       current_count <= '0;
       held_valid    <= 1'b0;
     end else if (start_symbol && (dsc_first || previous_closed) && current_count != '0) begin
@@ -492,6 +556,29 @@ module window_backend #(
         current_gain <= current_gain + 20'(factor_gain);
       end
       current_count <= current_count + 4'd1;
+    end
+  end
+
+  assign sums_on     = step != STEP_BEFORE;
+  assign distance_on = step == STEP_BEFORE || step == STEP_HELD;
+
+  // |Ye - X| of each axis, Ye and X both at stage 10, summed a stage later
+  always_ff @(posedge clk) begin
+    logic signed [16:0] error_re;
+    logic signed [16:0] error_im;
+    error_re = 17'(za_re) - 17'(x_re);
+    error_im = 17'(za_im) - 17'(x_im);
+    distance_term <= 18'(error_re[16] ? -error_re : error_re)
+                     + 18'(error_im[16] ? -error_im : error_im);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance <= '0;
+    end else if (issue_start && state == PASS1) begin
+      distance <= '0;
+    end else if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used && distance_on) begin
+      distance <= distance + 25'(distance_term);
     end
   end
 
@@ -594,7 +681,7 @@ module window_backend #(
   end
 
   // bins, and 1.0 in Q.12 that passes F through the first multiplier
-  assign factor_token = ((state == SOLVE || state == HELD_SOLVE) && solver_done)
+  assign factor_token = ((state == SOLVE || state == HELD_SOLVE || state == RESTORE) && solver_done)
                         || (sums_release && equalizer_set);
 
   always_ff @(posedge clk) begin
@@ -780,12 +867,12 @@ module window_backend #(
                               && (trusted_imag > -trusted_bound_wide) && (trusted_imag < trusted_bound_wide);
 
   // while unmeasured the references alone, composed with the unit factor.
-  // the first pass of a narrow range in the first slot takes even one
-  // trusted decision that finds the factor 2^-4 off
+  // the first round of a narrow range takes even one trusted decision that
+  // finds the factor 2^-4 off
   assign reference_sums = unmeasured && trusted_count != '0;
   assign take_trusted   = state == CHOOSE
                           && (reference_sums
-                              || (!unmeasured && first_round && !held_valid && trusted_count != '0
+                              || (!unmeasured && step == STEP_FIRST && trusted_count != '0
                                   && !trusted_near_wide)
                               || (!unmeasured && trusted_count >= 9'd16 && !trusted_near));
 
@@ -815,7 +902,7 @@ module window_backend #(
       p_re  <= trusted_re;
       p_im  <= trusted_im;
       q_sum <= trusted_q;
-    end else if (!second_pass) begin
+    end else if (!second_pass && sums_on) begin
       if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used
           && !(unmeasured && tag[CROSS_STAGE].reference)) begin
         p_re <= p_re + 38'(correlator_re);
@@ -843,6 +930,11 @@ module window_backend #(
     .init_gain  (cfg_gain_mantissa),
     .init_shift (cfg_gain_shift),
     .start      (solver_start),
+    .load       (solver_load),
+    .load_u_re  (saved_u_re),
+    .load_u_im  (saved_u_im),
+    .load_gain  (saved_gain),
+    .load_shift (saved_shift),
     .unit_base  (unit_base),
     .unit_shift (unit_shift),
     .keep_slot_gain (keep_slot_gain),
