@@ -12,7 +12,11 @@ ECO C itself, which stand in a section of their own. Rows F1 to F9 came from
 the review of the common factor taken from the equalized bins and trusted
 decisions, which mended a symbol on part of the band and a step of gain
 between symbols, both of which had locked the back-ends onto wrong
-decisions. Each row gives the
+decisions. Rows F10 to F17 came from the review, in the model, of the change
+that runs pass 1 twice from a held mean factor on a narrow range and takes
+the first factor after enable from the references alone, and were brought up
+to date, with rows F18 to F20, by the review of the two starts that a narrow
+range now chooses between. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -455,18 +459,20 @@ Bench runs are named as in the testbench's run table, and cases as in
        saturates Ye (0x4000 with shift 0) corrects too little at each
        reference symbol.
      - serious
-     - The specification gives the range of ``GAIN_INIT``: 1/64 to 8 times
-       the factor that the signal needs.
-     - model tests ``test_gain_init_range_gives_nominal_records`` and
-       ``test_gain_init_beyond_range_reads_wrong``
+     - The range of ``GAIN_INIT`` is withdrawn. The first solve after enable
+       takes its sums from the references alone, measured on the bins as
+       they are, so a slot that begins with references reads the same for
+       any ``GAIN_INIT``. Data ahead of the first reference is F12.
+     - model test ``test_gain_init_leaves_reference_slots_unchanged``
    * - F3
      - After enable, a slot that opens with 256QAM or 64QAM data before its
        first reference pulls in from a narrower range of ``GAIN_INIT`` than
        before. Those symbols are not counted in the training slot, and the
        first reference symbol corrects the factor.
      - minor
-     - The range of ``GAIN_INIT`` above.
-     - as F2
+     - Superseded by F12, which found that these symbols still set the
+       training slot's gain.
+     - as F12
    * - F4
      - The ranges of a trusted decision (14% too small to 20% too large,
        8 degrees) hold without noise. With 1% of noise -12%, +16% and 7.6
@@ -484,9 +490,11 @@ Bench runs are named as in the testbench's run table, and cases as in
    * - F6
      - The solve's length and the window path total were not given.
      - minor
-     - The throughput table gives 123 cycles for the choice and the solve,
-       3,905 in all.
-     - bench figure ``path_cycles`` (3,765)
+     - The throughput table gives 130 cycles for the choice, the solve and
+       the formation of Fd, 3,912 in all, and 3,990 for a narrow range of
+       ten resource blocks.
+     - bench figure ``path_cycles``, which the workload of 24 blocks gives.
+       No named bench run measures a narrow range yet.
    * - F7
      - ``inverted_p25`` no longer drove the decision factor next to the
        clamp, so the change of ``Z_MIN`` in ``equalizer_apply`` it was built
@@ -508,6 +516,191 @@ Bench runs are named as in the testbench's run table, and cases as in
      - none
      - None needed.
      - existing cases
+   * - F10
+     - The choice between one pass and two follows ``rb_count``, not the blocks
+       that a symbol uses, so the lock onto wrong decisions that the change
+       mends on a narrow range remains on a symbol of few blocks in a wide
+       range. On 24 blocks with references in symbol 0 and 256QAM on a random
+       run of 1, 2, 4 or 8 blocks in the others, +3 and -3 degrees in random
+       order and 0.5% of noise, 10, 10, 10 and 8 of 10 runs (model, seeds 1 to
+       10) read a slot above 1.2 times the EVM of the points sent (1.7% to
+       4.2% against 0.32% to 0.51%). Steps of +-5% instead gave 9, 6, 4 and 0
+       of 10 runs, worst 1.55 times.
+     - serious
+     - Open. The first review's proposal stands: choose by the used blocks of
+       the symbol, known from its descriptor, let pass 1 read only the used
+       blocks, and work out the path of a slot's first symbol, whose pass 2
+       writes all 300 subcarriers (2,688 + 130 + 240 + 260 + 770 = 4,088 at
+       the rate of the throughput table).
+     - model test ``test_few_blocks_of_wide_range_follow_steps`` on 1, 2 and 8
+       blocks, a listed miss
+   * - F11
+     - On 9 or 10 blocks the range was wide, and a 256QAM symbol has fewer
+       than 16 trusted decisions about once in 300 (14 were seen on 108
+       subcarriers). After a step of 6 degrees it took P and Q over wrong
+       decisions, and 6 of 20 runs at 9 blocks and 2 of 20 at 10 read high.
+     - serious
+     - The narrow limit is ten blocks, the most that four passes 1 fit in
+       the 4,000 cycles (3,990 in the throughput table). Steps of +-3 degrees
+       and +-5% at 9 and 10 blocks, at 0.5% and 1% of noise, read their noise
+       in all 160 runs (model, seeds 1 to 20). What remains is on 11 to 13
+       blocks, which take the wide rule: at 1% of noise and +-3 degrees, 1 of
+       20 runs at 11 blocks and 2 of 20 at 13 read high (worst 1.32 times,
+       1.29% against 0.98% in slot 1 of seed 5), none at 12 or 16, and none
+       at 0.5% of noise or with steps of level. Narrow ranges gives no rate
+       for the reason of the limit.
+     - model test ``test_narrow_steps_read_their_noise`` at 9 and 10 blocks,
+       and ``test_thirteen_blocks_phase_steps_read_their_noise``, a listed
+       miss
+   * - F12
+     - A first symbol of data after enable reached later slots through the
+       slot gain and, on a narrow range, the mean sums, both taken from a
+       factor decided with ``GAIN_INIT``. With references in symbols 1 and 7
+       of the first slot and in symbol 0 of later slots, and 1% of noise, 24
+       blocks at 8 times read 13.1% and 16.0% before recovering, and at 1,024
+       times 15% to 55% in every later slot.
+     - serious
+     - The solve that measures the factor sets the slot gain as a slot's
+       first symbol does and clears the current and the held mean sums. At
+       ``GAIN_INIT`` 1/64, 8, 16 and 1,024 times on 1, 2, 4, 8, 9, 10 and 24
+       blocks, every slot after the training slot now gives the same EVM as
+       at the nominal ``GAIN_INIT``, within 1.02 times the points sent
+       (model, seed 3), although the first symbol takes 22 to 572 wrong
+       decisions.
+     - model test ``test_data_ahead_of_references_at_any_gain_init`` on 1, 2,
+       9 and 24 blocks
+   * - F13
+     - The held factor, the mean of the slot before, lags a drifting phase by
+       7 to 21 symbols. At 0.25 degrees a symbol and 0.5% of noise, 1 and 2
+       blocks read 1.9% to 6.1%, and at 0.5 degrees 1, 2 and 8 blocks read
+       3.6% to 8.2%, all against 0.5%.
+     - serious
+     - A narrow range chooses its start. Pass 1 from the factor before and
+       pass 1 from the held factor each sum D, and the held start is kept only
+       if its D is smaller. Drifts of 0.25, 0.5, 1 and 2 degrees a symbol on
+       1, 2, 8, 9 and 10 blocks now read within 1.02 times the points sent
+       (model, seed 5). A drift with steps on top is F19.
+     - model test ``test_narrow_drift_reads_its_noise`` at 0.25, 0.5 and 1
+       degree a symbol on 1, 2 and 8 blocks
+   * - F14
+     - A step of 1 dB at a slot boundary on a narrow range was measured by the
+       slot's reference symbol, but the held solve of the next symbol went
+       back to the mean of the slot before, 12% off. That slot read 6.0% to
+       7.4% against 0.45%, and a step of -1 dB locked 1 and 2 blocks for good.
+       A step onto a slot that begins with data locked 1 and 2 blocks at
+       -1 dB.
+     - serious
+     - As F13, with the first of the two rounds taking a single trusted
+       decision 2^-4 off in every slot. Steps of +-0.5 and +-1 dB at a slot
+       boundary on 1, 2, 8 and 10 blocks read within 1.02 times the points
+       sent (model, seed 5). Over seeds 1 to 10, +-1 dB after a reference
+       symbol read high in none of 60 runs on 1, 2 and 8 blocks, and onto
+       data in none of 40 on 2 and 8 blocks. One block onto data is F20.
+     - model tests ``test_narrow_level_step_after_references`` and
+       ``test_narrow_level_step_onto_data`` at +-1 dB on 1, 2 and 8 blocks
+   * - F15
+     - On one block, with 1% of noise and +-3 degree steps, 13 of 1,200
+       records after the training slot read above 1.2 times the points sent,
+       all in slot 1, with pass 1 started from a held factor 3 degrees off.
+     - moderate
+     - Open, and worse since the two starts: see F18.
+     - as F18
+   * - F16
+     - Four model tests failed on the changed model. In ``floored_d2`` the
+       reference block of the first symbol loaded a factor, in
+       ``inverted_p25`` Fd was (-24,097, 1) rather than (-32,762, 0),
+       ``ripple_band_256`` had 2,990 wrong decisions in its training slot
+       against 2,986, and the committed cases no longer matched the model.
+     - moderate
+     - ``floored_d2`` and ``inverted_p25`` were rebuilt for a first solve on
+       the references, the training count was updated, and the cases were
+       generated again before the RTL followed.
+     - model tests ``test_floored_sums_leave_two``,
+       ``test_inverted_factor_meets_threshold_when_clamped``,
+       ``test_band_256_at_floor_from_third_slot`` and
+       ``test_committed_cases_are_current``
+   * - F17
+     - Without failure on the model with the two starts: ``GAIN_INIT`` from
+       1/512 to 1,024 times with a reference first symbol (records equal to
+       the nominal ones), random +-3 degree and +-5% steps on 2, 4, 8 and 10
+       blocks at 0.5% and 1% of noise (320 runs), +-5% steps on one block
+       (40 runs), 16QAM and 64QAM with +-3 degrees on 1, 2 and 8 blocks (60
+       runs), slots of 16 and 20 symbols with +-3 degrees or 0.25 degrees a
+       symbol on 1, 2 and 8 blocks (78 runs), and +-3 degrees with no
+       reference after the training slot on 2 and 8 blocks (20 runs). Windows
+       A and B were compared in each. D holds 120 subcarriers at full scale in
+       24 bits (71,328 a subcarrier at most, for a reference point against a
+       saturated Ye) of its 25, Su and Sg keep their widths (245,760 and
+       983,010 for 15 symbols), and both path tables add up (pass 2 is 2N +
+       N / 2 + 20 cycles in each). A tie of D keeps the factor before, as the
+       specification says. Not run on their own: a held solve that loads
+       nothing (only a zero Su can cause it), an enable in mid-stream, and
+       the RTL on any of these cases.
+     - none
+     - None needed.
+     - model tests ``test_gain_init_leaves_reference_slots_unchanged`` and
+       ``test_narrow_steps_read_their_noise``
+   * - F18
+     - The two starts make one block worse under steps of phase. On one block
+       with +-3 degree steps and 1% of noise, 20 of 100 runs read a slot above
+       1.2 times the points sent (model, seeds 1,000 to 1,099), against 2 of
+       100 with the held factor alone and 100 of 100 before the held factor.
+       Over 400 runs, 110 of 1,200 records read high, in slots 1, 2 and 3
+       alike (36, 43 and 31), worst 6.1 times. At 0.5% of noise 1 of 20 runs
+       does (seed 17 reads 2.67% against 0.50% in slot 3), and with no
+       reference after the training slot 1 of 10 (1.22 times). Two blocks at
+       1% of noise read high in 2 of 40 runs (seeds 1,000 to 1,039, worst 4.0
+       times). Most of it comes from the first-of-two rule, which now takes a
+       single trusted decision 2^-4 off in every slot, and one block has about
+       three. The rest comes from D, which on twelve points does not rank the
+       starts once some decisions are wrong, because a wrong decision lies as
+       close to its point as a right one. In seed 17 symbol 38 started from a
+       factor 7.4 degrees off (D of 2,930) rather than from the held one 3
+       degrees off (3,672).
+     - serious
+     - Open. Each variant below was tried in a copy of the model and none
+       mends this case without breaking another. The first-of-two rule in
+       the first slot alone, as before, left 8 of 100 runs high but failed 17
+       of 48 runs of +-1 dB at a slot boundary (F14). The rule with at least
+       two trusted decisions left 13 of 100 high and failed 6 of 48. The rule
+       at 2^-3 left 91 of 100 high. A sum of ``|Ye - X|^2`` in place of D
+       left 18 of 100 high, and keeping the factor before only where its D is
+       below half the held one's left 18 of 100 high and failed 4 of 16
+       drifts. The specification should not change until a rule passes this
+       case together with F13, F14 and F19.
+     - model test ``test_one_block_phase_steps_read_their_noise``, a listed
+       miss
+   * - F19
+     - A drift of the common phase with random +-3 degree steps on top is
+       not followed on a narrow range. At 0.25 degrees a symbol and 0.5% of
+       noise, 9, 6 and 5 of 10 runs on 1, 2 and 8 blocks read high, and at
+       0.5 and 1 degree 9 to 10 of 10 on each (worst 25.6 times). The model
+       before the held factor failed this case as well (10 of 10 on one
+       block, 7 of 10 on eight at 0.25 degrees), and a wide range of 24
+       blocks read its noise in 5 of 5 runs at 0.25 degrees. The held start
+       lags the drift and the start before is a step off, so neither lies
+       within the outer points' margin.
+     - moderate
+     - Open. The two starts mend a drift or a step alone but not both
+       together.
+     - model test ``test_narrow_drift_with_steps_reads_its_noise`` at 0.5
+       degrees a symbol on 1, 2 and 8 blocks, a listed miss
+   * - F20
+     - A step of level between slots onto data can lock one block. With the
+       training slot's reference symbol alone, +1 or -1 dB from slot 2 on one
+       block read high in 4 of 20 runs (model, seeds 1 to 10), worst 4.40%
+       against 0.55% in slot 2, and slot 3 recovered. With the level at 1.1,
+       1.0, 0.9 and 1.0 in slots 2 to 5, window B of one block reads 12.9%
+       and 11.5% in slots 3 and 4 against 0.5% (seed 5). Two, 8 and 10 blocks
+       read their noise in both cases, where both earlier models failed the
+       steps of 10% on 1, 2 and 8 blocks. Steps of 20% onto data lock 1, 2, 8
+       and 24 blocks alike, which lies outside the 14% to 20% that the
+       trusted decisions hold.
+     - moderate
+     - Open for one block. Steps of 20% onto data need a reference symbol and
+       are not a fault of the narrow range.
+     - model test ``test_one_block_level_steps_onto_data`` (+1 dB, seed 7,
+       and the steps of 10%), a listed miss
 
 ECO C review
 ------------

@@ -1081,3 +1081,183 @@ def test_gain_init_cases_start_high(generated, name, times):
     config = built[name]["config"]
     nominal = make_cases.SENT_GAIN[0] / 2 ** make_cases.SENT_GAIN[1]
     assert config.gain_mantissa / 2 ** config.gain_shift == times * nominal
+
+
+# narrow ranges against the EVM of the points sent
+
+def stepped_run(rb_count, slots=3, seed=1, noise_evm=0.005, phase=0.0, level=0.0,
+                rows=None, amplitude=None, gain_factor=1.0):
+    """A reference symbol and 13 of 256QAM a slot, each symbol turned by +phase or -phase
+    degrees and scaled by 1 + level or 1 - level, seven of each in random order."""
+    rng = np.random.default_rng(seed)
+    carrier = make_cases.nr_carrier(rb_count=rb_count, channel=1.0, level=1 / 16)
+    plans = []
+    for slot in range(slots):
+        slot_rows = rows(slot) if rows else [[5] * rb_count] + [[4] * rb_count] * 13
+        plans += make_cases.slot_plans(slot_rows)
+        count = len(slot_rows)
+        signs = np.array([1] * (count // 2) + [-1] * (count - count // 2))
+        rng.shuffle(signs)
+        for number, plan in enumerate(plans[-count:]):
+            if amplitude is not None:
+                plan.amplitude = amplitude(slot, len(plans) - count + number)
+            else:
+                sign = int(signs[number])
+                plan.amplitude = (1 + level * sign) * cmath.exp(1j * math.radians(phase * sign))
+    config = make_cases.nominal_config(carrier, (8, 32, 8, 40))
+    mantissa, shift = config.gain_mantissa, config.gain_shift
+    config.gain_mantissa, config.gain_shift = ofdm.gain_register(mantissa / 2 ** shift * gain_factor)
+    noise = ofdm.noise_for_evm(noise_evm, carrier.level, carrier.channel)
+    case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 25))
+    engine = model.Engine(config, width=WIDTH_UNDER_TEST)
+    records = engine.run(case.samples, case.descriptors)
+    return {"engine": engine, "case": case, "records": records, "config": config,
+            "carrier": carrier, "plans": plans}
+
+
+SENT_RATIO = 1.2
+
+
+def slots_above_sent(item):
+    """(slot, window, measured %, sent %) of every slot after the training slot that reads
+    above 1.2 times the EVM of the points sent."""
+    sent = make_cases.sent_evm(item, fixed_point=True)
+    assert len(sent) == len(item["records"])
+    high = []
+    for slot in range(1, len(sent)):
+        record = item["records"][slot]
+        for window, result in enumerate((record.window_a, record.window_b)):
+            expected = math.sqrt(sent[slot][window][1])
+            measured = math.sqrt(value(result.slot_code))
+            if measured > SENT_RATIO * expected:
+                high.append((slot, window, round(100 * measured, 2), round(100 * expected, 2)))
+    return high
+
+
+def drift(degrees):
+    return lambda slot, number: cmath.exp(1j * math.radians(degrees * number))
+
+
+def slot_level(db, from_slot=2):
+    return lambda slot, number: 10 ** (db / 20) if slot >= from_slot else 1.0
+
+
+def data_after_training(rb_count):
+    """References in symbol 0 of the training slot alone."""
+    return lambda slot: [[5] * rb_count if number == 0 and slot == 0 else [4] * rb_count
+                         for number in range(14)]
+
+
+def data_ahead_of_references(rb_count):
+    """256QAM in symbol 0 of the first slot, references in its symbols 1 and 7."""
+    def rows(slot):
+        references = (1, 7) if slot == 0 else (0,)
+        return [[5] * rb_count if number in references else [4] * rb_count
+                for number in range(14)]
+    return rows
+
+
+def few_blocks_of_24(blocks, seed):
+    """References on all 24 blocks in symbol 0, then 256QAM on a random run of blocks."""
+    rng = random.Random(seed)
+
+    def rows(slot):
+        result = [[5] * 24]
+        for _ in range(13):
+            first = rng.randrange(24 - blocks + 1)
+            result.append([4 if first <= rb < first + blocks else 0 for rb in range(24)])
+        return result
+    return rows
+
+
+@pytest.mark.parametrize("rb_count", [1, 2, 4, 8, 9, 10])
+@pytest.mark.parametrize("phase, level", [(3.0, 0.0), (0.0, 0.05)])
+def test_narrow_steps_read_their_noise(rb_count, phase, level):
+    item = stepped_run(rb_count, seed=2, noise_evm=0.01, phase=phase, level=level)
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.parametrize("rb_count", [1, 2, 8])
+@pytest.mark.parametrize("degrees", [0.25, 0.5, 1.0])
+def test_narrow_drift_reads_its_noise(rb_count, degrees):
+    item = stepped_run(rb_count, seed=5, amplitude=drift(degrees))
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.parametrize("rb_count", [1, 2, 8])
+@pytest.mark.parametrize("db", [1.0, -1.0])
+def test_narrow_level_step_after_references(rb_count, db):
+    item = stepped_run(rb_count, slots=4, seed=5, amplitude=slot_level(db))
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.parametrize("rb_count", [1, 2, 8])
+@pytest.mark.parametrize("db", [1.0, -1.0])
+def test_narrow_level_step_onto_data(rb_count, db):
+    item = stepped_run(rb_count, slots=4, seed=5, amplitude=slot_level(db),
+                       rows=data_after_training(rb_count))
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.parametrize("rb_count", [1, 2, 9, 24])
+@pytest.mark.parametrize("gain_factor", [1 / 64, 8, 16, 1024])
+def test_data_ahead_of_references_at_any_gain_init(rb_count, gain_factor):
+    # the first symbol is decided with GAIN_INIT, and the slots after the training slot
+    # must not inherit that factor through the slot gain or the mean sums
+    item = stepped_run(rb_count, seed=3, noise_evm=0.01, gain_factor=gain_factor,
+                       rows=data_ahead_of_references(rb_count))
+    assert make_cases.wrong_decisions(item)[0] > 0
+    assert slots_above_sent(item) == []
+
+
+# listed misses of the design review
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F10: the choice of two passes "
+                   "follows rb_count, not the blocks that a symbol uses")
+@pytest.mark.parametrize("blocks", [1, 2, 8])
+def test_few_blocks_of_wide_range_follow_steps(blocks):
+    item = stepped_run(24, seed=1, phase=3.0, rows=few_blocks_of_24(blocks, 1))
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F18: on one block both starts "
+                   "can fit wrong decisions after a step of 3 degrees")
+def test_one_block_phase_steps_read_their_noise():
+    item = stepped_run(1, slots=4, seed=17, phase=3.0)
+    assert slots_above_sent(item) == []
+
+
+def drifting_steps(degrees, seed):
+    """A drift of the common phase plus a random turn of +3 or -3 degrees a symbol."""
+    signs = np.random.default_rng(seed).choice([-1, 1], size=200)
+    return lambda slot, number: cmath.exp(1j * math.radians(degrees * number + 3.0 * signs[number]))
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F19: a drift with steps on top "
+                   "leaves neither start within the outer points' margin")
+@pytest.mark.parametrize("rb_count", [1, 2, 8])
+def test_narrow_drift_with_steps_reads_its_noise(rb_count):
+    item = stepped_run(rb_count, seed=2, amplitude=drifting_steps(0.5, 2))
+    assert slots_above_sent(item) == []
+
+
+def slot_levels(step):
+    return lambda slot, number: 1.0 if slot < 2 else (1 + step, 1.0, 1 - step, 1.0)[(slot - 2) % 4]
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F20: a step of level between "
+                   "slots onto data can lock one block")
+@pytest.mark.parametrize("slots, seed, amplitude", [(6, 5, slot_levels(0.1)),
+                                                    (4, 7, slot_level(1.0))],
+                         ids=["steps_of_10_percent", "plus_1_db"])
+def test_one_block_level_steps_onto_data(slots, seed, amplitude):
+    item = stepped_run(1, slots=slots, seed=seed, amplitude=amplitude, rows=data_after_training(1))
+    assert slots_above_sent(item) == []
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F11: 13 blocks take the wide rule "
+                   "and read high after a step of 3 degrees")
+def test_thirteen_blocks_phase_steps_read_their_noise():
+    item = stepped_run(13, slots=4, seed=5, noise_evm=0.01, phase=3.0)
+    assert slots_above_sent(item) == []
