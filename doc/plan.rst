@@ -1126,7 +1126,9 @@ synchronizer to the asynchronous clears, are built as trees by a script of
 the flow at the end of placement, ahead of any setup repair, like the clock
 tree. The script clusters the clears by location into groups of at most
 eight (four above the second level), puts a buffer at each group's centre
-and repeats up to the root, sizes each buffer by its load (buf_4, buf_8 or
+(or, where the centre falls on a macro or a placement blockage, just past
+the edge from which the group is nearest round the macros) and repeats up
+to the root, sizes each buffer by its load (buf_4, buf_8 or
 buf_16), and marks the trees so that later repairs leave them. Left to the
 repairs, the ``clk`` network grew into chains about 40 buffers deep whose
 recovery check into back-end B was the worst setup-type path of the block.
@@ -1139,16 +1141,27 @@ built against coupling from switching neighbours. In run ``layout_9`` the
 router's repair found ten nets of the ``clk`` tree that neighbours could move
 by up to 0.79 of the supply after placement, and one by 0.64 on the final
 layout. The worst was the release net itself, which a scan flop drove
-across 670 um to the multiplexer and to the end of its scan chain. Three
+across 670 um to the multiplexer and to the end of its scan chain. Four
 measures cure it:
 
 * The first stage of each reset synchronizer is placed beside its test-mode
   multiplexer, and the second beside the first, so that the release net is a
   few microns long.
-* Every branch of a tree that runs more than 400 um from its driver gets
+* Every branch of a tree that runs more than 300 um from its driver gets
   buf_16 repeaters evenly along it, so that no driver holds a long wire
   alone. Isolated clears, such as those of the spare flops, would otherwise
-  hang on long leaf nets.
+  hang on long leaf nets. The length is judged round the macros, but the
+  router can still go round a crowded channel. Beside the pin edge of a
+  512x64 macro one branch judged at 370 um was routed over 835 um from its
+  repeater, and the repair's estimate named it at 0.67 of the supply. With
+  300 um, a branch routed at more than twice its estimate stays well under
+  that length.
+* No tree buffer is placed on a macro. A group that straddles a macro has
+  its centre on it, and legalization then moved the buffer to one edge
+  after the branch lengths had been judged from the centre, so that the
+  wires to loads beyond the other edge ran round the macro without
+  repeaters. The buffer goes just past the edge from which its loads are
+  nearest round the macro, and the branches are measured from there.
 * The nets of both trees take a non-default rule with twice the normal
   spacing on every routing layer. The clock tree keeps its own rule.
 
@@ -1195,6 +1208,13 @@ second one's data input are the stages of a synchronizer: the two take one
 clock leaf with room for both and abut, so that no wire takes time from the
 resolution. ``make sync-report`` gives the distance and setup slack between
 the stages of every synchronizer of the three revisions.
+
+The patch puts a new register's clear on a net of its reset tree that it
+picks before the register has a place. Once the place is known, the clear
+moves to the nearest net of the same tree that drives clears and has room
+under the fanout limit of eight, where that net is nearer. Left on a net
+hundreds of microns away, the clear was reached by a chain of repair
+buffers along the reset net, and the coupling probe named one of its nets.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1300,7 +1320,12 @@ region cell that lies farther than its reach less 60 um from every centre
 and grid point then gets a cluster of its region of its own, on the farthest
 such cell first and at most three in a region, so that the reach holds after
 the placement that follows (on the base of run ``layout_12`` one more in the
-capture buffer and two more among the APB registers).
+capture buffer and two more among the APB registers). The loads of the nets
+that ``capture_arbiter`` drives out of its boundary count as points of its
+region here, because a repair buffer on such a net is put into the kept
+module and takes its name wherever it stands among the loads. Without them,
+a fanout buffer of the arbiter's grant logic was placed among capture loads
+about 100 um from the arbiter and 160 um from both arbiter clusters.
 Each cluster goes to the nearest two-row span, within 150 um, that no macro
 halo, the keep-out's blockage or another fixed cell takes, and is fixed
 there. Gate inputs and the flop's data input are tied low, at most eight

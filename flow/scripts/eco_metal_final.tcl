@@ -80,7 +80,7 @@ foreach name $::env(ECO_SPARES_TAKEN) {
   lappend outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
 }
 foreach {kind corner} {max slow min fast min slow} {
-  set paths [find_timing_paths -through $outputs -path_delay $kind -corner $corner]
+  set paths [find_timing_paths -through $outputs -path_delay $kind -corner $corner -sort_by_slack]
   if {[llength $paths] == 0} {
     puts "FAIL changed path: no $kind path through the spare cells at the $corner corner"
     continue

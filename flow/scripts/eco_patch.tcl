@@ -566,6 +566,58 @@ foreach request $::clock_requests {
 }
 set target [relax $pull $target $pinned]
 
+# reset trees
+# The patch puts a new register's clear on a net of the reset tree that it
+# picks before the register has a place, and that net can lie hundreds of
+# microns away. The load repair then strung buffers along the reset net to
+# reach the register. The clear moves to the nearest net of its tree that
+# drives clears and has room, where that is nearer.
+set ::reset_tree_trace_only 1
+source [file join [file dirname [info script]] reset_tree.tcl]
+proc reset_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $::new_cells [[$iterm getInst] getName]] < 0} {
+      lappend places [reset_tree_center [$iterm getInst]]
+    }
+  }
+  return $places
+}
+set reset_tree_of [dict create]
+set reset_leaves [dict create]
+foreach sync {u_rst_clk u_rst_pclk} {
+  set network [reset_tree_trace [[reset_tree_output [reset_tree_mux $sync]] getNet]]
+  foreach net [dict get $network nets] {
+    dict set reset_tree_of [$net getId] $sync
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        dict lappend reset_leaves $sync [list $net [reset_places $net]]
+        break
+      }
+    }
+  }
+}
+set moved_clears 0
+foreach name $::new_cells {
+  set clear [[$block findInst $name] findITerm RESET_B]
+  if {$clear eq "NULL" || [set old [$clear getNet]] eq "NULL" || ![dict exists $reset_tree_of [$old getId]]} continue
+  lassign [dict get $target $name] x y
+  lassign [nearest_leaf [list [list $old [reset_places $old]]] [dict create] $x $y 0] kept old_distance
+  $clear disconnect
+  lassign [nearest_leaf [dict get $reset_leaves [dict get $reset_tree_of [$old getId]]] [dict create] $x $y 1] \
+    best best_distance
+  if {$best eq "" || $best_distance >= $old_distance} {
+    $clear connect $old
+    continue
+  }
+  $clear connect $best
+  incr moved_clears
+  set old_place [expr {$old_distance == inf ? "a net over the fanout limit" : [format "%.1f um" [expr {$old_distance / $micron}]]}]
+  utl::info FLW 974 "reset: $name leaves [$old getName] for [$best getName],\
+    [format %.1f [expr {$best_distance / $micron}]] um from its place against $old_place"
+}
+utl::info FLW 975 "reset: $moved_clears clears of new registers moved to a nearer net of their tree"
+
 # Fill goes only where new cells are to be legalized, with every other cell
 # locked, so that the rest of the rows stays as it was.
 proc clear_fill {names {margin 10}} {
@@ -1034,7 +1086,8 @@ proc new_pins {} {
 }
 
 proc new_path_slack {kind corner} {
-  set paths [find_timing_paths -through [new_pins] -path_delay $kind -corner $corner]
+  # Paths come one a group, in the order of the groups, unless sorted.
+  set paths [find_timing_paths -through [new_pins] -path_delay $kind -corner $corner -sort_by_slack]
   if {[llength $paths] == 0} {
     return inf
   }
@@ -1073,13 +1126,19 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup < 0 || $hold < $hold_margin || $electrical > 0} {
   global_route -start_incremental
   set before [net_pins]
+
+  # Timing is repaired on the extraction that found the miss, ahead of the
+  # load repair on global routes. The global-route estimate can read a long
+  # routed path some tenths of a nanosecond faster, and a repair on it then
+  # leaves a small miss alone.
+  hold_all_but_new 1
+  repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+
   hold_all_but_new
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
-  hold_all_but_new 1
-  repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
   legalize_new $start_cells

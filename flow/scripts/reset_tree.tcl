@@ -7,6 +7,9 @@ set ::reset_tree_fanout 8
 # Above the second level a buffer drives at most four, which keeps the long
 # upper nets short enough for their drivers to hold them against coupling.
 set ::reset_tree_upper_fanout 4
+
+# Repeaters every 300 um of estimated branch, because the router took one
+# branch round a crowded macro corner at more than twice its estimate.
 set ::reset_tree_reach 400
 set ::reset_tree_slew_target 0.5
 set ::reset_tree_mux_reach 200
@@ -303,12 +306,88 @@ proc reset_tree_along {path distance} {
   return [lindex $path end]
 }
 
+# macros, each grown by a margin, as the router's detours see them
+proc reset_tree_macro_boxes {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+# macros and placement blockages, the halos and the keep-out included
+proc reset_tree_obstacles {} {
+  set block [ord::get_db_block]
+  set boxes [reset_tree_macro_boxes 0]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc reset_tree_inside {box point} {
+  lassign $box x0 y0 x1 y1
+  lassign $point x y
+  return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+# A buffer whose centroid falls on a macro or a blockage is moved just past
+# the edge from which its paths to the loads, taken round macros, are
+# shortest. Left there, legalization pushed it to an edge that no branch
+# length had been judged from, and its wires ran round the macro with no
+# repeater.
+proc reset_tree_site {point targets obstacles boxes} {
+  set core [[ord::get_db_block] getCoreArea]
+  set clearance [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found {}
+    foreach box $obstacles {
+      if {[reset_tree_inside $box $point]} {
+        set found $box
+        break
+      }
+    }
+    if {$found eq ""} {
+      return $point
+    }
+    lassign $found x0 y0 x1 y1
+    lassign $point x y
+    set best {}
+    set best_length -1
+    foreach candidate [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y] \
+        [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      set length 0
+      foreach target $targets {
+        set length [expr {$length + [reset_tree_length [reset_tree_path $candidate $target $boxes]]}]
+      }
+      if {$best_length < 0 || $length < $best_length} {
+        set best $candidate
+        set best_length $length
+      }
+    }
+    if {$best eq ""} {
+      return $point
+    }
+    set point $best
+  }
+  return $point
+}
+
 proc reset_tree_build {sync} {
   global reset_tree_fanout reset_tree_upper_fanout reset_tree_buffers reset_tree_mux_reach reset_tree_reach
   set block [ord::get_db_block]
   set corner [reset_tree_corner]
   set wire_cap [expr {[rsz::wire_signal_capacitance $corner] * 1e6}]
   set micron [$block getDbUnitsPerMicron]
+
+  set boxes [reset_tree_macro_boxes [expr {5 * $micron}]]
+  set obstacles [reset_tree_obstacles]
 
   set removed [reset_tree_remove $sync [[reset_tree_output [reset_tree_mux $sync]] getNet]]
   set mux [reset_tree_mux $sync]
@@ -339,13 +418,15 @@ proc reset_tree_build {sync} {
     foreach group $groups {
       set x [expr {round(1.0 * [tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}]
       set y [expr {round(1.0 * [tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group])}]
+      set targets [lmap point $group {lrange $point 1 2}]
+      lassign [reset_tree_site [list $x $y] $targets $obstacles $boxes] x y
 
-      # load of a star net from the centroid
+      # load of a star net from the buffer, with wires round the macros
       set load 0.0
       foreach point $group {
         lassign $point iterm px py
-        set load [expr {$load + [reset_tree_pin_cap $iterm] \
-          + $wire_cap * (abs($px - $x) + abs($py - $y)) / $micron}]
+        set length [reset_tree_length [reset_tree_path [list $x $y] [list $px $py] $boxes]]
+        set load [expr {$load + [reset_tree_pin_cap $iterm] + $wire_cap * $length / $micron}]
       }
       foreach {name budget} $reset_tree_buffers {
         set master_name $name
@@ -402,14 +483,6 @@ proc reset_tree_build {sync} {
   # repeater lands in the macro and is legalized to its far edge.
   set repeater [[ord::get_db] findMaster sg13g2_buf_16]
   set reach [expr {$reset_tree_reach * $micron}]
-  set margin [expr {5 * $micron}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
   set number 0
   foreach net $nets {
     set driver [reset_tree_output $mux]

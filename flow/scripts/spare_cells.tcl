@@ -51,6 +51,38 @@ proc spare_points {patterns} {
   return $points
 }
 
+# A repair buffer on a net that a cell of a kept module drives is put into
+# that module and takes its name, so it counts as a cell of the region
+# wherever it stands among the net's loads. Those loads are therefore
+# reached like the region's own cells.
+proc spare_module_loads {patterns} {
+  set block [ord::get_db_block]
+  set top [$block getTopModule]
+  set points {}
+  foreach inst [$block getInsts] {
+    set module [$inst getModule]
+    if {$module eq "NULL" || $module eq $top || [[$inst getMaster] isBlock]} continue
+    set name [spare_plain_name $inst]
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set member 1
+        break
+      }
+    }
+    if {!$member} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getInst] eq $inst || [[$load getInst] getModule] eq $module} continue
+        set box [$load getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $points
+}
+
 proc spare_centres {points count} {
   set sorted [lsort -integer -index 0 $points]
   set centres {}
@@ -302,16 +334,17 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 
-# A region cell that is left farther than its reach, less a margin for the
-# placement still to come, from every target gets a cluster of its region
-# on the farthest such cell, a few at most.
+# A region cell or module load that is left farther than its reach, less a
+# margin for the placement still to come, from every target gets a cluster
+# of its region on the farthest such point, a few at most.
 foreach {region patterns count domains reach} $spare_regions {
   set limit [expr {($reach - $spare_reach_margin) * $micron}]
   set index $count
+  set reached [concat [dict get $region_points $region] [spare_module_loads $patterns]]
   for {set extra 0} {$extra < $spare_extra_clusters} {incr extra} {
     set farthest ""
     set farthest_distance $limit
-    foreach point [dict get $region_points $region] {
+    foreach point $reached {
       lassign $point x y
       set nearest -1
       foreach target $targets {
