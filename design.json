@@ -81,7 +81,6 @@
       "+test=reset_both",
       "+test=registers",
       "+test=cases",
-      "+test=steps",
       "+test=sync"
     ]
   },

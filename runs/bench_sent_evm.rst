@@ -54,7 +54,7 @@ their decisions and trusts the inner points where the factor has stepped,
 both cases hold all 2,408 codes within their bounds in the base sign-off of
 run ``layout_11``.
 
-The five cases of the ``steps`` run, written after run ``layout_12``, fail on the RTL of commit
+The five cases written after run ``layout_12`` for the narrow ranges and ``GAIN_INIT`` fail on the RTL of commit
 2023bc1, while every result word equals the model's record and
 ``partial_band_256`` and ``gain_step_256`` still hold every code. The four-state simulator ran each
 case alone (``+test=cases +case=NAME``), and a Verilator build of the same
@@ -124,5 +124,5 @@ later records of both read 13% to 38%.
 The RTL of the next commits decides a narrow range from the mean factor of
 the slot before and measures the references on the bins as they are while
 the factor is unmeasured (Specification, Back-end, Pass 1 and Narrow ranges).
-The five cases then run in the bench's ``steps`` run, and their results on
+The five cases then run in the bench's ``cases`` run, and their results on
 that RTL are in the testbench notes (Results).

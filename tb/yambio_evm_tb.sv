@@ -234,9 +234,9 @@ module yambio_evm_tb;
   endfunction
 
   task automatic read_plusargs();
-    string names [13];
+    string names [12];
     names = '{"workload", "lte", "windows", "alloc", "fullscale", "backpressure",
-              "reset_clk", "reset_apb", "reset_both", "registers", "cases", "steps", "sync"};
+              "reset_clk", "reset_apb", "reset_both", "registers", "cases", "sync"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1851,20 +1851,17 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
-  // the steps run holds the cases of steps on narrow ranges and of GAIN_INIT far off.
   // +case=NAME runs one case of the list alone
-  task automatic test_cases(input bit steps);
-    string names [$];
+  task automatic test_cases();
+    string names [17];
     string sent_names [7];
     string only;
     int    run;
 
-    if (steps)
-      names = '{"phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16", "gain_init_64"};
-    else
-      names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
-                "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
-                "gain_step_256"};
+    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
+              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
+              "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
+              "gain_init_64"};
     sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
                    "gain_init_16", "gain_init_64"};
     if (!$value$plusargs("case=%s", only))
@@ -2376,8 +2373,7 @@ module yambio_evm_tb;
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
       "registers":    test_registers();
-      "cases":        test_cases(1'b0);
-      "steps":        test_cases(1'b1);
+      "cases":        test_cases();
       "sync":         test_sync();
       default:        fail({"unknown test ", test_name});
     endcase
