@@ -3,7 +3,7 @@ Layout 7: less added area, reset release trees, paired synchronizers
 
 The three revisions were rebuilt in the main build from commit d5e94ef with
 the placement changes of the run record "Utilization: area breakdown and
-four attempts" (attempts 1 and 3), the reset release trees, and the ECO
+five attempts" (attempts 1 and 3), the reset release trees, and the ECO
 stage that pairs a new synchronizer's stages. The RTL did not change, and
 neither did the ECO patches. ``make final`` took 3 minutes and ``make eco-a
 eco-b`` 4, at 8 threads.

@@ -1,4 +1,4 @@
-Utilization: area breakdown and four attempts
+Utilization: area breakdown and five attempts
 ============================================
 
 The specification asks for 46% utilization (Requirements, Floorplan) on the
@@ -406,3 +406,42 @@ the specification's 46%, and ``utilization`` has left the pending list. Routed, 
 floorplan check at that commit reads 44.8% placed (1,296,024 um2 of cells).
 Run ``layout_9`` routed that RTL: the base takes 1,346,472 um2 of cells,
 45.7% routed, and ECO A 45.7% (``layout_9.rst``).
+
+Attempt 5: area recovery in the flow (not kept)
+-----------------------------------------------
+
+The new pass 1 of the back-ends (commit 1c0c491) and then the measured
+references, the two starts and the mean sums (commit ef9432c) brought
+synthesis to 86,141 and 90,424 cells. On the base of commit 7e453a4 the
+flow adds about 150,000 um2 to the synthesized cells: the clock tree 37,000,
+the fanout, slew, rebuffer and capacitance repairs 72,000 (the fanout limit
+of eight in the Liberty forces most of it), hold repair 11,000, ties 11,000,
+the reset release trees 8,000 and the spare cells 9,000. Three settings were
+tried on that base, each measured from a full layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - routed cell area saved
+     - worst setup slack
+   * - the flow's power recovery setting
+     - none: global route stops with STA-0103 (several scenes, one to be
+       named) in its power report
+     - \-
+   * - ``repair_timing -recover_power 100 -setup_margin 0.1`` on the clock
+       tree database
+     - 4,074 um2, 0.07 points
+     - +0.554 to +0.375 ns
+   * - the router's option that spends slack in the tree's repair
+     - 4,932 um2, 0.09 points
+     - +0.554 to +0.474 ns
+
+Together they would give about 0.16 points for slack that ECO A's path into
+``u_capture.wr_req`` relies on, which the ECO stage's repair of new cells
+alone cannot restore, so none was kept. On the base of run ``layout_13``
+(commit ed435bd) the floorplan check reads 47.2% placed (1,429,791 um2 of
+cells) and the routed base takes 1,478,594 um2, 48.00% with the macros
+(``make area-breakdown``: the back-ends' logic 218,800 um2 each and their scan
+flops 141,300 um2 each), and ``utilization`` stands on the pending list
+again.
