@@ -433,7 +433,7 @@ starts, the factor before and a factor held over the slots, and runs pass 1
 twice from the one that decides closer:
 
 #. Pass 1 decides every used subcarrier with the factor before and sums the
-   distance D = |Ye.re - X.re| + |Ye.im - X.im| over them. Its other sums are
+   distance ``D = |Ye.re - X.re| + |Ye.im - X.im|`` over them. Its other sums are
    not kept.
 #. The held solve loads the mean factor of the slot before, or, in the first
    slot after an enable or ``rst_n``, the mean of that slot's symbols so
@@ -471,8 +471,8 @@ slot and the current sums hold at least one symbol, they become the held sums
 and the current sums clear. Su is 20 bits signed and Sg 20 bits unsigned. The
 held solve is the solve below with P = (Su.re, -Su.im) and Q = Sg of the held
 sums, or of the current sums while none is held, composed with u' =
-(16384, 0), g' = 16384 and s' = sm, so that u = Su / |Su| and g 2^-s =
-Sg 2^(14 - sm) / |Su|, the mean phase and gain. It loads the factor as any
+(16384, 0), g' = 16384 and s' = sm, so that ``u = Su / |Su|`` and
+``g 2^-s = Sg 2^(14 - sm) / |Su|``, the mean phase and gain. It loads the factor as any
 solve does, forms Fd, and leaves the slot gain as it is. An enable or
 ``rst_n`` clears both sums, and so does the solve that measures the factor,
 so that a factor found from a ``GAIN_INIT`` far off is never held.
@@ -1035,9 +1035,12 @@ took out 2,690 registers. The placed standard cells now take 1,296,024 um2,
 spare cells (see ECOs designed in) and the reset repeaters then brought the
 base to 1,319,528 um2 placed, 45.2% (the floorplan check of CI at commit
 b751149), and 45.85% routed (run ``layout_10``). The new pass 1 of the
-back-ends and the spare clusters spread over the core bring it to
+back-ends and the spare clusters spread over the core brought it to
 1,351,104 um2 placed, 45.8% (the floorplan check of CI at commit 7ec1df1),
-and 46.62% routed (run ``layout_12``), above the 46% target.
+and 46.62% routed (run ``layout_12``). The references measured alone, the
+two starts and the mean sums of the narrow ranges bring it to 1,429,791 um2
+placed, 47.2%, and 48.00% routed (run ``layout_13``), above the 46%
+target.
 
 .. code-block:: text
 
@@ -1339,13 +1342,13 @@ step moves a spare flop that lands on a leaf kept for ECO flops to a
 neighbouring leaf of the same parent with room, or to a copy of its driver,
 so that every kept leaf keeps its free slots.
 
-The base holds 51 clusters, 765 cells of 8,883 um2, 0.15% of the core.
-With the reset repeaters and the clock leaves that the spare flops bring,
-the base is 45.8% placed (the floorplan check) and 46.62% routed, and the
-revisions with ECO A, B and C are 46.63%, 46.65% and 46.65% routed (cells
-and macros over the core, run ``layout_12``). The routed figures are above
-the 46% of the requirements, since the pass 1 of commit 1c0c491 added 4,325
-cells in synthesis. A cluster stands within 407 um of every cell of the
+The base holds 57 clusters, 855 cells of 9,928 um2, 0.17% of the
+core. With the reset repeaters and the clock leaves that the spare flops
+bring, the base is 47.2% placed (the floorplan check) and 48.00% routed,
+and the revisions with ECO A, B and C are 48.01%, 48.03% and 48.03% routed (cells and macros
+over the core, run ``layout_13``). The figures are above the 46% of the
+requirements, since the back-ends of commits 1c0c491 and ef9432c added 8,608
+cells in synthesis. A cluster stands within 405 um of every cell of the
 block.
 
 The floorplan check of CI counts the clusters by region, checks the mix,
@@ -1620,7 +1623,7 @@ such a burst is judged on the free space before that write. The outcomes at
 
 The readers wait for the writer only while the flag is set, which now covers
 eight more writes each time the ring fills. On the ECO C copy the workload
-run's path figure is 3,765 cycles (ECO C's sign-off of run ``layout_12``), as
+run's path figure is 3,765 cycles (ECO C's sign-off of run ``layout_13``), as
 on the ECO B copy, within the 4,000 of the window path budget (see
 Throughput).
 

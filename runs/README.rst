@@ -212,9 +212,24 @@ the standard-cell area without fill.
      - 0
      - 1,398,988
      - `Layout 12 <layout_12.rst>`_
+   * - ``layout_13``
+     - GDS of four revisions with the measured references, the two starts
+       of a narrow range and the reset trees off the macros; recorded,
+       SIGNOFF PASS on all four after the bench's runs were folded to
+       twelve
+     - +0.262
+     - 0
+     - +0.067
+     - 901 on 471
+     - 0
+     - 1,478,594
+     - `Layout 13 <layout_13.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
-any routing (`Clock tree settings <clock_tree.rst>`_).
+any routing (`Clock tree settings <clock_tree.rst>`_). The cases that the
+bench holds to the EVM of the points sent were first run on the RTL before
+each back-end change (`Bench record: cases held to the EVM of the points sent
+<bench_sent_evm.rst>`_).
 
 Beyond timing, sign-off's placement, macros, grid, routing, antenna,
 parasitics and corners checks passed on ``layout_3``. On ``layout_4`` the

@@ -1,5 +1,5 @@
 Utilization: area breakdown and five attempts
-============================================
+=============================================
 
 The specification asks for 46% utilization (Requirements, Floorplan) on the
 outline fixed at RTL freeze, 2,960 x 1,980 um, with the 14 macros and
