@@ -515,7 +515,8 @@ solve. The slot gain (gs, ss) is set to the factor's (g, s) after each solve
 of a pass 1 of the first symbol of a slot, and after each such solve that
 loads a factor until one has loaded in the slot. The held solve leaves it as
 it is. The slot gain is therefore the gain of the slot's first symbol that
-carried data, as its last pass 1 found it.
+carried data: as its last pass 1 found it where that symbol opens the slot,
+and as its first solve that loaded found it otherwise.
 
 **Pass 2** reads each subcarrier again, takes X as the slicer's decision on
 apply(apply(Y, Fd, s), E(j), 12) with the new decision factor (or the
