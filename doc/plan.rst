@@ -391,8 +391,9 @@ The solve then takes, in this order of precedence:
    * - unmeasured and Nt = 0
      - P, Q
      - the factor before
-   * - first of the two rounds of a narrow range, Nt >= 1, and the trusted
-       decisions find the factor off by 2^-4 or more
+   * - first of the two rounds of a narrow range, the trusted decisions find
+       the factor off by 2^-4 or more, and the symbol opens a slot (Nt >= 1)
+       or Qt is at least 2^21
      - Pt, Qt
      - the factor before
    * - Nt >= 16 and the trusted decisions find the factor off by 2^-5 or more
@@ -457,9 +458,23 @@ points' margins of the slot's mean, so where that mean moves little from one
 slot to the next, the held factor decides every point right. Where it has
 moved, by a drift of the common phase or a step of the level between slots,
 the symbol before is nearer and decides closer. The first round takes even a
-single trusted decision where it finds its start 2^-4 off, which pulls a
-start that is a step away within the outer points' margins, and the second
-round refines from right decisions.
+single trusted decision in a symbol that opens a slot, where a step of
+level between slots shows, and pulls a start that is a step away within the
+outer points' margins. The second round refines from right decisions. Where
+that symbol takes the trusted sums, the held sums clear, so that the slot's
+later symbols choose between the factor before and the mean of this slot's
+own symbols.
+
+Inside a slot the first round takes the trusted sums only where Qt is at
+least 2^21, about 21 times A^2 for the 256QAM step A = 314, or the power of
+one 16QAM or QPSK point. At 1% EVM the noise along each axis is about 0.092 A,
+which is 6.5% of the magnitude of the smallest 256QAM point. A lone inner
+point would therefore find a right start 2^-4 off in about half the symbols
+where it is the only trusted decision, and the round would move the factor by noise far enough for the second round
+to fit wrong outer decisions. With Qt of 2^21 the trusted sums carry about 2%
+of noise at 1% EVM, well inside the outer points' margins. A start that is
+off by a step inside the slot is then left to the choice of starts and to
+the second round.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol of a narrow range, the factor
@@ -468,7 +483,8 @@ Sg += g at the shift sm of the first symbol added to them (g >> 1 where
 s = sm + 1, g << 1 where s = sm - 1). A symbol whose shift differs from sm by
 more than one, or a sixteenth symbol, is not added. When a symbol opens a
 slot and the current sums hold at least one symbol, they become the held sums
-and the current sums clear. Su is 20 bits signed and Sg 20 bits unsigned. The
+and the current sums clear. The held sums also clear where the first round
+of a symbol that opens a slot takes the trusted sums. Su is 20 bits signed and Sg 20 bits unsigned. The
 held solve is the solve below with P = (Su.re, -Su.im) and Q = Sg of the held
 sums, or of the current sums while none is held, composed with u' =
 (16384, 0), g' = 16384 and s' = sm, so that ``u = Su / |Su|`` and
@@ -1024,24 +1040,15 @@ cells included) take about 1,351,000 um2 and the macros 1,284,408 um2. At 46%
 the core needs 5.73 mm2, which at 1.5:1 is about 2,930 x 1,955 um, so the core
 is 2,940 x 1,960 um and the die 2,960 x 1,980 um with a 10 um margin.
 Utilization is macro and standard-cell area (fill excluded) over the core
-area, measured after placement: 45.8% placed and 46.5% routed at freeze. The
-equalizer added after freeze raised it to 49.5% placed and 50.5% routed on
-the same outline (run ``layout_5``), which routes clean and meets timing.
-Changes to what the flow adds brought it back to 48.1% placed (run
-``layout_7``). The rest lay in the scan flops (48% of the cell area) and the
-synthesized logic (44%), and the area recovery of the RTL (see RTL freeze)
-took out 2,690 registers. The placed standard cells now take 1,296,024 um2,
-44.8% placed (the floorplan check of CI at commit 44a17ac), against the
-1,363,213 um2 that 46% allows, and 45.7% routed (run ``layout_9``). The
-spare cells (see ECOs designed in) and the reset repeaters then brought the
-base to 1,319,528 um2 placed, 45.2% (the floorplan check of CI at commit
-b751149), and 45.85% routed (run ``layout_10``). The new pass 1 of the
-back-ends and the spare clusters spread over the core brought it to
-1,351,104 um2 placed, 45.8% (the floorplan check of CI at commit 7ec1df1),
-and 46.62% routed (run ``layout_12``). The references measured alone, the
-two starts and the mean sums of the narrow ranges bring it to 1,429,791 um2
-placed, 47.2%, and 48.00% routed (run ``layout_13``), above the 46%
-target.
+area, measured after placement and after routing. The 46% of the
+requirements allows 1,363,213 um2 of placed standard cells. The base places
+1,429,791 um2, 47.2% (the floorplan check of CI at commit a797b4b), and routes at
+48.00% (run ``layout_13``), above the target. The excess is the
+back-ends' logic for narrow ranges (the references measured alone, the two
+starts and the mean sums), which added about 8,600 cells in synthesis. The
+scan flops take about half of the standard-cell area and the synthesized
+logic most of the rest, and the flow's own area recovery gave no setting
+worth its timing (run record Utilization: area breakdown and five attempts).
 
 .. code-block:: text
 
@@ -1141,12 +1148,10 @@ recovery and removal slack of both networks at both corners on the final
 layout.
 
 A glitch on an asynchronous clear corrupts state, so the trees are also
-built against coupling from switching neighbours. In run ``layout_9`` the
-router's repair found ten nets of the ``clk`` tree that neighbours could move
-by up to 0.79 of the supply after placement, and one by 0.64 on the final
-layout. The worst was the release net itself, which a scan flop drove
-across 670 um to the multiplexer and to the end of its scan chain. Four
-measures cure it:
+built against coupling from switching neighbours. A long net with one
+driver, such as a release net driven across the core by a scan flop, is what
+neighbours can move, so four measures keep every net of the trees short and
+spaced:
 
 * The first stage of each reset synchronizer is placed beside its test-mode
   multiplexer, and the second beside the first, so that the release net is a
@@ -1154,18 +1159,14 @@ measures cure it:
 * Every branch of a tree that runs more than 300 um from its driver gets
   buf_16 repeaters evenly along it, so that no driver holds a long wire
   alone. Isolated clears, such as those of the spare flops, would otherwise
-  hang on long leaf nets. The length is judged round the macros, but the
-  router can still go round a crowded channel. Beside the pin edge of a
-  512x64 macro one branch judged at 370 um was routed over 835 um from its
-  repeater, and the repair's estimate named it at 0.67 of the supply. With
-  300 um, a branch routed at more than twice its estimate stays well under
-  that length.
+  hang on long leaf nets. The length is judged round the macros, and the
+  router can take a branch round a crowded channel at more than twice that
+  length, which the 300 um bound allows for.
 * No tree buffer is placed on a macro. A group that straddles a macro has
-  its centre on it, and legalization then moved the buffer to one edge
-  after the branch lengths had been judged from the centre, so that the
-  wires to loads beyond the other edge ran round the macro without
-  repeaters. The buffer goes just past the edge from which its loads are
-  nearest round the macro, and the branches are measured from there.
+  its centre on it, and a buffer legalized to one edge would leave the wires
+  to loads beyond the other edge running round the macro without repeaters.
+  The buffer goes just past the edge from which its loads are nearest round
+  the macro, and the branches are measured from there.
 * The nets of both trees take a non-default rule with twice the normal
   spacing on every routing layer. The clock tree keeps its own rule.
 
@@ -1344,13 +1345,8 @@ neighbouring leaf of the same parent with room, or to a copy of its driver,
 so that every kept leaf keeps its free slots.
 
 The base holds 57 clusters, 855 cells of 9,928 um2, 0.17% of the
-core. With the reset repeaters and the clock leaves that the spare flops
-bring, the base is 47.2% placed (the floorplan check) and 48.00% routed,
-and the revisions with ECO A, B and C are 48.01%, 48.03% and 48.03% routed (cells and macros
-over the core, run ``layout_13``). The figures are above the 46% of the
-requirements, since the back-ends of commits 1c0c491 and ef9432c added 8,608
-cells in synthesis. A cluster stands within 405 um of every cell of the
-block.
+core (see Floorplan for the utilization). A cluster stands within 405 um of
+every cell of the block.
 
 The floorplan check of CI counts the clusters by region, checks the mix,
 the ties, the open outputs, that none lies in the keep-out or a macro halo,
