@@ -16,7 +16,10 @@ decisions. Rows F10 to F17 came from the review, in the model, of the change
 that runs pass 1 twice from a held mean factor on a narrow range and takes
 the first factor after enable from the references alone, and were brought up
 to date, with rows F18 to F20, by the review of the two starts that a narrow
-range now chooses between. Each row gives the
+range now chooses between. Rows F21 and F22 came from the review, in the
+model, of the gate on the first round's trusted sums and the clearing of the
+held sums at a step between slots, which brought rows F10, F11 and F15 to F20
+up to date. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -533,7 +536,10 @@ Bench runs are named as in the testbench's run table, and cases as in
        writes all 300 subcarriers (2,688 + 130 + 240 + 260 + 770 = 4,088 at
        the rate of the throughput table).
      - model test ``test_few_blocks_of_wide_range_follow_steps`` on 1, 2 and 8
-       blocks, a listed miss
+       blocks, a listed miss. With F21 and F22 unchanged: 10, 10, 10 and 7 of
+       10 runs on 1, 2, 4 and 8 blocks read high (seeds 1 to 10). With the
+       run of blocks fixed for a slot and four signals at ``WORD_WIDTH`` 14,
+       84 of 96 slot codes read high (the same, 85, before F21).
    * - F11
      - On 9 or 10 blocks the range was wide, and a 256QAM symbol has fewer
        than 16 trusted decisions about once in 300 (14 were seen on 108
@@ -548,7 +554,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        20 runs at 11 blocks and 2 of 20 at 13 read high (worst 1.32 times,
        1.29% against 0.98% in slot 1 of seed 5), none at 12 or 16, and none
        at 0.5% of noise or with steps of level. Narrow ranges gives no rate
-       for the reason of the limit.
+       for the reason of the limit. With F21 and F22, 2, 1 and 1 of 20 runs
+       on 11, 12 and 13 blocks read high, none on 9, 10 or 16.
      - model test ``test_narrow_steps_read_their_noise`` at 9 and 10 blocks,
        and ``test_thirteen_blocks_phase_steps_read_their_noise``, a listed
        miss
@@ -603,8 +610,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        records after the training slot read above 1.2 times the points sent,
        all in slot 1, with pass 1 started from a held factor 3 degrees off.
      - moderate
-     - Open, and worse since the two starts: see F18.
-     - as F18
+     - Mended with F18 (see F21).
+     - as F21
    * - F16
      - Four model tests failed on the changed model. In ``floored_d2`` the
        reference block of the first symbol loaded a factor, in
@@ -668,8 +675,10 @@ Bench runs are named as in the testbench's run table, and cases as in
        below half the held one's left 18 of 100 high and failed 4 of 16
        drifts. The specification should not change until a rule passes this
        case together with F13, F14 and F19.
-     - model test ``test_one_block_phase_steps_read_their_noise``, a listed
-       miss
+
+       Mended by F21: 4 of the 100 runs at 1% of noise read high, and none
+       of the 40 on two blocks.
+     - model test ``test_one_block_phase_steps_read_their_noise``
    * - F19
      - A drift of the common phase with random +-3 degree steps on top is
        not followed on a narrow range. At 0.25 degrees a symbol and 0.5% of
@@ -682,9 +691,12 @@ Bench runs are named as in the testbench's run table, and cases as in
        within the outer points' margin.
      - moderate
      - Open. The two starts mend a drift or a step alone but not both
-       together.
+       together. With F21 and F22, seeds 1 to 10 read high in 9, 3 and 4 of
+       10 runs on 1, 2 and 8 blocks at 0.25 degrees, and 9 to 10 of 10 at 0.5
+       and 1 degree. Seed 2 at 0.5 degrees now reads its noise on 2 and 8
+       blocks.
      - model test ``test_narrow_drift_with_steps_reads_its_noise`` at 0.5
-       degrees a symbol on 1, 2 and 8 blocks, a listed miss
+       degrees a symbol on 1, 2 and 8 blocks, a listed miss on one block
    * - F20
      - A step of level between slots onto data can lock one block. With the
        training slot's reference symbol alone, +1 or -1 dB from slot 2 on one
@@ -698,9 +710,62 @@ Bench runs are named as in the testbench's run table, and cases as in
        trusted decisions hold.
      - moderate
      - Open for one block. Steps of 20% onto data need a reference symbol and
-       are not a fault of the narrow range.
+       are not a fault of the narrow range. With F21 and F22, +1 and -1 dB
+       read high in 2 and 1 of 10 runs, and the steps of 10% of seed 5 still
+       read 4.19% in slot 3 (window A) and 12.88% and 10.05% in slots 3 and 4
+       (window B) against 0.5%.
      - model test ``test_one_block_level_steps_onto_data`` (+1 dB, seed 7,
        and the steps of 10%), a listed miss
+   * - F21
+     - On one block with +-3 degree steps and 1% of noise over 36 slots, 44 of
+       280 slot codes read above 1.2 times the points sent (four signals,
+       ``WORD_WIDTH`` 14), where the points sent read 0.9% to 1.0%. The first
+       round took the trusted sums from a single inner point that the noise
+       put 2^-4 off about half the time (6.5% of the magnitude of the
+       smallest 256QAM point), moved the factor by noise, and the second round
+       fitted the wrong outer decisions that this factor gave.
+     - serious
+     - Inside a slot the first round takes the trusted sums only with Qt of
+       at least 2^21, which carries about 2% of noise at 1% EVM. A symbol that
+       opens a slot still takes a single trusted decision, since a step of
+       level shows there: with the gate in every symbol, the level steps of
+       F14 onto data failed on one block (seed 5, +1 dB, a lone point with Qt
+       of 983,000). Now 3 of 280 slot codes read high at ``WORD_WIDTH`` 14 and
+       2 of 280 at 16 (signals 0 and 2) and 4 of the 100 runs of F18 read
+       high. None of F13 (seed 5, drifts on 1, 2, 8, 9 and 10 blocks) reads
+       high, nor any of F14's 40 runs of +-0.5 and +-1 dB (seeds 1 to 10)
+       after a reference symbol on 1, 2, 8 and 10 blocks or onto data on 2, 8
+       and 10 blocks. Gates of
+       2^19, 2^20 and 2^22, a gate at the slot's first symbol too, and a
+       first round that always takes the trusted sums above the gate were
+       tried in a copy of the model: 2^19 left 19 of 280 high, and the others
+       broke F14 or left more of F22.
+     - model tests ``test_one_block_phase_steps_read_their_noise``,
+       ``test_narrow_level_step_onto_data``, and
+       ``test_one_block_phase_steps_at_one_percent``, a listed miss for the 2
+       of 280 slots that remain
+   * - F22
+     - One block with references only in the training slot, 256QAM in every
+       other symbol with +-3 degree steps, 0.5% of noise and a step of +1 or
+       -1 dB from slot 2 on: 50 of 192 slot codes read high (twelve enables
+       for each of four signals, ``WORD_WIDTH`` 14), where the points sent
+       read 0.45% to 0.51%. After the step the first symbol corrected its
+       start, but the later symbols of the slot chose between the symbol
+       before and the mean of the slot before, 12% off in gain, and a step of
+       6 degrees from the symbol before together with that start put trusted
+       points across their decision boundaries.
+     - serious
+     - Where the first round of a symbol that opens a slot takes the trusted
+       sums, the held sums clear, and the slot's later symbols start from the
+       mean of this slot's own symbols. With F21, 22 of 192 slot codes read
+       high at ``WORD_WIDTH`` 14 and 19 at 16. Open: a step of 12% together
+       with 3 degrees moves the outer trusted points (7 A) across a decision
+       boundary, so the slot's first symbol can end a few percent off, and
+       where its trusted sums do not find the step the slot before stays
+       held. A third round at a slot's first symbol changed nothing (22 of
+       192).
+     - model test ``test_one_block_level_step_onto_data_with_phase_steps``
+       at +1 and -1 dB, a listed miss
 
 ECO C review
 ------------

@@ -1221,8 +1221,6 @@ def test_few_blocks_of_wide_range_follow_steps(blocks):
     assert slots_above_sent(item) == []
 
 
-@pytest.mark.xfail(strict=True, reason="Design review, row F18: on one block both starts "
-                   "can fit wrong decisions after a step of 3 degrees")
 def test_one_block_phase_steps_read_their_noise():
     item = stepped_run(1, slots=4, seed=17, phase=3.0)
     assert slots_above_sent(item) == []
@@ -1234,9 +1232,11 @@ def drifting_steps(degrees, seed):
     return lambda slot, number: cmath.exp(1j * math.radians(degrees * number + 3.0 * signs[number]))
 
 
-@pytest.mark.xfail(strict=True, reason="Design review, row F19: a drift with steps on top "
-                   "leaves neither start within the outer points' margin")
-@pytest.mark.parametrize("rb_count", [1, 2, 8])
+@pytest.mark.parametrize("rb_count", [
+    pytest.param(1, marks=pytest.mark.xfail(strict=True, reason="Design review, row F19: a drift "
+                                            "with steps on top leaves neither start within the "
+                                            "outer points' margin")),
+    2, 8])
 def test_narrow_drift_with_steps_reads_its_noise(rb_count):
     item = stepped_run(rb_count, seed=2, amplitude=drifting_steps(0.5, 2))
     assert slots_above_sent(item) == []
@@ -1261,3 +1261,42 @@ def test_one_block_level_steps_onto_data(slots, seed, amplitude):
 def test_thirteen_blocks_phase_steps_read_their_noise():
     item = stepped_run(13, slots=4, seed=5, noise_evm=0.01, phase=3.0)
     assert slots_above_sent(item) == []
+
+
+def turned_slots(seed):
+    """A sign of +3 or -3 degrees for symbols 1 to 13 of each slot, seven one way."""
+    rng = np.random.default_rng(seed)
+    signs = {}
+
+    def turn(slot, number):
+        if slot not in signs:
+            row = np.array([1] * 7 + [-1] * 6)
+            rng.shuffle(row)
+            signs[slot] = [0] + list(row)
+        return cmath.exp(1j * math.radians(3.0 * signs[slot][number - 14 * slot]))
+    return turn
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F21: at 1% of noise one block still "
+                   "reads high in a few slots")
+def test_one_block_phase_steps_at_one_percent():
+    high = []
+    for seed in range(4):
+        high += slots_above_sent(stepped_run(1, slots=36, seed=seed, noise_evm=0.01, phase=3.0))
+    assert high == []
+
+
+@pytest.mark.xfail(strict=True, reason="Design review, row F22: a step of level between slots "
+                   "onto data with steps of phase can still lock one block for part of a slot")
+@pytest.mark.parametrize("db", [1.0, -1.0])
+def test_one_block_level_step_onto_data_with_phase_steps(db):
+    high = []
+    for seed in range(12):
+        turn = turned_slots(seed + 1000)
+        level = slot_level(db)
+
+        def amplitude(slot, number):
+            return level(slot, number) * turn(slot, number)
+        high += slots_above_sent(stepped_run(1, slots=5, seed=seed, amplitude=amplitude,
+                                             rows=data_after_training(1)))
+    assert high == []
