@@ -342,6 +342,9 @@ UNIT_FACTOR = (16384, 0)
 # a range of up to ten resource blocks runs pass 1 twice, from the better of two starts
 NARROW_BLOCKS = 10
 
+# least Qt with which the first round of a narrow range takes the trusted sums inside a slot
+FIRST_ROUND_QT = 1 << 21
+
 
 @dataclass
 class FactorMean:
@@ -520,16 +523,22 @@ class WindowBackend:
             return not (abs(trusted_re - trusted_q) < bound and abs(trusted_im) < bound)
 
         # while unmeasured the references alone count, measured with the unit factor.
-        # later the trusted decisions replace the others where they find the factor off,
-        # in the first slot after an enable from a single one
+        # later the trusted decisions replace the others where they find the factor off:
+        # in the first round of a narrow range from a single one where the symbol opens
+        # a slot, and inside a slot where Qt is at least 2^21
         base = (self.u, self.gain, self.shift)
         take_trusted = False
         if unmeasured:
             if trusted_count > 0:
                 take_trusted = True
                 base = UNIT_BASE
-        elif first_of_two and trusted_count >= 1 and off_by(4):
+        elif (first_of_two and trusted_count >= 1 and off_by(4)
+              and (opens or trusted_q >= FIRST_ROUND_QT)):
             take_trusted = True
+            # a step found at a slot's first symbol: the later symbols of the slot
+            # start from the mean of this slot's symbols, not of the slot before
+            if opens:
+                self.previous_mean = FactorMean()
         elif trusted_count >= 16 and off_by(5):
             take_trusted = True
         sums = (trusted_re, trusted_im, trusted_q) if take_trusted else (p_re, p_im, q)

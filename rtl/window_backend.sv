@@ -104,6 +104,7 @@ module window_backend #(
   logic       next_pass2;
   logic       unmeasured;
   logic       mean_available;
+  logic       first_trusted;
 
   // issue
   logic       issue_start;
@@ -532,6 +533,10 @@ module window_backend #(
     end else if (!engine_on || (state == SOLVE && solver_done && unit_base && solver_loaded)) begin
       current_count <= '0;
       held_valid    <= 1'b0;
+    end else if (state == CHOOSE && symbol_first && first_trusted) begin
+      // a step found at a slot's first symbol: the later symbols of the slot
+      // start from the mean of this slot's symbols, not of the slot before
+      held_valid <= 1'b0;
     end else if (start_symbol && (dsc_first || previous_closed) && current_count != '0) begin
       held_u_re     <= current_u_re;
       held_u_im     <= current_u_im;
@@ -867,13 +872,14 @@ module window_backend #(
                               && (trusted_imag > -trusted_bound_wide) && (trusted_imag < trusted_bound_wide);
 
   // while unmeasured the references alone, composed with the unit factor.
-  // the first round of a narrow range takes even one trusted decision that
-  // finds the factor 2^-4 off
+  // the first round of a narrow range takes the trusted decisions where they
+  // find the factor 2^-4 off: even one in a symbol that opens a slot, and
+  // inside a slot only with Qt of at least 2^21
   assign reference_sums = unmeasured && trusted_count != '0;
+  assign first_trusted  = !unmeasured && step == STEP_FIRST && trusted_count != '0
+                          && !trusted_near_wide && (symbol_first || trusted_q[33:21] != '0);
   assign take_trusted   = state == CHOOSE
-                          && (reference_sums
-                              || (!unmeasured && step == STEP_FIRST && trusted_count != '0
-                                  && !trusted_near_wide)
+                          && (reference_sums || first_trusted
                               || (!unmeasured && trusted_count >= 9'd16 && !trusted_near));
 
   // pass 1 sums
