@@ -351,8 +351,9 @@ step A:
 
 For a reference subcarrier X is the reference point.
 
-**Pass 1** reads every subcarrier of the range, once on a wide range and
-twice on a narrow one (see Narrow ranges). For each used subcarrier it forms
+**Pass 1** reads the subcarriers of the used resource blocks, once for a
+wide symbol and twice for a narrow one (see Narrow symbols), and skips the
+blocks of code 0. For each used subcarrier it forms
 Yd = apply(Y, Fd, s) with the current decision factor (see Equalizer),
 equalizes it to Ye = apply(Yd, E(j), 12) with the subcarrier's equalizer,
 takes X as the slicer's decision on Ye (or the reference), and accumulates
@@ -386,12 +387,12 @@ The solve then takes, in this order of precedence:
    * - unmeasured and Nt >= 1
      - Pt, Qt; once it loads, the factor is measured, the slot gain is set
        as by a slot's first symbol and the mean sums clear (see Narrow
-       ranges)
+       symbols)
      - the unit factor u' = (16384, 0), g' = 16384, s' = 14
    * - unmeasured and Nt = 0
      - P, Q
      - the factor before
-   * - first of the two rounds of a narrow range, the trusted decisions find
+   * - first of the two rounds of a narrow symbol, the trusted decisions find
        the factor off by 2^-4 or more, and the symbol opens a slot (Nt >= 1)
        or Qt is at least 2^21
      - Pt, Qt
@@ -415,21 +416,24 @@ where a wrong factor moves them less than a decision step. In 256QAM their
 decisions stay right, without noise, while the decision factor is between 14%
 too small and 20% too large, or within about 8 degrees of the symbol's phase.
 An equalizer held over the whole slot decides the outer 256QAM points right
-within 6.7% and 3.8 degrees of the slot's mean. On a wide range a step of
+within 6.7% and 3.8 degrees of the slot's mean. For a wide symbol a step of
 common gain or phase between two symbols that such an equalizer decides (up
 to 14% and 7.6 degrees) therefore still gives the symbol after the step its
 right factor from the trusted decisions, and without a step every decision
 is right and P and Q, which average over all of them, give the finer factor.
 
-**Narrow ranges.** A range of up to ten resource blocks (``rb_count`` at
-most 10) is narrow. In 256QAM about a quarter of the points are trusted, so
-such a range often has fewer than 16 trusted decisions, and a few inner
+**Narrow symbols.** A symbol that uses up to ten resource blocks is narrow,
+whatever ``rb_count`` is, except a symbol that opens a slot on a range of
+more than ten blocks, whose pass 2 writes every subcarrier of the range and
+leaves no time for the two rounds (see Throughput). Every other symbol is
+wide. In 256QAM about a quarter of the points are trusted, so
+such a symbol often has fewer than 16 trusted decisions, and a few inner
 points give a noisy common phase. A step from the symbol before may also be
 larger than the outer points' margin, so that most decisions taken with the
 factor of the symbol before are wrong, and on a dozen points those wrong
 decisions can fit a wrong factor better than the right one. The factor of
 the symbol before is still the better start where the common phase drifts or
-the level steps between slots. A narrow range therefore chooses between two
+the level steps between slots. A narrow symbol therefore chooses between two
 starts, the factor before and a factor held over the slots, and runs pass 1
 twice from the one that decides closer:
 
@@ -477,7 +481,7 @@ off by a step inside the slot is then left to the choice of starts and to
 the second round.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
-held. After the last solve of each symbol of a narrow range, the factor
+held. After the last solve of each symbol, the factor
 (u, g, s) is added to the current sums: Su += u, component by component, and
 Sg += g at the shift sm of the first symbol added to them (g >> 1 where
 s = sm + 1, g << 1 where s = sm - 1). A symbol whose shift differs from sm by
@@ -858,14 +862,15 @@ cycles of a 548-sample symbol at 15.36 Msps.
    * - total, against 4,000 required and 4,103 available
      - 3,912
 
-A narrow range runs up to four passes 1 on at most 120 subcarriers, the held
-solve, the taking back of the factor before and two solves, and stays inside
-the budget:
+Pass 1 skips the blocks of code 0, and so does pass 2 except in a symbol
+that opens a slot. A narrow symbol runs up to four passes 1 on at most 120
+subcarriers, the held solve, the taking back of the factor before and two
+solves, and stays inside the budget on any range:
 
 .. list-table::
    :header-rows: 1
 
-   * - window path, one symbol of ten resource blocks
+   * - window path, one narrow symbol of ten used resource blocks
      - cycles
    * - load and FFT, as above
      - 2,688
@@ -881,10 +886,15 @@ the budget:
      - 260
    * - pass 1 of the second round, with pipeline
      - 144
-   * - pass 2 over 120 subcarriers, with pipeline
+   * - pass 2 over the 120 subcarriers of its blocks, with pipeline
      - 320
    * - total
      - 3,990
+
+A symbol that opens a slot writes every subcarrier of the range in pass 2,
+770 cycles on 25 blocks. Two rounds from one start alone would then take
+2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is wide on a
+range of more than ten blocks and takes one pass 1 (3,912 cycles at most).
 
 .. list-table::
    :header-rows: 1
