@@ -19,7 +19,8 @@ to date, with rows F18 to F20, by the review of the two starts that a narrow
 range now chooses between. Rows F21 and F22 came from the review, in the
 model, of the gate on the first round's trusted sums and the clearing of the
 held sums at a step between slots, which brought rows F10, F11 and F15 to F20
-up to date. Each row gives the
+up to date. Row F23 came from the review of narrow symbols on any range, the
+mend of F10. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -530,16 +531,20 @@ Bench runs are named as in the testbench's run table, and cases as in
        4.2% against 0.32% to 0.51%). Steps of +-5% instead gave 9, 6, 4 and 0
        of 10 runs, worst 1.55 times.
      - serious
-     - Open. The first review's proposal stands: choose by the used blocks of
-       the symbol, known from its descriptor, let pass 1 read only the used
-       blocks, and work out the path of a slot's first symbol, whose pass 2
-       writes all 300 subcarriers (2,688 + 130 + 240 + 260 + 770 = 4,088 at
-       the rate of the throughput table).
+     - A symbol that uses up to ten blocks is narrow on any range, except one
+       that opens a slot on a range of more than ten blocks, whose pass 2
+       writes every subcarrier of the range (two rounds alone would take
+       4,006 cycles). Pass 1 skips the blocks of code 0, and pass 2 does
+       except in a symbol that opens a slot, so a narrow symbol keeps the
+       path of a ten-block range (3,990 cycles in the throughput table), and
+       the factor of every symbol joins the mean sums. Now 1, 0, 0 and 0 of 10
+       runs on 1, 2, 4 and 8 blocks read high (seeds 1 to 10), where 10, 10,
+       10 and 7 did, and with the run of blocks fixed for a slot and four
+       signals at ``WORD_WIDTH`` 14, 1 of 96 slot codes against 85. Open: a
+       slot's first symbol of few blocks on a range of more than ten blocks
+       still takes one pass 1.
      - model test ``test_few_blocks_of_wide_range_follow_steps`` on 1, 2 and 8
-       blocks, a listed miss. With F21 and F22 unchanged: 10, 10, 10 and 7 of
-       10 runs on 1, 2, 4 and 8 blocks read high (seeds 1 to 10). With the
-       run of blocks fixed for a slot and four signals at ``WORD_WIDTH`` 14,
-       84 of 96 slot codes read high (the same, 85, before F21).
+       blocks, and bench case ``few_blocks_24``
    * - F11
      - On 9 or 10 blocks the range was wide, and a 256QAM symbol has fewer
        than 16 trusted decisions about once in 300 (14 were seen on 108
@@ -555,7 +560,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        1.29% against 0.98% in slot 1 of seed 5), none at 12 or 16, and none
        at 0.5% of noise or with steps of level. Narrow ranges gives no rate
        for the reason of the limit. With F21 and F22, 2, 1 and 1 of 20 runs
-       on 11, 12 and 13 blocks read high, none on 9, 10 or 16.
+       on 11, 12 and 13 blocks read high, none on 9, 10 or 16. Still open:
+       a symbol of 11 or more used blocks is wide.
      - model test ``test_narrow_steps_read_their_noise`` at 9 and 10 blocks,
        and ``test_thirteen_blocks_phase_steps_read_their_noise``, a listed
        miss
@@ -766,6 +772,19 @@ Bench runs are named as in the testbench's run table, and cases as in
        192).
      - model test ``test_one_block_level_step_onto_data_with_phase_steps``
        at +1 and -1 dB, a listed miss
+   * - F23
+     - With narrow symbols on any range, 256QAM on one block of 24 at 3% of
+       noise reads slot 1 at 1.21 times the floating-point EVM of the model's
+       bins, against the bound of 1.2 (1.01 times before). The first round's
+       trusted sums with Qt of 2^21 carry about 6% of noise at 3% EVM, so the
+       first round moves some factors by noise, and the factors of slot 1
+       spread by 1.9% in gain against 0.5%. At 2% and 1% of noise the same
+       test reads within 1.06 times.
+     - moderate
+     - Open. A gate of 2^23 passes this test but leaves 10 of 280 slot codes
+       high in F21 and 63 of 192 in F22, and 2^22 leaves 12 of the 100 runs
+       of F18 high, so the gate stays at 2^21.
+     - model test ``test_one_block_256_reads_its_noise``, a listed miss
 
 ECO C review
 ------------
