@@ -339,7 +339,7 @@ def solve(p_re, p_im, q, u, gain, shift):
 UNIT_BASE = ((16384, 0), 16384, 14)
 UNIT_FACTOR = (16384, 0)
 
-# a range of up to ten resource blocks runs pass 1 twice, from the better of two starts
+# a symbol of up to ten used resource blocks runs pass 1 twice, from the better of two starts
 NARROW_BLOCKS = 10
 
 # least Qt with which the first round of a narrow range takes the trusted sums inside a slot
@@ -435,8 +435,12 @@ class WindowBackend:
         # pass 1 of the next slot's first symbol decides with the new Cm
         self.decision_factor = self.formed_decision_factor()
 
-    def narrow(self):
-        return self.config.rb_count <= NARROW_BLOCKS
+    def narrow(self, subcarriers, opens):
+        """Whether the symbol takes two starts and two rounds of pass 1."""
+        used = {j // 12 for j, sc in enumerate(subcarriers) if sc.used}
+        if len(used) > NARROW_BLOCKS:
+            return False
+        return self.config.rb_count <= NARROW_BLOCKS or not opens
 
     def solve_into_factor(self, sums, base, counts_for_slot, opens):
         """Solve, load the factor and form Fd. Return whether the factor loaded."""
@@ -558,14 +562,19 @@ class WindowBackend:
 
         # pass 1 once, or on a narrow range twice from the better start
         rounds = 1
-        if self.narrow():
+        narrow = self.narrow(subcarriers, opens)
+        if narrow:
             rounds = 2
             self.choose_start(bins, subcarriers, opens)
+        elif opens and self.current_mean.count:
+            self.previous_mean = self.current_mean
+            self.current_mean = FactorMean()
+        solves = []
         for round_number in range(rounds):
             decisions, equalized, loaded = self.pass1_round(bins, subcarriers, opens,
                                                             round_number < rounds - 1)
-        if self.narrow():
-            self.current_mean.add(self.u, self.gain, self.shift)
+            solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
+        self.current_mean.add(self.u, self.gain, self.shift)
 
         # pass 2
         slicing = self.decision_factor
@@ -595,7 +604,7 @@ class WindowBackend:
             self.sums[j] = Sums(zx_re, zx_im, zz, xx, overrange)
             steps.append((j, z, x))
             equalized_2.append((j, z_equalized))
-        self.trace.append({"loaded": loaded, "u": self.u, "gain": self.gain,
+        self.trace.append({"loaded": loaded, "solves": solves, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
                            "decision_factor": self.decision_factor,
                            "pass1": decisions, "pass2": steps,

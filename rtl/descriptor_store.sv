@@ -27,6 +27,8 @@ module descriptor_store (
   output logic [3:0]  code_b,
   output logic [23:0] ref_b,
 
+  output logic [24:0] used_blocks,
+
   output logic        busy
 );
 
@@ -219,6 +221,13 @@ module descriptor_store (
       if (ref_take && ref_target[r]) begin
         cell_high[r] <= head_data[23:4];
       end
+    end
+  end
+
+  // blocks of the range whose code is 1 to 5
+  always_comb begin
+    for (int r = 0; r < RB_MAX; r++) begin
+      used_blocks[r] = (5'(r) < cfg_rb_count) && (codes[r] >= 4'd1) && (codes[r] <= CODE_REFERENCE);
     end
   end
 

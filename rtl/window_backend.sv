@@ -20,6 +20,7 @@ module window_backend #(
   input  logic        dsc_dc_skip,
   output logic [4:0]  dsc_rb,
   input  logic [3:0]  dsc_code,
+  input  logic [24:0] dsc_used,
   input  logic [23:0] dsc_ref,
   output logic        dsc_done,
   output logic        late_event,
@@ -66,6 +67,7 @@ module window_backend #(
   // the slicer's grid is its order, or on a reference subcarrier the signs
   // of the reference point
   typedef struct packed {
+    logic       last;
     logic       odd;
     logic       used;
     logic       reference;
@@ -112,6 +114,15 @@ module window_backend #(
   logic [1:0] issue_gap;
   logic       issue_first;
   logic [8:0] issue_word;
+  logic [24:0] range_blocks;
+  logic [24:0] issue_blocks;
+  logic [24:0] blocks_after;
+  logic [4:0]  next_block;
+  logic        next_found;
+  logic        block_start;
+  logic [8:0]  block_word;
+  logic        issue_last;
+  logic [4:0]  used_count;
   logic [8:0] word_0;
   logic [3:0] sc_0;
   logic       odd_1;
@@ -124,6 +135,10 @@ module window_backend #(
   tag_t                 tag [2:UPDATE_STAGE];
   logic                 pipe_busy;
   logic [8:0]           sums_word;
+  logic [4:0]           sums_block;
+  logic [8:0]           write_word;
+  logic [24:0]          sums_after;
+  logic [4:0]           sums_next;
 
   logic signed [WORD_WIDTH-1:0] y_re;
   logic signed [WORD_WIDTH-1:0] y_im;
@@ -247,7 +262,16 @@ module window_backend #(
   logic [63:0]        next_sums1;
 
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
-  assign narrow       = rb_limit <= 5'd10;
+
+  // a symbol that uses up to ten blocks takes two starts and two rounds,
+  // except where it opens a slot on a wider range, whose pass 2 writes
+  // every subcarrier of the range
+  always_comb begin
+    used_count = '0;
+    for (int r = 0; r < 25; r++) begin
+      used_count = used_count + 5'(dsc_used[r]);
+    end
+  end
   assign mean_available = held_valid || current_count != '0;
   assign start_symbol = engine_on && bins_ready && dsc_avail
                         && (state == IDLE || state == DESCRIPTOR_WAIT);
@@ -264,6 +288,7 @@ module window_backend #(
       symbol_dc_skip <= 1'b0;
       second_pass    <= 1'b0;
       sc_total       <= '0;
+      narrow         <= 1'b0;
       previous_closed <= 1'b1;
       slot_sat_acc   <= 1'b0;
       slot_count     <= '0;
@@ -347,6 +372,7 @@ module window_backend #(
         symbol_final   <= dsc_final;
         symbol_dc_skip <= dsc_dc_skip;
         sc_total       <= 9'(rb_limit) * 9'd12;
+        narrow         <= (used_count <= 5'd10) && (rb_limit <= 5'd10 || !(dsc_first || previous_closed));
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -373,7 +399,7 @@ module window_backend #(
         end
 
         // the reduction still holds the slot before, and its equalizers. a
-        // narrow range first measures how close the factor before decides
+        // symbol of up to ten blocks first measures how close the factor before decides
         SUMS_WAIT: begin
           if (!slot_pending && !forming) begin
             owner       <= 1'b1;
@@ -512,11 +538,11 @@ module window_backend #(
     end
   end
 
-  // the factor after the last solve of each symbol of a narrow range joins
-  // the current slot's sums, with its gain at the shift of the first one.
+  // the factor after the last solve of each symbol joins the current
+  // slot's sums, with its gain at the shift of the first one.
   // the sums of a slot become the held ones when the next slot opens.
   assign mean_step = $signed({1'b0, factor_step_shift}) - $signed({1'b0, current_shift});
-  assign mean_add  = state == FACTOR && forming && factor_count == 3'd6 && next_pass2 && narrow;
+  assign mean_add  = state == FACTOR && forming && factor_count == 3'd6 && next_pass2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -593,9 +619,29 @@ module window_backend #(
   assign mean_shift = held_valid ? held_shift : current_shift;
 
   // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
-  // cycles, the odd subcarrier three cycles after the even one. the issued
-  // word, bin, resource block and subcarrier count on from their last values.
-  assign issue_word = issue_first ? 9'd0 : word_0 + 9'd1;
+  // cycles, the odd subcarrier three cycles after the even one. the issue
+  // visits the used blocks alone, except in pass 2 of a symbol that opens a
+  // slot, which writes every subcarrier of the range. within a block the
+  // word, bin and subcarrier count on from their last values.
+  assign range_blocks = 25'((26'd1 << rb_limit) - 26'd1);
+  assign issue_blocks = (second_pass && symbol_first) ? range_blocks : (dsc_used & range_blocks);
+  assign block_start  = issue_first || sc_0 == 4'd11;
+  assign blocks_after = issue_first ? '1 : ~25'((26'd2 << dsc_rb) - 26'd1);
+
+  always_comb begin
+    next_block = '0;
+    next_found = 1'b0;
+    for (int r = 24; r >= 0; r--) begin
+      if (issue_blocks[r] && blocks_after[r]) begin
+        next_block = 5'(r);
+        next_found = 1'b1;
+      end
+    end
+  end
+
+  assign block_word = 9'({next_block, 3'd0}) + 9'({next_block, 2'd0});
+  assign issue_word = block_start ? block_word : word_0 + 9'd1;
+  assign issue_last = !block_start && sc_0 == 4'd10 && !next_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -612,7 +658,7 @@ module window_backend #(
       issue_gap  <= '0;
       bin_rd     <= 1'b0;
     end else if (issue_start) begin
-      issue_busy  <= (sc_total != '0);
+      issue_busy  <= (issue_blocks != '0);
       issue_first <= 1'b1;
       issue_gap   <= '0;
       bin_rd      <= 1'b0;
@@ -620,27 +666,26 @@ module window_backend #(
       bin_rd      <= 1'b1;
       issue_first <= 1'b0;
       word_0      <= issue_word;
-      if (issue_first) begin
-        bin_addr <= cfg_first_sc;
-        dsc_rb   <= '0;
-        sc_0     <= '0;
+      if (block_start) begin
+        dsc_rb <= next_block;
+        sc_0   <= '0;
+        if (symbol_dc_skip && block_word >= sc_total[8:1]) begin
+          bin_addr <= cfg_first_sc + block_word + 9'd1;
+        end else begin
+          bin_addr <= cfg_first_sc + block_word;
+        end
       end else begin
+        sc_0 <= sc_0 + 4'd1;
         if (symbol_dc_skip && issue_word == sc_total[8:1]) begin
           bin_addr <= bin_addr + 9'd2;
         end else begin
           bin_addr <= bin_addr + 9'd1;
         end
-        if (sc_0 == 4'd11) begin
-          sc_0   <= '0;
-          dsc_rb <= dsc_rb + 5'd1;
-        end else begin
-          sc_0 <= sc_0 + 4'd1;
-        end
       end
       if (second_pass) begin
         issue_gap <= issue_word[0] ? 2'd1 : 2'd2;
       end
-      if (issue_word + 9'd1 == sc_total) begin
+      if (issue_last) begin
         issue_busy <= 1'b0;
       end
     end else begin
@@ -671,6 +716,7 @@ module window_backend #(
     odd_1            <= word_0[0];
     sc_1             <= sc_0;
     tag[2].odd       <= odd_1;
+    tag[2].last      <= sc_1 == 4'd11;
     tag[2].used      <= code_counted;
     tag[2].reference <= dsc_code == 4'd5;
     unique case (dsc_code)
@@ -1038,7 +1084,20 @@ module window_backend #(
   // registers up to the write at stage 13, so the macros take the update
   // straight from the adders. sums_word counts subcarriers out of stage 10.
   // the next one follows by two cycles or more, so the count is a subcarrier's
-  // word up to stage 10 and one ahead at stage 12.
+  // word up to stage 10, and write_word keeps it for the write at stage 12.
+  // after the last subcarrier of a block the count goes on at the next block
+  // that the issue visits.
+  assign sums_after = ~25'((26'd2 << sums_block) - 26'd1);
+
+  always_comb begin
+    sums_next = '0;
+    for (int r = 24; r >= 0; r--) begin
+      if (issue_blocks[r] && sums_after[r]) begin
+        sums_next = 5'(r);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_ce0    <= 1'b0;
@@ -1046,14 +1105,23 @@ module window_backend #(
       mem_we     <= 1'b0;
       mem_addr   <= '0;
       sums_word  <= '0;
+      sums_block <= '0;
+      write_word <= '0;
     end else begin
       mem_ce0 <= 1'b0;
       mem_ce1 <= 1'b0;
       mem_we  <= 1'b0;
-      if (issue_start) begin
-        sums_word <= '0;
+      if (engine_on && !issue_start && issue_busy && issue_gap == '0 && issue_first) begin
+        sums_word  <= block_word;
+        sums_block <= next_block;
       end else if (valid[READ_STAGE + 1]) begin
-        sums_word <= sums_word + 9'd1;
+        write_word <= sums_word;
+        if (tag[READ_STAGE + 1].last) begin
+          sums_word  <= 9'({sums_next, 3'd0}) + 9'({sums_next, 2'd0});
+          sums_block <= sums_next;
+        end else begin
+          sums_word <= sums_word + 9'd1;
+        end
       end
       // at stage 1 word_0 holds the even subcarrier or its odd partner
       if (engine_on && owner) begin
@@ -1079,7 +1147,7 @@ module window_backend #(
           mem_ce0  <= 1'b1;
           mem_ce1  <= 1'b1;
           mem_we   <= 1'b1;
-          mem_addr <= sums_word - 9'd1;
+          mem_addr <= write_word;
         end
       end
     end

@@ -293,6 +293,7 @@ module yambio_evm #(
   logic        dsc_done_a;
   logic [4:0]  dsc_rb_a;
   logic [3:0]  dsc_code_a;
+  logic [24:0] dsc_used;
   logic [23:0] dsc_ref_a;
   logic        dsc_avail_b;
   logic        dsc_done_b;
@@ -327,6 +328,7 @@ module yambio_evm #(
     .rb_b         (dsc_rb_b),
     .code_b       (dsc_code_b),
     .ref_b        (dsc_ref_b),
+    .used_blocks  (dsc_used),
     .busy         (descriptor_busy)
   );
 
@@ -376,6 +378,7 @@ module yambio_evm #(
     .dsc_dc_skip       (dsc_dc_skip),
     .dsc_rb            (dsc_rb_a),
     .dsc_code          (dsc_code_a),
+    .dsc_used          (dsc_used),
     .dsc_ref           (dsc_ref_a),
     .dsc_done          (dsc_done_a),
     .late_event        (late_event_a),
@@ -416,6 +419,7 @@ module yambio_evm #(
     .dsc_dc_skip       (dsc_dc_skip),
     .dsc_rb            (dsc_rb_b),
     .dsc_code          (dsc_code_b),
+    .dsc_used          (dsc_used),
     .dsc_ref           (dsc_ref_b),
     .dsc_done          (dsc_done_b),
     .late_event        (late_event_b),
