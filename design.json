@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=lte",

@@ -620,6 +620,67 @@ def gain_init_64(rng):
     return high_gain_init(rng, 64)
 
 
+# turns of 3 degrees between symbols
+TURNED_SYMBOLS = 13
+FEW_BLOCKS = (1, 2, 4, 8)
+FEW_BLOCKS_SLOTS = 5
+PHASE_STEP_SLOTS = 6
+LEVEL_STEP_SLOTS = 5
+LEVEL_STEP_SLOT = 2
+LEVEL_STEP_DB = 1.0
+
+
+def turn_symbols(rng, slot_plan):
+    # symbols 1 to 13 are turned by +3 or -3 degrees, six each way and the last drawn,
+    # in an order drawn per slot
+    signs = [1] * 6 + [-1] * 6 + [int(rng.choice((1, -1)))]
+    for plan, sign in zip(slot_plan[1:], rng.permutation(signs)):
+        plan.amplitude *= phasor(1.0, sign * PHASE_STEP)
+
+
+def few_blocks_24(rng):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=24)
+    plans = []
+    for slot in range(FEW_BLOCKS_SLOTS):
+        blocks = FEW_BLOCKS[slot % len(FEW_BLOCKS)]
+        first = int(rng.integers(0, 24 - blocks + 1))
+        run = [4 if first <= rb < first + blocks else 0 for rb in range(24)]
+        slot_plan = slot_plans([[5] * 24] + [run] * TURNED_SYMBOLS)
+        turn_symbols(rng, slot_plan)
+        plans += slot_plan
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+def phase_step_1rb(rng):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
+    plans = []
+    for _ in range(PHASE_STEP_SLOTS):
+        slot_plan = slot_plans([[5]] + [[4]] * TURNED_SYMBOLS)
+        turn_symbols(rng, slot_plan)
+        plans += slot_plan
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.01, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
+def level_step_1rb(rng):
+    # references in the first symbol of the case alone, so that the step is found on data
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
+    plans = []
+    for slot in range(LEVEL_STEP_SLOTS):
+        slot_plan = slot_plans([[5] if slot == 0 else [4]] + [[4]] * TURNED_SYMBOLS)
+        if slot >= LEVEL_STEP_SLOT:
+            for plan in slot_plan:
+                plan.amplitude = 10 ** (LEVEL_STEP_DB / 20)
+        turn_symbols(rng, slot_plan)
+        plans += slot_plan
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -645,6 +706,9 @@ CASES = [
     ("gain_step_4rb", gain_step_4rb, 121),
     ("gain_init_16", gain_init_16, 122),
     ("gain_init_64", gain_init_64, 123),
+    ("few_blocks_24", few_blocks_24, 124),
+    ("phase_step_1rb", phase_step_1rb, 127),
+    ("level_step_1rb", level_step_1rb, 126),
 ]
 
 
@@ -702,7 +766,8 @@ def mean_equalizer(record):
 # EVM of the points sent
 
 SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
-                  "gain_step_4rb", "gain_init_16", "gain_init_64")
+                  "gain_step_4rb", "gain_init_16", "gain_init_64", "few_blocks_24",
+                  "phase_step_1rb", "level_step_1rb")
 
 
 def known_channel(carrier, plan, j):
@@ -1057,9 +1122,9 @@ sent rather than from the engine's decisions. All of them run at 15.36 Msps,
 548 samples a normal-prefix symbol, with window offsets 8 and 28 (long 8 and
 36) and the reset ``CP_LENGTH``. Their bins lie at 0.08 of full scale, which
 ``GAIN_INIT`` 0x96400 maps to the unit 4096 at ``WORD_WIDTH`` 14. DC skip is
-off. Every slot has references in symbol 0 and 256QAM in symbols 1 to 13, and
-the noise is given as a share of the constellation's rms, added after the
-channel.
+off. Unless noted below, every slot has references in symbol 0 and 256QAM in
+symbols 1 to 13, and the noise is given as a share of the constellation's rms,
+added after the channel.
 
 .. list-table::
    :header-rows: 1
@@ -1095,6 +1160,24 @@ the measurement removes it with the symbol's common phase, and every code
 reads the noise and the rounding alone, as the 14-bit bins do in the table
 below. An engine whose sums keep the turns reports about 5%, the sine of 3
 degrees.
+
+``phase_step_1rb``, ``level_step_1rb`` and ``few_blocks_24`` leave symbol 0
+of every slot as it is and turn symbols 1 to 13 by +3 or -3 degrees, six each
+way and the thirteenth drawn, in an order drawn for each slot.
+``phase_step_1rb`` sends these turns on one resource block with 1% of noise.
+``level_step_1rb`` has references in symbol 0 of slot 0 alone and 256QAM in
+every other symbol, including the first symbol of each later slot, and from
+slot {level_slot} on every symbol is sent {level_db:.0f} dB above the level
+before. The step is therefore found on data, at a slot that begins with a
+symbol of 256QAM.
+
+``few_blocks_24`` has 24 resource blocks from bin 100, more than a narrow
+range holds. Symbol 0 of every slot carries references on all 24 blocks, and
+symbols 1 to 13 carry 256QAM on one run of adjacent blocks, the same
+throughout the slot, with the other blocks unused. The run is 1, 2, 4 and 8
+blocks long in turn from slot 0, at a place drawn for each slot
+({few_runs}). Symbols 1 to 13 are narrow, since they use ten blocks or
+fewer, and their pass 1 skips the unused blocks.
 
 ``gain_init_16`` and ``gain_init_64`` write ``GAIN_INIT`` 0x56400 and
 0x36400, 16 and 64 times the gain that the level needs, and send no steps.
@@ -1210,6 +1293,15 @@ CONTENT = {
                     "GAIN_INIT 16 times the gain that the level needs",
     "gain_init_64": "the signal of gain_init_16 with GAIN_INIT 64 times the gain that the level "
                     "needs",
+    "few_blocks_24": "NR, 24 RBs from bin 100 at 0.08 of full scale, 0.5% EVM of noise, flat "
+                     "channel, references on every block in symbol 0 and 256QAM on a run of 1, 2, "
+                     "4 or 8 blocks in symbols 1 to 13, each turned by +3 or -3 degrees",
+    "phase_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 1% EVM of noise, flat channel, "
+                      "references in symbol 0, 256QAM in symbols 1 to 13, each turned by +3 or "
+                      "-3 degrees",
+    "level_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 0.5% EVM of noise, flat "
+                      "channel, references in the first symbol alone, the turns of "
+                      "phase_step_1rb and every symbol 1 dB higher from slot 2",
 }
 
 
@@ -1394,7 +1486,14 @@ def sent_details(built_cases):
         config_rows.append(f"     - 0x{registers['GAIN_INIT']:05X}")
         config_rows.append(f"     - {dc if dc < built['config'].subcarriers else 'none'}")
         config_rows.append(f"     - {100 * noise:.1f}")
+    few = built_cases["few_blocks_24"]
+    runs = []
+    for slot in range(FEW_BLOCKS_SLOTS):
+        used = [rb for rb, code in enumerate(few["plans"][14 * slot + 1].codes) if code]
+        place = f"block {used[0]}" if len(used) == 1 else f"blocks {used[0]} to {used[-1]}"
+        runs.append(f"{place} in slot {slot}")
     return {"sent_rows": "\n".join(rows), "sent_dc": "\n".join(dc_rows),
+            "few_runs": ", ".join(runs), "level_slot": LEVEL_STEP_SLOT, "level_db": LEVEL_STEP_DB,
             "sent_config_rows": "\n".join(config_rows),
             "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,
             "sent_slots": SENT_SLOTS}

@@ -1068,6 +1068,35 @@ def test_fixed_point_bins_meet_sent_bounds(generated, name):
     assert outside == []
 
 
+def codes_outside_sent_bounds(item):
+    """(record, window, place, percent) of every code of the model's records outside the bounds."""
+    dc = make_cases.dc_subcarrier(item)
+    outside = []
+    for number in range(1, len(item["records"])):
+        record = item["records"][number]
+        for window, result in enumerate((record.window_a, record.window_b)):
+            sent = item["sent"][number][window]
+            places = list(zip(range(len(sent[0])), sent[0], result.codes))
+            places.append(("slot", sent[1], result.slot_code))
+            for place, sent_value, code in places:
+                sent_code = make_cases.float_code(sent_value)
+                if max(sent_code, code) >= 0xFC00:
+                    if code != sent_code:
+                        outside.append((number, window, place, hex(code)))
+                    continue
+                measured = model.code_percent(code)
+                low, high = sent_bounds(model.code_percent(sent_code), place == "slot", place == dc)
+                if not low <= measured <= high:
+                    outside.append((number, window, place, round(measured, 2)))
+    return outside
+
+
+@pytest.mark.parametrize("name", make_cases.SENT_EVM_CASES)
+def test_model_records_meet_sent_bounds(generated, name):
+    _, built = generated
+    assert codes_outside_sent_bounds(built[name]) == []
+
+
 def test_phase_turns_left_to_the_fit(generated):
     # the turns of 3 degrees would read about 5% if they stayed in the measurement
     _, built = generated

@@ -8,7 +8,7 @@ module yambio_evm_tb;
   localparam int RECORD_DEPTH = 512;
   localparam int SHOWN_FAILS = 30;
   localparam int WATCHDOG_CYCLES = 100000;
-  localparam int CYCLE_LIMIT = 3000000;
+  localparam int CYCLE_LIMIT = 4000000;
   localparam int PATH_LIMIT = 4000;
   localparam int SYMBOL_CYCLES = 4103;
   localparam int STALLS = 2;
@@ -1851,19 +1851,39 @@ module yambio_evm_tb;
     check_flags(0, -1, 0);
   endtask
 
+  // one case of a list, with its final word held, then disabled
+  task automatic run_listed_case(input string name, input bit held_to_sent);
+    load_case(name);
+    if (held_to_sent)
+      load_sent_evm();
+    else
+      sent_count = 0;
+    configure();
+    result_hold_last <= 1'b1;
+    restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
+    enable_engine();
+    time_slot_count();
+    wait_results();
+    check_consumed();
+    check_flags(0, -1, 0);
+    if (sent_count > 0)
+      check_sent_evm();
+    disable_engine();
+  endtask
+
   // +case=NAME runs one case of the list alone
   task automatic test_cases();
-    string names [17];
-    string sent_names [7];
+    string names [20];
+    string sent_names [10];
     string only;
     int    run;
 
     names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
               "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
               "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
-              "gain_init_64"};
+              "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb"};
     sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
-                   "gain_init_16", "gain_init_64"};
+                   "gain_init_16", "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb"};
     if (!$value$plusargs("case=%s", only))
       only = "";
     run = 0;
@@ -1872,22 +1892,7 @@ module yambio_evm_tb;
       if (only != "" && names[n] != only)
         continue;
       run = run + 1;
-      load_case(names[n]);
-      if (names[n] inside {sent_names})
-        load_sent_evm();
-      else
-        sent_count = 0;
-      configure();
-      result_hold_last <= 1'b1;
-      restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
-      enable_engine();
-      time_slot_count();
-      wait_results();
-      check_consumed();
-      check_flags(0, -1, 0);
-      if (sent_count > 0)
-        check_sent_evm();
-      disable_engine();
+      run_listed_case(names[n], names[n] inside {sent_names});
     end
     if (run == 0)
       fail({"no case named ", only});
