@@ -352,8 +352,8 @@ step A:
 For a reference subcarrier X is the reference point.
 
 **Pass 1** reads the subcarriers of the used resource blocks, once for a
-wide symbol and twice for a narrow one (see Narrow symbols), and skips the
-blocks of code 0. For each used subcarrier it forms
+wide symbol and twice for a narrow or a middle one (see Narrow symbols), and
+skips the blocks of code 0. For each used subcarrier it forms
 Yd = apply(Y, Fd, s) with the current decision factor (see Equalizer),
 equalizes it to Ye = apply(Yd, E(j), 12) with the subcarrier's equalizer,
 takes X as the slicer's decision on Ye (or the reference), and accumulates
@@ -425,8 +425,9 @@ is right and P and Q, which average over all of them, give the finer factor.
 **Narrow symbols.** A symbol that uses up to ten resource blocks is narrow,
 whatever ``rb_count`` is, except a symbol that opens a slot on a range of
 more than ten blocks, whose pass 2 writes every subcarrier of the range and
-leaves no time for the two rounds (see Throughput). Every other symbol is
-wide. In 256QAM about a quarter of the points are trusted, so
+leaves no time for the two rounds (see Throughput). A symbol that uses 11
+to 16 blocks is a middle one, except where it opens a slot on a range of more
+than 16 blocks, for the same reason. Every other symbol is wide. In 256QAM about a quarter of the points are trusted, so
 such a symbol often has fewer than 16 trusted decisions, and a few inner
 points give a noisy common phase. A step from the symbol before may also be
 larger than the outer points' margin, so that most decisions taken with the
@@ -452,8 +453,10 @@ twice from the one that decides closer:
 #. Pass 1 runs once more, deciding with the factor that the first round
    solved, and its solve gives the symbol's factor.
 
-Steps 1 to 3 are skipped while the factor is unmeasured and while no mean
-sums hold a symbol, as for the first symbol after an enable, and step 3
+A middle symbol has a few dozen trusted decisions, enough for the first
+round to find a step of the symbol before, so it runs steps 4 and 5 alone,
+from the factor before. Steps 1 to 3 are skipped while the factor is
+unmeasured and while no mean sums hold a symbol, as for the first symbol after an enable, and step 3
 decides with the factor before where the held solve loads nothing. D is 25
 bits, which holds 120 subcarriers.
 
@@ -895,6 +898,9 @@ A symbol that opens a slot writes every subcarrier of the range in pass 2,
 770 cycles on 25 blocks. Two rounds from one start alone would then take
 2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is wide on a
 range of more than ten blocks and takes one pass 1 (3,912 cycles at most).
+A middle symbol of 16 blocks takes 2,688 + 2 x 216 + 2 x 130 + 500 = 3,880
+cycles, and where it opens a slot on 25 blocks it would take 4,150, so such
+a symbol is wide on a range of more than 16 blocks.
 
 .. list-table::
    :header-rows: 1
