@@ -560,11 +560,13 @@ Bench runs are named as in the testbench's run table, and cases as in
        1.29% against 0.98% in slot 1 of seed 5), none at 12 or 16, and none
        at 0.5% of noise or with steps of level. Narrow ranges gives no rate
        for the reason of the limit. With F21 and F22, 2, 1 and 1 of 20 runs
-       on 11, 12 and 13 blocks read high, none on 9, 10 or 16. Still open:
-       a symbol of 11 or more used blocks is wide.
+       on 11, 12 and 13 blocks read high, none on 9, 10 or 16. A symbol of 11
+       to 16 used blocks now runs two rounds from the factor before (a middle
+       symbol, 3,880 cycles at 16 blocks), and none of the 20 runs on 11, 12,
+       13 or 16 blocks reads high.
      - model test ``test_narrow_steps_read_their_noise`` at 9 and 10 blocks,
-       and ``test_thirteen_blocks_phase_steps_read_their_noise``, a listed
-       miss
+       ``test_thirteen_blocks_phase_steps_read_their_noise``, and bench case
+       ``phase_step_11rb``
    * - F12
      - A first symbol of data after enable reached later slots through the
        slot gain and, on a narrow range, the mean sums, both taken from a
