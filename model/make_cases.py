@@ -584,6 +584,15 @@ def phase_step_2rb(rng):
     return config, carrier, plans, noise, 64
 
 
+def phase_step_11rb(rng):
+    # eleven blocks, one more than a narrow symbol holds, at 1% of noise
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=11)
+    plans = stepped_slots(rng, 11, (phasor(1.0, PHASE_STEP), phasor(1.0, -PHASE_STEP)))
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.01, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
 def narrow_gain_step(rng, rb_count):
     carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=rb_count)
     plans = stepped_slots(rng, rb_count, (1 + GAIN_STEP, 1 - GAIN_STEP))
@@ -709,6 +718,7 @@ CASES = [
     ("few_blocks_24", few_blocks_24, 124),
     ("phase_step_1rb", phase_step_1rb, 127),
     ("level_step_1rb", level_step_1rb, 126),
+    ("phase_step_11rb", phase_step_11rb, 134),
 ]
 
 
@@ -767,7 +777,7 @@ def mean_equalizer(record):
 
 SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
                   "gain_step_4rb", "gain_init_16", "gain_init_64", "few_blocks_24",
-                  "phase_step_1rb", "level_step_1rb")
+                  "phase_step_1rb", "level_step_1rb", "phase_step_11rb")
 
 
 def known_channel(carrier, plan, j):
@@ -1179,6 +1189,10 @@ blocks long in turn from slot 0, at a place drawn for each slot
 ({few_runs}). Symbols 1 to 13 are narrow, since they use ten blocks or
 fewer, and their pass 1 skips the unused blocks.
 
+``phase_step_11rb`` sends the turns of ``phase_step_2rb`` on eleven resource
+blocks, one more than a narrow symbol holds, with 1% of noise. Its symbols
+take two rounds of pass 1 from the factor before.
+
 ``gain_init_16`` and ``gain_init_64`` write ``GAIN_INIT`` 0x56400 and
 0x36400, 16 and 64 times the gain that the level needs, and send no steps.
 The start shows at most in the training record, which is not checked. The
@@ -1299,6 +1313,8 @@ CONTENT = {
     "phase_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 1% EVM of noise, flat channel, "
                       "references in symbol 0, 256QAM in symbols 1 to 13, each turned by +3 or "
                       "-3 degrees",
+    "phase_step_11rb": "the phase steps of phase_step_2rb on 11 RBs from bin 100, with 1% EVM of "
+                       "noise",
     "level_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 0.5% EVM of noise, flat "
                       "channel, references in the first symbol alone, the turns of "
                       "phase_step_1rb and every symbol 1 dB higher from slot 2",

@@ -1287,8 +1287,6 @@ def test_one_block_level_steps_onto_data(slots, seed, amplitude):
     assert slots_above_sent(item) == []
 
 
-@pytest.mark.xfail(strict=True, reason="Design review, row F11: 13 blocks take the wide rule "
-                   "and read high after a step of 3 degrees")
 def test_thirteen_blocks_phase_steps_read_their_noise():
     item = stepped_run(13, slots=4, seed=5, noise_evm=0.01, phase=3.0)
     assert slots_above_sent(item) == []

@@ -435,6 +435,15 @@ class WindowBackend:
         # pass 1 of the next slot's first symbol decides with the new Cm
         self.decision_factor = self.formed_decision_factor()
 
+    def rounds(self, subcarriers, opens):
+        """Rounds of pass 1: two from the closer of two starts, two from the factor before, or one."""
+        used = len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
+        if self.narrow(subcarriers, opens):
+            return "narrow"
+        if used <= 16 and (self.config.rb_count <= 16 or not opens):
+            return "medium"
+        return "wide"
+
     def narrow(self, subcarriers, opens):
         """Whether the symbol takes two starts and two rounds of pass 1."""
         used = {j // 12 for j, sc in enumerate(subcarriers) if sc.used}
@@ -562,11 +571,13 @@ class WindowBackend:
 
         # pass 1 once, or on a narrow range twice from the better start
         rounds = 1
-        narrow = self.narrow(subcarriers, opens)
-        if narrow:
+        kind = self.rounds(subcarriers, opens)
+        if kind == "narrow":
             rounds = 2
             self.choose_start(bins, subcarriers, opens)
-        elif opens and self.current_mean.count:
+        elif kind == "medium":
+            rounds = 2
+        if kind != "narrow" and opens and self.current_mean.count:
             self.previous_mean = self.current_mean
             self.current_mean = FactorMean()
         solves = []

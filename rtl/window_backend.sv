@@ -101,6 +101,7 @@ module window_backend #(
   logic       start_symbol;
   logic [4:0] rb_limit;
   logic       narrow;
+  logic       two_rounds;
   step_t      step;
   step_t      next_step;
   logic       next_pass2;
@@ -263,9 +264,10 @@ module window_backend #(
 
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
 
-  // a symbol that uses up to ten blocks takes two starts and two rounds,
-  // except where it opens a slot on a wider range, whose pass 2 writes
-  // every subcarrier of the range
+  // a symbol that uses up to ten blocks takes two starts and two rounds, and
+  // one of up to sixteen two rounds from the factor before, except where it
+  // opens a slot on a wider range, whose pass 2 writes every subcarrier of
+  // the range
   always_comb begin
     used_count = '0;
     for (int r = 0; r < 25; r++) begin
@@ -289,6 +291,7 @@ module window_backend #(
       second_pass    <= 1'b0;
       sc_total       <= '0;
       narrow         <= 1'b0;
+      two_rounds     <= 1'b0;
       previous_closed <= 1'b1;
       slot_sat_acc   <= 1'b0;
       slot_count     <= '0;
@@ -373,6 +376,7 @@ module window_backend #(
         symbol_dc_skip <= dsc_dc_skip;
         sc_total       <= 9'(rb_limit) * 9'd12;
         narrow         <= (used_count <= 5'd10) && (rb_limit <= 5'd10 || !(dsc_first || previous_closed));
+        two_rounds     <= (used_count <= 5'd16) && (rb_limit <= 5'd16 || !(dsc_first || previous_closed));
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -405,9 +409,9 @@ module window_backend #(
             owner       <= 1'b1;
             issue_start <= 1'b1;
             state       <= PASS1;
-            if (!narrow) begin
+            if (!two_rounds) begin
               step <= STEP_ONLY;
-            end else if (!unmeasured && mean_available) begin
+            end else if (narrow && !unmeasured && mean_available) begin
               step <= STEP_BEFORE;
             end else begin
               step <= STEP_FIRST;
