@@ -593,6 +593,18 @@ def phase_step_11rb(rng):
     return config, carrier, plans, noise, 64
 
 
+def data_first_gain(rng):
+    # two slots of 256QAM and no reference after an enable whose GAIN_INIT is 6 times the gain
+    # that the level needs, where the case before ran at the nominal one, so that both the
+    # mantissa and the shift differ
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=2)
+    plans = slot_plans([[4, 4]] * 14) + slot_plans([[4, 4]] * 14)
+    config = nominal_config(carrier, SENT_OFFSETS,
+                            gain=ofdm.gain_register(SENT_GAIN[0] / 2 ** SENT_GAIN[1] * 6))
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
 def narrow_gain_step(rng, rb_count):
     carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=rb_count)
     plans = stepped_slots(rng, rb_count, (1 + GAIN_STEP, 1 - GAIN_STEP))
@@ -719,6 +731,7 @@ CASES = [
     ("phase_step_1rb", phase_step_1rb, 127),
     ("level_step_1rb", level_step_1rb, 126),
     ("phase_step_11rb", phase_step_11rb, 134),
+    ("data_first_gain", data_first_gain, 128),
 ]
 
 
@@ -1313,6 +1326,9 @@ CONTENT = {
     "phase_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 1% EVM of noise, flat channel, "
                       "references in symbol 0, 256QAM in symbols 1 to 13, each turned by +3 or "
                       "-3 degrees",
+    "data_first_gain": "NR, 2 RBs from bin 100 at 0.08 of full scale, 0.5% EVM of noise, two slots "
+                       "of 256QAM without references, GAIN_INIT 6 times the gain that the level "
+                       "needs",
     "phase_step_11rb": "the phase steps of phase_step_2rb on 11 RBs from bin 100, with 1% EVM of "
                        "noise",
     "level_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 0.5% EVM of noise, flat "

@@ -1873,7 +1873,7 @@ module yambio_evm_tb;
 
   // +case=NAME runs one case of the list alone
   task automatic test_cases();
-    string names [21];
+    string names [22];
     string sent_names [11];
     string only;
     int    run;
@@ -1881,7 +1881,8 @@ module yambio_evm_tb;
     names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
               "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
               "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
-              "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb"};
+              "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
+              "data_first_gain"};
     sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
                    "gain_init_16", "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb",
                    "phase_step_11rb"};
