@@ -8,8 +8,8 @@ set ::reset_tree_fanout 8
 # upper nets short enough for their drivers to hold them against coupling.
 set ::reset_tree_upper_fanout 4
 
-# Repeaters every 300 um of estimated branch, because the router took one
-# branch round a crowded macro corner at more than twice its estimate.
+# Repeaters every 400 um of estimated branch, since a long branch held by one
+# driver drew coupling warnings from the repairs.
 set ::reset_tree_reach 400
 set ::reset_tree_slew_target 0.5
 set ::reset_tree_mux_reach 200
