@@ -90,7 +90,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        back to back, no sample lost); the ECO A run record gives the cells
        added and moved
    * - R7
-     - At ``WORD_WIDTH`` 16 one full-scale |Z|^2 reaches 2^31, so two symbols
+     - At ``WORD_WIDTH`` 16 one full-scale ``|Z|^2`` reaches 2^31, so two symbols
        wrap a 32-bit Szz and a failing module reads as good.
      - serious
      - Szx is scaled by 1/4 and Szz by 1/16, so 14 full-scale symbols fit;
@@ -194,7 +194,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        the offsets.
      - bench ``lte`` and ``workload`` (LTE and NR prefixes)
    * - C5
-     - Floored sums make D = Sxx Szz - |Szx|^2 slightly negative for a
+     - Floored sums make D = Sxx Szz - ``|Szx|^2`` slightly negative for a
        perfect subcarrier used once, which an unsigned normalizer turns into
        a huge EVM.
      - serious
@@ -386,7 +386,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        fails it in 13 words and passes every other run). No test in the
        repository compares the butterfly alone
    * - A15
-     - Where the divisions read |p| once the shared register holds the
+     - Where the divisions read ``|p|`` once the shared register holds the
        radicand is not stated.
      - minor
      - The specification names the 16-bit registers that the divisions
@@ -751,7 +751,7 @@ Bench runs are named as in the testbench's run table, and cases as in
      - model tests ``test_one_block_phase_steps_read_their_noise``,
        ``test_narrow_level_step_onto_data``, and
        ``test_one_block_phase_steps_at_one_percent``, a listed miss for the 2
-       of 280 slots that remain
+       of 280 slots that remain, and bench case ``phase_step_1rb``
    * - F22
      - One block with references only in the training slot, 256QAM in every
        other symbol with +-3 degree steps, 0.5% of noise and a step of +1 or
@@ -773,7 +773,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        held. A third round at a slot's first symbol changed nothing (22 of
        192).
      - model test ``test_one_block_level_step_onto_data_with_phase_steps``
-       at +1 and -1 dB, a listed miss
+       at +1 and -1 dB, a listed miss, and bench case ``level_step_1rb``
+       (one draw, which reads within its bounds)
    * - F23
      - With narrow symbols on any range, 256QAM on one block of 24 at 3% of
        noise reads slot 1 at 1.21 times the floating-point EVM of the model's

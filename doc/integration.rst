@@ -23,9 +23,10 @@ sign-off reads.
    * - ``base``
      - the RTL with the back-ends' pass 1 on the equalized bins, the
        references measured alone until the factor is measured and two starts
-       on a narrow range, and the twiddle macros on the free-running clock,
-       with spare cells for metal-only changes and the reset release trees
-       built against coupling (run ``layout_13``); release 1.2 (commit
+       for a symbol of up to ten used blocks, and the twiddle macros on the
+       free-running clock, with spare cells for metal-only changes and the
+       reset release trees built against coupling (run ``layout_14``);
+       release 1.2 (commit
        abe4a59, run ``release_5``) holds the RTL before the back-end and
        twiddle changes, release 1.1
        (commit 59ecd00, run ``release_4``) that RTL without spare cells, and

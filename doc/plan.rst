@@ -344,7 +344,7 @@ reference. Applying a factor (f, s) to a bin Y gives
     rnd(v, 0) = v, rnd(v, s) = (v + 2^(s-1)) >> s for s >= 1
 
 The slicer decides each axis value z of a point for a code with L levels and
-step A:
+step A::
 
     c = min(L / 2 - 1, floor(|z| / (2 A)))
     x = (2 c + 1) A, negated if z < 0
@@ -503,7 +503,7 @@ so that a factor found from a ``GAIN_INIT`` far off is never held.
 **Solve.** The solve turns P and Q into a correction of the factor that it
 is composed with, (u', g', s'): the factor before (the one that decided the
 pass), or the unit factor of the table above or of the held solve. The factor
-is loaded only if the Q and P that it takes are not zero:
+is loaded only if the Q and P that it takes are not zero::
 
     k  = bitlen(max(|P.re|, |P.im|)) - 15
     p  = P >> k (or P << -k if k < 0), each component
@@ -528,7 +528,7 @@ maps a bin to constellation units. After enable or ``rst_n`` the factor
 before the first solve is the initial one. The three
 divisions (u.re, u.im and d) take turns on one divider, 18 cycles each, and
 the four products of r and the product G take turns with the squares on one
-multiplier. One 38-bit register holds in turn |p.re| and |p.im|, the scaled
+multiplier. One 38-bit register holds in turn ``|p.re|`` and ``|p.im|``, the scaled
 p, r and the radicand of the square root, so the solve takes 122 cycles, and
 one more cycle ahead of it chooses the sums. The divisions read ``|r.re|``
 and ``|r.im|`` from their own 16-bit registers,
@@ -563,7 +563,7 @@ unused one. A later symbol reads, adds and writes the sums of its used
 subcarriers only, at two cycles a subcarrier, because the 512x64 macros are
 single-port. Szx.re and Szx.im saturate at the 32-bit signed range, Szz at
 2^31 - 1 and Sxx at 2^32 - 1, and a saturation sets the subcarrier's overrange
-bit. Fourteen symbols at full scale (|Za| components up to 2^15, X up to
+bit. Fourteen symbols at full scale (``|Za|`` components up to 2^15, X up to
 4,710) fit without saturation at ``WORD_WIDTH`` 16.
 
 Each window's subcarrier j uses word j of its two 512x64 macros:
@@ -606,7 +606,7 @@ equalizers from the reference subcarriers alone, whose points are known.
 
 E(j) and the window's mean coefficient Cm are complex in Q4.12 (4096 is 1.0),
 16 bits a component. The reduction computes them from the slot's sums. For
-each subcarrier:
+each subcarrier::
 
     if Sxx >= 2^23 and not overrange and Szx != (0, 0):
         M  = Szx.re^2 + Szx.im^2          (the code's denominator)
@@ -633,7 +633,7 @@ block, a slot without data on it or a few inner points do not reset or
 disturb it.
 
 The subcarriers whose equalizer is computed (the first case) also add up,
-for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot
+for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot::
 
     if Txx = 0:
         Cm = (4096, 0)
@@ -721,7 +721,7 @@ enable.
 The equalizer range of Q4.12 reaches -18 dB below the mean. A deeper notch
 saturates its equalizer, and the decisions on that subcarrier can be wrong.
 Fd is saturated at 16 bits like every applied factor, so a factor component
-above 32,767 / |Cm| is clipped. The largest component in the test cases is
+above 32,767 / ``|Cm|`` is clipped. The largest component in the test cases is
 24,089, and a signal at the level that the gain register assumes stays well
 below it.
 
@@ -732,7 +732,7 @@ The reduction starts when both back-ends have finished the last symbol of a
 slot, and releases the sums when it has written the last equalizer word and
 formed both windows' Cm. It takes the
 subcarriers j = 0 to N - 1 in order, window A then window B for each, and for
-each computes
+each computes::
 
     if Sxx = 0:        code = 0xFFFF (unused), no contribution
     elif overrange:    code = 0xFFFE, no contribution, overrange flag
@@ -1058,10 +1058,12 @@ is 2,940 x 1,960 um and the die 2,960 x 1,980 um with a 10 um margin.
 Utilization is macro and standard-cell area (fill excluded) over the core
 area, measured after placement and after routing. The 46% of the
 requirements allows 1,363,213 um2 of placed standard cells. The base places
-1,429,791 um2, 47.2% (the floorplan check of CI at commit a797b4b), and routes at
-48.00% (run ``layout_13``), above the target. The excess is the
-back-ends' logic for narrow ranges (the references measured alone, the two
-starts and the mean sums), which added about 8,600 cells in synthesis. The
+1,438,484 um2, 47.3% (the floorplan check on the base of run ``layout_14``),
+and routes at 48.27% (its sign-off), above the target. The excess is the
+back-ends' logic for narrow and middle symbols (the references measured
+alone, the two starts, the mean sums and the issue that skips unused
+blocks): synthesis gives 91,240 cells against 86,141 before that logic (run
+``layout_12``). The
 scan flops take about half of the standard-cell area and the synthesized
 logic most of the rest, and the flow's own area recovery gave no setting
 worth its timing (run record Utilization: area breakdown and five attempts).
@@ -1172,12 +1174,12 @@ spaced:
 * The first stage of each reset synchronizer is placed beside its test-mode
   multiplexer, and the second beside the first, so that the release net is a
   few microns long.
-* Every branch of a tree that runs more than 300 um from its driver gets
+* Every branch of a tree that runs more than 400 um from its driver gets
   buf_16 repeaters evenly along it, so that no driver holds a long wire
   alone. Isolated clears, such as those of the spare flops, would otherwise
-  hang on long leaf nets. The length is judged round the macros, and the
-  router can take a branch round a crowded channel at more than twice that
-  length, which the 300 um bound allows for.
+  hang on long leaf nets. The length is judged round the macros, but the
+  router can take a branch round a crowded channel at several times that
+  length, and such a branch is not yet split by its routed length.
 * No tree buffer is placed on a macro. A group that straddles a macro has
   its centre on it, and a buffer legalized to one edge would leave the wires
   to loads beyond the other edge running round the macro without repeaters.
@@ -1340,13 +1342,10 @@ Region clusters sit at centres found by k-means over the region's cells. A
 region cell that lies farther than its reach less 60 um from every centre
 and grid point then gets a cluster of its region of its own, on the farthest
 such cell first and at most three in a region, so that the reach holds after
-the placement that follows (on the base of run ``layout_12`` one more in the
-capture buffer and two more among the APB registers). The loads of the nets
-that ``capture_arbiter`` drives out of its boundary count as points of its
-region here, because a repair buffer on such a net is put into the kept
-module and takes its name wherever it stands among the loads. Without them,
-a fanout buffer of the arbiter's grant logic was placed among capture loads
-about 100 um from the arbiter and 160 um from both arbiter clusters.
+the placement that follows. The loads of the nets that ``capture_arbiter``
+drives out of its boundary count as points of its region here, because a
+repair buffer on such a net is put into the kept module and takes its name
+wherever it stands among the loads, which can be far from the arbiter.
 Each cluster goes to the nearest two-row span, within 150 um, that no macro
 halo, the keep-out's blockage or another fixed cell takes, and is fixed
 there. Gate inputs and the flop's data input are tied low, at most eight
@@ -1360,9 +1359,10 @@ step moves a spare flop that lands on a leaf kept for ECO flops to a
 neighbouring leaf of the same parent with room, or to a copy of its driver,
 so that every kept leaf keeps its free slots.
 
-The base holds 57 clusters, 855 cells of 9,928 um2, 0.17% of the
-core (see Floorplan for the utilization). A cluster stands within 405 um of
-every cell of the block.
+The base holds 54 clusters, 810 cells of 9,406 um2 with their ties, 0.16% of
+the core (the floorplan check on the base of run ``layout_14``; see Floorplan
+for the utilization). A cluster stands within 405 um of every cell of the
+block.
 
 The floorplan check of CI counts the clusters by region, checks the mix,
 the ties, the open outputs, that none lies in the keep-out or a macro halo,
@@ -1636,7 +1636,7 @@ such a burst is judged on the free space before that write. The outcomes at
 
 The readers wait for the writer only while the flag is set, which now covers
 eight more writes each time the ring fills. On the ECO C copy the workload
-run's path figure is 3,765 cycles (ECO C's sign-off of run ``layout_13``), as
+run's path figure is 3,765 cycles (ECO C's sign-off of run ``layout_14``), as
 on the ECO B copy, within the 4,000 of the window path budget (see
 Throughput).
 

@@ -224,6 +224,17 @@ the standard-cell area without fill.
      - 0
      - 1,478,594
      - `Layout 13 <layout_13.rst>`_
+   * - ``layout_14``
+     - GDS of four revisions with narrow and middle symbols on any range
+       and the gate on the first round's trusted sums; recorded, SIGNOFF
+       PASS on all four, the coupling probe failing on all four
+     - +0.097
+     - 0
+     - +0.090
+     - 327
+     - 0
+     - 1,493,843
+     - `Layout 14 <layout_14.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_). The cases that the

@@ -157,11 +157,11 @@ and every probe waited two cycles::
 
 The workload figure is 3,757 cycles (``path_cycles``), as on the ECO B copy,
 and the other runs took at most 18 cycles more than there. In ECO C's
-sign-off of run ``layout_13``, on the RTL with the measured references and
-the two starts of the back-ends, ``near_full`` took 186,165 cycles, as in
-run ``layout_12``, and the workload figure was 3,765 cycles. The four-state
-simulator ran ``near_full`` with the same cycle count on the RTL of run
-``layout_12``, and was not run on this RTL.
+sign-off of run ``layout_14``, on the RTL with the narrow and middle symbols
+of the back-ends, ``near_full`` took 185,516 cycles and the workload figure
+was 3,765 cycles. The four-state simulator ran ``near_full`` with the same
+cycle count as Verilator on the RTL of run ``layout_12``, and was not run on
+this RTL.
 
 The copies below were built with Verilator outside the repository and run
 with the same bench. The RTL of the ECO B copy, whose threshold is 16, fails
@@ -248,4 +248,4 @@ moved, and splices only the wiring of the changed nets into ECO B's DEF
 (``flow/scripts/eco_splice.py``), which also compares the clock and reset
 wiring with ECO B's and lists the masks that change. The resynthesized
 patched RTL is the reference of the sign-off's equivalence check. The run
-record ``layout_13`` gives the figures of the current base.
+record ``layout_14`` gives the figures of the current base.
