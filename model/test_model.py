@@ -1116,7 +1116,7 @@ def test_gain_init_cases_start_high(generated, name, times):
     assert config.gain_mantissa / 2 ** config.gain_shift == times * nominal
 
 
-# narrow ranges against the EVM of the points sent
+# narrow symbols against the EVM of the points sent
 
 def stepped_run(rb_count, slots=3, seed=1, noise_evm=0.005, phase=0.0, level=0.0,
                 rows=None, amplitude=None, gain_factor=1.0):

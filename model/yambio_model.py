@@ -342,7 +342,7 @@ UNIT_FACTOR = (16384, 0)
 # a symbol of up to ten used resource blocks runs pass 1 twice, from the better of two starts
 NARROW_BLOCKS = 10
 
-# least Qt with which the first round of a narrow range takes the trusted sums inside a slot
+# least Qt with which the first of two rounds takes the trusted sums inside a slot
 FIRST_ROUND_QT = 1 << 21
 
 
@@ -537,7 +537,7 @@ class WindowBackend:
 
         # while unmeasured the references alone count, measured with the unit factor.
         # later the trusted decisions replace the others where they find the factor off:
-        # in the first round of a narrow range from a single one where the symbol opens
+        # in the first of two rounds from a single one where the symbol opens
         # a slot, and inside a slot where Qt is at least 2^21
         base = (self.u, self.gain, self.shift)
         take_trusted = False
@@ -569,7 +569,8 @@ class WindowBackend:
             self.slot_saturated = False
         self.slot_saturated |= saturated
 
-        # pass 1 once, or on a narrow range twice from the better start
+        # pass 1 once, twice from the better start for a narrow symbol, or twice from the
+        # factor before for a middle one
         rounds = 1
         kind = self.rounds(subcarriers, opens)
         if kind == "narrow":
