@@ -54,9 +54,8 @@ module window_backend #(
     RELEASE_WAIT
   } state_t;
 
-  // which pass 1 runs: the only one of a wide symbol, the distances of the
-  // factor before and of the held one, or the two rounds of a narrow or
-  // middle symbol
+  // which pass 1 runs: the only one of a wide range, the distances of the
+  // factor before and of the held one, or the two rounds of a narrow range
   typedef enum logic [2:0] {
     STEP_ONLY,
     STEP_BEFORE,
@@ -923,7 +922,7 @@ module window_backend #(
                               && (trusted_imag > -trusted_bound_wide) && (trusted_imag < trusted_bound_wide);
 
   // while unmeasured the references alone, composed with the unit factor.
-  // the first of two rounds takes the trusted decisions where they
+  // the first round of a narrow range takes the trusted decisions where they
   // find the factor 2^-4 off: even one in a symbol that opens a slot, and
   // inside a slot only with Qt of at least 2^21
   assign reference_sums = unmeasured && trusted_count != '0;
