@@ -188,5 +188,10 @@ Not run
 -------
 
 The four-state simulator and the random two-state starts were not run on
-this RTL. ``make ci`` on the commit of this record is the CI run that
-follows it.
+this RTL. CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+commit 5f2dc52, which adds this record, in 12 min 23 s, and on commit
+73ee662, whose RTL is that of the record, in 11 min 34 s: the model's tests
+(137 passed, 7 expected failures), the function checks with the same
+mutant survivors, the proofs, the clock gate and twiddle checks, and the
+flow up to the clock tree with the equivalence proof (EQUIVALENT) and the
+floorplan check, which reports the utilization as open.
