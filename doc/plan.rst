@@ -457,8 +457,10 @@ A middle symbol has a few dozen trusted decisions, enough for the first
 round to find a step of the symbol before, so it runs steps 4 and 5 alone,
 from the factor before. Steps 1 to 3 are skipped while the factor is
 unmeasured and while no mean sums hold a symbol, as for the first symbol after an enable, and step 3
-decides with the factor before where the held solve loads nothing. D is 25
-bits, which holds 120 subcarriers.
+decides with the factor before where the held solve loads nothing. Every
+pass 1 of a narrow or middle symbol sums D. D is 25 bits, which holds the
+192 subcarriers of a middle symbol at 71,328 each, the most that one
+subcarrier can add.
 
 A symbol that an equalizer held over the slot decides lies within the outer
 points' margins of the slot's mean, so where that mean moves little from one
@@ -482,6 +484,34 @@ to fit wrong outer decisions. With Qt of 2^21 the trusted sums carry about 2%
 of noise at 1% EVM, well inside the outer points' margins. A start that is
 off by a step inside the slot is then left to the choice of starts and to
 the second round.
+
+The pass that gives the first round its sums is the start of the two
+rounds, and the back-end keeps its factor, P, Q and D. Two checks against
+it keep a symbol with few trusted decisions from taking its factor from
+the noise on one or two points, or from keeping a factor that its own wrong
+decisions fit:
+
+* **First-round check.** Where the first round takes the trusted sums, the
+  second round's pass 1 sums D as well. If that D exceeds the start's, the
+  trusted decisions have moved the factor by noise, and the symbol's factor
+  is instead solved from the start's own P and Q, composed with the start.
+  A correction that finds a real step decides closer and stands. At 2%
+  EVM one lone inner 256QAM point is several percent off by noise alone,
+  which the check catches where the gate on Qt cannot.
+* **Retry of the start.** A narrow symbol that opens a slot, uses four
+  blocks or fewer and whose start has no trusted decision (Nt = 0) also
+  runs pass 1 from the start with its gain scaled by 7/8 and by 9/8
+  (g - g/8 or g + g/8, truncated, then doubled with s + 1 if below 2^14, or
+  halved with s - 1 if 2^15 or more). The 7/8 start replaces the start
+  where its D is smaller. The 9/8 start is taken with its own sums where
+  its D is smaller still. Otherwise the first round solves the kept start's
+  P and Q, with no trusted sums. On one block about 16% of symbols that a
+  step of 12% puts too high have no point inside the trust bounds, and
+  both starts that the slot before gives are then 12% off, so the rounds
+  alone fit that start. A start of 7/8 or 9/8 lies within 2% of a step of
+  1 dB either way, where every decision is right. The retry is kept to
+  slot-opening symbols, since inside a slot a phase step also leaves few
+  trusted points and D then ranks a scaled start wrongly.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol, the factor
@@ -898,6 +928,12 @@ A symbol that opens a slot writes every subcarrier of the range in pass 2,
 770 cycles on 25 blocks. Two rounds from one start alone would then take
 2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is wide on a
 range of more than ten blocks and takes one pass 1 (3,912 cycles at most).
+The first-round check solves in place of the second round's solve and the
+start is kept in registers, so neither adds a cycle. The retry adds two
+passes 1 of its blocks, each after a load of the scaled start and its Fd,
+12 B + 40 cycles for B blocks. A four-block symbol that opens a slot, whose
+pass 2 writes the up to ten blocks of the range, therefore takes at most
+2,688 + 4 x 72 + 16 + 390 + 320 + 2 x 88 = 3,878 cycles.
 A middle symbol of 16 blocks takes 2,688 + 2 x 216 + 2 x 130 + 500 = 3,880
 cycles, and where it opens a slot on 25 blocks it would take 4,150, so such
 a symbol is wide on a range of more than 16 blocks.
