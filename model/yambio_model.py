@@ -345,6 +345,25 @@ NARROW_BLOCKS = 10
 # least Qt with which the first of two rounds takes the trusted sums inside a slot
 FIRST_ROUND_QT = 1 << 21
 
+# a narrow symbol of up to four blocks that opens a slot with no trusted decision
+# also tries its start scaled by 7/8 and then by 9/8
+RETRY_BLOCKS = 4
+
+
+def scaled_gain(gain, shift, up):
+    """g (1 + 1/8) or g (1 - 1/8), truncated and kept to 15 significant bits."""
+    if up:
+        gain += gain >> 3
+        if gain >= 1 << 15:
+            gain >>= 1
+            shift = max(shift - 1, 0)
+    else:
+        gain -= gain >> 3
+        if gain < 1 << 14:
+            gain <<= 1
+            shift = min(shift + 1, 31)
+    return gain, shift
+
 
 @dataclass
 class FactorMean:
@@ -435,6 +454,9 @@ class WindowBackend:
         # pass 1 of the next slot's first symbol decides with the new Cm
         self.decision_factor = self.formed_decision_factor()
 
+    def used_blocks(self, subcarriers):
+        return len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
+
     def rounds(self, subcarriers, opens):
         """Rounds of pass 1: two from the closer of two starts, two from the factor before, or one."""
         used = len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
@@ -495,12 +517,13 @@ class WindowBackend:
         if self.start_distance(bins, subcarriers) >= distance_before:
             self.u, self.gain, self.shift, self.decision_factor = before
 
-    def pass1_round(self, bins, subcarriers, opens, first_of_two):
-        """One pass 1 over the range, the choice of sums and the solve."""
+    def measure(self, bins, subcarriers):
+        """One pass 1 from the current factor: its sums, trusted sums, D and decisions."""
         slicing = self.decision_factor
         unmeasured = self.unmeasured
         p_re = p_im = q = 0
         trusted_re = trusted_im = trusted_q = trusted_count = 0
+        distance = 0
         decisions = []
         equalized = []
         for j, sc in enumerate(subcarriers):
@@ -516,6 +539,7 @@ class WindowBackend:
             x = decide(y_equalized, sc)
             decisions.append((j, x))
             equalized.append((j, y_equalized))
+            distance += abs(y_equalized[0] - x[0]) + abs(y_equalized[1] - x[1])
             cross_re = y_equalized[0] * x[0] + y_equalized[1] * x[1]
             cross_im = y_equalized[1] * x[0] - y_equalized[0] * x[1]
             power = x[0] * x[0] + x[1] * x[1]
@@ -529,7 +553,16 @@ class WindowBackend:
                 trusted_q += power
                 trusted_count += 1
         assert -(1 << 37) <= p_re < (1 << 37) and -(1 << 37) <= p_im < (1 << 37)
-        assert q < (1 << 34) and trusted_q < (1 << 34)
+        assert q < (1 << 34) and trusted_q < (1 << 34) and distance < (1 << 25)
+        return {"sums": (p_re, p_im, q), "trusted": (trusted_re, trusted_im, trusted_q),
+                "count": trusted_count, "distance": distance,
+                "decisions": decisions, "equalized": equalized}
+
+    def round_solve(self, measured, opens, first_of_two):
+        """The choice of sums and the solve after a pass 1. Return (loaded, trusted taken)."""
+        trusted_re, trusted_im, trusted_q = measured["trusted"]
+        trusted_count = measured["count"]
+        unmeasured = self.unmeasured
 
         def off_by(shift):
             bound = trusted_q >> shift
@@ -541,6 +574,7 @@ class WindowBackend:
         # a slot, and inside a slot where Qt is at least 2^21
         base = (self.u, self.gain, self.shift)
         take_trusted = False
+        first_trusted = False
         if unmeasured:
             if trusted_count > 0:
                 take_trusted = True
@@ -548,20 +582,77 @@ class WindowBackend:
         elif (first_of_two and trusted_count >= 1 and off_by(4)
               and (opens or trusted_q >= FIRST_ROUND_QT)):
             take_trusted = True
+            first_trusted = True
             # a step found at a slot's first symbol: the later symbols of the slot
             # start from the mean of this slot's symbols, not of the slot before
             if opens:
                 self.previous_mean = FactorMean()
         elif trusted_count >= 16 and off_by(5):
             take_trusted = True
-        sums = (trusted_re, trusted_im, trusted_q) if take_trusted else (p_re, p_im, q)
+        sums = measured["trusted"] if take_trusted else measured["sums"]
         measuring = unmeasured and take_trusted
         loaded = self.solve_into_factor(sums, base, True, opens or measuring)
         if measuring and loaded:
             self.unmeasured = False
             self.previous_mean = FactorMean()
             self.current_mean = FactorMean()
-        return decisions, equalized, loaded
+        self.solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
+        return loaded, first_trusted
+
+    def scaled_start(self, start, up):
+        """Load the start with its gain scaled by 9/8 or 7/8, and form Fd."""
+        self.u = start[0]
+        self.gain, self.shift = scaled_gain(start[1], start[2], up)
+        self.decision_factor = self.formed_decision_factor()
+
+    def two_rounds(self, bins, subcarriers, opens, retry):
+        """Two rounds of pass 1 from the current start, with the checks against that start.
+
+        A narrow symbol that opens a slot with no trusted decision retries its start
+        scaled by 7/8 and then by 9/8, and keeps the first that decides closer. Where the
+        first round takes the trusted sums and its factor does not decide closer than the
+        start, the symbol's factor is solved from the start's own P and Q instead.
+        """
+        measured = self.measure(bins, subcarriers)
+        if self.unmeasured:
+            loaded, _ = self.round_solve(measured, opens, True)
+            measured = self.measure(bins, subcarriers)
+            loaded, _ = self.round_solve(measured, opens, False)
+            return measured, loaded
+        start = (self.u, self.gain, self.shift)
+        start_sums = measured["sums"]
+        start_distance = measured["distance"]
+        if retry and measured["count"] == 0:
+            # the start scaled by 7/8 replaces it where it decides closer, and the start
+            # scaled by 9/8 is taken with its own sums where it decides closer than both.
+            # otherwise the first round solves the P and Q of the closer of the other two
+            scaled = start
+            for up in (False, True):
+                self.scaled_start(scaled, up)
+                candidate = self.measure(bins, subcarriers)
+                if up and candidate["distance"] < start_distance:
+                    measured = candidate
+                    start = (self.u, self.gain, self.shift)
+                    start_sums = candidate["sums"]
+                    start_distance = candidate["distance"]
+                    break
+                if candidate["distance"] < start_distance:
+                    start = (self.u, self.gain, self.shift)
+                    start_sums = candidate["sums"]
+                    start_distance = candidate["distance"]
+            else:
+                self.u, self.gain, self.shift = start
+                self.decision_factor = self.formed_decision_factor()
+                measured = dict(measured, sums=start_sums, trusted=(0, 0, 0), count=0,
+                                distance=start_distance)
+        loaded, first_trusted = self.round_solve(measured, opens, True)
+        measured = self.measure(bins, subcarriers)
+        if first_trusted and measured["distance"] > start_distance:
+            loaded = self.solve_into_factor(start_sums, start, True, opens)
+            self.solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
+        else:
+            loaded, _ = self.round_solve(measured, opens, False)
+        return measured, loaded
 
     def symbol(self, bins, subcarriers, opens, saturated):
         if opens:
@@ -571,21 +662,20 @@ class WindowBackend:
 
         # pass 1 once, twice from the better start for a narrow symbol, or twice from the
         # factor before for a middle one
-        rounds = 1
+        self.solves = []
         kind = self.rounds(subcarriers, opens)
         if kind == "narrow":
-            rounds = 2
             self.choose_start(bins, subcarriers, opens)
-        elif kind == "medium":
-            rounds = 2
-        if kind != "narrow" and opens and self.current_mean.count:
+        elif opens and self.current_mean.count:
             self.previous_mean = self.current_mean
             self.current_mean = FactorMean()
-        solves = []
-        for round_number in range(rounds):
-            decisions, equalized, loaded = self.pass1_round(bins, subcarriers, opens,
-                                                            round_number < rounds - 1)
-            solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
+        if kind == "wide":
+            measured = self.measure(bins, subcarriers)
+            loaded, _ = self.round_solve(measured, opens, False)
+        else:
+            retry = kind == "narrow" and opens and self.used_blocks(subcarriers) <= RETRY_BLOCKS
+            measured, loaded = self.two_rounds(bins, subcarriers, opens, retry)
+        decisions, equalized = measured["decisions"], measured["equalized"]
         self.current_mean.add(self.u, self.gain, self.shift)
 
         # pass 2
@@ -616,7 +706,7 @@ class WindowBackend:
             self.sums[j] = Sums(zx_re, zx_im, zz, xx, overrange)
             steps.append((j, z, x))
             equalized_2.append((j, z_equalized))
-        self.trace.append({"loaded": loaded, "solves": solves, "u": self.u, "gain": self.gain,
+        self.trace.append({"loaded": loaded, "solves": self.solves, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
                            "decision_factor": self.decision_factor,
                            "pass1": decisions, "pass2": steps,
