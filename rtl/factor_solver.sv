@@ -10,6 +10,7 @@ module factor_solver (
   input  logic signed [15:0] load_u_im,
   input  logic [14:0]        load_gain,
   input  logic [4:0]         load_shift,
+  input  logic               saved_base,
   input  logic               unit_base,
   input  logic [4:0]         unit_shift,
   input  logic               keep_slot_gain,
@@ -130,11 +131,12 @@ module factor_solver (
   assign gain_exponent = 7'(gain_length) - 7'sd15;
   assign shift_total   = shift_raw + $signed({3'b000, base_shift}) - 8'(gain_exponent);
 
-  // the unit factor leaves a bin as it is
-  assign base_u_re  = unit_base ? 16'sd16384 : u_re;
-  assign base_u_im  = unit_base ? 16'sd0 : u_im;
-  assign base_gain  = unit_base ? 15'h4000 : gain;
-  assign base_shift = unit_base ? unit_shift : shift;
+  // the unit factor leaves a bin as it is, and a kept start is composed
+  // with its own sums without being loaded first
+  assign base_u_re  = unit_base ? 16'sd16384 : saved_base ? load_u_re : u_re;
+  assign base_u_im  = unit_base ? 16'sd0 : saved_base ? load_u_im : u_im;
+  assign base_gain  = unit_base ? 15'h4000 : saved_base ? load_gain : gain;
+  assign base_shift = unit_base ? unit_shift : saved_base ? load_shift : shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

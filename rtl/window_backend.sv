@@ -54,14 +54,17 @@ module window_backend #(
     RELEASE_WAIT
   } state_t;
 
-  // which pass 1 runs: the only one of a wide range, the distances of the
-  // factor before and of the held one, or the two rounds of a narrow range
+  // which pass 1 runs: the only one of a wide symbol, the distances of the
+  // factor before and of the held one, the start scaled by 7/8 and by 9/8,
+  // or the two rounds
   typedef enum logic [2:0] {
     STEP_ONLY,
     STEP_BEFORE,
     STEP_HELD,
     STEP_FIRST,
-    STEP_SECOND
+    STEP_SECOND,
+    STEP_LOW,
+    STEP_HIGH
   } step_t;
 
   // the slicer's grid is its order, or on a reference subcarrier the signs
@@ -102,7 +105,9 @@ module window_backend #(
   logic [4:0] rb_limit;
   logic       narrow;
   logic       two_rounds;
+  logic       retry_allowed;
   step_t      step;
+  step_t      restore_step;
   step_t      next_step;
   logic       next_pass2;
   logic       unmeasured;
@@ -187,6 +192,20 @@ module window_backend #(
   logic signed [15:0] saved_u_im;
   logic [14:0]        saved_gain;
   logic [4:0]         saved_shift;
+  logic signed [37:0] saved_p_re;
+  logic signed [37:0] saved_p_im;
+  logic [33:0]        saved_q;
+  logic [14:0]        load_gain;
+  logic [4:0]         load_shift;
+  logic [14:0]        low_gain;
+  logic [4:0]         low_shift;
+  logic [14:0]        high_gain;
+  logic [4:0]         high_shift;
+  logic [14:0]        upper_gain;
+  logic [4:0]         upper_shift;
+  logic               use_saved;
+  logic               took_trusted;
+  logic               start_pass;
   logic               unit_base;
   logic [4:0]         unit_shift;
   logic               keep_slot_gain;
@@ -315,6 +334,17 @@ module window_backend #(
       saved_u_im     <= '0;
       saved_gain     <= '0;
       saved_shift    <= '0;
+      saved_p_re     <= '0;
+      saved_p_im     <= '0;
+      saved_q        <= '0;
+      load_gain      <= '0;
+      load_shift     <= '0;
+      upper_gain     <= '0;
+      upper_shift    <= '0;
+      use_saved      <= 1'b0;
+      took_trusted   <= 1'b0;
+      retry_allowed  <= 1'b0;
+      restore_step   <= STEP_FIRST;
       distance_before <= '0;
       unit_base      <= 1'b0;
       unit_shift     <= '0;
@@ -340,6 +370,7 @@ module window_backend #(
       solver_load  <= 1'b0;
       unit_base    <= 1'b0;
       keep_slot_gain <= 1'b0;
+      use_saved    <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
       solver_start <= 1'b0;
@@ -377,6 +408,7 @@ module window_backend #(
         sc_total       <= 9'(rb_limit) * 9'd12;
         narrow         <= (used_count <= 5'd10) && (rb_limit <= 5'd10 || !(dsc_first || previous_closed));
         two_rounds     <= (used_count <= 5'd16) && (rb_limit <= 5'd16 || !(dsc_first || previous_closed));
+        retry_allowed  <= (used_count <= 5'd4) && (rb_limit <= 5'd10) && (dsc_first || previous_closed);
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -439,7 +471,7 @@ module window_backend #(
 
         RESTORE: begin
           if (solver_done) begin
-            next_step  <= STEP_FIRST;
+            next_step  <= restore_step;
             next_pass2 <= 1'b0;
             state      <= FACTOR;
           end
@@ -454,21 +486,94 @@ module window_backend #(
                 saved_u_im      <= factor_u_im;
                 saved_gain      <= factor_gain;
                 saved_shift     <= factor_step_shift;
+                load_gain       <= factor_gain;
+                load_shift      <= factor_step_shift;
                 state           <= HELD;
               end
               STEP_HELD: begin
-                if (distance < distance_before) begin
-                  step  <= STEP_FIRST;
-                  state <= CHOOSE;
-                end else begin
-                  solver_load <= 1'b1;
-                  state       <= RESTORE;
+                if (distance >= distance_before) begin
+                  solver_load  <= 1'b1;
+                  restore_step <= STEP_FIRST;
+                  state        <= RESTORE;
                 end
+              end
+
+              // a start 7/8 of the one kept replaces it where it decides closer
+              STEP_LOW: begin
+                if (distance < distance_before) begin
+                  distance_before <= distance;
+                  saved_gain      <= factor_gain;
+                  saved_shift     <= factor_step_shift;
+                  saved_p_re      <= p_re;
+                  saved_p_im      <= p_im;
+                  saved_q         <= q_sum;
+                end
+                load_gain    <= upper_gain;
+                load_shift   <= upper_shift;
+                solver_load  <= 1'b1;
+                restore_step <= STEP_HIGH;
+                state        <= RESTORE;
+              end
+
+              // a start 9/8 of the first is taken with its own sums where it
+              // decides closest, and otherwise the kept start's P and Q are solved
+              STEP_HIGH: begin
+                if (distance < distance_before) begin
+                  distance_before <= distance;
+                  saved_gain      <= factor_gain;
+                  saved_shift     <= factor_step_shift;
+                  saved_p_re      <= p_re;
+                  saved_p_im      <= p_im;
+                  saved_q         <= q_sum;
+                end else begin
+                  use_saved  <= 1'b1;
+                  load_gain  <= saved_gain;
+                  load_shift <= saved_shift;
+                end
+                step  <= STEP_FIRST;
+                state <= CHOOSE;
+              end
+
+              // the first round's factor stands only where it decides at least
+              // as close as its start
+              STEP_SECOND: begin
+                if (took_trusted && distance > distance_before) begin
+                  use_saved  <= 1'b1;
+                  load_gain  <= saved_gain;
+                  load_shift <= saved_shift;
+                end
+                state <= CHOOSE;
               end
               default: begin
                 state <= CHOOSE;
               end
             endcase
+
+            // the pass that gives the first round its sums is the start, kept
+            // with its sums and distance. one with no trusted decision that
+            // opens a slot on four blocks or fewer retries at 7/8 and 9/8
+            if (start_pass) begin
+              distance_before <= distance;
+              saved_u_re      <= factor_u_re;
+              saved_u_im      <= factor_u_im;
+              saved_gain      <= factor_gain;
+              saved_shift     <= factor_step_shift;
+              saved_p_re      <= p_re;
+              saved_p_im      <= p_im;
+              saved_q         <= q_sum;
+              upper_gain      <= high_gain;
+              upper_shift     <= high_shift;
+              step            <= STEP_FIRST;
+              if (narrow && retry_allowed && trusted_count == '0) begin
+                load_gain    <= low_gain;
+                load_shift   <= low_shift;
+                solver_load  <= 1'b1;
+                restore_step <= STEP_LOW;
+                state        <= RESTORE;
+              end else begin
+                state <= CHOOSE;
+              end
+            end
           end
         end
 
@@ -484,6 +589,7 @@ module window_backend #(
           if (solver_done) begin
             next_step  <= STEP_SECOND;
             next_pass2 <= step != STEP_FIRST;
+            use_saved  <= 1'b0;
             state      <= FACTOR;
           end
         end
@@ -542,6 +648,42 @@ module window_backend #(
     end
   end
 
+  // whether the first round took the trusted sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      took_trusted <= 1'b0;
+    end else if (state == CHOOSE && step == STEP_FIRST) begin
+      took_trusted <= first_trusted;
+    end
+  end
+
+  // the start of two measured rounds: a held factor that decides closer, or
+  // the pass from the factor before
+  assign start_pass = two_rounds && !unmeasured
+                      && ((step == STEP_HELD && distance < distance_before) || step == STEP_FIRST);
+
+  // g - g/8 and g + g/8, kept to 15 significant bits
+  always_comb begin
+    logic [15:0] lower;
+    logic [15:0] upper;
+    lower = 16'(factor_gain) - 16'(factor_gain >> 3);
+    upper = 16'(factor_gain) + 16'(factor_gain >> 3);
+    if (!lower[14]) begin
+      low_gain  = 15'({lower[13:0], 1'b0});
+      low_shift = (factor_step_shift == 5'd31) ? 5'd31 : factor_step_shift + 5'd1;
+    end else begin
+      low_gain  = lower[14:0];
+      low_shift = factor_step_shift;
+    end
+    if (upper[15]) begin
+      high_gain  = upper[15:1];
+      high_shift = (factor_step_shift == 5'd0) ? 5'd0 : factor_step_shift - 5'd1;
+    end else begin
+      high_gain  = upper[14:0];
+      high_shift = factor_step_shift;
+    end
+  end
+
   // the factor after the last solve of each symbol joins the current
   // slot's sums, with its gain at the shift of the first one.
   // the sums of a slot become the held ones when the next slot opens.
@@ -595,7 +737,7 @@ module window_backend #(
   end
 
   assign sums_on     = step != STEP_BEFORE;
-  assign distance_on = step == STEP_BEFORE || step == STEP_HELD;
+  assign distance_on = step != STEP_ONLY;
 
   // |Ye - X| of each axis, Ye and X both at stage 10, summed a stage later
   always_ff @(posedge clk) begin
@@ -926,9 +1068,9 @@ module window_backend #(
   // find the factor 2^-4 off: even one in a symbol that opens a slot, and
   // inside a slot only with Qt of at least 2^21
   assign reference_sums = unmeasured && trusted_count != '0;
-  assign first_trusted  = !unmeasured && step == STEP_FIRST && trusted_count != '0
+  assign first_trusted  = !unmeasured && !use_saved && step == STEP_FIRST && trusted_count != '0
                           && !trusted_near_wide && (symbol_first || trusted_q[33:21] != '0);
-  assign take_trusted   = state == CHOOSE
+  assign take_trusted   = state == CHOOSE && !use_saved
                           && (reference_sums || first_trusted
                               || (!unmeasured && trusted_count >= 9'd16 && !trusted_near));
 
@@ -954,6 +1096,10 @@ module window_backend #(
       p_re  <= 38'(mean_u_re);
       p_im  <= -38'(mean_u_im);
       q_sum <= 34'(mean_gain);
+    end else if (state == CHOOSE && use_saved) begin
+      p_re  <= saved_p_re;
+      p_im  <= saved_p_im;
+      q_sum <= saved_q;
     end else if (take_trusted) begin
       p_re  <= trusted_re;
       p_im  <= trusted_im;
@@ -989,8 +1135,9 @@ module window_backend #(
     .load       (solver_load),
     .load_u_re  (saved_u_re),
     .load_u_im  (saved_u_im),
-    .load_gain  (saved_gain),
-    .load_shift (saved_shift),
+    .load_gain  (load_gain),
+    .load_shift (load_shift),
+    .saved_base (use_saved),
     .unit_base  (unit_base),
     .unit_shift (unit_shift),
     .keep_slot_gain (keep_slot_gain),
