@@ -342,7 +342,6 @@ module window_backend #(
       upper_gain     <= '0;
       upper_shift    <= '0;
       use_saved      <= 1'b0;
-      took_trusted   <= 1'b0;
       retry_allowed  <= 1'b0;
       restore_step   <= STEP_FIRST;
       distance_before <= '0;
