@@ -499,19 +499,23 @@ decisions fit:
   EVM one lone inner 256QAM point is several percent off by noise alone,
   which the check catches where the gate on Qt cannot.
 * **Retry of the start.** A narrow symbol that opens a slot, uses four
-  blocks or fewer and whose start has no trusted decision (Nt = 0) also
-  runs pass 1 from the start with its gain scaled by 7/8 and by 9/8
-  (g - g/8 or g + g/8, truncated, then doubled with s + 1 if below 2^14, or
-  halved with s - 1 if 2^15 or more). The 7/8 start replaces the start
-  where its D is smaller. The 9/8 start is taken with its own sums where
-  its D is smaller still. Otherwise the first round solves the kept start's
-  P and Q, with no trusted sums. On one block about 16% of symbols that a
-  step of 12% puts too high have no point inside the trust bounds, and
-  both starts that the slot before gives are then 12% off, so the rounds
-  alone fit that start. A start of 7/8 or 9/8 lies within 2% of a step of
-  1 dB either way, where every decision is right. The retry is kept to
-  slot-opening symbols, since inside a slot a phase step also leaves few
-  trusted points and D then ranks a scaled start wrongly.
+  blocks or fewer and whose start has fewer than 16 trusted decisions, the
+  least that the solve trusts alone, also runs pass 1 from the start with
+  its gain scaled by 7/8 and by 9/8 (g - g/8 or g + g/8, truncated, then
+  doubled with s + 1 if below 2^14, or halved with s - 1 if 2^15 or more).
+  The 7/8 start replaces the start where its D is smaller. The 9/8 start is
+  taken with its own sums where its D is smaller still. Otherwise the first
+  round solves the kept start's P and Q, with no trusted sums. A scaled
+  start that decides closer has found a step of level, so the held sums
+  clear as they do where the trusted sums find one. On one block about 16%
+  of the symbols that a step of 12% puts too high have no point inside the
+  trust bounds, and a few more have trusted points that the step and a turn
+  together decide wrongly. Both starts that the slot before gives are then
+  12% off, and the rounds alone fit that start. A start of 7/8 or 9/8 lies
+  within 2% of a step of 1 dB either way, where every decision is right.
+  The retry is kept to slot-opening symbols, where steps of level occur,
+  since inside a slot a step of phase also leaves few trusted points and D
+  then ranks a scaled start wrongly.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol, the factor
