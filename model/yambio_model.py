@@ -345,9 +345,10 @@ NARROW_BLOCKS = 10
 # least Qt with which the first of two rounds takes the trusted sums inside a slot
 FIRST_ROUND_QT = 1 << 21
 
-# a narrow symbol of up to four blocks that opens a slot with no trusted decision
-# also tries its start scaled by 7/8 and then by 9/8
+# a narrow symbol of up to four blocks that opens a slot with fewer trusted decisions
+# than the solve trusts alone also tries its start scaled by 7/8 and then by 9/8
 RETRY_BLOCKS = 4
+RETRY_TRUSTED = 16
 
 
 def scaled_gain(gain, shift, up):
@@ -608,10 +609,10 @@ class WindowBackend:
     def two_rounds(self, bins, subcarriers, opens, retry):
         """Two rounds of pass 1 from the current start, with the checks against that start.
 
-        A narrow symbol that opens a slot with no trusted decision retries its start
-        scaled by 7/8 and then by 9/8, and keeps the first that decides closer. Where the
-        first round takes the trusted sums and its factor does not decide closer than the
-        start, the symbol's factor is solved from the start's own P and Q instead.
+        A narrow symbol that opens a slot with fewer than 16 trusted decisions also measures
+        its start scaled by 7/8 and by 9/8 and keeps the one that decides closest. Where the
+        first round takes the trusted sums and its factor decides farther than the start,
+        the symbol's factor is solved from the start's own P and Q instead.
         """
         measured = self.measure(bins, subcarriers)
         if self.unmeasured:
@@ -622,14 +623,17 @@ class WindowBackend:
         start = (self.u, self.gain, self.shift)
         start_sums = measured["sums"]
         start_distance = measured["distance"]
-        if retry and measured["count"] == 0:
+        if retry and measured["count"] < RETRY_TRUSTED:
             # the start scaled by 7/8 replaces it where it decides closer, and the start
             # scaled by 9/8 is taken with its own sums where it decides closer than both.
-            # otherwise the first round solves the P and Q of the closer of the other two
+            # otherwise the first round solves the P and Q of the closer of the other two.
+            # a scaled start that decides closer is a step, as the trusted sums find one
             scaled = start
             for up in (False, True):
                 self.scaled_start(scaled, up)
                 candidate = self.measure(bins, subcarriers)
+                if candidate["distance"] < start_distance:
+                    self.previous_mean = FactorMean()
                 if up and candidate["distance"] < start_distance:
                     measured = candidate
                     start = (self.u, self.gain, self.shift)
