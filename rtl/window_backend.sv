@@ -206,6 +206,8 @@ module window_backend #(
   logic               use_saved;
   logic               took_trusted;
   logic               start_pass;
+  logic               pass_done;
+  logic               candidate_won;
   logic               unit_base;
   logic [4:0]         unit_shift;
   logic               keep_slot_gain;
@@ -549,8 +551,9 @@ module window_backend #(
             endcase
 
             // the pass that gives the first round its sums is the start, kept
-            // with its sums and distance. one with no trusted decision that
-            // opens a slot on four blocks or fewer retries at 7/8 and 9/8
+            // with its sums and distance. one with fewer than 16 trusted
+            // decisions that opens a slot on four blocks or fewer also tries
+            // the start at 7/8 and 9/8
             if (start_pass) begin
               distance_before <= distance;
               saved_u_re      <= factor_u_re;
@@ -563,7 +566,7 @@ module window_backend #(
               upper_gain      <= high_gain;
               upper_shift     <= high_shift;
               step            <= STEP_FIRST;
-              if (narrow && retry_allowed && trusted_count == '0) begin
+              if (narrow && retry_allowed && trusted_count < 9'd16) begin
                 load_gain    <= low_gain;
                 load_shift   <= low_shift;
                 solver_load  <= 1'b1;
@@ -647,6 +650,10 @@ module window_backend #(
     end
   end
 
+  // a scaled start that decides closer than the one kept
+  assign pass_done     = state == PASS1 && !issue_start && !issue_busy && !pipe_busy;
+  assign candidate_won = pass_done && (step == STEP_LOW || step == STEP_HIGH) && distance < distance_before;
+
   // whether the first round took the trusted sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -704,7 +711,7 @@ module window_backend #(
     end else if (!engine_on || (state == SOLVE && solver_done && unit_base && solver_loaded)) begin
       current_count <= '0;
       held_valid    <= 1'b0;
-    end else if (state == CHOOSE && symbol_first && first_trusted) begin
+    end else if ((state == CHOOSE && symbol_first && first_trusted) || candidate_won) begin
       // a step found at a slot's first symbol: the later symbols of the slot
       // start from the mean of this slot's symbols, not of the slot before
       held_valid <= 1'b0;
