@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 24,
     "plusargs": [
       "+test=workload",
       "+test=lte",

@@ -702,6 +702,40 @@ def level_step_1rb(rng):
     return config, carrier, plans, noise, 64
 
 
+# one block of 24 at a noise level where the noise can put a lone trusted point 2^-4 off
+NOISE_BLOCK_SLOTS = 5
+NOISE_BLOCK_CHANNEL = (0.8, -40.0)
+NOISE_BLOCK_EVM = 0.018
+
+
+def noise_block_24(rng):
+    carrier = nr_carrier(first_sc=STEP_FIRST_SC, rb_count=24, level=SENT_LEVEL,
+                         channel=phasor(*NOISE_BLOCK_CHANNEL))
+    plans = []
+    for _ in range(NOISE_BLOCK_SLOTS):
+        block = int(rng.integers(0, 24))
+        run = [4 if rb == block else 0 for rb in range(24)]
+        plans += slot_plans([[5] * 24] + [run] * TURNED_SYMBOLS)
+    gain = ofdm.gain_register(SENT_GAIN[0] / 2 ** SENT_GAIN[1] / NOISE_BLOCK_CHANNEL[0])
+    config = nominal_config(carrier, SENT_OFFSETS, gain=gain)
+    noise = ofdm.noise_for_evm(NOISE_BLOCK_EVM, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 64
+
+
+def level_step_data_1rb(rng):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
+    plans = []
+    for slot in range(LEVEL_STEP_SLOTS):
+        slot_plan = slot_plans([[5] if slot == 0 else [4]] + [[4]] * TURNED_SYMBOLS)
+        if slot >= LEVEL_STEP_SLOT:
+            for plan in slot_plan:
+                plan.amplitude = 10 ** (LEVEL_STEP_DB / 20)
+        plans += slot_plan
+    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    return config, carrier, plans, noise, 64
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -732,6 +766,8 @@ CASES = [
     ("level_step_1rb", level_step_1rb, 126),
     ("phase_step_11rb", phase_step_11rb, 134),
     ("data_first_gain", data_first_gain, 128),
+    ("noise_block_24", noise_block_24, 131),
+    ("level_step_data_1rb", level_step_data_1rb, 157),
 ]
 
 
@@ -790,7 +826,8 @@ def mean_equalizer(record):
 
 SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
                   "gain_step_4rb", "gain_init_16", "gain_init_64", "few_blocks_24",
-                  "phase_step_1rb", "level_step_1rb", "phase_step_11rb")
+                  "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "noise_block_24",
+                  "level_step_data_1rb")
 
 
 def known_channel(carrier, plan, j):
@@ -1143,11 +1180,11 @@ EVM of the points sent
 The cases of the table below are measured a second way, from the points
 sent rather than from the engine's decisions. All of them run at 15.36 Msps,
 548 samples a normal-prefix symbol, with window offsets 8 and 28 (long 8 and
-36) and the reset ``CP_LENGTH``. Their bins lie at 0.08 of full scale, which
-``GAIN_INIT`` 0x96400 maps to the unit 4096 at ``WORD_WIDTH`` 14. DC skip is
-off. Unless noted below, every slot has references in symbol 0 and 256QAM in
-symbols 1 to 13, and the noise is given as a share of the constellation's rms,
-added after the channel.
+36) and the reset ``CP_LENGTH``. DC skip is off. Unless noted below, their
+bins lie at 0.08 of full scale, which ``GAIN_INIT`` 0x96400 maps to the unit
+4096 at ``WORD_WIDTH`` 14, and every slot has references in symbol 0 and
+256QAM in symbols 1 to 13. The noise is given as a share of the
+constellation's rms, added after the channel.
 
 .. list-table::
    :header-rows: 1
@@ -1169,8 +1206,8 @@ symbol 7. In slots 1 and 2 symbol {partial_symbol} uses blocks 0 to
 own blocks differs from the band's by the channel's delay and ripple over
 those blocks, while its subcarriers are measured against the whole slot.
 
-The other cases have the flat channel e^(j 1.0). In ``gain_step_256`` seven
-symbols of every slot are sent 5% above the level and seven 5% below, in an
+The other cases but ``noise_block_24`` have the flat channel e^(j 1.0). In
+``gain_step_256`` seven symbols of every slot are sent 5% above the level and seven 5% below, in an
 order drawn for each slot. The amplitude steps stay in the measurement, so
 every subcarrier and every slot reads about 5%. ``gain_step_1rb`` and
 ``gain_step_4rb`` send the same steps on one and four resource blocks, which
@@ -1205,6 +1242,41 @@ fewer, and their pass 1 skips the unused blocks.
 ``phase_step_11rb`` sends the turns of ``phase_step_2rb`` on eleven resource
 blocks, one more than a narrow symbol holds, with 1% of noise. Its symbols
 take two rounds of pass 1 from the factor before.
+
+``noise_block_24`` has the range of ``few_blocks_24`` and the flat channel
+{noise_gain} e^(-j {noise_degrees:.0f} degrees), so its bins lie at {noise_level} of full
+scale, and ``GAIN_INIT`` 0x{noise_register:05X} maps them to the unit 4096.
+Symbol 0 of every slot carries references on all 24 blocks, and symbols 1 to
+13 carry 256QAM on one block, the same throughout the slot, with the other
+blocks unused. The block is drawn for each slot
+({noise_blocks}). Nothing steps, and the
+noise gives the data block {noise_sent}% of EVM of the points sent. The
+slot codes also weigh the 23 blocks with a single reference point in the
+slot, which read 0, and so lie below that figure.
+
+``level_step_data_1rb`` is ``level_step_1rb`` without the turns, so that only
+the level moves: references in symbol 0 of slot 0 alone, 256QAM in every
+other symbol, and every symbol from slot {level_slot} on sent {level_db:.0f} dB above
+the level before.
+
+Both cases read codes outside the bounds of the testbench on the model of
+commit baa1f1c, which is bit-exact with the RTL of that commit. Codes held
+counts the trace and slot codes of both windows after the training record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - codes held
+     - model of commit baa1f1c
+   * - ``noise_block_24``
+     - 2,312
+     - 3 codes outside (3 trace), slot 2, window A, subcarriers 84, 87 and 95
+       at 2.97%, 3.36% and 3.23% against 1.27%, 1.40% and 1.50% sent
+   * - ``level_step_data_1rb``
+     - 104
+     - 17 codes outside (15 trace, 2 slot), slot 2 at 3.15% and 3.46%
+       against 0.45% sent
 
 ``gain_init_16`` and ``gain_init_64`` write ``GAIN_INIT`` 0x56400 and
 0x36400, 16 and 64 times the gain that the level needs, and send no steps.
@@ -1334,6 +1406,10 @@ CONTENT = {
     "level_step_1rb": "NR, 1 RB from bin 100 at 0.08 of full scale, 0.5% EVM of noise, flat "
                       "channel, references in the first symbol alone, the turns of "
                       "phase_step_1rb and every symbol 1 dB higher from slot 2",
+    "noise_block_24": "NR, 24 RBs from bin 100 at 0.064 of full scale, 1.8% EVM of noise, flat "
+                      "channel of gain 0.8, references on every block in symbol 0 and 256QAM on "
+                      "one block in symbols 1 to 13",
+    "level_step_data_1rb": "the signal of level_step_1rb without its turns",
 }
 
 
@@ -1511,7 +1587,8 @@ def sent_details(built_cases):
         built = built_cases[name]
         registers = built["config"].registers()
         dc = dc_subcarrier(built)
-        noise = built["noise"] / ofdm.noise_for_evm(1.0, built["carrier"].level)
+        noise = built["noise"] / ofdm.noise_for_evm(1.0, built["carrier"].level,
+                                                   built["carrier"].channel)
         config_rows.append(f"   * - ``{name}``")
         config_rows.append(f"     - 0x{registers['CONFIG']:08X}")
         config_rows.append(f"     - {registers['FIRST_SC']}")
@@ -1524,7 +1601,21 @@ def sent_details(built_cases):
         used = [rb for rb, code in enumerate(few["plans"][14 * slot + 1].codes) if code]
         place = f"block {used[0]}" if len(used) == 1 else f"blocks {used[0]} to {used[-1]}"
         runs.append(f"{place} in slot {slot}")
+    noisy = built_cases["noise_block_24"]
+    blocks = []
+    data = []
+    for slot in range(NOISE_BLOCK_SLOTS):
+        block = next(rb for rb, code in enumerate(noisy["plans"][14 * slot + 1].codes) if code)
+        blocks.append(f"block {block} in slot {slot}")
+        if slot:
+            data += [sum(window[0][12 * block:12 * block + 12]) / 12
+                     for window in noisy["sent"][slot]]
     return {"sent_rows": "\n".join(rows), "sent_dc": "\n".join(dc_rows),
+            "noise_gain": NOISE_BLOCK_CHANNEL[0], "noise_degrees": -NOISE_BLOCK_CHANNEL[1],
+            "noise_level": f"{SENT_LEVEL * NOISE_BLOCK_CHANNEL[0]:.3f}",
+            "noise_register": noisy["config"].registers()["GAIN_INIT"],
+            "noise_blocks": ", ".join(blocks),
+            "noise_sent": f"{evm_percent(min(data))}% to {evm_percent(max(data))}",
             "few_runs": ", ".join(runs), "level_slot": LEVEL_STEP_SLOT, "level_db": LEVEL_STEP_DB,
             "sent_config_rows": "\n".join(config_rows),
             "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,
