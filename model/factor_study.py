@@ -3,7 +3,9 @@
 Case "noise" is one block of a 24-block range at 1.6% to 2.0% EVM, case "step" a step of
 +1 or -1 dB onto data between slots on one block, each with a random flat channel.
 A slot code counts as high above 1.25 times the root sum of squares of the EVM of the
-points sent and the measurement floor at the signal's level.
+points sent and the measurement floor at the signal's level. "rows" runs the cases of
+the design review's rows F10 and F18 to F22 as the model tests draw them, and counts
+slot codes above 1.2 times the points sent.
 """
 import argparse
 import cmath
@@ -94,9 +96,55 @@ def step_case(job):
     return high_codes(item, width, amplitude)
 
 
+# the cases of design review rows F10 to F22, as the model tests draw them
+def rows_run(job):
+    import test_model as tests
+    row, args = job
+    if row == "F18":
+        item = tests.stepped_run(1, slots=4, seed=args, noise_evm=0.01, phase=3.0)
+    elif row == "F19":
+        rb_count, seed = args
+        item = tests.stepped_run(rb_count, seed=seed, amplitude=tests.drifting_steps(0.25, seed))
+    elif row == "F20":
+        db, seed = args
+        item = tests.stepped_run(1, slots=4, seed=seed, amplitude=tests.slot_level(db),
+                                 rows=tests.data_after_training(1))
+    elif row == "F21":
+        item = tests.stepped_run(1, slots=36, seed=args, noise_evm=0.01, phase=3.0)
+    elif row == "F22":
+        db, seed = args
+        turn = tests.turned_slots(seed + 1000)
+        level = tests.slot_level(db)
+        item = tests.stepped_run(1, slots=5, seed=seed,
+                                 amplitude=lambda slot, number: level(slot, number) * turn(slot, number),
+                                 rows=tests.data_after_training(1))
+    else:
+        blocks, seed = args
+        item = tests.stepped_run(24, seed=seed, phase=3.0, rows=tests.few_blocks_of_24(blocks, seed))
+    return len(tests.slots_above_sent(item))
+
+
+ROWS = {
+    "F10": [(blocks, seed) for blocks in (1, 2, 4, 8) for seed in range(1, 11)],
+    "F18": list(range(1000, 1100)),
+    "F19": [(rb_count, seed) for rb_count in (1, 2, 8) for seed in range(1, 31)],
+    "F20": [(db, seed) for db in (1.0, -1.0) for seed in range(1, 11)],
+    "F21": list(range(4)),
+    "F22": [(db, seed) for db in (1.0, -1.0) for seed in range(40)],
+}
+
+
+def rows(jobs):
+    with Pool(jobs) as pool:
+        for row, cases in ROWS.items():
+            counts = pool.map(rows_run, [(row, args) for args in cases])
+            print(f"{row}: {sum(1 for count in counts if count)} of {len(cases)} runs read a "
+                  f"slot code above 1.2 times the points sent, {sum(counts)} codes")
+
+
 def main():
     parser = argparse.ArgumentParser(description="count slot codes above the sent-EVM bound")
-    parser.add_argument("case", choices=("noise", "step"))
+    parser.add_argument("case", choices=("noise", "step", "rows"))
     parser.add_argument("--signals", type=int, default=6)
     parser.add_argument("--enables", type=int, default=3)
     parser.add_argument("--width", type=int, default=14, choices=(14, 16))
@@ -104,6 +152,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--list", action="store_true", help="print every high code")
     args = parser.parse_args()
+    if args.case == "rows":
+        rows(args.jobs)
+        return 0
     jobs = [(signal, enable, args.width, args.blocks)
             for signal in range(args.signals) for enable in range(args.enables)]
     function = noise_case if args.case == "noise" else step_case
