@@ -722,14 +722,17 @@ def noise_block_24(rng):
     return config, carrier, plans, noise, 64
 
 
+# levels of the slots in dB, a step up onto slot 2, down onto slot 3 and up again
+DATA_STEP_LEVELS = (0.0, 0.0, 1.0, 0.0, 1.0)
+
+
 def level_step_data_1rb(rng):
     carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
     plans = []
-    for slot in range(LEVEL_STEP_SLOTS):
+    for slot, db in enumerate(DATA_STEP_LEVELS):
         slot_plan = slot_plans([[5] if slot == 0 else [4]] + [[4]] * TURNED_SYMBOLS)
-        if slot >= LEVEL_STEP_SLOT:
-            for plan in slot_plan:
-                plan.amplitude = 10 ** (LEVEL_STEP_DB / 20)
+        for plan in slot_plan:
+            plan.amplitude = 10 ** (db / 20)
         plans += slot_plan
     config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
     noise = ofdm.noise_for_evm(0.005, carrier.level)
@@ -1254,10 +1257,10 @@ noise gives the data block {noise_sent}% of EVM of the points sent. The
 slot codes also weigh the 23 blocks with a single reference point in the
 slot, which read 0, and so lie below that figure.
 
-``level_step_data_1rb`` is ``level_step_1rb`` without the turns, so that only
-the level moves: references in symbol 0 of slot 0 alone, 256QAM in every
-other symbol, and every symbol from slot {level_slot} on sent {level_db:.0f} dB above
-the level before.
+``level_step_data_1rb`` has the signal of ``level_step_1rb`` without the
+turns, so that only the level moves: references in symbol 0 of slot 0 alone
+and 256QAM in every other symbol. Slots 2 and 4 are sent 1 dB above slots 0,
+1 and 3, so the level steps up, down and up again between slots.
 
 Both cases read codes outside the bounds of the testbench on the model of
 commit baa1f1c, which is bit-exact with the RTL of that commit. Codes held
