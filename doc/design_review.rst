@@ -20,7 +20,8 @@ range now chooses between. Rows F21 and F22 came from the review, in the
 model, of the gate on the first round's trusted sums and the clearing of the
 held sums at a step between slots, which brought rows F10, F11 and F15 to F20
 up to date. Row F23 came from the review of narrow symbols on any range, the
-mend of F10. Each row gives the
+mend of F10, and row F24 from the review of the checks against the start of
+two rounds, which brought rows F18 to F23 up to date. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -685,7 +686,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        case together with F13, F14 and F19.
 
        Mended by F21: 4 of the 100 runs at 1% of noise read high, and none
-       of the 40 on two blocks.
+       of the 40 on two blocks. With F24 the same 4 of 100 read high.
      - model test ``test_one_block_phase_steps_read_their_noise``
    * - F19
      - A drift of the common phase with random +-3 degree steps on top is
@@ -701,10 +702,14 @@ Bench runs are named as in the testbench's run table, and cases as in
      - Open. The two starts mend a drift or a step alone but not both
        together. With F21 and F22, seeds 1 to 10 read high in 9, 3 and 4 of
        10 runs on 1, 2 and 8 blocks at 0.25 degrees, and 9 to 10 of 10 at 0.5
-       and 1 degree. Seed 2 at 0.5 degrees now reads its noise on 2 and 8
-       blocks.
+       and 1 degree. With F24, 48 of 90 runs at 0.25 degrees on 1, 2 and 8
+       blocks read high (seeds 1 to 30) against 42 before, and seed 2 at 0.5
+       degrees reads high again on 8 blocks (1.72% against 0.54% in slot 2,
+       window B), where the first-round check kept a start that decided
+       closer than a first round that was itself 9 degrees off.
      - model test ``test_narrow_drift_with_steps_reads_its_noise`` at 0.5
-       degrees a symbol on 1, 2 and 8 blocks, a listed miss on one block
+       degrees a symbol on 1, 2 and 8 blocks, a listed miss on 1 and 8
+       blocks
    * - F20
      - A step of level between slots onto data can lock one block. With the
        training slot's reference symbol alone, +1 or -1 dB from slot 2 on one
@@ -717,13 +722,16 @@ Bench runs are named as in the testbench's run table, and cases as in
        and 24 blocks alike, which lies outside the 14% to 20% that the
        trusted decisions hold.
      - moderate
-     - Open for one block. Steps of 20% onto data need a reference symbol and
+     - Mended by F24. Steps of 20% onto data need a reference symbol and
        are not a fault of the narrow range. With F21 and F22, +1 and -1 dB
        read high in 2 and 1 of 10 runs, and the steps of 10% of seed 5 still
        read 4.19% in slot 3 (window A) and 12.88% and 10.05% in slots 3 and 4
-       (window B) against 0.5%.
-     - model test ``test_one_block_level_steps_onto_data`` (+1 dB, seed 7,
-       and the steps of 10%), a listed miss
+       (window B) against 0.5%. With the retry of F24 none of the 20 runs
+       reads high, nor the steps of 10%.
+     - model tests ``test_one_block_level_steps_onto_data`` (+1 dB, seed 7,
+       and the steps of 10%) and
+       ``test_one_block_level_step_onto_data_retries_its_start``, and bench
+       case ``level_step_data_1rb``
    * - F21
      - On one block with +-3 degree steps and 1% of noise over 36 slots, 44 of
        280 slot codes read above 1.2 times the points sent (four signals,
@@ -747,7 +755,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        2^19, 2^20 and 2^22, a gate at the slot's first symbol too, and a
        first round that always takes the trusted sums above the gate were
        tried in a copy of the model: 2^19 left 19 of 280 high, and the others
-       broke F14 or left more of F22.
+       broke F14 or left more of F22. With F24 the same 2 of 280 read high
+       at 16.
      - model tests ``test_one_block_phase_steps_read_their_noise``,
        ``test_narrow_level_step_onto_data``, and
        ``test_one_block_phase_steps_at_one_percent``, a listed miss for the 2
@@ -771,7 +780,11 @@ Bench runs are named as in the testbench's run table, and cases as in
        boundary, so the slot's first symbol can end a few percent off, and
        where its trusted sums do not find the step the slot before stays
        held. A third round at a slot's first symbol changed nothing (22 of
-       192).
+       192). With F24, 14 of 192 read high at 16 (19 before), and over
+       seeds 0 to 39 at +1 and -1 dB 22 of 80 runs read high (59 codes)
+       against 31 (79 codes) before. The retry of F24 ranks its scaled
+       starts by D, and where the start is also 3 degrees off, a start of
+       the right level decides no closer than one 12% off.
      - model test ``test_one_block_level_step_onto_data_with_phase_steps``
        at +1 and -1 dB, a listed miss, and bench case ``level_step_1rb``
        (one draw, which reads within its bounds)
@@ -784,10 +797,55 @@ Bench runs are named as in the testbench's run table, and cases as in
        spread by 1.9% in gain against 0.5%. At 2% and 1% of noise the same
        test reads within 1.06 times.
      - moderate
-     - Open. A gate of 2^23 passes this test but leaves 10 of 280 slot codes
-       high in F21 and 63 of 192 in F22, and 2^22 leaves 12 of the 100 runs
-       of F18 high, so the gate stays at 2^21.
-     - model test ``test_one_block_256_reads_its_noise``, a listed miss
+     - Mended by F24. A gate of 2^23 passed this test but left 10 of 280
+       slot codes high in F21 and 63 of 192 in F22, and 2^22 left 12 of the
+       100 runs of F18 high, so the gate stays at 2^21. The first-round
+       check of F24 keeps the start where a lone point moves the factor by
+       noise, and the test reads within its bound.
+     - model test ``test_one_block_256_reads_its_noise``
+   * - F24
+     - Two cases of one cause remained after F21 to F23, both with a random
+       flat channel of gain 0.7 to 1.3, counted against 1.25 times the root
+       sum of squares of the EVM of the points sent and the measurement
+       floor at the signal's level (``model/factor_study.py``, six signals).
+       256QAM on one block of 24, moved from slot to slot, at 1.6% to 2.0%
+       EVM and without steps read 10 of 252 slot codes high at
+       ``WORD_WIDTH`` 14 and 20 of 252 at 16, worst 1.40 times the bound,
+       and on two blocks 3 of 168. The first round took the trusted sums
+       from a single inner point, which the noise puts 2^-4 off, and the
+       second round fitted the wrong outer decisions that followed. A step
+       of +1 or -1 dB onto data between slots on one block at 0.5% of noise
+       read 17 and 16 of 576 slot codes high (worst 17.8 times), and on two
+       blocks 4 of 256. The slot's first symbol had no point inside the
+       trust bounds, or trusted points that the step decided wrongly, so
+       both rounds solved P and Q over decisions made with a start 12% off,
+       which fit that start.
+     - serious
+     - The pass that gives the first round its sums is kept as the start,
+       with its factor, P, Q and D. Where the first round takes the trusted
+       sums and its factor then decides farther than the start, the symbol's
+       factor is solved from the start's own P and Q. A narrow symbol that
+       opens a slot on four blocks or fewer with fewer than 16 trusted
+       decisions also runs pass 1 from the start at 7/8 and 9/8 of its gain
+       and keeps the one that decides closest, and a scaled start that wins
+       clears the held sums. Neither adds a cycle to the ten-block path, and
+       a four-block symbol that opens a slot takes at most 3,878 cycles. On
+       one block of 24 at 1.6% to 2.0%, 0 of 252 slot codes read high at 14
+       and 1 of 252 at 16 (1.01 times the bound), and none of 168 on two
+       blocks. The steps of +-1 dB read none of 576 high at either width,
+       nor any of 256 on two blocks. F20 and F23 are mended. Open: seed 7 of
+       the model test on one block of 24 at 1.8% still reads one slot at
+       1.27 times the points sent, against the test's 1.2. Over 40 draws of
+       ``noise_block_24`` 21 read a code outside the bench's tighter bounds,
+       from equalizers of a single reference point at 1.8% of noise, the
+       same with the first round barred from the trusted sums inside a slot.
+       F18, F21 and F22 remain as listed, and F19 reads high in 48 of 90
+       runs against 42.
+     - model tests ``test_one_block_of_24_at_two_percent_reads_its_noise``
+       (seed 7 a listed miss),
+       ``test_one_block_level_step_onto_data_retries_its_start`` and
+       ``test_scaled_gain_keeps_the_value``, and bench cases
+       ``noise_block_24`` and ``level_step_data_1rb``
 
 ECO C review
 ------------
