@@ -296,7 +296,7 @@ final: $(FINAL) $(FINAL_DIR)/$(TOP).png
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$(call config_part,final),$(RESULTS)/5_route.odb $(SCRIPTS)/eco_timing.tcl \
-	  $(SCRIPTS)/antenna_diodes.tcl $(SCRIPTS)/antenna_reference.tcl)
+	  $(SCRIPTS)/reset_tree.tcl $(SCRIPTS)/reset_split.tcl $(SCRIPTS)/antenna_diodes.tcl $(SCRIPTS)/antenna_reference.tcl)
 
 # The GDS is streamed beside the DEF, since the layer file finds the LEFs
 # from the DEF's folder, and only then copied.

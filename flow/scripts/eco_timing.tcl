@@ -82,6 +82,69 @@ proc net_pins {} {
   return $pins
 }
 
+# Nets whose pins changed or moved lose their wires, so that the router
+# takes them up again.
+proc reroute_changed {before} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  return $rerouted
+}
+
+# fillers come out for new cells and go back in at the end
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+
+# reset branches split by their routed length
+# A new branch can itself be routed round a crowded area, so the branches
+# are measured again after each round, for up to three rounds.
+set ::reset_tree_trace_only 1
+source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] reset_split.tcl]
+set split_rounds 0
+while {$split_rounds < 3} {
+  set branches [reset_split_find {u_rst_clk u_rst_pclk} $::reset_tree_reach]
+  if {[llength $branches] == 0} break
+  if {$split_rounds == 0} {
+    remove_fillers
+  }
+  incr split_rounds
+  set before [net_pins]
+  global_route -start_incremental
+  set added [reset_split_apply $branches $::reset_tree_reach]
+  detailed_placement
+  check_placement -verbose
+  set rerouted [reroute_changed $before]
+  utl::info FLW 938 "reset split: round $split_rounds, [llength $added] repeaters, $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_reset_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_reset_drc.rpt -verbose 1
+  }
+}
+if {$split_rounds} {
+  set branches [reset_split_find {u_rst_clk u_rst_pclk} $::reset_tree_reach]
+  if {[llength $branches]} {
+    utl::warn FLW 939 "reset split: [llength $branches] branches still routed beyond the reach"
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
 extract_routed $spef
 report_routed "routed"
 
@@ -104,56 +167,47 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && $electrical
   return
 }
 
-# fillers come out for the new cells and go back in at the end
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [[$inst getMaster] getName]
+# The repair judges new cells on estimated wires, and a hold buffer can
+# lose its margin once routed, so the repair runs again on the extraction
+# of its own route, for up to three rounds. A round must leave half the
+# hold margin, because sign-off read one hold path 7 ps worse than this
+# stage's extraction.
+for {set round 1} {$round <= 3} {incr round} {
+  remove_fillers
+  set before [net_pins]
+  global_route -start_incremental
+
+  # the stages before judged loads on estimated wires, and a long routed one
+  # can still pass the limit
+  if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    repair_design -slew_margin 10 -cap_margin 10
   }
-}
-set fillers [lsort -unique $fillers]
-remove_fillers
+  repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
+  detailed_placement
+  check_placement -verbose
 
-set before [net_pins]
-global_route -start_incremental
+  utl::info FLW 940 "eco: [reroute_changed $before] nets to route again"
+  global_route -end_incremental
 
-# the stages before judged loads on estimated wires, and a long routed one can
-# still pass the limit
-if {$electrical > 0} {
-  report_check_types -max_slew -max_capacitance -violators
-  repair_design -slew_margin 10 -cap_margin 10
-}
-repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_remap
-detailed_placement
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires, so that the router
-# takes them up again.
-set rerouted 0
-dict for {name entries} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::info FLW 940 "eco: $rerouted nets to route again"
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  antenna_mend $::env(REPORTS_DIR) new
+  global_connect
+
+  extract_routed $spef
+  report_routed "eco"
+  set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin / 2 && $electrical == 0} break
+  utl::warn FLW 949 "eco: round $round leaves setup [format %.3f [worst_slack -max]], hold\
+    [format %.3f [worst_slack -min]] and $electrical capacitance and slew violations"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $fillers
-global_connect
-check_placement -verbose
-antenna_mend $::env(REPORTS_DIR) new
-global_connect
-
-extract_routed $spef
-report_routed "eco"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
