@@ -1217,9 +1217,12 @@ spaced:
 * Every branch of a tree that runs more than 400 um from its driver gets
   buf_16 repeaters evenly along it, so that no driver holds a long wire
   alone. Isolated clears, such as those of the spare flops, would otherwise
-  hang on long leaf nets. The length is judged round the macros, but the
-  router can take a branch round a crowded channel at several times that
-  length, and such a branch is not yet split by its routed length.
+  hang on long leaf nets. The length is judged round the macros at
+  placement, but the router can take a branch round a crowded channel at
+  several times that length. The final stage therefore measures every
+  branch again along its global route guides and puts repeaters along any
+  branch routed beyond 400 um, then routes the changed nets again, for up
+  to three rounds.
 * No tree buffer is placed on a macro. A group that straddles a macro has
   its centre on it, and a buffer legalized to one edge would leave the wires
   to loads beyond the other edge running round the macro without repeaters.
