@@ -196,7 +196,10 @@ proc copy_driver {net ordered} {
 
 # Spare flops leave the held leaves for a neighbouring leaf of the same
 # parent with room and no held register, or else for a copy of the leaf's
-# driver, so that they take none of the slots kept for the ECO flops.
+# driver, so that they take none of the slots kept for the ECO flops. A
+# neighbour whose driver lies farther from the flop than the held leaf's
+# own driver is not taken, since several spare flops scattered over one
+# weak leaf gave its clock pins a slew of 472 ps against 150.
 proc is_spare {iterm} {
   return [string match spare_* [plain_name [$iterm getInst]]]
 }
@@ -229,8 +232,10 @@ foreach net $clock_nets {
   }
   if {[llength $spares] == 0 || ![leaf_held $net]} continue
   set parent [[input_of [driver_of $net]] getNet]
+  lassign [centre [output_of [driver_of $net]]] held_x held_y
   foreach iterm $spares {
     lassign [centre $iterm] x y
+    set reach [expr {abs($held_x - $x) + abs($held_y - $y)}]
     set best ""
     set best_distance -1
     foreach load [loads_of $parent] {
@@ -246,7 +251,7 @@ foreach net $clock_nets {
         set best_distance $distance
       }
     }
-    if {$best ne ""} {
+    if {$best ne "" && $best_distance <= $reach} {
       $iterm disconnect
       $iterm connect $best
     } else {
