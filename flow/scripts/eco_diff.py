@@ -821,7 +821,9 @@ class Patch:
         if result is None or into is not None:
             if result is not None:
                 master = self.buffer_master
-                name = self.fresh_name(patched_root + "_buffer")
+                # a bus bit's brackets would make the cell's name an escaped one,
+                # which the extraction then fails to match to the layout
+                name = self.fresh_name(re.sub(r"[\\\[\]]", "_", patched_root) + "_buffer")
                 self.create_cell(name, master, None)
                 self.connect(name, "A", result)
                 self.connect(name, "X", into)
