@@ -235,6 +235,17 @@ the standard-cell area without fill.
      - 0
      - 1,493,843
      - `Layout 14 <layout_14.rst>`_
+   * - ``layout_15``
+     - GDS of four revisions with the checks against the start of two
+       rounds and reset branches split by their routes; recorded, see the
+       run record for the sign-off of each revision
+     - +0.485
+     - 0
+     - +0.083
+     - 285
+     - 0
+     - 1,520,970
+     - `Layout 15 <layout_15.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_). The cases that the
