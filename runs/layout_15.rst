@@ -43,7 +43,21 @@ Sign-off
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF PASS yambio_evm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The sign-offs of ECO A, ECO B and ECO C had not finished when this record was written, and the README gives their column as not finished.
+::
+
+    PASS  frozen       5 of 5 items passed, 946 s
+    PASS  mutants      2 of 2 items passed, 4463 s
+    PASS  gatesim      24 of 24 items passed, 6157 s
+    SIGNOFF PASS yambio_evm_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+
+::
+
+    PASS  frozen       5 of 5 items passed, 834 s
+    PASS  gatesim      24 of 24 items passed, 7124 s
+    PASS  mutants      2 of 2 items passed, 7429 s
+    SIGNOFF PASS yambio_evm_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The sign-off of ECO C had not finished when this record was written, and the README gives its column as not finished.
 
 The base's sign-off took 107 minutes, most of it in the gate-level runs of
 the ``cases`` run, on a machine that ran three or four sign-offs at once.
@@ -87,62 +101,62 @@ Figures
    * - registers / cells in synthesis
      - 9,098 / 91,240
      - 9,410 / 92,795
-     - not finished
-     - not finished
+     - 9,412 / 92,812
+     - 9,424 / 92,840
      - not finished
    * - standard-cell area routed, um2
      - 1,493,843
      - 1,520,970
-     - not finished
-     - not finished
+     - 1,521,267
+     - 1,522,240
      - not finished
    * - utilization routed
      - 48.27%
      - 48.74%
-     - not finished
-     - not finished
+     - 48.75%
+     - 48.76%
      - not finished
    * - worst setup slack, slow corner
      - +0.097 ns
      - +0.485 ns
-     - not finished
-     - not finished
+     - +0.485 ns
+     - +0.485 ns
      - not finished
    * - worst hold slack
      - +0.090 ns
      - +0.083 ns
-     - not finished
-     - not finished
+     - +0.083 ns
+     - +0.083 ns
      - not finished
    * - power, workload run
      - 56.49 mW
      - 56.69 mW
-     - not finished
-     - not finished
+     - 56.70 mW
+     - 56.75 mW
      - not finished
    * - static IR drop, worst rail
      - 0.116%
      - 0.452%
-     - not finished
-     - not finished
+     - 0.452%
+     - 0.452%
      - not finished
    * - coverage, lines / branches
      - 99.35% / 98.12%
      - 99.38% / 98.08%
-     - not finished
-     - not finished
+     - 99.38% / 98.09%
+     - 99.38% / 98.10%
      - not finished
    * - mutants caught, all / control
      - 26 of 30 / 18 of 20
      - 26 of 30 / 19 of 20
-     - not finished
-     - not finished
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
      - not finished
    * - bench path and reduction cycles
      - 3,765 / 2,343
      - 3,765 / 2,343
-     - not finished
-     - not finished
+     - 3,765 / 2,343
+     - 3,765 / 2,343
      - not finished
 
 Synthesis gives 92,795 cells in the sign-off's count, 1,555 more than
@@ -184,9 +198,11 @@ ECOs
 ECO A's stage added 29 cells for its patch, two of them scan flops, and
 moved both new arbiter flops' clears from nets over the fanout limit to
 ``u_rst_clk_reset_repeat_3``, 308.6 and 230.3 um from their places.
-Legalization moved ``b_turn`` 56.9 um. ECO B's stage added 38 cells, 12 of
-them scan flops, and moved seven clears to a nearer net of their tree.
-Legalization moved ``u_fft_a.sat_hold`` 91.8 um. ECO C took three gates of
+Legalization moved ``b_turn`` 56.9 um, and against its start the sign-off
+counts 32 cells added, 11 removed and none moved. ECO B's stage added 38
+cells, 12 of them scan flops, and moved seven clears to a nearer net of
+their tree. Legalization moved ``u_fft_a.sat_hold`` 91.8 um, and the
+sign-off counts 46 cells added, 10 removed and none moved. ECO C took three gates of
 cluster ``spare_capture_3``, 119.9 to 142.9 um from the logic that they
 feed, against 41.8 to 57.2 um in ``layout_14``, and routed 10 nets anew with
 105,380 held as fixed wiring. No ECO or metal script was retired: all three
