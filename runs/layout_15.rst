@@ -226,7 +226,9 @@ Not run
 
 The four-state simulator and the random two-state starts were not run on
 this RTL. CI (``.ci/run`` on a clean clone with an
-empty HOME) was not run as a whole before this record, since the memory was
-taken by the sign-offs. Its parts ran as above, with the model's tests (157
-passed, 6 expected failures) and the function checks inside each
-sign-off.
+empty HOME) passed on commit 5b508c3, which adds the ECO A and B results to
+this record, in 18 min 38 s beside the sign-off of ECO C: the model's tests
+(157 passed, 6 expected failures), the function checks with the same
+mutant survivors, the proofs, the clock gate and twiddle checks, and the
+flow up to the clock tree with the equivalence proof (EQUIVALENT) and the
+floorplan check, which reports the utilization as open.
