@@ -726,17 +726,35 @@ def noise_block_24(rng):
 DATA_STEP_LEVELS = (0.0, 0.0, 1.0, 0.0, 1.0)
 
 
-def level_step_data_1rb(rng):
-    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
+def data_steps(carrier, levels, gain):
+    """References in symbol 0 of slot 0 alone, 256QAM elsewhere, each slot at its level in dB."""
     plans = []
-    for slot, db in enumerate(DATA_STEP_LEVELS):
+    for slot, db in enumerate(levels):
         slot_plan = slot_plans([[5] if slot == 0 else [4]] + [[4]] * TURNED_SYMBOLS)
         for plan in slot_plan:
             plan.amplitude = 10 ** (db / 20)
         plans += slot_plan
-    config = nominal_config(carrier, SENT_OFFSETS, gain=SENT_GAIN)
+    config = nominal_config(carrier, SENT_OFFSETS, gain=gain)
     noise = ofdm.noise_for_evm(0.005, carrier.level)
     return config, carrier, plans, noise, 64
+
+
+def level_step_data_1rb(rng):
+    carrier = sent_carrier(first_sc=STEP_FIRST_SC, rb_count=1)
+    return data_steps(carrier, DATA_STEP_LEVELS, SENT_GAIN)
+
+
+# the gain mantissa of the start low in its range: below 8/7 of 2^14, so that 7/8 of it
+# takes the next shift, and after a step of 1 dB up 9/8 of the new one reaches 2^15
+LOW_GAIN_MANTISSA = 17600
+LOW_GAIN_LEVELS = (0.0, 1.0, 0.0)
+
+
+def level_step_low_gain_1rb(rng):
+    level = SENT_LEVEL * SENT_GAIN[0] / LOW_GAIN_MANTISSA
+    carrier = nr_carrier(first_sc=STEP_FIRST_SC, rb_count=1, level=level,
+                         channel=cmath.exp(1j * SENT_PHASE))
+    return data_steps(carrier, LOW_GAIN_LEVELS, (LOW_GAIN_MANTISSA, SENT_GAIN[1]))
 
 
 CASES = [
@@ -771,6 +789,7 @@ CASES = [
     ("data_first_gain", data_first_gain, 128),
     ("noise_block_24", noise_block_24, 131),
     ("level_step_data_1rb", level_step_data_1rb, 157),
+    ("level_step_low_gain_1rb", level_step_low_gain_1rb, 132),
 ]
 
 
@@ -830,7 +849,7 @@ def mean_equalizer(record):
 SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
                   "gain_step_4rb", "gain_init_16", "gain_init_64", "few_blocks_24",
                   "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "noise_block_24",
-                  "level_step_data_1rb")
+                  "level_step_data_1rb", "level_step_low_gain_1rb")
 
 
 def known_channel(carrier, plan, j):
@@ -1281,6 +1300,17 @@ counts the trace and slot codes of both windows after the training record.
      - 17 codes outside (15 trace, 2 slot), slot 2 at 3.15% and 3.46%
        against 0.45% sent
 
+``level_step_low_gain_1rb`` has the signal of ``level_step_data_1rb`` at
+{low_level} of full scale, with ``GAIN_INIT`` 0x{low_register:05X}, the gain that this
+level needs, and three slots, of which slot 1 is sent 1 dB above slots 0
+and 2. The gain mantissa that slots 0 and 2 need, {low_mantissa:,}, lies below
+8/7 of 2^14 ({low_limit}), so 7/8 of it lies below 2^14. At the step up, the
+start that the retry scales by 7/8 (Specification, Back-end, Narrow symbols)
+is therefore doubled and takes the next shift. After the step the level
+needs a mantissa of {low_after:,} at that shift, and 9/8 of it, {low_upper:,}, reaches
+2^15, so at the step down the start scaled by 9/8 is halved and takes the
+shift before.
+
 ``gain_init_16`` and ``gain_init_64`` write ``GAIN_INIT`` 0x56400 and
 0x36400, 16 and 64 times the gain that the level needs, and send no steps.
 The start shows at most in the training record, which is not checked. The
@@ -1413,6 +1443,8 @@ CONTENT = {
                       "channel of gain 0.8, references on every block in symbol 0 and 256QAM on "
                       "one block in symbols 1 to 13",
     "level_step_data_1rb": "the signal of level_step_1rb without its turns",
+    "level_step_low_gain_1rb": "the signal of level_step_data_1rb at 0.116 of full scale, GAIN_INIT "
+                               "mantissa 17,600, slot 1 1 dB higher",
 }
 
 
@@ -1613,12 +1645,17 @@ def sent_details(built_cases):
         if slot:
             data += [sum(window[0][12 * block:12 * block + 12]) / 12
                      for window in noisy["sent"][slot]]
+    low_after = round(2 * LOW_GAIN_MANTISSA * 10 ** (-LOW_GAIN_LEVELS[1] / 20))
     return {"sent_rows": "\n".join(rows), "sent_dc": "\n".join(dc_rows),
             "noise_gain": NOISE_BLOCK_CHANNEL[0], "noise_degrees": -NOISE_BLOCK_CHANNEL[1],
             "noise_level": f"{SENT_LEVEL * NOISE_BLOCK_CHANNEL[0]:.3f}",
             "noise_register": noisy["config"].registers()["GAIN_INIT"],
             "noise_blocks": ", ".join(blocks),
             "noise_sent": f"{evm_percent(min(data))}% to {evm_percent(max(data))}",
+            "low_level": f"{SENT_LEVEL * SENT_GAIN[0] / LOW_GAIN_MANTISSA:.3f}",
+            "low_register": built_cases["level_step_low_gain_1rb"]["config"].registers()["GAIN_INIT"],
+            "low_mantissa": LOW_GAIN_MANTISSA, "low_limit": f"{8 / 7 * 2 ** 14:,.1f}",
+            "low_after": low_after, "low_upper": low_after + (low_after >> 3),
             "few_runs": ", ".join(runs), "level_slot": LEVEL_STEP_SLOT, "level_db": LEVEL_STEP_DB,
             "sent_config_rows": "\n".join(config_rows),
             "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,

@@ -1375,3 +1375,28 @@ def test_scaled_gain_keeps_the_value(gain, shift):
         else:
             error = Fraction(scaled, 2 ** scaled_shift) / Fraction(gain, 2 ** shift) - factor
             assert abs(error) < Fraction(1, 1 << 13)
+
+
+@pytest.mark.parametrize("up", [False, True])
+def test_low_gain_step_takes_renormalized_starts(generated, monkeypatch, up):
+    # the step up of level_step_low_gain_1rb scales a start whose 7/8 lies below 2^14, and its
+    # step down one whose 9/8 reaches 2^15. Moving the shift of such a scaled start the wrong
+    # way must change the records, so that the case shows that shift at the ports
+    _, built = generated
+    item = built["level_step_low_gain_1rb"]
+    scaled_gain = model.scaled_gain
+    moved = []
+
+    def wrong_shift(gain, shift, scaled_up):
+        scaled, scaled_shift = scaled_gain(gain, shift, scaled_up)
+        if scaled_up == up and scaled_shift != shift:
+            moved.append((gain, shift))
+            scaled_shift = (2 * shift - scaled_shift) % 32
+        return scaled, scaled_shift
+
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "scaled_gain", wrong_shift)
+        engine = model.Engine(item["config"])
+        records = engine.run(item["case"].samples, item["case"].descriptors)
+    assert moved
+    assert [record.words for record in records] != [record.words for record in item["records"]]
