@@ -1873,8 +1873,8 @@ module yambio_evm_tb;
 
   // +case=NAME runs one case of the list alone
   task automatic test_cases();
-    string names [24];
-    string sent_names [13];
+    string names [25];
+    string sent_names [14];
     string only;
     int    run;
 
@@ -1882,10 +1882,11 @@ module yambio_evm_tb;
               "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
               "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
               "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
-              "data_first_gain", "noise_block_24", "level_step_data_1rb"};
+              "data_first_gain", "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
     sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
                    "gain_init_16", "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb",
-                   "phase_step_11rb", "noise_block_24", "level_step_data_1rb"};
+                   "phase_step_11rb", "noise_block_24", "level_step_data_1rb",
+                   "level_step_low_gain_1rb"};
     if (!$value$plusargs("case=%s", only))
       only = "";
     run = 0;
