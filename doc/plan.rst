@@ -425,9 +425,10 @@ is right and P and Q, which average over all of them, give the finer factor.
 **Narrow symbols.** A symbol that uses up to ten resource blocks is narrow,
 whatever ``rb_count`` is, except a symbol that opens a slot on a range of
 more than ten blocks, whose pass 2 writes every subcarrier of the range and
-leaves no time for the two rounds (see Throughput). A symbol that uses 11
-to 16 blocks is a middle one, except where it opens a slot on a range of more
-than 16 blocks, for the same reason. Every other symbol is wide. In 256QAM about a quarter of the points are trusted, so
+leaves no time for the two rounds (see Throughput). A symbol of up to 16
+used blocks that is not narrow is a middle one, except where it opens a slot
+on a range of more than 16 blocks, for the same reason. Every other symbol
+is wide. In 256QAM about a quarter of the points are trusted, so
 such a symbol often has fewer than 16 trusted decisions, and a few inner
 points give a noisy common phase. A step from the symbol before may also be
 larger than the outer points' margin, so that most decisions taken with the
@@ -491,8 +492,8 @@ it keep a symbol with few trusted decisions from taking its factor from
 the noise on one or two points, or from keeping a factor that its own wrong
 decisions fit:
 
-* **First-round check.** Where the first round takes the trusted sums, the
-  second round's pass 1 sums D as well. If that D exceeds the start's, the
+* **First-round check.** Where the first round takes the trusted sums by
+  the third row of the table, the second round's pass 1 sums D as well. If that D exceeds the start's, the
   trusted decisions have moved the factor by noise, and the symbol's factor
   is instead solved from the start's own P and Q, composed with the start.
   A correction that finds a real step decides closer and stands. At 2%
@@ -525,7 +526,8 @@ s = sm + 1, g << 1 where s = sm - 1). A symbol whose shift differs from sm by
 more than one, or a sixteenth symbol, is not added. When a symbol opens a
 slot and the current sums hold at least one symbol, they become the held sums
 and the current sums clear. The held sums also clear where the first round
-of a symbol that opens a slot takes the trusted sums. Su is 20 bits signed and Sg 20 bits unsigned. The
+of a symbol that opens a slot takes the trusted sums by the third row of the
+table. Su is 20 bits signed and Sg 20 bits unsigned. The
 held solve is the solve below with P = (Su.re, -Su.im) and Q = Sg of the held
 sums, or of the current sums while none is held, composed with u' =
 (16384, 0), g' = 16384 and s' = sm, so that ``u = Su / |Su|`` and
@@ -930,8 +932,9 @@ solves, and stays inside the budget on any range:
 
 A symbol that opens a slot writes every subcarrier of the range in pass 2,
 770 cycles on 25 blocks. Two rounds from one start alone would then take
-2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is wide on a
-range of more than ten blocks and takes one pass 1 (3,912 cycles at most).
+2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is a middle
+one on a range of 11 to 16 blocks, and wide, with one pass 1 (3,912 cycles
+at most), on a range of more than 16.
 The first-round check solves in place of the second round's solve and the
 start is kept in registers, so neither adds a cycle. The retry adds two
 passes 1 of its blocks, each after a load of the scaled start and its Fd,
