@@ -74,10 +74,8 @@
       "+test=lte",
       "+test=windows",
       "+test=alloc",
-      "+test=fullscale",
+      "+test=cases_steps",
       "+test=backpressure",
-      "+test=reset_clk",
-      "+test=reset_apb",
       "+test=reset_both",
       "+test=registers",
       "+test=cases",

@@ -8,7 +8,7 @@ module yambio_evm_tb;
   localparam int RECORD_DEPTH = 512;
   localparam int SHOWN_FAILS = 30;
   localparam int WATCHDOG_CYCLES = 100000;
-  localparam int CYCLE_LIMIT = 4000000;
+  localparam int CYCLE_LIMIT = 3300000;
   localparam int PATH_LIMIT = 4000;
   localparam int SYMBOL_CYCLES = 4103;
   localparam int STALLS = 2;
@@ -235,8 +235,9 @@ module yambio_evm_tb;
 
   task automatic read_plusargs();
     string names [12];
-    names = '{"workload", "lte", "windows", "alloc", "fullscale", "backpressure",
-              "reset_clk", "reset_apb", "reset_both", "registers", "cases", "sync"};
+    // a run keeps its index, and so its pclk phase and random streams, where it was not folded
+    names = '{"workload", "lte", "windows", "alloc", "cases_steps", "backpressure",
+              "reset_clk", "cases_drawn", "reset_both", "registers", "cases", "sync"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1871,22 +1872,18 @@ module yambio_evm_tb;
     disable_engine();
   endtask
 
-  // +case=NAME runs one case of the list alone
-  task automatic test_cases();
-    string names [25];
-    string sent_names [14];
+  function automatic bit listed(input string name, input string names []);
+    foreach (names[n])
+      if (names[n] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the cases of one run in turn, each held to the points sent where it is listed
+  task automatic run_case_list(input string names [], input string sent_names []);
     string only;
     int    run;
 
-    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
-              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
-              "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
-              "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
-              "data_first_gain", "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
-    sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb",
-                   "gain_init_16", "gain_init_64", "few_blocks_24", "phase_step_1rb", "level_step_1rb",
-                   "phase_step_11rb", "noise_block_24", "level_step_data_1rb",
-                   "level_step_low_gain_1rb"};
     if (!$value$plusargs("case=%s", only))
       only = "";
     run = 0;
@@ -1895,10 +1892,35 @@ module yambio_evm_tb;
       if (only != "" && names[n] != only)
         continue;
       run = run + 1;
-      run_listed_case(names[n], names[n] inside {sent_names});
+      run_listed_case(names[n], listed(names[n], sent_names));
     end
     if (run == 0)
-      fail({"no case named ", only});
+      fail({"no case named ", only, " in run ", test_name});
+  endtask
+
+  // +case=NAME runs one case of the run's list alone
+  task automatic test_cases();
+    string names [];
+    string sent_names [];
+
+    names = '{"amplitude_c2", "single_c5", "ripple_c1", "overrange_r20", "floored_d2", "crowded_s5",
+              "ripple_band_64", "ripple_band_256", "channel_step", "inverted_p25", "partial_band_256",
+              "gain_step_256", "phase_step_2rb", "gain_step_1rb", "gain_step_4rb", "gain_init_16",
+              "gain_init_64"};
+    sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
+                   "gain_step_4rb", "gain_init_16", "gain_init_64"};
+    run_case_list(names, sent_names);
+  endtask
+
+  task automatic test_cases_steps();
+    string names [];
+    string sent_names [];
+
+    names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "data_first_gain",
+              "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
+    sent_names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
+                   "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
+    run_case_list(names, sent_names);
   endtask
 
   // a slot that releases its equalizers, then the enable dropped early in the next slot, which
@@ -2369,17 +2391,24 @@ module yambio_evm_tb;
     case (test_name)
       "workload":     test_workload();
       "lte":          test_lte();
-      "windows":      test_windows();
+      "windows":      begin
+        test_windows();
+        test_single("fullscale_r7");
+      end
       "alloc":        test_alloc();
-      "fullscale":    test_single("fullscale_r7");
+      "cases_steps":  test_cases_steps();
       "backpressure": begin
         test_backpressure();
         test_reenable();
         test_config_write();
       end
       "reset_clk":    test_reset_clk();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
+      // the random inputs of reset_both start from the power-up state, so it runs first
+      "reset_both":   begin
+        test_reset_both();
+        test_reset_clk();
+        test_reset_apb();
+      end
       "registers":    test_registers();
       "cases":        test_cases();
       "sync":         test_sync();
