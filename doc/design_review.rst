@@ -79,7 +79,7 @@ Bench runs are named as in the testbench's run table, and cases as in
        domain's reset arriving through a synchronizer; a pending request is
        withdrawn before the error is returned.
      - bench ``reset_both`` (each reset in each cycle of a twiddle transfer),
-       ``reset_clk``
+       and ``rst_n`` alone in its second part
    * - R6
      - A four-sample burst under ECO A meets a reader on its bank, a sample is
        lost, and a constant writer grant lets synthesis remove the stall
@@ -97,7 +97,7 @@ Bench runs are named as in the testbench's run table, and cases as in
      - Szx is scaled by 1/4 and Szz by 1/16, so 14 full-scale symbols fit;
        accumulators saturate and set an overrange bit that the reduction
        reports.
-     - bench ``fullscale`` (case ``fullscale_r7``)
+     - case ``fullscale_r7`` (run ``windows``)
    * - R8
      - The capture column left a 23 um corridor for at least 118 signals past
        the inner banks, and the grant route was over 700 um.
@@ -141,12 +141,12 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - The specification states that ``rst_n`` cuts the record short and
        clears the consumer too.
-     - bench ``reset_clk`` (reset in mid-record)
+     - bench ``reset_both``, second part (reset in mid-record)
    * - R13
      - 100 ns is 11.5 ``clk`` periods, not 12.
      - minor
      - Minimum reset length 120 ns (6 ``pclk``, 13 ``clk`` cycles).
-     - bench ``reset_clk``, ``reset_apb``, ``reset_both`` at that length
+     - bench ``reset_both``, all three parts, at that length
    * - R14
      - The die was sized at 46% before scan, which adds about 0.09 mm2.
      - minor
@@ -348,9 +348,9 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - None in the RTL, which compares the distances behind the write
        pointer. The specification says so.
-     - runs ``workload``, ``windows``, ``alloc`` and ``fullscale``, in which
+     - runs ``workload``, ``windows`` (with ``fullscale_r7``) and ``alloc``, in which
        the ring fills while the pointers wrap (a copy of the RTL that took
-       the oldest by a plain compare stops taking samples in all four); case
+       the oldest by a plain compare stops taking samples in each); case
        ``crowded_shift``
    * - A11
      - The reader's bank select (the bank below the read address) and its
@@ -382,7 +382,7 @@ Bench runs are named as in the testbench's run table, and cases as in
      - minor
      - The specification states the split by the twiddle's low and high
        byte.
-     - run ``fullscale``, whose clipped symbols drive the butterflies to
+     - case ``fullscale_r7`` (run ``windows``), whose clipped symbols drive the butterflies to
        full scale (a copy of the RTL with partial products of W + 7 bits
        fails it in 13 words and passes every other run). No test in the
        repository compares the butterfly alone
