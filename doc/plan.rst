@@ -354,7 +354,8 @@ For a reference subcarrier X is the reference point.
 **Pass 1** reads the subcarriers of the used resource blocks, once for a
 wide symbol and twice for a narrow or a middle one (see Narrow symbols), and
 skips the blocks of code 0. For each used subcarrier it forms
-Yd = apply(Y, Fd, s) with the current decision factor (see Equalizer),
+Yd = apply(Y, Fd, sd) with the current decision factor and its shift (see
+Equalizer),
 equalizes it to Ye = apply(Yd, E(j), 12) with the subcarrier's equalizer,
 takes X as the slicer's decision on Ye (or the reference), and accumulates
 
@@ -518,6 +519,13 @@ decisions fit:
   since inside a slot a step of phase also leaves few trusted points and D
   then ranks a scaled start wrongly.
 
+Where either check solves the kept start's own P and Q and that solve loads
+nothing, the start is loaded back as the factor, with its F, Fa and Fd. A
+narrow symbol that opens a slot with every block at code 0 retries its
+start, no scaled start decides closer because D stays zero, and its zero
+sums load nothing, so the factor after it is the start. Its slot gain is
+that start's gain, and the factor joins the mean sums.
+
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol, the factor
 (u, g, s) is added to the current sums: Su += u, component by component, and
@@ -578,7 +586,7 @@ carried data: as its last pass 1 found it where that symbol opens the slot,
 and as its first solve that loaded found it otherwise.
 
 **Pass 2** reads each subcarrier again, takes X as the slicer's decision on
-apply(apply(Y, Fd, s), E(j), 12) with the new decision factor (or the
+apply(apply(Y, Fd, sd), E(j), 12) with the new decision factor (or the
 reference), forms the accumulated value Za = apply(Y, Fa, ss), and updates
 the subcarrier's sums:
 
@@ -687,10 +695,22 @@ and the next slot's decisions are then all zero. That needs the slot's
 coefficients to sum to exactly zero over every subcarrier, which no channel
 within the equalizer's range gives.
 
-Decisions use the factor Fd = apply(F, Cm, 12), formed after each solve and
-again when Cm is loaded at the release (the passes and the held solve wait
-for it), in place of F: each pass decides on apply(apply(Y, Fd, s), E(j), 12)
-with the Fd formed last. The slot gain, Za and the sums use F and Y, and the
+Decisions use the decision factor Fd with its own shift sd in place of F
+and s. Fd is F Cm with the bits that the product needs above 16 dropped,
+and sd is s lowered by as many::
+
+    w.re = rnd(F.re Cm.re - F.im Cm.im, 12)
+    w.im = rnd(F.re Cm.im + F.im Cm.re, 12)
+    e    = the least of 0 to min(s, 4) for which w.re >> e and w.im >> e
+           both lie in [-2^15, 2^15), else min(s, 4)
+    Fd   = (sat(w.re >> e, 16), sat(w.im >> e, 16))
+    sd   = s - e
+
+Fd is formed after each solve and again when Cm is loaded at the release
+(the passes and the held solve wait for it), and each pass decides on
+apply(apply(Y, Fd, sd), E(j), 12) with the Fd formed last. Until the first
+formation after an enable or ``rst_n`` Fd is F and sd is s, as Cm = (4096, 0)
+gives. The slot gain, Za and the sums use F and Y, and the
 solve corrects F by what pass 1 measured on the equalized bins. Cm cancels
 the mean of 1 / E(j), so that a slot gain taken from a first symbol above or
 below the slot's mean (Za is scaled by one gain for the whole slot) does not
@@ -756,10 +776,19 @@ enable.
 
 The equalizer range of Q4.12 reaches -18 dB below the mean. A deeper notch
 saturates its equalizer, and the decisions on that subcarrier can be wrong.
-Fd is saturated at 16 bits like every applied factor, so a factor component
-above 32,767 / ``|Cm|`` is clipped. The largest component in the test cases is
-24,089, and a signal at the level that the gain register assumes stays well
-below it.
+
+Every solve keeps g to 15 significant bits, so a component of F reaches up
+to 32,767 at any signal level, and ``|F|`` is at most about 32,770. Cm is
+bounded only by its saturation at 16 bits, because a slot whose Za lie far
+from its decided points can give any mean coefficient, so ``|Cm|`` reaches
+46,341 (11.3). ``|w|`` is then at most about 370,800, below 2^19, and e = 4
+always brings it within 16 bits. Where e is not limited by s, Fd is w 2^-e
+to within one step, and apply(Y, Fd, sd) is Y F Cm 2^-(s + 12) with nothing
+clipped. A product that fits 16 bits takes e = 0, and Fd is then
+apply(F, Cm, 12), Cm = (0, 0) included. Only a factor at a shift
+below 4 can still saturate Fd, and then F Cm 2^-s maps one LSB of a bin to
+4,096 or more, so the equalized signal lies near one LSB and its decisions
+are noise with any factor.
 
 Slot-end reduction
 ~~~~~~~~~~~~~~~~~~
@@ -936,7 +965,10 @@ A symbol that opens a slot writes every subcarrier of the range in pass 2,
 one on a range of 11 to 16 blocks, and wide, with one pass 1 (3,912 cycles
 at most), on a range of more than 16.
 The first-round check solves in place of the second round's solve and the
-start is kept in registers, so neither adds a cycle. The retry adds two
+start is kept in registers, so neither adds a cycle. A solve of the start's
+sums that loads nothing takes the start back in place of the steps that it
+skips, and e and sd are found in the formation of Fd, so neither adds a
+cycle either. The retry adds two
 passes 1 of its blocks, each after a load of the scaled start and its Fd,
 12 B + 40 cycles for B blocks. A four-block symbol that opens a slot, whose
 pass 2 writes the up to ten blocks of the range, therefore takes at most
