@@ -953,8 +953,8 @@ def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
     formed = model.WindowBackend.formed_decision_factor
 
     def clamped(backend):
-        re, im = formed(backend)
-        return (-32768 if -32768 < re < -32760 else re), im
+        (re, im), shift = formed(backend)
+        return ((-32768 if -32768 < re < -32760 else re), im), shift
 
     monkeypatch.setattr(model.WindowBackend, "formed_decision_factor", clamped)
     changed = make_cases.build_case("inverted_p25")["records"][1]
@@ -1400,3 +1400,124 @@ def test_low_gain_step_takes_renormalized_starts(generated, monkeypatch, up):
         records = engine.run(item["case"].samples, item["case"].descriptors)
     assert moved
     assert [record.words for record in records] != [record.words for record in item["records"]]
+
+
+# the decision factor and the kept start
+
+def measured_backend(u, gain, shift, mean_coefficient=model.UNIT_EQUALIZER):
+    backend = model.WindowBackend(model.Config(rb_field=1))
+    backend.unmeasured = False
+    backend.solves = []
+    backend.u, backend.gain, backend.shift = u, gain, shift
+    backend.release([model.UNIT_EQUALIZER] * 12, mean_coefficient)
+    return backend
+
+
+def test_decision_factor_keeps_its_top_bits():
+    # F Cm = 34,392 at shift 9 takes Fd = 17,196 at shift 8, and the outer point that the
+    # clipped 32,767 would slice at 4,288 and decide at level 13 slices at 4,501
+    backend = measured_backend((16384, 0), 32760, 9, (4300, 0))
+    measured = backend.measure([(67, 67)], [model.Subcarrier(0, 4)])
+    assert measured["equalized"] == [(0, (4501, 4501))]
+    assert measured["decisions"] == [(0, (4710, 4710))]
+
+
+F_EDGES = [(16384, 0), (-16384, 0), (0, -16384), (11585, 11585), (-11585, 11586)]
+CM_EDGES = [(32767, 0), (-32768, -32768), (32767, -32768), (4300, 0), (4096, 0), (0, 0),
+            (-1, 1)]
+
+
+@pytest.mark.parametrize("shift", [0, 1, 3, 4, 9, 31])
+def test_decision_factor_fits_every_factor_and_cm(shift):
+    for u in F_EDGES:
+        for gain in (16384, 32767):
+            for cm in CM_EDGES:
+                backend = measured_backend(u, gain, shift, cm)
+                factor = backend.factor(gain)
+                (re, im), decision_shift = backend.formed_decision_factor()
+                exact = (factor[0] * cm[0] - factor[1] * cm[1],
+                         factor[0] * cm[1] + factor[1] * cm[0])
+                drop = shift - decision_shift
+                assert 0 <= drop <= min(shift, model.DECISION_DROP)
+                if cm == model.UNIT_EQUALIZER:
+                    assert ((re, im), drop) == (factor, 0)
+                if cm == (0, 0):
+                    assert ((re, im), drop) == ((0, 0), 0)
+                if shift >= model.DECISION_DROP:
+                    # within one step of Fd, so no component is clipped
+                    for value, product in ((re, exact[0]), (im, exact[1])):
+                        assert abs(Fraction(product, 1 << (12 + drop)) - value) <= 1
+                        assert -(1 << 15) <= value < 1 << 15
+
+
+def high_gain_steps(seed):
+    # 256QAM on four blocks, seven symbols a slot 5% above the mean and seven below, at a level
+    # that puts the gain mantissa near 2^15
+    rng = np.random.default_rng(seed)
+    mantissa = 32600
+    level = make_cases.SENT_LEVEL * make_cases.SENT_GAIN[0] / mantissa
+    carrier = make_cases.nr_carrier(first_sc=make_cases.STEP_FIRST_SC, rb_count=4, level=level)
+    plans = make_cases.stepped_slots(rng, 4, (1 + make_cases.GAIN_STEP, 1 - make_cases.GAIN_STEP))
+    config = make_cases.nominal_config(carrier, make_cases.SENT_OFFSETS,
+                                       gain=(mantissa, make_cases.SENT_GAIN[1]))
+    noise = ofdm.noise_for_evm(0.005, carrier.level)
+    case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 4))
+    engine = model.Engine(config)
+    return engine, engine.run(case.samples, case.descriptors)
+
+
+def test_decision_factor_follows_f_cm_near_top_of_gain():
+    engine, records = high_gain_steps(13)
+    dropped = 0
+    for window, backend in enumerate(engine.backends):
+        for number, step in enumerate(backend.trace):
+            cm = model.UNIT_EQUALIZER
+            if number >= 14:
+                cm = (records[number // 14 - 1].window_a,
+                      records[number // 14 - 1].window_b)[window].mean_coefficient
+            factor = ((step["u"][0] * step["gain"]) >> 14, (step["u"][1] * step["gain"]) >> 14)
+            exact = (factor[0] * cm[0] - factor[1] * cm[1], factor[0] * cm[1] + factor[1] * cm[0])
+            drop = step["shift"] - step.get("decision_shift", step["shift"])
+            dropped += drop > 0
+            for value, product in zip(step["decision_factor"], exact):
+                assert abs(Fraction(product, 1 << (12 + drop)) - value) <= 1
+    assert dropped
+
+
+@pytest.mark.parametrize("rb_count", [5, 6, 7])
+def test_empty_slot_opening_symbol_keeps_its_start(rb_count):
+    # a symbol of code 0 alone opens slot 2 and retries its start, and neither scaled start
+    # adds to D, so the kept start's sums are zero and its solve loads nothing
+    rng = np.random.default_rng(rb_count)
+    carrier = make_cases.sent_carrier(first_sc=make_cases.STEP_FIRST_SC, rb_count=rb_count)
+    rows = [[4] * rb_count] * 14
+    plans = []
+    for first in ([5] * rb_count, [5] * rb_count, [0] * rb_count, [4] * rb_count):
+        plans += make_cases.slot_plans([first] + rows[1:])
+    config = make_cases.nominal_config(carrier, make_cases.SENT_OFFSETS, gain=make_cases.SENT_GAIN)
+    case = ofdm.make_case(carrier, plans, rng, noise=ofdm.noise_for_evm(0.005, carrier.level),
+                          preroll=64, preroll_plan=ofdm.SymbolPlan(codes=[1] * rb_count))
+    engine = model.Engine(config)
+    engine.run(case.samples, case.descriptors)
+    assert engine.symbols[28]["opens"] and not any(engine.symbols[28]["descriptor"].codes)
+    for backend in engine.backends:
+        before, empty = backend.trace[27], backend.trace[28]
+        kept = (before["u"], before["gain"], before["shift"])
+        assert len(empty["solves"]) == 2 and not any(s["loaded"] for s in empty["solves"])
+        assert (empty["u"], empty["gain"], empty["shift"]) == kept
+        assert empty["slot_gain"] == kept[1:]
+
+
+def test_first_round_check_keeps_start_where_its_solve_loads_nothing():
+    # the reference opposite its point and the outer point cancel in P, while the trusted
+    # references alone turn the factor over, which decides both references farther
+    backend = measured_backend((16384, 0), 16384, 14)
+    subcarriers = [model.Subcarrier(0, model.REFERENCE, (2896, 2896)),
+                   model.Subcarrier(1, model.REFERENCE, (2896, 2896)),
+                   model.Subcarrier(2, 4)]
+    bins = [(2896, 2896), (-5722, -5722), (2896, 2896)]
+    assert backend.measure(bins, subcarriers)["sums"][:2] == (0, 0)
+    _, loaded = backend.two_rounds(bins, subcarriers, False, False)
+    assert backend.solves[0]["loaded"] and not loaded
+    assert (backend.u, backend.gain, backend.shift) == ((16384, 0), 16384, 14)

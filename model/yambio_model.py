@@ -287,6 +287,24 @@ def apply(y, f, shift):
     return re, im
 
 
+# most bits that Fd drops from F Cm, which needs at most 20 bits signed
+DECISION_DROP = 4
+
+
+def fits16(value):
+    return -(1 << 15) <= value < 1 << 15
+
+
+def decision_factor(f, cm, shift):
+    """Fd = F Cm at shift s - e, where e drops the bits of F Cm above 16, and e is at most s."""
+    re = rnd(f[0] * cm[0] - f[1] * cm[1], EQUALIZER_SHIFT)
+    im = rnd(f[0] * cm[1] + f[1] * cm[0], EQUALIZER_SHIFT)
+    drop = 0
+    while drop < min(shift, DECISION_DROP) and not (fits16(re >> drop) and fits16(im >> drop)):
+        drop += 1
+    return (sat(re >> drop, 16), sat(im >> drop, 16)), shift - drop
+
+
 def decide_axis(z, levels, step):
     c = min(levels // 2 - 1, abs(z) // (2 * step))
     x = (2 * c + 1) * step
@@ -429,14 +447,14 @@ class WindowBackend:
         self.equalizer_valid = False
         self.mean_coefficient = UNIT_EQUALIZER
         self.slot_unit_equalizer = True
-        self.decision_factor = self.formed_decision_factor()
+        self.decision_factor, self.decision_shift = self.formed_decision_factor()
         self.trace = []
 
     def factor(self, gain):
         return (self.u[0] * gain) >> 14, (self.u[1] * gain) >> 14
 
     def formed_decision_factor(self):
-        return apply(self.factor(self.gain), self.mean_coefficient, EQUALIZER_SHIFT)
+        return decision_factor(self.factor(self.gain), self.mean_coefficient, self.shift)
 
     def equalizer(self, j):
         return self.equalizers[j] if self.equalizer_valid else UNIT_EQUALIZER
@@ -453,7 +471,7 @@ class WindowBackend:
         self.equalizer_valid = True
 
         # pass 1 of the next slot's first symbol decides with the new Cm
-        self.decision_factor = self.formed_decision_factor()
+        self.decision_factor, self.decision_shift = self.formed_decision_factor()
 
     def used_blocks(self, subcarriers):
         return len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
@@ -474,19 +492,24 @@ class WindowBackend:
             return False
         return self.config.rb_count <= NARROW_BLOCKS or not opens
 
-    def solve_into_factor(self, sums, base, counts_for_slot, opens):
-        """Solve, load the factor and form Fd. Return whether the factor loaded."""
+    def solve_into_factor(self, sums, base, counts_for_slot, opens, kept=None):
+        """Solve, load the factor and form Fd. Return whether the factor loaded.
+
+        Where a solve of a kept start's sums loads nothing, the kept start is taken back.
+        """
         solution = solve(*sums, *base)
         if counts_for_slot and opens:
             self.loaded_in_slot = False
         if solution is not None:
             self.u, self.gain, self.shift = solution
+        elif kept is not None:
+            self.u, self.gain, self.shift = kept
         if counts_for_slot:
             if opens or (solution is not None and not self.loaded_in_slot):
                 self.slot_gain = (self.gain, self.shift)
             if solution is not None:
                 self.loaded_in_slot = True
-        self.decision_factor = self.formed_decision_factor()
+        self.decision_factor, self.decision_shift = self.formed_decision_factor()
         return solution is not None
 
     def start_distance(self, bins, subcarriers):
@@ -495,7 +518,7 @@ class WindowBackend:
         for j, sc in enumerate(subcarriers):
             if not sc.used:
                 continue
-            y_slice = apply(bins[sc.bin], self.decision_factor, self.shift)
+            y_slice = apply(bins[sc.bin], self.decision_factor, self.decision_shift)
             y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
             x = decide(y_equalized, sc)
             total += abs(y_equalized[0] - x[0]) + abs(y_equalized[1] - x[1])
@@ -510,13 +533,13 @@ class WindowBackend:
         if self.unmeasured or not mean.count:
             return
         distance_before = self.start_distance(bins, subcarriers)
-        before = (self.u, self.gain, self.shift, self.decision_factor)
+        before = (self.u, self.gain, self.shift, self.decision_factor, self.decision_shift)
         loaded = self.solve_into_factor((mean.u_re, -mean.u_im, mean.gain),
                                         UNIT_BASE[:2] + (mean.shift,), False, opens)
         if not loaded:
             return
         if self.start_distance(bins, subcarriers) >= distance_before:
-            self.u, self.gain, self.shift, self.decision_factor = before
+            self.u, self.gain, self.shift, self.decision_factor, self.decision_shift = before
 
     def measure(self, bins, subcarriers):
         """One pass 1 from the current factor: its sums, trusted sums, D and decisions."""
@@ -535,7 +558,7 @@ class WindowBackend:
             if unmeasured and reference:
                 y_slice = apply(y, UNIT_FACTOR, UNIT_BASE[2])
             else:
-                y_slice = apply(y, slicing, self.shift)
+                y_slice = apply(y, slicing, self.decision_shift)
             y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
             x = decide(y_equalized, sc)
             decisions.append((j, x))
@@ -604,7 +627,7 @@ class WindowBackend:
         """Load the start with its gain scaled by 9/8 or 7/8, and form Fd."""
         self.u = start[0]
         self.gain, self.shift = scaled_gain(start[1], start[2], up)
-        self.decision_factor = self.formed_decision_factor()
+        self.decision_factor, self.decision_shift = self.formed_decision_factor()
 
     def two_rounds(self, bins, subcarriers, opens, retry):
         """Two rounds of pass 1 from the current start, with the checks against that start.
@@ -646,13 +669,13 @@ class WindowBackend:
                     start_distance = candidate["distance"]
             else:
                 self.u, self.gain, self.shift = start
-                self.decision_factor = self.formed_decision_factor()
+                self.decision_factor, self.decision_shift = self.formed_decision_factor()
                 measured = dict(measured, sums=start_sums, trusted=(0, 0, 0), count=0,
                                 distance=start_distance)
         loaded, first_trusted = self.round_solve(measured, opens, True)
         measured = self.measure(bins, subcarriers)
         if first_trusted and measured["distance"] > start_distance:
-            loaded = self.solve_into_factor(start_sums, start, True, opens)
+            loaded = self.solve_into_factor(start_sums, start, True, opens, kept=start)
             self.solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
         else:
             loaded, _ = self.round_solve(measured, opens, False)
@@ -693,7 +716,7 @@ class WindowBackend:
                     self.sums[j] = Sums()
                 continue
             y = bins[sc.bin]
-            z_slice = apply(y, slicing, self.shift)
+            z_slice = apply(y, slicing, self.decision_shift)
             z_equalized = apply(z_slice, self.equalizer(j), EQUALIZER_SHIFT)
             x = decide(z_equalized, sc)
             z = apply(y, accumulating, self.slot_gain[1])
@@ -713,6 +736,7 @@ class WindowBackend:
         self.trace.append({"loaded": loaded, "solves": self.solves, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
                            "decision_factor": self.decision_factor,
+                           "decision_shift": self.decision_shift,
                            "pass1": decisions, "pass2": steps,
                            "equalized": (equalized, equalized_2)})
 
