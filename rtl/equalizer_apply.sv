@@ -4,8 +4,10 @@ module equalizer_apply (
   input  logic signed [15:0] y_im,
   input  logic signed [15:0] e_re,
   input  logic signed [15:0] e_im,
+  input  logic [2:0]         limit,
   output logic signed [15:0] z_re,
-  output logic signed [15:0] z_im
+  output logic signed [15:0] z_im,
+  output logic [2:0]         drop
 );
 
   // apply(y, e, 12) with e in Q4.12, in the three stages of factor_apply
@@ -21,6 +23,7 @@ module equalizer_apply (
   logic signed [31:0]          im_re;
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
+  logic [2:0]                  drop_next;
 
   // partial products
   always_ff @(posedge clk) begin
@@ -49,9 +52,28 @@ module equalizer_apply (
     end
   endfunction
 
+  // whether the sum, shifted by 12 + e, fits 16 bits
+  function automatic logic fits(input logic signed [SUM_WIDTH-1:0] value, input int e);
+    logic signed [SUM_WIDTH-1:0] top;
+    top = value >>> (27 + e);
+    return top == '0 || top == '1;
+  endfunction
+
+  // a decision factor drops the least bits, up to the limit, that bring
+  // both components within 16 bits. the limit is zero for every bin
+  always_comb begin
+    drop_next = limit;
+    for (int e = 4; e >= 0; e--) begin
+      if (3'(e) <= limit && fits(sum_re, e) && fits(sum_im, e)) begin
+        drop_next = 3'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    z_re <= clamp(sum_re);
-    z_im <= clamp(sum_im);
+    z_re <= clamp(sum_re >>> drop_next);
+    z_im <= clamp(sum_im >>> drop_next);
+    drop <= drop_next;
   end
 
 endmodule

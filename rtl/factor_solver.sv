@@ -203,7 +203,15 @@ module factor_solver (
           state  <= LENGTH;
         end
 
+        // a kept start whose own sums load nothing is taken back, in place
+        // of the steps that the empty solve skips
         LENGTH: begin
+          if (empty && saved_base) begin
+            u_re  <= load_u_re;
+            u_im  <= load_u_im;
+            gain  <= load_gain;
+            shift <= load_shift;
+          end
           state <= empty ? SLOT_GAIN : SCALE;
         end
 

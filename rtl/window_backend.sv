@@ -156,6 +156,9 @@ module window_backend #(
   logic               factor_token;
   logic signed [15:0] decision_re;
   logic signed [15:0] decision_im;
+  logic [4:0]         decision_shift;
+  logic [2:0]         drop_limit;
+  logic [2:0]         decision_drop;
   logic signed [15:0] z_re;
   logic signed [15:0] z_im;
   logic               mean_load;
@@ -388,7 +391,7 @@ module window_backend #(
         equalizer_valid <= 1'b1;
       end
 
-      // Fd = apply(F, Cm, 12) through both multipliers, after a solve and after
+      // Fd = F Cm through both multipliers, after a solve and after
       // a release that brings a new Cm, ready seven cycles later
       if (factor_token) begin
         forming      <= 1'b1;
@@ -517,7 +520,8 @@ module window_backend #(
               end
 
               // a start 9/8 of the first is taken with its own sums where it
-              // decides closest, and otherwise the kept start's P and Q are solved
+              // decides closest, and otherwise the kept start's P and Q are
+              // solved, which take the kept start back where they load nothing
               STEP_HIGH: begin
                 if (distance < distance_before) begin
                   distance_before <= distance;
@@ -915,18 +919,25 @@ module window_backend #(
     end else begin
       factor_re    <= decision_re;
       factor_im    <= decision_im;
-      factor_shift <= f_shift;
+      factor_shift <= decision_shift;
     end
   end
 
-  // decision factor, F itself until the first solve after an enable
+  // decision factor, F itself until the first solve after an enable. F Cm
+  // can need up to 20 bits, so the equalizer stage drops the bits above 16,
+  // up to four and no more than the shift, and the shift follows
+  assign drop_limit = !(forming && factor_count == 3'd5) ? 3'd0
+                      : (f_shift > 5'd4) ? 3'd4 : f_shift[2:0];
+
   always_ff @(posedge clk) begin
     if (!engine_on || fresh) begin
-      decision_re <= f_re;
-      decision_im <= f_im;
+      decision_re    <= f_re;
+      decision_im    <= f_im;
+      decision_shift <= f_shift;
     end else if (forming && factor_count == 3'd6) begin
-      decision_re <= ze_re;
-      decision_im <= ze_im;
+      decision_re    <= ze_re;
+      decision_im    <= ze_im;
+      decision_shift <= f_shift - 5'(decision_drop);
     end
   end
 
@@ -975,13 +986,15 @@ module window_backend #(
   end
 
   equalizer_apply u_equalize (
-    .clk  (clk),
-    .y_re (z_re),
-    .y_im (z_im),
-    .e_re (equalizer_re),
-    .e_im (equalizer_im),
-    .z_re (ze_re),
-    .z_im (ze_im)
+    .clk   (clk),
+    .y_re  (z_re),
+    .y_im  (z_im),
+    .e_re  (equalizer_re),
+    .e_im  (equalizer_im),
+    .limit (drop_limit),
+    .z_re  (ze_re),
+    .z_im  (ze_im),
+    .drop  (decision_drop)
   );
 
   // the power is ready at stage 11 in pass 1, for Q. pass 2 holds the levels
