@@ -601,7 +601,7 @@ ECO_A_OUTPUTS = $(ECO_A_FINAL)/6_final.def $(ECO_A_FINAL)/6_final.gds
 
 # patched copy of rtl/ and tb/, with the design description of the copy
 # The bench takes at most twelve runs, so windows, which drives
-# the capture at the same full rate as workload and alloc, give way to the
+# the capture at the same full rate as workload and alloc, gives way to the
 # ECO's runs and stay in the sign-off as an extra bench.
 ECO_A_PATCH = eco/eco_a/eco_a.patch
 

@@ -76,6 +76,7 @@
       "+test=alloc",
       "+test=cases_steps",
       "+test=backpressure",
+      "+test=cases_drawn",
       "+test=reset_both",
       "+test=registers",
       "+test=cases",

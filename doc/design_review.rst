@@ -846,6 +846,41 @@ Bench runs are named as in the testbench's run table, and cases as in
        ``test_one_block_level_step_onto_data_retries_its_start`` and
        ``test_scaled_gain_keeps_the_value``, and bench cases
        ``noise_block_24`` and ``level_step_data_1rb``
+   * - F25
+     - Fd was saturated at 16 bits. Every solve keeps g to 15 significant
+       bits, so a component of F reaches 32,767 at any signal level, and F
+       Cm passes it where g lies near 2^15, the common phase near an axis
+       and ``|Cm|`` above 1. In 256QAM symbols 5% above and below the mean
+       on four blocks at 0.5% of noise, a second round decided with a
+       clipped Fd and moved g past 2^15, and the next pass decided with a
+       factor about 5% above the one that it had measured, so that a trace
+       code read 6.86% where the amplitude error and noise give 5.11%.
+     - serious
+     - Fd takes its own shift: F Cm is formed in full and kept one to four
+       bits lower, with the shift as many less, where it would not fit 16
+       bits, so that no decision is taken with a clipped Fd at a shift of 4
+       or more. No cycle is added. Bench case ``level_steps_4rb_b`` read
+       2 trace codes outside 0.8 to 1.25 times the points sent with the
+       floor before and none now.
+     - model tests ``test_decision_factor_keeps_its_top_bits``,
+       ``test_decision_factor_fits_every_factor_and_cm`` and
+       ``test_decision_factor_follows_f_cm_near_top_of_gain``, and bench
+       cases ``level_steps_4rb_a`` and ``level_steps_4rb_b``
+   * - F26
+     - A narrow symbol that opens a slot with every block at code 0 retries
+       its start, no scaled start decides closer since D stays zero, and
+       the kept start's zero sums load nothing. The RTL then left the factor
+       at the 9/8 start, 12.5% above the kept start, as the slot gain, the
+       next symbol's factor before and an entry of the mean sums, so the
+       records after it differed from the model's by up to about 2% of an
+       EVM value.
+     - minor
+     - Where a solve of a kept start's own P and Q loads nothing, the start
+       is loaded back as the factor, after the retry and after the
+       first-round check alike, with no added cycle.
+     - model tests ``test_empty_slot_opening_symbol_keeps_its_start`` and
+       ``test_first_round_check_keeps_start_where_its_solve_loads_nothing``,
+       and bench case ``blank_opening_6rb``
 
 ECO C review
 ------------

@@ -757,6 +757,50 @@ def level_step_low_gain_1rb(rng):
     return data_steps(carrier, LOW_GAIN_LEVELS, (LOW_GAIN_MANTISSA, SENT_GAIN[1]))
 
 
+# drawn signals: a flat channel of random gain and phase, and a range at a random place inside
+# the FFT, with GAIN_INIT for the signal's level
+DRAWN_GAIN = (0.7, 1.3)
+CLIP_STEP = 0.05
+
+
+def drawn_carrier(rng, rb_count):
+    gain = rng.uniform(*DRAWN_GAIN)
+    degrees = rng.uniform(-180.0, 180.0)
+    first_sc = int(rng.integers(1, ofdm.FFT_SIZE - 12 * rb_count + 1))
+    carrier = nr_carrier(first_sc=first_sc, rb_count=rb_count, level=SENT_LEVEL,
+                         channel=phasor(gain, degrees))
+    # the 14-bit bins are a quarter of the 16-bit ones
+    gain_init = ofdm.gain_register(4 / (SENT_LEVEL * gain))
+    return carrier, nominal_config(carrier, SENT_OFFSETS, gain=gain_init)
+
+
+def drawn_level_steps(rng, rb_count, slots=SENT_SLOTS):
+    # seven symbols of each slot, the reference symbol among them, 5% high and seven 5% low
+    carrier, config = drawn_carrier(rng, rb_count)
+    plans = []
+    for _ in range(slots):
+        slot_plan = slot_plans([[5] * rb_count] + [[4] * rb_count] * TURNED_SYMBOLS)
+        for plan, high in zip(slot_plan, rng.permutation([1] * 7 + [0] * 7)):
+            plan.amplitude = 1 + CLIP_STEP if high else 1 - CLIP_STEP
+        plans += slot_plan
+    noise = ofdm.noise_for_evm(0.005, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 64
+
+
+BLANK_RB = 6
+
+
+def blank_opening(rng):
+    # a slot that opens with every block unused, after slots of data and ahead of one
+    carrier, config = drawn_carrier(rng, BLANK_RB)
+    data = [4] * BLANK_RB
+    plans = []
+    for first in ([5] * BLANK_RB, [5] * BLANK_RB, [0] * BLANK_RB, [5] * BLANK_RB):
+        plans += slot_plans([first] + [data] * TURNED_SYMBOLS)
+    noise = ofdm.noise_for_evm(0.005, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 64
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -790,6 +834,11 @@ CASES = [
     ("noise_block_24", noise_block_24, 131),
     ("level_step_data_1rb", level_step_data_1rb, 157),
     ("level_step_low_gain_1rb", level_step_low_gain_1rb, 132),
+    ("level_steps_1rb", lambda rng: drawn_level_steps(rng, 1), 601),
+    ("level_steps_2rb", lambda rng: drawn_level_steps(rng, 2), 602),
+    ("level_steps_4rb_a", lambda rng: drawn_level_steps(rng, 4), 162),
+    ("level_steps_4rb_b", lambda rng: drawn_level_steps(rng, 4), 555),
+    ("blank_opening_6rb", blank_opening, 701),
 ]
 
 
@@ -850,6 +899,16 @@ SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_s
                   "gain_step_4rb", "gain_init_16", "gain_init_64", "few_blocks_24",
                   "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "noise_block_24",
                   "level_step_data_1rb", "level_step_low_gain_1rb")
+
+# drawn signals held to the points sent, the level steps to a ratio of the points sent with
+# the floor
+DRAWN_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
+RATIO_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
+RATIO_BOUNDS = (0.8, 1.25)
+
+# floor of the 14-bit FFT in percent EVM at SENT_LEVEL, and the offset in bin 0
+SENT_FLOOR = 0.9
+BIN0_ALLOWANCE = 6.0
 
 
 def known_channel(carrier, plan, j):
@@ -944,6 +1003,71 @@ def sent_evm_entries(built, records):
             entries.append(float_code(value_b) << 16 | float_code(value_a))
         entries.append(1 << 32 | float_code(window_b[1]) << 16 | float_code(window_a[1]))
     return entries
+
+
+def sent_floor(built):
+    """The floor at the case's bins, which rises as their level falls below SENT_LEVEL."""
+    carrier = built["carrier"]
+    return SENT_FLOOR * max(1.0, SENT_LEVEL / (carrier.level * abs(carrier.channel)))
+
+
+def sent_bounds(sent, slot, on_bin0, floor, ratio):
+    """Bounds in percent of a code whose points sent read sent percent."""
+    extra = BIN0_ALLOWANCE ** 2 if on_bin0 and not slot else 0.0
+    if ratio:
+        total = math.sqrt(sent ** 2 + floor ** 2 + extra)
+        return RATIO_BOUNDS[0] * total, RATIO_BOUNDS[1] * total
+    if slot:
+        return math.sqrt(max(sent ** 2 - floor ** 2 / 2, 0.0)), math.sqrt(sent ** 2 + 2 * floor ** 2)
+    low = math.sqrt(max((sent - floor) ** 2 - 2 * floor ** 2, 0.0))
+    high = math.sqrt((sent + floor) ** 2 + 2 * floor ** 2 + extra)
+    return max(low, sent / 2), high
+
+
+def codes_outside(built, codes_of):
+    """(record, window, place, percent, sent percent) of the codes outside their bounds, and the
+    number held, where codes_of(record, window) gives the trace codes and the slot code."""
+    dc = dc_subcarrier(built)
+    floor = sent_floor(built)
+    ratio = built["name"] in RATIO_CASES
+    outside = []
+    held = 0
+    for number in range(1, len(built["records"])):
+        for window in (0, 1):
+            sent = built["sent"][number][window]
+            traces, slot_code = codes_of(number, window)
+            places = list(zip(range(len(sent[0])), sent[0], traces))
+            places.append(("slot", sent[1], slot_code))
+            for place, sent_value, code in places:
+                sent_code = float_code(sent_value)
+                if sent_code == model.UNUSED_CODE and code == model.UNUSED_CODE:
+                    continue
+                held += 1
+                if max(sent_code, code) >= 0xFC00:
+                    if code != sent_code:
+                        outside.append((number, window, place, code, sent_code))
+                    continue
+                measured = model.code_percent(code)
+                low, high = sent_bounds(model.code_percent(sent_code), place == "slot",
+                                        place == dc, floor, ratio)
+                if not low <= measured <= high:
+                    outside.append((number, window, place, measured,
+                                    model.code_percent(sent_code)))
+    return outside, held
+
+
+def model_codes(built):
+    def codes_of(number, window):
+        result = (built["records"][number].window_a, built["records"][number].window_b)[window]
+        return result.codes, result.slot_code
+    return codes_of
+
+
+def fixed_codes(built):
+    def codes_of(number, window):
+        traces, slot = built["sent_fixed"][number][window]
+        return [float_code(value) for value in traces], float_code(slot)
+    return codes_of
 
 
 def evm_percent(value):
@@ -1352,6 +1476,61 @@ The 14-bit FFT adds its rounding in quadrature. The offset that its rounding
 leaves in bin 0 raises subcarrier 150 further, on top of the points sent, in
 the cases whose range holds bin 0.
 {sent_dc}
+
+Drawn signals
+-------------
+
+The cases below draw their signal from their seed: a flat channel of gain
+{drawn_gain} and any phase, a range at a place inside the FFT (so that bin 0
+lies outside it), noise in a given band and ``GAIN_INIT`` for the signal's
+level. The bins lie at 0.08 of full scale times the channel's gain. The window
+offsets and prefixes are those of the cases above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``CONFIG``
+     - ``FIRST_SC``
+     - ``GAIN_INIT``
+     - channel
+     - noise (%)
+     - floor (%)
+{drawn_config_rows}
+
+``level_steps_1rb`` to ``level_steps_4rb_b`` send seven symbols of each
+slot, the reference symbol among them, {clip_step}% above the level and
+seven {clip_step}% below, in a drawn order, with 0.5% of noise. The channels
+of ``level_steps_4rb_a`` and ``_b`` put the gain mantissa near 2^15 at
+shift 9 and the common phase near an axis, so that a component of F Cm
+passes 32,767 in slot 2 and the decision factor Fd is formed one bit lower,
+with its shift one less (Specification, Equalizer).
+
+The floor in the table is F of the bounds in the testbench's notes, 0.9% at
+0.08 of full scale and scaled up as the bins fall below it, and it is written
+to the case's ``floor.hex`` in thousandths of a percent. The level steps are
+held to {ratio_low} to {ratio_high} times the root sum of squares of the
+points sent and the floor, in every trace and slot code. The 14-bit bins measured with the points sent
+stand in for an engine whose decisions are right, and they meet these bounds
+in every case. The model's records read the codes below against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - codes held
+     - outside, model
+     - largest
+{drawn_outside_rows}
+
+``blank_opening_6rb`` is held to ``expected.hex`` alone. Slots 0, 1 and 3
+carry references in symbol 0 and 256QAM in symbols 1 to 13 on all six
+blocks, and symbol 0 of slot 2 has every block unused. That symbol opens a
+slot, is narrow and has no trusted decision, so it retries its start (Specification,
+Back-end, Narrow symbols). No subcarrier adds to D, so no scaled start wins,
+and the first round solves the kept start's P and Q, which are zero and load
+nothing. The factor is then the kept start, which becomes the slot gain of
+slot 2 and the start of its symbol 1.
 """
 
 
@@ -1445,6 +1624,14 @@ CONTENT = {
     "level_step_data_1rb": "the signal of level_step_1rb without its turns",
     "level_step_low_gain_1rb": "the signal of level_step_data_1rb at 0.116 of full scale, GAIN_INIT "
                                "mantissa 17,600, slot 1 1 dB higher",
+    "level_steps_1rb": "NR, 1 RB, drawn channel and place, seven symbols of each slot 5% high "
+                       "and seven 5% low",
+    "level_steps_2rb": "the signal of level_steps_1rb on 2 RBs",
+    "level_steps_4rb_a": "the signal of level_steps_1rb on 4 RBs, on a draw whose decision "
+                         "factor saturates",
+    "level_steps_4rb_b": "the signal of level_steps_4rb_a on a new draw",
+    "blank_opening_6rb": "NR, 6 RBs, drawn channel and place, 256QAM, slot 2 opening with every "
+                         "block unused",
 }
 
 
@@ -1461,7 +1648,10 @@ def generate(out_dir):
         built = build_case(name)
         built_cases[name] = built
         samples, descriptors, words = write_case(out_dir / name, built)
-        if name in SENT_EVM_CASES:
+        if name in DRAWN_CASES:
+            floor = round(1000 * sent_floor(built))
+            (out_dir / name / "floor.hex").write_text(hex_lines([floor], 9))
+        if name in SENT_EVM_CASES + DRAWN_CASES:
             built["sent"] = sent_evm(built)
             built["sent_fixed"] = sent_evm(built, fixed_point=True)
             entries = sent_evm_entries(built, built["sent"])
@@ -1579,6 +1769,7 @@ def generate(out_dir):
         *next(z for j, z in step["equalized"][1] if j == 128))
     details["crowded_quiet"] = CROWDED_QUIET
     details.update(sent_details(built_cases))
+    details.update(drawn_details(built_cases))
 
     (out_dir / "README.rst").write_text(readme(summaries, details))
     return summaries, built_cases
@@ -1660,6 +1851,45 @@ def sent_details(built_cases):
             "sent_config_rows": "\n".join(config_rows),
             "partial_symbol": PARTIAL_SYMBOL, "partial_last_rb": PARTIAL_BLOCKS - 1,
             "sent_slots": SENT_SLOTS}
+
+
+def drawn_details(built_cases):
+    config_rows = []
+    outside_rows = []
+    for name in DRAWN_CASES + ("blank_opening_6rb",):
+        built = built_cases[name]
+        registers = built["config"].registers()
+        carrier = built["carrier"]
+        noise = built["noise"] / ofdm.noise_for_evm(1.0, carrier.level, carrier.channel)
+        config_rows.append(f"   * - ``{name}``")
+        config_rows.append(f"     - 0x{registers['CONFIG']:08X}")
+        config_rows.append(f"     - {registers['FIRST_SC']}")
+        config_rows.append(f"     - 0x{registers['GAIN_INIT']:05X}")
+        config_rows.append(f"     - {abs(carrier.channel):.3f} at "
+                           f"{math.degrees(cmath.phase(carrier.channel)):.1f} degrees")
+        config_rows.append(f"     - {100 * noise:.2f}")
+        config_rows.append(f"     - {sent_floor(built):.3f}" if name in DRAWN_CASES else "     - none")
+        if name not in DRAWN_CASES:
+            continue
+        fixed, _ = codes_outside(built, fixed_codes(built))
+        assert fixed == [], f"{name}: the 14-bit bins read {fixed[:3]} outside the bounds"
+        outside, held = codes_outside(built, model_codes(built))
+        slots = sum(1 for entry in outside if entry[2] == "slot")
+        worst = max(outside, key=lambda entry: entry[3] / max(entry[4], 0.01), default=None)
+        outside_rows.append(f"   * - ``{name}``")
+        outside_rows.append(f"     - {held:,}")
+        outside_rows.append(f"     - {len(outside)} ({len(outside) - slots} trace, {slots} slot)")
+        if worst is None:
+            outside_rows.append("     - none")
+        else:
+            place = "slot code" if worst[2] == "slot" else f"subcarrier {worst[2]}"
+            outside_rows.append(f"     - record {worst[0]}, window {'AB'[worst[1]]}, {place}, "
+                                f"{worst[3]:.2f}% for {worst[4]:.2f}% sent")
+    return {"drawn_config_rows": "\n".join(config_rows),
+            "drawn_outside_rows": "\n".join(outside_rows),
+            "drawn_gain": f"{DRAWN_GAIN[0]} to {DRAWN_GAIN[1]}",
+            "clip_step": round(100 * CLIP_STEP), "ratio_low": RATIO_BOUNDS[0],
+            "ratio_high": RATIO_BOUNDS[1]}
 
 
 def main():

@@ -21,6 +21,8 @@ module yambio_evm_tb;
   // rounding floor of the 14-bit FFT, and the offset that collects in bin 0, in percent EVM
   localparam real FFT_FLOOR = 0.9;
   localparam real BIN0_ALLOWANCE = 6.0;
+  localparam real RATIO_LOW = 0.8;
+  localparam real RATIO_HIGH = 1.25;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -131,6 +133,9 @@ module yambio_evm_tb;
   int          expected_count = 0;
   int          sent_count = 0;
   int          sent_misses = 0;
+  real         sent_floor = FFT_FLOOR;
+  bit          sent_ratio = 1'b0;
+  logic [35:0] floor_mem [0:1];
   int          record_count = 0;
   int          processed_starts = 0;
   int          descriptor_total = 0;
@@ -997,6 +1002,21 @@ module yambio_evm_tb;
       fail($sformatf("case %s: %s holds %0d entries", case_name, path, sent_count));
   endtask
 
+  // the floor at the case's own level, in thousandths of a percent, where the case gives one
+  task automatic load_floor();
+    string path;
+
+    path = {"tests/cases/", case_name, "/floor.hex"};
+    sent_floor = FFT_FLOOR;
+    if (!file_exists(path))
+      return;
+    $readmemh(path, floor_mem);
+    if (floor_mem[0] != 36'd1 || floor_mem[1] == 36'd0)
+      fail($sformatf("case %s: %s does not hold one floor", case_name, path));
+    else
+      sent_floor = real'(floor_mem[1]) / 1000.0;
+  endtask
+
   function automatic int first_sc_written();
     for (int i = 1; i <= config_count; i++)
       if (config_mem[i][43:32] == ADDR_FIRST_SC)
@@ -1047,7 +1067,7 @@ module yambio_evm_tb;
     real         extra;
     real         floor_squared;
 
-    floor_squared = FFT_FLOOR * FFT_FLOOR;
+    floor_squared = sent_floor * sent_floor;
     checked = 0;
     misses = 0;
     slots = 0;
@@ -1074,11 +1094,15 @@ module yambio_evm_tb;
             got_word = result_mem[got_at + 1 + j];
             sent_percent = code_percent(w == 1 ? sent_word[31:16] : sent_word[15:0]);
             extra = j == bin0 ? BIN0_ALLOWANCE * BIN0_ALLOWANCE : 0.0;
-            high = $sqrt((sent_percent + FFT_FLOOR) * (sent_percent + FFT_FLOOR) + 2.0 * floor_squared + extra);
-            low = (sent_percent - FFT_FLOOR) * (sent_percent - FFT_FLOOR) - 2.0 * floor_squared;
+            high = $sqrt((sent_percent + sent_floor) * (sent_percent + sent_floor) + 2.0 * floor_squared + extra);
+            low = (sent_percent - sent_floor) * (sent_percent - sent_floor) - 2.0 * floor_squared;
             low = low > 0.0 ? $sqrt(low) : 0.0;
             if (low < sent_percent / 2.0)
               low = sent_percent / 2.0;
+            if (sent_ratio) begin
+              low = RATIO_LOW * $sqrt(sent_percent * sent_percent + floor_squared + extra);
+              high = RATIO_HIGH * $sqrt(sent_percent * sent_percent + floor_squared + extra);
+            end
             check_sent_code(record, $sformatf("subcarrier %0d", j), w == 1 ? "B" : "A",
                             w == 1 ? got_word[31:16] : got_word[15:0],
                             w == 1 ? sent_word[31:16] : sent_word[15:0], low, high, 1'b0, checked, misses);
@@ -1090,6 +1114,10 @@ module yambio_evm_tb;
           high = $sqrt(sent_percent * sent_percent + 2.0 * floor_squared);
           low = sent_percent * sent_percent - floor_squared / 2.0;
           low = low > 0.0 ? $sqrt(low) : 0.0;
+          if (sent_ratio) begin
+            low = RATIO_LOW * $sqrt(sent_percent * sent_percent + floor_squared);
+            high = RATIO_HIGH * $sqrt(sent_percent * sent_percent + floor_squared);
+          end
           check_sent_code(record, "summary 0", w == 1 ? "B" : "A", w == 1 ? got_word[31:16] : got_word[15:0],
                           w == 1 ? sent_word[31:16] : sent_word[15:0], low, high, 1'b1, slots, misses);
         end
@@ -1853,12 +1881,14 @@ module yambio_evm_tb;
   endtask
 
   // one case of a list, with its final word held, then disabled
-  task automatic run_listed_case(input string name, input bit held_to_sent);
+  task automatic run_listed_case(input string name, input bit held_to_sent, input bit ratio);
     load_case(name);
     if (held_to_sent)
       load_sent_evm();
     else
       sent_count = 0;
+    load_floor();
+    sent_ratio = ratio;
     configure();
     result_hold_last <= 1'b1;
     restart_streams(MODE_FULL, MODE_FULL, MODE_FULL);
@@ -1880,7 +1910,8 @@ module yambio_evm_tb;
   endfunction
 
   // the cases of one run in turn, each held to the points sent where it is listed
-  task automatic run_case_list(input string names [], input string sent_names []);
+  task automatic run_case_list(input string names [], input string sent_names [],
+                               input string ratio_names []);
     string only;
     int    run;
 
@@ -1892,7 +1923,7 @@ module yambio_evm_tb;
       if (only != "" && names[n] != only)
         continue;
       run = run + 1;
-      run_listed_case(names[n], listed(names[n], sent_names));
+      run_listed_case(names[n], listed(names[n], sent_names), listed(names[n], ratio_names));
     end
     if (run == 0)
       fail({"no case named ", only, " in run ", test_name});
@@ -1909,7 +1940,7 @@ module yambio_evm_tb;
               "gain_init_64"};
     sent_names = '{"partial_band_256", "gain_step_256", "phase_step_2rb", "gain_step_1rb",
                    "gain_step_4rb", "gain_init_16", "gain_init_64"};
-    run_case_list(names, sent_names);
+    run_case_list(names, sent_names, '{});
   endtask
 
   task automatic test_cases_steps();
@@ -1917,10 +1948,21 @@ module yambio_evm_tb;
     string sent_names [];
 
     names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "data_first_gain",
-              "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
+              "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb", "blank_opening_6rb"};
     sent_names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
                    "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
-    run_case_list(names, sent_names);
+    run_case_list(names, sent_names, '{});
+  endtask
+
+  // signals drawn from the case's seed, each held to the points sent at its own floor, and the
+  // level steps to a ratio of the points sent with that floor
+  task automatic test_cases_drawn();
+    string names [];
+    string ratio_names [];
+
+    names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b"};
+    ratio_names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b"};
+    run_case_list(names, names, ratio_names);
   endtask
 
   // a slot that releases its equalizers, then the enable dropped early in the next slot, which
@@ -2397,6 +2439,7 @@ module yambio_evm_tb;
       end
       "alloc":        test_alloc();
       "cases_steps":  test_cases_steps();
+      "cases_drawn":  test_cases_drawn();
       "backpressure": begin
         test_backpressure();
         test_reenable();
