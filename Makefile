@@ -153,6 +153,12 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/function
 
+# the drawn cases that the design reads outside their bounds, run apart from the
+# sign-off's bench; this target fails until the back-ends read them right
+.PHONY: open-cases
+open-cases:
+	$(SIGNOFF) run signoff/$(TOP)_open.toml --only lock,design,bench -j 4 --out $(BUILD)/open_cases
+
 # proofs that mutants left by the bench change nothing the design reads
 # Each proof runs on a copy of the RTL patched with a shadow of what the mutant
 # changes and its assertions. Every proof runs, and an undecided one fails.

@@ -881,6 +881,32 @@ Bench runs are named as in the testbench's run table, and cases as in
      - model tests ``test_empty_slot_opening_symbol_keeps_its_start`` and
        ``test_first_round_check_keeps_start_where_its_solve_loads_nothing``,
        and bench case ``blank_opening_6rb``
+   * - F27
+     - D cannot rank starts that lie more than about half the outer points'
+       margin from the symbol's factor. A right decision's distance grows
+       with the start's offset (3 degrees moves a 15A axis value by 247,
+       against A = 314), while a wrong decision's stays near A/2 whatever
+       the offset, so a start 3 degrees off whose decisions are all right
+       sums about the same D as one 10 degrees or 12% off with many wrong.
+       The same holds for the first-round check, which compares D, and the
+       retry's scaled starts are never turned, so a step of level together
+       with a turn has no start inside the margin. This is the common cause
+       of rows F18, F19, F21 and F22. On one block of 24 (F24) the
+       equalizer of a subcarrier that had a single reference point in the
+       slot before is a few percent off, beyond the outer points' margin at
+       2% of noise.
+     - serious
+     - Open. The bench's ``cases_open`` run, outside the sign-off's runs,
+       holds twelve draws of these cases and fails (Testbench, Open cases).
+       A start is better ranked by the fit of its own decisions to one
+       complex factor, (Q sum ``|Ye|^2`` - ``|P|^2``) / ``|P|^2``, which
+       stays at the noise for any start whose decisions are right, over
+       more starts (the factor before turned by a few degrees, scaled, and
+       both), with the first-round check on the same fit. Within the 4,000
+       cycles of a ten-block path that needs the held solve moved into the
+       time of the FFT and each start's fit formed during the next start's
+       pass. Neither is in the specification.
+     - bench run ``cases_open`` (``make open-cases``)
 
 ECO C review
 ------------

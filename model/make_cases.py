@@ -760,6 +760,8 @@ def level_step_low_gain_1rb(rng):
 # drawn signals: a flat channel of random gain and phase, and a range at a random place inside
 # the FFT, with GAIN_INIT for the signal's level
 DRAWN_GAIN = (0.7, 1.3)
+DRAWN_TURNS = 7
+DRIFT_DEGREES = 0.5
 CLIP_STEP = 0.05
 
 
@@ -772,6 +774,66 @@ def drawn_carrier(rng, rb_count):
     # the 14-bit bins are a quarter of the 16-bit ones
     gain_init = ofdm.gain_register(4 / (SENT_LEVEL * gain))
     return carrier, nominal_config(carrier, SENT_OFFSETS, gain=gain_init)
+
+
+def drawn_noise(carrier, rng, low, high):
+    return ofdm.noise_for_evm(rng.uniform(low, high), carrier.level, carrier.channel)
+
+
+def turn_data(rng, slot_plan):
+    # seven data symbols of the slot each way, in a drawn order
+    data = [plan for plan in slot_plan if 4 in plan.codes]
+    signs = rng.permutation([1] * DRAWN_TURNS + [-1] * DRAWN_TURNS)[:len(data)]
+    for plan, sign in zip(data, signs):
+        plan.amplitude *= phasor(1.0, sign * PHASE_STEP)
+
+
+def turned_level(rng, db, slots=3):
+    carrier, config = drawn_carrier(rng, 1)
+    noise = drawn_noise(carrier, rng, 0.0045, 0.0052)
+    plans = []
+    for slot in range(slots):
+        slot_plan = slot_plans([[5] if slot == 0 else [4]] + [[4]] * TURNED_SYMBOLS)
+        for plan in slot_plan:
+            plan.amplitude = 10 ** (db / 20) if slot >= LEVEL_STEP_SLOT else 1.0
+        turn_data(rng, slot_plan)
+        plans += slot_plan
+    return config, carrier, plans, noise, 64
+
+
+def drift_steps(rng, rb_count, slots=2):
+    carrier, config = drawn_carrier(rng, rb_count)
+    noise = drawn_noise(carrier, rng, 0.0046, 0.0051)
+    plans = []
+    for _ in range(slots):
+        slot_plan = slot_plans([[5] * rb_count] + [[4] * rb_count] * TURNED_SYMBOLS)
+        turn_data(rng, slot_plan)
+        plans += slot_plan
+    for number, plan in enumerate(plans):
+        plan.amplitude *= phasor(1.0, DRIFT_DEGREES * number)
+    return config, carrier, plans, noise, 64
+
+
+def phase_noise_1rb(rng, slots=2):
+    carrier, config = drawn_carrier(rng, 1)
+    noise = drawn_noise(carrier, rng, 0.0093, 0.0097)
+    plans = []
+    for _ in range(slots):
+        slot_plan = slot_plans([[5]] + [[4]] * TURNED_SYMBOLS)
+        turn_data(rng, slot_plan)
+        plans += slot_plan
+    return config, carrier, plans, noise, 64
+
+
+def drawn_block_24(rng, slots=3):
+    carrier, config = drawn_carrier(rng, 24)
+    noise = drawn_noise(carrier, rng, 0.016, 0.020)
+    plans = []
+    for _ in range(slots):
+        block = int(rng.integers(0, 24))
+        plans += slot_plans([[5] * 24] + [[4 if rb == block else 0 for rb in range(24)]]
+                            * TURNED_SYMBOLS)
+    return config, carrier, plans, noise, 64
 
 
 def drawn_level_steps(rng, rb_count, slots=SENT_SLOTS):
@@ -834,6 +896,18 @@ CASES = [
     ("noise_block_24", noise_block_24, 131),
     ("level_step_data_1rb", level_step_data_1rb, 157),
     ("level_step_low_gain_1rb", level_step_low_gain_1rb, 132),
+    ("turned_level_1rb_a", lambda rng: turned_level(rng, LEVEL_STEP_DB), 203),
+    ("turned_level_1rb_b", lambda rng: turned_level(rng, -LEVEL_STEP_DB), 212),
+    ("turned_level_1rb_c", lambda rng: turned_level(rng, -LEVEL_STEP_DB), 215),
+    ("drift_steps_1rb", lambda rng: drift_steps(rng, 1), 301),
+    ("drift_steps_2rb", lambda rng: drift_steps(rng, 2), 304),
+    ("drift_steps_8rb", lambda rng: drift_steps(rng, 8), 308),
+    ("phase_noise_1rb_a", phase_noise_1rb, 435),
+    ("phase_noise_1rb_b", phase_noise_1rb, 470),
+    ("phase_noise_1rb_c", phase_noise_1rb, 497),
+    ("drawn_block_24_a", drawn_block_24, 503),
+    ("drawn_block_24_b", drawn_block_24, 509),
+    ("drawn_block_24_c", drawn_block_24, 559),
     ("level_steps_1rb", lambda rng: drawn_level_steps(rng, 1), 601),
     ("level_steps_2rb", lambda rng: drawn_level_steps(rng, 2), 602),
     ("level_steps_4rb_a", lambda rng: drawn_level_steps(rng, 4), 162),
@@ -903,6 +977,12 @@ SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_s
 # drawn signals held to the points sent, the level steps to a ratio of the points sent with
 # the floor
 DRAWN_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
+# drawn signals that the model, and so the RTL, reads outside the bounds, run apart from the
+# sign-off's bench as listed misses
+OPEN_CASES = ("turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c",
+              "drift_steps_1rb", "drift_steps_2rb", "drift_steps_8rb",
+              "phase_noise_1rb_a", "phase_noise_1rb_b", "phase_noise_1rb_c",
+              "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c")
 RATIO_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
 RATIO_BOUNDS = (0.8, 1.25)
 
@@ -1484,7 +1564,9 @@ The cases below draw their signal from their seed: a flat channel of gain
 {drawn_gain} and any phase, a range at a place inside the FFT (so that bin 0
 lies outside it), noise in a given band and ``GAIN_INIT`` for the signal's
 level. The bins lie at 0.08 of full scale times the channel's gain. The window
-offsets and prefixes are those of the cases above.
+offsets and prefixes are those of the cases above. Where a case turns its
+data symbols, seven of each slot are turned by +3 degrees and the others by
+-3 degrees, in a drawn order.
 
 .. list-table::
    :header-rows: 1
@@ -1498,6 +1580,18 @@ offsets and prefixes are those of the cases above.
      - floor (%)
 {drawn_config_rows}
 
+``turned_level_1rb_a`` to ``_c`` have references in symbol 0 of slot 0
+alone and 256QAM in every other symbol, and every symbol of slot
+{level_slot} is sent {level_db:.0f} dB above (``_a``) or below (``_b``,
+``_c``) the level before. ``drift_steps_1rb``, ``_2rb`` and ``_8rb`` turn
+every symbol by a further {drift} degrees a symbol from the first symbol of
+the case on, references included. ``phase_noise_1rb_a`` to ``_c`` send the
+turns on one block with about 1% of noise. ``drawn_block_24_a`` to ``_c``
+have references on all 24 blocks in symbol 0 and 256QAM on one block in
+symbols 1 to 13, drawn for each slot, with the other blocks unused. These
+twelve were chosen from runs of consecutive seeds as draws that the model
+reads outside the bounds, and they form the open run of the testbench,
+which the sign-off's bench leaves out.
 ``level_steps_1rb`` to ``level_steps_4rb_b`` send seven symbols of each
 slot, the reference symbol among them, {clip_step}% above the level and
 seven {clip_step}% below, in a drawn order, with 0.5% of noise. The channels
@@ -1512,7 +1606,8 @@ to the case's ``floor.hex`` in thousandths of a percent. The level steps are
 held to {ratio_low} to {ratio_high} times the root sum of squares of the
 points sent and the floor, in every trace and slot code. The 14-bit bins measured with the points sent
 stand in for an engine whose decisions are right, and they meet these bounds
-in every case. The model's records read the codes below against them.
+in every case. The model's records read the codes below against them, and
+the RTL, which is bit-exact with the model in these cases, reads the same.
 
 .. list-table::
    :header-rows: 1
@@ -1624,6 +1719,22 @@ CONTENT = {
     "level_step_data_1rb": "the signal of level_step_1rb without its turns",
     "level_step_low_gain_1rb": "the signal of level_step_data_1rb at 0.116 of full scale, GAIN_INIT "
                                "mantissa 17,600, slot 1 1 dB higher",
+    "turned_level_1rb_a": "NR, 1 RB, drawn channel and place, references in the first symbol "
+                          "alone, each data symbol turned by +3 or -3 degrees, slot 2 1 dB higher",
+    "turned_level_1rb_b": "the signal of turned_level_1rb_a on a new draw, slot 2 1 dB lower",
+    "turned_level_1rb_c": "the signal of turned_level_1rb_b on a new draw",
+    "drift_steps_1rb": "NR, 1 RB, drawn channel and place, references in symbol 0, a drift of "
+                       "0.5 degrees a symbol and each data symbol turned by +3 or -3 degrees",
+    "drift_steps_2rb": "the signal of drift_steps_1rb on 2 RBs",
+    "drift_steps_8rb": "the signal of drift_steps_1rb on 8 RBs",
+    "phase_noise_1rb_a": "NR, 1 RB, drawn channel and place, about 0.95% EVM of noise, each "
+                         "data symbol turned by +3 or -3 degrees",
+    "phase_noise_1rb_b": "the signal of phase_noise_1rb_a on a new draw",
+    "phase_noise_1rb_c": "the signal of phase_noise_1rb_a on a new draw",
+    "drawn_block_24_a": "NR, 24 RBs, drawn channel and place, 1.6% to 2.0% EVM of noise, "
+                        "256QAM on one drawn block of the 24 in symbols 1 to 13",
+    "drawn_block_24_b": "the signal of drawn_block_24_a on a new draw",
+    "drawn_block_24_c": "the signal of drawn_block_24_a on a new draw",
     "level_steps_1rb": "NR, 1 RB, drawn channel and place, seven symbols of each slot 5% high "
                        "and seven 5% low",
     "level_steps_2rb": "the signal of level_steps_1rb on 2 RBs",
@@ -1648,10 +1759,10 @@ def generate(out_dir):
         built = build_case(name)
         built_cases[name] = built
         samples, descriptors, words = write_case(out_dir / name, built)
-        if name in DRAWN_CASES:
+        if name in DRAWN_CASES + OPEN_CASES:
             floor = round(1000 * sent_floor(built))
             (out_dir / name / "floor.hex").write_text(hex_lines([floor], 9))
-        if name in SENT_EVM_CASES + DRAWN_CASES:
+        if name in SENT_EVM_CASES + DRAWN_CASES + OPEN_CASES:
             built["sent"] = sent_evm(built)
             built["sent_fixed"] = sent_evm(built, fixed_point=True)
             entries = sent_evm_entries(built, built["sent"])
@@ -1856,7 +1967,7 @@ def sent_details(built_cases):
 def drawn_details(built_cases):
     config_rows = []
     outside_rows = []
-    for name in DRAWN_CASES + ("blank_opening_6rb",):
+    for name in DRAWN_CASES + OPEN_CASES + ("blank_opening_6rb",):
         built = built_cases[name]
         registers = built["config"].registers()
         carrier = built["carrier"]
@@ -1868,8 +1979,8 @@ def drawn_details(built_cases):
         config_rows.append(f"     - {abs(carrier.channel):.3f} at "
                            f"{math.degrees(cmath.phase(carrier.channel)):.1f} degrees")
         config_rows.append(f"     - {100 * noise:.2f}")
-        config_rows.append(f"     - {sent_floor(built):.3f}" if name in DRAWN_CASES else "     - none")
-        if name not in DRAWN_CASES:
+        config_rows.append(f"     - {sent_floor(built):.3f}" if name in DRAWN_CASES + OPEN_CASES else "     - none")
+        if name not in DRAWN_CASES + OPEN_CASES:
             continue
         fixed, _ = codes_outside(built, fixed_codes(built))
         assert fixed == [], f"{name}: the 14-bit bins read {fixed[:3]} outside the bounds"
@@ -1887,7 +1998,7 @@ def drawn_details(built_cases):
                                 f"{worst[3]:.2f}% for {worst[4]:.2f}% sent")
     return {"drawn_config_rows": "\n".join(config_rows),
             "drawn_outside_rows": "\n".join(outside_rows),
-            "drawn_gain": f"{DRAWN_GAIN[0]} to {DRAWN_GAIN[1]}",
+            "drawn_gain": f"{DRAWN_GAIN[0]} to {DRAWN_GAIN[1]}", "drift": DRIFT_DEGREES,
             "clip_step": round(100 * CLIP_STEP), "ratio_low": RATIO_BOUNDS[0],
             "ratio_high": RATIO_BOUNDS[1]}
 

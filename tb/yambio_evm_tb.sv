@@ -1965,6 +1965,16 @@ module yambio_evm_tb;
     run_case_list(names, names, ratio_names);
   endtask
 
+  // drawn signals that the design reads outside their bounds, left out of the sign-off's runs
+  task automatic test_cases_open();
+    string names [];
+
+    names = '{"turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c", "drift_steps_1rb",
+              "drift_steps_2rb", "drift_steps_8rb", "phase_noise_1rb_a", "phase_noise_1rb_b",
+              "phase_noise_1rb_c", "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
+    run_case_list(names, names, '{});
+  endtask
+
   // a slot that releases its equalizers, then the enable dropped early in the next slot, which
   // ends without a record
   task automatic drop_enable_mid_slot(input string name);
@@ -2440,6 +2450,7 @@ module yambio_evm_tb;
       "alloc":        test_alloc();
       "cases_steps":  test_cases_steps();
       "cases_drawn":  test_cases_drawn();
+      "cases_open":   test_cases_open();
       "backpressure": begin
         test_backpressure();
         test_reenable();
