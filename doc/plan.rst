@@ -362,13 +362,16 @@ takes X as the slicer's decision on Ye (or the reference), and accumulates
     P.re += Ye.re X.re + Ye.im X.im
     P.im += Ye.im X.re - Ye.re X.im
     Q    += X.re^2 + X.im^2
+    W    += (Ye.re - X.re)^2 + (Ye.im - X.im)^2
 
-and the same terms of the trusted decisions alone in Pt and Qt, with their
-count Nt. A reference or QPSK decision is always trusted. A 16QAM, 64QAM or
+and the terms of P and Q of the trusted decisions alone in Pt and Qt, with
+their count Nt. W, the squared distance of the bins from their decisions,
+gives the fit of the pass (see Narrow symbols). A reference or QPSK decision is always trusted. A 16QAM, 64QAM or
 256QAM decision is trusted when ``|Ye.re|`` and ``|Ye.im|`` are both below T, half
 the largest level of the order: T = 1942 for 16QAM, 2212 for 64QAM and 2355
-for 256QAM. P and Pt are 38 bits signed and Q and Qt 34 bits unsigned, which
-holds 300 subcarriers at full scale. The sums clear at the start of each pass.
+for 256QAM. P and Pt are 38 bits signed, Q and Qt 34 bits unsigned and W 42
+bits unsigned (each of its terms is below 2^33), which holds 300 subcarriers
+at full scale. The sums clear at the start of each pass.
 
 While the factor is unmeasured, a reference subcarrier is measured on the bin
 as it is: Yd = apply(Y, (16384, 0), 14) = Y. Its terms go to Pt, Qt and Nt
@@ -393,7 +396,7 @@ The solve then takes, in this order of precedence:
    * - unmeasured and Nt = 0
      - P, Q
      - the factor before
-   * - first of the two rounds of a narrow symbol, the trusted decisions find
+   * - first of the two rounds of a narrow or middle symbol, the trusted decisions find
        the factor off by 2^-4 or more, and the symbol opens a slot (Nt >= 1)
        or Qt is at least 2^21
      - Pt, Qt
@@ -434,97 +437,186 @@ such a symbol often has fewer than 16 trusted decisions, and a few inner
 points give a noisy common phase. A step from the symbol before may also be
 larger than the outer points' margin, so that most decisions taken with the
 factor of the symbol before are wrong, and on a dozen points those wrong
-decisions can fit a wrong factor better than the right one. The factor of
-the symbol before is still the better start where the common phase drifts or
-the level steps between slots. A narrow symbol therefore chooses between two
-starts, the factor before and a factor held over the slots, and runs pass 1
-twice from the one that decides closer:
+decisions can fit a wrong factor better than the right one.
 
-#. Pass 1 decides every used subcarrier with the factor before and sums the
-   distance ``D = |Ye.re - X.re| + |Ye.im - X.im|`` over them. Its other sums are
-   not kept.
-#. The held solve loads the mean factor of the slot before, or, in the first
-   slot after an enable or ``rst_n``, the mean of that slot's symbols so
-   far, and forms Fd. The factor before is kept aside.
-#. Pass 1 decides with the held factor, sums D again, and keeps its sums.
-   Where this D is below the first, its sums are the first round's.
-   Otherwise the factor before is taken back, Fd is formed from it again, and
-   pass 1 runs from it to give the first round's sums.
-#. The first round's solve corrects the start, the first of two rounds in
-   the table above.
-#. Pass 1 runs once more, deciding with the factor that the first round
-   solved, and its solve gives the symbol's factor.
+The factor that pass 1 first decides with is the start. The factor of the
+symbol before is the right start where the common phase drifts, the mean
+factor of the slot before where the slot's mean moves little, and neither
+where a step of level or phase lies between them and the symbol. A narrow
+symbol whose factor is measured therefore tries a short list of starts on
+a few blocks, keeps the one whose own decisions fit best, and runs pass 1
+twice from it. A narrow symbol whose factor is unmeasured runs the two
+rounds from the factor before, as a middle symbol does.
 
-A middle symbol has a few dozen trusted decisions, enough for the first
-round to find a step of the symbol before, so it runs steps 4 and 5 alone,
-from the factor before. Steps 1 to 3 are skipped while the factor is
-unmeasured and while no mean sums hold a symbol, as for the first symbol after an enable, and step 3
-decides with the factor before where the held solve loads nothing. Every
-pass 1 of a narrow or middle symbol sums D. D is 25 bits, which holds the
-192 subcarriers of a middle symbol at 71,328 each, the most that one
-subcarrier can add.
+.. list-table::
+   :header-rows: 1
 
-A symbol that an equalizer held over the slot decides lies within the outer
-points' margins of the slot's mean, so where that mean moves little from one
-slot to the next, the held factor decides every point right. Where it has
-moved, by a drift of the common phase or a step of the level between slots,
-the symbol before is nearer and decides closer. The first round takes even a
-single trusted decision in a symbol that opens a slot, where a step of
-level between slots shows, and pulls a start that is a step away within the
-outer points' margins. The second round refines from right decisions. Where
-that symbol takes the trusted sums, the held sums clear, so that the slot's
-later symbols choose between the factor before and the mean of this slot's
-own symbols.
+   * - start
+     - factor (u, g, s)
+   * - before
+     - the factor before, as it is loaded
+   * - held
+     - the held start of the mean registers (see below)
+   * - turned +5, turned -5
+     - the factor before with u turned by 5 degrees either way
+   * - scaled 9/8, scaled 7/8
+     - the factor before with its gain scaled by 9/8 or 7/8
+   * - corners
+     - turned +5 and turned -5, each scaled by 9/8 and by 7/8
+
+A turned start keeps g and s, and a corner is turned first, then scaled::
+
+    turned:      u' = ((u.re c - u.im t) >> 14, (u.re t + u.im c) >> 14)
+                 c = 16,322, t = 1,428 (turned +5) or -1,428 (turned -5)
+    scaled 9/8:  g' = g + (g >> 3), then g' >> 1 and s' = max(s - 1, 0)
+                 where g' >= 2^15
+    scaled 7/8:  g' = g - (g >> 3), then g' << 1 and s' = min(s + 1, 31)
+                 where g' < 2^14
+
+c and t are the cosine and sine of 5 degrees in Q2.14, rounded, and u' is
+not normalized again. A 9/8 start at s = 0 and a 7/8 start at s = 31 keep
+their shift where the mantissa is halved or doubled.
+
+The starts are taken in groups, in an order that depends on whether the
+symbol opens a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - inside a slot
+     - at a symbol that opens a slot
+   * - 1
+     - before
+     - before
+   * - 2
+     - held
+     - scaled 9/8 and 7/8
+   * - 3
+     - turned +5 and -5
+     - turned +5 and -5
+   * - 4
+     - scaled 9/8 and 7/8
+     - corners
+   * - 5
+     - corners
+     - held
+
+A group is taken while the path of a narrow symbol (see Throughput), with K
+the number of starts in it and in the groups before it, stays at most 4,000
+cycles. The first group that does not fit ends the list, and no later group
+is tried. A held group without a held start counts no start. Steps of level
+occur between slots, so a slot's first symbol tries the scaled starts early
+and the mean of the slot that it follows last.
+
+Each start in turn is loaded, with its F and Fd formed (the factor before
+is loaded already), and pass 1 runs from it over the ranking blocks. These
+are the first R = min(B', 2) used blocks, in subcarrier order, of the
+highest modulation order among the symbol's used blocks (256QAM, 64QAM,
+16QAM, QPSK, reference, highest first), where B' is the number of used
+blocks of that order and B, the number of used blocks of every order, is at
+least B'. QPSK and reference blocks give every start within 45 degrees the
+same X, so such blocks ahead of the 256QAM ones would hide the difference
+between the starts. The ranking pass gives the start's fit. The first start
+is the best so far, and a later start replaces it only where its fit is
+below 3/4 of the best's, so an exact tie keeps the earlier start. Loading a
+start leaves the slot gain as it is.
+
+The fit of a pass is the 16-bit EVM code (see Slot-end reduction) of
+``e^2 = (W Q - |P - Q|^2) / |P|^2``, the mean squared error of the pass's
+own decisions after one complex factor. A distance summed over the decisions
+cannot rank starts that lie more than about half the outer points' margin
+from the symbol's factor. A right decision's distance grows with the
+start's offset (3 degrees moves a 15A axis value by 247, against the 256QAM
+step A = 314), while a wrong decision's stays near A / 2, so a start 3
+degrees off with every decision right sums about the same as one 10 degrees
+or 12% off with many wrong. The fit first removes the common factor that
+best maps the decisions to the bins, so it does not grow with the start's
+offset while the start's decisions are right, and every wrong decision
+raises it.
+
+``W Q - |P - Q|^2`` cancels the start's own offset (a start 1/8 off with every
+decision right loses about 9 of its bits), so W, Q and P - Q are taken to
+24 significant bits, and P to 15::
+
+    fit(P, Q, W):
+        if Q = 0 or P = (0, 0): return 0xFBFF
+        (wm, we) = top24(W), (qm, qe) = top24(Q)
+        n1 = wm qm, e1 = we + qe                (n1 < 2^48)
+        a  = P.re - Q, b = P.im                 (39 bits signed)
+        if a = b = 0:
+            n2 = 0
+        else:
+            k  = bitlen(max(|a|, |b|)) - 24
+            am = a >> k, bm = b >> k (or << -k if k < 0)
+            n2 = am^2 + bm^2, e2 = 2 k           (n2 < 2^49)
+        if n2 = 0:       N = n1, eN = e1
+        elif e1 >= e2:   N = n1 - (n2 >> (e1 - e2)), eN = e1
+        else:            N = (n1 >> (e2 - e1)) - n2, eN = e2
+        if N <= 0: return 0x0000
+        kp = bitlen(max(|P.re|, |P.im|)) - 15
+        pm = P >> kp (or P << -kp if kp < 0), each component
+        Dn = pm.re^2 + pm.im^2, eD = 2 kp        (Dn < 2^31)
+        x  = bitlen(N) + eN - bitlen(Dn) - eD
+        q  = floor(Nm 2^16 / Dm)                 (Nm, Dm: top 16 bits of N, Dn)
+        if q >= 2^16: m11 = q >> 6, x' = x
+        else:         m11 = q >> 5, x' = x - 1
+        e = x' + 48
+        if e <= 0: return 0x0000
+        if e >= 63: return 0xFBFF
+        return e 2^10 + m11 - 1024
+    top24(v) = (v >> h, h) with h = bitlen(v) - 24 (v << -h if h < 0),
+               and (0, 0) for v = 0
+
+The last lines are ratio16 of N 2^eN over Dn 2^eD, which depends only on
+their top 16 bits and bit lengths. A shift right by 64 or more of a
+nonnegative term gives 0, and W = 0 gives the fit 0x0000. A fit a is below
+3/4 of a fit b where 4 value(a) < 3 value(b), decided exactly on the codes.
+With Ma = 1024 + (a & 1023) and Ea = a >> 10, and the same for b, the code
+0 is below b exactly where b is not 0, and any other code a is below where
+4 Ma 2^Ea < 3 Mb 2^Eb. A fit is above another where its code is greater.
+
+The best start is loaded again, with its F and Fd, and pass 1 runs from it
+over every used block. This pass is the start of the two rounds, and the
+back-end keeps its factor, P, Q and fit as the kept start. The first round
+solves its sums by the table above, and the second round's pass 1 decides
+with the factor that the first round solved. A middle symbol has a few
+dozen trusted decisions, enough for the first round to find a step of the
+symbol before, so it runs the two rounds from the factor before, whose
+first pass gives the kept start.
+
+The first round takes even a single trusted decision in a symbol that opens
+a slot, where a step of level between slots shows, and pulls a start that
+is a step away within the outer points' margins. The second round refines
+from right decisions.
 
 Inside a slot the first round takes the trusted sums only where Qt is at
-least 2^21, about 21 times A^2 for the 256QAM step A = 314, or the power of
+least 2^21, about 21 times A^2 for the 256QAM step, or the power of
 one 16QAM or QPSK point. At 1% EVM the noise along each axis is about 0.092 A,
 which is 6.5% of the magnitude of the smallest 256QAM point. A lone inner
 point would therefore find a right start 2^-4 off in about half the symbols
 where it is the only trusted decision, and the round would move the factor by noise far enough for the second round
 to fit wrong outer decisions. With Qt of 2^21 the trusted sums carry about 2%
 of noise at 1% EVM, well inside the outer points' margins. A start that is
-off by a step inside the slot is then left to the choice of starts and to
-the second round.
+off by a step inside the slot is then left to the start search and to the
+second round.
 
-The pass that gives the first round its sums is the start of the two
-rounds, and the back-end keeps its factor, P, Q and D. Two checks against
-it keep a symbol with few trusted decisions from taking its factor from
-the noise on one or two points, or from keeping a factor that its own wrong
-decisions fit:
+**First-round check.** Where the first round takes the trusted sums by the
+third row of the table and the fit of the second round's pass is above the
+kept start's fit, the trusted decisions have moved the factor by noise. The
+symbol's factor is then solved from the kept start's own P and Q, composed
+with the kept start, in place of the second round's solve, and where that
+solve loads nothing the kept start is loaded back as the factor, with its
+F, Fa and Fd. Otherwise the second round solves its own sums. A correction
+that finds a real step fits better and stands. At 2% EVM one lone inner
+256QAM point is several percent off by noise alone, which the check
+catches where the gate on Qt cannot.
 
-* **First-round check.** Where the first round takes the trusted sums by
-  the third row of the table, the second round's pass 1 sums D as well. If that D exceeds the start's, the
-  trusted decisions have moved the factor by noise, and the symbol's factor
-  is instead solved from the start's own P and Q, composed with the start.
-  A correction that finds a real step decides closer and stands. At 2%
-  EVM one lone inner 256QAM point is several percent off by noise alone,
-  which the check catches where the gate on Qt cannot.
-* **Retry of the start.** A narrow symbol that opens a slot, uses four
-  blocks or fewer and whose start has fewer than 16 trusted decisions, the
-  least that the solve trusts alone, also runs pass 1 from the start with
-  its gain scaled by 7/8 and by 9/8 (g - g/8 or g + g/8, truncated, then
-  doubled with s + 1 if below 2^14, or halved with s - 1 if 2^15 or more).
-  The 7/8 start replaces the start where its D is smaller. The 9/8 start is
-  taken with its own sums where its D is smaller still. Otherwise the first
-  round solves the kept start's P and Q, with no trusted sums. A scaled
-  start that decides closer has found a step of level, so the held sums
-  clear as they do where the trusted sums find one. On one block about 16%
-  of the symbols that a step of 12% puts too high have no point inside the
-  trust bounds, and a few more have trusted points that the step and a turn
-  together decide wrongly. Both starts that the slot before gives are then
-  12% off, and the rounds alone fit that start. A start of 7/8 or 9/8 lies
-  within 2% of a step of 1 dB either way, where every decision is right.
-  The retry is kept to slot-opening symbols, where steps of level occur,
-  since inside a slot a step of phase also leaves few trusted points and D
-  then ranks a scaled start wrongly.
-
-Where either check solves the kept start's own P and Q and that solve loads
-nothing, the start is loaded back as the factor, with its F, Fa and Fd. A
-narrow symbol that opens a slot with every block at code 0 retries its
-start, no scaled start decides closer because D stays zero, and its zero
-sums load nothing, so the factor after it is the start. Its slot gain is
-that start's gain, and the factor joins the mean sums.
+A symbol with every block at code 0 (B = 0) reads no block in any pass.
+Every fit is then 0xFBFF, the factor before stays the best, its sums are
+zero and no solve loads, so the factor after the symbol is the factor
+before. Where such a symbol opens a slot, its slot gain is that factor's
+gain, and the factor joins the mean sums.
 
 Each back-end keeps the mean sums of two slots, the current one and the one
 held. After the last solve of each symbol, the factor
@@ -533,21 +625,68 @@ Sg += g at the shift sm of the first symbol added to them (g >> 1 where
 s = sm + 1, g << 1 where s = sm - 1). A symbol whose shift differs from sm by
 more than one, or a sixteenth symbol, is not added. When a symbol opens a
 slot and the current sums hold at least one symbol, they become the held sums
-and the current sums clear. The held sums also clear where the first round
-of a symbol that opens a slot takes the trusted sums by the third row of the
-table. Su is 20 bits signed and Sg 20 bits unsigned. The
-held solve is the solve below with P = (Su.re, -Su.im) and Q = Sg of the held
-sums, or of the current sums while none is held, composed with u' =
-(16384, 0), g' = 16384 and s' = sm, so that ``u = Su / |Su|`` and
-``g 2^-s = Sg 2^(14 - sm) / |Su|``, the mean phase and gain. It loads the factor as any
-solve does, forms Fd, and leaves the slot gain as it is. An enable or
-``rst_n`` clears both sums, and so does the solve that measures the factor,
-so that a factor found from a ``GAIN_INIT`` far off is never held.
+and the current sums clear. At a symbol that opens a slot the held sums also
+clear where the first round takes the trusted sums by the third row of the
+table, or where a scaled start or a corner is the best start, because either
+has found a step of level. Su is 20 bits signed and Sg 20 bits unsigned. An
+enable or ``rst_n`` clears both sums, and so does the solve that measures
+the factor, so that a factor found from a ``GAIN_INIT`` far off is never
+held.
+
+The mean of a set of sums is the solve below with P = (Su.re, -Su.im) and
+Q = Sg, composed with u' = (16384, 0), g' = 16384 and s' = sm, so that
+``u = Su / |Su|`` and ``g 2^-s = Sg 2^(14 - sm) / |Su|``, the mean phase and
+gain. While a symbol is loaded and transformed, the solver is otherwise
+idle, and the back-end solves the mean of the held sums and the mean of the
+current sums into two mean registers, each holding (u, g, s) and a flag set
+where its solve loads. These mean solves leave the factor, F, Fa, Fd and the
+slot gain as they are. They take turns on the solver with the formation of
+Fd from a Cm loaded at a release within the same load and FFT, and all of
+them end before pass 1 can begin. The two turned phasors of the factor
+before are formed in the same time. The held start is:
+
+* the mean of the held sums, inside a slot while the held sums hold a
+  symbol, and at a symbol that opens a slot while the current sums hold
+  none (such a symbol keeps the held sums);
+* the mean of the current sums, at a symbol that opens a slot while the
+  current sums hold a symbol (they become the held sums at that symbol),
+  and inside a slot while the held sums hold none.
+
+A held start is present only where its sums hold a symbol and its mean
+register's flag is set.
+
+Each back-end keeps these registers for the start search, with widths that
+are an estimate until synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits (estimate)
+   * - W accumulator
+     - 42
+   * - holding set of a ranking pass's P, Q and W, for its fit
+     - 152
+   * - factor of the start waiting to be loaded
+     - 52
+   * - best start's factor and fit
+     - 68
+   * - kept start's fit
+     - 16
+   * - two mean registers, each (u, g, s) with its flag
+     - 106
+   * - two turned phasors of the factor before
+     - 64
+
+Pass 1 also has two squarers for Ye - X, and the fit has its own unit with a
+multiplier and a ratio16 division.
 
 **Solve.** The solve turns P and Q into a correction of the factor that it
 is composed with, (u', g', s'): the factor before (the one that decided the
-pass), or the unit factor of the table above or of the held solve. The factor
-is loaded only if the Q and P that it takes are not zero::
+pass), the kept start in the first-round check, or the unit factor of the
+table above or of a mean solve. The factor is loaded only if the Q and P
+that it takes are not zero, and a mean solve writes its mean register and
+flag in place of the factor::
 
     k  = bitlen(max(|P.re|, |P.im|)) - 15
     p  = P >> k (or P << -k if k < 0), each component
@@ -577,11 +716,11 @@ p, r and the radicand of the square root, so the solve takes 122 cycles, and
 one more cycle ahead of it chooses the sums. The divisions read ``|r.re|``
 and ``|r.im|`` from their own 16-bit registers,
 loaded when r is formed, and q from Q, which holds through the solve because
-it changes only at the start of a pass, in a pass 1 and ahead of the held
+it changes only at the start of a pass, in a pass 1 and ahead of a mean
 solve. The slot gain (gs, ss) is set to the factor's (g, s) after each solve
 of a pass 1 of the first symbol of a slot, and after each such solve that
-loads a factor until one has loaded in the slot. The held solve leaves it as
-it is. The slot gain is therefore the gain of the slot's first symbol that
+loads a factor until one has loaded in the slot. The mean solves and the
+loads of starts leave it as it is. The slot gain is therefore the gain of the slot's first symbol that
 carried data: as its last pass 1 found it where that symbol opens the slot,
 and as its first solve that loaded found it otherwise.
 
@@ -660,10 +799,14 @@ each subcarrier::
         t  = k + bitlen(Sxx) - bitlen(M) - 1
         E.re = sat(scale(zr r, t), 16)
         E.im = sat(scale(-zi r, t), 16)
+        if Sxx < 2^25 and the equalizer-valid flag is set:
+            E.re = (E.re + Eb.re + 1) >> 1
+            E.im = (E.im + Eb.im + 1) >> 1
     elif the equalizer-valid flag is set:
-        E = the subcarrier's equalizer of the slot before
+        E = Eb
     else:
         E = (4096, 0)
+    Eb = the subcarrier's equalizer of the slot before
     scale(v, t) = v << t for t >= 0, rnd(v, -t) for t < 0
 
 The first case is 2^10 Sxx conj(Szx) / M = 2^12 / C, the inverse of the
@@ -675,6 +818,16 @@ reference point (16,773,632) passes it, while up to 42 inner 256QAM points
 with less in the slot keeps its earlier equalizer, so an unused resource
 block, a slot without data on it or a few inner points do not reset or
 disturb it.
+
+An equalizer computed from Sxx below 2^25, which is at most the power of two
+reference points (one gives 16,773,632 and two give 33,547,264), is blended
+with the subcarrier's equalizer of the slot before while the
+equalizer-valid flag is set. Such an equalizer carries the noise of one or
+two points, a few percent at 2% EVM and beyond the outer 256QAM points'
+margin, and the blend averages that noise over the slots. The blend also
+halves, slot by slot, a change of the channel on a subcarrier that sees only
+references, so a step of more than about 13% there leaves the first data on
+it outside the outer points' 6.7% margin.
 
 The subcarriers whose equalizer is computed (the first case) also add up,
 for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot::
@@ -706,8 +859,10 @@ and sd is s lowered by as many::
     Fd   = (sat(w.re >> e, 16), sat(w.im >> e, 16))
     sd   = s - e
 
-Fd is formed after each solve and again when Cm is loaded at the release
-(the passes and the held solve wait for it), and each pass decides on
+Fd is formed after each solve but the mean solves, at each load of a
+start, and again when Cm is loaded at the release (the passes wait for it,
+and the mean solves take turns with it on the solver), and each pass
+decides on
 apply(apply(Y, Fd, sd), E(j), 12) with the Fd formed last. Until the first
 formation after an enable or ``rst_n`` Fd is F and sd is s, as Cm = (4096, 0)
 gives. The slot gain, Za and the sums use F and Y, and the
@@ -838,7 +993,9 @@ when e is below 34.
 
 For each subcarrier it also computes the equalizer E(j) (see Equalizer), reads
 the pair's word 300 + j / 2 of the window's sums 0 and writes the pair back,
-in cycles between its sums reads of that window. At the end of the slot it
+in cycles between its sums reads of that window. The word read gives the
+equalizer of the slot before, so the blend adds an adder and a shift to
+each component and no cycle. At the end of the slot it
 computes each window's Cm with one more division and two more equalizer
 products.
 
@@ -931,51 +1088,118 @@ cycles of a 548-sample symbol at 15.36 Msps.
      - 3,912
 
 Pass 1 skips the blocks of code 0, and so does pass 2 except in a symbol
-that opens a slot. A narrow symbol runs up to four passes 1 on at most 120
-subcarriers, the held solve, the taking back of the factor before and two
-solves, and stays inside the budget on any range:
+that opens a slot. A narrow symbol of B used blocks with K starts, ranked
+on R blocks, takes at most the cycles below. The RTL must meet every line.
 
 .. list-table::
    :header-rows: 1
 
-   * - window path, one narrow symbol of ten used resource blocks
+   * - window path, one narrow symbol
      - cycles
-   * - load and FFT, as above
+   * - load and FFT, with both mean solves and the two turned phasors
      - 2,688
-   * - pass 1 from the factor before, for D, with pipeline
-     - 144
-   * - held solve: loading of the mean sums, solve and formation of Fd
+   * - ranking passes (pass 1 on R blocks), with pipeline
+     - K (12 R + 24)
+   * - loads of the starts after the first (F and Fd)
+     - (K - 1) 24
+   * - fit of the last ranking pass
+     - 40
+   * - load of the best start and pass 1 over every used block
+     - 24 + 12 B + 24
+   * - first choice of sums, solve and formation of Fd
      - 130
-   * - pass 1 from the held factor, with pipeline
-     - 144
-   * - taking back the factor before (its F, Fa and Fd) and pass 1 from it
-     - 160
-   * - two choices of sums, solves and formations of Fd
-     - 260
-   * - pass 1 of the second round, with pipeline
-     - 144
-   * - pass 2 over the 120 subcarriers of its blocks, with pipeline
-     - 320
+   * - pass 1 of the second round
+     - 12 B + 24
+   * - fit of the second round's pass, for the first-round check
+     - 40
+   * - second choice of sums, solve and formation of Fd
+     - 130
+   * - pass 2 over B2 blocks (B2 = B, or ``rb_count`` where the symbol opens
+       a slot)
+     - 30 B2 + 20
    * - total
-     - 3,990
+     - 3,096 + 24 B + 30 B2 + K (12 R + 48)
+
+The fit of each ranking pass but the last is formed during the next start's
+load and pass, from the P, Q and W that the holding set keeps. The kept
+start's fit is formed during the second round's pass 1, and where the
+ranking blocks are every used block it equals the best start's ranking fit.
+The mean solves and the turned phasors are formed inside the load and FFT.
+The first-round check solves in place of the second round's solve and the
+kept start stays in registers, so the check adds only its fit. A solve of
+the kept start's sums that loads nothing takes the start back in place of the
+steps that it skips, and e and sd are found in the formation of Fd, so
+neither adds a cycle either.
+
+The path budget gives these numbers of starts, with the largest path in
+cycles, where a held start is present:
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - inside a slot
+     - opens a slot, ``rb_count`` = B
+     - opens a slot, ``rb_count`` = 10
+   * - 1
+     - 10 (3,750)
+     - 10 (3,750)
+     - 9 (3,960), without the held start
+   * - 2
+     - 10 (3,924)
+     - 10 (3,924)
+     - 5 (3,804)
+   * - 3
+     - 10 (3,978)
+     - 10 (3,978)
+     - 5 (3,828)
+   * - 4
+     - 6 (3,744)
+     - 9 (3,960)
+     - 5 (3,852)
+   * - 5
+     - 6 (3,798)
+     - 5 (3,726)
+     - 5 (3,876)
+   * - 6
+     - 6 (3,852)
+     - 5 (3,780)
+     - 5 (3,900)
+   * - 7
+     - 6 (3,906)
+     - 5 (3,834)
+     - 5 (3,924)
+   * - 8
+     - 6 (3,960)
+     - 5 (3,888)
+     - 5 (3,948)
+   * - 9
+     - 4 (3,870)
+     - 5 (3,942)
+     - 5 (3,972)
+   * - 10
+     - 4 (3,924)
+     - 5 (3,996)
+     - 5 (3,996)
+
+Without a held start a symbol inside a slot takes 9 starts for B = 0 to 4
+(3,960 cycles at B = 4) and 5 for B = 5 to 10. A symbol with every block at
+code 0 (B = 0) takes 10 starts, 3,576 cycles inside a slot and 3,876 where
+it opens a slot on ``rb_count`` 10. The largest path, 3,996 cycles for
+B = 10 opening a slot on ``rb_count`` 10 with K = 5, leaves no margin, so
+the bench must hold a symbol of that kind, and the measured path of every
+kind must stay within the total above.
 
 A symbol that opens a slot writes every subcarrier of the range in pass 2,
 770 cycles on 25 blocks. Two rounds from one start alone would then take
 2,688 + 2 x 144 + 2 x 130 + 770 = 4,006 cycles, so such a symbol is a middle
 one on a range of 11 to 16 blocks, and wide, with one pass 1 (3,912 cycles
 at most), on a range of more than 16.
-The first-round check solves in place of the second round's solve and the
-start is kept in registers, so neither adds a cycle. A solve of the start's
-sums that loads nothing takes the start back in place of the steps that it
-skips, and e and sd are found in the formation of Fd, so neither adds a
-cycle either. The retry adds two
-passes 1 of its blocks, each after a load of the scaled start and its Fd,
-12 B + 40 cycles for B blocks. A four-block symbol that opens a slot, whose
-pass 2 writes the up to ten blocks of the range, therefore takes at most
-2,688 + 4 x 72 + 16 + 390 + 320 + 2 x 88 = 3,878 cycles.
 A middle symbol of 16 blocks takes 2,688 + 2 x 216 + 2 x 130 + 500 = 3,880
-cycles, and where it opens a slot on 25 blocks it would take 4,150, so such
-a symbol is wide on a range of more than 16 blocks.
+cycles, and 3,920 with the fit of its second pass (its start's fit is
+formed during that pass). Where it opened a slot on 25 blocks it would take
+more than 4,150, so such a symbol is wide on a range of more than 16 blocks.
+Wide symbols take at most 3,912 cycles, as in the first table.
 
 .. list-table::
    :header-rows: 1
