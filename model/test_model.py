@@ -319,9 +319,10 @@ def test_slot_equalizers_keep_and_mean():
             model.Sums(2 ** 22, 0, 0, 2 ** 30, True), tilted]
     previous = [(1, 2), (3, 4), (5, 6), (7, 8), (9, 10)]
 
-    # the weak, unused and overrange subcarriers keep the word of the slot before
+    # the weak, unused and overrange subcarriers keep the word of the slot before, and the
+    # one of a single point's power takes the mean of (4096, 0) and the word before
     equalizers, cm = model.slot_equalizers(sums, previous, True)
-    assert equalizers == [(4096, 0), (3, 4), (5, 6), (7, 8), (-4364, -312)]
+    assert equalizers == [(2049, 1), (3, 4), (5, 6), (7, 8), (-4364, -312)]
     assert cm == model.mean_coefficient(2 ** 22 - 17500123, 1250077, 2 ** 24 + 75000011)
 
     # while the flag is clear they take the unit equalizer
@@ -1261,14 +1262,7 @@ def drifting_steps(degrees, seed):
     return lambda slot, number: cmath.exp(1j * math.radians(degrees * number + 3.0 * signs[number]))
 
 
-F19_REASON = ("Design review, row F19: a drift with steps on top leaves neither start within "
-              "the outer points' margin")
-
-
-@pytest.mark.parametrize("rb_count", [
-    pytest.param(1, marks=pytest.mark.xfail(strict=True, reason=F19_REASON)),
-    2,
-    pytest.param(8, marks=pytest.mark.xfail(strict=True, reason=F19_REASON))])
+@pytest.mark.parametrize("rb_count", [1, 2, 8])
 def test_narrow_drift_with_steps_reads_its_noise(rb_count):
     item = stepped_run(rb_count, seed=2, amplitude=drifting_steps(0.5, 2))
     assert slots_above_sent(item) == []
@@ -1305,8 +1299,6 @@ def turned_slots(seed):
     return turn
 
 
-@pytest.mark.xfail(strict=True, reason="Design review, row F21: at 1% of noise one block still "
-                   "reads high in a few slots")
 def test_one_block_phase_steps_at_one_percent():
     high = []
     for seed in range(4):
@@ -1314,8 +1306,6 @@ def test_one_block_phase_steps_at_one_percent():
     assert high == []
 
 
-@pytest.mark.xfail(strict=True, reason="Design review, row F22: a step of level between slots "
-                   "onto data with steps of phase can still lock one block for part of a slot")
 @pytest.mark.parametrize("db", [1.0, -1.0])
 def test_one_block_level_step_onto_data_with_phase_steps(db):
     high = []
@@ -1342,11 +1332,7 @@ def one_block_of_24(seed):
     return rows
 
 
-@pytest.mark.parametrize("seed", [
-    0, 3, 4, 12,
-    pytest.param(7, marks=pytest.mark.xfail(strict=True, reason="Design review, row F24: one "
-                                            "slot of this draw still reads 1.27 times the points "
-                                            "sent"))])
+@pytest.mark.parametrize("seed", [0, 3, 4, 7, 12])
 def test_one_block_of_24_at_two_percent_reads_its_noise(seed):
     # each draw read high before the first-round check, where a lone trusted point moved
     # the factor by noise
@@ -1355,9 +1341,9 @@ def test_one_block_of_24_at_two_percent_reads_its_noise(seed):
 
 
 @pytest.mark.parametrize("db, seed", [(1.0, 4), (1.0, 11), (-1.0, 4), (-1.0, 11)])
-def test_one_block_level_step_onto_data_retries_its_start(db, seed):
-    # at +1 dB both draws locked slot 2 before the retry, whose first symbol had no
-    # trusted decision
+def test_one_block_level_step_onto_data_finds_its_start(db, seed):
+    # at +1 dB both draws locked slot 2 while its first symbol, with no trusted decision,
+    # could start only from the factor before or the held one
     item = stepped_run(1, slots=5, seed=seed, amplitude=slot_level(db),
                        rows=data_after_training(1))
     assert slots_above_sent(item) == []
@@ -1379,9 +1365,9 @@ def test_scaled_gain_keeps_the_value(gain, shift):
 
 @pytest.mark.parametrize("up", [False, True])
 def test_low_gain_step_takes_renormalized_starts(generated, monkeypatch, up):
-    # the step up of level_step_low_gain_1rb scales a start whose 7/8 lies below 2^14, and its
-    # step down one whose 9/8 reaches 2^15. Moving the shift of such a scaled start the wrong
-    # way must change the records, so that the case shows that shift at the ports
+    # at the step up of level_step_low_gain_1rb the scaled 7/8 start lies below 2^14, and at
+    # its step down the scaled 9/8 start reaches 2^15. Moving the shift of such a scaled start
+    # the wrong way must change the records, so that the case shows that shift at the ports
     _, built = generated
     item = built["level_step_low_gain_1rb"]
     scaled_gain = model.scaled_gain
@@ -1487,8 +1473,8 @@ def test_decision_factor_follows_f_cm_near_top_of_gain():
 
 @pytest.mark.parametrize("rb_count", [5, 6, 7])
 def test_empty_slot_opening_symbol_keeps_its_start(rb_count):
-    # a symbol of code 0 alone opens slot 2 and retries its start, and neither scaled start
-    # adds to D, so the kept start's sums are zero and its solve loads nothing
+    # a symbol of code 0 alone opens slot 2, every start fits alike on no subcarrier so the
+    # factor before is kept, and the sums of both rounds are zero and load nothing
     rng = np.random.default_rng(rb_count)
     carrier = make_cases.sent_carrier(first_sc=make_cases.STEP_FIRST_SC, rb_count=rb_count)
     rows = [[4] * rb_count] * 14
@@ -1509,15 +1495,209 @@ def test_empty_slot_opening_symbol_keeps_its_start(rb_count):
         assert empty["slot_gain"] == kept[1:]
 
 
-def test_first_round_check_keeps_start_where_its_solve_loads_nothing():
+def test_first_round_check_never_takes_a_start_whose_sums_load_nothing():
     # the reference opposite its point and the outer point cancel in P, while the trusted
-    # references alone turn the factor over, which decides both references farther
+    # references alone turn the factor over. The start's fit is the top code, which no
+    # second round exceeds, so the second round solves its own sums
     backend = measured_backend((16384, 0), 16384, 14)
     subcarriers = [model.Subcarrier(0, model.REFERENCE, (2896, 2896)),
                    model.Subcarrier(1, model.REFERENCE, (2896, 2896)),
                    model.Subcarrier(2, 4)]
     bins = [(2896, 2896), (-5722, -5722), (2896, 2896)]
-    assert backend.measure(bins, subcarriers)["sums"][:2] == (0, 0)
-    _, loaded = backend.two_rounds(bins, subcarriers, False, False)
-    assert backend.solves[0]["loaded"] and not loaded
-    assert (backend.u, backend.gain, backend.shift) == ((16384, 0), 16384, 14)
+    start = backend.measure(bins, subcarriers)
+    assert start["sums"][:2] == (0, 0)
+    assert model.fit_code(start["sums"], start["error"]) == model.TOP_CODE
+    second, loaded = backend.two_rounds(bins, subcarriers, False)
+    assert backend.solves[0]["loaded"] and loaded
+    assert backend.u[0] < 0
+    assert model.solve(*second["sums"], backend.u, backend.gain, backend.shift) is not None
+
+
+# start search
+
+def test_fit_code_hand_worked():
+    # e2 = (500 3200 - (200^2 + 400^2)) / (3000^2 + 400^2) = 1,400,000 / 9,160,000, whose
+    # operands all take 15 bits exactly: 0.1528 = 1.2227 2^-3, code (45 << 10) + 228
+    assert model.fit_code((3000, 400, 3200), 500) == 46308
+    # W 1,000,003 keeps 31,250 2^5, so W Q = 10^11 and N = 10^11 - 1.25 10^8 over
+    # |P|^2 = 8.125 10^9 gives 12.292 = 1.5365 2^3, code (51 << 10) + 549
+    assert model.fit_code((90000, 5000, 100000), 1000003) == 52773
+
+
+def test_fit_code_special_values():
+    assert model.fit_code((0, 0, 3200), 500) == model.TOP_CODE
+    assert model.fit_code((3000, 400, 0), 0) == model.TOP_CODE
+    assert model.fit_code((0, 0, 0), 0) == model.TOP_CODE
+    # decisions that one factor fits exactly
+    assert model.fit_code((3200, 0, 3200), 0) == 0
+    assert model.fit_code((1600, 1600, 3200), 1600) == 0
+    # W Q = 1,100 below |P - Q|^2 = 10,000 after the truncation of W
+    assert model.fit_code((1000, 0, 1100), 1) == 0
+    assert model.fit_code((1000, 0, 1100), 0) == 0
+
+
+def test_fit_code_follows_the_exact_fit():
+    # W, Q, P - Q and P keep 15 bits, so N can lose up to about 2^-12 of the larger of its
+    # two terms, and the code truncates its mantissa to 10 bits
+    rng = random.Random(46)
+    for _ in range(500):
+        q = rng.randrange(1, 1 << 34)
+        p_re = rng.randrange(q // 2, 2 * q)
+        p_im = rng.randrange(-q // 4, q // 4)
+        error = rng.randrange(1 << rng.randrange(1, 42))
+        power = p_re ** 2 + p_im ** 2
+        offset = (p_re - q) ** 2 + p_im ** 2
+        exact = Fraction(error * q - offset, power)
+        allowed = Fraction(max(error * q, offset), power) / 2 ** 11 + abs(exact) / 2 ** 8
+        assert abs(model.code_value(model.fit_code((p_re, p_im, q), error)) - max(exact, 0)) <= allowed
+
+
+FIT_PAIRS = [
+    # code 0 has value 0
+    (0, 0, False), (0, 1024, True), (0, model.TOP_CODE, True), (46308, 0, False),
+    # one exponent: 4 (1024 + 511) < 3 (1024 + 1023), and 4 (1024 + 512) is not
+    ((40 << 10) + 511, (40 << 10) + 1023, True),
+    ((40 << 10) + 512, (40 << 10) + 1023, False),
+    ((40 << 10) + 100, (40 << 10) + 100, False),
+    # best one exponent higher: 4 (1024 + 511) < 6 1024, and 4 (1024 + 512) ties
+    ((40 << 10) + 511, 41 << 10, True),
+    ((40 << 10) + 512, 41 << 10, False),
+    # one exponent lower than the best never, two or more higher always
+    (41 << 10, (40 << 10) + 1023, False),
+    ((40 << 10) + 1023, 42 << 10, True),
+    ((30 << 10) + 1023, 42 << 10, True),
+    (42 << 10, (40 << 10) + 1023, False),
+]
+
+
+@pytest.mark.parametrize("fit, best, below", FIT_PAIRS)
+def test_fit_below_three_quarters(fit, best, below):
+    assert model.fit_below(fit, best) is below
+    assert (4 * model.code_value(fit) < 3 * model.code_value(best)) is below
+
+
+def test_fit_below_matches_the_values():
+    rng = random.Random(3)
+    codes = [0, 1024, model.TOP_CODE] + [rng.randrange(1024, model.TOP_CODE - 2048)
+                                         for _ in range(300)]
+    for fit in codes:
+        for best in rng.sample(codes, 20) + [fit, min(fit + 1, model.TOP_CODE),
+                                             min(fit + 1024, model.TOP_CODE),
+                                             min(fit + 2048, model.TOP_CODE)]:
+            exact = 4 * model.code_value(fit) < 3 * model.code_value(best)
+            assert model.fit_below(fit, best) is exact
+
+
+@pytest.mark.parametrize("u, plus, minus", [
+    ((16384, 0), (16322, 1428), (16322, -1428)),
+    ((0, -16384), (1428, -16322), (-1428, -16322)),
+    ((11585, 11585), (10531, 12550), (12550, 10531)),
+    # floor of negative products
+    ((-11585, 3000), (-11803, 1978), (-11280, 3998)),
+])
+def test_turned_starts(u, plus, minus):
+    assert model.turned((u, 20000, 9), model.TURN_SIN) == (plus, 20000, 9)
+    assert model.turned((u, 20000, 9), -model.TURN_SIN) == (minus, 20000, 9)
+
+
+def test_start_groups_turn_before_scaling():
+    before = ((11585, 11585), 30000, 14)
+    held = ((16384, 0), 16384, 12)
+    inside = model.start_groups(before, held, False)
+    opening = model.start_groups(before, held, True)
+    names = [[name for name, _, _ in group] for group in inside]
+    assert names == [["before"], ["held"], ["turned+5", "turned-5"], ["scaled9/8", "scaled7/8"],
+                     ["turned+5 scaled9/8", "turned+5 scaled7/8", "turned-5 scaled9/8",
+                      "turned-5 scaled7/8"]]
+    assert [[name for name, _, _ in group] for group in opening] == [
+        names[0], names[3], names[2], names[4], names[1]]
+    starts = {name: (factor, scaled) for group in inside for name, factor, scaled in group}
+    assert starts["held"] == (held, False)
+    # 33,750 halves to 16,875 at shift 13, 26,250 needs no doubling
+    assert starts["scaled9/8"] == (((11585, 11585), 16875, 13), True)
+    assert starts["scaled7/8"] == (((11585, 11585), 26250, 14), True)
+    assert starts["turned-5 scaled7/8"] == (((12550, 10531), 26250, 14), True)
+    assert starts["turned+5 scaled9/8"] == (((10531, 12550), 16875, 13), True)
+    assert model.start_groups(before, None, False)[1] == []
+
+
+# start counts and largest paths (inside a slot, opening with rb_count B, opening with
+# rb_count 10) of the Specification's Throughput, with a held start
+START_TABLE = [
+    (1, (10, 3750), (10, 3750), (9, 3960)),
+    (2, (10, 3924), (10, 3924), (5, 3804)),
+    (3, (10, 3978), (10, 3978), (5, 3828)),
+    (4, (6, 3744), (9, 3960), (5, 3852)),
+    (5, (6, 3798), (5, 3726), (5, 3876)),
+    (6, (6, 3852), (5, 3780), (5, 3900)),
+    (7, (6, 3906), (5, 3834), (5, 3924)),
+    (8, (6, 3960), (5, 3888), (5, 3948)),
+    (9, (4, 3870), (5, 3942), (5, 3972)),
+    (10, (4, 3924), (5, 3996), (5, 3996)),
+]
+
+
+def test_start_counts_follow_the_path():
+    assert model.start_table() == START_TABLE
+    for used in range(1, 11):
+        assert model.narrow_path_cycles(used, used, 1) == 3096 + 54 * used + 12 * min(used, 2) + 48
+
+
+def test_start_counts_without_held_start():
+    rows = {used: (inside, own, widest) for used, inside, own, widest in model.start_table(False)}
+    # the held group leaves its place to the next group where that group fits
+    assert rows[1] == ((9, 3690), (9, 3690), (9, 3960))
+    assert rows[4][0] == (9, 3960)
+    assert rows[5][0] == (5, 3726)
+    assert rows[10] == ((5, 3996), (5, 3996), (5, 3996))
+
+
+def test_search_traces_keep_the_budget(generated):
+    _, built = generated
+    searched = 0
+    for item in built.values():
+        rb_count = item["config"].rb_count
+        for number, symbol in enumerate(item["engine"].symbols):
+            used = len({j // 12 for j, sc in enumerate(symbol["subcarriers"]) if sc.used})
+            written = rb_count if symbol["opens"] else used
+            for backend in item["engine"].backends:
+                search = backend.trace[number]["search"]
+                if search is None:
+                    continue
+                searched += 1
+                assert search["count"] == len(search["starts"]) == len(search["fits"])
+                assert search["chosen"] in search["starts"]
+                assert search["path_cycles"] == model.narrow_path_cycles(used, written,
+                                                                         search["count"])
+                assert search["path_cycles"] <= model.PATH_BUDGET
+                held = "held" in search["starts"]
+                groups = model.start_groups(model.UNIT_BASE, model.UNIT_BASE if held else None,
+                                            symbol["opens"])
+                cut = model.budget_cut(groups, used, written)
+                assert search["starts"] == [name for name, _, _ in cut]
+    assert searched > 1000
+
+
+def blend_entries():
+    # one reference point of power, the bound 2^25 and just below it, with E = (4075, 292),
+    # (4073, 292) and (4123, 299) from their own sums
+    one = model.Sums(zx_re=4193408, zx_im=-300000, zz=0, xx=16773632)
+    bound = model.Sums(zx_re=2 * 4193408 + 3584, zx_im=-600000 - 256, zz=0, xx=1 << 25)
+    below = model.Sums(zx_re=2 * 4193408 - 100000, zx_im=-600000, zz=0, xx=(1 << 25) - 1)
+    return [one, bound, below, model.Sums()]
+
+
+def test_equalizer_blend_of_lone_points():
+    entries = blend_entries()
+    previous = [(4000, -10), (4000, -10), (-3, -4), (4100, 7)]
+    equalizers, _ = model.slot_equalizers(entries, previous, True)
+    assert [model.equalizer(entry) for entry in entries[:3]] == [(4075, 292), (4073, 292),
+                                                                 (4123, 299)]
+    # (4075 + 4000 + 1) >> 1 rounds 4,037.5 up, and (299 - 4 + 1) >> 1 rounds 147.5 up
+    assert equalizers == [(4038, 141), (4073, 292), (2060, 148), (4100, 7)]
+
+
+def test_equalizer_blend_waits_for_valid_flag():
+    entries = blend_entries()
+    equalizers, _ = model.slot_equalizers(entries, [(4000, -10)] * 4, False)
+    assert equalizers == [(4075, 292), (4073, 292), (4123, 299), model.UNIT_EQUALIZER]

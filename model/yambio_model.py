@@ -42,6 +42,9 @@ EQUALIZER_SHIFT = 12
 # half a point of mean power, so one reference point passes
 EQUALIZER_MIN_XX = 1 << 23
 
+# below two reference points of power, a new equalizer is averaged with the one before
+EQUALIZER_BLEND_XX = 1 << 25
+
 
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
@@ -363,11 +366,6 @@ NARROW_BLOCKS = 10
 # least Qt with which the first of two rounds takes the trusted sums inside a slot
 FIRST_ROUND_QT = 1 << 21
 
-# a narrow symbol of up to four blocks that opens a slot with fewer trusted decisions
-# than the solve trusts alone also tries its start scaled by 7/8 and then by 9/8
-RETRY_BLOCKS = 4
-RETRY_TRUSTED = 16
-
 
 def scaled_gain(gain, shift, up):
     """g (1 + 1/8) or g (1 - 1/8), truncated and kept to 15 significant bits."""
@@ -382,6 +380,152 @@ def scaled_gain(gain, shift, up):
             gain <<= 1
             shift = min(shift + 1, 31)
     return gain, shift
+
+
+# fit of a pass
+
+def normalized16(value):
+    """(m, e) with value about m 2^e and m of 15 significant bits, (0, 0) for zero."""
+    if value == 0:
+        return 0, 0
+    e = value.bit_length() - 15
+    return (value >> e if e >= 0 else value << -e), e
+
+
+def fit_code(sums, error):
+    """16-bit code of (W Q - |P - Q|^2) / |P|^2, the error of a pass's own decisions after
+    one complex factor, 0xFBFF where the pass has no P or Q."""
+    p_re, p_im, q = sums
+    if q == 0 or (p_re == 0 and p_im == 0):
+        return TOP_CODE
+    w_m, w_e = normalized16(error)
+    q_m, q_e = normalized16(q)
+    a_m, b_m, k = normalized(p_re - q, p_im)
+    p_m_re, p_m_im, k_p = normalized(p_re, p_im)
+
+    first, first_e = w_m * q_m, w_e + q_e
+    second, second_e = a_m * a_m + b_m * b_m, 2 * k
+    low = min(first_e, second_e)
+    numerator = (first << (first_e - low)) - (second << (second_e - low))
+    if numerator <= 0:
+        return 0
+
+    # numerator 2^low over denominator 2^(2 kp), brought to one exponent
+    denominator = p_m_re * p_m_re + p_m_im * p_m_im
+    shift = low - 2 * k_p
+    if shift >= 0:
+        return ratio16(numerator << shift, denominator)
+    return ratio16(numerator, denominator << -shift)
+
+
+def fit_below(fit, best):
+    """Whether the value of code fit is below 3/4 of the value of code best."""
+    if fit == 0:
+        return best != 0
+    if best == 0:
+        return False
+    left = 4 * (1024 + (fit & 0x3FF))
+    right = 3 * (1024 + (best & 0x3FF))
+    exponent = (fit >> 10) - (best >> 10)
+    if exponent >= 0:
+        return left << exponent < right
+    return left < right << -exponent
+
+
+# starts of a narrow symbol
+
+# cos and sin of 5 degrees in Q2.14
+TURN_COS = 16322
+TURN_SIN = 1428
+
+
+def turned(factor, sine):
+    (u_re, u_im), gain, shift = factor
+    u = ((u_re * TURN_COS - u_im * sine) >> 14, (u_re * sine + u_im * TURN_COS) >> 14)
+    return u, gain, shift
+
+
+def scaled(factor, up):
+    u, gain, shift = factor
+    return (u,) + scaled_gain(gain, shift, up)
+
+
+def start_groups(before, held, opens):
+    """Priority groups of (name, factor, scaled) from the factor before and the held start."""
+    turns = (("+5", TURN_SIN), ("-5", -TURN_SIN))
+    scales = (("9/8", True), ("7/8", False))
+    groups = {
+        "before": [("before", before, False)],
+        "held": [] if held is None else [("held", held, False)],
+        "turned": [(f"turned{angle}", turned(before, sine), False) for angle, sine in turns],
+        "scaled": [(f"scaled{ratio}", scaled(before, up), True) for ratio, up in scales],
+        "corners": [(f"turned{angle} scaled{ratio}", scaled(turned(before, sine), up), True)
+                    for angle, sine in turns for ratio, up in scales],
+    }
+    order = (("before", "scaled", "turned", "corners", "held") if opens
+             else ("before", "held", "turned", "scaled", "corners"))
+    return [groups[name] for name in order]
+
+
+# window path of a narrow symbol in clk cycles, figures at most (Throughput)
+PATH_BUDGET = 4000
+LOAD_AND_FFT_CYCLES = 2688
+PASS1_BLOCK_CYCLES = 12
+PASS1_PIPELINE_CYCLES = 24
+START_LOAD_CYCLES = 24
+FIT_CYCLES = 40
+SOLVE_CYCLES = 130
+PASS2_BLOCK_CYCLES = 30
+PASS2_PIPELINE_CYCLES = 20
+
+# ranking passes run over the first used blocks of a narrow symbol
+RANKING_BLOCKS = 2
+
+
+def narrow_path_cycles(used, written, starts):
+    """Path of a narrow symbol of `used` blocks whose pass 2 runs over `written` blocks,
+    with `starts` ranked, the best start's pass over every used block run again."""
+    ranked = min(used, RANKING_BLOCKS)
+    pass1 = PASS1_BLOCK_CYCLES * used + PASS1_PIPELINE_CYCLES
+    ranking = PASS1_BLOCK_CYCLES * ranked + PASS1_PIPELINE_CYCLES
+    return (LOAD_AND_FFT_CYCLES
+            + starts * ranking + (starts - 1) * START_LOAD_CYCLES + FIT_CYCLES
+            + START_LOAD_CYCLES + pass1 + SOLVE_CYCLES
+            + pass1 + FIT_CYCLES + SOLVE_CYCLES
+            + PASS2_BLOCK_CYCLES * written + PASS2_PIPELINE_CYCLES)
+
+
+def budget_cut(groups, used, written):
+    """The groups' starts, taken in order while the path stays within the budget."""
+    starts = []
+    for group in groups:
+        if narrow_path_cycles(used, written, len(starts) + len(group)) > PATH_BUDGET:
+            break
+        starts += group
+    return starts
+
+
+def start_table(held=True, range_blocks=NARROW_BLOCKS):
+    """(B, (K, cycles) inside a slot, opening with rb_count B, opening with rb_count
+    range_blocks) for B of 1 to 10, from the path and the priority groups."""
+    rows = []
+    for used in range(1, NARROW_BLOCKS + 1):
+        row = [used]
+        for opens, written in ((False, used), (True, used), (True, range_blocks)):
+            groups = start_groups(UNIT_BASE, UNIT_BASE if held else None, opens)
+            count = len(budget_cut(groups, used, written))
+            row.append((count, narrow_path_cycles(used, written, count)))
+        rows.append(tuple(row))
+    return rows
+
+
+def print_start_table():
+    for held in (True, False):
+        print("held start present" if held else "no held start")
+        print(" B  inside        opens, rb_count B  opens, rb_count 10")
+        for used, inside, own, widest in start_table(held):
+            cells = [f"{count:2d} ({cycles:,})" for count, cycles in (inside, own, widest)]
+            print(f"{used:2d}  {cells[0]:12s}  {cells[1]:17s}  {cells[2]}")
 
 
 @dataclass
@@ -474,19 +618,20 @@ class WindowBackend:
         self.decision_factor, self.decision_shift = self.formed_decision_factor()
 
     def used_blocks(self, subcarriers):
-        return len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
+        return sorted({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
 
     def rounds(self, subcarriers, opens):
-        """Rounds of pass 1: two from the closer of two starts, two from the factor before, or one."""
+        """Rounds of pass 1: two from the best of the searched starts, two from the factor
+        before, or one."""
         used = len({j // 12 for j, sc in enumerate(subcarriers) if sc.used})
         if self.narrow(subcarriers, opens):
             return "narrow"
         if used <= 16 and (self.config.rb_count <= 16 or not opens):
-            return "medium"
+            return "middle"
         return "wide"
 
     def narrow(self, subcarriers, opens):
-        """Whether the symbol takes two starts and two rounds of pass 1."""
+        """Whether the symbol searches its start and runs two rounds of pass 1."""
         used = {j // 12 for j, sc in enumerate(subcarriers) if sc.used}
         if len(used) > NARROW_BLOCKS:
             return False
@@ -512,42 +657,13 @@ class WindowBackend:
         self.decision_factor, self.decision_shift = self.formed_decision_factor()
         return solution is not None
 
-    def start_distance(self, bins, subcarriers):
-        """Sum of |Ye.re - X.re| + |Ye.im - X.im| over the used subcarriers."""
-        total = 0
-        for j, sc in enumerate(subcarriers):
-            if not sc.used:
-                continue
-            y_slice = apply(bins[sc.bin], self.decision_factor, self.decision_shift)
-            y_equalized = apply(y_slice, self.equalizer(j), EQUALIZER_SHIFT)
-            x = decide(y_equalized, sc)
-            total += abs(y_equalized[0] - x[0]) + abs(y_equalized[1] - x[1])
-        return total
-
-    def choose_start(self, bins, subcarriers, opens):
-        """Keep the factor before or load the held one, whichever decides closer."""
-        if opens and self.current_mean.count:
-            self.previous_mean = self.current_mean
-            self.current_mean = FactorMean()
-        mean = self.previous_mean if self.previous_mean.count else self.current_mean
-        if self.unmeasured or not mean.count:
-            return
-        distance_before = self.start_distance(bins, subcarriers)
-        before = (self.u, self.gain, self.shift, self.decision_factor, self.decision_shift)
-        loaded = self.solve_into_factor((mean.u_re, -mean.u_im, mean.gain),
-                                        UNIT_BASE[:2] + (mean.shift,), False, opens)
-        if not loaded:
-            return
-        if self.start_distance(bins, subcarriers) >= distance_before:
-            self.u, self.gain, self.shift, self.decision_factor, self.decision_shift = before
-
     def measure(self, bins, subcarriers):
-        """One pass 1 from the current factor: its sums, trusted sums, D and decisions."""
+        """One pass 1 from the current factor: its sums, trusted sums, W and decisions."""
         slicing = self.decision_factor
         unmeasured = self.unmeasured
         p_re = p_im = q = 0
         trusted_re = trusted_im = trusted_q = trusted_count = 0
-        distance = 0
+        error = 0
         decisions = []
         equalized = []
         for j, sc in enumerate(subcarriers):
@@ -563,7 +679,7 @@ class WindowBackend:
             x = decide(y_equalized, sc)
             decisions.append((j, x))
             equalized.append((j, y_equalized))
-            distance += abs(y_equalized[0] - x[0]) + abs(y_equalized[1] - x[1])
+            error += (y_equalized[0] - x[0]) ** 2 + (y_equalized[1] - x[1]) ** 2
             cross_re = y_equalized[0] * x[0] + y_equalized[1] * x[1]
             cross_im = y_equalized[1] * x[0] - y_equalized[0] * x[1]
             power = x[0] * x[0] + x[1] * x[1]
@@ -577,9 +693,9 @@ class WindowBackend:
                 trusted_q += power
                 trusted_count += 1
         assert -(1 << 37) <= p_re < (1 << 37) and -(1 << 37) <= p_im < (1 << 37)
-        assert q < (1 << 34) and trusted_q < (1 << 34) and distance < (1 << 25)
+        assert q < (1 << 34) and trusted_q < (1 << 34) and error < (1 << 42)
         return {"sums": (p_re, p_im, q), "trusted": (trusted_re, trusted_im, trusted_q),
-                "count": trusted_count, "distance": distance,
+                "count": trusted_count, "error": error,
                 "decisions": decisions, "equalized": equalized}
 
     def round_solve(self, measured, opens, first_of_two):
@@ -623,19 +739,62 @@ class WindowBackend:
         self.solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
         return loaded, first_trusted
 
-    def scaled_start(self, start, up):
-        """Load the start with its gain scaled by 9/8 or 7/8, and form Fd."""
-        self.u = start[0]
-        self.gain, self.shift = scaled_gain(start[1], start[2], up)
+    def load(self, factor):
+        self.u, self.gain, self.shift = factor
         self.decision_factor, self.decision_shift = self.formed_decision_factor()
 
-    def two_rounds(self, bins, subcarriers, opens, retry):
-        """Two rounds of pass 1 from the current start, with the checks against that start.
+    def roll_means(self, opens):
+        if opens and self.current_mean.count:
+            self.previous_mean = self.current_mean
+            self.current_mean = FactorMean()
 
-        A narrow symbol that opens a slot with fewer than 16 trusted decisions also measures
-        its start scaled by 7/8 and by 9/8 and keeps the one that decides closest. Where the
-        first round takes the trusted sums and its factor decides farther than the start,
-        the symbol's factor is solved from the start's own P and Q instead.
+    def held_start(self):
+        """The held solve's factor, or None where no mean sums hold a symbol or it loads nothing."""
+        mean = self.previous_mean if self.previous_mean.count else self.current_mean
+        if not mean.count:
+            return None
+        return solve(mean.u_re, -mean.u_im, mean.gain, *UNIT_BASE[:2], mean.shift)
+
+    def search(self, bins, subcarriers, opens):
+        """Rank the starts of a narrow symbol by the fit of their passes on its first blocks,
+        then run two rounds from the best."""
+        self.roll_means(opens)
+        if self.unmeasured:
+            return self.two_rounds(bins, subcarriers, opens)
+
+        blocks = self.used_blocks(subcarriers)
+        written = self.config.rb_count if opens else len(blocks)
+        before = (self.u, self.gain, self.shift)
+        starts = budget_cut(start_groups(before, self.held_start(), opens), len(blocks), written)
+
+        ranked_blocks = set(blocks[:RANKING_BLOCKS])
+        ranked = [sc if j // 12 in ranked_blocks else Subcarrier(sc.bin, 0)
+                  for j, sc in enumerate(subcarriers)]
+        fits = []
+        best = None
+        for index, (_, factor, _) in enumerate(starts):
+            self.load(factor)
+            measured = self.measure(bins, ranked)
+            fits.append(fit_code(measured["sums"], measured["error"]))
+            if best is None or fit_below(fits[-1], fits[best]):
+                best = index
+        name, factor, scaled_start = starts[best]
+
+        # a scaled start found a step of level, as the trusted sums do
+        if opens and scaled_start:
+            self.previous_mean = FactorMean()
+        self.search_trace = {"starts": [start[0] for start in starts], "fits": fits,
+                             "count": len(starts), "chosen": name,
+                             "path_cycles": narrow_path_cycles(len(blocks), written, len(starts))}
+        self.load(factor)
+        return self.two_rounds(bins, subcarriers, opens)
+
+    def two_rounds(self, bins, subcarriers, opens):
+        """Two rounds of pass 1 from the loaded start, with the first-round check against it.
+
+        Where the first round takes the trusted sums by the third row and the second round's
+        pass fits worse than the start's, the symbol's factor is solved from the start's own
+        P and Q instead.
         """
         measured = self.measure(bins, subcarriers)
         if self.unmeasured:
@@ -644,42 +803,15 @@ class WindowBackend:
             loaded, _ = self.round_solve(measured, opens, False)
             return measured, loaded
         start = (self.u, self.gain, self.shift)
-        start_sums = measured["sums"]
-        start_distance = measured["distance"]
-        if retry and measured["count"] < RETRY_TRUSTED:
-            # the start scaled by 7/8 replaces it where it decides closer, and the start
-            # scaled by 9/8 is taken with its own sums where it decides closer than both.
-            # otherwise the first round solves the P and Q of the closer of the other two.
-            # a scaled start that decides closer is a step, as the trusted sums find one
-            scaled = start
-            for up in (False, True):
-                self.scaled_start(scaled, up)
-                candidate = self.measure(bins, subcarriers)
-                if candidate["distance"] < start_distance:
-                    self.previous_mean = FactorMean()
-                if up and candidate["distance"] < start_distance:
-                    measured = candidate
-                    start = (self.u, self.gain, self.shift)
-                    start_sums = candidate["sums"]
-                    start_distance = candidate["distance"]
-                    break
-                if candidate["distance"] < start_distance:
-                    start = (self.u, self.gain, self.shift)
-                    start_sums = candidate["sums"]
-                    start_distance = candidate["distance"]
-            else:
-                self.u, self.gain, self.shift = start
-                self.decision_factor, self.decision_shift = self.formed_decision_factor()
-                measured = dict(measured, sums=start_sums, trusted=(0, 0, 0), count=0,
-                                distance=start_distance)
+        start_fit = fit_code(measured["sums"], measured["error"])
         loaded, first_trusted = self.round_solve(measured, opens, True)
-        measured = self.measure(bins, subcarriers)
-        if first_trusted and measured["distance"] > start_distance:
-            loaded = self.solve_into_factor(start_sums, start, True, opens, kept=start)
+        second = self.measure(bins, subcarriers)
+        if first_trusted and fit_code(second["sums"], second["error"]) > start_fit:
+            loaded = self.solve_into_factor(measured["sums"], start, True, opens, kept=start)
             self.solves.append({"loaded": loaded, "gain": self.gain, "shift": self.shift})
         else:
-            loaded, _ = self.round_solve(measured, opens, False)
-        return measured, loaded
+            loaded, _ = self.round_solve(second, opens, False)
+        return second, loaded
 
     def symbol(self, bins, subcarriers, opens, saturated):
         if opens:
@@ -687,21 +819,20 @@ class WindowBackend:
             self.slot_saturated = False
         self.slot_saturated |= saturated
 
-        # pass 1 once, twice from the better start for a narrow symbol, or twice from the
-        # factor before for a middle one
+        # pass 1 once, twice from the best searched start for a narrow symbol, or twice from
+        # the factor before for a middle one
         self.solves = []
+        self.search_trace = None
         kind = self.rounds(subcarriers, opens)
         if kind == "narrow":
-            self.choose_start(bins, subcarriers, opens)
-        elif opens and self.current_mean.count:
-            self.previous_mean = self.current_mean
-            self.current_mean = FactorMean()
-        if kind == "wide":
+            measured, loaded = self.search(bins, subcarriers, opens)
+        elif kind == "middle":
+            self.roll_means(opens)
+            measured, loaded = self.two_rounds(bins, subcarriers, opens)
+        else:
+            self.roll_means(opens)
             measured = self.measure(bins, subcarriers)
             loaded, _ = self.round_solve(measured, opens, False)
-        else:
-            retry = kind == "narrow" and opens and self.used_blocks(subcarriers) <= RETRY_BLOCKS
-            measured, loaded = self.two_rounds(bins, subcarriers, opens, retry)
         decisions, equalized = measured["decisions"], measured["equalized"]
         self.current_mean.add(self.u, self.gain, self.shift)
 
@@ -736,7 +867,7 @@ class WindowBackend:
         self.trace.append({"loaded": loaded, "solves": self.solves, "u": self.u, "gain": self.gain,
                            "shift": self.shift, "slot_gain": self.slot_gain,
                            "decision_factor": self.decision_factor,
-                           "decision_shift": self.decision_shift,
+                           "decision_shift": self.decision_shift, "search": self.search_trace,
                            "pass1": decisions, "pass2": steps,
                            "equalized": (equalized, equalized_2)})
 
@@ -828,7 +959,10 @@ def slot_equalizers(sums, previous, valid):
     total_zx_re = total_zx_im = total_xx = 0
     for entry, old in zip(sums, previous):
         if computes_equalizer(entry):
-            equalizers.append(equalizer(entry))
+            new = equalizer(entry)
+            if valid and entry.xx < EQUALIZER_BLEND_XX:
+                new = ((new[0] + old[0] + 1) >> 1, (new[1] + old[1] + 1) >> 1)
+            equalizers.append(new)
             total_zx_re += entry.zx_re
             total_zx_im += entry.zx_im
             total_xx += entry.xx
@@ -1019,3 +1153,7 @@ def expected_stream(records):
         for index, word in enumerate(record.words):
             stream.append((index == len(record.words) - 1, word))
     return stream
+
+
+if __name__ == "__main__":
+    print_start_table()
