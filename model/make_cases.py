@@ -1509,8 +1509,8 @@ counts the trace and slot codes of both windows after the training record.
 level needs, and three slots, of which slot 1 is sent 1 dB above slots 0
 and 2. The gain mantissa that slots 0 and 2 need, {low_mantissa:,}, lies below
 8/7 of 2^14 ({low_limit}), so 7/8 of it lies below 2^14. At the step up, the
-start that the retry scales by 7/8 (Specification, Back-end, Narrow symbols)
-is therefore doubled and takes the next shift. After the step the level
+start scaled by 7/8 (Specification, Back-end, Narrow symbols) is therefore
+doubled and takes the next shift. After the step the level
 needs a mantissa of {low_after:,} at that shift, and 9/8 of it, {low_upper:,}, reaches
 2^15, so at the step down the start scaled by 9/8 is halved and takes the
 shift before.
@@ -1590,8 +1590,10 @@ turns on one block with about 1% of noise. ``drawn_block_24_a`` to ``_c``
 have references on all 24 blocks in symbol 0 and 256QAM on one block in
 symbols 1 to 13, drawn for each slot, with the other blocks unused. These
 twelve were chosen from runs of consecutive seeds as draws that the model
-reads outside the bounds, and they form the open run of the testbench,
-which the sign-off's bench leaves out.
+read outside the bounds while a narrow symbol chose between two starts by
+the distance of its decisions, and they form the open run of the testbench,
+which the sign-off's bench leaves out. With the start search by the fit,
+the model reads them as the table below gives.
 ``level_steps_1rb`` to ``level_steps_4rb_b`` send seven symbols of each
 slot, the reference symbol among them, {clip_step}% above the level and
 seven {clip_step}% below, in a drawn order, with 0.5% of noise. The channels
@@ -1621,11 +1623,11 @@ the RTL, which is bit-exact with the model in these cases, reads the same.
 ``blank_opening_6rb`` is held to ``expected.hex`` alone. Slots 0, 1 and 3
 carry references in symbol 0 and 256QAM in symbols 1 to 13 on all six
 blocks, and symbol 0 of slot 2 has every block unused. That symbol opens a
-slot, is narrow and has no trusted decision, so it retries its start (Specification,
-Back-end, Narrow symbols). No subcarrier adds to D, so no scaled start wins,
-and the first round solves the kept start's P and Q, which are zero and load
-nothing. The factor is then the kept start, which becomes the slot gain of
-slot 2 and the start of its symbol 1.
+slot and is narrow, so it ranks its starts (Specification, Back-end, Narrow
+symbols). Its ranking passes decide no subcarrier, every start has the top
+fit code, and the factor before stays the best start. Both rounds then solve
+zero sums, which load nothing. The factor is then that start, which becomes
+the slot gain of slot 2 and the start of its symbol 1.
 """
 
 
