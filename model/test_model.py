@@ -945,10 +945,14 @@ def test_inverted_factor_meets_threshold_when_clamped(monkeypatch):
     assert step["decision_factor"] == (-32762, 0)
     assert step["shift"] == 11
 
-    # (237, 237) slices 0.7 short of the threshold that -32,768 meets, and symbol 1 at level 5
+    # (237, 237) slices 0.7 short of the threshold that -32,768 meets. Symbol 1 ranks its
+    # starts on the 64QAM block alone, where the corner turned +5 scaled 9/8 fits its zero
+    # bins best, and decides bin 128 at levels 5 and 7
     assert dict(step["equalized"][1])[128] == (-3791, -3791)
     assert model.apply((237, 237), (-32768, 0), 11) == (-3792, -3792)
-    assert next(x for j, _, x in trace[2]["pass2"] if j == 128) == (-3160, -3160)
+    assert trace[2]["search"]["ranked"] == [make_cases.INVERTED_DATA_RB]
+    assert trace[2]["search"]["chosen"] == "turned+5 scaled9/8"
+    assert next(x for j, _, x in trace[2]["pass2"] if j == 128) == (-3160, -4424)
 
     # the low end of the clamp moved up by 8, as in the RTL's Z_MIN with bit 3 inverted
     formed = model.WindowBackend.formed_decision_factor
@@ -1493,6 +1497,10 @@ def test_empty_slot_opening_symbol_keeps_its_start(rb_count):
         assert len(empty["solves"]) == 2 and not any(s["loaded"] for s in empty["solves"])
         assert (empty["u"], empty["gain"], empty["shift"]) == kept
         assert empty["slot_gain"] == kept[1:]
+        search = empty["search"]
+        assert search["ranked"] == [] and search["count"] == 10
+        assert search["fits"] == [model.TOP_CODE] * 10 and search["chosen"] == "before"
+        assert search["path_cycles"] == 3576 + 30 * rb_count
 
 
 def test_first_round_check_never_takes_a_start_whose_sums_load_nothing():
@@ -1516,12 +1524,35 @@ def test_first_round_check_never_takes_a_start_whose_sums_load_nothing():
 # start search
 
 def test_fit_code_hand_worked():
-    # e2 = (500 3200 - (200^2 + 400^2)) / (3000^2 + 400^2) = 1,400,000 / 9,160,000, whose
-    # operands all take 15 bits exactly: 0.1528 = 1.2227 2^-3, code (45 << 10) + 228
+    # worked by hand again for W, Q and P - Q at 24 bits and P at 15.
+    # e2 = (500 3200 - (200^2 + 400^2)) / (3000^2 + 400^2) = 1,400,000 / 9,160,000 with no
+    # bit lost, aligned at e1 = -27 over e2 = -30. top16 gives 43,750 and 35,781, the
+    # quotient 80,131 takes m11 = 1,252 at x = 21 - 24 = -3, code (45 << 10) + 228
     assert model.fit_code((3000, 400, 3200), 500) == 46308
-    # W 1,000,003 keeps 31,250 2^5, so W Q = 10^11 and N = 10^11 - 1.25 10^8 over
-    # |P|^2 = 8.125 10^9 gives 12.292 = 1.5365 2^3, code (51 << 10) + 549
+    # W 1,000,003 is kept whole, so N = 100,000,300,000 - 125,000,000 = 99,875,300,000
+    # (37 bits) over |P|^2 = 8,125,000,000 (33 bits, from pm = (22,500, 1,250) 2^2).
+    # top16 47,624 and 61,988 give 50,350, so m11 = 1,573 at x = 3, code (51 << 10) + 549
     assert model.fit_code((90000, 5000, 100000), 1000003) == 52773
+    # W 50,000,003 (26 bits) keeps 12,500,000 2^2. first = 12,500,000 (100,000 2^7) at
+    # e1 = -5, second = 1.25 10^8 2^20 at e2 = -20 shifts by 15 exactly, so
+    # N = 159,996 10^9 (48 bits) 2^-5. top16 37,251 over 61,988 gives 39,383, so
+    # m11 = 1,230 at x = 48 - 5 - (29 + 4) - 1 = 9, code (57 << 10) + 206 (615.0)
+    assert model.fit_code((90000, 5000, 100000), 50000003) == 58574
+
+
+def test_fit_code_aligns_to_the_larger_exponent():
+    # worked by hand again for the alignment to the larger exponent.
+    # a = b = 0 leaves N = W Q: 500 3200 / 3200^2 = 5/32, code (45 << 10) + 256
+    assert model.fit_code((3200, 0, 3200), 500) == 46336
+    # W = 2^24 - 1 (e1 = 1 with Q = 2 W) and a = 2^24 (am = 2^23, e2 = 2): first >> 1 floors
+    # 2^47 - 2^24 + 1/2, so N = 2^46 - 2^24 at eN = 2. pm = 24,575 at kp = 11 gives
+    # Dn = 603,930,625 (30 bits), top16 65,535 over 36,860 gives 116,519, m11 = 1,820 at
+    # x = 48 - 52 = -4, code (44 << 10) + 796 (0.11108 against 0.11111 exact)
+    assert model.fit_code((50331646, 0, 33554430), 16777215) == 45852
+    # W = 2^41 and Q = 2^33 give first = 2^46 at e1 = 28, and a = 1 gives second = 2^46 at
+    # e2 = -46: a shift by 74 gives 0, so N = 2^74 over Dn = 2^28 2^38, value 256, code
+    # (56 << 10)
+    assert model.fit_code((2 ** 33 + 1, 0, 2 ** 33), 2 ** 41) == 56 << 10
 
 
 def test_fit_code_special_values():
@@ -1531,14 +1562,16 @@ def test_fit_code_special_values():
     # decisions that one factor fits exactly
     assert model.fit_code((3200, 0, 3200), 0) == 0
     assert model.fit_code((1600, 1600, 3200), 1600) == 0
-    # W Q = 1,100 below |P - Q|^2 = 10,000 after the truncation of W
+    # W Q = 1,100 below |P - Q|^2 = 10,000
     assert model.fit_code((1000, 0, 1100), 1) == 0
     assert model.fit_code((1000, 0, 1100), 0) == 0
+    # W = 0 gives first = 0 at e1 = 10, and the second term at e2 = -46 shifts to 0
+    assert model.fit_code((2 ** 33 + 1, 0, 2 ** 33), 0) == 0
 
 
 def test_fit_code_follows_the_exact_fit():
-    # W, Q, P - Q and P keep 15 bits, so N can lose up to about 2^-12 of the larger of its
-    # two terms, and the code truncates its mantissa to 10 bits
+    # W, Q and P - Q keep 24 bits, so N can lose about 2^-21 of the larger of its two
+    # terms. P at 15 bits and the 10-bit mantissa of the code add under 2^-9 of the value
     rng = random.Random(46)
     for _ in range(500):
         q = rng.randrange(1, 1 << 34)
@@ -1548,8 +1581,41 @@ def test_fit_code_follows_the_exact_fit():
         power = p_re ** 2 + p_im ** 2
         offset = (p_re - q) ** 2 + p_im ** 2
         exact = Fraction(error * q - offset, power)
-        allowed = Fraction(max(error * q, offset), power) / 2 ** 11 + abs(exact) / 2 ** 8
+        allowed = Fraction(max(error * q, offset), power) / 2 ** 20 + abs(exact) / 2 ** 9
         assert abs(model.code_value(model.fit_code((p_re, p_im, q), error)) - max(exact, 0)) <= allowed
+
+
+def realistic_pass(rng):
+    """P, Q and W of one pass of 1 to 10 blocks of one order, from a start up to 1/8 off in
+    level and 6 degrees in phase, at 0.5% to 20% of noise."""
+    code = rng.choice((1, 2, 3, 4))
+    levels, step = model.MODULATIONS[code]
+    factor = rng.uniform(7 / 8, 9 / 8) * cmath.exp(1j * math.radians(rng.uniform(-6, 6)))
+    noise = rng.uniform(0.005, 0.2) * model.REFERENCE_STEP
+    p_re = p_im = q = error = 0
+    for _ in range(12 * rng.randrange(1, 11)):
+        sent = complex(*(step * (2 * rng.randrange(levels) - levels + 1) for _ in range(2)))
+        y = sent * factor + noise * complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        y = (round(y.real), round(y.imag))
+        x = model.decide(y, model.Subcarrier(0, code))
+        p_re += y[0] * x[0] + y[1] * x[1]
+        p_im += y[1] * x[0] - y[0] * x[1]
+        q += x[0] * x[0] + x[1] * x[1]
+        error += (y[0] - x[0]) ** 2 + (y[1] - x[1]) ** 2
+    return (p_re, p_im, q), error
+
+
+def test_fit_code_of_realistic_passes_within_its_resolution():
+    # a start 1/8 off with every decision right cancels up to 9 bits of W Q, which the
+    # 24-bit operands keep. With 15-bit ones these passes read up to 3.1% off
+    rng = random.Random(46)
+    for _ in range(1500):
+        sums, error = realistic_pass(rng)
+        p_re, p_im, q = sums
+        exact = Fraction(error * q - (p_re - q) ** 2 - p_im ** 2, p_re ** 2 + p_im ** 2)
+        assert exact > 0
+        fit = model.code_value(model.fit_code(sums, error))
+        assert abs(fit - exact) <= exact / 2 ** 9
 
 
 FIT_PAIRS = [
@@ -1621,9 +1687,22 @@ def test_start_groups_turn_before_scaling():
     assert model.start_groups(before, None, False)[1] == []
 
 
+def test_scaled_starts_hold_the_shift_at_its_ends():
+    # 32,767 + 4,095 halves to 18,431 with the shift held at 0, and 16,384 - 2,048 doubles
+    # to 28,672 with the shift held at 31
+    top = dict((name, factor) for group in model.start_groups(((16384, 0), 32767, 0), None, True)
+               for name, factor, _ in group)
+    bottom = dict((name, factor) for group in model.start_groups(((16384, 0), 16384, 31), None,
+                                                                 True)
+                  for name, factor, _ in group)
+    assert top["scaled9/8"] == ((16384, 0), 18431, 0)
+    assert bottom["scaled7/8"] == ((16384, 0), 28672, 31)
+
+
 # start counts and largest paths (inside a slot, opening with rb_count B, opening with
 # rb_count 10) of the Specification's Throughput, with a held start
 START_TABLE = [
+    (0, (10, 3576), (10, 3576), (10, 3876)),
     (1, (10, 3750), (10, 3750), (9, 3960)),
     (2, (10, 3924), (10, 3924), (5, 3804)),
     (3, (10, 3978), (10, 3978), (5, 3828)),
@@ -1639,17 +1718,30 @@ START_TABLE = [
 
 def test_start_counts_follow_the_path():
     assert model.start_table() == START_TABLE
-    for used in range(1, 11):
-        assert model.narrow_path_cycles(used, used, 1) == 3096 + 54 * used + 12 * min(used, 2) + 48
+    for used in range(11):
+        for ranked in range(min(used, 2) + 1):
+            assert (model.narrow_path_cycles(used, used, 3, ranked)
+                    == 3096 + 54 * used + 3 * (12 * ranked + 48))
 
 
 def test_start_counts_without_held_start():
     rows = {used: (inside, own, widest) for used, inside, own, widest in model.start_table(False)}
     # the held group leaves its place to the next group where that group fits
+    assert [rows[used][0][0] for used in range(11)] == [9] * 5 + [5] * 6
+    assert rows[0] == ((9, 3528), (9, 3528), (9, 3828))
     assert rows[1] == ((9, 3690), (9, 3690), (9, 3960))
     assert rows[4][0] == (9, 3960)
     assert rows[5][0] == (5, 3726)
     assert rows[10] == ((5, 3996), (5, 3996), (5, 3996))
+
+
+def test_one_ranking_block_leaves_room_for_more_starts():
+    # four blocks inside a slot rank six starts on two blocks (3,744), and all ten on one
+    # block of the highest order: 3,312 + 10 (12 + 48) = 3,912
+    groups = model.start_groups(model.UNIT_BASE, model.UNIT_BASE, False)
+    assert len(model.budget_cut(groups, 4, 4, 2)) == 6
+    assert len(model.budget_cut(groups, 4, 4, 1)) == 10
+    assert model.narrow_path_cycles(4, 4, 10, 1) == 3912
 
 
 def test_search_traces_keep_the_budget(generated):
@@ -1667,13 +1759,16 @@ def test_search_traces_keep_the_budget(generated):
                 searched += 1
                 assert search["count"] == len(search["starts"]) == len(search["fits"])
                 assert search["chosen"] in search["starts"]
+                ranked = model.ranking_blocks(symbol["subcarriers"])
+                assert search["ranked"] == ranked
                 assert search["path_cycles"] == model.narrow_path_cycles(used, written,
-                                                                         search["count"])
+                                                                         search["count"],
+                                                                         len(ranked))
                 assert search["path_cycles"] <= model.PATH_BUDGET
                 held = "held" in search["starts"]
                 groups = model.start_groups(model.UNIT_BASE, model.UNIT_BASE if held else None,
                                             symbol["opens"])
-                cut = model.budget_cut(groups, used, written)
+                cut = model.budget_cut(groups, used, written, len(ranked))
                 assert search["starts"] == [name for name, _, _ in cut]
     assert searched > 1000
 
@@ -1701,3 +1796,99 @@ def test_equalizer_blend_waits_for_valid_flag():
     entries = blend_entries()
     equalizers, _ = model.slot_equalizers(entries, [(4000, -10)] * 4, False)
     assert equalizers == [(4075, 292), (4073, 292), (4123, 299), model.UNIT_EQUALIZER]
+
+
+@pytest.mark.parametrize("codes, ranked", [
+    ([1, 1, 4, 4], [2, 3]), ([5, 1, 4, 1, 4, 4], [2, 4]), ([4, 2, 3, 3], [0]),
+    ([0, 5, 0, 5], [1, 3]), ([0, 0], [])])
+def test_ranking_blocks_of_the_highest_order(codes, ranked):
+    subcarriers = [model.Subcarrier(j, codes[j // 12], (2896, 2896)) for j in range(12 * len(codes))]
+    assert model.ranking_blocks(subcarriers) == ranked
+
+
+@pytest.mark.parametrize("lower", [1, model.REFERENCE])
+def test_ranking_passes_over_low_order_blocks_to_256qam(lower):
+    # a level step of 1/8 reaches two blocks of QPSK (or references) ahead of two of
+    # 256QAM. Every start decides the first two blocks alike and fits them alike, so a
+    # ranking on them keeps the factor before, which decides the 256QAM's outer points
+    # wrongly. On the 256QAM blocks a start scaled by 7/8 wins
+    rng = random.Random(lower)
+    codes = [lower, lower, 4, 4]
+    backend = model.WindowBackend(model.Config(rb_field=len(codes)))
+    backend.unmeasured = False
+    backend.release([model.UNIT_EQUALIZER] * 48, model.UNIT_EQUALIZER)
+    subcarriers = []
+    points = []
+    bins = []
+    for j in range(48):
+        code = codes[j // 12]
+        levels, step = model.MODULATIONS[code]
+        point = tuple(step * (2 * rng.randrange(levels) - levels + 1) for _ in range(2))
+        subcarriers.append(model.Subcarrier(j, code, point if code == model.REFERENCE else None))
+        points.append(point)
+        bins.append(tuple(round(1.125 * v + rng.gauss(0, 0.005 * 2896)) for v in point))
+
+    backend.symbol(bins, subcarriers, False, False)
+    search = backend.trace[-1]["search"]
+    assert search["ranked"] == [2, 3]
+    assert search["count"] == 9
+    assert search["chosen"].endswith("scaled7/8")
+    assert [x for _, x in backend.trace[-1]["pass1"]] == points
+
+
+# a channel step on a block that carries references alone, followed by the blend
+
+QUIET_RB = 9
+BLEND_STEP_SLOT = 2
+OUTER_MARGIN = 1 / 15
+
+
+def quiet_block_step_run(step, slots=7, seed=46):
+    """Nine blocks of 256QAM with references in symbol 0, and one block with a reference
+    in symbol 7 alone, whose channel falls by `step` from slot 2 on. The slot gain comes
+    from symbol 0, which the step leaves as it is."""
+    rng = np.random.default_rng(seed)
+    carrier = make_cases.nr_carrier(rb_count=QUIET_RB + 1, channel=1.0, level=1 / 16)
+    rows = [[5] * QUIET_RB + [0]] + [[4] * QUIET_RB + [0]] * 13
+    rows[7] = [4] * QUIET_RB + [5]
+    plans = []
+    for slot in range(slots):
+        plans += make_cases.slot_plans(rows)
+        if slot >= BLEND_STEP_SLOT:
+            for plan in plans[-14:]:
+                plan.rb_gains = {QUIET_RB: 1 - step}
+    config = make_cases.nominal_config(carrier, (8, 32, 8, 40))
+    case = ofdm.make_case(carrier, plans, rng, preroll=64,
+                          preroll_plan=ofdm.SymbolPlan(codes=[1] * 25))
+    engine = model.Engine(config, width=WIDTH_UNDER_TEST)
+    return engine.run(case.samples, case.descriptors)
+
+
+def quiet_block_residuals(step):
+    """Worst |E h / E0 h0 - 1| on the quiet block of the equalizer in force in each slot from
+    the step on, E0 h0 the mean over the blocks of data."""
+    records = quiet_block_step_run(step)
+    quiet = range(12 * QUIET_RB, 12 * QUIET_RB + 12)
+    residuals = []
+    for record in records[BLEND_STEP_SLOT - 1:-1]:
+        worst = 0.0
+        for window in (record.window_a, record.window_b):
+            equalizers = [complex(*equalizer) for equalizer in window.equalizers]
+            data = sum(equalizers[:12 * QUIET_RB]) / (12 * QUIET_RB)
+            worst = max(worst, max(abs(equalizers[j] * (1 - step) / data - 1) for j in quiet))
+        residuals.append(worst)
+    return residuals
+
+
+@pytest.mark.parametrize("step, slots", [(0.05, 0), (0.10, 1), (0.15, 2), (0.20, 2)])
+def test_blend_halves_a_step_on_a_block_of_references(step, slots):
+    # the slot of the step decides with the equalizer before it, and each slot end halves
+    # what is left, so a step needs the least n with step / 2^n within the outer points'
+    # margin of 1/15: none up to 6.7%, one slot up to 13.3% and two up to 26.7%
+    residuals = quiet_block_residuals(step)
+    assert abs(residuals[0] / step - 1) < 0.05
+    for earlier, later in zip(residuals, residuals[1:4]):
+        assert 0.45 < later / earlier < 0.55
+    needed = next(n for n, residual in enumerate(residuals) if residual <= OUTER_MARGIN)
+    assert needed == slots
+    assert needed == max(0, math.ceil(math.log2(step / OUTER_MARGIN)))

@@ -360,7 +360,7 @@ def solve(p_re, p_im, q, u, gain, shift):
 UNIT_BASE = ((16384, 0), 16384, 14)
 UNIT_FACTOR = (16384, 0)
 
-# a symbol of up to ten used resource blocks runs pass 1 twice, from the better of two starts
+# a symbol of up to ten used resource blocks searches its start and runs pass 1 twice
 NARROW_BLOCKS = 10
 
 # least Qt with which the first of two rounds takes the trusted sums inside a slot
@@ -384,11 +384,16 @@ def scaled_gain(gain, shift, up):
 
 # fit of a pass
 
-def normalized16(value):
-    """(m, e) with value about m 2^e and m of 15 significant bits, (0, 0) for zero."""
+# significant bits of W, Q and P - Q in the fit, and of P
+FIT_BITS = 24
+FIT_POWER_BITS = 15
+
+
+def normalized24(value):
+    """(m, e) with value about m 2^e and m of 24 significant bits, (0, 0) for zero."""
     if value == 0:
         return 0, 0
-    e = value.bit_length() - 15
+    e = value.bit_length() - FIT_BITS
     return (value >> e if e >= 0 else value << -e), e
 
 
@@ -398,24 +403,27 @@ def fit_code(sums, error):
     p_re, p_im, q = sums
     if q == 0 or (p_re == 0 and p_im == 0):
         return TOP_CODE
-    w_m, w_e = normalized16(error)
-    q_m, q_e = normalized16(q)
-    a_m, b_m, k = normalized(p_re - q, p_im)
-    p_m_re, p_m_im, k_p = normalized(p_re, p_im)
-
+    w_m, w_e = normalized24(error)
+    q_m, q_e = normalized24(q)
     first, first_e = w_m * q_m, w_e + q_e
-    second, second_e = a_m * a_m + b_m * b_m, 2 * k
-    low = min(first_e, second_e)
-    numerator = (first << (first_e - low)) - (second << (second_e - low))
+
+    # W Q less |P - Q|^2, at the larger of the two exponents
+    a, b = p_re - q, p_im
+    if a == 0 and b == 0:
+        numerator, numerator_e = first, first_e
+    else:
+        a_m, b_m, k = normalized(a, b, FIT_BITS)
+        second, second_e = a_m * a_m + b_m * b_m, 2 * k
+        if first_e >= second_e:
+            numerator, numerator_e = first - (second >> (first_e - second_e)), first_e
+        else:
+            numerator, numerator_e = (first >> (second_e - first_e)) - second, second_e
     if numerator <= 0:
         return 0
 
-    # numerator 2^low over denominator 2^(2 kp), brought to one exponent
+    p_m_re, p_m_im, k_p = normalized(p_re, p_im, FIT_POWER_BITS)
     denominator = p_m_re * p_m_re + p_m_im * p_m_im
-    shift = low - 2 * k_p
-    if shift >= 0:
-        return ratio16(numerator << shift, denominator)
-    return ratio16(numerator, denominator << -shift)
+    return ratio16(numerator, denominator, numerator_e - 2 * k_p)
 
 
 def fit_below(fit, best):
@@ -478,14 +486,28 @@ SOLVE_CYCLES = 130
 PASS2_BLOCK_CYCLES = 30
 PASS2_PIPELINE_CYCLES = 20
 
-# ranking passes run over the first used blocks of a narrow symbol
+# ranking passes run over the first used blocks of the symbol's highest order
 RANKING_BLOCKS = 2
 
+# descriptor codes from the highest modulation order down: 256QAM, 64QAM, 16QAM, QPSK and
+# the reference blocks last
+RANKING_ORDER = (4, 3, 2, 1, REFERENCE)
 
-def narrow_path_cycles(used, written, starts):
+
+def ranking_blocks(subcarriers):
+    """The first two used blocks, in subcarrier order, of the highest order among the used
+    blocks of a symbol."""
+    codes = {j // 12: sc.code for j, sc in enumerate(subcarriers) if sc.used}
+    if not codes:
+        return []
+    top = min(codes.values(), key=RANKING_ORDER.index)
+    return sorted(rb for rb, code in codes.items() if code == top)[:RANKING_BLOCKS]
+
+
+def narrow_path_cycles(used, written, starts, ranked):
     """Path of a narrow symbol of `used` blocks whose pass 2 runs over `written` blocks,
-    with `starts` ranked, the best start's pass over every used block run again."""
-    ranked = min(used, RANKING_BLOCKS)
+    with `starts` ranked on `ranked` blocks, the best start's pass over every used block
+    run again."""
     pass1 = PASS1_BLOCK_CYCLES * used + PASS1_PIPELINE_CYCLES
     ranking = PASS1_BLOCK_CYCLES * ranked + PASS1_PIPELINE_CYCLES
     return (LOAD_AND_FFT_CYCLES
@@ -495,11 +517,11 @@ def narrow_path_cycles(used, written, starts):
             + PASS2_BLOCK_CYCLES * written + PASS2_PIPELINE_CYCLES)
 
 
-def budget_cut(groups, used, written):
+def budget_cut(groups, used, written, ranked):
     """The groups' starts, taken in order while the path stays within the budget."""
     starts = []
     for group in groups:
-        if narrow_path_cycles(used, written, len(starts) + len(group)) > PATH_BUDGET:
+        if narrow_path_cycles(used, written, len(starts) + len(group), ranked) > PATH_BUDGET:
             break
         starts += group
     return starts
@@ -507,14 +529,16 @@ def budget_cut(groups, used, written):
 
 def start_table(held=True, range_blocks=NARROW_BLOCKS):
     """(B, (K, cycles) inside a slot, opening with rb_count B, opening with rb_count
-    range_blocks) for B of 1 to 10, from the path and the priority groups."""
+    range_blocks) for B of 0 to 10, from the path and the priority groups. The ranking runs
+    on two blocks, or on every block where B is below 2, which gives the largest path."""
     rows = []
-    for used in range(1, NARROW_BLOCKS + 1):
+    for used in range(NARROW_BLOCKS + 1):
+        ranked = min(used, RANKING_BLOCKS)
         row = [used]
         for opens, written in ((False, used), (True, used), (True, range_blocks)):
             groups = start_groups(UNIT_BASE, UNIT_BASE if held else None, opens)
-            count = len(budget_cut(groups, used, written))
-            row.append((count, narrow_path_cycles(used, written, count)))
+            count = len(budget_cut(groups, used, written, ranked))
+            row.append((count, narrow_path_cycles(used, written, count, ranked)))
         rows.append(tuple(row))
     return rows
 
@@ -756,7 +780,7 @@ class WindowBackend:
         return solve(mean.u_re, -mean.u_im, mean.gain, *UNIT_BASE[:2], mean.shift)
 
     def search(self, bins, subcarriers, opens):
-        """Rank the starts of a narrow symbol by the fit of their passes on its first blocks,
+        """Rank the starts of a narrow symbol by the fit of their passes on its ranking blocks,
         then run two rounds from the best."""
         self.roll_means(opens)
         if self.unmeasured:
@@ -764,10 +788,11 @@ class WindowBackend:
 
         blocks = self.used_blocks(subcarriers)
         written = self.config.rb_count if opens else len(blocks)
+        ranked_blocks = ranking_blocks(subcarriers)
         before = (self.u, self.gain, self.shift)
-        starts = budget_cut(start_groups(before, self.held_start(), opens), len(blocks), written)
+        starts = budget_cut(start_groups(before, self.held_start(), opens), len(blocks), written,
+                            len(ranked_blocks))
 
-        ranked_blocks = set(blocks[:RANKING_BLOCKS])
         ranked = [sc if j // 12 in ranked_blocks else Subcarrier(sc.bin, 0)
                   for j, sc in enumerate(subcarriers)]
         fits = []
@@ -784,8 +809,9 @@ class WindowBackend:
         if opens and scaled_start:
             self.previous_mean = FactorMean()
         self.search_trace = {"starts": [start[0] for start in starts], "fits": fits,
-                             "count": len(starts), "chosen": name,
-                             "path_cycles": narrow_path_cycles(len(blocks), written, len(starts))}
+                             "count": len(starts), "chosen": name, "ranked": ranked_blocks,
+                             "path_cycles": narrow_path_cycles(len(blocks), written, len(starts),
+                                                               len(ranked_blocks))}
         self.load(factor)
         return self.two_rounds(bins, subcarriers, opens)
 
@@ -874,7 +900,8 @@ class WindowBackend:
 
 # reduction
 
-def ratio16(numerator, denominator):
+def ratio16(numerator, denominator, exponent=0):
+    """Code of numerator 2^exponent / denominator."""
     if numerator == 0:
         return 0x0000
     if denominator == 0:
@@ -884,10 +911,10 @@ def ratio16(numerator, denominator):
     q = (top16(numerator) << 16) // top16(denominator)
     if q >= 1 << 16:
         m11 = q >> 6
-        x = n_bits - d_bits
+        x = n_bits - d_bits + exponent
     else:
         m11 = q >> 5
-        x = n_bits - d_bits - 1
+        x = n_bits - d_bits + exponent - 1
     e = x + 48
     if e <= 0:
         return 0x0000
@@ -922,8 +949,8 @@ def weighted_term(xx, code):
     return product << (e - 34) if e >= 34 else product >> (34 - e)
 
 
-def normalized(re, im):
-    k = max(abs(re), abs(im)).bit_length() - 15
+def normalized(re, im, bits=15):
+    k = max(abs(re), abs(im)).bit_length() - bits
     if k >= 0:
         return re >> k, im >> k, k
     return re << -k, im << -k, k
