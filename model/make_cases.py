@@ -418,7 +418,8 @@ INVERTED_REFERENCE_BLOCKS = (21, 22, 23)
 # for this F. The solve gives F = Fd = (-32762, 0) with a shift of 11, and pass 2 slices (237, 237)
 # to -3791.3 per axis, short of the threshold 3792 = 237 x 16. In symbol 1 the reference bins are
 # zero and bin 128 is beyond the trusted bound, so the trusted decisions find P = 0 and the factor
-# stays. Symbol 1 decides bin 128 at level 5, so its residual depends on the decision of symbol 0.
+# stays. Symbol 1 decides bin 128 at levels 5 and 7 from the start that fits its 64QAM block
+# best, so the residual of bin 128 depends on the decision of symbol 0.
 INVERTED_SYMBOLS = [
     {128: (237, 237), 256: (-6517, -6517)},
     {128: (198, 198)},
@@ -1335,8 +1336,10 @@ Q = {inverted_q} has {inverted_q_norm} in its top 15 bits. The solve gives F = {
 with a shift of {inverted_shift}, and Fd equals F because Cm = 1. Pass 2 then
 slices the 64QAM point on subcarrier 128 to {inverted_slice}, one below the
 threshold of 3792 that a factor of -32,768 would meet exactly, and decides it
-at level 5. Symbol 1 puts the subcarrier near the level-5 point and loads no
-factor, so its trace word and the slot code depend on that one decision.
+at level 5. Symbol 1 ranks its starts on the 64QAM block alone, where the
+start turned by +5 degrees and scaled by 9/8 fits its zero bins best, decides
+the subcarrier at levels 5 and 7 and loads no solve, so its trace word and the
+slot code depend on the one decision of symbol 0.
 
 Equalizer cases
 ---------------
