@@ -28,6 +28,7 @@ module descriptor_store (
   output logic [23:0] ref_b,
 
   output logic [24:0] used_blocks,
+  output logic [24:0] rank_blocks,
 
   output logic        busy
 );
@@ -230,6 +231,24 @@ module descriptor_store (
       used_blocks[r] = (5'(r) < cfg_rb_count) && (codes[r] >= 4'd1) && (codes[r] <= CODE_REFERENCE);
     end
   end
+
+  // used blocks of the highest order among them: 256QAM, 64QAM, 16QAM, QPSK,
+  // then reference
+  logic [24:0] order_blocks [1:5];
+
+  always_comb begin
+    for (int c = 1; c <= 5; c++) begin
+      for (int r = 0; r < RB_MAX; r++) begin
+        order_blocks[c][r] = used_blocks[r] && codes[r] == 4'(c);
+      end
+    end
+  end
+
+  assign rank_blocks = (order_blocks[4] != '0) ? order_blocks[4]
+                     : (order_blocks[3] != '0) ? order_blocks[3]
+                     : (order_blocks[2] != '0) ? order_blocks[2]
+                     : (order_blocks[1] != '0) ? order_blocks[1]
+                     : order_blocks[5];
 
   // read ports. The resource block is registered ahead of the multiplexers,
   // which gives the same outputs as registering them, because the store does
