@@ -13,7 +13,7 @@ module factor_solver (
   input  logic               saved_base,
   input  logic               unit_base,
   input  logic [4:0]         unit_shift,
-  input  logic               keep_slot_gain,
+  input  logic               side,
   input  logic               slot_first,
   input  logic signed [37:0] p_re,
   input  logic signed [37:0] p_im,
@@ -29,7 +29,12 @@ module factor_solver (
   output logic [4:0]         f_shift,
   output logic signed [15:0] fa_re,
   output logic signed [15:0] fa_im,
-  output logic [4:0]         fa_shift
+  output logic [4:0]         fa_shift,
+  output logic               side_loaded,
+  output logic signed [15:0] side_u_re,
+  output logic signed [15:0] side_u_im,
+  output logic [14:0]        side_gain,
+  output logic [4:0]         side_shift
 );
 
   typedef enum logic [3:0] {
@@ -79,6 +84,7 @@ module factor_solver (
   logic [5:0]         gain_length;
   logic signed [6:0]  gain_exponent;
   logic signed [7:0]  shift_total;
+  logic [4:0]         clamped_shift;
 
   // shared multiplier, two cycles from operands to product
   logic signed [16:0] product_a;
@@ -130,6 +136,7 @@ module factor_solver (
   // s = s' + k - j + 14 - n, clamped when the gain loads
   assign gain_exponent = 7'(gain_length) - 7'sd15;
   assign shift_total   = shift_raw + $signed({3'b000, base_shift}) - 8'(gain_exponent);
+  assign clamped_shift = (shift_total < 0) ? 5'd0 : (shift_total > 8'sd31) ? 5'd31 : 5'(shift_total);
 
   // the unit factor leaves a bin as it is, and a kept start is composed
   // with its own sums without being loaded first
@@ -159,6 +166,11 @@ module factor_solver (
       fa_re        <= 16'sh4000;
       fa_im        <= '0;
       fa_shift     <= 5'd14;
+      side_loaded  <= 1'b0;
+      side_u_re    <= '0;
+      side_u_im    <= '0;
+      side_gain    <= '0;
+      side_shift   <= '0;
     end else if (init) begin
       state        <= IDLE;
       step         <= '0;
@@ -179,6 +191,7 @@ module factor_solver (
       fa_re        <= 16'(init_gain);
       fa_im        <= '0;
       fa_shift     <= init_shift;
+      side_loaded  <= 1'b0;
     end else begin
       done         <= 1'b0;
       root_start   <= 1'b0;
@@ -198,9 +211,15 @@ module factor_solver (
           end
         end
 
+        // a side solve writes the side registers alone and leaves the
+        // factor, F, Fa and the slot gain as they are
         MAGNITUDE: begin
-          loaded <= 1'b0;
-          state  <= LENGTH;
+          if (side) begin
+            side_loaded <= 1'b0;
+          end else begin
+            loaded <= 1'b0;
+          end
+          state <= LENGTH;
         end
 
         // a kept start whose own sums load nothing is taken back, in place
@@ -212,7 +231,11 @@ module factor_solver (
             gain  <= load_gain;
             shift <= load_shift;
           end
-          state <= empty ? SLOT_GAIN : SCALE;
+          if (!empty) begin
+            state <= SCALE;
+          end else begin
+            state <= side ? FINISH : SLOT_GAIN;
+          end
         end
 
         SCALE: begin
@@ -243,11 +266,19 @@ module factor_solver (
             step <= step + 1'b1;
             unique case (step)
               4'd0: begin
-                u_re         <= negative_re ? -16'(quotient) : 16'(quotient);
+                if (side) begin
+                  side_u_re <= negative_re ? -16'(quotient) : 16'(quotient);
+                end else begin
+                  u_re <= negative_re ? -16'(quotient) : 16'(quotient);
+                end
                 divide_start <= 1'b1;
               end
               4'd1: begin
-                u_im         <= negative_im ? 16'(quotient) : -16'(quotient);
+                if (side) begin
+                  side_u_im <= negative_im ? 16'(quotient) : -16'(quotient);
+                end else begin
+                  u_im <= negative_im ? 16'(quotient) : -16'(quotient);
+                end
                 divide_start <= 1'b1;
               end
               default: begin
@@ -261,30 +292,27 @@ module factor_solver (
         // g = d g' kept to 15 bits
         GAIN: begin
           step <= step + 1'b1;
-          if (step == 4'd2) begin
+          if (step == 4'd2 && side) begin
+            side_gain   <= 15'(normalize(work, gain_exponent));
+            side_shift  <= clamped_shift;
+            side_loaded <= 1'b1;
+            state       <= FINISH;
+          end else if (step == 4'd2) begin
             gain   <= 15'(normalize(work, gain_exponent));
+            shift  <= clamped_shift;
             loaded <= 1'b1;
-            if (shift_total < 0) begin
-              shift <= 5'd0;
-            end else if (shift_total > 8'sd31) begin
-              shift <= 5'd31;
-            end else begin
-              shift <= 5'(shift_total);
-            end
-            state <= SLOT_GAIN;
+            state  <= SLOT_GAIN;
           end
         end
 
         // the slot keeps the gain of its first symbol that loaded a factor
         // the solve that measures the factor from references also sets it
         SLOT_GAIN: begin
-          if (!keep_slot_gain && (slot_first || unit_base || !slot_loaded)) begin
+          if (slot_first || unit_base || !slot_loaded) begin
             slot_gain  <= gain;
             slot_shift <= shift;
           end
-          if (!keep_slot_gain) begin
-            slot_loaded <= (slot_first || unit_base) ? loaded : (slot_loaded | loaded);
-          end
+          slot_loaded <= (slot_first || unit_base) ? loaded : (slot_loaded | loaded);
           step        <= '0;
           state       <= PRODUCT;
         end

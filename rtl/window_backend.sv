@@ -21,6 +21,7 @@ module window_backend #(
   output logic [4:0]  dsc_rb,
   input  logic [3:0]  dsc_code,
   input  logic [24:0] dsc_used,
+  input  logic [24:0] dsc_rank,
   input  logic [23:0] dsc_ref,
   output logic        dsc_done,
   output logic        late_event,
@@ -36,36 +37,58 @@ module window_backend #(
   input  logic [8:0]  red_addr,
   input  logic [63:0] red_wdata,
   output logic [63:0] red_data0,
-  output logic [63:0] red_data1
+  output logic [63:0] red_data1,
+  output logic        busy
 );
 
   typedef enum logic [3:0] {
     IDLE,
     DESCRIPTOR_WAIT,
     SUMS_WAIT,
-    HELD,
-    HELD_SOLVE,
-    RESTORE,
+    LOAD,
     PASS1,
+    RANK_END,
+    CHECK,
     CHOOSE,
     SOLVE,
     FACTOR,
     PASS2,
+    MEAN,
+    MEAN_SOLVE,
     RELEASE_WAIT
   } state_t;
 
-  // which pass 1 runs: the only one of a wide symbol, the distances of the
-  // factor before and of the held one, the start scaled by 7/8 and by 9/8,
-  // or the two rounds
-  typedef enum logic [2:0] {
+  // which pass 1 runs: the only one of a wide symbol, a start's ranking pass,
+  // or one of the two rounds
+  typedef enum logic [1:0] {
     STEP_ONLY,
-    STEP_BEFORE,
-    STEP_HELD,
+    STEP_RANK,
     STEP_FIRST,
-    STEP_SECOND,
-    STEP_LOW,
-    STEP_HIGH
+    STEP_SECOND
   } step_t;
+
+  // what the fit unit forms: a ranking fit, the kept start's fit or the
+  // second round's fit
+  typedef enum logic [1:0] {
+    FIT_RANK,
+    FIT_KEPT,
+    FIT_CHECK
+  } fit_role_t;
+
+  // a start is the held factor, or the factor before turned by 0 or +-5
+  // degrees and scaled by 1, 9/8 or 7/8
+  typedef struct packed {
+    logic       held;
+    logic [1:0] turn;
+    logic [1:0] scale;
+  } start_t;
+
+  localparam logic [1:0] TURN_PLUS   = 2'd1;
+  localparam logic [1:0] TURN_MINUS  = 2'd2;
+  localparam logic [1:0] SCALE_UP    = 2'd1;
+  localparam logic [1:0] SCALE_DOWN  = 2'd2;
+  localparam logic signed [15:0] COS_5 = 16'sd16322;
+  localparam logic signed [15:0] SIN_5 = 16'sd1428;
 
   // the slicer's grid is its order, or on a reference subcarrier the signs
   // of the reference point
@@ -105,13 +128,10 @@ module window_backend #(
   logic [4:0] rb_limit;
   logic       narrow;
   logic       two_rounds;
-  logic       retry_allowed;
   step_t      step;
-  step_t      restore_step;
   step_t      next_step;
   logic       next_pass2;
   logic       unmeasured;
-  logic       mean_available;
   logic       first_trusted;
 
   // issue
@@ -122,6 +142,11 @@ module window_backend #(
   logic [8:0] issue_word;
   logic [24:0] range_blocks;
   logic [24:0] issue_blocks;
+  logic [24:0] rank_set;
+  logic [24:0] rank_first;
+  logic [24:0] rank_rest;
+  logic [24:0] rank_mask;
+  logic [1:0]  rank_count;
   logic [24:0] blocks_after;
   logic [4:0]  next_block;
   logic        next_found;
@@ -191,6 +216,7 @@ module window_backend #(
   logic               solver_done;
   logic               solver_loaded;
   logic               solver_load;
+  logic               solver_side;
   logic signed [15:0] saved_u_re;
   logic signed [15:0] saved_u_im;
   logic [14:0]        saved_gain;
@@ -198,22 +224,21 @@ module window_backend #(
   logic signed [37:0] saved_p_re;
   logic signed [37:0] saved_p_im;
   logic [33:0]        saved_q;
+  logic [41:0]        saved_w;
+  logic signed [15:0] load_u_re;
+  logic signed [15:0] load_u_im;
   logic [14:0]        load_gain;
   logic [4:0]         load_shift;
   logic [14:0]        low_gain;
   logic [4:0]         low_shift;
   logic [14:0]        high_gain;
   logic [4:0]         high_shift;
-  logic [14:0]        upper_gain;
-  logic [4:0]         upper_shift;
   logic               use_saved;
   logic               took_trusted;
   logic               start_pass;
   logic               pass_done;
-  logic               candidate_won;
   logic               unit_base;
   logic [4:0]         unit_shift;
-  logic               keep_slot_gain;
   logic signed [15:0] factor_u_re;
   logic signed [15:0] factor_u_im;
   logic [14:0]        factor_gain;
@@ -253,19 +278,63 @@ module window_backend #(
   logic [19:0]        held_gain;
   logic [4:0]         held_shift;
   logic               held_valid;
-  logic signed [19:0] mean_u_re;
-  logic signed [19:0] mean_u_im;
-  logic [19:0]        mean_gain;
-  logic [4:0]         mean_shift;
   logic signed [5:0]  mean_step;
   logic               mean_add;
 
-  // distance of the equalized bins from their decisions
-  logic [17:0]        distance_term;
-  logic [24:0]        distance;
-  logic [24:0]        distance_before;
-  logic               distance_on;
-  logic               sums_on;
+  // mean factors of the held sums and of the current ones, solved while the
+  // next symbol loads. the current one stays in the solver's side registers
+  logic               mean_phase;
+  logic               held_mean_loaded;
+  logic signed [15:0] held_mean_u_re;
+  logic signed [15:0] held_mean_u_im;
+  logic [14:0]        held_mean_gain;
+  logic [4:0]         held_mean_shift;
+  logic               side_loaded;
+  logic signed [15:0] side_u_re;
+  logic signed [15:0] side_u_im;
+  logic [14:0]        side_gain;
+  logic [4:0]         side_shift;
+  logic               held_from_current;
+  logic               held_start_on;
+
+  // start search
+  logic signed [15:0] plus_u_re;
+  logic signed [15:0] plus_u_im;
+  logic signed [15:0] minus_u_re;
+  logic signed [15:0] minus_u_im;
+  logic [3:0]         position;
+  logic [3:0]         next_position;
+  logic [3:0]         last_position;
+  logic [3:0]         cut_position;
+  logic [3:0]         held_position;
+  start_t             position_start;
+  start_t             next_start;
+  start_t             best_start;
+  start_t             fit_start;
+  logic [15:0]        best_fit;
+  logic               best_set;
+
+  // fit unit
+  logic               fit_go;
+  logic               fit_pending;
+  fit_role_t          fit_role;
+  logic               fit_done;
+  logic [15:0]        fit_code;
+  logic               fit_wins;
+  logic [15:0]        kept_fit;
+  logic               check_worse;
+  logic signed [37:0] fit_p_re;
+  logic signed [37:0] fit_p_im;
+  logic [33:0]        fit_q;
+  logic [41:0]        fit_w;
+
+  // squared distance of the equalized bins from their decisions
+  logic [15:0]        error_re;
+  logic [15:0]        error_im;
+  logic [31:0]        square_re;
+  logic [31:0]        square_im;
+  logic               square_valid;
+  logic [41:0]        w_sum;
 
   // sums macros
   logic               owner;
@@ -288,21 +357,190 @@ module window_backend #(
 
   assign rb_limit     = (cfg_rb_count > 5'd25) ? 5'd25 : cfg_rb_count;
 
-  // a symbol that uses up to ten blocks takes two starts and two rounds, and
-  // one of up to sixteen two rounds from the factor before, except where it
-  // opens a slot on a wider range, whose pass 2 writes every subcarrier of
-  // the range
+  // a symbol that uses up to ten blocks searches its start, and one of up to
+  // sixteen runs two rounds from the factor before, except where it opens a
+  // slot on a wider range, whose pass 2 writes every subcarrier of the range
   always_comb begin
     used_count = '0;
     for (int r = 0; r < 25; r++) begin
       used_count = used_count + 5'(dsc_used[r]);
     end
   end
-  assign mean_available = held_valid || current_count != '0;
   assign start_symbol = engine_on && bins_ready && dsc_avail
                         && (state == IDLE || state == DESCRIPTOR_WAIT);
   assign pipe_busy    = bin_rd || (valid != '0) || mem_ce0 || mem_ce1;
   assign solver_init  = !engine_on || (fresh && (state == IDLE || state == DESCRIPTOR_WAIT));
+  assign busy         = state != IDLE;
+
+  // ranking blocks: the first two used blocks of the highest order
+  assign rank_set   = dsc_rank & range_blocks;
+  assign rank_first = rank_set & (~rank_set + 25'd1);
+  assign rank_rest  = rank_set & ~rank_first;
+  assign rank_mask  = rank_first | (rank_rest & (~rank_rest + 25'd1));
+  assign rank_count = (rank_rest != '0) ? 2'd2 : (rank_set != '0) ? 2'd1 : 2'd0;
+
+  // starts in their order of priority, which a slot's first symbol changes
+  function automatic start_t start_at(input logic [3:0] at, input logic opens);
+    start_t start;
+    start = '0;
+    if (!opens) begin
+      unique case (at)
+        4'd1:    start.held = 1'b1;
+        4'd2:    start.turn = TURN_PLUS;
+        4'd3:    start.turn = TURN_MINUS;
+        4'd4:    start.scale = SCALE_UP;
+        4'd5:    start.scale = SCALE_DOWN;
+        4'd6:    start = '{held: 1'b0, turn: TURN_PLUS, scale: SCALE_UP};
+        4'd7:    start = '{held: 1'b0, turn: TURN_PLUS, scale: SCALE_DOWN};
+        4'd8:    start = '{held: 1'b0, turn: TURN_MINUS, scale: SCALE_UP};
+        4'd9:    start = '{held: 1'b0, turn: TURN_MINUS, scale: SCALE_DOWN};
+        default: start = '0;
+      endcase
+    end else begin
+      unique case (at)
+        4'd1:    start.scale = SCALE_UP;
+        4'd2:    start.scale = SCALE_DOWN;
+        4'd3:    start.turn = TURN_PLUS;
+        4'd4:    start.turn = TURN_MINUS;
+        4'd5:    start = '{held: 1'b0, turn: TURN_PLUS, scale: SCALE_UP};
+        4'd6:    start = '{held: 1'b0, turn: TURN_PLUS, scale: SCALE_DOWN};
+        4'd7:    start = '{held: 1'b0, turn: TURN_MINUS, scale: SCALE_UP};
+        4'd8:    start = '{held: 1'b0, turn: TURN_MINUS, scale: SCALE_DOWN};
+        4'd9:    start.held = 1'b1;
+        default: start = '0;
+      endcase
+    end
+    return start;
+  endfunction
+
+  assign held_position  = symbol_first ? 4'd9 : 4'd1;
+  assign next_position  = (position + 4'd1 == held_position && !held_start_on) ? position + 4'd2
+                                                                                : position + 4'd1;
+  assign position_start = start_at(position, symbol_first);
+  assign next_start     = start_at(next_position, symbol_first);
+
+  // the groups of starts that keep the path within 4,000 cycles,
+  // 3,096 + 24 B + 30 N + K (12 R + 48) with N the blocks that pass 2 visits
+  always_comb begin
+    logic [11:0] path_base;
+    logic [11:0] start_cost;
+    logic [3:0]  held_count;
+    path_base  = 12'(used_count) * 12'd24 + 12'(symbol_first ? rb_limit : used_count) * 12'd30;
+    start_cost = 12'd48 + 12'(rank_count) * 12'd12;
+    held_count = {3'd0, held_start_on};
+    if (symbol_first) begin
+      if (path_base + 12'(4'd9 + held_count) * start_cost <= 12'd904) begin
+        cut_position = 4'd9;
+      end else if (path_base + 12'd9 * start_cost <= 12'd904) begin
+        cut_position = 4'd8;
+      end else if (path_base + 12'd5 * start_cost <= 12'd904) begin
+        cut_position = 4'd4;
+      end else if (path_base + 12'd3 * start_cost <= 12'd904) begin
+        cut_position = 4'd2;
+      end else begin
+        cut_position = 4'd0;
+      end
+    end else begin
+      if (path_base + 12'(4'd9 + held_count) * start_cost <= 12'd904) begin
+        cut_position = 4'd9;
+      end else if (path_base + 12'(4'd5 + held_count) * start_cost <= 12'd904) begin
+        cut_position = 4'd5;
+      end else if (path_base + 12'(4'd3 + held_count) * start_cost <= 12'd904) begin
+        cut_position = 4'd3;
+      end else if (path_base + 12'(4'd1 + held_count) * start_cost <= 12'd904) begin
+        cut_position = 4'd1;
+      end else begin
+        cut_position = 4'd0;
+      end
+    end
+  end
+
+  // u turned by +-5 degrees, cos and sin in Q2.14, not normalized
+  function automatic logic signed [15:0] turned_re(input logic signed [15:0] re,
+                                                   input logic signed [15:0] im,
+                                                   input logic signed [15:0] sine);
+    logic signed [31:0] sum;
+    sum = 32'(re) * 32'(COS_5) - 32'(im) * 32'(sine);
+    return 16'(sum >>> 14);
+  endfunction
+
+  function automatic logic signed [15:0] turned_im(input logic signed [15:0] re,
+                                                   input logic signed [15:0] im,
+                                                   input logic signed [15:0] sine);
+    logic signed [31:0] sum;
+    sum = 32'(re) * 32'(sine) + 32'(im) * 32'(COS_5);
+    return 16'(sum >>> 14);
+  endfunction
+
+  // g + g/8 and g - g/8 of the factor before, kept to 15 significant bits
+  always_comb begin
+    logic [15:0] lower;
+    logic [15:0] upper;
+    lower = 16'(saved_gain) - 16'(saved_gain >> 3);
+    upper = 16'(saved_gain) + 16'(saved_gain >> 3);
+    if (!lower[14]) begin
+      low_gain  = 15'({lower[13:0], 1'b0});
+      low_shift = (saved_shift == 5'd31) ? 5'd31 : saved_shift + 5'd1;
+    end else begin
+      low_gain  = lower[14:0];
+      low_shift = saved_shift;
+    end
+    if (upper[15]) begin
+      high_gain  = upper[15:1];
+      high_shift = (saved_shift == 5'd0) ? 5'd0 : saved_shift - 5'd1;
+    end else begin
+      high_gain  = upper[14:0];
+      high_shift = saved_shift;
+    end
+  end
+
+  // factor of a start
+  function automatic logic [51:0] start_factor(input start_t start);
+    logic signed [15:0] u_re;
+    logic signed [15:0] u_im;
+    logic [14:0]        gain;
+    logic [4:0]         shift;
+    unique case (start.turn)
+      TURN_PLUS: begin
+        u_re = plus_u_re;
+        u_im = plus_u_im;
+      end
+      TURN_MINUS: begin
+        u_re = minus_u_re;
+        u_im = minus_u_im;
+      end
+      default: begin
+        u_re = saved_u_re;
+        u_im = saved_u_im;
+      end
+    endcase
+    unique case (start.scale)
+      SCALE_UP: begin
+        gain  = high_gain;
+        shift = high_shift;
+      end
+      SCALE_DOWN: begin
+        gain  = low_gain;
+        shift = low_shift;
+      end
+      default: begin
+        gain  = saved_gain;
+        shift = saved_shift;
+      end
+    endcase
+    if (start.held && held_from_current) begin
+      u_re  = side_u_re;
+      u_im  = side_u_im;
+      gain  = side_gain;
+      shift = side_shift;
+    end else if (start.held) begin
+      u_re  = held_mean_u_re;
+      u_im  = held_mean_u_im;
+      gain  = held_mean_gain;
+      shift = held_mean_shift;
+    end
+    return {u_re, u_im, gain, shift};
+  endfunction
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,6 +573,7 @@ module window_backend #(
       next_step      <= STEP_ONLY;
       next_pass2     <= 1'b0;
       solver_load    <= 1'b0;
+      solver_side    <= 1'b0;
       saved_u_re     <= '0;
       saved_u_im     <= '0;
       saved_gain     <= '0;
@@ -342,17 +581,37 @@ module window_backend #(
       saved_p_re     <= '0;
       saved_p_im     <= '0;
       saved_q        <= '0;
+      saved_w        <= '0;
+      load_u_re      <= '0;
+      load_u_im      <= '0;
       load_gain      <= '0;
       load_shift     <= '0;
-      upper_gain     <= '0;
-      upper_shift    <= '0;
+      plus_u_re      <= '0;
+      plus_u_im      <= '0;
+      minus_u_re     <= '0;
+      minus_u_im     <= '0;
       use_saved      <= 1'b0;
-      retry_allowed  <= 1'b0;
-      restore_step   <= STEP_FIRST;
-      distance_before <= '0;
       unit_base      <= 1'b0;
       unit_shift     <= '0;
-      keep_slot_gain <= 1'b0;
+      mean_phase     <= 1'b0;
+      held_mean_loaded <= 1'b0;
+      held_mean_u_re <= '0;
+      held_mean_u_im <= '0;
+      held_mean_gain <= '0;
+      held_mean_shift <= '0;
+      held_from_current <= 1'b0;
+      held_start_on  <= 1'b0;
+      position       <= '0;
+      last_position  <= '0;
+      best_start     <= '0;
+      best_fit       <= '0;
+      best_set       <= 1'b0;
+      fit_go         <= 1'b0;
+      fit_pending    <= 1'b0;
+      fit_role       <= FIT_RANK;
+      fit_start      <= '0;
+      kept_fit       <= '0;
+      check_worse    <= 1'b0;
     end else if (!engine_on) begin
       state        <= IDLE;
       fresh        <= 1'b1;
@@ -372,9 +631,13 @@ module window_backend #(
       step         <= STEP_ONLY;
       next_pass2   <= 1'b0;
       solver_load  <= 1'b0;
+      solver_side  <= 1'b0;
       unit_base    <= 1'b0;
-      keep_slot_gain <= 1'b0;
       use_saved    <= 1'b0;
+      mean_phase   <= 1'b0;
+      held_mean_loaded <= 1'b0;
+      fit_go       <= 1'b0;
+      fit_pending  <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
       solver_start <= 1'b0;
@@ -382,6 +645,7 @@ module window_backend #(
       late_event   <= 1'b0;
       release_bins <= 1'b0;
       dsc_done     <= 1'b0;
+      fit_go       <= 1'b0;
 
       if (sums_release) begin
         slot_pending <= 1'b0;
@@ -403,7 +667,24 @@ module window_backend #(
         end
       end
 
-      // symbol start and slot bookkeeping
+      // fits: a later start is the best only below 3/4 of the best's fit
+      if (fit_done && fit_pending) begin
+        fit_pending <= 1'b0;
+        unique case (fit_role)
+          FIT_RANK: begin
+            if (!best_set || fit_wins) begin
+              best_fit   <= fit_code;
+              best_start <= fit_start;
+              best_set   <= 1'b1;
+            end
+          end
+          FIT_KEPT: kept_fit    <= fit_code;
+          default:  check_worse <= fit_code > kept_fit;
+        endcase
+      end
+
+      // symbol start and slot bookkeeping. the held start is the mean of the
+      // current sums where they become the held ones or none are held
       if (start_symbol) begin
         fresh          <= 1'b0;
         symbol_first   <= dsc_first || previous_closed;
@@ -412,7 +693,16 @@ module window_backend #(
         sc_total       <= 9'(rb_limit) * 9'd12;
         narrow         <= (used_count <= 5'd10) && (rb_limit <= 5'd10 || !(dsc_first || previous_closed));
         two_rounds     <= (used_count <= 5'd16) && (rb_limit <= 5'd16 || !(dsc_first || previous_closed));
-        retry_allowed  <= (used_count <= 5'd4) && (rb_limit <= 5'd10) && (dsc_first || previous_closed);
+        if ((dsc_first || previous_closed) && current_count != '0) begin
+          held_from_current <= 1'b1;
+          held_start_on     <= side_loaded;
+        end else if (held_valid) begin
+          held_from_current <= 1'b0;
+          held_start_on     <= held_mean_loaded;
+        end else begin
+          held_from_current <= 1'b1;
+          held_start_on     <= current_count != '0 && side_loaded;
+        end
         if (dsc_first || previous_closed) begin
           slot_sat_acc <= bins_sat;
           slot_count   <= 4'd1;
@@ -439,43 +729,37 @@ module window_backend #(
         end
 
         // the reduction still holds the slot before, and its equalizers. a
-        // symbol of up to ten blocks first measures how close the factor before decides
+        // narrow symbol ranks its starts, the factor before first, which is
+        // kept aside with its turned phasors
         SUMS_WAIT: begin
           if (!slot_pending && !forming) begin
-            owner       <= 1'b1;
-            issue_start <= 1'b1;
-            state       <= PASS1;
+            owner         <= 1'b1;
+            issue_start   <= 1'b1;
+            state         <= PASS1;
+            saved_u_re    <= factor_u_re;
+            saved_u_im    <= factor_u_im;
+            saved_gain    <= factor_gain;
+            saved_shift   <= factor_step_shift;
+            plus_u_re     <= turned_re(factor_u_re, factor_u_im, SIN_5);
+            plus_u_im     <= turned_im(factor_u_re, factor_u_im, SIN_5);
+            minus_u_re    <= turned_re(factor_u_re, factor_u_im, -SIN_5);
+            minus_u_im    <= turned_im(factor_u_re, factor_u_im, -SIN_5);
+            position      <= '0;
+            last_position <= cut_position;
+            best_set      <= 1'b0;
             if (!two_rounds) begin
               step <= STEP_ONLY;
-            end else if (narrow && !unmeasured && mean_available) begin
-              step <= STEP_BEFORE;
+            end else if (narrow && !unmeasured) begin
+              step <= STEP_RANK;
             end else begin
               step <= STEP_FIRST;
             end
           end
         end
 
-        // the factor before is kept aside while the held one is solved from
-        // the mean sums, which P and Q take in this cycle
-        HELD: begin
-          solver_start   <= 1'b1;
-          unit_base      <= 1'b1;
-          unit_shift     <= mean_shift;
-          keep_slot_gain <= 1'b1;
-          state          <= HELD_SOLVE;
-        end
-
-        HELD_SOLVE: begin
+        // a start's F, Fa and then Fd
+        LOAD: begin
           if (solver_done) begin
-            next_step  <= solver_loaded ? STEP_HELD : STEP_FIRST;
-            next_pass2 <= 1'b0;
-            state      <= FACTOR;
-          end
-        end
-
-        RESTORE: begin
-          if (solver_done) begin
-            next_step  <= restore_step;
             next_pass2 <= 1'b0;
             state      <= FACTOR;
           end
@@ -484,111 +768,95 @@ module window_backend #(
         PASS1: begin
           if (!issue_start && !issue_busy && !pipe_busy) begin
             unique case (step)
-              STEP_BEFORE: begin
-                distance_before <= distance;
-                saved_u_re      <= factor_u_re;
-                saved_u_im      <= factor_u_im;
-                saved_gain      <= factor_gain;
-                saved_shift     <= factor_step_shift;
-                load_gain       <= factor_gain;
-                load_shift      <= factor_step_shift;
-                state           <= HELD;
-              end
-              STEP_HELD: begin
-                if (distance >= distance_before) begin
-                  solver_load  <= 1'b1;
-                  restore_step <= STEP_FIRST;
-                  state        <= RESTORE;
+              // the pass's sums are held for its fit while the next start
+              // loads and runs its pass
+              STEP_RANK: begin
+                if (!fit_pending) begin
+                  saved_p_re  <= p_re;
+                  saved_p_im  <= p_im;
+                  saved_q     <= q_sum;
+                  saved_w     <= w_sum;
+                  fit_go      <= 1'b1;
+                  fit_pending <= 1'b1;
+                  fit_role    <= FIT_RANK;
+                  fit_start   <= position_start;
+                  if (next_position <= last_position) begin
+                    {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(next_start);
+                    position    <= next_position;
+                    solver_load <= 1'b1;
+                    next_step   <= STEP_RANK;
+                    state       <= LOAD;
+                  end else begin
+                    state <= RANK_END;
+                  end
                 end
               end
 
-              // a start 7/8 of the one kept replaces it where it decides closer
-              STEP_LOW: begin
-                if (distance < distance_before) begin
-                  distance_before <= distance;
-                  saved_gain      <= factor_gain;
-                  saved_shift     <= factor_step_shift;
-                  saved_p_re      <= p_re;
-                  saved_p_im      <= p_im;
-                  saved_q         <= q_sum;
-                end
-                load_gain    <= upper_gain;
-                load_shift   <= upper_shift;
-                solver_load  <= 1'b1;
-                restore_step <= STEP_HIGH;
-                state        <= RESTORE;
-              end
-
-              // a start 9/8 of the first is taken with its own sums where it
-              // decides closest, and otherwise the kept start's P and Q are
-              // solved, which take the kept start back where they load nothing
-              STEP_HIGH: begin
-                if (distance < distance_before) begin
-                  distance_before <= distance;
-                  saved_gain      <= factor_gain;
-                  saved_shift     <= factor_step_shift;
-                  saved_p_re      <= p_re;
-                  saved_p_im      <= p_im;
-                  saved_q         <= q_sum;
-                end else begin
-                  use_saved  <= 1'b1;
-                  load_gain  <= saved_gain;
-                  load_shift <= saved_shift;
-                end
-                step  <= STEP_FIRST;
-                state <= CHOOSE;
-              end
-
-              // the first round's factor stands only where it decides at least
-              // as close as its start
+              // the first round's factor stands unless the trusted sums gave
+              // it and its own decisions fit worse than the kept start's
               STEP_SECOND: begin
-                if (took_trusted && distance > distance_before) begin
-                  use_saved  <= 1'b1;
-                  load_gain  <= saved_gain;
-                  load_shift <= saved_shift;
+                if (!took_trusted) begin
+                  state <= CHOOSE;
+                end else if (!fit_pending) begin
+                  fit_go      <= 1'b1;
+                  fit_pending <= 1'b1;
+                  fit_role    <= FIT_CHECK;
+                  state       <= CHECK;
                 end
-                state <= CHOOSE;
               end
+
+              // the pass that gives the first round its sums is the kept
+              // start, with its sums and its fit
               default: begin
+                if (start_pass) begin
+                  saved_u_re  <= factor_u_re;
+                  saved_u_im  <= factor_u_im;
+                  saved_gain  <= factor_gain;
+                  saved_shift <= factor_step_shift;
+                  saved_p_re  <= p_re;
+                  saved_p_im  <= p_im;
+                  saved_q     <= q_sum;
+                  saved_w     <= w_sum;
+                  fit_go      <= 1'b1;
+                  fit_pending <= 1'b1;
+                  fit_role    <= FIT_KEPT;
+                end
                 state <= CHOOSE;
               end
             endcase
+          end
+        end
 
-            // the pass that gives the first round its sums is the start, kept
-            // with its sums and distance. one with fewer than 16 trusted
-            // decisions that opens a slot on four blocks or fewer also tries
-            // the start at 7/8 and 9/8
-            if (start_pass) begin
-              distance_before <= distance;
-              saved_u_re      <= factor_u_re;
-              saved_u_im      <= factor_u_im;
-              saved_gain      <= factor_gain;
-              saved_shift     <= factor_step_shift;
-              saved_p_re      <= p_re;
-              saved_p_im      <= p_im;
-              saved_q         <= q_sum;
-              upper_gain      <= high_gain;
-              upper_shift     <= high_shift;
-              step            <= STEP_FIRST;
-              if (narrow && retry_allowed && trusted_count < 9'd16) begin
-                load_gain    <= low_gain;
-                load_shift   <= low_shift;
-                solver_load  <= 1'b1;
-                restore_step <= STEP_LOW;
-                state        <= RESTORE;
-              end else begin
-                state <= CHOOSE;
-              end
+        // the best start loads again for its pass over every used block
+        RANK_END: begin
+          if (!fit_pending) begin
+            {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(best_start);
+            solver_load <= 1'b1;
+            next_step   <= STEP_FIRST;
+            state       <= LOAD;
+          end
+        end
+
+        // the kept start's P and Q are solved, composed with it
+        CHECK: begin
+          if (!fit_pending) begin
+            if (check_worse) begin
+              use_saved  <= 1'b1;
+              load_u_re  <= saved_u_re;
+              load_u_im  <= saved_u_im;
+              load_gain  <= saved_gain;
+              load_shift <= saved_shift;
             end
+            state <= CHOOSE;
           end
         end
 
         CHOOSE: begin
-          solver_start   <= 1'b1;
-          unit_base      <= reference_sums;
-          unit_shift     <= 5'd14;
-          keep_slot_gain <= 1'b0;
-          state          <= SOLVE;
+          solver_start <= 1'b1;
+          solver_side  <= 1'b0;
+          unit_base    <= reference_sums;
+          unit_shift   <= 5'd14;
+          state        <= SOLVE;
         end
 
         SOLVE: begin
@@ -625,7 +893,35 @@ module window_backend #(
               slot_sat     <= slot_sat_acc;
               slot_symbols <= slot_count;
             end
-            state <= RELEASE_WAIT;
+            mean_phase <= 1'b0;
+            state      <= MEAN;
+          end
+        end
+
+        // while the next symbol loads, the held sums and then the current ones
+        // are solved to their mean factors, which P and Q take in this cycle.
+        // these solves load nothing
+        MEAN: begin
+          solver_start <= 1'b1;
+          solver_side  <= 1'b1;
+          unit_base    <= 1'b1;
+          unit_shift   <= mean_phase ? current_shift : held_shift;
+          state        <= MEAN_SOLVE;
+        end
+
+        MEAN_SOLVE: begin
+          if (solver_done) begin
+            if (!mean_phase) begin
+              held_mean_loaded <= side_loaded;
+              held_mean_u_re   <= side_u_re;
+              held_mean_u_im   <= side_u_im;
+              held_mean_gain   <= side_gain;
+              held_mean_shift  <= side_shift;
+              mean_phase       <= 1'b1;
+              state            <= MEAN;
+            end else begin
+              state <= RELEASE_WAIT;
+            end
           end
         end
 
@@ -654,9 +950,7 @@ module window_backend #(
     end
   end
 
-  // a scaled start that decides closer than the one kept
-  assign pass_done     = state == PASS1 && !issue_start && !issue_busy && !pipe_busy;
-  assign candidate_won = pass_done && (step == STEP_LOW || step == STEP_HIGH) && distance < distance_before;
+  assign pass_done = state == PASS1 && !issue_start && !issue_busy && !pipe_busy;
 
   // whether the first round took the trusted sums
   always_ff @(posedge clk or negedge rst_n) begin
@@ -667,32 +961,8 @@ module window_backend #(
     end
   end
 
-  // the start of two measured rounds: a held factor that decides closer, or
-  // the pass from the factor before
-  assign start_pass = two_rounds && !unmeasured
-                      && ((step == STEP_HELD && distance < distance_before) || step == STEP_FIRST);
-
-  // g - g/8 and g + g/8, kept to 15 significant bits
-  always_comb begin
-    logic [15:0] lower;
-    logic [15:0] upper;
-    lower = 16'(factor_gain) - 16'(factor_gain >> 3);
-    upper = 16'(factor_gain) + 16'(factor_gain >> 3);
-    if (!lower[14]) begin
-      low_gain  = 15'({lower[13:0], 1'b0});
-      low_shift = (factor_step_shift == 5'd31) ? 5'd31 : factor_step_shift + 5'd1;
-    end else begin
-      low_gain  = lower[14:0];
-      low_shift = factor_step_shift;
-    end
-    if (upper[15]) begin
-      high_gain  = upper[15:1];
-      high_shift = (factor_step_shift == 5'd0) ? 5'd0 : factor_step_shift - 5'd1;
-    end else begin
-      high_gain  = upper[14:0];
-      high_shift = factor_step_shift;
-    end
-  end
+  // the start of two measured rounds
+  assign start_pass = two_rounds && !unmeasured && step == STEP_FIRST;
 
   // the factor after the last solve of each symbol joins the current
   // slot's sums, with its gain at the shift of the first one.
@@ -715,7 +985,9 @@ module window_backend #(
     end else if (!engine_on || (state == SOLVE && solver_done && unit_base && solver_loaded)) begin
       current_count <= '0;
       held_valid    <= 1'b0;
-    end else if ((state == CHOOSE && symbol_first && first_trusted) || candidate_won) begin
+    end else if ((state == CHOOSE && symbol_first && first_trusted)
+                 || (state == RANK_END && !fit_pending && symbol_first
+                     && !best_start.held && best_start.scale != '0)) begin
       // a step found at a slot's first symbol: the later symbols of the slot
       // start from the mean of this slot's symbols, not of the slot before
       held_valid <= 1'b0;
@@ -746,33 +1018,51 @@ module window_backend #(
     end
   end
 
-  assign sums_on     = step != STEP_BEFORE;
-  assign distance_on = step != STEP_ONLY;
-
-  // |Ye - X| of each axis, Ye and X both at stage 10, summed a stage later
+  // |Ye - X| of each axis, Ye and X both at stage 10, squared a stage later
+  // and summed into W at stage 12
   always_ff @(posedge clk) begin
-    logic signed [16:0] error_re;
-    logic signed [16:0] error_im;
-    error_re = 17'(za_re) - 17'(x_re);
-    error_im = 17'(za_im) - 17'(x_im);
-    distance_term <= 18'(error_re[16] ? -error_re : error_re)
-                     + 18'(error_im[16] ? -error_im : error_im);
+    logic signed [16:0] difference_re;
+    logic signed [16:0] difference_im;
+    difference_re = 17'(za_re) - 17'(x_re);
+    difference_im = 17'(za_im) - 17'(x_im);
+    error_re <= 16'(difference_re[16] ? -difference_re : difference_re);
+    error_im <= 16'(difference_im[16] ? -difference_im : difference_im);
+    square_re <= error_re * error_re;
+    square_im <= error_im * error_im;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      distance <= '0;
-    end else if (issue_start && state == PASS1) begin
-      distance <= '0;
-    end else if (valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used && distance_on) begin
-      distance <= distance + 25'(distance_term);
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= valid[SQUARE_STAGE] && tag[SQUARE_STAGE].used && !second_pass;
     end
   end
 
-  assign mean_u_re  = held_valid ? held_u_re : current_u_re;
-  assign mean_u_im  = held_valid ? held_u_im : current_u_im;
-  assign mean_gain  = held_valid ? held_gain : current_gain;
-  assign mean_shift = held_valid ? held_shift : current_shift;
+  // the fit of held sums, or of the second round's sums in place
+  assign fit_p_re = (fit_role == FIT_CHECK) ? p_re : saved_p_re;
+  assign fit_p_im = (fit_role == FIT_CHECK) ? p_im : saved_p_im;
+  assign fit_q    = (fit_role == FIT_CHECK) ? q_sum : saved_q;
+  assign fit_w    = (fit_role == FIT_CHECK) ? w_sum : saved_w;
+
+  fit_unit u_fit (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (fit_go),
+    .p_re  (fit_p_re),
+    .p_im  (fit_p_im),
+    .q     (fit_q),
+    .w     (fit_w),
+    .busy  (),
+    .done  (fit_done),
+    .fit   (fit_code)
+  );
+
+  fit_below u_below (
+    .a     (fit_code),
+    .b     (best_fit),
+    .below (fit_wins)
+  );
 
   // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
   // cycles, the odd subcarrier three cycles after the even one. the issue
@@ -780,7 +1070,8 @@ module window_backend #(
   // slot, which writes every subcarrier of the range. within a block the
   // word, bin and subcarrier count on from their last values.
   assign range_blocks = 25'((26'd1 << rb_limit) - 26'd1);
-  assign issue_blocks = (second_pass && symbol_first) ? range_blocks : (dsc_used & range_blocks);
+  assign issue_blocks = (second_pass && symbol_first) ? range_blocks
+                      : (step == STEP_RANK) ? rank_mask : (dsc_used & range_blocks);
   assign block_start  = issue_first || sc_0 == 4'd11;
   assign blocks_after = issue_first ? '1 : ~25'((26'd2 << dsc_rb) - 26'd1);
 
@@ -888,7 +1179,7 @@ module window_backend #(
   end
 
   // bins, and 1.0 in Q.12 that passes F through the first multiplier
-  assign factor_token = ((state == SOLVE || state == HELD_SOLVE || state == RESTORE) && solver_done)
+  assign factor_token = ((state == SOLVE || state == LOAD) && solver_done)
                         || (sums_release && equalizer_set);
 
   always_ff @(posedge clk) begin
@@ -1111,10 +1402,10 @@ module window_backend #(
       trusted_im    <= '0;
       trusted_q     <= '0;
       trusted_count <= '0;
-    end else if (state == HELD) begin
-      p_re  <= 38'(mean_u_re);
-      p_im  <= -38'(mean_u_im);
-      q_sum <= 34'(mean_gain);
+    end else if (state == MEAN) begin
+      p_re  <= 38'(mean_phase ? current_u_re : held_u_re);
+      p_im  <= -38'(mean_phase ? current_u_im : held_u_im);
+      q_sum <= 34'(mean_phase ? current_gain : held_gain);
     end else if (state == CHOOSE && use_saved) begin
       p_re  <= saved_p_re;
       p_im  <= saved_p_im;
@@ -1123,7 +1414,7 @@ module window_backend #(
       p_re  <= trusted_re;
       p_im  <= trusted_im;
       q_sum <= trusted_q;
-    end else if (!second_pass && sums_on) begin
+    end else if (!second_pass) begin
       if (valid[CROSS_STAGE] && tag[CROSS_STAGE].used
           && !(unmeasured && tag[CROSS_STAGE].reference)) begin
         p_re <= p_re + 38'(correlator_re);
@@ -1144,6 +1435,16 @@ module window_backend #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_sum <= '0;
+    end else if (start_symbol || (issue_start && state == PASS1)) begin
+      w_sum <= '0;
+    end else if (square_valid) begin
+      w_sum <= w_sum + 42'(square_re) + 42'(square_im);
+    end
+  end
+
   factor_solver u_solver (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -1152,14 +1453,14 @@ module window_backend #(
     .init_shift (cfg_gain_shift),
     .start      (solver_start),
     .load       (solver_load),
-    .load_u_re  (saved_u_re),
-    .load_u_im  (saved_u_im),
+    .load_u_re  (load_u_re),
+    .load_u_im  (load_u_im),
     .load_gain  (load_gain),
     .load_shift (load_shift),
     .saved_base (use_saved),
     .unit_base  (unit_base),
     .unit_shift (unit_shift),
-    .keep_slot_gain (keep_slot_gain),
+    .side       (solver_side),
     .slot_first (symbol_first),
     .p_re       (p_re),
     .p_im       (p_im),
@@ -1175,7 +1476,12 @@ module window_backend #(
     .f_shift    (f_shift),
     .fa_re      (fa_re),
     .fa_im      (fa_im),
-    .fa_shift   (fa_shift)
+    .fa_shift   (fa_shift),
+    .side_loaded (side_loaded),
+    .side_u_re  (side_u_re),
+    .side_u_im  (side_u_im),
+    .side_gain  (side_gain),
+    .side_shift (side_shift)
   );
 
   // pass 2 cross terms, held for the sums update. |Za X| stays below 2^29, so

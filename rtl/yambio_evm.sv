@@ -294,6 +294,7 @@ module yambio_evm #(
   logic [4:0]  dsc_rb_a;
   logic [3:0]  dsc_code_a;
   logic [24:0] dsc_used;
+  logic [24:0] dsc_rank;
   logic [23:0] dsc_ref_a;
   logic        dsc_avail_b;
   logic        dsc_done_b;
@@ -329,6 +330,7 @@ module yambio_evm #(
     .code_b       (dsc_code_b),
     .ref_b        (dsc_ref_b),
     .used_blocks  (dsc_used),
+    .rank_blocks  (dsc_rank),
     .busy         (descriptor_busy)
   );
 
@@ -355,6 +357,8 @@ module yambio_evm #(
   logic [63:0] red_data1_a;
   logic [63:0] red_data0_b;
   logic [63:0] red_data1_b;
+  logic        backend_busy_a;
+  logic        backend_busy_b;
 
   window_backend #(
     .WORD_WIDTH (WORD_WIDTH)
@@ -379,6 +383,7 @@ module yambio_evm #(
     .dsc_rb            (dsc_rb_a),
     .dsc_code          (dsc_code_a),
     .dsc_used          (dsc_used),
+    .dsc_rank          (dsc_rank),
     .dsc_ref           (dsc_ref_a),
     .dsc_done          (dsc_done_a),
     .late_event        (late_event_a),
@@ -394,7 +399,8 @@ module yambio_evm #(
     .red_addr          (red_addr),
     .red_wdata         (red_wdata_a),
     .red_data0         (red_data0_a),
-    .red_data1         (red_data1_a)
+    .red_data1         (red_data1_a),
+    .busy              (backend_busy_a)
   );
 
   window_backend #(
@@ -420,6 +426,7 @@ module yambio_evm #(
     .dsc_rb            (dsc_rb_b),
     .dsc_code          (dsc_code_b),
     .dsc_used          (dsc_used),
+    .dsc_rank          (dsc_rank),
     .dsc_ref           (dsc_ref_b),
     .dsc_done          (dsc_done_b),
     .late_event        (late_event_b),
@@ -435,7 +442,8 @@ module yambio_evm #(
     .red_addr          (red_addr),
     .red_wdata         (red_wdata_b),
     .red_data0         (red_data0_b),
-    .red_data1         (red_data1_b)
+    .red_data1         (red_data1_b),
+    .busy              (backend_busy_b)
   );
 
   // slot-end reduction and results
@@ -501,8 +509,10 @@ module yambio_evm #(
 
   assign gate_fft_a      = ld_valid_a | !fft_idle_a | fft_open_a;
   assign gate_fft_b      = ld_valid_b | !fft_idle_b | fft_open_b;
-  assign gate_backend_a  = bins_ready_a | backend_open_a | reduction_busy | engine_change;
-  assign gate_backend_b  = bins_ready_b | backend_open_b | reduction_busy | engine_change;
+  // a back-end also keeps its clock after the release of its bins, while it
+  // solves the mean factors for its next symbol
+  assign gate_backend_a  = bins_ready_a | backend_open_a | backend_busy_a | reduction_busy | engine_change;
+  assign gate_backend_b  = bins_ready_b | backend_open_b | backend_busy_b | reduction_busy | engine_change;
   assign gate_descriptor = (dsc_valid & dsc_ready) | descriptor_busy | dsc_done_a | dsc_done_b
                          | bin_rd_a | bin_rd_b | engine_change;
   assign gate_reduction  = (engine_on & slot_pending_a & slot_pending_b) | reduction_busy
