@@ -316,6 +316,9 @@ module window_backend #(
 
   // fit unit
   logic               fit_go;
+  logic               rank_last;
+  start_t             final_start;
+  logic               final_worse;
   logic               fit_pending;
   fit_role_t          fit_role;
   logic               fit_done;
@@ -606,7 +609,6 @@ module window_backend #(
       best_start     <= '0;
       best_fit       <= '0;
       best_set       <= 1'b0;
-      fit_go         <= 1'b0;
       fit_pending    <= 1'b0;
       fit_role       <= FIT_RANK;
       fit_start      <= '0;
@@ -636,7 +638,6 @@ module window_backend #(
       use_saved    <= 1'b0;
       mean_phase   <= 1'b0;
       held_mean_loaded <= 1'b0;
-      fit_go       <= 1'b0;
       fit_pending  <= 1'b0;
     end else begin
       issue_start  <= 1'b0;
@@ -645,7 +646,6 @@ module window_backend #(
       late_event   <= 1'b0;
       release_bins <= 1'b0;
       dsc_done     <= 1'b0;
-      fit_go       <= 1'b0;
 
       if (sums_release) begin
         slot_pending <= 1'b0;
@@ -776,7 +776,6 @@ module window_backend #(
                   saved_p_im  <= p_im;
                   saved_q     <= q_sum;
                   saved_w     <= w_sum;
-                  fit_go      <= 1'b1;
                   fit_pending <= 1'b1;
                   fit_role    <= FIT_RANK;
                   fit_start   <= position_start;
@@ -798,7 +797,6 @@ module window_backend #(
                 if (!took_trusted) begin
                   state <= CHOOSE;
                 end else if (!fit_pending) begin
-                  fit_go      <= 1'b1;
                   fit_pending <= 1'b1;
                   fit_role    <= FIT_CHECK;
                   state       <= CHECK;
@@ -817,7 +815,6 @@ module window_backend #(
                   saved_p_im  <= p_im;
                   saved_q     <= q_sum;
                   saved_w     <= w_sum;
-                  fit_go      <= 1'b1;
                   fit_pending <= 1'b1;
                   fit_role    <= FIT_KEPT;
                 end
@@ -829,8 +826,8 @@ module window_backend #(
 
         // the best start loads again for its pass over every used block
         RANK_END: begin
-          if (!fit_pending) begin
-            {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(best_start);
+          if (rank_last) begin
+            {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(final_start);
             solver_load <= 1'b1;
             next_step   <= STEP_FIRST;
             state       <= LOAD;
@@ -839,8 +836,8 @@ module window_backend #(
 
         // the kept start's P and Q are solved, composed with it
         CHECK: begin
-          if (!fit_pending) begin
-            if (check_worse) begin
+          if (!fit_pending || fit_done) begin
+            if (final_worse) begin
               use_saved  <= 1'b1;
               load_u_re  <= saved_u_re;
               load_u_im  <= saved_u_im;
@@ -986,8 +983,7 @@ module window_backend #(
       current_count <= '0;
       held_valid    <= 1'b0;
     end else if ((state == CHOOSE && symbol_first && first_trusted)
-                 || (state == RANK_END && !fit_pending && symbol_first
-                     && !best_start.held && best_start.scale != '0)) begin
+                 || (rank_last && symbol_first && !final_start.held && final_start.scale != '0)) begin
       // a step found at a slot's first symbol: the later symbols of the slot
       // start from the mean of this slot's symbols, not of the slot before
       held_valid <= 1'b0;
@@ -1039,11 +1035,22 @@ module window_backend #(
     end
   end
 
-  // the fit of held sums, or of the second round's sums in place
-  assign fit_p_re = (fit_role == FIT_CHECK) ? p_re : saved_p_re;
-  assign fit_p_im = (fit_role == FIT_CHECK) ? p_im : saved_p_im;
-  assign fit_q    = (fit_role == FIT_CHECK) ? q_sum : saved_q;
-  assign fit_w    = (fit_role == FIT_CHECK) ? w_sum : saved_w;
+  // a fit starts in the cycle that ends its pass, from the sums in place,
+  // which the held copy keeps from the next cycle on. the second round's
+  // sums stay in place through their fit
+  assign fit_go = pass_done && ((step == STEP_RANK && !fit_pending) || start_pass
+                                || (step == STEP_SECOND && took_trusted && !fit_pending));
+
+  assign fit_p_re = (fit_go || fit_role == FIT_CHECK) ? p_re : saved_p_re;
+  assign fit_p_im = (fit_go || fit_role == FIT_CHECK) ? p_im : saved_p_im;
+  assign fit_q    = (fit_go || fit_role == FIT_CHECK) ? q_sum : saved_q;
+  assign fit_w    = (fit_go || fit_role == FIT_CHECK) ? w_sum : saved_w;
+
+  // the best start and the check's outcome as they stand after a fit that
+  // ends in this cycle
+  assign rank_last   = state == RANK_END && (!fit_pending || fit_done);
+  assign final_start = (fit_done && fit_pending && (!best_set || fit_wins)) ? fit_start : best_start;
+  assign final_worse = (fit_done && fit_pending) ? fit_code > kept_fit : check_worse;
 
   fit_unit u_fit (
     .clk   (clk),
