@@ -298,10 +298,10 @@ module window_backend #(
   logic               held_start_on;
 
   // start search
-  logic signed [15:0] plus_u_re;
-  logic signed [15:0] plus_u_im;
-  logic signed [15:0] minus_u_re;
-  logic signed [15:0] minus_u_im;
+  logic signed [29:0] re_cos;
+  logic signed [29:0] im_cos;
+  logic signed [26:0] re_sin;
+  logic signed [26:0] im_sin;
   logic [3:0]         position;
   logic [3:0]         next_position;
   logic [3:0]         last_position;
@@ -458,20 +458,12 @@ module window_backend #(
     end
   end
 
-  // u turned by +-5 degrees, cos and sin in Q2.14, not normalized
-  function automatic logic signed [15:0] turned_re(input logic signed [15:0] re,
-                                                   input logic signed [15:0] im,
-                                                   input logic signed [15:0] sine);
-    logic signed [31:0] sum;
-    sum = 32'(re) * 32'(COS_5) - 32'(im) * 32'(sine);
-    return 16'(sum >>> 14);
-  endfunction
-
-  function automatic logic signed [15:0] turned_im(input logic signed [15:0] re,
-                                                   input logic signed [15:0] im,
-                                                   input logic signed [15:0] sine);
-    logic signed [31:0] sum;
-    sum = 32'(re) * 32'(sine) + 32'(im) * 32'(COS_5);
+  // u turned by +-5 degrees, cos and sin in Q2.14, not normalized, from
+  // the products that the symbol's start keeps
+  function automatic logic signed [15:0] turned(input logic signed [29:0] cosine_part,
+                                                input logic signed [26:0] sine_part);
+    logic signed [30:0] sum;
+    sum = 31'(cosine_part) + 31'(sine_part);
     return 16'(sum >>> 14);
   endfunction
 
@@ -505,12 +497,12 @@ module window_backend #(
     logic [4:0]         shift;
     unique case (start.turn)
       TURN_PLUS: begin
-        u_re = plus_u_re;
-        u_im = plus_u_im;
+        u_re = turned(re_cos, -im_sin);
+        u_im = turned(im_cos, re_sin);
       end
       TURN_MINUS: begin
-        u_re = minus_u_re;
-        u_im = minus_u_im;
+        u_re = turned(re_cos, im_sin);
+        u_im = turned(im_cos, -re_sin);
       end
       default: begin
         u_re = saved_u_re;
@@ -589,10 +581,10 @@ module window_backend #(
       load_u_im      <= '0;
       load_gain      <= '0;
       load_shift     <= '0;
-      plus_u_re      <= '0;
-      plus_u_im      <= '0;
-      minus_u_re     <= '0;
-      minus_u_im     <= '0;
+      re_cos         <= '0;
+      im_cos         <= '0;
+      re_sin         <= '0;
+      im_sin         <= '0;
       use_saved      <= 1'b0;
       unit_base      <= 1'b0;
       unit_shift     <= '0;
@@ -740,10 +732,10 @@ module window_backend #(
             saved_u_im    <= factor_u_im;
             saved_gain    <= factor_gain;
             saved_shift   <= factor_step_shift;
-            plus_u_re     <= turned_re(factor_u_re, factor_u_im, SIN_5);
-            plus_u_im     <= turned_im(factor_u_re, factor_u_im, SIN_5);
-            minus_u_re    <= turned_re(factor_u_re, factor_u_im, -SIN_5);
-            minus_u_im    <= turned_im(factor_u_re, factor_u_im, -SIN_5);
+            re_cos        <= 30'(factor_u_re) * 30'(COS_5);
+            im_cos        <= 30'(factor_u_im) * 30'(COS_5);
+            re_sin        <= 27'(factor_u_re) * 27'(SIN_5);
+            im_sin        <= 27'(factor_u_im) * 27'(SIN_5);
             position      <= '0;
             last_position <= cut_position;
             best_set      <= 1'b0;
