@@ -223,6 +223,33 @@ check-clock-gates:
 	  echo "FAIL clock gates: $$reason, see $(GATE_DIR)/clock_gate.log"; exit 1; fi; \
 	echo "PASS clock gates: $$(sed -n 's/^GATES PASS: //p' $(GATE_DIR)/clock_gate.log), $$seconds s"
 
+# fit unit and comparison against the model's arithmetic, on sums and code
+# pairs that the generator writes
+FIT_DIR = $(BUILD)/fit_unit
+FIT_FILES = rtl/fit_unit.sv rtl/fit_below.sv rtl/leading_zero_count.sv rtl/evm_encoder.sv tests/fit_unit_tb.sv
+FIT_TIMEOUT = 300
+FIT_PYTHON = /usr/bin/python3
+
+.PHONY: check-fit-unit
+check-fit-unit:
+	@mkdir -p $(FIT_DIR)
+	@missing=; \
+	for file in $(FIT_FILES) tests/fit_unit_vectors.py; do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL fit unit: not found:$$missing"; exit 1; fi
+	@$(FIT_PYTHON) tests/fit_unit_vectors.py --out $(FIT_DIR) > $(FIT_DIR)/vectors.log 2>&1 \
+	  || { tail -5 $(FIT_DIR)/vectors.log; echo "FAIL fit unit: no vectors written"; exit 1; }
+	@printf '%s\n' $(FIT_FILES) > $(FIT_DIR)/files.txt
+	@start=$$(date +%s.%N); \
+	timeout $(FIT_TIMEOUT) $(call simulate,$(FIT_DIR)/files.txt,fit_unit_tb,$(FIT_DIR)/fit_unit.log,+vectors=$(FIT_DIR)); \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	grep -E '^FAIL|^  [^ ]' $(FIT_DIR)/fit_unit.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^FIT PASS' $(FIT_DIR)/fit_unit.log; then \
+	  reason="exit code $$status after $$seconds s"; \
+	  [ $$status -eq 124 ] && reason="stopped at the time-out of $(FIT_TIMEOUT) s"; \
+	  echo "FAIL fit unit: $$reason, see $(FIT_DIR)/fit_unit.log"; exit 1; fi; \
+	echo "PASS fit unit: $$(sed -n 's/^FIT PASS: //p' $(FIT_DIR)/fit_unit.log), $$seconds s"
+
 # twiddle macro pins on the elaborated RTL, driven from flops without an
 # asynchronous clear or set and clocked without a unit clock gate
 TWIDDLE_DIR = $(BUILD)/twiddle
@@ -260,7 +287,8 @@ ci-flow:
 
 # every check runs, so that one failure hides no other
 ci:
-	$(MAKE) --keep-going model-test function mutant-proofs check-clock-gates check-twiddle-drivers ci-flow
+	$(MAKE) --keep-going model-test function mutant-proofs check-clock-gates check-fit-unit check-twiddle-drivers \
+	  ci-flow
 
 # clock tree, with timing repair over the built tree
 cts: $(RESULTS)/4_cts.odb
