@@ -176,12 +176,14 @@ module slot_reduction (
   logic               equalizer_read;
   logic               equalizer_due;
   logic               equalizer_keep;
+  logic               equalizer_blend;
   logic [63:0]        equalizer_old;
   logic [31:0]        equalizer_word;
   logic [9:0]         equalizer_count;
   logic [31:0]        pair_high;
   logic [31:0]        pair_low [2];
   logic [1:0]         pair_keep;
+  logic [1:0]         pair_blend;
 
   // window means of the computed subcarriers, Tzx and Txx
   logic               total_window;
@@ -780,23 +782,46 @@ module slot_reduction (
 
   // stage 3 pairs. the even subcarrier waits in its window's low half, and a
   // subcarrier that computes no equalizer keeps its half of the word read
-  // back, or takes the unit equalizer in a slot that had none.
-  assign equalizer_read = phase == 2'd3 && tag_valid[2] && !tag_slot[2] && equalizer_count[1];
-  assign equalizer_due  = phase == 2'd2 && tag_valid[3] && !tag_slot[3];
-  assign equalizer_keep = !tag_computes[3] && !unit_equalizer;
-  assign equalizer_old  = tag_window[3] ? red_data0_b : red_data0_a;
-  assign equalizer_word = tag_computes[3] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
+  // back, or takes the unit equalizer in a slot that had none. one that
+  // computes it from less than 2^25 of Sxx, two reference points' worth,
+  // takes the mean of the new and the earlier equalizer while that is valid.
+  // the even one is averaged when the word comes back, with the odd one.
+  assign equalizer_read  = phase == 2'd3 && tag_valid[2] && !tag_slot[2] && equalizer_count[1];
+  assign equalizer_due   = phase == 2'd2 && tag_valid[3] && !tag_slot[3];
+  assign equalizer_keep  = !tag_computes[3] && !unit_equalizer;
+  assign equalizer_blend = tag_computes[3] && !unit_equalizer && xx_delay[3][31:25] == 7'd0;
+  assign equalizer_old   = tag_window[3] ? red_data0_b : red_data0_a;
+  assign equalizer_word  = tag_computes[3] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
+
+  // (new + old + 1) >> 1 per component, floored
+  function automatic logic [31:0] mean_equalizer(input logic [31:0] new_word, input logic [31:0] old_word);
+    logic signed [16:0] re;
+    logic signed [16:0] im;
+    re = $signed(new_word[15:0]) + $signed(old_word[15:0]) + 17'sd1;
+    im = $signed(new_word[31:16]) + $signed(old_word[31:16]) + 17'sd1;
+    return {im[16:1], re[16:1]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (equalizer_due && !equalizer_count[1]) begin
-      pair_low[tag_window[3]]  <= equalizer_word;
-      pair_keep[tag_window[3]] <= equalizer_keep;
+      pair_low[tag_window[3]]   <= equalizer_word;
+      pair_keep[tag_window[3]]  <= equalizer_keep;
+      pair_blend[tag_window[3]] <= equalizer_blend;
     end
 
     if (equalizer_due && equalizer_count[1]) begin
-      pair_high <= equalizer_keep ? equalizer_old[63:32] : equalizer_word;
+      if (equalizer_keep) begin
+        pair_high <= equalizer_old[63:32];
+      end else if (equalizer_blend) begin
+        pair_high <= mean_equalizer(equalizer_word, equalizer_old[63:32]);
+      end else begin
+        pair_high <= equalizer_word;
+      end
+
       if (pair_keep[tag_window[3]]) begin
         pair_low[tag_window[3]] <= equalizer_old[31:0];
+      end else if (pair_blend[tag_window[3]]) begin
+        pair_low[tag_window[3]] <= mean_equalizer(pair_low[tag_window[3]], equalizer_old[31:0]);
       end
     end
   end
