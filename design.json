@@ -17,6 +17,8 @@
     "rtl/fft_butterfly.sv",
     "rtl/fft_control.sv",
     "rtl/fft_path.sv",
+    "rtl/fit_below.sv",
+    "rtl/fit_unit.sv",
     "rtl/integer_sqrt.sv",
     "rtl/leading_zero_count.sv",
     "rtl/mantissa_divider.sv",
