@@ -1065,8 +1065,9 @@ module window_backend #(
 
   // subcarrier issue, one a cycle in pass 1, and in pass 2 a pair every five
   // cycles, the odd subcarrier three cycles after the even one. the issue
-  // visits the used blocks alone, except in pass 2 of a symbol that opens a
-  // slot, which writes every subcarrier of the range. within a block the
+  // visits the used blocks alone, or the ranking blocks in a ranking pass,
+  // except in pass 2 of a symbol that opens a slot, which writes every
+  // subcarrier of the range. within a block the
   // word, bin and subcarrier count on from their last values.
   assign range_blocks = 25'((26'd1 << rb_limit) - 26'd1);
   assign issue_blocks = (second_pass && symbol_first) ? range_blocks
