@@ -11,52 +11,12 @@ import sys
 from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
-from yambio_model import TOP_CODE, ratio16  # noqa: E402
+from yambio_model import TOP_CODE, code_value, fit_below, fit_code, normalized, normalized24  # noqa: E402
 
 P_BITS = 38
 Q_BITS = 34
 W_BITS = 42
-
-
-# normalized16 and fit_code mirror the fit of a pass with 15-bit operands, as the
-# method of the back-end's start search by fit defines it
-def normalized16(value):
-    e = value.bit_length() - 15
-    return (value >> e if e >= 0 else value << -e), e
-
-
-def fit_code(sums, error):
-    p_re, p_im, q = sums
-    if q == 0 or (p_re == 0 and p_im == 0):
-        return TOP_CODE
-    w_m, w_e = normalized16(error) if error else (0, 0)
-    q_m, q_e = normalized16(q)
-    a, b = p_re - q, p_im
-    k = max(abs(a), abs(b)).bit_length() - 15
-    a_m, b_m = (a >> k, b >> k) if k >= 0 else (a << -k, b << -k)
-    kp = max(abs(p_re), abs(p_im)).bit_length() - 15
-    p_m = (p_re >> kp, p_im >> kp) if kp >= 0 else (p_re << -kp, p_im << -kp)
-    first, first_e = w_m * q_m, w_e + q_e
-    second, second_e = a_m * a_m + b_m * b_m, 2 * k
-    low = min(first_e, second_e)
-    numerator = (first << (first_e - low)) - (second << (second_e - low))
-    denominator = p_m[0] * p_m[0] + p_m[1] * p_m[1]
-    if numerator <= 0:
-        return 0
-    shift = low - 2 * kp
-    if shift >= 0:
-        return ratio16(numerator << shift, denominator)
-    return ratio16(numerator, denominator << -shift)
-
-
-def code_value(code):
-    if code == 0:
-        return Fraction(0)
-    return Fraction(1024 + (code & 1023)) * Fraction(2) ** ((code >> 10) - 58)
-
-
-def below(a, b):
-    return 4 * code_value(a) < 3 * code_value(b)
+FIT_BITS = 24
 
 
 def in_range(p_re, p_im, q, w):
@@ -89,23 +49,34 @@ def random_sums(rng, count):
                with_bits(rng, rng.randint(0, Q_BITS)), with_bits(rng, rng.randint(0, W_BITS)))
 
 
-# passes over 256QAM points: P = sum Ye X*, Q = sum |X|^2, W = sum |Ye - X|^2
+# passes of one symbol: P = sum Ye X*, Q = sum |X|^2, W = sum |Ye - X|^2, with
+# X the point sent (right decisions) or, for some, the slicer's decision
 def pass_sums(rng, count):
-    levels = [2 * i - 15 for i in range(16)]
-    for _ in range(count):
+    orders = {4: 1, 16: 3, 64: 7, 256: 15}
+    for index in range(count):
+        points = rng.choice([256, 256, 64, 16, 4])
+        top = orders[points]
+        levels = [2 * i - top for i in range(top + 1)]
         subcarriers = rng.randint(12, 120)
         amplitude = rng.uniform(300, 4710)
-        gain = rng.uniform(0.8, 1.25)
-        phase = math.radians(rng.uniform(-10, 10))
-        error = math.exp(rng.uniform(math.log(1e-4), math.log(0.2)))
+        gain = rng.uniform(7 / 8, 9 / 8)
+        phase = math.radians(rng.uniform(-6, 6))
+        error = math.exp(rng.uniform(math.log(0.005), math.log(0.2)))
         factor = gain * cmath.exp(1j * phase)
-        sigma = error * amplitude * math.sqrt(170 / 225) / math.sqrt(2)
+        sigma = error * amplitude / math.sqrt(2)
+        sliced = index % 4 == 3
         p = 0
         q = w = 0
         for _ in range(subcarriers):
-            x = complex(round(amplitude * rng.choice(levels) / 15), round(amplitude * rng.choice(levels) / 15))
-            y = factor * x + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+            sent = complex(rng.choice(levels), rng.choice(levels))
+            y = factor * sent * amplitude / top + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
             ye = complex(round(y.real), round(y.imag))
+            if sliced:
+                def slice_level(v):
+                    level = 2 * round((v * top / amplitude + top) / 2) - top
+                    return max(-top, min(top, level))
+                sent = complex(slice_level(ye.real), slice_level(ye.imag))
+            x = complex(round(amplitude * sent.real / top), round(amplitude * sent.imag / top))
             p += ye * x.conjugate()
             q += int(x.real) ** 2 + int(x.imag) ** 2
             w += int(ye.real - x.real) ** 2 + int(ye.imag - x.imag) ** 2
@@ -114,32 +85,30 @@ def pass_sums(rng, count):
 
 def parts(p_re, p_im, q, w):
     """(first, its exponent, second, its exponent) as the fit forms them."""
-    w_m, w_e = normalized16(w) if w else (0, 0)
-    q_m, q_e = normalized16(q)
-    a, b = p_re - q, p_im
-    k = max(abs(a), abs(b)).bit_length() - 15
-    a_m, b_m = (a >> k, b >> k) if k >= 0 else (a << -k, b << -k)
+    w_m, w_e = normalized24(w)
+    q_m, q_e = normalized24(q)
+    a_m, b_m, k = normalized(p_re - q, p_im, FIT_BITS)
     return w_m * q_m, w_e + q_e, a_m * a_m + b_m * b_m, 2 * k
 
 
 def sums_at_difference(rng, d, round_product=False):
     """Sums whose exponents of W Q and |P - Q|^2 differ by d. A round product
-    W Q has mantissas 2^14 and a multiple of 2^10, so that its top bits stay
-    unchanged until a borrow reaches them."""
-    while True:
+    W Q has mantissas 2^23 and a multiple of 2^19, so that its top bits stay
+    unchanged until a borrow reaches them. None where no sums are found."""
+    for _ in range(100000):
         q_bits = rng.randint(1, Q_BITS)
         w_bits = rng.randint(1, W_BITS)
         if (w_bits + q_bits - d) % 2:
             continue
-        bits = (w_bits + q_bits - 30 - d) // 2 + 15
-        if not 0 <= bits <= P_BITS - 1:
+        bits = (w_bits + q_bits - 2 * FIT_BITS - d) // 2 + FIT_BITS
+        if not 0 <= bits <= P_BITS:
             continue
         q = with_bits(rng, q_bits)
         w = with_bits(rng, w_bits)
         if round_product:
-            w = (1 << (w_bits - 1)) + rng.randrange(1 << max(w_bits - 15, 0))
+            w = (1 << (w_bits - 1)) + rng.randrange(1 << max(w_bits - FIT_BITS, 0))
             if q_bits >= 5:
-                q = (rng.randrange(16, 32) << (q_bits - 5)) + rng.randrange(1 << max(q_bits - 15, 0))
+                q = (rng.randrange(16, 32) << (q_bits - 5)) + rng.randrange(1 << max(q_bits - FIT_BITS, 0))
         a = signed_with_bits(rng, bits)
         b = signed_with_bits(rng, rng.randint(0, bits))
         if rng.random() < 0.5:
@@ -150,54 +119,37 @@ def sums_at_difference(rng, d, round_product=False):
         first, first_e, second, second_e = parts(p_re, p_im, q, w)
         if first_e - second_e == d:
             return p_re, p_im, q, w
+    return None
 
 
-def balanced_sums(rng, d, offset):
-    """Sums whose numerator W Q - |P - Q|^2 is offset in units of its lower exponent
-    (d from -1 to 2, the only differences at which it can come near zero)."""
-    for _ in range(1 << 20):
-        w_m = rng.randrange(1 << 14, 1 << 15)
-        q_m = rng.randrange(1 << 14, 1 << 15)
-        first = w_m * q_m
-        if d >= 0:
-            second = (first << d) - offset
-        elif (first - offset) % 2:
+def exact_sums(rng, offset):
+    """Sums with W, Q, P - Q of at most 24 significant bits, whose numerator is
+    exactly W Q - |P - Q|^2 = offset times a power of two (offset 0 gives fit 0)."""
+    for _ in range(1 << 16):
+        a = rng.randrange(1, 1 << rng.randint(2, 24)) * rng.choice([-1, 1])
+        b = rng.randrange(0, 1 << rng.randint(1, 24)) * rng.choice([-1, 1])
+        target = a * a + b * b + offset
+        if target <= 0:
             continue
-        else:
-            second = (first - offset) >> 1
-        if not (1 << 28) <= second <= 1 << 31:
+        q = 1
+        for divisor in (3, 5, 7, 9, 11, 13, 15, 25, 27):
+            if target % (q * divisor) == 0 and rng.random() < 0.7:
+                q *= divisor
+        w = target // q
+        if w.bit_length() > FIT_BITS or q.bit_length() > FIT_BITS:
             continue
-        a_m = min(math.isqrt(second), (1 << 15) - 1)
-        for _ in range(4000):
-            b_m = math.isqrt(second - a_m * a_m)
-            if b_m * b_m == second - a_m * a_m:
-                break
-            a_m -= 1
-        else:
-            continue
-        k = rng.randint(0, 21)
-        q_e = rng.randint(0, Q_BITS - 15)
-        w_e = d + 2 * k - q_e
-        if not 0 <= w_e <= W_BITS - 15:
-            continue
-        q = (q_m << q_e) + rng.randrange(1 << q_e)
-        w = (w_m << w_e) + rng.randrange(1 << w_e)
-        a = a_m << k if rng.random() < 0.5 else (a_m << k) + rng.randrange(1 << k)
-        b = b_m << k if rng.random() < 0.5 else (b_m << k) + rng.randrange(1 << k)
-        if rng.random() < 0.5:
-            a = -(a_m << k)
-        if rng.random() < 0.5:
-            b = -(b_m << k)
-        if rng.random() < 0.5:
-            a, b = b, a
+        # scale W Q by 4^j and P - Q by 2^j, the factor 4^j split between W and Q
+        j = rng.randint(0, 12)
+        w_shift = rng.randint(0, 2 * j)
+        q_shift = 2 * j - w_shift
+        w <<= w_shift
+        q <<= q_shift
+        a <<= j
+        b <<= j
         p_re, p_im = q + a, b
-        if not in_range(p_re, p_im, q, w):
-            continue
-        first, first_e, second, second_e = parts(p_re, p_im, q, w)
-        low = min(first_e, second_e)
-        if (first << (first_e - low)) - (second << (second_e - low)) == offset:
+        if in_range(p_re, p_im, q, w) and (p_re or p_im):
             return p_re, p_im, q, w
-    raise RuntimeError(f"no sums found at d {d} and offset {offset}")
+    raise RuntimeError(f"no exact sums found at offset {offset}")
 
 
 def edge_sums(rng):
@@ -209,7 +161,17 @@ def edge_sums(rng):
         (-top, 0, 1, (1 << W_BITS) - 1), (1, 0, (1 << Q_BITS) - 1, (1 << W_BITS) - 1),
         (0, 1, (1 << Q_BITS) - 1, (1 << W_BITS) - 1), (0, -1, 1, (1 << W_BITS) - 1),
         (top - 1, -top, 1, 1), (-1, -1, 1, 1), (1, 1, 1, 1), (2, 0, 1, 1),
+        (-top, -top, 1, (1 << W_BITS) - 1), (-top, -top, 1, 1), (top - 1, top - 1, 1, 1),
+        (-top, -top, (1 << Q_BITS) - 1, 1), ((1 << Q_BITS) - 1, 0, (1 << Q_BITS) - 1, 1),
+        ((1 << Q_BITS) - 1, 0, (1 << Q_BITS) - 1, (1 << W_BITS) - 1),
     ]
+    # P - Q of all ones below a power of two, so that both components floor to -2^24
+    for k in range(1, P_BITS - FIT_BITS):
+        low = -((1 << (FIT_BITS + k)) - 1)
+        for q in (1, (1 << Q_BITS) - 1, 1 << rng.randint(0, Q_BITS - 1)):
+            for w in (1, (1 << W_BITS) - 1, with_bits(rng, rng.randint(1, W_BITS))):
+                if in_range(q + low, low, q, w):
+                    cases.append((q + low, low, q, w))
     # P = Q, W = 0, P = 0, Q = 0 and P next to Q
     for _ in range(40):
         q = with_bits(rng, rng.randint(1, Q_BITS))
@@ -234,38 +196,51 @@ def edge_sums(rng):
 
 
 def sparse_sums(rng):
-    """Round W Q against |P - Q|^2 of one or two set bits (mantissas -2^15 and
-    0, -2^15 twice, 2^14 and 2^14), at every exponent difference, so that the
-    rounding of the subtrahend hangs on single bits."""
-    for d in range(-1, 77):
-        for pattern in range(3):
-            for _ in range(1000):
-                q_bits = rng.randint(15, Q_BITS)
-                w_bits = rng.randint(15, W_BITS)
-                k = (w_bits + q_bits - 30 - d) // 2
-                if (w_bits + q_bits - d) % 2 or not 1 <= k <= P_BITS - 17:
+    """A term of few set bits against a round other term, at every exponent
+    difference, so that the truncation of the lower term hangs on single bits:
+    |P - Q|^2 of mantissas -2^24 and 0, -2^24 twice, or 2^23 and 2^23 under a
+    round W Q, and a W Q of 2^23 times 2^23 (plus one bit) under any |P - Q|^2."""
+    for d in range(-74, 75):
+        for pattern in range(4):
+            for _ in range(2000):
+                q_bits = rng.randint(FIT_BITS, Q_BITS) if pattern < 3 else rng.randint(1, Q_BITS)
+                w_bits = rng.randint(FIT_BITS, W_BITS) if pattern < 3 else rng.randint(1, W_BITS)
+                if (w_bits + q_bits - d) % 2:
                     continue
-                q = (rng.choice([16, 24]) << (q_bits - 5)) + rng.randrange(1 << (q_bits - 15))
-                w = (1 << (w_bits - 1)) + rng.randrange(1 << (w_bits - 15))
-                low = -(1 << (k + 15)) + rng.randrange(1, 1 << k)
-                a, b = [(low, 0), (low, low), (1 << (k + 14), 1 << (k + 14))][pattern]
-                if in_range(q + a, b, q, w):
-                    yield q + a, b, q, w
-                    break
+                k = (w_bits + q_bits - 2 * FIT_BITS - d) // 2
+                if pattern < 3:
+                    if not 1 <= k <= P_BITS - FIT_BITS - 2:
+                        continue
+                    q = (rng.choice([16, 24]) << (q_bits - 5)) + rng.randrange(1 << (q_bits - FIT_BITS))
+                    w = (1 << (w_bits - 1)) + rng.randrange(1 << (w_bits - FIT_BITS))
+                    low = -(1 << (k + FIT_BITS)) + rng.randrange(1, 1 << k)
+                    a, b = [(low, 0), (low, low), (1 << (k + FIT_BITS - 1), 1 << (k + FIT_BITS - 1))][pattern]
+                else:
+                    bits = k + FIT_BITS
+                    if not 1 <= bits <= P_BITS - 1:
+                        continue
+                    q = 1 << (q_bits - 1)
+                    w = (1 << (w_bits - 1)) | (1 << rng.randint(0, w_bits - 1))
+                    a = signed_with_bits(rng, bits)
+                    b = signed_with_bits(rng, rng.randint(0, bits))
+                p_re, p_im = q + a, b
+                if in_range(p_re, p_im, q, w) and (p_re or p_im):
+                    first, first_e, second, second_e = parts(p_re, p_im, q, w)
+                    if first_e - second_e == d:
+                        yield p_re, p_im, q, w
+                        break
 
 
 def targeted_sums(rng, count):
-    for d in list(range(-4, 36)) + [40, 50, 60, 66, 70, 76]:
+    for d in range(-72, 75):
         for _ in range(count):
-            yield sums_at_difference(rng, d)
-            yield sums_at_difference(rng, d, round_product=True)
-    for d in range(-1, 3):
-        for offset in (-3, -2, -1, 0, 1, 2, 3, 1 << 10, -(1 << 10)):
-            # 4 first - N is a sum of two squares, so it cannot be 3 mod 4
-            if d == 2 and -offset % 4 == 3:
-                continue
-            for _ in range(3):
-                yield balanced_sums(rng, d, offset)
+            for round_product in (False, True):
+                sums = sums_at_difference(rng, d, round_product)
+                if sums:
+                    yield sums
+    for offset in (-(1 << 10), -3, -2, -1, 0, 1, 2, 3, 1 << 10):
+        for _ in range(8):
+            yield exact_sums(rng, offset)
 
 
 def below_pairs(rng, count):
@@ -304,7 +279,7 @@ def main():
     sums = list(edge_sums(rng))
     sums += list(targeted_sums(rng, 40))
     sums += list(sparse_sums(rng))
-    sums += list(pass_sums(rng, args.count // 4))
+    sums += list(pass_sums(rng, args.count))
     sums += list(random_sums(rng, args.count))
 
     os.makedirs(args.out, exist_ok=True)
@@ -319,9 +294,12 @@ def main():
             out.write(f"{word:042x}\n")
 
     pairs = below_pairs(rng, args.count)
+    for a, b in pairs:
+        if a < 0xFC00 and b < 0xFC00:
+            assert fit_below(a, b) == (4 * code_value(a) < 3 * code_value(b)), (a, b)
     with open(os.path.join(args.out, "below.hex"), "w") as out:
         for a, b in pairs:
-            out.write(f"{(a << 20) | (b << 4) | int(below(a, b)):09x}\n")
+            out.write(f"{(a << 20) | (b << 4) | int(fit_below(a, b)):09x}\n")
 
     print(f"{len(sums)} sums ({codes.get(0, 0)} of fit 0, {codes.get(TOP_CODE, 0)} of the top code, "
           f"{len(codes)} codes), {len(pairs)} pairs")
