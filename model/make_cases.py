@@ -864,6 +864,48 @@ def blank_opening(rng):
     return config, carrier, plans, noise, 64
 
 
+# sustained narrow symbols on a range of ten blocks
+
+NARROW_RB = 10
+NARROW_SLOTS = 4
+NARROW_FEW_BLOCKS = 3
+NARROW_NOISE = 0.005
+NARROW_CASES = ("narrow_workload", "narrow_few_blocks")
+
+
+def narrow_carrier():
+    return nr_carrier(first_sc=ofdm.FFT_SIZE - 6 * NARROW_RB, rb_count=NARROW_RB,
+                      channel=phasor(0.85, 30))
+
+
+def narrow_workload(rng):
+    carrier = narrow_carrier()
+    rows = [[5] * NARROW_RB] + [[4] * NARROW_RB] * 13
+    plans = []
+    for _ in range(NARROW_SLOTS):
+        plans += slot_plans(rows)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    noise = ofdm.noise_for_evm(NARROW_NOISE, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 152
+
+
+def narrow_few_blocks(rng):
+    # the training slot covers every block, and each later slot opens with one reference block
+    # and sends 256QAM on three drawn blocks in every other symbol
+    carrier = narrow_carrier()
+    plans = slot_plans([[5] * NARROW_RB] + [[4] * NARROW_RB] * 13)
+    for _ in range(1, NARROW_SLOTS):
+        reference = int(rng.integers(0, NARROW_RB))
+        rows = [[5 if rb == reference else 0 for rb in range(NARROW_RB)]]
+        for _ in range(13):
+            blocks = set(int(rb) for rb in rng.choice(NARROW_RB, NARROW_FEW_BLOCKS, replace=False))
+            rows.append([4 if rb in blocks else 0 for rb in range(NARROW_RB)])
+        plans += slot_plans(rows)
+    config = nominal_config(carrier, (8, 32, 8, 40))
+    noise = ofdm.noise_for_evm(NARROW_NOISE, carrier.level, carrier.channel)
+    return config, carrier, plans, noise, 152
+
+
 CASES = [
     ("nr_workload", nr_workload, 101),
     ("lte_slot", lte_slot, 102),
@@ -914,6 +956,8 @@ CASES = [
     ("level_steps_4rb_a", lambda rng: drawn_level_steps(rng, 4), 162),
     ("level_steps_4rb_b", lambda rng: drawn_level_steps(rng, 4), 555),
     ("blank_opening_6rb", blank_opening, 701),
+    ("narrow_workload", narrow_workload, 801),
+    ("narrow_few_blocks", narrow_few_blocks, 802),
 ]
 
 
@@ -978,12 +1022,14 @@ SENT_EVM_CASES = ("partial_band_256", "gain_step_256", "phase_step_2rb", "gain_s
 # drawn signals held to the points sent, the level steps to a ratio of the points sent with
 # the floor
 DRAWN_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
+# drawn narrow signals that the start search reads inside the bounds
+SEARCH_CASES = ("turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c",
+                "drift_steps_1rb", "drift_steps_2rb", "drift_steps_8rb",
+                "phase_noise_1rb_a", "phase_noise_1rb_b", "phase_noise_1rb_c")
 # drawn signals that the model, and so the RTL, reads outside the bounds, run apart from the
 # sign-off's bench as listed misses
-OPEN_CASES = ("turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c",
-              "drift_steps_1rb", "drift_steps_2rb", "drift_steps_8rb",
-              "phase_noise_1rb_a", "phase_noise_1rb_b", "phase_noise_1rb_c",
-              "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c")
+OPEN_CASES = ("drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c")
+HELD_CASES = DRAWN_CASES + SEARCH_CASES + OPEN_CASES
 RATIO_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
 RATIO_BOUNDS = (0.8, 1.25)
 
@@ -1594,9 +1640,13 @@ have references on all 24 blocks in symbol 0 and 256QAM on one block in
 symbols 1 to 13, drawn for each slot, with the other blocks unused. These
 twelve were chosen from runs of consecutive seeds as draws that the model
 read outside the bounds while a narrow symbol chose between two starts by
-the distance of its decisions, and they form the open run of the testbench,
-which the sign-off's bench leaves out. With the start search by the fit,
-the model reads them as the table below gives.
+the distance of its decisions. With the start search by the fit the model
+reads the first nine inside their bounds, and they join the ``cases_drawn``
+run of the testbench. It still reads ``drawn_block_24_a`` to ``_c`` outside,
+in record 1 alone. There the equalizer of every subcarrier rests on the one
+reference point that symbol 0 of the training slot gives it, and the noise
+of that point lies in every decision of slot 1. These three form the open
+run, which the sign-off's bench leaves out.
 ``level_steps_1rb`` to ``level_steps_4rb_b`` send seven symbols of each
 slot, the reference symbol among them, {clip_step}% above the level and
 seven {clip_step}% below, in a drawn order, with 0.5% of noise. The channels
@@ -1631,6 +1681,28 @@ symbols). Its ranking passes decide no subcarrier, every start has the top
 fit code, and the factor before stays the best start. Both rounds then solve
 zero sums, which load nothing. The factor is then that start, which becomes
 the slot gain of slot 2 and the start of its symbol 1.
+
+``narrow_workload`` and ``narrow_few_blocks`` hold the window paths near
+the longest that the start search allows on a range of {narrow_rb} blocks
+(Specification, Throughput). Both have {narrow_slots} slots at {narrow_noise}% EVM
+of noise, and their first slot carries references on every block in symbol
+0 and 256QAM on every block in symbols 1 to 13. In ``narrow_workload`` every
+later slot is the same. In ``narrow_few_blocks`` each later slot opens with
+references on one drawn block and sends 256QAM on {narrow_few} drawn blocks in
+symbols 1 to 13. Symbol 0 of the first slot is decided while the factor is
+unmeasured and ranks no starts. The model's search traces give these
+symbols, counted once for each back-end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - symbol
+     - used blocks
+     - starts ranked
+     - path (cycles)
+     - symbols
+{narrow_rows}
 """
 
 
@@ -1748,6 +1820,10 @@ CONTENT = {
     "level_steps_4rb_b": "the signal of level_steps_4rb_a on a new draw",
     "blank_opening_6rb": "NR, 6 RBs, drawn channel and place, 256QAM, slot 2 opening with every "
                          "block unused",
+    "narrow_workload": "NR, 10 RBs about DC, four slots of references in symbol 0 and 256QAM "
+                       "on every block, 0.5% EVM of noise, flat channel",
+    "narrow_few_blocks": "the signal of narrow_workload with slots 1 to 3 opening on one "
+                         "reference block and 256QAM on three drawn blocks",
 }
 
 
@@ -1764,10 +1840,10 @@ def generate(out_dir):
         built = build_case(name)
         built_cases[name] = built
         samples, descriptors, words = write_case(out_dir / name, built)
-        if name in DRAWN_CASES + OPEN_CASES:
+        if name in HELD_CASES:
             floor = round(1000 * sent_floor(built))
             (out_dir / name / "floor.hex").write_text(hex_lines([floor], 9))
-        if name in SENT_EVM_CASES + DRAWN_CASES + OPEN_CASES:
+        if name in SENT_EVM_CASES + HELD_CASES:
             built["sent"] = sent_evm(built)
             built["sent_fixed"] = sent_evm(built, fixed_point=True)
             entries = sent_evm_entries(built, built["sent"])
@@ -1886,6 +1962,7 @@ def generate(out_dir):
     details["crowded_quiet"] = CROWDED_QUIET
     details.update(sent_details(built_cases))
     details.update(drawn_details(built_cases))
+    details.update(narrow_details(built_cases))
 
     (out_dir / "README.rst").write_text(readme(summaries, details))
     return summaries, built_cases
@@ -1972,7 +2049,7 @@ def sent_details(built_cases):
 def drawn_details(built_cases):
     config_rows = []
     outside_rows = []
-    for name in DRAWN_CASES + OPEN_CASES + ("blank_opening_6rb",):
+    for name in HELD_CASES + ("blank_opening_6rb",):
         built = built_cases[name]
         registers = built["config"].registers()
         carrier = built["carrier"]
@@ -1984,8 +2061,8 @@ def drawn_details(built_cases):
         config_rows.append(f"     - {abs(carrier.channel):.3f} at "
                            f"{math.degrees(cmath.phase(carrier.channel)):.1f} degrees")
         config_rows.append(f"     - {100 * noise:.2f}")
-        config_rows.append(f"     - {sent_floor(built):.3f}" if name in DRAWN_CASES + OPEN_CASES else "     - none")
-        if name not in DRAWN_CASES + OPEN_CASES:
+        config_rows.append(f"     - {sent_floor(built):.3f}" if name in HELD_CASES else "     - none")
+        if name not in HELD_CASES:
             continue
         fixed, _ = codes_outside(built, fixed_codes(built))
         assert fixed == [], f"{name}: the 14-bit bins read {fixed[:3]} outside the bounds"
@@ -2006,6 +2083,30 @@ def drawn_details(built_cases):
             "drawn_gain": f"{DRAWN_GAIN[0]} to {DRAWN_GAIN[1]}", "drift": DRIFT_DEGREES,
             "clip_step": round(100 * CLIP_STEP), "ratio_low": RATIO_BOUNDS[0],
             "ratio_high": RATIO_BOUNDS[1]}
+
+
+def narrow_details(built_cases):
+    rows = []
+    for name in NARROW_CASES:
+        engine = built_cases[name]["engine"]
+        kinds = {}
+        for number, symbol in enumerate(engine.symbols):
+            used = len({j // 12 for j, sc in enumerate(symbol["subcarriers"]) if sc.used})
+            for backend in engine.backends:
+                search = backend.trace[number]["search"]
+                if search is None:
+                    continue
+                key = (not symbol["opens"], used, search["count"], search["path_cycles"])
+                kinds[key] = kinds.get(key, 0) + 1
+        for (inside, used, count, cycles), symbols in sorted(kinds.items()):
+            rows.append(f"   * - ``{name}``")
+            rows.append(f"     - {'inside a slot' if inside else 'opening a slot'}")
+            rows.append(f"     - {used}")
+            rows.append(f"     - {count}")
+            rows.append(f"     - {cycles:,}")
+            rows.append(f"     - {symbols}")
+    return {"narrow_rows": "\n".join(rows), "narrow_rb": NARROW_RB, "narrow_slots": NARROW_SLOTS,
+            "narrow_noise": f"{NARROW_NOISE * 100:g}", "narrow_few": NARROW_FEW_BLOCKS}
 
 
 def main():
