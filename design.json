@@ -82,7 +82,8 @@
       "+test=reset_both",
       "+test=registers",
       "+test=cases",
-      "+test=sync"
+      "+test=sync",
+      "+test=narrow_stream"
     ]
   },
   "spec": "doc/plan.rst",

@@ -239,10 +239,11 @@ module yambio_evm_tb;
   endfunction
 
   task automatic read_plusargs();
-    string names [12];
+    string names [13];
     // a run keeps its index, and so its pclk phase and random streams, where it was not folded
     names = '{"workload", "lte", "windows", "alloc", "cases_steps", "backpressure",
-              "reset_clk", "cases_drawn", "reset_both", "registers", "cases", "sync"};
+              "reset_clk", "cases_drawn", "reset_both", "registers", "cases", "sync",
+              "narrow_stream"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1170,6 +1171,53 @@ module yambio_evm_tb;
     end
   endtask
 
+  // narrow symbols back to back, at the largest paths of the start search
+  task automatic test_narrow_stream();
+    string       names [];
+    bit          full_seen;
+    longint      narrow_max;
+    logic [31:0] data;
+
+    names = '{"narrow_workload", "narrow_few_blocks"};
+    narrow_max = 0;
+    start_fresh();
+    foreach (names[n]) begin
+      run_case(names[n], MODE_FULL, MODE_FULL, MODE_FULL);
+      check_flags(0, -1, 0);
+
+      // the block's own longest path, over every symbol of the case
+      repeat (20) @(posedge pclk);
+      apb_read(ADDR_PATH_CYCLES, data, 1'b0);
+      $display("case %s: PATH_CYCLES %0d", names[n], data);
+      if (data <= 2560 || data > PATH_LIMIT)
+        fail($sformatf("case %s: PATH_CYCLES %0d, expected above 2560 and at most %0d", names[n], data,
+                       PATH_LIMIT));
+
+      full_seen = 1'b0;
+      for (int r = 0; r < records_done; r++)
+        full_seen = full_seen | record_flags[r][FLAG_FULL];
+      if (!full_seen)
+        fail({"case ", names[n], ": no record reports capture full although a sample is offered every cycle"});
+      if (symbol_starts < 17) begin
+        fail($sformatf("case %s: only %0d processed symbol starts, too few for the path figure", names[n],
+                       symbol_starts));
+      end else begin
+        $display("case %s: symbol starts at most %0d clk cycles apart after the first slot", names[n],
+                 path_interval_max);
+        if (path_interval_max > narrow_max)
+          narrow_max = path_interval_max;
+      end
+      disable_engine();
+    end
+
+    if (narrow_max > 0) begin
+      $display("FIGURE narrow_path_cycles %0d", narrow_max);
+      if (narrow_max > PATH_LIMIT)
+        fail($sformatf("narrow symbol starts %0d clk cycles apart after the first slot, limit %0d",
+                       narrow_max, PATH_LIMIT));
+    end
+  endtask
+
   task automatic test_lte();
     start_fresh();
     load_case("lte_slot");
@@ -1960,7 +2008,10 @@ module yambio_evm_tb;
     string names [];
     string ratio_names [];
 
-    names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b"};
+    names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b",
+              "turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c", "drift_steps_1rb",
+              "drift_steps_2rb", "drift_steps_8rb", "phase_noise_1rb_a", "phase_noise_1rb_b",
+              "phase_noise_1rb_c"};
     ratio_names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b"};
     run_case_list(names, names, ratio_names);
   endtask
@@ -1969,9 +2020,7 @@ module yambio_evm_tb;
   task automatic test_cases_open();
     string names [];
 
-    names = '{"turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c", "drift_steps_1rb",
-              "drift_steps_2rb", "drift_steps_8rb", "phase_noise_1rb_a", "phase_noise_1rb_b",
-              "phase_noise_1rb_c", "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
+    names = '{"drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
     run_case_list(names, names, '{});
   endtask
 
@@ -2442,6 +2491,7 @@ module yambio_evm_tb;
              pclk_period, pclk_offset);
     case (test_name)
       "workload":     test_workload();
+      "narrow_stream": test_narrow_stream();
       "lte":          test_lte();
       "windows":      begin
         test_windows();
