@@ -635,8 +635,8 @@ ECO_A_OUTPUTS = $(ECO_A_FINAL)/6_final.def $(ECO_A_FINAL)/6_final.gds
 
 # patched copy of rtl/ and tb/, with the design description of the copy
 # The bench takes at most twelve runs, so windows, which drives
-# the capture at the same full rate as workload and alloc, gives way to the
-# ECO's runs and stay in the sign-off as an extra bench.
+# the capture at the same full rate as workload and alloc, and narrow_stream
+# give way to the ECO's runs and stay in the sign-off as an extra bench.
 ECO_A_PATCH = eco/eco_a/eco_a.patch
 
 .PHONY: eco-a-src eco-a-function
@@ -651,7 +651,7 @@ $(ECO_A_SRC)/design.json: $(ECO_A)/stamps/src
 	cp -r rtl tb $(ECO_A_SRC)/
 	patch -d $(ECO_A_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_A_PATCH)
 	$(PYTHON) eco/patched_design.py --source $(ECO_A_SRC) --out $@ \
-	  --run +test=bursts --run +test=late_b --drop +test=windows
+	  --run +test=bursts --run +test=late_b --drop +test=windows --drop +test=narrow_stream
 
 # bench, coverage and mutants on the patched copy, with the lock
 eco-a-function: eco-a-src
@@ -738,7 +738,7 @@ $(ECO_B_SRC)/design.json: $(ECO_B)/stamps/src
 	patch -d $(ECO_B_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_B_PATCH)
 	$(PYTHON) eco/patched_design.py --source $(ECO_B_SRC) --out $@ \
 	  --run +test=bursts --run +test=late_b --run +test=overflow \
-	  --drop +test=windows --drop +test=alloc
+	  --drop +test=windows --drop +test=alloc --drop +test=narrow_stream
 
 # bench, coverage and mutants on the patched copy, with the lock
 eco-b-function: eco-b-src
@@ -814,7 +814,7 @@ $(ECO_C_SRC)/design.json: $(ECO_C)/stamps/src
 	patch -d $(ECO_C_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_C_PATCH)
 	$(PYTHON) eco/patched_design.py --source $(ECO_C_SRC) --out $@ \
 	  --run +test=bursts --run +test=late_b --run +test=overflow --run +test=near_full \
-	  --drop +test=windows --drop +test=alloc --drop +test=lte
+	  --drop +test=windows --drop +test=alloc --drop +test=lte --drop +test=narrow_stream
 
 # bench, coverage and mutants on the patched copy, with the lock
 eco-c-function: eco-c-src

@@ -77,7 +77,7 @@ reason = "byte address bits below the word; every register is word aligned"
 top = "yambio_evm_tb"
 files = ["build/eco_a/src/tb/yambio_evm_tb.sv"]
 inc = ["build/eco_a/src/tb"]
-plusargs = ["+test=windows"]
+plusargs = ["+test=windows", "+test=narrow_stream"]
 
 [decks]
 extra_rules = false

@@ -82,7 +82,7 @@ reason = "byte address bits below the word; every register is word aligned"
 top = "yambio_evm_tb"
 files = ["build/eco_b/src/tb/yambio_evm_tb.sv"]
 inc = ["build/eco_b/src/tb"]
-plusargs = ["+test=windows", "+test=alloc"]
+plusargs = ["+test=windows", "+test=alloc", "+test=narrow_stream"]
 
 [decks]
 extra_rules = false

@@ -82,7 +82,7 @@ reason = "byte address bits below the word; every register is word aligned"
 top = "yambio_evm_tb"
 files = ["build/eco_c/src/tb/yambio_evm_tb.sv"]
 inc = ["build/eco_c/src/tb"]
-plusargs = ["+test=windows", "+test=alloc", "+test=lte"]
+plusargs = ["+test=windows", "+test=alloc", "+test=lte", "+test=narrow_stream"]
 
 [decks]
 extra_rules = false
