@@ -21,7 +21,9 @@ model, of the gate on the first round's trusted sums and the clearing of the
 held sums at a step between slots, which brought rows F10, F11 and F15 to F20
 up to date. Row F23 came from the review of narrow symbols on any range, the
 mend of F10, and row F24 from the review of the checks against the start of
-two rounds, which brought rows F18 to F23 up to date. Each row gives the
+two rounds, which brought rows F18 to F23 up to date. Rows F28 to F34 came
+from the review of the start search by fit, before its RTL was written,
+which brought rows F18 to F27 up to date. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -687,6 +689,8 @@ Bench runs are named as in the testbench's run table, and cases as in
 
        Mended by F21: 4 of the 100 runs at 1% of noise read high, and none
        of the 40 on two blocks. With F24 the same 4 of 100 read high.
+
+       Mended by F28: the model test reads within its bound.
      - model test ``test_one_block_phase_steps_read_their_noise``
    * - F19
      - A drift of the common phase with random +-3 degree steps on top is
@@ -707,6 +711,10 @@ Bench runs are named as in the testbench's run table, and cases as in
        degrees reads high again on 8 blocks (1.72% against 0.54% in slot 2,
        window B), where the first-round check kept a start that decided
        closer than a first round that was itself 9 degrees off.
+
+       Mended by F28: the test passes on 1 and 8 blocks, no longer a listed
+       miss, and bench cases ``drift_steps_1rb``, ``drift_steps_2rb`` and
+       ``drift_steps_8rb`` read every code within its bound.
      - model test ``test_narrow_drift_with_steps_reads_its_noise`` at 0.5
        degrees a symbol on 1, 2 and 8 blocks, a listed miss on 1 and 8
        blocks
@@ -757,6 +765,9 @@ Bench runs are named as in the testbench's run table, and cases as in
        tried in a copy of the model: 2^19 left 19 of 280 high, and the others
        broke F14 or left more of F22. With F24 the same 2 of 280 read high
        at 16.
+
+       Mended by F28: no slot of the test reads high, and bench cases
+       ``phase_noise_1rb_a`` to ``_c`` read every code within its bound.
      - model tests ``test_one_block_phase_steps_read_their_noise``,
        ``test_narrow_level_step_onto_data``, and
        ``test_one_block_phase_steps_at_one_percent``, a listed miss for the 2
@@ -785,6 +796,10 @@ Bench runs are named as in the testbench's run table, and cases as in
        against 31 (79 codes) before. The retry of F24 ranks its scaled
        starts by D, and where the start is also 3 degrees off, a start of
        the right level decides no closer than one 12% off.
+
+       Mended by F28: the test passes at +1 and -1 dB, no longer a listed
+       miss, and bench cases ``turned_level_1rb_a`` to ``_c`` read every code
+       within its bound.
      - model test ``test_one_block_level_step_onto_data_with_phase_steps``
        at +1 and -1 dB, a listed miss, and bench case ``level_step_1rb``
        (one draw, which reads within its bounds)
@@ -841,6 +856,9 @@ Bench runs are named as in the testbench's run table, and cases as in
        same with the first round barred from the trusted sums inside a slot.
        F18, F21 and F22 remain as listed, and F19 reads high in 48 of 90
        runs against 42.
+
+       Mended by F28 for seed 7. One block of 24 in the slot after the
+       training slot remains open (F33).
      - model tests ``test_one_block_of_24_at_two_percent_reads_its_noise``
        (seed 7 a listed miss),
        ``test_one_block_level_step_onto_data_retries_its_start`` and
@@ -896,17 +914,102 @@ Bench runs are named as in the testbench's run table, and cases as in
        slot before is a few percent off, beyond the outer points' margin at
        2% of noise.
      - serious
-     - Open. The bench's ``cases_open`` run, outside the sign-off's runs,
-       holds twelve draws of these cases and fails (Testbench, Open cases).
-       A start is better ranked by the fit of its own decisions to one
-       complex factor, (Q sum ``|Ye|^2`` - ``|P|^2``) / ``|P|^2``, which
-       stays at the noise for any start whose decisions are right, over
-       more starts (the factor before turned by a few degrees, scaled, and
-       both), with the first-round check on the same fit. Within the 4,000
-       cycles of a ten-block path that needs the held solve moved into the
-       time of the FFT and each start's fit formed during the next start's
-       pass. Neither is in the specification.
+     - Mended by F28, but for one block of 24 in the slot after the
+       training slot (F33).
+     - bench runs ``cases_drawn`` and ``cases_open``
+   * - F28
+     - The cases of F27's cause, drawn with a random flat channel of gain
+       0.7 to 1.3 and counted against 0.8 to 1.25 times the EVM of the
+       points sent with the floor: a step of +1 or -1 dB onto data with
+       +-3 degree steps on one block, a drift of 0.5 degrees a symbol with
+       steps on 1, 2 and 8 blocks, steps on one block at 1% of noise, and
+       one block of 24 at 1.6% to 2.0%. Twelve such draws read 355 codes
+       outside on the RTL of commit 1c3b88d.
+     - serious
+     - The start search by fit (Specification, Back-end, Narrow symbols):
+       a narrow symbol ranks up to ten starts (the factor before, the held
+       mean, the factor before turned by 5 degrees either way, scaled by 9/8
+       and 7/8, and both) by the fit of their own decisions on at most two
+       blocks, as many as its path allows within 4,000 cycles, and runs the
+       two rounds from the best. The first-round check compares the same
+       fit, the mean solves leave the path, and an equalizer computed from
+       at most two reference points is averaged with the slot before. The
+       nine draws of the first three cases read no code outside, against
+       349 on the RTL of commit 80ce642, and the three of the fourth read
+       1, 3 and 1 trace codes outside (F33). A narrow symbol's path is at
+       most 3,996 cycles by the specification's figures.
+     - model tests of rows F18 to F24, bench run ``cases_drawn`` (nine
+       cases), ``cases_open`` and ``narrow_stream``
+   * - F29
+     - With W, Q and P - Q taken to 15 significant bits, as the solve takes
+       P and Q, ``W Q - |P - Q|^2`` cancels the start's own offset: on twelve
+       points at 0.5% of noise with every decision right, a start 1/8 low
+       read 0.73 to 0.99 of its exact fit, and one 1/4 low 0.16 to 0.96,
+       wider than the 3/4 that a later start must beat, so a scaled start
+       could win on rounding alone.
+     - serious
+     - W, Q and P - Q are taken to 24 significant bits, and the two terms
+       are aligned to the larger exponent with the smaller one truncated,
+       so that no operand grows past 51 bits. The fit code then lies within
+       2^-9 of the exact fit on realistic passes.
+     - model tests ``test_fit_code_of_realistic_passes_within_its_resolution``
+       and ``test_fit_code_aligns_to_the_larger_exponent``, and
+       ``make check-fit-unit``
+   * - F30
+     - Ranking on the first two used blocks is blind where those blocks
+       carry QPSK or references, on which every start within 45 degrees
+       decides alike, so the factor before wins however far off it lies
+       for the 256QAM blocks after them.
+     - moderate
+     - The ranking blocks are the first two used blocks of the symbol's
+       highest modulation order.
+     - model tests ``test_ranking_blocks_of_the_highest_order`` and
+       ``test_ranking_passes_over_low_order_blocks_to_256qam``
+   * - F31
+     - A mean solve inside the next symbol's load and FFT can fall in the
+       same cycles as the formation of Fd from the Cm of a release, and the
+       solver holds one factor and one F.
+     - serious
+     - A mean solve writes only its mean register and flag, and leaves the
+       factor, F, Fa, Fd and the slot gain as they are.
+     - every bench run (records match the model's), and the proof
+       ``factor_solver_gain``
+   * - F32
+     - The blend averages an equalizer computed from one or two reference
+       points with the slot before, so a change of the channel on
+       subcarriers that see only references is followed by half a step a
+       slot.
+     - moderate
+     - Stated in the specification (Equalizer). A step of up to 6.7% is
+       within the outer points' margin at once, up to 13.3% after one slot
+       and up to 26.7% after two.
+     - model test ``test_blend_halves_a_step_on_a_block_of_references``
+   * - F33
+     - One block of 24 at 1.6% to 2.0%, in the slot after the training
+       slot: the equalizers of the block come from the single reference
+       point that the training slot had there, with no earlier equalizer
+       to blend with, and a few outer points are decided wrongly.
+     - serious
+     - Open. Bench cases ``drawn_block_24_a`` to ``_c`` read 1, 3 and 1
+       trace codes outside their bounds, all in record 1, with every record
+       word equal to the model's. The start search takes the factor before
+       in each of those symbols, so the cause is the equalizer, not the
+       start.
      - bench run ``cases_open`` (``make open-cases``)
+   * - F34
+     - The largest path of a narrow symbol by the specification's figures,
+       ten blocks opening a slot on a range of ten, is 3,996 cycles, with no
+       margin, and the cut of the start groups rests on those figures. At a
+       slot's first symbol the held start comes last and is not reached for
+       one block or more on a range of ten, nor for four blocks or more on
+       their own range. A step of level together with a turn at a slot's
+       first symbol on 2 to 10 used blocks of a wider range has no corner
+       start within the budget.
+     - moderate
+     - The bench's ``narrow_stream`` run measures the ten-block path on a
+       range of ten at a sample every cycle and fails above 4,000. The last
+       case is open (README, Open items).
+     - bench run ``narrow_stream``
 
 ECO C review
 ------------

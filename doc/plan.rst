@@ -636,14 +636,13 @@ held.
 The mean of a set of sums is the solve below with P = (Su.re, -Su.im) and
 Q = Sg, composed with u' = (16384, 0), g' = 16384 and s' = sm, so that
 ``u = Su / |Su|`` and ``g 2^-s = Sg 2^(14 - sm) / |Su|``, the mean phase and
-gain. While a symbol is loaded and transformed, the solver is otherwise
-idle, and the back-end solves the mean of the held sums and the mean of the
-current sums into two mean registers, each holding (u, g, s) and a flag set
-where its solve loads. These mean solves leave the factor, F, Fa, Fd and the
-slot gain as they are. They take turns on the solver with the formation of
-Fd from a Cm loaded at a release within the same load and FFT, and all of
-them end before pass 1 can begin. The two turned phasors of the factor
-before are formed in the same time. The held start is:
+gain. When a symbol's pass 2 ends, the back-end solves the mean of the held
+sums and the mean of the current sums into two mean registers, each holding
+(u, g, s) and a flag set where its solve loads, while the next symbol is
+loaded and transformed. These mean solves leave the factor, F, Fa, Fd and
+the slot gain as they are, so a formation of Fd from a Cm loaded at a
+release in the same time, which reads F, is not disturbed by them. Both end
+long before the next pass 1 can begin. The held start is:
 
 * the mean of the held sums, inside a slot while the held sums hold a
   symbol, and at a symbol that opens a slot while the current sums hold
@@ -860,8 +859,8 @@ and sd is s lowered by as many::
     sd   = s - e
 
 Fd is formed after each solve but the mean solves, at each load of a
-start, and again when Cm is loaded at the release (the passes wait for it,
-and the mean solves take turns with it on the solver), and each pass
+start, and again when Cm is loaded at the release (the passes wait for it),
+and each pass
 decides on
 apply(apply(Y, Fd, sd), E(j), 12) with the Fd formed last. Until the first
 formation after an enable or ``rst_n`` Fd is F and sd is s, as Cm = (4096, 0)
@@ -1096,7 +1095,7 @@ on R blocks, takes at most the cycles below. The RTL must meet every line.
 
    * - window path, one narrow symbol
      - cycles
-   * - load and FFT, with both mean solves and the two turned phasors
+   * - load and FFT, with both mean solves
      - 2,688
    * - ranking passes (pass 1 on R blocks), with pipeline
      - K (12 R + 24)
@@ -1122,9 +1121,11 @@ on R blocks, takes at most the cycles below. The RTL must meet every line.
 
 The fit of each ranking pass but the last is formed during the next start's
 load and pass, from the P, Q and W that the holding set keeps. The kept
-start's fit is formed during the second round's pass 1, and where the
-ranking blocks are every used block it equals the best start's ranking fit.
-The mean solves and the turned phasors are formed inside the load and FFT.
+start's fit is formed during the first solve, and where the ranking blocks
+are every used block it equals the best start's ranking fit. The mean
+solves run inside the next symbol's load and FFT, and the products of the
+two turned phasors are formed when the symbol starts, so neither adds a
+cycle to the path.
 The first-round check solves in place of the second round's solve and the
 kept start stays in registers, so the check adds only its fit. A solve of
 the kept start's sums that loads nothing takes the start back in place of the
