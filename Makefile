@@ -162,7 +162,7 @@ open-cases:
 # proofs that mutants left by the bench change nothing the design reads
 # Each proof runs on a copy of the RTL patched with a shadow of what the mutant
 # changes and its assertions. Every proof runs, and an undecided one fails.
-PROOFS = slot_reduction_total_xx integer_sqrt_done slot_reduction_xx_mantissa factor_solver_gain window_backend_solver_side factor_solver_fa_im
+PROOFS = slot_reduction_total_xx integer_sqrt_done slot_reduction_xx_mantissa factor_solver_gain window_backend_solver_side factor_solver_fa_im window_backend_fit_start
 PROOF_FILES = tests/proofs
 PROOF_DIR = $(BUILD)/proofs
 SBY = sby
