@@ -509,15 +509,19 @@ is tried. A held group without a held start counts no start. Steps of level
 occur between slots, so a slot's first symbol tries the scaled starts early
 and the mean of the slot that it follows last.
 
-Each start in turn is loaded, with its F and Fd formed (the factor before
-is loaded already), and pass 1 runs from it over the ranking blocks. These
-are the first R = min(B', 2) used blocks, in subcarrier order, of the
-highest modulation order among the symbol's used blocks (256QAM, 64QAM,
-16QAM, QPSK, reference, highest first), where B' is the number of used
-blocks of that order and B, the number of used blocks of every order, is at
-least B'. QPSK and reference blocks give every start within 45 degrees the
-same X, so such blocks ahead of the 256QAM ones would hide the difference
-between the starts. The ranking pass gives the start's fit. The first start
+The factor before is loaded already, and each later start is loaded while
+the ranking pass of the start ahead of it runs: its F and Fa are formed as
+that pass begins, and its Fd once the pass's last subcarrier has left the
+equalizer stage, so that every decision of the pass uses the Fd of its own
+start. Pass 1 then runs from each start over the ranking block, the first
+used block, in subcarrier order, of the highest modulation order among the
+symbol's used blocks (256QAM, 64QAM, 16QAM, QPSK, reference, highest first),
+so that R = 1 where B, the number of used blocks, is at least 1. QPSK and
+reference blocks give every start within 45 degrees the same X, so such a
+block ahead of the 256QAM ones would hide the difference between the
+starts. One block is enough, because a start inside the outer points'
+margin fits about a hundred times better than one outside it.
+The ranking pass gives the start's fit. The first start
 is the best so far, and a later start replaces it only where its fit is
 below 3/4 of the best's, so an exact tie keeps the earlier start. Loading a
 start leaves the slot gain as it is.
@@ -808,6 +812,13 @@ each subcarrier::
     Eb = the subcarrier's equalizer of the slot before
     scale(v, t) = v << t for t >= 0, rnd(v, -t) for t < 0
 
+and then, while the equalizer-valid flag is clear, for each pair of
+subcarriers 2i and 2i + 1 whose equalizers both take the first case with
+Sxx below 2^25::
+
+    E(2i).re = E(2i + 1).re = (E(2i).re + E(2i + 1).re + 1) >> 1
+    E(2i).im = E(2i + 1).im = (E(2i).im + E(2i + 1).im + 1) >> 1
+
 The first case is 2^10 Sxx conj(Szx) / M = 2^12 / C, the inverse of the
 zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx), with
 r carrying the 12 quotient bits that the divider gives. The top 16 bits are
@@ -827,6 +838,16 @@ margin, and the blend averages that noise over the slots. The blend also
 halves, slot by slot, a change of the channel on a subcarrier that sees only
 references, so a step of more than about 13% there leaves the first data on
 it outside the outer points' 6.7% margin.
+
+The training slot has no equalizer to blend with. Where it carries one or
+two references on a subcarrier, the slot after it would decide that
+subcarrier's outer points with the noise of one or two points, and at 2%
+EVM the twelve equalizers of a block spread by about 3% and 2.6 degrees, as
+far as the outer points' margin. The two subcarriers of a pair lie one
+subcarrier spacing apart, where the channel of a module under test does not
+change, and their mean halves that noise power in the slot after training,
+as the blend does in the slots after it. The pair shares one word of the
+sums macro, so the mean costs the reduction no access.
 
 The subcarriers whose equalizer is computed (the first case) also add up,
 for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot::
@@ -1097,10 +1118,9 @@ on R blocks, takes at most the cycles below. The RTL must meet every line.
      - cycles
    * - load and FFT, with both mean solves
      - 2,688
-   * - ranking passes (pass 1 on R blocks), with pipeline
-     - K (12 R + 24)
-   * - loads of the starts after the first (F and Fd)
-     - (K - 1) 24
+   * - ranking passes (pass 1 on R blocks), with pipeline, each after the
+       first ending with the fit of the pass before it
+     - (12 R + 24) + (K - 1) max(12 R + 24, 40)
    * - fit of the last ranking pass
      - 40
    * - load of the best start and pass 1 over every used block
@@ -1116,13 +1136,16 @@ on R blocks, takes at most the cycles below. The RTL must meet every line.
    * - pass 2 over B2 blocks (B2 = B, or ``rb_count`` where the symbol opens
        a slot)
      - 30 B2 + 20
-   * - total
-     - 3,096 + 24 B + 30 B2 + K (12 R + 48)
+   * - total, with R = 1
+     - 3,116 + 24 B + 30 B2 + 40 K
 
 The fit of each ranking pass but the last is formed during the next start's
-load and pass, from the P, Q and W that the holding set keeps. The kept
-start's fit is formed during the first solve, and where the ranking blocks
-are every used block it equals the best start's ranking fit. The mean
+pass, from the P, Q and W that the holding set keeps. One holding set serves
+every fit, so a ranking pass of 36 cycles ends only when the fit of the pass
+before it, 40 cycles, has ended. The loads of the starts after the first run
+inside the ranking passes and add no cycle. The kept
+start's fit is formed during the first solve, and where the ranking block is
+the only used block it equals the best start's ranking fit. The mean
 solves run inside the next symbol's load and FFT, and the products of the
 two turned phasors are formed when the symbol starts, so neither adds a
 cycle to the path.
@@ -1143,53 +1166,55 @@ cycles, where a held start is present:
      - opens a slot, ``rb_count`` = B
      - opens a slot, ``rb_count`` = 10
    * - 1
-     - 10 (3,750)
-     - 10 (3,750)
-     - 9 (3,960), without the held start
+     - 10 (3,570)
+     - 10 (3,570)
+     - 10 (3,840)
    * - 2
-     - 10 (3,924)
-     - 10 (3,924)
-     - 5 (3,804)
+     - 10 (3,624)
+     - 10 (3,624)
+     - 10 (3,864)
    * - 3
-     - 10 (3,978)
-     - 10 (3,978)
-     - 5 (3,828)
+     - 10 (3,678)
+     - 10 (3,678)
+     - 10 (3,888)
    * - 4
-     - 6 (3,744)
-     - 9 (3,960)
-     - 5 (3,852)
+     - 10 (3,732)
+     - 10 (3,732)
+     - 10 (3,912)
    * - 5
-     - 6 (3,798)
-     - 5 (3,726)
-     - 5 (3,876)
+     - 10 (3,786)
+     - 10 (3,786)
+     - 10 (3,936)
    * - 6
-     - 6 (3,852)
-     - 5 (3,780)
-     - 5 (3,900)
+     - 10 (3,840)
+     - 10 (3,840)
+     - 10 (3,960)
    * - 7
-     - 6 (3,906)
-     - 5 (3,834)
-     - 5 (3,924)
+     - 10 (3,894)
+     - 10 (3,894)
+     - 10 (3,984)
    * - 8
-     - 6 (3,960)
-     - 5 (3,888)
-     - 5 (3,948)
+     - 10 (3,948)
+     - 10 (3,948)
+     - 9 (3,968), without the held start
    * - 9
-     - 4 (3,870)
-     - 5 (3,942)
-     - 5 (3,972)
+     - 6 (3,842)
+     - 9 (3,962), without the held start
+     - 9 (3,992), without the held start
    * - 10
-     - 4 (3,924)
-     - 5 (3,996)
-     - 5 (3,996)
+     - 6 (3,896)
+     - 5 (3,856)
+     - 5 (3,856)
 
-Without a held start a symbol inside a slot takes 9 starts for B = 0 to 4
-(3,960 cycles at B = 4) and 5 for B = 5 to 10. A symbol with every block at
-code 0 (B = 0) takes 10 starts, 3,576 cycles inside a slot and 3,876 where
-it opens a slot on ``rb_count`` 10. The largest path, 3,996 cycles for
-B = 10 opening a slot on ``rb_count`` 10 with K = 5, leaves no margin, so
-the bench must hold a symbol of that kind, and the measured path of every
-kind must stay within the total above.
+Without a held start a symbol inside a slot takes 9 starts for B = 0 to 9
+(3,962 cycles at B = 9) and 5 for B = 10. A symbol with every block at code
+0 (B = 0) ranks on no block and takes 10 starts, 3,504 cycles inside a slot
+and 3,804 where it opens a slot on ``rb_count`` 10. A symbol of nine used
+blocks that opens a slot reaches every corner, and one of ten reaches the
+turned starts but no corner. The largest path, 3,992 cycles for B = 9
+opening a slot on ``rb_count`` 10 with K = 9, leaves 8 cycles, so the bench
+must hold a symbol of that kind, and the measured path of every kind must
+stay within the total above.
 
 A symbol that opens a slot writes every subcarrier of the range in pass 2,
 770 cycles on 25 blocks. Two rounds from one start alone would then take
