@@ -444,7 +444,7 @@ symbol before is the right start where the common phase drifts, the mean
 factor of the slot before where the slot's mean moves little, and neither
 where a step of level or phase lies between them and the symbol. A narrow
 symbol whose factor is measured therefore tries a short list of starts on
-a few blocks, keeps the one whose own decisions fit best, and runs pass 1
+one block, keeps the one whose own decisions fit best, and runs pass 1
 twice from it. A narrow symbol whose factor is unmeasured runs the two
 rounds from the factor before, as a middle symbol does.
 
@@ -511,16 +511,19 @@ and the mean of the slot that it follows last.
 
 The factor before is loaded already, and each later start is loaded while
 the ranking pass of the start ahead of it runs: its F and Fa are formed as
-that pass begins, and its Fd once the pass's last subcarrier has left the
-equalizer stage, so that every decision of the pass uses the Fd of its own
-start. Pass 1 then runs from each start over the ranking block, the first
+that pass begins, and its Fd once F is ready and the pass's last
+subcarrier has left the equalizer stage (at once for a pass without a
+subcarrier). The formation is complete before the next pass's first
+subcarrier reaches the apply stage, so that every decision of a pass uses
+the Fd of its own start. Pass 1 then runs from each start over the ranking block, the first
 used block, in subcarrier order, of the highest modulation order among the
 symbol's used blocks (256QAM, 64QAM, 16QAM, QPSK, reference, highest first),
 so that R = 1 where B, the number of used blocks, is at least 1. QPSK and
 reference blocks give every start within 45 degrees the same X, so such a
 block ahead of the 256QAM ones would hide the difference between the
-starts. One block is enough, because a start inside the outer points'
-margin fits about a hundred times better than one outside it.
+starts. One block is enough, because the fit of a start inside the outer
+points' margin lies several binary orders of magnitude below the fits of
+the starts outside it.
 The ranking pass gives the start's fit. The first start
 is the best so far, and a later start replaces it only where its fit is
 below 3/4 of the best's, so an exact tie keeps the earlier start. Loading a
@@ -818,6 +821,9 @@ Sxx below 2^25::
 
     E(2i).re = E(2i + 1).re = (E(2i).re + E(2i + 1).re + 1) >> 1
     E(2i).im = E(2i + 1).im = (E(2i).im + E(2i + 1).im + 1) >> 1
+
+The mean takes the saturated E of the first case, in each window, and
+leaves Tzx, Txx and Cm as they are.
 
 The first case is 2^10 Sxx conj(Szx) / M = 2^12 / C, the inverse of the
 zero-forcing coefficient C = 4 Szx / Sxx (the 4 undoes the scaling of Szx), with
@@ -1136,13 +1142,13 @@ on R blocks, takes at most the cycles below. The RTL must meet every line.
    * - pass 2 over B2 blocks (B2 = B, or ``rb_count`` where the symbol opens
        a slot)
      - 30 B2 + 20
-   * - total, with R = 1
-     - 3,116 + 24 B + 30 B2 + 40 K
+   * - total, with R = min(B, 1)
+     - 3,104 + 12 R + 24 B + 30 B2 + 40 K
 
 The fit of each ranking pass but the last is formed during the next start's
-pass, from the P, Q and W that the holding set keeps. One holding set serves
-every fit, so a ranking pass of 36 cycles ends only when the fit of the pass
-before it, 40 cycles, has ended. The loads of the starts after the first run
+pass, from the P, Q and W that the holding set keeps. One fit unit serves
+every fit, so a ranking pass ends no earlier than the fit of the pass before
+it (at most 40 cycles). The loads of the starts after the first run
 inside the ranking passes and add no cycle. The kept
 start's fit is formed during the first solve, and where the ranking block is
 the only used block it equals the best start's ranking fit. The mean

@@ -23,7 +23,8 @@ FLOOR = {14: 0.009, 16: 0.0022}
 SLOT_RATIO = 1.25
 
 
-def run(rb_count, rows, amplitude, seed, noise_evm, width, slots, channel, first_sc, offsets):
+def run(rb_count, rows, amplitude, seed, noise_evm, width, slots, channel, first_sc, offsets,
+        turn=None):
     rng = np.random.default_rng(seed)
     carrier = make_cases.nr_carrier(rb_count=rb_count, channel=channel, level=1 / 16,
                                     first_sc=first_sc)
@@ -32,7 +33,7 @@ def run(rb_count, rows, amplitude, seed, noise_evm, width, slots, channel, first
         slot_rows = rows(slot)
         plans += make_cases.slot_plans(slot_rows)
         for number, plan in enumerate(plans[-len(slot_rows):]):
-            plan.amplitude = amplitude(slot)
+            plan.amplitude = amplitude(slot) * (1.0 if turn is None else turn(slot, number))
     config = make_cases.nominal_config(carrier, offsets)
     noise = ofdm.noise_for_evm(noise_evm, carrier.level, carrier.channel)
     case = ofdm.make_case(carrier, plans, rng, noise=noise, preroll=64,
@@ -63,7 +64,7 @@ def channel(draw):
 
 
 def noise_case(job):
-    signal, enable, width, blocks = job
+    signal, enable, width, blocks = job[:4]
     draw = random.Random(signal)
     gain = channel(draw)
     noise = draw.uniform(0.016, 0.020)
@@ -79,7 +80,7 @@ def noise_case(job):
 
 
 def step_case(job):
-    signal, enable, width, blocks = job
+    signal, enable, width, blocks = job[:4]
     draw = random.Random(signal + 500)
     gain = channel(draw)
     noise = draw.uniform(0.0045, 0.0051)
@@ -93,6 +94,43 @@ def step_case(job):
                 for number in range(14)]
     item = run(blocks, rows, amplitude, signal * 100 + enable + 50000, noise, width, 5, gain,
                make_cases.NR_FIRST_SC, (8, 32, 8, 40))
+    return high_codes(item, width, amplitude)
+
+
+def range_case(job):
+    """Data on a run of `blocks` of ten at a new place each slot, each data symbol turned by
+    +3 or -3 degrees (seven each way a slot), references only in the first symbol after the
+    enable, and a step of +1 dB (even enables) or -1 dB (odd ones) from slot 2 on."""
+    signal, enable, width, blocks = job[:4]
+    rb_count = job[4] if len(job) > 4 else 10
+    draw = random.Random(signal + 900)
+    gain = channel(draw)
+    noise = draw.uniform(0.0046, 0.0050)
+    first_sc = draw.randrange(0, 512 - 12 * rb_count)
+    db = 1.0 if enable % 2 == 0 else -1.0
+    place = random.Random(signal * 1000 + enable * 7 + width + 90000)
+    turns = random.Random(signal * 1000 + enable * 7 + 70000)
+
+    def amplitude(slot):
+        return 10 ** (db / 20) if slot >= 2 else 1.0
+
+    def turn(slot, number):
+        if number == 0 and slot == 0:
+            return 1.0
+        return cmath.exp(1j * math.radians(3.0 * turned[slot][number]))
+
+    turned = []
+    for slot in range(5):
+        signs = [1] * 7 + [-1] * 7
+        turns.shuffle(signs)
+        turned.append(signs)
+
+    def rows(slot):
+        first = place.randrange(rb_count - blocks + 1)
+        data = [4 if first <= rb < first + blocks else 0 for rb in range(rb_count)]
+        return [[5] * rb_count if number == 0 and slot == 0 else data for number in range(14)]
+    item = run(rb_count, rows, amplitude, signal * 100 + enable + 90000, noise, width, 5, gain,
+               first_sc, (8, 28, 8, 36), turn=turn)
     return high_codes(item, width, amplitude)
 
 
@@ -144,25 +182,26 @@ def rows(jobs):
 
 def main():
     parser = argparse.ArgumentParser(description="count slot codes above the sent-EVM bound")
-    parser.add_argument("case", choices=("noise", "step", "rows"))
+    parser.add_argument("case", choices=("noise", "step", "range", "rows"))
     parser.add_argument("--signals", type=int, default=6)
     parser.add_argument("--enables", type=int, default=3)
     parser.add_argument("--width", type=int, default=14, choices=(14, 16))
     parser.add_argument("--blocks", type=int, default=1)
+    parser.add_argument("--rb-count", type=int, default=10, help="range of the range case")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--list", action="store_true", help="print every high code")
     args = parser.parse_args()
     if args.case == "rows":
         rows(args.jobs)
         return 0
-    jobs = [(signal, enable, args.width, args.blocks)
+    jobs = [(signal, enable, args.width, args.blocks, args.rb_count)
             for signal in range(args.signals) for enable in range(args.enables)]
-    function = noise_case if args.case == "noise" else step_case
+    function = {"noise": noise_case, "step": step_case, "range": range_case}[args.case]
     with Pool(args.jobs) as pool:
         results = pool.map(function, jobs)
     total = high = 0
     worst = 0.0
-    for (signal, enable, _, _), codes in zip(jobs, results):
+    for (signal, enable, *_), codes in zip(jobs, results):
         for slot, window, measured, points, bound in codes:
             total += 1
             worst = max(worst, measured / bound)

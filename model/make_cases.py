@@ -837,6 +837,29 @@ def drawn_block_24(rng, slots=3):
     return config, carrier, plans, noise, 64
 
 
+TURNED_RANGE_RB = 10
+TURNED_RANGE_SLOTS = 4
+
+
+def turned_range(rng, db, slots=TURNED_RANGE_SLOTS):
+    # references on the whole range in the first symbol alone, then 256QAM on a run of 2 to 8
+    # blocks at a new place each slot, each data symbol turned, and a level step at slot 2
+    carrier, config = drawn_carrier(rng, TURNED_RANGE_RB)
+    noise = drawn_noise(carrier, rng, 0.0046, 0.0050)
+    blocks = int(rng.integers(2, 9))
+    plans = []
+    for slot in range(slots):
+        first = int(rng.integers(0, TURNED_RANGE_RB - blocks + 1))
+        data = [4 if first <= rb < first + blocks else 0 for rb in range(TURNED_RANGE_RB)]
+        rows = [[5] * TURNED_RANGE_RB if slot == 0 else data] + [data] * TURNED_SYMBOLS
+        slot_plan = slot_plans(rows)
+        for plan in slot_plan:
+            plan.amplitude = 10 ** (db / 20) if slot >= LEVEL_STEP_SLOT else 1.0
+        turn_data(rng, slot_plan)
+        plans += slot_plan
+    return config, carrier, plans, noise, 64
+
+
 def drawn_level_steps(rng, rb_count, slots=SENT_SLOTS):
     # seven symbols of each slot, the reference symbol among them, 5% high and seven 5% low
     carrier, config = drawn_carrier(rng, rb_count)

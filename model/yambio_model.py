@@ -487,7 +487,7 @@ PASS2_BLOCK_CYCLES = 30
 PASS2_PIPELINE_CYCLES = 20
 
 # ranking passes run over the first used blocks of the symbol's highest order
-RANKING_BLOCKS = 2
+RANKING_BLOCKS = 1
 
 # descriptor codes from the highest modulation order down: 256QAM, 64QAM, 16QAM, QPSK and
 # the reference blocks last
@@ -511,7 +511,7 @@ def narrow_path_cycles(used, written, starts, ranked):
     pass1 = PASS1_BLOCK_CYCLES * used + PASS1_PIPELINE_CYCLES
     ranking = PASS1_BLOCK_CYCLES * ranked + PASS1_PIPELINE_CYCLES
     return (LOAD_AND_FFT_CYCLES
-            + starts * ranking + (starts - 1) * START_LOAD_CYCLES + FIT_CYCLES
+            + ranking + (starts - 1) * max(ranking, FIT_CYCLES) + FIT_CYCLES
             + START_LOAD_CYCLES + pass1 + SOLVE_CYCLES
             + pass1 + FIT_CYCLES + SOLVE_CYCLES
             + PASS2_BLOCK_CYCLES * written + PASS2_PIPELINE_CYCLES)
@@ -983,6 +983,7 @@ def mean_coefficient(total_zx_re, total_zx_im, total_xx):
 def slot_equalizers(sums, previous, valid):
     """E(j) of every subcarrier and the window's Cm at the end of a slot."""
     equalizers = []
+    sparse = []
     total_zx_re = total_zx_im = total_xx = 0
     for entry, old in zip(sums, previous):
         if computes_equalizer(entry):
@@ -990,11 +991,21 @@ def slot_equalizers(sums, previous, valid):
             if valid and entry.xx < EQUALIZER_BLEND_XX:
                 new = ((new[0] + old[0] + 1) >> 1, (new[1] + old[1] + 1) >> 1)
             equalizers.append(new)
+            sparse.append(entry.xx < EQUALIZER_BLEND_XX)
             total_zx_re += entry.zx_re
             total_zx_im += entry.zx_im
             total_xx += entry.xx
         else:
             equalizers.append(old if valid else UNIT_EQUALIZER)
+            sparse.append(False)
+    # training slot: a pair whose equalizers both come from one or two reference points
+    # takes their mean
+    if not valid:
+        for even in range(0, len(equalizers) - 1, 2):
+            if sparse[even] and sparse[even + 1]:
+                first, second = equalizers[even], equalizers[even + 1]
+                mean = ((first[0] + second[0] + 1) >> 1, (first[1] + second[1] + 1) >> 1)
+                equalizers[even] = equalizers[even + 1] = mean
     assert total_xx < 1 << 41
     assert -(1 << 40) <= total_zx_re < 1 << 40 and -(1 << 40) <= total_zx_im < 1 << 40
     return equalizers, mean_coefficient(total_zx_re, total_zx_im, total_xx)
