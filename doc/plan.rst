@@ -815,12 +815,13 @@ each subcarrier::
     Eb = the subcarrier's equalizer of the slot before
     scale(v, t) = v << t for t >= 0, rnd(v, -t) for t < 0
 
-and then, while the equalizer-valid flag is clear, for each pair of
-subcarriers 2i and 2i + 1 whose equalizers both take the first case with
-Sxx below 2^25::
+and then, while the equalizer-valid flag is clear, for each group of four
+subcarriers 4i to 4i + 3 whose equalizers all take the first case with Sxx
+below 2^24::
 
-    E(2i).re = E(2i + 1).re = (E(2i).re + E(2i + 1).re + 1) >> 1
-    E(2i).im = E(2i + 1).im = (E(2i).im + E(2i + 1).im + 1) >> 1
+    E(4i + n).re = (E(4i).re + E(4i + 1).re + E(4i + 2).re + E(4i + 3).re + 2) >> 2
+    E(4i + n).im = (E(4i).im + E(4i + 1).im + E(4i + 2).im + E(4i + 3).im + 2) >> 2
+                   for n = 0 to 3
 
 The mean takes the saturated E of the first case, in each window, and
 leaves Tzx, Txx and Cm as they are.
@@ -845,15 +846,20 @@ halves, slot by slot, a change of the channel on a subcarrier that sees only
 references, so a step of more than about 13% there leaves the first data on
 it outside the outer points' 6.7% margin.
 
-The training slot has no equalizer to blend with. Where it carries one or
-two references on a subcarrier, the slot after it would decide that
-subcarrier's outer points with the noise of one or two points, and at 2%
-EVM the twelve equalizers of a block spread by about 3% and 2.6 degrees, as
-far as the outer points' margin. The two subcarriers of a pair lie one
-subcarrier spacing apart, where the channel of a module under test does not
-change, and their mean halves that noise power in the slot after training,
-as the blend does in the slots after it. The pair shares one word of the
-sums macro, so the mean costs the reduction no access.
+The training slot has no equalizer to blend with. Where it carries a single
+reference on a subcarrier (16,773,632 of power, below 2^24), the slot after
+it would decide that subcarrier's outer points with the noise of one point,
+and at 2% EVM the twelve equalizers of a block spread by about 3% and 2.6
+degrees, as far as the outer points' margin. The four subcarriers of a group
+lie within three subcarrier spacings, where the channel of a module under
+test does not change, and their mean quarters that noise power in the slot
+after training. The group is the two pair words of sums 0 that the
+reduction writes one after the other, and it lies inside one resource
+block. Two references on a subcarrier already halve the noise and keep
+their own equalizer, and so does a shape that one subcarrier alone carries
+with two references in the training slot. With one reference, such a
+shape is spread over its group in the slot after training and measured
+again from that slot's decisions.
 
 The subcarriers whose equalizer is computed (the first case) also add up,
 for each window, Tzx += Szx and Txx += Sxx, and at the end of the slot::
