@@ -841,17 +841,19 @@ TURNED_RANGE_RB = 10
 TURNED_RANGE_SLOTS = 4
 
 
-def turned_range(rng, db, slots=TURNED_RANGE_SLOTS):
-    # references on the whole range in the first symbol alone, then 256QAM on a run of 2 to 8
-    # blocks at a new place each slot, each data symbol turned, and a level step at slot 2
-    carrier, config = drawn_carrier(rng, TURNED_RANGE_RB)
+def turned_range(rng, db, rb_count=TURNED_RANGE_RB, blocks=None, slots=TURNED_RANGE_SLOTS):
+    # references on the whole range in the first symbol alone, then 256QAM on a run of blocks
+    # (2 to 8 unless given) at a new place each slot, each data symbol turned, and a level step
+    # at slot 2
+    carrier, config = drawn_carrier(rng, rb_count)
     noise = drawn_noise(carrier, rng, 0.0046, 0.0050)
-    blocks = int(rng.integers(2, 9))
+    if blocks is None:
+        blocks = int(rng.integers(2, 9))
     plans = []
     for slot in range(slots):
-        first = int(rng.integers(0, TURNED_RANGE_RB - blocks + 1))
-        data = [4 if first <= rb < first + blocks else 0 for rb in range(TURNED_RANGE_RB)]
-        rows = [[5] * TURNED_RANGE_RB if slot == 0 else data] + [data] * TURNED_SYMBOLS
+        first = int(rng.integers(0, rb_count - blocks + 1))
+        data = [4 if first <= rb < first + blocks else 0 for rb in range(rb_count)]
+        rows = [[5] * rb_count if slot == 0 else data] + [data] * TURNED_SYMBOLS
         slot_plan = slot_plans(rows)
         for plan in slot_plan:
             plan.amplitude = 10 ** (db / 20) if slot >= LEVEL_STEP_SLOT else 1.0
@@ -902,11 +904,13 @@ def narrow_carrier():
 
 
 def narrow_workload(rng):
+    # after the training slot each slot opens with references on nine of the ten blocks, the
+    # longest path of the start search
     carrier = narrow_carrier()
-    rows = [[5] * NARROW_RB] + [[4] * NARROW_RB] * 13
-    plans = []
-    for _ in range(NARROW_SLOTS):
-        plans += slot_plans(rows)
+    data = [[4] * NARROW_RB] * 13
+    plans = slot_plans([[5] * NARROW_RB] + data)
+    for _ in range(1, NARROW_SLOTS):
+        plans += slot_plans([[5] * (NARROW_RB - 1) + [0]] + data)
     config = nominal_config(carrier, (8, 32, 8, 40))
     noise = ofdm.noise_for_evm(NARROW_NOISE, carrier.level, carrier.channel)
     return config, carrier, plans, noise, 152
@@ -979,6 +983,12 @@ CASES = [
     ("level_steps_4rb_a", lambda rng: drawn_level_steps(rng, 4), 162),
     ("level_steps_4rb_b", lambda rng: drawn_level_steps(rng, 4), 555),
     ("blank_opening_6rb", blank_opening, 701),
+    ("turned_range_a", lambda rng: turned_range(rng, -LEVEL_STEP_DB), 904),
+    ("turned_range_b", lambda rng: turned_range(rng, LEVEL_STEP_DB), 909),
+    ("turned_range_c", lambda rng: turned_range(rng, -LEVEL_STEP_DB), 918),
+    ("turned_range_d", lambda rng: turned_range(rng, LEVEL_STEP_DB), 912),
+    ("turned_range_wide_a", lambda rng: turned_range(rng, LEVEL_STEP_DB, rb_count=24), 941),
+    ("turned_range_wide_b", lambda rng: turned_range(rng, -LEVEL_STEP_DB, rb_count=24), 944),
     ("narrow_workload", narrow_workload, 801),
     ("narrow_few_blocks", narrow_few_blocks, 802),
 ]
@@ -1048,10 +1058,12 @@ DRAWN_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level
 # drawn narrow signals that the start search reads inside the bounds
 SEARCH_CASES = ("turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c",
                 "drift_steps_1rb", "drift_steps_2rb", "drift_steps_8rb",
-                "phase_noise_1rb_a", "phase_noise_1rb_b", "phase_noise_1rb_c")
+                "phase_noise_1rb_a", "phase_noise_1rb_b", "phase_noise_1rb_c",
+                "turned_range_a", "turned_range_b", "turned_range_c", "turned_range_d",
+                "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c")
 # drawn signals that the model, and so the RTL, reads outside the bounds, run apart from the
 # sign-off's bench as listed misses
-OPEN_CASES = ("drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c")
+OPEN_CASES = ("turned_range_wide_a", "turned_range_wide_b")
 HELD_CASES = DRAWN_CASES + SEARCH_CASES + OPEN_CASES
 RATIO_CASES = ("level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b")
 RATIO_BOUNDS = (0.8, 1.25)
@@ -1440,9 +1452,10 @@ sine ripple of {band_ripple} dB peak to peak over the 288 subcarriers
 ({band_cycles} periods), and bin k has a phase of 2 pi 0.05 k / 512, with k
 counted from -256 to 255, which reaches {band_phase} degrees at the band edges.
 The training slot leaves equalizers with a mean magnitude of {band256_mean_e}.
-In 256QAM the {band256_dc} wrong decisions of record 1 are all on the
-subcarrier of bin 0, whose equalizer from a single reference carries that
-bin's offset. From record {band256_floor} on no decision is wrong.
+In 256QAM the single reference of each subcarrier trains the equalizers
+four subcarriers at a time, which also spreads the offset of bin 0 over its
+group (Specification, Equalizer), and record 1 has {band256_dc} wrong
+decisions. From record {band256_floor} on no decision is wrong.
 
 In ``amplitude_c2`` the symbols of a slot alternate 5% above and 5% below the
 mean, and the first symbol of records {amplitude_high} is high, of records
@@ -1663,13 +1676,21 @@ have references on all 24 blocks in symbol 0 and 256QAM on one block in
 symbols 1 to 13, drawn for each slot, with the other blocks unused. These
 twelve were chosen from runs of consecutive seeds as draws that the model
 read outside the bounds while a narrow symbol chose between two starts by
-the distance of its decisions. With the start search by the fit the model
-reads the first nine inside their bounds, and they join the ``cases_drawn``
-run of the testbench. It still reads ``drawn_block_24_a`` to ``_c`` outside,
-in record 1 alone. There the equalizer of every subcarrier rests on the one
-reference point that symbol 0 of the training slot gives it, and the noise
-of that point lies in every decision of slot 1. These three form the open
-run, which the sign-off's bench leaves out.
+the distance of its decisions. The start search by the fit reads the first
+nine inside their bounds. The last three read outside in record 1 until the
+training slot's equalizers of one reference point took the mean of their
+pair (Specification, Equalizer), and now read inside.
+``turned_range_a`` to ``_d`` have references on all ten blocks in symbol 0
+of slot 0 alone and 256QAM on a run of 2 to 8 blocks, drawn once for the
+case, at a drawn place in each slot. Each data symbol is turned, and every
+symbol from slot {level_slot} on is sent {level_db:.0f} dB below (``_a``,
+``_c``) or above (``_b``, ``_d``) the level before. They were chosen from
+consecutive seeds as draws that the model read outside the bounds while the
+starts were ranked on two blocks and loaded between the ranking passes, so
+that a slot's first symbol reached no corner start. ``turned_range_wide_a``
+and ``_b`` send the same on a range of 24 blocks, where a slot's first
+symbol is wide and searches no start. The model still reads these two
+outside, and they form the open run, which the sign-off's bench leaves out.
 ``level_steps_1rb`` to ``level_steps_4rb_b`` send seven symbols of each
 slot, the reference symbol among them, {clip_step}% above the level and
 seven {clip_step}% below, in a drawn order, with 0.5% of noise. The channels
@@ -1710,7 +1731,9 @@ the longest that the start search allows on a range of {narrow_rb} blocks
 (Specification, Throughput). Both have {narrow_slots} slots at {narrow_noise}% EVM
 of noise, and their first slot carries references on every block in symbol
 0 and 256QAM on every block in symbols 1 to 13. In ``narrow_workload`` every
-later slot is the same. In ``narrow_few_blocks`` each later slot opens with
+later slot opens with references on nine of the blocks and code 0 on the
+last, the longest path of the start search, and sends 256QAM on every block
+in symbols 1 to 13. In ``narrow_few_blocks`` each later slot opens with
 references on one drawn block and sends 256QAM on {narrow_few} drawn blocks in
 symbols 1 to 13. Symbol 0 of the first slot is decided while the factor is
 unmeasured and ranks no starts. The model's search traces give these
@@ -1843,8 +1866,17 @@ CONTENT = {
     "level_steps_4rb_b": "the signal of level_steps_4rb_a on a new draw",
     "blank_opening_6rb": "NR, 6 RBs, drawn channel and place, 256QAM, slot 2 opening with every "
                          "block unused",
-    "narrow_workload": "NR, 10 RBs about DC, four slots of references in symbol 0 and 256QAM "
-                       "on every block, 0.5% EVM of noise, flat channel",
+    "narrow_workload": "NR, 10 RBs about DC, four slots of references in symbol 0 (on nine "
+                       "blocks after the first slot) and 256QAM on every block, 0.5% EVM of "
+                       "noise, flat channel",
+    "turned_range_a": "NR, 10 RBs, drawn channel and place, references in the first symbol "
+                      "alone, 256QAM on a drawn run of 2 to 8 blocks at a new place each slot, "
+                      "each data symbol turned by +3 or -3 degrees, slot 2 1 dB lower",
+    "turned_range_b": "the signal of turned_range_a on a new draw, slot 2 1 dB higher",
+    "turned_range_c": "the signal of turned_range_a on a new draw",
+    "turned_range_d": "the signal of turned_range_b on a new draw",
+    "turned_range_wide_a": "the signal of turned_range_b on 24 RBs",
+    "turned_range_wide_b": "the signal of turned_range_a on 24 RBs",
     "narrow_few_blocks": "the signal of narrow_workload with slots 1 to 3 opening on one "
                          "reference block and 256QAM on three drawn blocks",
 }

@@ -694,20 +694,20 @@ def test_band_64_needs_equalizer(generated, monkeypatch):
     assert all(unit_counts[1:])
 
 
-def test_band_256_at_floor_from_third_slot(generated):
+def test_band_256_at_floor_after_training(generated):
     _, built = generated
     item = built["ripple_band_256"]
     assert abs(make_cases.mean_equalizer(item["records"][0]) - 1) < 0.01
 
-    # one reference symbol trains every subcarrier, and leaves the offset of bin 0 on its own
+    # one reference symbol trains every subcarrier, four subcarriers at a time, which also
+    # spreads the offset of bin 0 over its group, so that slot 1 decides every point right
     record = item["records"][0]
     assert unit_bit(record)
     assert {code for window in (record.window_a, record.window_b) for code in window.codes} == {0}
-    dc = make_cases.dc_subcarrier(item)
-    assert {k for _, _, _, k in wrong_in_slot(item, 1)} == {dc}
+    assert not wrong_in_slot(item, 1)
     counts = make_cases.wrong_decisions(item)
-    assert counts == [2990, 8, 0, 0]
-    assert make_cases.floor_slot(counts) == 2
+    assert counts == [2990, 0, 0, 0]
+    assert make_cases.floor_slot(counts) == 1
     for record in item["records"][1:]:
         assert math.sqrt(value(record.window_a.slot_code)) < 0.011
 
@@ -1500,7 +1500,7 @@ def test_empty_slot_opening_symbol_keeps_its_start(rb_count):
         search = empty["search"]
         assert search["ranked"] == [] and search["count"] == 10
         assert search["fits"] == [model.TOP_CODE] * 10 and search["chosen"] == "before"
-        assert search["path_cycles"] == 3576 + 30 * rb_count
+        assert search["path_cycles"] == 3504 + 30 * rb_count
 
 
 def test_first_round_check_never_takes_a_start_whose_sums_load_nothing():
@@ -1702,46 +1702,52 @@ def test_scaled_starts_hold_the_shift_at_its_ends():
 # start counts and largest paths (inside a slot, opening with rb_count B, opening with
 # rb_count 10) of the Specification's Throughput, with a held start
 START_TABLE = [
-    (0, (10, 3576), (10, 3576), (10, 3876)),
-    (1, (10, 3750), (10, 3750), (9, 3960)),
-    (2, (10, 3924), (10, 3924), (5, 3804)),
-    (3, (10, 3978), (10, 3978), (5, 3828)),
-    (4, (6, 3744), (9, 3960), (5, 3852)),
-    (5, (6, 3798), (5, 3726), (5, 3876)),
-    (6, (6, 3852), (5, 3780), (5, 3900)),
-    (7, (6, 3906), (5, 3834), (5, 3924)),
-    (8, (6, 3960), (5, 3888), (5, 3948)),
-    (9, (4, 3870), (5, 3942), (5, 3972)),
-    (10, (4, 3924), (5, 3996), (5, 3996)),
+    (0, (10, 3504), (10, 3504), (10, 3804)),
+    (1, (10, 3570), (10, 3570), (10, 3840)),
+    (2, (10, 3624), (10, 3624), (10, 3864)),
+    (3, (10, 3678), (10, 3678), (10, 3888)),
+    (4, (10, 3732), (10, 3732), (10, 3912)),
+    (5, (10, 3786), (10, 3786), (10, 3936)),
+    (6, (10, 3840), (10, 3840), (10, 3960)),
+    (7, (10, 3894), (10, 3894), (10, 3984)),
+    (8, (10, 3948), (10, 3948), (9, 3968)),
+    (9, (6, 3842), (9, 3962), (9, 3992)),
+    (10, (6, 3896), (5, 3856), (5, 3856)),
 ]
 
 
 def test_start_counts_follow_the_path():
     assert model.start_table() == START_TABLE
     for used in range(11):
-        for ranked in range(min(used, 2) + 1):
+        for ranked in range(min(used, 1) + 1):
             assert (model.narrow_path_cycles(used, used, 3, ranked)
-                    == 3096 + 54 * used + 3 * (12 * ranked + 48))
+                    == 3104 + 12 * ranked + 54 * used + 3 * 40)
 
 
 def test_start_counts_without_held_start():
     rows = {used: (inside, own, widest) for used, inside, own, widest in model.start_table(False)}
     # the held group leaves its place to the next group where that group fits
-    assert [rows[used][0][0] for used in range(11)] == [9] * 5 + [5] * 6
-    assert rows[0] == ((9, 3528), (9, 3528), (9, 3828))
-    assert rows[1] == ((9, 3690), (9, 3690), (9, 3960))
-    assert rows[4][0] == (9, 3960)
-    assert rows[5][0] == (5, 3726)
-    assert rows[10] == ((5, 3996), (5, 3996), (5, 3996))
+    assert [rows[used][0][0] for used in range(11)] == [9] * 10 + [5]
+    assert rows[0] == ((9, 3464), (9, 3464), (9, 3764))
+    assert rows[1] == ((9, 3530), (9, 3530), (9, 3800))
+    assert rows[9][0] == (9, 3962)
+    assert rows[10] == ((5, 3856), (5, 3856), (5, 3856))
 
 
-def test_one_ranking_block_leaves_room_for_more_starts():
-    # four blocks inside a slot rank six starts on two blocks (3,744), and all ten on one
-    # block of the highest order: 3,312 + 10 (12 + 48) = 3,912
-    groups = model.start_groups(model.UNIT_BASE, model.UNIT_BASE, False)
-    assert len(model.budget_cut(groups, 4, 4, 2)) == 6
-    assert len(model.budget_cut(groups, 4, 4, 1)) == 10
-    assert model.narrow_path_cycles(4, 4, 10, 1) == 3912
+def test_loads_inside_the_ranking_passes_reach_the_corners():
+    # each start after the first costs the 40 cycles of its fit, the load running inside the
+    # pass ahead of it, so a slot's first symbol of eight blocks on a range of ten reaches
+    # the corners: 3,116 + 24 x 8 + 30 x 10 + 40 x 9 = 3,968
+    assert (model.narrow_path_cycles(8, 10, 9, 1) - model.narrow_path_cycles(8, 10, 8, 1)
+            == model.FIT_CYCLES)
+    assert model.narrow_path_cycles(8, 10, 9, 1) == 3968
+    groups = model.start_groups(model.UNIT_BASE, model.UNIT_BASE, True)
+    names = [name for name, _, _ in model.budget_cut(groups, 8, 10, 1)]
+    assert sum(1 for name in names if name.startswith("turned") and "scaled" in name) == 4
+    assert "held" not in names
+    # ten blocks reach the turned starts but no corner
+    names = [name for name, _, _ in model.budget_cut(groups, 10, 10, 1)]
+    assert len(names) == 5 and not any("scaled" in name and "turned" in name for name in names)
 
 
 def test_search_traces_keep_the_budget(generated):
@@ -1792,6 +1798,28 @@ def test_equalizer_blend_of_lone_points():
     assert equalizers == [(4038, 141), (4073, 292), (2060, 148), (4100, 7)]
 
 
+def test_training_quad_of_lone_points_takes_its_mean():
+    one, bound, below, empty = blend_entries()
+    other = model.Sums(zx_re=4100000, zx_im=-250000, zz=0, xx=16773632)
+    assert model.equalizer(other) == (4172, 255)
+    # (2 x 4075 + 2 x 4172 + 2) >> 2 and (2 x 292 + 2 x 255 + 2) >> 2
+    equalizers, _ = model.slot_equalizers([one, other, other, one], [(4000, -10)] * 4, False)
+    assert equalizers == [(4124, 274)] * 4
+    # two points of power, or a partner without an equalizer, keep every four their own
+    equalizers, _ = model.slot_equalizers([one, other, below, one, one, other, empty, one],
+                                          [(0, 0)] * 8, False)
+    assert equalizers == [(4075, 292), (4172, 255), (4123, 299), (4075, 292),
+                          (4075, 292), (4172, 255), model.UNIT_EQUALIZER, (4075, 292)]
+    # the four are those of two pair words, so a group of four further on takes its own
+    equalizers, _ = model.slot_equalizers([below, below, one, other, other, one, one, one],
+                                          [(0, 0)] * 8, False)
+    assert equalizers[:4] == [(4123, 299), (4123, 299), (4075, 292), (4172, 255)]
+    assert equalizers[4:] == [((4172 + 3 * 4075 + 2) >> 2, (255 + 3 * 292 + 2) >> 2)] * 4
+    # after training the blend with the slot before takes its place
+    equalizers, _ = model.slot_equalizers([one, other, other, one], [(4000, -10)] * 4, True)
+    assert equalizers == [(4038, 141), (4086, 123), (4086, 123), (4038, 141)]
+
+
 def test_equalizer_blend_waits_for_valid_flag():
     entries = blend_entries()
     equalizers, _ = model.slot_equalizers(entries, [(4000, -10)] * 4, False)
@@ -1799,8 +1827,8 @@ def test_equalizer_blend_waits_for_valid_flag():
 
 
 @pytest.mark.parametrize("codes, ranked", [
-    ([1, 1, 4, 4], [2, 3]), ([5, 1, 4, 1, 4, 4], [2, 4]), ([4, 2, 3, 3], [0]),
-    ([0, 5, 0, 5], [1, 3]), ([0, 0], [])])
+    ([1, 1, 4, 4], [2]), ([5, 1, 4, 1, 4, 4], [2]), ([4, 2, 3, 3], [0]),
+    ([0, 5, 0, 5], [1]), ([0, 0], [])])
 def test_ranking_blocks_of_the_highest_order(codes, ranked):
     subcarriers = [model.Subcarrier(j, codes[j // 12], (2896, 2896)) for j in range(12 * len(codes))]
     assert model.ranking_blocks(subcarriers) == ranked
@@ -1830,7 +1858,7 @@ def test_ranking_passes_over_low_order_blocks_to_256qam(lower):
 
     backend.symbol(bins, subcarriers, False, False)
     search = backend.trace[-1]["search"]
-    assert search["ranked"] == [2, 3]
+    assert search["ranked"] == [2]
     assert search["count"] == 9
     assert search["chosen"].endswith("scaled7/8")
     assert [x for _, x in backend.trace[-1]["pass1"]] == points

@@ -44,6 +44,8 @@ EQUALIZER_MIN_XX = 1 << 23
 
 # below two reference points of power, a new equalizer is averaged with the one before
 EQUALIZER_BLEND_XX = 1 << 25
+# one reference point's power, below which the training slot takes a pair's mean
+EQUALIZER_PAIR_XX = 1 << 24
 
 
 def sat(value, bits):
@@ -991,21 +993,21 @@ def slot_equalizers(sums, previous, valid):
             if valid and entry.xx < EQUALIZER_BLEND_XX:
                 new = ((new[0] + old[0] + 1) >> 1, (new[1] + old[1] + 1) >> 1)
             equalizers.append(new)
-            sparse.append(entry.xx < EQUALIZER_BLEND_XX)
+            sparse.append(entry.xx < EQUALIZER_PAIR_XX)
             total_zx_re += entry.zx_re
             total_zx_im += entry.zx_im
             total_xx += entry.xx
         else:
             equalizers.append(old if valid else UNIT_EQUALIZER)
             sparse.append(False)
-    # training slot: a pair whose equalizers both come from one or two reference points
-    # takes their mean
+    # training slot: four subcarriers of two pair words whose equalizers all come from one
+    # reference point take their mean
     if not valid:
-        for even in range(0, len(equalizers) - 1, 2):
-            if sparse[even] and sparse[even + 1]:
-                first, second = equalizers[even], equalizers[even + 1]
-                mean = ((first[0] + second[0] + 1) >> 1, (first[1] + second[1] + 1) >> 1)
-                equalizers[even] = equalizers[even + 1] = mean
+        for base in range(0, len(equalizers) - 3, 4):
+            if all(sparse[base:base + 4]):
+                group = equalizers[base:base + 4]
+                mean = ((sum(e[0] for e in group) + 2) >> 2, (sum(e[1] for e in group) + 2) >> 2)
+                equalizers[base:base + 4] = [mean] * 4
     assert total_xx < 1 << 41
     assert -(1 << 40) <= total_zx_re < 1 << 40 and -(1 << 40) <= total_zx_im < 1 << 40
     return equalizers, mean_coefficient(total_zx_re, total_zx_im, total_xx)

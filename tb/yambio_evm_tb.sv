@@ -1996,9 +1996,11 @@ module yambio_evm_tb;
     string sent_names [];
 
     names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb", "data_first_gain",
-              "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb", "blank_opening_6rb"};
+              "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb", "blank_opening_6rb",
+              "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
     sent_names = '{"few_blocks_24", "phase_step_1rb", "level_step_1rb", "phase_step_11rb",
-                   "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb"};
+                   "noise_block_24", "level_step_data_1rb", "level_step_low_gain_1rb",
+                   "drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
     run_case_list(names, sent_names, '{});
   endtask
 
@@ -2011,7 +2013,8 @@ module yambio_evm_tb;
     names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b",
               "turned_level_1rb_a", "turned_level_1rb_b", "turned_level_1rb_c", "drift_steps_1rb",
               "drift_steps_2rb", "drift_steps_8rb", "phase_noise_1rb_a", "phase_noise_1rb_b",
-              "phase_noise_1rb_c"};
+              "phase_noise_1rb_c", "turned_range_a", "turned_range_b", "turned_range_c",
+              "turned_range_d"};
     ratio_names = '{"level_steps_1rb", "level_steps_2rb", "level_steps_4rb_a", "level_steps_4rb_b"};
     run_case_list(names, names, ratio_names);
   endtask
@@ -2020,7 +2023,7 @@ module yambio_evm_tb;
   task automatic test_cases_open();
     string names [];
 
-    names = '{"drawn_block_24_a", "drawn_block_24_b", "drawn_block_24_c"};
+    names = '{"turned_range_wide_a", "turned_range_wide_b"};
     run_case_list(names, names, '{});
   endtask
 
