@@ -38,7 +38,8 @@ module slot_reduction (
   // every sums word takes one four-cycle group and each datapath register
   // loads in a fixed phase of it. tag stage k holds the word read k groups ago.
   // a pair's equalizer word is read back in phase 0 and written in phase 3,
-  // between the sums reads of phase 1.
+  // between the sums reads of phase 1. a group mean writes its first word
+  // again in phase 2 of the next group, which no window uses.
 
   localparam int QUEUE_DEPTH = 4;
   localparam int CAPACITY    = QUEUE_DEPTH + 1;
@@ -177,6 +178,8 @@ module slot_reduction (
   logic               equalizer_due;
   logic               equalizer_keep;
   logic               equalizer_blend;
+  logic               equalizer_sparse;
+  logic               group_mean;
   logic [63:0]        equalizer_old;
   logic [31:0]        equalizer_word;
   logic [9:0]         equalizer_count;
@@ -184,6 +187,16 @@ module slot_reduction (
   logic [31:0]        pair_low [2];
   logic [1:0]         pair_keep;
   logic [1:0]         pair_blend;
+  logic [1:0]         pair_sparse;
+  logic [1:0]         group_sparse;
+  logic [1:0]         group_rewrite;
+  logic [9:0]         group_count;
+  logic signed [16:0] high_re;
+  logic signed [16:0] high_im;
+  logic signed [16:0] low_re;
+  logic signed [16:0] low_im;
+  logic signed [17:0] group_re;
+  logic signed [17:0] group_im;
 
   // window means of the computed subcarriers, Tzx and Txx
   logic               total_window;
@@ -383,16 +396,33 @@ module slot_reduction (
       read_valid      <= 1'b0;
       read_window     <= 1'b0;
       equalizer_count <= 10'd0;
+      group_rewrite   <= 2'b00;
     end else begin
       red_rd_a <= issue_a || (equalizer_read && !tag_window[2]);
       red_rd_b <= issue_b || (equalizer_read && tag_window[2]);
-      red_wr_a <= equalizer_due && equalizer_count[1] && !tag_window[3];
-      red_wr_b <= equalizer_due && equalizer_count[1] && tag_window[3];
+      red_wr_a <= (equalizer_due && equalizer_count[1] && !tag_window[3])
+               || (phase == 2'd1 && group_rewrite[0]);
+      red_wr_b <= (equalizer_due && equalizer_count[1] && tag_window[3])
+               || (phase == 2'd1 && group_rewrite[1]);
 
+      // the training slot reads a group's first word back at its second pair
       if (issue_a || issue_b) begin
         red_addr <= subcarrier;
-      end else if (equalizer_read || (equalizer_due && equalizer_count[1])) begin
+      end else if (equalizer_read) begin
+        red_addr <= 9'd300 + 9'({equalizer_count[9:3], equalizer_count[2] && !unit_equalizer});
+      end else if (equalizer_due && equalizer_count[1]) begin
         red_addr <= 9'd300 + 9'(equalizer_count[9:2]);
+      end else if (phase == 2'd1 && group_rewrite != 2'b00) begin
+        red_addr <= 9'd300 + 9'({group_count[9:3], 1'b0});
+      end
+
+      // a group mean writes its first word again in the next phase 2, while
+      // the pair registers still hold the mean. the count has passed the
+      // group's last word by then.
+      if (equalizer_due && equalizer_count[2:1] == 2'b11) begin
+        group_rewrite[tag_window[3]] <= group_mean;
+      end else if (phase == 2'd1) begin
+        group_rewrite <= 2'b00;
       end
 
       if (start) begin
@@ -786,6 +816,12 @@ module slot_reduction (
   // computes it from less than 2^25 of Sxx, two reference points' worth,
   // takes the mean of the new and the earlier equalizer while that is valid.
   // the even one is averaged when the word comes back, with the odd one.
+  //
+  // in the training slot the two pairs of a group of four, whose first word
+  // is written with its own equalizers, take their mean where all four are
+  // computed from less than 2^24 of Sxx, one reference point. the first word
+  // is then read back in place of the second and the blend's adders sum it
+  // with the second pair, and both words are written with the mean.
   assign equalizer_read  = phase == 2'd3 && tag_valid[2] && !tag_slot[2] && equalizer_count[1];
   assign equalizer_due   = phase == 2'd2 && tag_valid[3] && !tag_slot[3];
   assign equalizer_keep  = !tag_computes[3] && !unit_equalizer;
@@ -793,27 +829,39 @@ module slot_reduction (
   assign equalizer_old   = tag_window[3] ? red_data0_b : red_data0_a;
   assign equalizer_word  = tag_computes[3] ? {equalizer_im, equalizer_re} : {16'd0, 16'd4096};
 
-  // (new + old + 1) >> 1 per component, floored
-  function automatic logic [31:0] mean_equalizer(input logic [31:0] new_word, input logic [31:0] old_word);
-    logic signed [16:0] re;
-    logic signed [16:0] im;
-    re = $signed(new_word[15:0]) + $signed(old_word[15:0]) + 17'sd1;
-    im = $signed(new_word[31:16]) + $signed(old_word[31:16]) + 17'sd1;
-    return {im[16:1], re[16:1]};
-  endfunction
+  assign equalizer_sparse = tag_computes[3] && xx_delay[3][31:24] == 8'd0;
+  assign group_mean       = unit_equalizer && equalizer_count[2] && equalizer_sparse
+                         && pair_sparse[tag_window[3]] && group_sparse[tag_window[3]];
+  assign group_count      = equalizer_count - 10'd1;
+
+  // new + old + 1 per component, halved for the blend, and the two sums
+  // added and quartered, floored, for the group mean
+  assign high_re  = $signed(equalizer_word[15:0]) + $signed(equalizer_old[47:32]) + 17'sd1;
+  assign high_im  = $signed(equalizer_word[31:16]) + $signed(equalizer_old[63:48]) + 17'sd1;
+  assign low_re   = $signed(pair_low[tag_window[3]][15:0]) + $signed(equalizer_old[15:0]) + 17'sd1;
+  assign low_im   = $signed(pair_low[tag_window[3]][31:16]) + $signed(equalizer_old[31:16]) + 17'sd1;
+  assign group_re = high_re + low_re;
+  assign group_im = high_im + low_im;
 
   always_ff @(posedge clk) begin
     if (equalizer_due && !equalizer_count[1]) begin
-      pair_low[tag_window[3]]   <= equalizer_word;
-      pair_keep[tag_window[3]]  <= equalizer_keep;
-      pair_blend[tag_window[3]] <= equalizer_blend;
+      pair_low[tag_window[3]]    <= equalizer_word;
+      pair_keep[tag_window[3]]   <= equalizer_keep;
+      pair_blend[tag_window[3]]  <= equalizer_blend;
+      pair_sparse[tag_window[3]] <= equalizer_sparse;
+    end
+
+    if (equalizer_due && equalizer_count[2:1] == 2'b01) begin
+      group_sparse[tag_window[3]] <= equalizer_sparse && pair_sparse[tag_window[3]];
     end
 
     if (equalizer_due && equalizer_count[1]) begin
       if (equalizer_keep) begin
         pair_high <= equalizer_old[63:32];
       end else if (equalizer_blend) begin
-        pair_high <= mean_equalizer(equalizer_word, equalizer_old[63:32]);
+        pair_high <= {high_im[16:1], high_re[16:1]};
+      end else if (group_mean) begin
+        pair_high <= {group_im[17:2], group_re[17:2]};
       end else begin
         pair_high <= equalizer_word;
       end
@@ -821,7 +869,9 @@ module slot_reduction (
       if (pair_keep[tag_window[3]]) begin
         pair_low[tag_window[3]] <= equalizer_old[31:0];
       end else if (pair_blend[tag_window[3]]) begin
-        pair_low[tag_window[3]] <= mean_equalizer(pair_low[tag_window[3]], equalizer_old[31:0]);
+        pair_low[tag_window[3]] <= {low_im[16:1], low_re[16:1]};
+      end else if (group_mean) begin
+        pair_low[tag_window[3]] <= {group_im[17:2], group_re[17:2]};
       end
     end
   end
