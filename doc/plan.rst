@@ -854,8 +854,8 @@ degrees, as far as the outer points' margin. The four subcarriers of a group
 lie within three subcarrier spacings, where the channel of a module under
 test does not change, and their mean quarters that noise power in the slot
 after training. The group is the two pair words of sums 0 that the
-reduction writes one after the other, and it lies inside one resource
-block. Two references on a subcarrier already halve the noise and keep
+reduction writes one after the other, it lies inside one resource block,
+and the mean takes no cycle of the reduction (Slot-end reduction). Two references on a subcarrier already halve the noise and keep
 their own equalizer, and so does a shape that one subcarrier alone carries
 with two references in the training slot. With one reference, such a
 shape is spread over its group in the slot after training and measured
@@ -1046,8 +1046,12 @@ The word in the reduction's first stage is taken from the back-end's read
 registers, which hold the last word read. In a group the port carries a pair word read in
 the first cycle, a sums read in the second and a pair word write in the
 fourth, and a pair word read back is taken into the pair's write registers in
-the third cycle, the one cycle in which it is in the read register. A
-window's sums are read again only an even number of groups after its last
+the third cycle, the one cycle in which it is in the read register. In the
+training slot the read back of a group of four's second pair word fetches
+its first pair word instead, which no training-slot equalizer needs, and the
+group's mean goes to the second word in the fourth cycle and to the first
+word again in the third cycle of the window's next group, in which no access
+of either window falls. A window's sums are read again only an even number of groups after its last
 read, so each window's sums reads and equalizer reads fall in groups of one
 parity and never in the group that uses its word. Tzx is held in 41 bits, because 300 terms of at most 2^31 stay
 within (-2^40, 2^40), and Txx is normalized by its leading zeros when the
