@@ -237,6 +237,12 @@ module window_backend #(
   logic               took_trusted;
   logic               start_pass;
   logic               pass_done;
+  logic               rank_done;
+  logic               load_next;
+  logic               next_loading;
+  logic               next_waiting;
+  logic               next_token;
+  logic               next_busy;
   logic               unit_base;
   logic [4:0]         unit_shift;
   logic signed [15:0] factor_u_re;
@@ -569,6 +575,9 @@ module window_backend #(
       next_pass2     <= 1'b0;
       solver_load    <= 1'b0;
       solver_side    <= 1'b0;
+      load_next      <= 1'b0;
+      next_loading   <= 1'b0;
+      next_waiting   <= 1'b0;
       saved_u_re     <= '0;
       saved_u_im     <= '0;
       saved_gain     <= '0;
@@ -626,6 +635,9 @@ module window_backend #(
       next_pass2   <= 1'b0;
       solver_load  <= 1'b0;
       solver_side  <= 1'b0;
+      load_next    <= 1'b0;
+      next_loading <= 1'b0;
+      next_waiting <= 1'b0;
       unit_base    <= 1'b0;
       use_saved    <= 1'b0;
       mean_phase   <= 1'b0;
@@ -657,6 +669,15 @@ module window_backend #(
         if (factor_count == 3'd6) begin
           forming <= 1'b0;
         end
+      end
+
+      // the next start's F and Fa are loaded as a ranking pass begins, and
+      // its Fd is formed behind the pass's last subcarrier
+      if (solver_done) begin
+        next_loading <= 1'b0;
+      end
+      if ((next_loading && solver_done) || next_waiting) begin
+        next_waiting <= !next_token;
       end
 
       // fits: a later start is the best only below 3/4 of the best's fit
@@ -742,7 +763,8 @@ module window_backend #(
             if (!two_rounds) begin
               step <= STEP_ONLY;
             end else if (narrow && !unmeasured) begin
-              step <= STEP_RANK;
+              step      <= STEP_RANK;
+              load_next <= 1'b1;
             end else begin
               step <= STEP_FIRST;
             end
@@ -758,12 +780,20 @@ module window_backend #(
         end
 
         PASS1: begin
+          if (load_next) begin
+            load_next <= 1'b0;
+            if (next_position <= last_position) begin
+              {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(next_start);
+              solver_load  <= 1'b1;
+              next_loading <= 1'b1;
+            end
+          end
           if (!issue_start && !issue_busy && !pipe_busy) begin
             unique case (step)
               // the pass's sums are held for its fit while the next start
-              // loads and runs its pass
+              // runs its pass, whose Fd is formed already
               STEP_RANK: begin
-                if (!fit_pending) begin
+                if (rank_done) begin
                   saved_p_re  <= p_re;
                   saved_p_im  <= p_im;
                   saved_q     <= q_sum;
@@ -772,11 +802,9 @@ module window_backend #(
                   fit_role    <= FIT_RANK;
                   fit_start   <= position_start;
                   if (next_position <= last_position) begin
-                    {load_u_re, load_u_im, load_gain, load_shift} <= start_factor(next_start);
                     position    <= next_position;
-                    solver_load <= 1'b1;
-                    next_step   <= STEP_RANK;
-                    state       <= LOAD;
+                    issue_start <= 1'b1;
+                    load_next   <= 1'b1;
                   end else begin
                     state <= RANK_END;
                   end
@@ -941,6 +969,11 @@ module window_backend #(
 
   assign pass_done = state == PASS1 && !issue_start && !issue_busy && !pipe_busy;
 
+  // a ranking pass ends after the fit of the pass before it, and once the
+  // next start's Fd is formed
+  assign next_busy = load_next || next_loading || next_waiting || forming;
+  assign rank_done = pass_done && step == STEP_RANK && !fit_pending && !next_busy;
+
   // whether the first round took the trusted sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1030,8 +1063,8 @@ module window_backend #(
   // a fit starts in the cycle that ends its pass, from the sums in place,
   // which the held copy keeps from the next cycle on. the second round's
   // sums stay in place through their fit
-  assign fit_go = pass_done && ((step == STEP_RANK && !fit_pending) || start_pass
-                                || (step == STEP_SECOND && took_trusted && !fit_pending));
+  assign fit_go = rank_done
+                  || (pass_done && (start_pass || (step == STEP_SECOND && took_trusted && !fit_pending)));
 
   assign fit_p_re = (fit_go || fit_role == FIT_CHECK) ? p_re : saved_p_re;
   assign fit_p_im = (fit_go || fit_role == FIT_CHECK) ? p_im : saved_p_im;
@@ -1178,8 +1211,12 @@ module window_backend #(
     end
   end
 
-  // bins, and 1.0 in Q.12 that passes F through the first multiplier
-  assign factor_token = ((state == SOLVE || state == LOAD) && solver_done)
+  // bins, and 1.0 in Q.12 that passes F through the first multiplier. in a
+  // ranking pass the next start's token follows the pass's last subcarrier
+  // out of the equalizer stage, so that it shares no register with the pass
+  assign next_token   = state == PASS1 && ((next_loading && solver_done) || next_waiting)
+                        && !issue_start && !issue_busy && !bin_rd && valid[EQUALIZER_STAGE:1] == '0;
+  assign factor_token = ((state == SOLVE || state == LOAD) && solver_done) || next_token
                         || (sums_release && equalizer_set);
 
   always_ff @(posedge clk) begin
