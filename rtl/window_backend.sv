@@ -143,10 +143,8 @@ module window_backend #(
   logic [24:0] range_blocks;
   logic [24:0] issue_blocks;
   logic [24:0] rank_set;
-  logic [24:0] rank_first;
-  logic [24:0] rank_rest;
   logic [24:0] rank_mask;
-  logic [1:0]  rank_count;
+  logic        rank_count;
   logic [24:0] blocks_after;
   logic [4:0]  next_block;
   logic        next_found;
@@ -381,12 +379,10 @@ module window_backend #(
   assign solver_init  = !engine_on || (fresh && (state == IDLE || state == DESCRIPTOR_WAIT));
   assign busy         = state != IDLE;
 
-  // ranking blocks: the first two used blocks of the highest order
+  // ranking block: the first used block of the highest order
   assign rank_set   = dsc_rank & range_blocks;
-  assign rank_first = rank_set & (~rank_set + 25'd1);
-  assign rank_rest  = rank_set & ~rank_first;
-  assign rank_mask  = rank_first | (rank_rest & (~rank_rest + 25'd1));
-  assign rank_count = (rank_rest != '0) ? 2'd2 : (rank_set != '0) ? 2'd1 : 2'd0;
+  assign rank_mask  = rank_set & (~rank_set + 25'd1);
+  assign rank_count = rank_set != '0;
 
   // starts in their order of priority, which a slot's first symbol changes
   function automatic start_t start_at(input logic [3:0] at, input logic opens);
@@ -429,34 +425,33 @@ module window_backend #(
   assign next_start     = start_at(next_position, symbol_first);
 
   // the groups of starts that keep the path within 4,000 cycles,
-  // 3,096 + 24 B + 30 N + K (12 R + 48) with N the blocks that pass 2 visits
+  // 3,104 + 12 R + 24 B + 30 N + 40 K with N the blocks that pass 2 visits
   always_comb begin
     logic [11:0] path_base;
-    logic [11:0] start_cost;
     logic [3:0]  held_count;
-    path_base  = 12'(used_count) * 12'd24 + 12'(symbol_first ? rb_limit : used_count) * 12'd30;
-    start_cost = 12'd48 + 12'(rank_count) * 12'd12;
+    path_base  = 12'(used_count) * 12'd24 + 12'(symbol_first ? rb_limit : used_count) * 12'd30
+                 + (rank_count ? 12'd12 : 12'd0);
     held_count = {3'd0, held_start_on};
     if (symbol_first) begin
-      if (path_base + 12'(4'd9 + held_count) * start_cost <= 12'd904) begin
+      if (path_base + 12'(4'd9 + held_count) * 12'd40 <= 12'd896) begin
         cut_position = 4'd9;
-      end else if (path_base + 12'd9 * start_cost <= 12'd904) begin
+      end else if (path_base + 12'd9 * 12'd40 <= 12'd896) begin
         cut_position = 4'd8;
-      end else if (path_base + 12'd5 * start_cost <= 12'd904) begin
+      end else if (path_base + 12'd5 * 12'd40 <= 12'd896) begin
         cut_position = 4'd4;
-      end else if (path_base + 12'd3 * start_cost <= 12'd904) begin
+      end else if (path_base + 12'd3 * 12'd40 <= 12'd896) begin
         cut_position = 4'd2;
       end else begin
         cut_position = 4'd0;
       end
     end else begin
-      if (path_base + 12'(4'd9 + held_count) * start_cost <= 12'd904) begin
+      if (path_base + 12'(4'd9 + held_count) * 12'd40 <= 12'd896) begin
         cut_position = 4'd9;
-      end else if (path_base + 12'(4'd5 + held_count) * start_cost <= 12'd904) begin
+      end else if (path_base + 12'(4'd5 + held_count) * 12'd40 <= 12'd896) begin
         cut_position = 4'd5;
-      end else if (path_base + 12'(4'd3 + held_count) * start_cost <= 12'd904) begin
+      end else if (path_base + 12'(4'd3 + held_count) * 12'd40 <= 12'd896) begin
         cut_position = 4'd3;
-      end else if (path_base + 12'(4'd1 + held_count) * start_cost <= 12'd904) begin
+      end else if (path_base + 12'(4'd1 + held_count) * 12'd40 <= 12'd896) begin
         cut_position = 4'd1;
       end else begin
         cut_position = 4'd0;
