@@ -488,7 +488,7 @@ SOLVE_CYCLES = 130
 PASS2_BLOCK_CYCLES = 30
 PASS2_PIPELINE_CYCLES = 20
 
-# ranking passes run over the first used blocks of the symbol's highest order
+# ranking passes run over the first used block of the symbol's highest order
 RANKING_BLOCKS = 1
 
 # descriptor codes from the highest modulation order down: 256QAM, 64QAM, 16QAM, QPSK and
@@ -497,8 +497,8 @@ RANKING_ORDER = (4, 3, 2, 1, REFERENCE)
 
 
 def ranking_blocks(subcarriers):
-    """The first two used blocks, in subcarrier order, of the highest order among the used
-    blocks of a symbol."""
+    """The first used block, in subcarrier order, of the highest order among the used blocks
+    of a symbol."""
     codes = {j // 12: sc.code for j, sc in enumerate(subcarriers) if sc.used}
     if not codes:
         return []
@@ -532,7 +532,7 @@ def budget_cut(groups, used, written, ranked):
 def start_table(held=True, range_blocks=NARROW_BLOCKS):
     """(B, (K, cycles) inside a slot, opening with rb_count B, opening with rb_count
     range_blocks) for B of 0 to 10, from the path and the priority groups. The ranking runs
-    on two blocks, or on every block where B is below 2, which gives the largest path."""
+    on one block, or on none where B is 0."""
     rows = []
     for used in range(NARROW_BLOCKS + 1):
         ranked = min(used, RANKING_BLOCKS)
