@@ -23,7 +23,10 @@ up to date. Row F23 came from the review of narrow symbols on any range, the
 mend of F10, and row F24 from the review of the checks against the start of
 two rounds, which brought rows F18 to F23 up to date. Rows F28 to F34 came
 from the review of the start search by fit, before its RTL was written,
-which brought rows F18 to F27 up to date. Each row gives the
+which brought rows F18 to F27 up to date. Rows F35 and F36 came from the
+review of the ranking on one block with the loads inside the ranking passes
+and of the training slot's group mean, before their RTL was written, which
+brought rows F28, F30, F33 and F34 up to date. Each row gives the
 failing case, the
 change in the specification, and the bench run or layout run that covers it.
 Bench runs are named as in the testbench's run table, and cases as in
@@ -935,9 +938,9 @@ Bench runs are named as in the testbench's run table, and cases as in
        fit, the mean solves leave the path, and an equalizer computed from
        at most two reference points is averaged with the slot before. The
        nine draws of the first three cases read no code outside, against
-       349 on the RTL of commit 80ce642, and the three of the fourth read
-       1, 3 and 1 trace codes outside (F33). A narrow symbol's path is at
-       most 3,996 cycles by the specification's figures.
+       349 on the RTL of commit 80ce642. The ranking runs on one block
+       (F35), and the fourth case is mended by the training slot's group
+       mean (F33).
      - model tests of rows F18 to F24, bench run ``cases_drawn`` (nine
        cases), ``cases_open`` and ``narrow_stream``
    * - F29
@@ -961,8 +964,8 @@ Bench runs are named as in the testbench's run table, and cases as in
        decides alike, so the factor before wins however far off it lies
        for the 256QAM blocks after them.
      - moderate
-     - The ranking blocks are the first two used blocks of the symbol's
-       highest modulation order.
+     - The ranking block is the first used block of the symbol's highest
+       modulation order.
      - model tests ``test_ranking_blocks_of_the_highest_order`` and
        ``test_ranking_passes_over_low_order_blocks_to_256qam``
    * - F31
@@ -990,26 +993,63 @@ Bench runs are named as in the testbench's run table, and cases as in
        point that the training slot had there, with no earlier equalizer
        to blend with, and a few outer points are decided wrongly.
      - serious
-     - Open. Bench cases ``drawn_block_24_a`` to ``_c`` read 1, 3 and 1
-       trace codes outside their bounds, all in record 1, with every record
-       word equal to the model's. The start search takes the factor before
-       in each of those symbols, so the cause is the equalizer, not the
-       start.
-     - bench run ``cases_open`` (``make open-cases``)
+     - In the training slot the equalizers of four subcarriers, two pair
+       words of one block, that each rest on one reference point take
+       their mean (Specification, Equalizer). Bench cases
+       ``drawn_block_24_a`` to ``_c`` read 1, 3 and 1 trace codes outside
+       their bounds on the RTL of commit b280fdc and none with the mean.
+       A model draw of 40 signals of eight slots read 5 of them outside
+       without it, 1 with the mean of a pair and none with the mean of
+       four.
+     - bench run ``cases_steps``, model test
+       ``test_training_quad_of_lone_points_takes_its_mean``
    * - F34
      - The largest path of a narrow symbol by the specification's figures,
-       ten blocks opening a slot on a range of ten, is 3,996 cycles, with no
-       margin, and the cut of the start groups rests on those figures. At a
-       slot's first symbol the held start comes last and is not reached for
-       one block or more on a range of ten, nor for four blocks or more on
-       their own range. A step of level together with a turn at a slot's
-       first symbol on 2 to 10 used blocks of a wider range has no corner
-       start within the budget.
+       nine blocks opening a slot on a range of ten, is 3,992 cycles, with 8
+       to spare, and the cut of the start groups rests on those figures. At
+       a slot's first symbol the held start comes last and is not reached
+       for eight blocks or more on a range of ten, nor for nine on their own
+       range.
      - moderate
-     - The bench's ``narrow_stream`` run measures the ten-block path on a
-       range of ten at a sample every cycle and fails above 4,000. The last
-       case is open (README, Open items).
+     - The bench's ``narrow_stream`` run measures the nine-block path on a
+       range of ten at a sample every cycle and fails above 4,000.
      - bench run ``narrow_stream``
+   * - F35
+     - A step of 1 dB between slots together with turns of 3 degrees each
+       way at a slot's first symbol, on 2 to 8 used blocks of a range of
+       ten: with five starts the budget reaches no corner, every start lies
+       outside the outer points' margin, and their fits, all of wrong
+       decisions, rank a start far off. In the model study
+       (``factor_study.py range``, eight signals of six enables, 384 slot
+       codes for each count of blocks), 61, 79 and 25 codes on 2, 5 and 8
+       blocks read outside at ``WORD_WIDTH`` 14, and 55, 76 and 43 at 16.
+     - serious
+     - The starts are ranked on one block and each is loaded inside the
+       ranking pass ahead of it, so that a start costs the 40 cycles of its
+       fit. A slot's first symbol of up to nine blocks on a range of ten
+       then reaches the corners. The same study reads no code outside on
+       2, 5, 8 and 9 blocks at either width. Open: ten blocks of ten reach
+       no corner (24 of 384 codes outside at each width), and a slot's
+       first symbol on a range of more than ten blocks searches no start,
+       since its pass 2 writes the whole range (130 of 192 codes outside on
+       five blocks of 24 at ``WORD_WIDTH`` 16, four signals).
+     - bench runs ``cases_drawn`` (``turned_range_a`` to ``_d``) and
+       ``cases_open`` (``turned_range_wide_a`` and ``_b``), model tests
+       ``test_loads_inside_the_ranking_passes_reach_the_corners`` and
+       ``test_ranking_blocks_of_the_highest_order``
+   * - F36
+     - A mean of the training slot's pair of equalizers from one or two
+       reference points spread case ``ripple_c1``'s shape of one
+       subcarrier (0.83 dB, two references) over its pair, 5% off in the
+       slot after training.
+     - moderate
+     - The mean covers only equalizers of one reference point (Sxx below
+       2^24), whose own noise is of the same size. A shape that one
+       subcarrier alone carries is spread over its group in the slot after
+       a training slot of one reference, and measured again from that
+       slot's decisions.
+     - model tests ``test_ripple_subcarrier_trained_from_references`` and
+       ``test_band_256_at_floor_after_training``
 
 ECO C review
 ------------
