@@ -313,6 +313,29 @@ class Design:
                 return net
             net = self.pins[inst][shape[2]][1]
 
+    def source(self, net):
+        # the register, macro, gate or port behind a net through buffers and
+        # inverters, with the parity of the inversions
+        inverted = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "port":
+                return ("port", pin, inverted)
+            kind = self.kind(inst)
+            if kind in ("flop", "latch", "macro", "gate"):
+                return (inst, pin, inverted)
+            shape = self.library.is_buffer(self.masters[inst]) if kind == "comb" else None
+            if shape is None or shape[2] not in self.pins[inst]:
+                return None
+            inverted ^= shape[0] == "inverter"
+            net = self.pins[inst][shape[2]][1]
+        return None
+
     def tree_loads(self, net):
         # the pins that a net reaches through buffers
         found = []
@@ -754,18 +777,24 @@ class Patch:
             return None
 
         # Logic never reads the net of a port, only that beyond the port's
-        # buffer; then nets with room under the fanout limit go first, then
-        # the same name, then the nearest.
+        # buffer. Then come nets that carry the same register or port through
+        # buffers and inverters, because equal patterns alone can hide a rare
+        # difference. The layout's repair renames and splits such trees, so
+        # that the name no longer finds them. Then nets with room under the
+        # fanout limit, the same name, and the nearest.
+        source = self.patched.source(patched_net)
+
         def rank(net):
             port = 1 if self.start.driver[net][0] == "port" or \
                 any(place[0] == "port" for place in self.start.loads.get(net, [])) else 0
+            traced = 0 if source is not None and self.start.source(net) == source else 1
             full = 0
             if self.max_fanout is not None and self.fanout(net) + 1 > self.max_fanout:
                 full = 1
             named = 0 if net == patched_net else 1
             place = self.start.place_of_net(net)
             distance = math.dist(place, anchor) if place and anchor else 0
-            return (port, full, named, distance, net)
+            return (port, traced, full, named, distance, net)
         return min(candidates, key=rank)
 
     def fanout(self, net):
