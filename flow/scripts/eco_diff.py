@@ -685,10 +685,31 @@ class Patch:
                 (self.start.kind(driver[0]) == "comb" or driver[0] in ignore)
             if comb and len(values) == 1 and loads <= places:
                 self.redrive[root] = asks[0][1]
+                # The layout's repair puts buffers into a module, and a
+                # replaced module loses them, so a pin behind one moves to
+                # the net driven anew.
+                for place, patched in asks:
+                    if place[0] not in ignore and self.behind(place, root, ignore):
+                        self.reconnect[place] = patched
             else:
                 for place, patched in asks:
                     if place[0] not in ignore:
                         self.reconnect[place] = patched
+
+    def behind(self, place, root, cells):
+        # whether a buffer of cells lies between root and the pin at place
+        net = net_of(self.start, place)
+        while net is not None and net != root:
+            driver = self.start.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return False
+            if driver[0] in cells:
+                return True
+            shape = self.start.library.is_buffer(self.start.masters[driver[0]])
+            if shape is None or shape[0] != "buffer" or shape[2] not in self.start.pins[driver[0]]:
+                return False
+            net = self.start.pins[driver[0]][shape[2]][1]
+        return False
 
     def pair_inputs(self, patched_inst, start_inst):
         # like pins pair by name, unless a swap of pins that the function
@@ -1421,10 +1442,18 @@ def main():
         sys.exit("patch: no consistent patch after 8 attempts")
 
     stages.append(patch)
-    for inst in patch.removed:
-        for pin, (direction, net) in start.pins[inst].items():
-            if direction == "out" and final.loads.get(net) and net not in final.driver:
-                sys.exit(f"net {net} loses its driver {inst} but still has loads")
+
+    # The simulation reads an open net as 0, which can pass for the wanted
+    # signal where it is masked on every pattern, so opens are refused by
+    # structure, over every stage.
+    def open_nets(design):
+        return {net for net, loads in design.loads.items() if net not in design.driver
+                and any(inst == "port" or design.kind(inst) != "physical" for inst, _ in loads)}
+
+    opened = sorted(open_nets(final) - open_nets(start_design))
+    if opened:
+        sys.exit(f"patch leaves {len(opened)} nets with loads and no driver, such as "
+                 f"{[(net, final.loads[net][:3]) for net in opened[:8]]}")
 
     # the patched start, simulated afresh against the patched netlist
     check = Simulation("second", holds)
