@@ -246,6 +246,17 @@ the standard-cell area without fill.
      - 0
      - 1,520,970
      - `Layout 15 <layout_15.rst>`_
+   * - ``layout_16``
+     - GDS of four revisions with the start search by fit; base recorded,
+       SIGNOFF FAIL on the rtl check, ECOs rebuilt after two fixes of the
+       ECO stage and checked with ``--only``
+     - +0.212
+     - 0
+     - +0.077
+     - 17
+     - 0
+     - 1,796,341
+     - `Layout 16 <layout_16.rst>`_
 
 The clock tree's settings were chosen from trials on one placement, before
 any routing (`Clock tree settings <clock_tree.rst>`_). The cases that the
